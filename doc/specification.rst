@@ -1,0 +1,397 @@
+.. ==========================================================================
+.. specification.rst             RING design specification and plan
+.. ==========================================================================
+
+==========================
+RING design specification
+==========================
+
+1 Design
+========
+
+RING is the message network and next-neighbor (NN) register unit on the
+spine between the two rows of microengines of the 400G network processor.
+It is one hardened tile, ``ring_tile``, placed eight times end to end, and
+a top level, ``ring_top``, that holds the tiles, the ring master, the spill
+agent with its eight SRAMs, the AXI4-Lite slave, the power sequencer and
+the clock divider. Tile ``t`` (0 at the west end) serves engine ``t`` on
+its north edge and engine ``15 - t`` on its south edge. With this
+numbering every tile is identical: the north NN chain and lane 0 run west
+to east, the south NN chain and lane 1 run east to west, and the top turns
+both at both ends.
+
+The ports, registers and protocol rules are given in the RING interface
+specification. This document gives the structure, the clocking, the
+floorplan and the budgets from which the implementation is built.
+
+The process is ASAP7 at the slow corner (SS, 0.63 V, 100 C) for setup
+and the fast corner (FF) for hold. VDD is always on (AO). VDD_ME is
+switched off the block by the board regulator and supplies the engine
+side of each tile and the top's engine port buffers. VSS is common.
+
+2 Levels, clocks, modes and names
+=================================
+
+The names below are those of the sign-off limits and are kept throughout.
+
+=====================  ==================================  =====================================
+Item                   Name                                Value
+=====================  ==================================  =====================================
+partition              ``ring_tile``                       ``u_tile_0`` .. ``u_tile_7``
+top level              ``ring_top``                        tiles, 8 SRAMs, own logic
+functional clock       ``clk`` (port ``clk``)              0.709 ns, modes ``func``, ``me_off``
+AXI clock              ``aclk`` (clock gate output)        1.418 ns, modes ``func``, ``me_off``
+forwarded AXI clock    ``s_axi_aclk`` (output port)        ``aclk`` at the pin
+scan clock             ``scan_clk`` (port ``clk``)         10 ns, mode ``shift``
+modes                  ``func``, ``me_off``, ``shift``     see section 6.4
+resets                 ``rst_n``, ``s_axi_aresetn``        the VDD_ME reset is internal
+uncertainty            every clock                         setup 21 ps, hold 8 ps
+on-chip variation      cells and nets                      5% early and late
+=====================  ==================================  =====================================
+
+Every flip-flop has a synchronous reset or none, because no ASAP7 scan
+flop has an asynchronous one. ``me_power_good`` is the only asynchronous
+input and passes a two-stage synchronizer.
+
+3 Sizing
+========
+
+All message queues have the depth ``MSG_DEPTH`` (accepted range 2 to 6),
+which sets most of the size. Depth leaves the per-hop rate unchanged and
+only sets how soon a burst spills. The table below counts the registers
+of one tile at ``MSG_DEPTH = D``.
+
+==============================  =================  ===============
+Store                           Registers          At D = 5
+==============================  =================  ===============
+insertion queues (2 lanes)      2 x D x 160        1,600
+ejection queues (2 engines)     2 x D x 160        1,600
+egress queues (2 engines)       2 x D x 160        1,600
+ingress queues (2 engines)      2 x D x 160        1,600
+lane output registers           2 x 161            322
+through-bus stage               576                576
+credit-lane registers           2 x 160            320
+NN registers                    2 x 16 x 32        1,024
+scoreboards                     2 x (128 + 152)    560
+credits, spill state, control   about 600          600
+total                                              about 9,800
+==============================  =================  ===============
+
+With about 2.4 cells per register for queue write and read paths and
+repair buffers, a tile comes to about 34,000 cells at ``D = 5``, near the
+estimate of 33,500. The top's own logic is dominated by the ring master's
+mailbox (64 x 160 registers and a 64-to-1 read path) and comes to about
+29,000 cells. The depth is set from the first synthesis counts, recorded
+in the run records.
+
+4 Tile
+======
+
+4.1 Units
+---------
+
+The tile contains the units below. The VDD_ME units of one tile sit in
+one module, ``me_domain``, so that the power-down simulation can corrupt
+its outputs and state as a unit.
+
+====================  ======  ================================================
+Unit                  Domain  Function
+====================  ======  ================================================
+``ring_stop`` x2      AO      lane register, destination compare, eject or
+                              spill, pass/insert mux, insertion queue, slot
+                              reservation
+``credit_stop``       AO      both credit-lane registers, field rewrite and
+                              decode, source credit counters of both engines
+``eject_queue`` x2    AO      one per engine, two writes a cycle (lane 0 first)
+``spill_state``       AO      per engine: outstanding spills, lent slots,
+                              credits owed to each source
+``tbus_stage``        AO      576 registers, one through-bus stage
+``ctl_stage``         AO      control and status chain registers
+``iso_clamp``         AO      AND clamps on every VDD_ME-to-AO signal
+``clock_gate``        AO      VDD_ME clock gate and queue-entry gates
+``xbar``              VDD_ME  routes each engine's egress head to a lane, to
+                              the other engine or to the spill path
+``engine_port`` x2    VDD_ME  egress and ingress queues, link, ``nn_regfile``
+                              (16 x 32, FIFO view), ``scoreboard``
+====================  ======  ================================================
+
+The source credit counters are always-on although they belong to the
+engines, so that the VDD_ME reset, not the loss of the supply, decides
+when they return to full. The same holds for the spill state. All clock
+gates are always-on cells, and an enable that comes from VDD_ME logic
+passes a clamp first.
+
+4.2 Stop pipeline
+-----------------
+
+Each stop has one output register per lane, so a hop is one cycle from
+the upstream stop's register to this stop's register. In one cycle a stop
+performs these steps on the incoming slot:
+
+1. Discard an engine-bound flit while VDD_ME is isolated or in reset.
+2. Eject a flit for a local engine: a returned flit always, a fresh flit
+   if the engine has a free slot and is not in spill mode, with lane 0
+   deciding before lane 1. A fresh flit that is not ejected is marked
+   spilled and passes.
+3. Fill an empty slot: a slot marked for another stop passes, a slot
+   marked for this stop takes the insertion head, an unmarked slot is
+   marked for a pending downstream reservation, or else takes the
+   insertion head.
+4. After 8 cycles of waiting, request a reservation upstream.
+
+The free-slot flags, spill modes and the insertion head come from
+registers, so only the destination compare of the incoming flit and the
+select of the 160-bit mux lie on the hop path.
+
+4.3 NN pipeline
+---------------
+
+A write to engine ``K + 1`` is registered at the writer's port in the
+writer's VDD_ME region, clamped, leaves the tile on the ``e_`` (north
+chain) or ``w_`` (south chain) edge, is registered in the reader's tile
+and written one cycle later. The turns at the ends are wires in the top.
+A write presented in cycle ``n`` is readable by a read presented in cycle
+``n + 2``, with data at the port in cycle ``n + 3``, so the limit of 6
+cycles holds with 3 cycles to spare. The full flag returns over the same
+path with a register at each end, which is why it asserts at a count of
+12.
+
+5 Top
+=====
+
+The top holds the eight tiles in one row and these units:
+
+================  ====================================================
+Unit              Function
+================  ====================================================
+``west_end``      lane-0 injector (reservation marks, returned flits,
+                  ring-master flits, in that priority) and lane-1 capture
+``ring_master``   64-flit mailbox, transmit register, credits for
+                  engines, returns of credits for destination 16
+``spill_agent``   16 FIFOs of 64 flits in 4 x 256x128 and 4 x 256x32
+                  SRAMs, bank = engine / 4, one-entry write buffer a bank
+``axi_slave``     AXI4-Lite handshakes
+``ring_regs``     register map of the interface specification
+``clk_div``       phase register and clock gate that make ``aclk``
+``power_seq``     VDD_ME sequence, control-chain source, counters
+================  ====================================================
+
+The east end turns lane 0 into lane 1, the north NN chain into the south
+one and the eastbound reservations onto the westbound credit lane. The
+west end turns the south NN chain into the north one.
+
+6 Clocking
+==========
+
+6.1 Clocks
+----------
+
+Everything is synchronous to ``clk`` except the AXI4-Lite interface on
+``aclk``. ``aclk`` is the output of a clock gate whose enable is a phase
+register that toggles every ``clk`` cycle, so it passes every second
+rising edge of ``clk``. It is timed as a clock generated from ``clk`` by
+its edges 1, 2 and 5 and forwarded to the AXI master on
+``s_axi_aclk``, which the AXI port budgets count from. A path between
+``clk`` and ``aclk`` registers is a timed synchronous path of one ``clk``
+period. Commands written over AXI act in the ``clk`` domain once, in the
+cycle that precedes an ``aclk`` edge.
+
+In ``test_mode`` the gate passes every edge, so the AXI registers are
+clocked by ``scan_clk`` during shift.
+
+6.2 Divider and resets
+----------------------
+
+The phase register is reset only while both resets are asserted, so a
+reset of one domain alone keeps ``aclk`` running. During a joint reset
+the gate holds ``aclk`` low; a counter in the ``clk`` domain then keeps
+the AXI logic in reset for 8 more ``aclk`` edges after both resets end,
+so every AXI register is cleared on an ``aclk`` edge.
+
+6.3 Clock trees
+---------------
+
+In the tile the VDD_ME clock gate sits in the band and drives the two
+VDD_ME regions; queue-entry gates sit next to their queues, on always-on
+rows. In the top, ``clk`` enters at the west edge, runs to the middle of
+the row and is spread by a balanced binary tree along the north strip,
+with equal wire to the ``clk`` pin of each tile. A linear trunk would
+stagger the tiles by about 60 ps each (420 ps from tile 0 to tile 7),
+against the through bus's allowance of about 30 ps at each end. The SRAM
+clock pins hang on the top's register tree.
+
+6.4 Modes
+---------
+
+===========  ==================================================================
+Mode         Conditions
+===========  ==================================================================
+``func``     ``clk`` and ``aclk`` running, VDD_ME on
+``me_off``   as ``func``, with isolation held on by case analysis on the clamps
+``shift``    ``scan_clk`` on ``clk``, ``scan_en`` = 1, ``test_mode`` = 1
+===========  ==================================================================
+
+7 Power
+=======
+
+7.1 Domains
+-----------
+
+The NN registers, scoreboards, engine queues and crossbar are on VDD_ME,
+in regions of their own with their own grid. Ring stops, ejection queues,
+spill state, through bus, clamps and clock gates are on VDD. Isolation
+clamps are AND gates instantiated in the RTL behind the ``iso_clamp``
+wrapper and enabled from the control chain, so every VDD_ME-to-AO signal
+of a tile passes a clamp inside the tile. The switched clock is gated from
+the VDD side. Nets of one supply that cross the other's region are not
+buffered there.
+
+7.2 Sequencer
+-------------
+
+The power-down and power-up orders are given in the interface
+specification, section 7.1. Power-up releases isolation while the clock
+runs and the VDD_ME reset is still held, then releases the reset, and
+engine-bound flits are discarded until then, so no accepted message can
+vanish at a clamp. Every step waits 16 cycles, twice the control chain's
+8-cycle latency.
+
+7.3 IR drop
+-----------
+
+The static IR limit of 3% at 1.25 times peak power is 2.4% at the
+measured workload power. It is shared as 0.5% in the tile and 1.9% at the
+top, because the drops of the levels add. The split is set again from the
+first measured tile drop, with the same sum. Peak power is estimated at
+35 mW a tile with queue-entry clock gating and about 320 mW in all, to be
+replaced by the first power run. SRAM power for IR analysis is 3.0 mW for
+each 256x128 and 1.2 mW for each 256x32 macro.
+
+8 Floorplan
+===========
+
+8.1 Tile
+--------
+
+The tile is about 2.2:1 at 62% utilization, its size set from the first
+synthesis (run records). The always-on region is an I shape: a band
+across the middle that holds both stops, the ejection queues, the spill
+state, the credit stops, the clamps and the clock gates, and a column of
+about 8 um at the west and east edges that holds the west and east port
+buffers and the through-bus registers (east column). The north and south
+VDD_ME regions lie above and below the band, between the columns, and hold
+each engine's queues, NN registers, scoreboard and half of the crossbar.
+No cell is placed in a region of the other supply.
+
+Engine pins are on the north and south edges on M5. West and east pins
+are on M4 and M6, each ``w_``/``e_`` pair at the same height, so the
+channel wires are straight. The 576 through-bus bits run straight across
+the tile on M6 at their pin's height, over the engine regions, from the
+west column's input buffers to their registers in the east column. The
+band's M4 carries the lanes, the credit lanes and the local nets.
+
+Tiles route on M1 to M6, with power on M1, M2, M5 and M6.
+
+8.2 Top
+-------
+
+The top is one row of tiles with channels of 8 um (at most 10) between
+them, a west region and a narrow east region. The SRAMs stand upright in
+the west region: ASAP7 is a FinFET process whose fins run in one
+direction, so a macro can only be placed R0, R180, MX or MY. The
+256x128 macro is 16.72 x 84 um and the 256x32 macro 8.36 x 42 um, with
+every pin on one long edge. The macros therefore form columns in pairs,
+one mirrored (MY, pins east) and one unmirrored (R0, pins west), each pair
+facing a vertical logic channel, and two 256x32 macros stack in one column.
+The top's height is set by the 84 um macros plus margins, so it is taller
+than the tile row; the difference forms the north and south strips. The
+outer rows of each strip are a VDD_ME region for the engine port buffers,
+and the inner rows of the north strip are always-on and carry the clock
+tree. The through bus crosses the west region on M6 over the macros.
+
+The top routes signals up to M7 and power on M8 and M9. The top's M8
+straps lie over the tiles' M6 straps of the same net. Bumps sit on a
+40 um grid over the die: half are VSS, and the rest are split between VDD
+and VDD_ME by each rail's current.
+
+9 Budgets
+=========
+
+9.1 Ring hop
+------------
+
+The one-cycle ring hop is the main path. The estimate below is for the
+slow corner.
+
+==============================================  ======
+Part of the hop                                 ps
+==============================================  ======
+clock to Q, launch tile                         45
+wire across one tile and the channel, buffered  80
+destination compare and spill-state lookup      60
+pass/insert select and fan-out to 160 bits      80
+mux and setup                                   45
+skew between neighbouring tiles                 25
+uncertainty and on-chip variation               40
+total, of 709                                   375
+==============================================  ======
+
+9.2 Tile port budgets
+---------------------
+
+The tile's port delays follow from the top's budgets and the hop. For a
+``w_``/``e_`` port between tiles, the launching tile is given 200 ps from
+its clock to the pin, the channel and the skew between tiles take 35 ps,
+and the receiving tile keeps the rest of the cycle, 709 - 21 - 200 - 35 =
+453 ps. So an input of this class has an input delay of 200 + 35 = 235 ps
+and an output has an output delay of 35 + 453 = 488 ps.
+
+The table below gives the tile's budgets. Engine ports add the top's
+strip buffer and wire (about 25 ps) to the top's 284 ps. The through bus
+at tile 0 adds the west region's wire (about 100 ps at SS) to the top's
+319 ps, and at tile 7 the east region's 30 ps.
+
+======================================  ===========  ============  ==================
+Interface                               Input (ps)   Output (ps)   Left in tile (ps)
+======================================  ===========  ============  ==================
+engine ports ``n_*``, ``s_*``           310          310           378
+lanes, credit lanes, NN, control chain  235          488           453 in, 200 out
+through bus ``w_tbus_*``, ``e_tbus_*``  420          350           268 in, 338 out
+======================================  ===========  ============  ==================
+
+9.3 Through bus at the block ends
+---------------------------------
+
+At the top's ports 709 - 319 - 21 leaves 369 ps. At tile 0 it covers the
+port buffer, the wire across the west region, the tile's input path and
+setup; at tile 7 the register's clock to Q, the tile's output path and the
+port buffer. Both ends need tile 0 and tile 7 within about 30 ps of the
+mean clock arrival, which the balanced tree gives.
+
+10 Scan
+=======
+
+Full scan, with no chain crossing a domain. Each tile has four chains:
+two through its always-on flops and two through its VDD_ME flops, which
+enter on ``w_scan_in`` and leave on ``e_scan_out``. At the top, chains 0 to
+3 run from ``scan_in[3:0]`` through the same chain of every tile to
+``scan_out[3:0]``, and chains 4 and 5 hold the top's own flops. Flops are
+swapped to scan flops after the floorplan and chains are stitched by
+location after global placement. ASAP7's SDFH has only an inverted
+output, so chains invert. No chain ends on a synchronizer's first stage.
+
+11 Verification
+===============
+
+The RING interface specification and a Python reference model (model/)
+come first. The self-checking top testbench is written from the
+specification alone. Its workload run prints ``FIGURE hop_rate_pct``, the
+mean over the 14 tile-to-tile lane hops of the share of cycles that
+carried a flit over at least 2,000 cycles of the peak workload, and
+``FIGURE delivered_per_cycle``, the flits delivered at engine ports per
+cycle. The bench computes both from what it sees at the ports. The message
+protocol and the stop pipeline are model-checked (RING protocol models).
+Own scripts cover scan shift through every chain, a four-state run in
+which no control output is unknown after reset, the power-down run, flat
+timing across the hierarchy, the isolation audit, SLVT share,
+utilization, channel width, skew and insertion delay.
