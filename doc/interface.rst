@@ -300,8 +300,10 @@ flit for a destination without credit blocks later flits of that engine.
 
 Credits return on two credit lanes, one each way, with one register per
 tile. Each engine, the ring master and the spill agent owns one field of
-each credit lane and can return one count of credits to one target per
-cycle in it, so a return never waits for another.
+each credit lane, so a writer never waits for the lane. A writer keeps
+the credits it owes per target and returns one target's whole count per
+cycle in its field, taking targets in turn, so a credit can wait a few
+cycles behind others of the same writer.
 
 6.3 Passing, insertion and reservation
 --------------------------------------
@@ -328,9 +330,10 @@ per engine. A flit for an engine of the same tile obeys the same rule and
 spills through the crossbar's spill path onto lane 1.
 
 An engine is in spill mode while its tile counts an outstanding spilled
-flit. While in spill mode, every ejection slot that it frees is lent to
-the spill agent as a return credit, and credits of its delivered flits are
-held back from their sources until spill mode ends. For each return
+flit. While in spill mode, every free slot of its ejection queue,
+including each slot that it frees, is lent to the spill agent as a return
+credit, one a cycle, and credits of its delivered flits are held back
+from their sources until spill mode ends. For each return
 credit the agent holds, it sends the head of that engine's FIFO on lane 0,
 marked ``returned``. A returned flit is always ejected, into its lent
 slot. Spill mode ends when the last outstanding flit, returned, leaves the

@@ -339,25 +339,34 @@ total, of 709                                   375
 9.2 Tile port budgets
 ---------------------
 
-The tile's port delays follow from the top's budgets and the hop. For a
-``w_``/``e_`` port between tiles, the launching tile is given 200 ps from
-its clock to the pin, the channel and the skew between tiles take 35 ps,
-and the receiving tile keeps the rest of the cycle, 709 - 21 - 200 - 35 =
-453 ps. So an input of this class has an input delay of 200 + 35 = 235 ps
-and an output has an output delay of 35 + 453 = 488 ps.
+The tile's port delays follow from the top's budgets and the hop. A port
+between tiles is a register in one tile and a register in the next, one
+cycle apart. Of the 709 ps, the channel wire takes 10 ps, the skew between
+neighbouring tiles 25 ps and the uncertainty 21 ps, which leaves 653 ps for
+the two tiles' paths. They are split in the ratio of the estimated paths:
+for the lanes 85 ps on the sending side (clock to Q, register to pin) and
+225 ps on the receiving side (pin to band, compare, select, setup), so 179
+and 474 ps; for the NN, control and status chains 145 and 155 ps (the
+sending side holds a clamp), so 316 and 337 ps. An input delay is then the
+sending share plus 35 ps, and an output delay the receiving share plus
+35 ps.
 
-The table below gives the tile's budgets. Engine ports add the top's
-strip buffer and wire (about 25 ps) to the top's 284 ps. The through bus
-at tile 0 adds the west region's wire (about 100 ps at SS) to the top's
-319 ps, and at tile 7 the east region's 30 ps.
+Engine ports add the top's strip buffer and wire (about 26 ps) to the
+top's 284 ps. The through bus at tile 0 adds the top's port buffer and
+about 270 um of buffered wire across the west region (100 ps) to the top's
+319 ps, and at tile 7 the east region's wire and port buffer (30 ps).
 
-======================================  ===========  ============  ==================
-Interface                               Input (ps)   Output (ps)   Left in tile (ps)
-======================================  ===========  ============  ==================
-engine ports ``n_*``, ``s_*``           310          310           378
-lanes, credit lanes, NN, control chain  235          488           453 in, 200 out
-through bus ``w_tbus_*``, ``e_tbus_*``  420          350           268 in, 338 out
-======================================  ===========  ============  ==================
+The table below gives the tile's budgets, as the tile's constraints set
+them.
+
+========================================  ==========  ===========  =================
+Interface                                 Input (ps)  Output (ps)  Left in tile (ps)
+========================================  ==========  ===========  =================
+engine ports ``n_*``, ``s_*``             310         310          378
+lanes and credit lanes                    215         510          473 in, 178 out
+NN, control and status chains, scan       350         370          338 in, 318 out
+through bus ``w_tbus_*``, ``e_tbus_*``    420         350          268 in, 338 out
+========================================  ==========  ===========  =================
 
 9.3 Through bus at the block ends
 ---------------------------------

@@ -1,0 +1,137 @@
+# ============================================================================
+# ring_tile.sdc                   Timing constraints of the ring tile
+# ============================================================================
+#
+# Times in ps and loads in fF (ASAP7 Liberty units). The mode comes from
+# SIGNOFF_MODE (func, me_off or shift) and defaults to func.
+
+if {[info exists ::SIGNOFF_MODE]} {
+    set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+} else {
+    set mode func
+}
+if {$mode ni {func me_off shift}} { error "ring_tile.sdc: unknown mode $mode" }
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+if {$mode eq "shift"} {
+    set clock scan_clk
+    create_clock -name scan_clk -period 10000 [get_ports clk]
+} else {
+    set clock clk
+    create_clock -name clk -period 709 [get_ports clk]
+}
+set_clock_uncertainty -setup 21 [get_clocks $clock]
+set_clock_uncertainty -hold 8 [get_clocks $clock]
+
+# OCV
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ----------------------------------------------------------------------------
+# Case analysis by mode
+# ----------------------------------------------------------------------------
+
+if {$mode eq "shift"} {
+    # Scan shift: the chains shift and test mode holds VDD_ME on and the
+    # clamps and clock gates open, as the tester drives them.
+    set_case_analysis 1 [get_ports {w_scan_en w_test_mode}]
+} else {
+    # Mission modes: the top ties scan enable and test mode low, so the
+    # clock gates and clamps follow their functional enables.
+    set_case_analysis 0 [get_ports {w_scan_en w_test_mode}]
+}
+
+if {$mode eq "me_off"} {
+    # VDD_ME is off: isolation holds every clamp's enable (pin B of the
+    # AND clamp behind the iso_clamp wrapper) low, so nothing from the
+    # powered-down side reaches the always-on logic.
+    set_case_analysis 0 [get_pins *.u_and/B]
+}
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+
+# A tile input is driven by the neighbour's BUFx4 port buffer across an
+# 8 um channel, or by a BUFx4 repeater of the top. The heaviest output is
+# tile 7's through bus into the top's east region (about 20 um of wire and
+# a port buffer, 4.5 fF), so 5 fF covers every pin.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Port budgets, from the mean clock arrival at the tile's registers
+# ----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival $clock]
+
+proc tile_ports {direction patterns} {
+    get_ports -filter "direction == $direction" $patterns
+}
+
+# Engine ports n_* and s_* (VDD_ME, north and south edges).
+# The top gives 284 ps outside its pins. Between the top pin and the tile
+# pin stand the top's strip buffer (BUFx4, about 20 ps at SS) and a few um
+# of strip wire (under 6 ps): 284 + 20 + 6 = 310 ps each way, which leaves
+# the tile 709 - 310 - 21 = 378 ps from pin to register and back.
+set engine {n_* s_*}
+set_input_delay  {*}$outside -max 310 [tile_ports input $engine]
+set_input_delay  {*}$outside -min 0   [tile_ports input $engine]
+set_output_delay {*}$outside -max 310 [tile_ports output $engine]
+set_output_delay {*}$outside -min 0   [tile_ports output $engine]
+
+# Neighbour ports (w_* and e_*). Every one is a register in one tile and a
+# register in the next, one cycle apart. The hop of 709 ps holds both
+# tiles' paths, 10 ps of channel wire, 25 ps of skew between neighbouring
+# tiles and the 21 ps of uncertainty, so each pair of input and output
+# delays adds up to at most 709 + 10 + 25 - 21 = 723 ps. The 653 ps that
+# the two tiles may use are split in the ratio of their estimated paths.
+
+# Lanes and credit lanes. Sending side 85 ps (clock to Q 45, register to
+# east pin 40); receiving side 225 ps (west pin to band 40, compare and
+# spill lookup 60, select and fan-out 80, mux and setup 45). Shares of
+# 653 ps: 179 sending and 474 receiving, so
+#   input  delay = 179 + 10 + 25 = 214, rounded to 215 ps
+#   output delay = 474 + 10 + 25 = 509, rounded to 510 ps
+set lane_in  {w_l0_*_in e_l1_*_in e_cw_*_in w_ce_*_in}
+set lane_out {e_l0_*_out w_l1_*_out w_cw_*_out e_ce_*_out}
+set_input_delay  {*}$outside -max 215 [get_ports $lane_in]
+set_input_delay  {*}$outside -min 0   [get_ports $lane_in]
+set_output_delay {*}$outside -max 510 [get_ports $lane_out]
+set_output_delay {*}$outside -min 0   [get_ports $lane_out]
+
+# NN chains, control and status chains, scan and test feed-throughs.
+# Sending side 145 ps (clock to Q 45, isolation clamp 40, register to pin
+# 40, port buffer 20); receiving side 155 ps (pin buffer 20, wire to the
+# register 40, write decode or status sum 80, setup 15). Shares of 653 ps:
+# 316 sending and 337 receiving, so
+#   input  delay = 316 + 10 + 25 = 351, rounded to 350 ps
+#   output delay = 337 + 10 + 25 = 372, rounded to 370 ps
+set chain_in  {w_nn_n_*_in e_nn_n_*_in e_nn_s_*_in w_nn_s_*_in w_ctl_in e_sts_in
+               w_scan_in w_scan_en w_test_mode}
+set chain_out {e_nn_n_*_out w_nn_n_*_out w_nn_s_*_out e_nn_s_*_out e_ctl_out w_sts_out
+               e_scan_out e_scan_en e_test_mode}
+set_input_delay  {*}$outside -max 350 [get_ports $chain_in]
+set_input_delay  {*}$outside -min 0   [get_ports $chain_in]
+set_output_delay {*}$outside -max 370 [get_ports $chain_out]
+set_output_delay {*}$outside -min 0   [get_ports $chain_out]
+
+# Through bus (w_tbus_* in, e_tbus_* out).
+# Tile 0's inputs see the top's 319 ps, its port buffer (20 ps) and about
+# 270 um of buffered wire across the west region (80 ps):
+# 319 + 20 + 80 = 419, rounded to 420 ps. Tile 7's outputs feed the top's
+# 319 ps through about 20 um of wire (10 ps) and its port buffer (20 ps):
+# 319 + 10 + 20 = 349, rounded to 350 ps. Between tiles the bus has a
+# whole cycle less these ends, so the two ends bound every tile.
+set_input_delay  {*}$outside -max 420 [get_ports {w_tbus_data_in w_tbus_side_in}]
+set_input_delay  {*}$outside -min 0   [get_ports {w_tbus_data_in w_tbus_side_in}]
+set_output_delay {*}$outside -max 350 [get_ports {e_tbus_data_out e_tbus_side_out}]
+set_output_delay {*}$outside -min 0   [get_ports {e_tbus_data_out e_tbus_side_out}]
