@@ -211,12 +211,15 @@ Bits     Field             Meaning
 1        ``me_busy``       power sequencer between states
 2        ``tx_busy``       a transmit flit waits for a credit or a slot
 3        ``tx_dropped``    sticky: a send was refused; cleared by COUNT_CLEAR
+4        ``rx_stale``      the mailbox holds flits kept across a VDD_ME reset
 15:8     ``rx_count``      mailbox occupancy, 0 to 64
 =======  ================  ===============================================
 
 The RX words read 0 while the mailbox is empty. ``RX_POP`` on an empty
 mailbox has no effect. ``TX_SEND`` while ``tx_busy`` is set, or while
-VDD_ME is not on, is refused and sets ``tx_dropped``. A send to
+VDD_ME is not on, is refused and sets ``tx_dropped``. A transmit flit that
+still waits when power-down starts is dropped. Writes to RO registers
+answer OKAY and change nothing; WO registers read 0. A send to
 ``dest = 16`` is discarded and counted in ``ERR_SELF``. Counters
 saturate at 0xFFFFFFFF.
 
@@ -236,8 +239,11 @@ cycle, the outcome is fixed:
 5.1 Link state
 --------------
 
-``link_ready`` is low while the port's logic is in reset (``rst_n``, the
-VDD_ME reset) or isolated, and for 16 cycles after the last of these ends.
+Every output of an engine port belongs to VDD_ME. It is undefined while
+VDD_ME is off, and defined from the first cycle of the VDD_ME reset at
+power-up (section 7.1, step 2) on. ``link_ready`` is low while the port's
+logic is in reset (``rst_n``, the VDD_ME reset) or isolated, and for 16
+cycles after the last of these ends.
 While it is low the block ignores ``tx_valid``, ``rx_credit``,
 ``nn_wr_valid``, ``nn_rd_get``, ``sb_wait_valid`` and ``sb_clear_valid``,
 and the engine must reload its counters: it holds ``D`` transmit credits
@@ -298,6 +304,16 @@ side, or leaves the mailbox by ``RX_POP``. A flit waits in the egress
 queue while its credit is zero. An egress queue serves its head only, so a
 flit for a destination without credit blocks later flits of that engine.
 
+Every message queue has ``D`` entries: the egress and ingress queues of
+each engine, the ejection queue of each engine and the insertion queue of
+each lane and tile. A credit returns when its flit moves from the
+ejection queue into the engine's ingress queue, not when the engine takes
+it. An engine that grants no receive credits therefore stops a single
+source only after ``D + 4`` flits of that source: ``D`` fill its ingress
+queue and 4 hold the pair's credits in the ejection queue or the spill
+agent. The ring master likewise sends ``D + 4`` flits to such an engine
+before ``tx_busy`` stays set.
+
 Credits return on two credit lanes, one each way, with one register per
 tile. Each engine, the ring master and the spill agent owns one field of
 each credit lane, so a writer never waits for the lane. A writer keeps
@@ -339,6 +355,12 @@ marked ``returned``. A returned flit is always ejected, into its lent
 slot. Spill mode ends when the last outstanding flit, returned, leaves the
 ejection queue for the engine side.
 
+Once the engine takes flits again at full rate, spill mode ends within
+``(ceil(S / D) + 2) x 32`` cycles, where ``S`` is the number of
+outstanding spilled flits and 32 cycles bound the round trip of a lent
+slot from the farthest tile to the agent and back with its flit, provided
+no other engine is in spill mode.
+
 The agent gives back every return credit that it holds while the
 engine's FIFO is empty, including credits that arrive later. The tile
 lends a given-back credit again while the engine is in spill mode, and
@@ -368,7 +390,8 @@ The sequencer follows ``CTRL.me_power_req``. Each step below waits 16
 cycles, which covers the control chain's 8-cycle latency to the far tile,
 before the next.
 
-Power-up, from the off state, once ``me_power_good`` reads low:
+Power-up, from the off state, once ``me_power_good`` reads low and
+``STATUS.rx_stale`` is clear:
 
 1. ``me_power_en`` high; wait until ``me_power_good`` reads high.
 2. VDD_ME clock on, with the VDD_ME reset held for 32 cycles.
@@ -387,7 +410,9 @@ Power-down, from the on state:
 4. VDD_ME reset on. It clears every engine's credits, every tile's spill
    state, the spill agent's FIFOs and return credits, and the ring
    master's credits for engines. Mailbox flits from engines stay readable,
-   and their pops return no credit.
+   and their pops return no credit. ``STATUS.rx_stale`` is set until they
+   are popped, and power-up waits for it to clear, because every engine
+   gets fresh credits for the ring master and the mailbox holds only 64.
 5. ``me_power_en`` low; wait until ``me_power_good`` reads low.
 
 Engine-bound flits are discarded from step 1 of power-down until step 4
@@ -430,7 +455,9 @@ either domain alone. When both resets are asserted together the divider
 holds ``aclk`` low, and after both are released the AXI slave is held in
 reset for 8 more ``aclk`` edges, so its registers are always cleared on
 ``aclk`` edges. No port accepts a transfer while the logic behind it is in
-reset: AXI ready signals are low, and ``link_ready`` is low.
+reset: AXI ready signals are low, and ``link_ready`` is low. At power-on
+both resets must be asserted together at least once, because the divider's
+phase register is cleared only then.
 
 9 NN registers
 ==============

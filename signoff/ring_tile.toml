@@ -1,0 +1,67 @@
+# ============================================================================
+# ring_tile.toml                  Sign-off configuration of the tile
+# ============================================================================
+
+include = "signoff/ring_tile.limits.toml"
+design  = "designs/ring_tile.json"
+
+[files]
+synth = "build/ring_tile/synth.v"
+def   = "build/ring_tile/6_final.def"
+gds   = "build/ring_tile/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ring_tile.sdc"]
+
+[[mode]]
+name = "me_off"
+sdc  = ["constraints/ring_tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ring_tile.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets, derived in the design specification, section 9.2
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name      = ["n_*", "s_*"]
+input_ns  = [0.0, 0.310]
+output_ns = [0.0, 0.310]
+
+[[timing.port]]
+name      = ["w_l0_*", "e_l0_*", "w_l1_*", "e_l1_*", "w_cw_*", "e_cw_*", "w_ce_*", "e_ce_*"]
+input_ns  = [0.0, 0.215]
+output_ns = [0.0, 0.510]
+
+[[timing.port]]
+name      = ["w_nn_*", "e_nn_*", "w_ctl_in", "e_ctl_out", "w_sts_out", "e_sts_in",
+             "w_scan_*", "e_scan_*", "w_test_mode", "e_test_mode"]
+input_ns  = [0.0, 0.350]
+output_ns = [0.0, 0.370]
+
+[[timing.port]]
+name      = ["w_tbus_*", "e_tbus_*"]
+input_ns  = [0.0, 0.420]
+output_ns = [0.0, 0.350]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { w_scan_en = 0, w_test_mode = 0 }
+ports  = ["w_scan_in*", "e_scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chains stitched after the floorplan"

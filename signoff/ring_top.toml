@@ -1,0 +1,60 @@
+# ============================================================================
+# ring_top.toml                   Sign-off configuration of the top
+# ============================================================================
+
+include = "signoff/ring_top.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/ring_top/synth.v"
+def   = "build/ring_top/6_final.def"
+gds   = "build/ring_top/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ring_top.sdc"]
+
+[[mode]]
+name = "me_off"
+sdc  = ["constraints/ring_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ring_top.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "ring_tile"
+lef  = "build/ring_tile/ring_tile.lef"
+gds  = "build/ring_tile/6_final.gds"
+lib  = { slow = "build/ring_tile/ring_tile_slow.lib", fast = "build/ring_tile/ring_tile_fast.lib", typical = "build/ring_tile/ring_tile_typical.lib" }
+
+# ----------------------------------------------------------------------------
+# Crossings and scan
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["me_power_good"]
+reason = "the board regulator's status is asynchronous to clk"
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chains stitched after the floorplan"
