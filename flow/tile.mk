@@ -8,19 +8,20 @@ TILE_RTL ?= rtl/ring_pkg.sv $(filter-out rtl/ring_pkg.sv rtl/ring_top.sv,$(wildc
 SYNTH_TOP_ring_tile    := ring_tile
 SYNTH_FILES_ring_tile   = $(TILE_RTL)
 SYNTH_SDC_ring_tile    := constraints/ring_tile.sdc
-SYNTH_PARAMS_ring_tile := MSG_DEPTH=$(MSG_DEPTH)
+SYNTH_PARAMS_ring_tile :=
 SYNTH_KEEP_ring_tile   := me_domain
 SYNTH_MODELS_ring_tile := tb/models/ICGx2_ASAP7_75t_L.sv tb/models/AND2x2_ASAP7_75t_L.sv
 
 TILE_VARS = TILE_DIR=$(TILE_DIR) TILE_SDC=constraints/ring_tile.sdc
 
-.PHONY: tile tile-synth tile-floorplan tile-pdn tile-place tile-lint tile-early
+.PHONY: tile tile-synth tile-floorplan tile-pdn tile-place tile-abstract tile-lint tile-early
 
 tile: $(TILE_DIR)/reports/3_place_timing.rpt
 tile-synth: $(TILE_DIR)/synth.v
 tile-floorplan: $(TILE_DIR)/2_floorplan.odb
 tile-pdn: $(TILE_DIR)/2_pdn.odb
 tile-place: $(TILE_DIR)/3_place.odb
+tile-abstract: $(TILE_DIR)/ring_tile.lef
 
 tile-lint:
 	$(call lint,ring_tile,$(TILE_RTL) $(SYNTH_MODELS_ring_tile))
@@ -69,6 +70,17 @@ $(TILE_DIR)/3_report.md5: FORCE | $(TILE_DIR)/3_place.odb
 $(TILE_DIR)/reports/3_place_timing.rpt: $(TILE_DIR)/3_report.md5
 	$(call pnr,flow/tile/report.tcl,$(TILE_DIR)/logs/3_report.log,$(TILE_VARS))
 	@grep -E '^(wns|tns|utilization|groute_overflow)' $@ || true
+
+# ----------------------------------------------------------------------------
+# Abstract and timing view for the top, from the placed tile
+# ----------------------------------------------------------------------------
+
+$(TILE_DIR)/abstract.md5: FORCE | $(TILE_DIR)/3_place.odb
+	$(call stamp,$@,$(TILE_DIR)/3_place.md5 flow/tile/abstract.tcl flow/tile/common.tcl \
+	  constraints/ring_tile.sdc, $(THREADS))
+
+$(TILE_DIR)/ring_tile.lef: $(TILE_DIR)/abstract.md5
+	$(call pnr,flow/tile/abstract.tcl,$(TILE_DIR)/logs/3_abstract.log,$(TILE_VARS))
 
 # ----------------------------------------------------------------------------
 # Early sign-off of constraints and taps
