@@ -3,10 +3,9 @@
 # ============================================================================
 
 # Settings
-MSG_DEPTH ?= 5
 THREADS   ?= 8
 BUILD     ?= build
-export MSG_DEPTH THREADS BUILD
+export THREADS BUILD
 
 .PHONY: all test ci model signoff clean
 
@@ -27,7 +26,7 @@ include flow/top.mk
 
 # Protocol models (outside CI)
 model:
-	$(MAKE) -C model/protocol all
+	$(MAKE) -C model/protocol all BUILD=$(abspath $(BUILD))/model
 
 clean:
 	rm -rf $(BUILD)/*
