@@ -40,7 +40,7 @@ The findings on normal message traffic are listed below.
      - Passing priority starves downstream stops: engines 2 and 13 stream to tile 7 and tiles 3 to 6 never insert
      - serious
      - bounded wait, then a slot reservation sent upstream on the credit lane
-     - bench ``test=reserve``; pipeline model wait bound
+     - bench ``test=fairness``; pipeline model wait bound
    * - O3
      - Spill mode never ends under steady load: the agent returns one flit per reserved-slot loop
      - serious
@@ -50,12 +50,12 @@ The findings on normal message traffic are listed below.
      - 17 sources x 4 credits exceed the agent's 64 rows when an engine addresses itself
      - serious
      - an engine's sources are the other 15 engines and the ring master; self-addressed flits are discarded at egress and counted
-     - message model capacity bound; bench ``test=self_hol``
+     - message model capacity bound; bench ``test=errors``
    * - O5
      - One insertion queue couples destinations: a flit without credit blocks flits that hold one
      - minor
      - the credit is taken before a flit enters the insertion queue
-     - bench ``test=self_hol``
+     - bench ``test=errors``
 
 3 Limits, errors and mode changes
 =================================
@@ -156,7 +156,7 @@ settlement in the design.
      - Return credits are lost: a spilled flit still travelling finds none, or slots given back late stay with the agent
      - serious
      - the agent gives back every credit it holds while its FIFO is empty, late ones too; the tile lends a given-back slot again while spills are outstanding
-     - message model; bench ``test=spill_credit``
+     - message model; bench ``test=spill_return``
    * - R2
      - Engine links have no reset indication, so flits and credits are lost at every reset
      - serious
@@ -181,4 +181,4 @@ settlement in the design.
      - A reservation stops at a stop with no slot to give and starves an engine
      - serious
      - a stop forwards a reservation upstream, through the east turn, unless it has an unmarked empty slot; the west-end injector marks its next slot
-     - pipeline model wait bound; bench ``test=reserve``
+     - pipeline model wait bound; bench ``test=fairness``

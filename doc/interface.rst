@@ -328,11 +328,13 @@ A flit already on the lane has priority over insertion, and insertion
 takes an empty slot, including one freed by ejection in the same cycle.
 When the head of a stop's insertion queue has waited 8 cycles, the stop
 sends a reservation upstream on the credit lane. The first upstream stop
-that sees an unmarked empty slot marks it for the requester, and the ring
-master's injector at the west end marks its next slot if no stop did. A
-reservation for a lane-1 stop passes through the east turn to the lane-0
-stops. No other stop fills a marked slot. The wait of an insertion head is
-therefore bounded by about two ring round trips.
+that sees an unmarked empty slot marks it for the requester, ahead of its
+own insertion, and the ring master's injector at the west end marks its
+next slot if no stop did. A reservation for a lane-1 stop passes through
+the east turn to the lane-0 stops. No other stop fills a marked slot. A
+stop has at most one reservation outstanding, and a slot marked for a stop
+with nothing to insert passes on empty. The wait of an insertion head for
+a slot is therefore at most ``8 + 6 x 8 + 1 = 57`` cycles.
 
 6.4 Ejection and spill
 ----------------------
