@@ -559,6 +559,27 @@ module ring_top
   // Tiles (north port engine t, south port engine 15 - t)
   // ==========================================================================
 
+  // Delivered flits carry zero reservation fields, so those port bits are
+  // tied here rather than taken from tile pins that never change.
+  logic [FLIT_W-1:0] tile_rx_flit [NUM_ENGINES];
+
+  assign eng0_rx_flit = {tile_rx_flit[0][FLIT_W-1:H_TAG_LO], 5'b00000, tile_rx_flit[0][H_RSV-1:0]};
+  assign eng1_rx_flit = {tile_rx_flit[1][FLIT_W-1:H_TAG_LO], 5'b00000, tile_rx_flit[1][H_RSV-1:0]};
+  assign eng2_rx_flit = {tile_rx_flit[2][FLIT_W-1:H_TAG_LO], 5'b00000, tile_rx_flit[2][H_RSV-1:0]};
+  assign eng3_rx_flit = {tile_rx_flit[3][FLIT_W-1:H_TAG_LO], 5'b00000, tile_rx_flit[3][H_RSV-1:0]};
+  assign eng4_rx_flit = {tile_rx_flit[4][FLIT_W-1:H_TAG_LO], 5'b00000, tile_rx_flit[4][H_RSV-1:0]};
+  assign eng5_rx_flit = {tile_rx_flit[5][FLIT_W-1:H_TAG_LO], 5'b00000, tile_rx_flit[5][H_RSV-1:0]};
+  assign eng6_rx_flit = {tile_rx_flit[6][FLIT_W-1:H_TAG_LO], 5'b00000, tile_rx_flit[6][H_RSV-1:0]};
+  assign eng7_rx_flit = {tile_rx_flit[7][FLIT_W-1:H_TAG_LO], 5'b00000, tile_rx_flit[7][H_RSV-1:0]};
+  assign eng8_rx_flit = {tile_rx_flit[8][FLIT_W-1:H_TAG_LO], 5'b00000, tile_rx_flit[8][H_RSV-1:0]};
+  assign eng9_rx_flit = {tile_rx_flit[9][FLIT_W-1:H_TAG_LO], 5'b00000, tile_rx_flit[9][H_RSV-1:0]};
+  assign eng10_rx_flit = {tile_rx_flit[10][FLIT_W-1:H_TAG_LO], 5'b00000, tile_rx_flit[10][H_RSV-1:0]};
+  assign eng11_rx_flit = {tile_rx_flit[11][FLIT_W-1:H_TAG_LO], 5'b00000, tile_rx_flit[11][H_RSV-1:0]};
+  assign eng12_rx_flit = {tile_rx_flit[12][FLIT_W-1:H_TAG_LO], 5'b00000, tile_rx_flit[12][H_RSV-1:0]};
+  assign eng13_rx_flit = {tile_rx_flit[13][FLIT_W-1:H_TAG_LO], 5'b00000, tile_rx_flit[13][H_RSV-1:0]};
+  assign eng14_rx_flit = {tile_rx_flit[14][FLIT_W-1:H_TAG_LO], 5'b00000, tile_rx_flit[14][H_RSV-1:0]};
+  assign eng15_rx_flit = {tile_rx_flit[15][FLIT_W-1:H_TAG_LO], 5'b00000, tile_rx_flit[15][H_RSV-1:0]};
+
   ring_tile u_tile_0 (
     .clk                 (clk),
     .w_scan_en           (scan_en_chain[0]),
@@ -615,7 +636,7 @@ module ring_top
     .n_tx_flit           (eng0_tx_flit),
     .n_tx_valid          (eng0_tx_valid),
     .n_tx_credit         (eng0_tx_credit),
-    .n_rx_flit           (eng0_rx_flit),
+    .n_rx_flit           (tile_rx_flit[0]),
     .n_rx_valid          (eng0_rx_valid),
     .n_rx_credit         (eng0_rx_credit),
     .n_nn_wr_valid       (eng0_nn_wr_valid),
@@ -642,7 +663,7 @@ module ring_top
     .s_tx_flit           (eng15_tx_flit),
     .s_tx_valid          (eng15_tx_valid),
     .s_tx_credit         (eng15_tx_credit),
-    .s_rx_flit           (eng15_rx_flit),
+    .s_rx_flit           (tile_rx_flit[15]),
     .s_rx_valid          (eng15_rx_valid),
     .s_rx_credit         (eng15_rx_credit),
     .s_nn_wr_valid       (eng15_nn_wr_valid),
@@ -723,7 +744,7 @@ module ring_top
     .n_tx_flit           (eng1_tx_flit),
     .n_tx_valid          (eng1_tx_valid),
     .n_tx_credit         (eng1_tx_credit),
-    .n_rx_flit           (eng1_rx_flit),
+    .n_rx_flit           (tile_rx_flit[1]),
     .n_rx_valid          (eng1_rx_valid),
     .n_rx_credit         (eng1_rx_credit),
     .n_nn_wr_valid       (eng1_nn_wr_valid),
@@ -750,7 +771,7 @@ module ring_top
     .s_tx_flit           (eng14_tx_flit),
     .s_tx_valid          (eng14_tx_valid),
     .s_tx_credit         (eng14_tx_credit),
-    .s_rx_flit           (eng14_rx_flit),
+    .s_rx_flit           (tile_rx_flit[14]),
     .s_rx_valid          (eng14_rx_valid),
     .s_rx_credit         (eng14_rx_credit),
     .s_nn_wr_valid       (eng14_nn_wr_valid),
@@ -831,7 +852,7 @@ module ring_top
     .n_tx_flit           (eng2_tx_flit),
     .n_tx_valid          (eng2_tx_valid),
     .n_tx_credit         (eng2_tx_credit),
-    .n_rx_flit           (eng2_rx_flit),
+    .n_rx_flit           (tile_rx_flit[2]),
     .n_rx_valid          (eng2_rx_valid),
     .n_rx_credit         (eng2_rx_credit),
     .n_nn_wr_valid       (eng2_nn_wr_valid),
@@ -858,7 +879,7 @@ module ring_top
     .s_tx_flit           (eng13_tx_flit),
     .s_tx_valid          (eng13_tx_valid),
     .s_tx_credit         (eng13_tx_credit),
-    .s_rx_flit           (eng13_rx_flit),
+    .s_rx_flit           (tile_rx_flit[13]),
     .s_rx_valid          (eng13_rx_valid),
     .s_rx_credit         (eng13_rx_credit),
     .s_nn_wr_valid       (eng13_nn_wr_valid),
@@ -939,7 +960,7 @@ module ring_top
     .n_tx_flit           (eng3_tx_flit),
     .n_tx_valid          (eng3_tx_valid),
     .n_tx_credit         (eng3_tx_credit),
-    .n_rx_flit           (eng3_rx_flit),
+    .n_rx_flit           (tile_rx_flit[3]),
     .n_rx_valid          (eng3_rx_valid),
     .n_rx_credit         (eng3_rx_credit),
     .n_nn_wr_valid       (eng3_nn_wr_valid),
@@ -966,7 +987,7 @@ module ring_top
     .s_tx_flit           (eng12_tx_flit),
     .s_tx_valid          (eng12_tx_valid),
     .s_tx_credit         (eng12_tx_credit),
-    .s_rx_flit           (eng12_rx_flit),
+    .s_rx_flit           (tile_rx_flit[12]),
     .s_rx_valid          (eng12_rx_valid),
     .s_rx_credit         (eng12_rx_credit),
     .s_nn_wr_valid       (eng12_nn_wr_valid),
@@ -1047,7 +1068,7 @@ module ring_top
     .n_tx_flit           (eng4_tx_flit),
     .n_tx_valid          (eng4_tx_valid),
     .n_tx_credit         (eng4_tx_credit),
-    .n_rx_flit           (eng4_rx_flit),
+    .n_rx_flit           (tile_rx_flit[4]),
     .n_rx_valid          (eng4_rx_valid),
     .n_rx_credit         (eng4_rx_credit),
     .n_nn_wr_valid       (eng4_nn_wr_valid),
@@ -1074,7 +1095,7 @@ module ring_top
     .s_tx_flit           (eng11_tx_flit),
     .s_tx_valid          (eng11_tx_valid),
     .s_tx_credit         (eng11_tx_credit),
-    .s_rx_flit           (eng11_rx_flit),
+    .s_rx_flit           (tile_rx_flit[11]),
     .s_rx_valid          (eng11_rx_valid),
     .s_rx_credit         (eng11_rx_credit),
     .s_nn_wr_valid       (eng11_nn_wr_valid),
@@ -1155,7 +1176,7 @@ module ring_top
     .n_tx_flit           (eng5_tx_flit),
     .n_tx_valid          (eng5_tx_valid),
     .n_tx_credit         (eng5_tx_credit),
-    .n_rx_flit           (eng5_rx_flit),
+    .n_rx_flit           (tile_rx_flit[5]),
     .n_rx_valid          (eng5_rx_valid),
     .n_rx_credit         (eng5_rx_credit),
     .n_nn_wr_valid       (eng5_nn_wr_valid),
@@ -1182,7 +1203,7 @@ module ring_top
     .s_tx_flit           (eng10_tx_flit),
     .s_tx_valid          (eng10_tx_valid),
     .s_tx_credit         (eng10_tx_credit),
-    .s_rx_flit           (eng10_rx_flit),
+    .s_rx_flit           (tile_rx_flit[10]),
     .s_rx_valid          (eng10_rx_valid),
     .s_rx_credit         (eng10_rx_credit),
     .s_nn_wr_valid       (eng10_nn_wr_valid),
@@ -1263,7 +1284,7 @@ module ring_top
     .n_tx_flit           (eng6_tx_flit),
     .n_tx_valid          (eng6_tx_valid),
     .n_tx_credit         (eng6_tx_credit),
-    .n_rx_flit           (eng6_rx_flit),
+    .n_rx_flit           (tile_rx_flit[6]),
     .n_rx_valid          (eng6_rx_valid),
     .n_rx_credit         (eng6_rx_credit),
     .n_nn_wr_valid       (eng6_nn_wr_valid),
@@ -1290,7 +1311,7 @@ module ring_top
     .s_tx_flit           (eng9_tx_flit),
     .s_tx_valid          (eng9_tx_valid),
     .s_tx_credit         (eng9_tx_credit),
-    .s_rx_flit           (eng9_rx_flit),
+    .s_rx_flit           (tile_rx_flit[9]),
     .s_rx_valid          (eng9_rx_valid),
     .s_rx_credit         (eng9_rx_credit),
     .s_nn_wr_valid       (eng9_nn_wr_valid),
@@ -1371,7 +1392,7 @@ module ring_top
     .n_tx_flit           (eng7_tx_flit),
     .n_tx_valid          (eng7_tx_valid),
     .n_tx_credit         (eng7_tx_credit),
-    .n_rx_flit           (eng7_rx_flit),
+    .n_rx_flit           (tile_rx_flit[7]),
     .n_rx_valid          (eng7_rx_valid),
     .n_rx_credit         (eng7_rx_credit),
     .n_nn_wr_valid       (eng7_nn_wr_valid),
@@ -1398,7 +1419,7 @@ module ring_top
     .s_tx_flit           (eng8_tx_flit),
     .s_tx_valid          (eng8_tx_valid),
     .s_tx_credit         (eng8_tx_credit),
-    .s_rx_flit           (eng8_rx_flit),
+    .s_rx_flit           (tile_rx_flit[8]),
     .s_rx_valid          (eng8_rx_valid),
     .s_rx_credit         (eng8_rx_credit),
     .s_nn_wr_valid       (eng8_nn_wr_valid),

@@ -146,7 +146,7 @@ def check_tile(layout, sizes, faults, figures):
 
 
 def check_top(layout, sizes, faults, figures):
-    tiles = sorted((c for c in layout.components if c[0].startswith("u_tile_")), key=lambda c: c[3])
+    tiles = sorted((c for c in layout.components if c[1] == "ring_tile"), key=lambda c: c[3])
     if len(tiles) != 8:
         faults.append(f"{len(tiles)} tile instances, not 8")
     for left, right in zip(tiles, tiles[1:]):

@@ -1,0 +1,137 @@
+# ============================================================================
+# top.mk                          Stages of the ring top
+# ============================================================================
+
+TOP_DIR     := $(BUILD)/ring_top
+TOP_FLOW    := flow/top
+TOP_SDC     := constraints/ring_top.sdc
+TOP_THREADS := 4
+TOP_RTL     := rtl/ring_pkg.sv $(filter-out rtl/ring_pkg.sv,$(wildcard rtl/*.sv))
+SRAM_LIBS   := $(KIT_LIB_DIR)/fakeram_256x128.lib $(KIT_LIB_DIR)/fakeram7_256x32.lib
+SRAM_LEFS   := $(KIT_DIR)/lef/fakeram_256x128.lef $(KIT_DIR)/lef/fakeram7_256x32.lef
+
+# Tile views, written by the tile flow's abstract stage
+TILE_LEF    := $(TILE_DIR)/ring_tile.lef
+TILE_LIB    := $(TILE_DIR)/ring_tile.lib
+
+TOP_VARS = TOP_BUILD=$(TOP_DIR) TOP_FLOW=$(TOP_FLOW) TOP_SDC=$(TOP_SDC) \
+           TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB) SRAM_LEFS='$(SRAM_LEFS)' SRAM_LIBS='$(SRAM_LIBS)'
+
+# The top's own stages run on TOP_THREADS. The setting is private, so the
+# tile stages that they wait for keep THREADS and their stamps.
+$(TOP_DIR)/%: private THREADS = $(TOP_THREADS)
+
+.PHONY: top top-synth top-floorplan top-pdn top-place top-west-route top-clock-plan top-sdc
+
+top: top-place top-west-route
+top-synth: $(TOP_DIR)/synth.v
+top-floorplan: $(TOP_DIR)/2_floorplan.odb
+top-pdn: $(TOP_DIR)/2_pdn.odb
+top-place: $(TOP_DIR)/3_place.odb $(TOP_DIR)/reports/3_place_timing.rpt
+top-west-route: $(TOP_DIR)/reports/3_west_sram_pins.rpt
+top-clock-plan: $(TOP_DIR)/reports/4_clock_tiles.rpt
+top-sdc: $(foreach mode,func me_off shift,$(TOP_DIR)/logs/sdc_$(mode).log)
+
+.PRECIOUS: $(TOP_DIR)/sdc_%.md5
+
+# The Liberty view is written with the abstract
+$(TILE_LIB): $(TILE_LEF) ;
+
+# ----------------------------------------------------------------------------
+# Synthesis, tiles and SRAMs as macros
+# ----------------------------------------------------------------------------
+
+# The tile's Liberty cell takes the place of its RTL, so the tile stays an
+# instance and is not built into the top.
+$(TOP_DIR)/synth.md5: FORCE | $(TILE_LEF)
+	$(call stamp,$@,$(TOP_RTL) $(TOP_SDC) $(TILE_LIB) $(SRAM_LIBS) tools/synth.tcl tools/tools.mk, \
+	  ring_top $(KIT_DONT_USE) $(TOP_THREADS))
+
+$(TOP_DIR)/synth.v: $(TOP_DIR)/synth.md5
+	@mkdir -p $(TOP_DIR)/reports $(TOP_DIR)/logs
+	SIGNOFF_MODE=func SYNTH_TOP=ring_top SYNTH_FILES='$(TOP_RTL)' \
+	SYNTH_SDC=$(TOP_SDC) SYNTH_PARAMS= SYNTH_KEEP= \
+	SYNTH_OUT=$(TOP_DIR) SYNTH_LIBS='$(KIT_SLOW_LIBS) $(SRAM_LIBS) $(TILE_LIB)' \
+	SYNTH_LEFS='$(KIT_TECH_LEF) $(KIT_CELL_LEFS)' SYNTH_DONT_USE='$(KIT_DONT_USE)' \
+	SYNTH_THREADS=$(TOP_THREADS) \
+	  $(SYNTHESIS) tools/synth.tcl > $(TOP_DIR)/logs/1_synth.log 2>&1 \
+	  || { tail -30 $(TOP_DIR)/logs/1_synth.log; exit 1; }
+	@grep -h 'FLOW-040' $(TOP_DIR)/logs/1_synth.log || true
+
+# ----------------------------------------------------------------------------
+# Floorplan: sizes, SRAM places, pins, clock plan, bumps, then the die
+# ----------------------------------------------------------------------------
+
+$(TOP_DIR)/2_floorplan.md5: FORCE | $(TOP_DIR)/synth.v
+	$(call stamp,$@,$(TOP_DIR)/synth.v $(TILE_LEF) $(TILE_LIB) \
+	  $(TOP_FLOW)/floorplan.py $(TOP_FLOW)/ports.py $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/read.tcl \
+	  rtl/ring_top.sv rtl/ring_pkg.sv, $(THREADS))
+
+$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/2_floorplan.md5
+	$(PYTHON) $(TOP_FLOW)/floorplan.py --tile-lef $(TILE_LEF) --stat $(TOP_DIR)/reports/synth_cells.txt \
+	  --rtl rtl --out $(TOP_DIR)
+	$(call pnr,$(TOP_FLOW)/floorplan.tcl,$(TOP_DIR)/logs/2_1_floorplan.log,$(TOP_VARS) SIGNOFF_MODE=func)
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+$(TOP_DIR)/2_pdn.md5: FORCE | $(TOP_DIR)/2_floorplan.odb
+	$(call stamp,$@,$(TOP_DIR)/2_floorplan.md5 $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/read.tcl, $(THREADS))
+
+$(TOP_DIR)/2_pdn.odb: $(TOP_DIR)/2_pdn.md5
+	$(call pnr,$(TOP_FLOW)/pdn.tcl,$(TOP_DIR)/logs/2_2_pdn.log,$(TOP_VARS) SIGNOFF_MODE=func)
+	@grep -h '^tile supply pins' $(TOP_DIR)/logs/2_2_pdn.log
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+$(TOP_DIR)/3_place.md5: FORCE | $(TOP_DIR)/2_pdn.odb
+	$(call stamp,$@,$(TOP_DIR)/2_pdn.md5 $(TOP_FLOW)/place.tcl $(TOP_FLOW)/read.tcl $(TOP_SDC), $(THREADS))
+
+$(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_place.md5
+	$(call pnr,$(TOP_FLOW)/place.tcl,$(TOP_DIR)/logs/3_place.log,$(TOP_VARS) SIGNOFF_MODE=func)
+
+# ----------------------------------------------------------------------------
+# Placed timing at the slow corner
+# ----------------------------------------------------------------------------
+
+$(TOP_DIR)/3_report.md5: FORCE | $(TOP_DIR)/3_place.odb
+	$(call stamp,$@,$(TOP_DIR)/3_place.md5 $(TOP_FLOW)/report.tcl $(TOP_FLOW)/read.tcl, $(THREADS))
+
+$(TOP_DIR)/reports/3_place_timing.rpt: $(TOP_DIR)/3_report.md5
+	$(call pnr,$(TOP_FLOW)/report.tcl,$(TOP_DIR)/logs/3_report.log,$(TOP_VARS) SIGNOFF_MODE=func)
+	@grep -E '^(wns|tns|utilization|groute_overflow)' $@ || true
+
+# ----------------------------------------------------------------------------
+# Early global route of the west region alone
+# ----------------------------------------------------------------------------
+
+$(TOP_DIR)/3_west_route.md5: FORCE | $(TOP_DIR)/3_place.odb
+	$(call stamp,$@,$(TOP_DIR)/3_place.md5 $(TOP_FLOW)/west_route.tcl $(TOP_FLOW)/read.tcl, $(THREADS))
+
+$(TOP_DIR)/reports/3_west_sram_pins.rpt: $(TOP_DIR)/3_west_route.md5
+	$(call pnr,$(TOP_FLOW)/west_route.tcl,$(TOP_DIR)/logs/3_west_route.log,$(TOP_VARS) SIGNOFF_MODE=func)
+	@grep -h '^SRAM signal pins' $@
+
+# ----------------------------------------------------------------------------
+# Clock trunk and balanced tree to the tiles, tried on the placed design
+# ----------------------------------------------------------------------------
+
+$(TOP_DIR)/4_clock_plan.md5: FORCE | $(TOP_DIR)/3_place.odb
+	$(call stamp,$@,$(TOP_DIR)/3_place.md5 $(TOP_FLOW)/clock_tree.tcl $(TOP_FLOW)/read.tcl, $(THREADS))
+
+$(TOP_DIR)/reports/4_clock_tiles.rpt: $(TOP_DIR)/4_clock_plan.md5
+	$(call pnr,$(TOP_FLOW)/clock_tree.tcl,$(TOP_DIR)/logs/4_clock_plan.log,$(TOP_VARS) SIGNOFF_MODE=func)
+
+# ----------------------------------------------------------------------------
+# Constraints in every mode
+# ----------------------------------------------------------------------------
+
+$(TOP_DIR)/sdc_%.md5: FORCE | $(TOP_DIR)/synth.v
+	$(call stamp,$@,$(TOP_DIR)/synth.v $(TOP_FLOW)/sdc_check.tcl $(TOP_FLOW)/read.tcl $(TOP_SDC), $* $(THREADS))
+
+$(TOP_DIR)/logs/sdc_%.log: $(TOP_DIR)/sdc_%.md5
+	$(call pnr,$(TOP_FLOW)/sdc_check.tcl,$@,$(TOP_VARS) SIGNOFF_MODE=$*)
+	@grep '^sdc check' $@

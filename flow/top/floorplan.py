@@ -1,0 +1,472 @@
+#!/usr/bin/env python3
+# ============================================================================
+# floorplan.py                    Top floorplan, pins, clock plan and bumps
+# ============================================================================
+
+import argparse
+import json
+import math
+import re
+from pathlib import Path
+
+from ports import module_ports, bits
+
+# Kit grid
+SITE_W, ROW_H = 0.054, 0.270
+GRID = 0.432                     # common multiple of the site and M5 pitch
+TRACK = {"M4": (0.048, 0.012), "M5": (0.048, 0.012), "M6": (0.064, 0.016)}
+
+# SRAM macros, upright, pins on the west edge in R0
+MACROS = {"fakeram_256x128": (16.72, 84.0), "fakeram7_256x32": (8.36, 42.0)}
+
+# Floorplan settings, in um
+CHANNEL_MIN      = 7.9           # between tiles, at most 10
+CHANNEL_MAX      = 10.0
+ME_ROWS          = 8             # VDD_ME rows on the outer side of each strip
+MACRO_MARGIN_S   = 14 * ROW_H    # rows under the SRAMs, for routes round them
+MACRO_MARGIN_N   = 16 * ROW_H    # rows over the SRAMs, for routes and the clock trunk
+SOUTH_AO_ROWS    = 24
+WEST_EDGE        = 10.8          # port buffers before the first SRAM
+SRAM_CHANNEL     = 15.12         # logic channel between facing pin edges
+EAST_REGION      = 10.8
+WEST_DENSITY     = 0.50          # own logic over free rows, west region
+REPAIR_GROWTH    = 1.30          # buffers and tree added by the layout
+
+# Top straps on M8
+M8_WIDTH         = 1.2
+M8_SPACE         = 0.6           # long wide wires
+M8_STEP          = 5.4
+
+# Bumps
+BUMP_PITCH       = 40.0
+BUMP_PAD         = 16.0
+TILE_POWER_MW    = 35.0
+TILE_ME_SHARE    = 0.45
+TOP_POWER_MW     = 40.0
+
+
+def snap(value, step=GRID):
+    """Round up to a whole number of steps."""
+    return round(math.ceil(value / step - 1e-9) * step, 4)
+
+
+def read_tile_lef(path):
+    """Size, signal pin centres and supply shapes of the tile abstract."""
+    text = Path(path).read_text()
+    size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text)
+    pins = {}
+    supplies = {}
+    for block in re.finditer(r"^\s*PIN (\S+)\s*\n(.*?)^\s*END \1\s*$", text, re.S | re.M):
+        name, body = block.groups()
+        shapes = []
+        layer = None
+        for line in body.splitlines():
+            words = line.replace(";", " ").split()
+            if words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif words[:1] == ["RECT"] and layer:
+                shapes.append((layer, tuple(float(v) for v in words[1:5])))
+        if not shapes:
+            continue
+        if re.search(r"USE (POWER|GROUND)", body):
+            supplies[name] = shapes
+            continue
+        layer, (x0, y0, x1, y1) = shapes[0]
+        pins[name] = (layer, (x0 + x1) / 2, (y0 + y1) / 2)
+    return float(size.group(1)), float(size.group(2)), pins, supplies
+
+
+def own_logic_area(stat):
+    area = 0.0
+    for line in Path(stat).read_text().splitlines():
+        match = re.match(r"\s+(\d+)\s+([\d.]+)\s+(\S+)$", line)
+        if match and match.group(3) != "cells" and not match.group(3).startswith(("ring_tile", "fakeram")):
+            area += float(match.group(2))
+    if area <= 0:
+        raise SystemExit(f"no cell area found in {stat}")
+    return area
+
+
+def on_track(value, layer):
+    pitch, offset = TRACK[layer]
+    return round(offset + round((value - offset) / pitch) * pitch, 4)
+
+
+def plan(tile_lef, stat):
+    tile_w, tile_h, tile_pins, tile_supplies = read_tile_lef(tile_lef)
+    logic = own_logic_area(stat)
+
+    # Tile pitch on the common grid, channel within its limits
+    pitch = snap(tile_w + CHANNEL_MIN)
+    channel = round(pitch - tile_w, 4)
+    if not CHANNEL_MIN <= channel <= CHANNEL_MAX:
+        raise SystemExit(f"channel {channel} um outside {CHANNEL_MIN} to {CHANNEL_MAX}")
+
+    # Height: the SRAM column with its margins sets it, the strips take the rest
+    sram_h = MACROS["fakeram_256x128"][1]
+    height = snap(MACRO_MARGIN_S + sram_h + MACRO_MARGIN_N, ROW_H)
+    south = snap((ME_ROWS + SOUTH_AO_ROWS) * ROW_H, ROW_H)
+    tile_y = south
+    north = round(height - tile_y - tile_h, 4)
+    if north < (ME_ROWS + 8) * ROW_H:
+        raise SystemExit(f"north strip {north} um too thin for the clock tree")
+    if abs(tile_y / ROW_H - round(tile_y / ROW_H)) > 1e-6 or round(tile_y / ROW_H) % 2:
+        raise SystemExit("tile must start on an even row")
+
+    # West region: SRAM columns in three facing pairs, then open logic rows
+    pay_w, pay_h = MACROS["fakeram_256x128"]
+    hdr_w, hdr_h = MACROS["fakeram7_256x32"]
+    macro_y = round(MACRO_MARGIN_S, 4)
+    x = WEST_EDGE
+    placements = []
+    channels = []
+    for west, east in (("pay_0", "pay_1"), ("pay_2", "pay_3"), ("hdr", "hdr")):
+        width = pay_w if west.startswith("pay") else hdr_w
+        west_x = round(x, 4)
+        east_x = round(x + width + SRAM_CHANNEL, 4)
+        channels.append((round(west_x + width, 4), east_x))
+        if west == "hdr":
+            placements += [("hdr_0", "fakeram7_256x32", west_x, macro_y, "MY"),
+                           ("hdr_1", "fakeram7_256x32", west_x, round(macro_y + hdr_h, 4), "MY"),
+                           ("hdr_2", "fakeram7_256x32", east_x, macro_y, "R0"),
+                           ("hdr_3", "fakeram7_256x32", east_x, round(macro_y + hdr_h, 4), "R0")]
+        else:
+            placements += [(west, "fakeram_256x128", west_x, macro_y, "MY"),
+                           (east, "fakeram_256x128", east_x, macro_y, "R0")]
+        x = east_x + width
+    sram_end = x
+
+    rows_free_sram = (sram_end - WEST_EDGE) * height - sum(MACROS[m][0] * MACROS[m][1] for _, m, *_ in placements)
+    rows_needed = logic * REPAIR_GROWTH / WEST_DENSITY
+    open_width = max(20.0, (rows_needed - rows_free_sram - WEST_EDGE * height) / height)
+    west_w = snap(sram_end + open_width + channel / 2)
+    width = round(west_w + 8 * tile_w + 7 * channel + EAST_REGION, 4)
+    width = snap(width)
+    tiles = [(f"u_tile_{k}", round(west_w + k * pitch, 4), tile_y) for k in range(8)]
+
+    instance = {
+        "pay": "u_spill_agent.u_sram_pay_{}.u_macro",
+        "hdr": "u_spill_agent.u_sram_hdr_{}.u_macro",
+    }
+    macros = [(instance[name[:3]].format(name[-1]), master, mx, my, orient)
+              for name, master, mx, my, orient in placements]
+
+    regions = {
+        "west": (0.0, 0.0, west_w, height),
+        "east": (round(tiles[7][1] + tile_w, 4), 0.0, width, height),
+        "me_north": (0.0, round(height - ME_ROWS * ROW_H, 4), width, height),
+        "me_south": (0.0, 0.0, width, round(ME_ROWS * ROW_H, 4)),
+        "clock_strip": (west_w, round(tile_y + tile_h, 4), round(tiles[7][1] + tile_w, 4),
+                        round(height - ME_ROWS * ROW_H, 4)),
+        "south_spare": (west_w, round(ME_ROWS * ROW_H, 4), round(tiles[7][1] + tile_w, 4), tile_y),
+        "tile_channels": [(round(tiles[k][1] + tile_w, 4), tile_y, tiles[k + 1][1], round(tile_y + tile_h, 4))
+                          for k in range(7)],
+    }
+
+    return {
+        "tile": {"width": tile_w, "height": tile_h, "pitch": pitch, "channel": channel, "y": tile_y},
+        "die": {"width": width, "height": height},
+        "strips": {"north": north, "south": south, "me_rows": ME_ROWS},
+        "west": {"width": west_w, "sram_channels": channels, "open_from": sram_end,
+                 "logic_area": round(logic, 1), "row_area_needed": round(rows_needed, 1)},
+        "tiles": tiles,
+        "macros": macros,
+        "regions": regions,
+        "tile_pins": tile_pins,
+        "tile_supplies": tile_supplies,
+    }
+
+
+def pins(fp, rtl):
+    """(port bit, layer, x, y) of every top port."""
+    width, height = fp["die"]["width"], fp["die"]["height"]
+    tiles = {name: (x, y) for name, x, y in fp["tiles"]}
+    tile_pins = fp["tile_pins"]
+    placed = []
+    used = set()
+
+    def tile_pin(tile, name):
+        if name not in tile_pins:
+            raise SystemExit(f"tile abstract has no pin {name}")
+        layer, px, py = tile_pins[name]
+        tx, ty = tiles[tile]
+        return layer, tx + px, ty + py
+
+    west_m4 = []
+    east_m4 = []
+    for bit, _ in bits(module_ports(rtl, "ring_top")):
+        base = bit.split("[")[0]
+        index = bit[len(base):]
+        engine = re.match(r"eng(\d+)_(.*)", base)
+        if engine:
+            k = int(engine.group(1))
+            tile = f"u_tile_{k if k < 8 else 15 - k}"
+            side = "n_" if k < 8 else "s_"
+            _, x, _ = tile_pin(tile, side + engine.group(2) + index)
+            placed.append((bit, "M5", on_track(x, "M5"), height if k < 8 else 0.0))
+        elif base.startswith("tbus_in_"):
+            _, _, y = tile_pin("u_tile_0", "w_tbus_" + base[8:] + "_in" + index)
+            placed.append((bit, "M6", 0.0, on_track(y, "M6")))
+        elif base.startswith("tbus_out_"):
+            _, _, y = tile_pin("u_tile_7", "e_tbus_" + base[9:] + "_out" + index)
+            placed.append((bit, "M6", width, on_track(y, "M6")))
+        elif base == "scan_out":
+            east_m4.append(bit)
+        else:
+            west_m4.append(bit)
+
+    # Clock at the height of the trunk, the rest spread over the west edge
+    trunk_y = fp["clock"]["trunk_y"]
+    west_m4.remove("clk")
+    placed.append(("clk", "M4", 0.0, on_track(trunk_y, "M4")))
+    step = 4 * TRACK["M4"][0]
+    for side, names, x in (("west", west_m4, 0.0), ("east", east_m4, width)):
+        first = height / 2 - step * len(names) / 2
+        for i, name in enumerate(names):
+            placed.append((name, "M4", x, on_track(first + i * step, "M4")))
+
+    for name, layer, x, y in placed:
+        key = (layer, round(x, 3), round(y, 3))
+        if key in used:
+            raise SystemExit(f"pin {name} lands on a used spot {key}")
+        used.add(key)
+    return placed
+
+
+def clock_plan(fp):
+    """Trunk from the west edge to the middle of the row, then a balanced
+    binary tree along the north strip with one leaf per tile."""
+    tile = fp["tile"]
+    first_leaf = fp["tiles"][0][1] - tile["channel"] / 2
+    leaves = [round(first_leaf + k * tile["pitch"], 4) for k in range(8)]
+    root = round((leaves[0] + leaves[7]) / 2, 4)
+    trunk_y = round(tile["y"] + tile["height"] + 4 * ROW_H, 4)
+    levels = []
+    nodes = [root]
+    for step in (2, 1, 0.5):
+        nodes = [round(n + s * step * tile["pitch"], 4) for n in nodes for s in (-1, 1)]
+        levels.append(nodes)
+    if [round(v, 3) for v in levels[-1]] != [round(v, 3) for v in leaves]:
+        raise SystemExit("clock tree leaves miss the channels")
+    clk_pin_y = fp["tile_pins"]["clk"][2] + tile["y"]
+    branch = 3.5 * tile["pitch"]
+    drop = trunk_y - clk_pin_y
+    return {"trunk_y": trunk_y, "root_x": root, "levels": levels, "leaves": leaves,
+            "trunk_length": root, "branch_length": branch, "drop_length": round(drop, 3),
+            "leaf_path": round(root + branch + drop + tile["channel"] / 2, 3)}
+
+
+def bump_map(fp):
+    """Bumps on a 40 um grid. Half are VSS in a checkerboard; the others go to
+    VDD or VDD_ME by the current under them."""
+    width, height = fp["die"]["width"], fp["die"]["height"]
+    columns = int((width - BUMP_PITCH / 2) // BUMP_PITCH) + 1
+    x0 = (width - (columns - 1) * BUMP_PITCH) / 2
+    rows = max(1, int(height // BUMP_PITCH))
+    y0 = (height - (rows - 1) * BUMP_PITCH) / 2
+    west_w = fp["west"]["width"]
+    row_x0 = fp["tiles"][0][1]
+    row_x1 = fp["tiles"][7][1] + fp["tile"]["width"]
+
+    def current(x):
+        """mW of each rail in the 40 um column around x."""
+        lo, hi = x - BUMP_PITCH / 2, x + BUMP_PITCH / 2
+        west = max(0.0, min(hi, west_w) - max(lo, 0.0)) / west_w * TOP_POWER_MW
+        row = max(0.0, min(hi, row_x1) - max(lo, row_x0)) / (row_x1 - row_x0) * 8 * TILE_POWER_MW
+        return {"VDD": west + row * (1 - TILE_ME_SHARE), "VDD_ME": row * TILE_ME_SHARE}
+
+    bumps = []
+    owed = {"VDD": 0.0, "VDD_ME": 0.0}
+    for i in range(columns):
+        x = round(x0 + i * BUMP_PITCH, 3)
+        load = current(x)
+        for j in range(rows):
+            y = round(y0 + j * BUMP_PITCH, 3)
+            if (i + j) % 2 == 0:
+                bumps.append({"net": "VSS", "x": x, "y": y})
+                continue
+            for net in owed:
+                owed[net] += load[net] / (rows / 2)
+            net = max(owed, key=owed.get)
+            owed[net] -= sum(load.values()) / (rows / 2)
+            bumps.append({"net": net, "x": x, "y": y})
+    counts = {net: sum(b["net"] == net for b in bumps) for net in ("VSS", "VDD", "VDD_ME")}
+    if counts["VDD_ME"] == 0 or counts["VDD"] == 0:
+        raise SystemExit(f"bump map leaves a rail unfed: {counts}")
+    return {"pitch": BUMP_PITCH, "pad": BUMP_PAD, "layer": "M9", "bumps": bumps, "counts": counts}
+
+
+def write_tcl(fp, placed, path):
+    die = fp["die"]
+    lines = ["# Generated by floorplan.py", "",
+             f"set die_width   {die['width']}", f"set die_height  {die['height']}",
+             f"set tile_pitch  {fp['tile']['pitch']}", f"set channel     {fp['tile']['channel']}",
+             f"set west_width  {fp['west']['width']}", f"set trunk_y     {fp['clock']['trunk_y']}",
+             f"set clock_root  {fp['clock']['root_x']}",
+             "set clock_levels {" + " ".join("{" + " ".join(str(x) for x in level) + "}"
+                                           for level in fp["clock"]["levels"]) + "}", ""]
+    lines.append("set macro_places {")
+    for name, master, x, y, orient in [(n, "ring_tile", x, y, "R0") for n, x, y in fp["tiles"]] + fp["macros"]:
+        lines.append(f"  {{{name} {x} {y} {orient}}}")
+    lines.append("}")
+    lines.append("array set regions {")
+    for name, box in fp["regions"].items():
+        if name == "tile_channels":
+            box = " ".join("{" + " ".join(str(v) for v in channel) + "}" for channel in box)
+            lines.append(f"  {name} {{{box}}}")
+        else:
+            lines.append(f"  {name} {{{' '.join(str(v) for v in box)}}}")
+    lines.append("}")
+    lines.append("set sram_channels {")
+    for low, high in fp["west"]["sram_channels"]:
+        lines.append(f"  {{{low} {high}}}")
+    lines.append("}")
+    grid = fp["grid"]
+    lines.append(f"set m8_width    {grid['m8_width']}")
+    lines.append("set m8_straps {" + " ".join(f"{{{net} {y}}}" for net, y in grid["m8_straps"]) + "}")
+    lines.append(f"set m9_grid     {{width {grid['m9_width']} spacing {grid['m9_spacing']} "
+                 f"pitch {grid['m9_pitch']} offset {grid['m9_offset']} nets {{{' '.join(grid['m9_nets'])}}}}}")
+    lines.append("set pin_places {")
+    for name, layer, x, y in placed:
+        lines.append(f"  {{{name} {layer} {x} {y}}}")
+    lines.append("}")
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
+def write_sources(bumps, straps, path):
+    """Feed points for sign-off: every strap of the bump's net under its pad."""
+    half = bumps["pad"] / 2
+    sources = {}
+    for bump in bumps["bumps"]:
+        under = [x for net, x in straps if net == bump["net"] and abs(x - bump["x"]) <= half]
+        if not under:
+            raise SystemExit(f"no {bump['net']} strap under the bump at {bump['x']}, {bump['y']}")
+        for x in under:
+            sources.setdefault(bump["net"], []).append([bumps["layer"], round(x, 3), bump["y"]])
+    lines = ["# Generated by floorplan.py: bump feed points", "[power.sources]"]
+    for net, points in sources.items():
+        lines.append(f"{net} = [")
+        lines += [f'  ["{layer}", {x}, {y}],' for layer, x, y in points]
+        lines.append("]")
+    Path(path).write_text("\n".join(lines) + "\n")
+    return sources
+
+
+def m9_straps(fp, grid):
+    """Centre x of every M9 strap, as the power grid draws them: the offset
+    and each step count to the centre line."""
+    straps = []
+    x = grid["m9_offset"]
+    step = grid["m9_width"] + grid["m9_spacing"]
+    while x < fp["die"]["width"]:
+        for k, net in enumerate(grid["m9_nets"]):
+            centre = x + k * step
+            if centre + grid["m9_width"] / 2 <= fp["die"]["width"]:
+                straps.append((net, round(centre, 4)))
+        x += grid["m9_pitch"]
+    return straps
+
+
+def strap_rows(supplies, layer="M6"):
+    """(centre y, net) of each strap row of the tile on a layer. A row that
+    several nets share in pieces goes to the net that covers most of it."""
+    rows = {}
+    for net, shapes in supplies.items():
+        for shape_layer, (x0, y0, x1, y1) in shapes:
+            if shape_layer == layer:
+                cover = rows.setdefault((round(y0, 4), round(y1, 4)), {})
+                cover[net] = cover.get(net, 0.0) + x1 - x0
+    return sorted((round((low + high) / 2, 4), max(cover, key=cover.get))
+                  for (low, high), cover in rows.items())
+
+
+def m8_straps(fp):
+    """(net, centre y) of the M8 straps. Over the tile row each strap is
+    centred on a tile M6 strap row of its own net; over the strips they
+    alternate VDD and VSS."""
+    tile_y = fp["tile"]["y"]
+    tile_top = tile_y + fp["tile"]["height"]
+    height = fp["die"]["height"]
+    pitch_min = M8_WIDTH + M8_SPACE
+
+    # Tile rows closer than one strap pitch share a strap
+    rows = strap_rows(fp["tile_supplies"])
+    nets = sorted(fp["tile_supplies"])
+    clusters = []
+    for y, net in rows:
+        if clusters and y - clusters[-1][-1][0] < pitch_min:
+            clusters[-1].append((y, net))
+        else:
+            clusters.append([(y, net)])
+
+    # Each cluster feeds the net with the fewest straps so far, and not the
+    # net of the strap before it where that ties.
+    used = dict.fromkeys(nets, 0)
+    previous = None
+    straps = []
+    for cluster in clusters:
+        choices = {net: y for y, net in cluster}
+        net = min(choices, key=lambda n: (used[n], n == previous, nets.index(n)))
+        used[net] += 1
+        previous = net
+        straps.append((net, round(tile_y + choices[net], 4)))
+    unfed = [net for net in nets if used[net] == 0]
+    if unfed:
+        raise SystemExit(f"no M8 strap over a tile M6 strap of {', '.join(unfed)}")
+
+    ao_low = ME_ROWS * ROW_H
+    ao_high = height - ME_ROWS * ROW_H
+    for low, high in ((ao_low, tile_y), (tile_top, ao_high)):
+        y = low + 2 * M8_WIDTH
+        k = 0
+        while y + M8_WIDTH <= high:
+            straps.append(("VDD" if k % 2 == 0 else "VSS", round(y, 4)))
+            y += M8_STEP
+            k += 1
+    straps.sort(key=lambda strap: strap[1])
+    for (_, a), (_, b) in zip(straps, straps[1:]):
+        if b - a < pitch_min:
+            raise SystemExit(f"M8 straps at {a} and {b} um are too close")
+    return straps
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--tile-lef", required=True)
+    parser.add_argument("--stat", required=True)
+    parser.add_argument("--rtl", default="rtl")
+    parser.add_argument("--out", default="build/ring_top")
+    args = parser.parse_args()
+
+    fp = plan(args.tile_lef, args.stat)
+    fp["clock"] = clock_plan(fp)
+    placed = pins(fp, args.rtl)
+
+    # Top straps: M9 groups of the three rails, fine enough that every pad
+    # covers a strap of each
+    grid = {"m9_width": 1.6, "m9_spacing": 1.6, "m9_pitch": 12.8, "m9_offset": 1.6,
+            "m9_nets": ["VSS", "VDD", "VSS", "VDD_ME"]}
+    grid["m8_width"] = M8_WIDTH
+    grid["m8_straps"] = m8_straps(fp)
+    fp["grid"] = grid
+    bumps = bump_map(fp)
+
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    write_tcl(fp, placed, out / "floorplan_data.tcl")
+    sources = write_sources(bumps, m9_straps(fp, grid), out / "power_sources.toml")
+    (out / "bumps.json").write_text(json.dumps(bumps, indent=1) + "\n")
+    summary = {k: v for k, v in fp.items() if k not in ("tile_pins", "tile_supplies")}
+    summary["pins"] = len(placed)
+    summary["bump_counts"] = bumps["counts"]
+    summary["source_points"] = {net: len(points) for net, points in sources.items()}
+    (out / "floorplan.json").write_text(json.dumps(summary, indent=1) + "\n")
+
+    die = fp["die"]
+    print(f"die {die['width']} x {die['height']} um, west region {fp['west']['width']} um, "
+          f"channel {fp['tile']['channel']} um, strips N {fp['strips']['north']} S {fp['strips']['south']} um")
+    print(f"own logic {fp['west']['logic_area']} um2, {len(placed)} pins, bumps {bumps['counts']}")
+
+
+if __name__ == "__main__":
+    main()

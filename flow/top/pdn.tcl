@@ -1,0 +1,247 @@
+# ============================================================================
+# pdn.tcl                         Top power grid, M1 to M9
+# ============================================================================
+
+source $::env(TOP_FLOW)/read.tcl
+read_db $build/2_floorplan.odb
+source $build/floorplan_data.tcl
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD    -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS    -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD_ME -inst_pattern {u_tile_.*} -pin_pattern {^VDD_ME$} -power
+global_connect
+puts "taps on VDD_ME: [connect_me_rows]"
+
+# The supply regions stop 50 nm short of the shared VSS rail on their inner
+# edge: a region that ends on the rail leaves it to neither grid.
+set block [ord::get_db_block]
+set unit  [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach {region inner} {me_north y0 me_south y1} {
+  lassign $regions($region) x0 y0 x1 y1
+  set $inner [expr {$inner eq "y0" ? $y0 + 0.05 : $y1 - 0.05}]
+  set supply [odb::dbRegion_create $block ${region}_supply]
+  odb::dbBox_create $supply {*}[lmap v [list $x0 $y0 $x1 $y1] { expr {round($v * $unit)} }]
+}
+
+set_voltage_domain -name CORE     -power VDD    -ground VSS -secondary_power VDD_ME
+set_voltage_domain -name ME_NORTH -power VDD_ME -ground VSS -region me_north_supply
+set_voltage_domain -name ME_SOUTH -power VDD_ME -ground VSS -region me_south_supply
+
+# ----------------------------------------------------------------------------
+# Standard cell grid and top straps
+# ----------------------------------------------------------------------------
+
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 \
+  -nets {VDD VSS}
+
+# Over the tile row each M8 strap is centred on a tile M6 strap of its own
+# net, one strap to each close pair of M6 straps. M9 follows the bump map.
+foreach strap $m8_straps {
+  lassign $strap net y
+  add_pdn_stripe -grid top -layer M8 -width $m8_width -pitch $die_height \
+    -offset $y -number_of_straps 1 -nets $net
+}
+add_pdn_stripe -grid top -layer M9 -width [dict get $m9_grid width] \
+  -spacing [dict get $m9_grid spacing] -pitch [dict get $m9_grid pitch] \
+  -offset [dict get $m9_grid offset] -nets [dict get $m9_grid nets] -extend_to_boundary
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+# Small stacks from M5 to M8: full arrays under the 1.6 um straps would close
+# half the M6 tracks that the through bus needs over the SRAMs.
+add_pdn_connect -grid top -layers {M5 M8} -max_rows 2 -ongrid {M6 M7} -min_width_layers {M6 M7}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------------
+# VDD_ME rows
+# ----------------------------------------------------------------------------
+
+# Rails and M5 straps of their own, joined to the top's M9 by a pair of thin
+# M8 straps in each strip
+define_pdn_grid -name me_rows -voltage_domains {ME_NORTH ME_SOUTH}
+add_pdn_stripe -grid me_rows -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid me_rows -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid me_rows -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 \
+  -nets {VDD_ME VSS}
+add_pdn_stripe -grid me_rows -layer M8 -width 0.6 -spacing 0.5 -pitch 12.8 -offset 0.2 \
+  -nets {VDD_ME VSS}
+add_pdn_connect -grid me_rows -layers {M1 M2}
+add_pdn_connect -grid me_rows -layers {M2 M5}
+add_pdn_connect -grid me_rows -layers {M5 M8} -max_rows 2 -ongrid {M6 M7} -min_width_layers {M6 M7}
+add_pdn_connect -grid me_rows -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------------
+# SRAMs
+# ----------------------------------------------------------------------------
+
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_256x32} \
+  -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid sram -layers {M4 M5}
+
+# ----------------------------------------------------------------------------
+# Tiles
+# ----------------------------------------------------------------------------
+
+# M7 straps over each tile join its M6 straps to the top's M8 straps.
+define_pdn_grid -name tile -voltage_domains CORE -macro -cells {ring_tile} \
+  -orient {R0 R180 MX MY} -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid tile -layer M7 -width 0.544 -spacing 0.544 -pitch 10.88 -offset 1.0 \
+  -nets {VDD VSS VDD_ME VSS}
+add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid tile -layers {M7 M8}
+
+pdngen
+foreach region {me_north_supply me_south_supply} {
+  odb::dbRegion_destroy [$block findRegion $region]
+}
+
+# ----------------------------------------------------------------------------
+# Tile supplies
+# ----------------------------------------------------------------------------
+
+# Each supply pin of each tile must reach M8 through at least one M7 strap
+# of its net that has a via onto the pin's M6 shape and a via up to M8. Over
+# a tile, every M8 strap must be centred on an M6 shape of its own net: the
+# grid generator adds straps of its own where a net would float, and those
+# lie anywhere.
+proc via_layers {box} {
+  set via [$box getBlockVia]
+  if {$via eq "NULL"} { set via [$box getTechVia] }
+  list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]
+}
+
+proc overlaps {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  expr {$ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1}
+}
+
+set pairs 0
+set unfed {}
+set stray {}
+set fewest ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ring_tile"} continue
+  if {[$inst getOrient] ne "R0"} {
+    error "pdn: tile check reads [$inst getName] as R0, found [$inst getOrient]"
+  }
+  lassign [$inst getLocation] ox oy
+  set frame [$inst getBBox]
+  set frame [list [$frame xMin] [$frame yMin] [$frame xMax] [$frame yMax]]
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} continue
+    set net [[$inst findITerm [$mterm getName]] getNet]
+    incr pairs
+    if {$net eq "NULL"} {
+      lappend unfed "[$inst getName]/[$mterm getName] (no net)"
+      continue
+    }
+    set pins {}
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[[$shape getTechLayer] getName] ne "M6"} continue
+        lappend pins [list [expr {$ox + [$shape xMin]}] [expr {$oy + [$shape yMin]}] \
+          [expr {$ox + [$shape xMax]}] [expr {$oy + [$shape yMax]}]]
+      }
+    }
+    set straps {}
+    set down {}
+    set up {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {![overlaps $rect $frame]} continue
+        if {![$box isVia]} {
+          switch [[$box getTechLayer] getName] {
+            M7 { lappend straps $rect }
+            M8 {
+              set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+              set under 0
+              foreach pin $pins {
+                lassign $pin px0 py0 px1 py1
+                if {$centre >= $py0 && $centre <= $py1 && [overlaps $rect $pin]} { set under 1; break }
+              }
+              if {!$under} { lappend stray "[$inst getName] [$net getName] M8 at [expr {$centre / double($unit)}]" }
+            }
+          }
+          continue
+        }
+        switch [via_layers $box] {
+          {M6 M7} {
+            foreach pin $pins {
+              if {[overlaps $rect $pin]} { lappend down $rect; break }
+            }
+          }
+          {M7 M8} { lappend up $rect }
+        }
+      }
+    }
+    set fed 0
+    foreach strap $straps {
+      set below 0
+      set above 0
+      foreach via $down { if {[overlaps $via $strap]} { set below 1; break } }
+      foreach via $up { if {[overlaps $via $strap]} { set above 1; break } }
+      if {$below && $above} { incr fed }
+    }
+    if {$fed == 0} { lappend unfed "[$inst getName]/[$mterm getName]" }
+    if {$fewest eq "" || $fed < $fewest} { set fewest $fed }
+  }
+}
+puts "tile supply pins: $pairs, unfed [llength $unfed], fewest M7 feeds $fewest, stray M8 straps [llength $stray]"
+if {$pairs == 0 || [llength $unfed]} {
+  error "pdn: tile supply pins without a path to M8: [lrange $unfed 0 9]"
+}
+if {[llength $stray]} {
+  error "pdn: M8 straps over tiles off their net's M6 straps: [lrange $stray 0 9]"
+}
+
+foreach net {VDD VSS VDD_ME} {
+  check_power_grid -net $net
+}
+
+# ----------------------------------------------------------------------------
+# Bump feed points
+# ----------------------------------------------------------------------------
+
+# Every feed point written for sign-off must lie on an M9 strap of its net.
+set sources [open $build/power_sources.toml]
+set net ""
+set points 0
+set missed 0
+while {[gets $sources line] >= 0} {
+  if {[regexp {^(\w+) = \[} $line -> net]} continue
+  if {![regexp {\["M9", ([\d.]+), ([\d.]+)\]} $line -> x y]} continue
+  incr points
+  set px [expr {round($x * $unit)}]
+  set py [expr {round($y * $unit)}]
+  set found 0
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+      if {$px >= [$box xMin] && $px <= [$box xMax] && $py >= [$box yMin] && $py <= [$box yMax]} {
+        set found 1
+        break
+      }
+    }
+    if {$found} break
+  }
+  if {!$found} {
+    incr missed
+  }
+}
+close $sources
+puts "bump feed points: $points, off their net's M9 straps: $missed"
+if {$points == 0 || $missed > 0} {
+  error "pdn: $missed of $points bump feed points miss their straps"
+}
+
+write_db $build/2_pdn.odb
+write_def $build/2_pdn.def

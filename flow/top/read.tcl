@@ -1,0 +1,53 @@
+# ============================================================================
+# read.tcl                        Libraries and views for every top step
+# ============================================================================
+
+set build $::env(TOP_BUILD)
+set_thread_count $::env(PNR_THREADS)
+
+# Layout views
+read_lef $::env(KIT_TECH_LEF)
+foreach lef $::env(KIT_CELL_LEFS) {
+  read_lef $lef
+}
+foreach lef $::env(SRAM_LEFS) {
+  read_lef $lef
+}
+read_lef $::env(TILE_LEF)
+
+# Slow corner
+foreach lib [concat $::env(KIT_LIBS) $::env(SRAM_LIBS)] {
+  read_liberty $lib
+}
+read_liberty $::env(TILE_LIB)
+
+# Wires
+proc read_wire_values {} {
+  source $::env(KIT_RC)
+  # The tree runs on M5 and up, not at the platform's 51 ohm/um estimate.
+  set_wire_rc -clock -layer M5
+}
+
+# Cells in the VDD_ME rows take VDD_ME on their VDD pin. A connection rule by
+# region leaves them on the first rule's net, so this runs after every
+# global_connect.
+proc connect_me_rows {} {
+  global regions
+  set block [ord::get_db_block]
+  set unit  [[ord::get_db_tech] getDbUnitsPerMicron]
+  set vdd_me [$block findNet VDD_ME]
+  set moved 0
+  foreach region {me_north me_south} {
+    lassign [lmap v $regions($region) { expr {round($v * $unit)} }] x0 y0 x1 y1
+    foreach inst [$block getInsts] {
+      if {![$inst isPlaced] || [[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      if {[$box xMin] < $x0 || [$box xMax] > $x1 || [$box yMin] < $y0 || [$box yMax] > $y1} continue
+      set iterm [$inst findITerm VDD]
+      if {$iterm eq "NULL"} continue
+      $iterm connect $vdd_me
+      incr moved
+    }
+  }
+  return $moved
+}
