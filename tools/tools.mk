@@ -137,21 +137,22 @@ endef
 # serves, as it may in synthesis. Only exit 0 passes.
 EQUIV_WALL_S ?= 1800
 
-$(BUILD)/%/equiv.log: $(BUILD)/%/synth.v
-	@real=$$(realpath $(BUILD)/$*) && rm -rf $$real/equiv && mkdir -p $$real/equiv/in && \
-	cp $$real/synth.v $$real/equiv/in/net.v && cp -r $$real/stages $$real/equiv/in/stages && \
-	$(SYNTHESIS) ref --top $(SYNTH_TOP_$*) $(addprefix --lib ,$(KIT_SLOW_LIBS)) \
-	  $(addprefix -G ,$(SYNTH_PARAMS_$*)) --threads $(TOOL_THREADS) \
-	  --findings $$real/equiv/ref.findings -o $$real/equiv/in/ref.v $(SYNTH_FILES_$*) \
-	  > $$real/equiv/ref.log 2>&1 || { tail -20 $$real/equiv/ref.log; exit 1; }
-	@real=$$(realpath $(BUILD)/$*) && \
-	golden=$$(grep -qE '^(x|undriven|full_case|parallel_case) ' $$real/equiv/ref.findings \
+# $(call equiv,LEVEL,NETLIST,FOLDER,LOG)
+define equiv
+	@real=$$(realpath $(BUILD)/$(1)) && rm -rf $$real/$(3) && mkdir -p $$real/$(3)/in && \
+	cp $$real/$(2) $$real/$(3)/in/net.v && cp -r $$real/stages $$real/$(3)/in/stages && \
+	$(SYNTHESIS) ref --top $(SYNTH_TOP_$(1)) $(addprefix --lib ,$(KIT_SLOW_LIBS)) \
+	  $(addprefix -G ,$(SYNTH_PARAMS_$(1))) --threads $(TOOL_THREADS) \
+	  --findings $$real/$(3)/ref.findings -o $$real/$(3)/in/ref.v $(SYNTH_FILES_$(1)) \
+	  > $$real/$(3)/ref.log 2>&1 || { tail -20 $$real/$(3)/ref.log; exit 1; }
+	@real=$$(realpath $(BUILD)/$(1)) && \
+	golden=$$(grep -qE '^(x|undriven|full_case|parallel_case) ' $$real/$(3)/ref.findings \
 	  && echo dont_care || echo free) && { \
 	  echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
-	  echo "verilog_design1_top: '$(SYNTH_TOP_$*)'"; \
-	  echo "verilog_design2_top: '$(SYNTH_TOP_$*)'"; \
+	  echo "verilog_design1_top: '$(SYNTH_TOP_$(1))'"; \
+	  echo "verilog_design2_top: '$(SYNTH_TOP_$(1))'"; \
 	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(KIT_SLOW_LIBS),'$(lib)'))]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: $$golden"; \
@@ -160,9 +161,17 @@ $(BUILD)/%/equiv.log: $(BUILD)/%/synth.v
 	  echo "hints: ['in/stages']"; \
 	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
 	  echo "threads: $(TOOL_THREADS)"; \
-	} > $$real/equiv/job.yaml && cd $$real/equiv && \
-	$(EQUIVALENCE) --config job.yaml > $$real/equiv.log 2>&1; \
-	status=$$?; tail -5 $$real/equiv.log; exit $$status
+	} > $$real/$(3)/job.yaml && cd $$real/$(3) && \
+	$(EQUIVALENCE) --config job.yaml > $$real/$(4) 2>&1; \
+	status=$$?; tail -5 $$real/$(4); exit $$status
+endef
+
+$(BUILD)/%/equiv.log: $(BUILD)/%/synth.v
+	$(call equiv,$*,synth.v,equiv,equiv.log)
+
+# The placed netlist, with repair buffers and resized cells
+$(BUILD)/%/equiv_place.log: $(BUILD)/%/3_place.v
+	$(call equiv,$*,3_place.v,equiv_place,equiv_place.log)
 
 space := $(subst ,, )
 comma := ,
