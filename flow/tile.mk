@@ -14,14 +14,15 @@ SYNTH_MODELS_ring_tile := tb/models/ICGx2_ASAP7_75t_L.sv tb/models/AND2x2_ASAP7_
 
 TILE_VARS = TILE_DIR=$(TILE_DIR) TILE_SDC=constraints/ring_tile.sdc
 
-.PHONY: tile tile-synth tile-floorplan tile-pdn tile-place tile-abstract tile-lint tile-early
+.PHONY: tile tile-synth tile-floorplan tile-pdn tile-place tile-abstract tile-equiv tile-lint tile-early
 
 tile: $(TILE_DIR)/reports/3_place_timing.rpt
 tile-synth: $(TILE_DIR)/synth.v
 tile-floorplan: $(TILE_DIR)/2_floorplan.odb
 tile-pdn: $(TILE_DIR)/2_pdn.odb
 tile-place: $(TILE_DIR)/3_place.odb
-tile-abstract: $(TILE_DIR)/ring_tile.lef
+tile-equiv: $(TILE_DIR)/equiv_place.log
+tile-abstract: $(TILE_DIR)/ring_tile.lef $(TILE_DIR)/ring_tile_fast.lib $(TILE_DIR)/ring_tile_typical.lib
 
 tile-lint:
 	$(call lint,ring_tile,$(TILE_RTL) $(SYNTH_MODELS_ring_tile))
@@ -81,6 +82,17 @@ $(TILE_DIR)/abstract.md5: FORCE | $(TILE_DIR)/3_place.odb
 
 $(TILE_DIR)/ring_tile.lef: $(TILE_DIR)/abstract.md5
 	$(call pnr,flow/tile/abstract.tcl,$(TILE_DIR)/logs/3_abstract.log,$(TILE_VARS))
+
+# Fast and typical views, one corner a session
+$(TILE_DIR)/views.md5: FORCE | $(TILE_DIR)/3_place.odb
+	$(call stamp,$@,$(TILE_DIR)/3_place.md5 flow/tile/timing_view.tcl flow/tile/common.tcl \
+	  constraints/ring_tile.sdc, $(THREADS))
+
+$(TILE_DIR)/ring_tile_fast.lib $(TILE_DIR)/ring_tile_typical.lib &: $(TILE_DIR)/views.md5
+	$(call pnr,flow/tile/timing_view.tcl,$(TILE_DIR)/logs/3_view_fast.log,$(TILE_VARS) \
+	  VIEW_CORNER=fast KIT_LIBS='$(call kit_libs,FF)')
+	$(call pnr,flow/tile/timing_view.tcl,$(TILE_DIR)/logs/3_view_typical.log,$(TILE_VARS) \
+	  VIEW_CORNER=typical KIT_LIBS='$(call kit_libs,TT)')
 
 # ----------------------------------------------------------------------------
 # Early sign-off of constraints and taps

@@ -27,6 +27,25 @@ name = "shift"
 sdc  = ["constraints/ring_top.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets of the ports that the specification leaves to the block
+# ----------------------------------------------------------------------------
+
+# Reset, regulator enable and test ports: half the cycle outside, as for a
+# register-to-register path split between the block and the chip
+[[timing.port]]
+name      = ["rst_n", "scan_en", "test_mode", "scan_in*", "scan_out*", "me_power_en"]
+modes     = ["func", "me_off"]
+input_ns  = [0.0, 0.354]
+output_ns = [0.0, 0.354]
+
+# Scan shift at 10 ns: a fifth of the period outside every port
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 
@@ -42,7 +61,7 @@ model = ["tb/models/fakeram7_256x32.sv"]
 name = "ring_tile"
 lef  = "build/ring_tile/ring_tile.lef"
 gds  = "build/ring_tile/6_final.gds"
-lib  = { slow = "build/ring_tile/ring_tile_slow.lib", fast = "build/ring_tile/ring_tile_fast.lib", typical = "build/ring_tile/ring_tile_typical.lib" }
+lib  = { slow = "build/ring_tile/ring_tile.lib", fast = "build/ring_tile/ring_tile_fast.lib", typical = "build/ring_tile/ring_tile_typical.lib" }
 
 # ----------------------------------------------------------------------------
 # Crossings and scan

@@ -66,3 +66,4 @@ if {[check_supplies place]} { error "place: cells on the wrong supply or region"
 
 write_db $tile_dir/3_place.odb
 write_def $tile_dir/3_place.def
+write_verilog $tile_dir/3_place.v
