@@ -77,12 +77,13 @@ credits, spill state, control   about 600          600
 total                                              about 9,800
 ==============================  =================  ===============
 
-With about 2.4 cells per register for queue write and read paths and
-repair buffers, a tile comes to about 34,000 cells at ``D = 5``, near the
-estimate of 33,500. The top's own logic is dominated by the ring master's
-mailbox (64 x 160 registers and a 64-to-1 read path) and comes to about
-29,000 cells. The depth is set from the first synthesis counts, recorded
-in the run records.
+Synthesis gives 27,626 cells with 9,583 registers at ``D = 5``, and the
+placed tile holds 33,413 instances with its taps, near the estimate of
+33,500. A step of depth moves the tile by about 2,300 cells, so ``D = 5``
+comes nearest and is kept (run record "Choice of the message queue
+depth"). The top's own logic is dominated by the ring master's mailbox
+(64 x 160 registers and a 64-to-1 read path) and comes to 24,893 cells
+after synthesis, against an estimate of 29,000.
 
 4 Tile
 ======
@@ -208,6 +209,19 @@ the gate holds ``aclk`` low; a counter in the ``clk`` domain then keeps
 the AXI logic in reset for 8 more ``aclk`` edges after both resets end,
 so every AXI register is cleared on an ``aclk`` edge.
 
+The minimum reset lengths of the interface specification, section 8,
+follow from the pipelines that each reset must clear. ``rst_n`` is
+registered once at entry and reaches tile ``t`` after ``t + 2`` cycles
+through the control chain; every control register is reset directly, so
+each tile sees the whole reset, and 16 cycles make all eight tiles
+overlap in reset for at least 7 cycles, longer than a lane or credit-lane
+hop. ``s_axi_aresetn`` is registered once on ``aclk`` and clears the
+handshake registers directly, so 4 ``aclk`` cycles cover the register and
+any response in flight. The VDD_ME reset is held for 32 cycles with its
+clock running: 9 cycles for the control chain to reach tile 7 and 18 for a
+credit field to cross the lane, so fields in flight meet a reset at both
+ends.
+
 6.3 Clock trees
 ---------------
 
@@ -292,6 +306,24 @@ band's M4 carries the lanes, the credit lanes and the local nets.
 
 Tiles route on M1 to M6, with power on M1, M2, M5 and M6.
 
+The die is sized from the synthesized cell area. At ``MSG_DEPTH = 5``,
+4,603 um2 of cells plus taps at 62% give a core of 129.11 x 58.86 um
+(2.19:1) and a die of 131.27 x 61.02 um. The regions are then cut at the
+same utilization: the band is 24.84 um high, the north VDD_ME region
+17.82 um and the south one 16.20 um, each between columns of 8 um. The
+table below gives the placed tile.
+
+=============================  ===========
+Figure                         Value
+=============================  ===========
+placed cells                   31,975
+taps and end caps              1,438
+utilization of the die         62.5%
+utilization of the core        65.8%
+SLVT share                     11.1%
+global route overflow          0
+=============================  ===========
+
 8.2 Top
 -------
 
@@ -309,8 +341,35 @@ outer rows of each strip are a VDD_ME region for the engine port buffers,
 and the inner rows of the north strip are always-on and carry the clock
 tree. The through bus crosses the west region on M6 over the macros.
 
+The top's height follows from the macros: 14 rows below the SRAMs,
+84 um of SRAM and 16 rows above them, rounded up to 92.34 um. Fewer rows
+left the horizontal tracks over the SRAMs short, because only M6 runs
+across them and the through bus, the AXI wires and the bank wires all
+cross there. The west region is 221.6 um wide: three logic channels of
+15 um between the SRAM pairs end at 139.8 um, and open rows follow for the
+ring master and the spill agent, at 50% density. The tiles stand at a
+pitch of 139.54 um, with channels of 8.26 um, and the south and north
+strips are 8.64 and 22.68 um high. The SRAM places are given below.
+
+=========================  ===========  ===========  =========
+Macro                      x (um)       y (um)       Placement
+=========================  ===========  ===========  =========
+payload 0 (256x128)        10.80        3.78         MY
+payload 1                  42.64        3.78         R0
+payload 2                  59.36        3.78         MY
+payload 3                  91.20        3.78         R0
+header 0 (256x32)          107.92       3.78         MY
+header 1                   107.92       45.78        MY
+header 2                   131.40       3.78         R0
+header 3                   131.40       45.78        R0
+=========================  ===========  ===========  =========
+
 The top routes signals up to M7 and power on M8 and M9. The top's M8
-straps lie over the tiles' M6 straps of the same net. Bumps sit on a
+straps lie over the tiles' M6 straps of the same net: the tile's M6
+straps come in close pairs (VSS 0.384 um below VDD or VDD_ME, every
+5.4 um), so the top takes one M8 strap per pair position, 11 over the
+tile row (3 VDD, 4 VDD_ME, 4 VSS), and checks that every tile supply pin
+is fed. Bumps sit on a
 40 um grid over the die: half are VSS, and the rest are split between VDD
 and VDD_ME by each rail's current.
 
