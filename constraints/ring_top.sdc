@@ -208,8 +208,9 @@ set_max_delay 709 -ignore_clock_latency -from [get_ports me_power_good]
 set_false_path -hold -from [get_ports me_power_good]
 
 if {$mode ne "shift"} {
-  # The clk-domain sample of s_axi_aresetn is used only for the joint reset,
-  # which lasts many aclk periods, so it may take the whole aclk period.
+  # The clk-domain sample of s_axi_aresetn loads only on clk edges that are
+  # also aclk edges (or while aclk stands in a joint reset), so the input,
+  # launched by s_axi_aclk, has the whole aclk period.
   set aresetn_sample [ring_top_one cells u_clk_div*aresetn_clk_q*]
   set_multicycle_path 2 -setup -from [get_ports s_axi_aresetn] -to $aresetn_sample
   set_multicycle_path 1 -hold  -from [get_ports s_axi_aresetn] -to $aresetn_sample

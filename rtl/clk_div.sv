@@ -20,10 +20,13 @@ module clk_div (
   logic       aresetn_aclk_q;
 
   // AXI reset seen from clk
-  // This sample of s_axi_aresetn is constrained as a two-cycle path. A joint
-  // reset lasts far longer than an aclk period, so the late cycle is harmless.
+  // The sample is taken only on clk edges that are also aclk edges, or while
+  // aclk stands in a joint reset, so s_axi_aresetn, launched by aclk, has
+  // two clk periods to arrive; the constraints time it as a two-cycle path.
   always_ff @(posedge clk) begin
-    aresetn_clk_q <= s_axi_aresetn;
+    if (div_phase || joint) begin
+      aresetn_clk_q <= s_axi_aresetn;
+    end
   end
 
   assign joint = rst & ~aresetn_clk_q;

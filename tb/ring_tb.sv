@@ -1384,6 +1384,36 @@ module ring_tb;
   end
 
   // ==========================================================================
+  // AXI outputs move on s_axi_aclk edges only
+  // ==========================================================================
+
+  // The top's constraints time the AXI hold counter's path to these outputs
+  // over two clk periods, which holds only if every change falls on a clk edge
+  // that is also an s_axi_aclk edge. Checked at each falling clk edge, outside
+  // the resets.
+  int          aclk_rises;
+  int          aclk_rises_seen;
+  logic [4:0]  axi_outputs_d1;
+  bit          axi_outputs_valid;
+
+  always @(posedge s_axi_aclk) aclk_rises++;
+
+  always @(negedge clk) begin
+    logic [4:0] now;
+    now = {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid};
+    if (rst_n !== 1'b1 || s_axi_aresetn !== 1'b1 || $isunknown(now)) begin
+      axi_outputs_valid = 1'b0;
+    end else begin
+      if (axi_outputs_valid && now !== axi_outputs_d1 && aclk_rises == aclk_rises_seen) begin
+        fail($sformatf("AXI outputs changed between s_axi_aclk edges: %b to %b", axi_outputs_d1, now));
+      end
+      axi_outputs_valid = 1'b1;
+    end
+    axi_outputs_d1  = now;
+    aclk_rises_seen = aclk_rises;
+  end
+
+  // ==========================================================================
   // AXI monitor
   // ==========================================================================
 
