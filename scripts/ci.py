@@ -54,6 +54,8 @@ def steps_of_landing():
         Step("early_ring_top", early.format("ring_top"), needs=["flow_ring_top"], threads=2),
         Step("floorplan_ring_tile", "python3 scripts/check_floorplan.py ring_tile", needs=["flow_ring_tile"]),
         Step("floorplan_ring_top", "python3 scripts/check_floorplan.py ring_top", needs=["flow_ring_top"]),
+        Step("isolation_ring_tile", "python3 scripts/check_isolation.py ring_tile", needs=["flow_ring_tile"]),
+        Step("isolation_ring_top", "python3 scripts/check_isolation.py ring_top", needs=["flow_ring_top"]),
         Step("scan_ring_tile", "python3 scripts/check_scan.py ring_tile", needs=["flow_ring_tile"]),
         Step("scan_ring_top", "python3 scripts/check_scan.py ring_top", needs=["flow_ring_top"]),
         Step("placed_slack_ring_tile", "python3 scripts/check_slack.py ring_tile place", needs=["flow_ring_tile"]),

@@ -57,6 +57,18 @@ driver  = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
 # ----------------------------------------------------------------------------
+# Macros of the top, which the tile's bench runs around it
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

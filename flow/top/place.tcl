@@ -38,6 +38,22 @@ foreach bterm [$block getBTerms] {
 }
 puts "engine port buffers fenced: $fenced"
 
+# The nets between the engine port buffers and the tiles' engine pins are
+# VDD_ME nets that cross the always-on rows of the strip, so repair may not
+# put always-on buffers on them.
+set held 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ring_tile"} continue
+  foreach iterm [$inst getITerms] {
+    if {![regexp {^[ns]_} [[$iterm getMTerm] getName]]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    $net setDoNotTouch 1
+    incr held
+  }
+}
+puts "engine nets held from repair: $held"
+
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------

@@ -1,0 +1,128 @@
+.. ==========================================================================
+.. runs.rst                      Table of runs
+.. ==========================================================================
+
+=============
+RING runs
+=============
+
+1 Layout runs
+=============
+
+Each row is one run of a level's flow. Slack is the worst setup and hold
+slack at the slow corner after placement, with ideal clocks, 5% OCV and
+the specification's uncertainty; hold is repaired only after the clock
+tree, so placed hold is given for information. Overflow is the global
+route estimate's; no run has reached detailed routing, so there is no DRC
+count yet. Area is the placed standard-cell area. A run that decided
+something has a record, named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - Setup WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - tile-1
+     - ``ring_tile``
+     - placement
+     - -203.6
+     - -13,733
+     - --
+     - --
+     - --
+     - --
+     - tile_placement_timing
+   * - tile-5
+     - ``ring_tile``
+     - placement
+     - -27.5
+     - -329
+     - -0.9
+     - 0
+     - --
+     - 5,009
+     - tile_placement_timing
+   * - tile-6
+     - ``ring_tile``
+     - placement
+     - +27.5
+     - 0
+     - -1.0
+     - 0
+     - --
+     - 5,004
+     - tile_domain_assignment (726 always-on cells in VDD_ME regions)
+   * - tile-7
+     - ``ring_tile``
+     - placement
+     - +31.2
+     - 0
+     - +3.5
+     - 0
+     - --
+     - 5,004
+     - tile_domain_assignment, queue_depth
+   * - top-1
+     - ``ring_top``
+     - placement, planned tile outline
+     - +28.9
+     - 0
+     - -8.0
+     - 0
+     - --
+     - 5,343 (west)
+     - top_placement
+   * - top-2
+     - ``ring_top``
+     - placement, tile abstract
+     - +38.6
+     - 0
+     - -8.0
+     - 0
+     - --
+     - 6,752
+     - top_placement (15 always-on buffers on VDD_ME nets)
+   * - top-3
+     - ``ring_top``
+     - placement, engine nets held from repair
+     - +27.8
+     - 0
+     - -8.0
+     - 0
+     - --
+     - 6,670
+     - top_placement
+
+2 Function runs
+===============
+
+The table gives the runs of the testbench and of the mutant check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+     - Result
+     - Record
+   * - bench-1
+     - 11 testbench runs against the first complete RTL
+     - 6 pass, 5 fail on expectations that the specification does not
+       support; corrected
+     - ``tb/runs.rst``
+   * - bench-2
+     - 11 runs, two-state and four-state
+     - all pass; hop rate 97.41%, 11.94 flits delivered a cycle
+     - ``tb/runs.rst``
+   * - mutants-1
+     - 30 mutants over all modules, 20 in control logic
+     - 22 of 30 and 12 of 20 caught, below the bars of 85% and 70%
+     - survivors listed in ``tb/runs.rst``
