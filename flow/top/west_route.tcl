@@ -42,6 +42,9 @@ foreach net [$block getNets] {
   if {$west} {
     incr kept
   } else {
+    # This scratch copy is never saved, so the engine nets that placement
+    # held from repair may go too.
+    $net setDoNotTouch 0
     odb::dbNet_destroy $net
     incr dropped
   }
