@@ -24,6 +24,21 @@ include tools/tools.mk
 include flow/tile.mk
 include flow/top.mk
 
+# Four-state runs of the testbench: no control output unknown after reset
+BENCH_TESTS := workload order fairness spill_pause errors spill_return resets power nn scoreboard axi
+
+.PHONY: four-state power-down
+four-state: $(foreach test,$(BENCH_TESTS),$(BUILD)/four_state/$(test).log)
+
+$(BUILD)/four_state/%.log: FORCE
+	$(call simulate,ring_tb,tb/ring_tb.f,1,$@,+test=$* +period_ns=0.709)
+	@grep -qx 'BENCH PASS' $@ && ! grep -qE 'BENCH (FAIL|ERROR)' $@ \
+	  || { echo "four-state: $* did not pass"; exit 1; }
+
+# Power-down run with VDD_ME corrupted (Icarus)
+power-down:
+	bash scripts/power_down_sim.sh
+
 # Protocol models (outside CI)
 model:
 	$(MAKE) -C model/protocol all BUILD=$(abspath $(BUILD))/model

@@ -209,8 +209,9 @@ set_false_path -hold -from [get_ports me_power_good]
 
 if {$mode ne "shift"} {
   # The clk-domain sample of s_axi_aresetn loads only on clk edges that are
-  # also aclk edges (or while aclk stands in a joint reset), so the input,
-  # launched by s_axi_aclk, has the whole aclk period.
+  # also aclk edges, so the input, launched by s_axi_aclk, has the whole aclk
+  # period. While rst_n is asserted it loads on every edge, where a late
+  # sample can only shift the divider's phase during that reset.
   set aresetn_sample [ring_top_one cells u_clk_div*aresetn_clk_q*]
   set_multicycle_path 2 -setup -from [get_ports s_axi_aresetn] -to $aresetn_sample
   set_multicycle_path 1 -hold  -from [get_ports s_axi_aresetn] -to $aresetn_sample

@@ -20,11 +20,13 @@ module clk_div (
   logic       aresetn_aclk_q;
 
   // AXI reset seen from clk
-  // The sample is taken only on clk edges that are also aclk edges, or while
-  // aclk stands in a joint reset, so s_axi_aresetn, launched by aclk, has
-  // two clk periods to arrive; the constraints time it as a two-cycle path.
+  // The sample is taken on clk edges that are also aclk edges, so
+  // s_axi_aresetn, launched by aclk, has two clk periods to arrive; the
+  // constraints time it as a two-cycle path. It is also taken while rst is
+  // asserted, so that the divider leaves an unknown power-on state; a late
+  // sample then only shifts the divider's phase during that reset.
   always_ff @(posedge clk) begin
-    if (div_phase || joint) begin
+    if (div_phase || joint || rst) begin
       aresetn_clk_q <= s_axi_aresetn;
     end
   end

@@ -46,6 +46,8 @@ def steps_of_landing():
     function = "signoff run signoff/{0}.toml --only {1} --out build/signoff/function_{0} -j 4"
     return [
         Step("model_selftest", "python3 -m pytest -q model"),
+        Step("four_state", "make four-state", threads=4),
+        Step("power_down", "make power-down", threads=1),
         Step("function_ring_top", function.format("ring_top", "lock,design,bench,mutants"), threads=4),
         Step("function_ring_tile", function.format("ring_tile", "lock,design,bench"), threads=4),
         Step("flow_ring_tile", "make tile tile-abstract", threads=8),
