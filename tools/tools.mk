@@ -142,6 +142,7 @@ define equiv
 	@real=$$(realpath $(BUILD)/$(1)) && rm -rf $$real/$(3) && mkdir -p $$real/$(3)/in && \
 	cp $$real/$(2) $$real/$(3)/in/net.v && cp -r $$real/stages $$real/$(3)/in/stages && \
 	$(SYNTHESIS) ref --top $(SYNTH_TOP_$(1)) $(addprefix --lib ,$(KIT_SLOW_LIBS)) \
+	  $(addprefix --lib ,$(EQUIV_LIBS_$(1))) $(addprefix --blackbox ,$(EQUIV_BOXES_$(1))) \
 	  $(addprefix -G ,$(SYNTH_PARAMS_$(1))) --threads $(TOOL_THREADS) \
 	  --findings $$real/$(3)/ref.findings -o $$real/$(3)/in/ref.v $(SYNTH_FILES_$(1)) \
 	  > $$real/$(3)/ref.log 2>&1 || { tail -20 $$real/$(3)/ref.log; exit 1; }
@@ -162,8 +163,9 @@ define equiv
 	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
 	  echo "threads: $(TOOL_THREADS)"; \
 	} > $$real/$(3)/job.yaml && cd $$real/$(3) && \
-	$(EQUIVALENCE) --config job.yaml > $$real/$(4) 2>&1; \
-	status=$$?; tail -5 $$real/$(4); exit $$status
+	$(EQUIVALENCE) --config job.yaml > $$real/$(4).run 2>&1; \
+	status=$$?; tail -5 $$real/$(4).run; \
+	if [ $$status -eq 0 ]; then mv $$real/$(4).run $$real/$(4); fi; exit $$status
 endef
 
 $(BUILD)/%/equiv.log: $(BUILD)/%/synth.v
