@@ -135,3 +135,15 @@ $(TOP_DIR)/sdc_%.md5: FORCE | $(TOP_DIR)/synth.v
 $(TOP_DIR)/logs/sdc_%.log: $(TOP_DIR)/sdc_%.md5
 	$(call pnr,$(TOP_FLOW)/sdc_check.tcl,$@,$(TOP_VARS) SIGNOFF_MODE=$*)
 	@grep '^sdc check' $@
+
+# ============================================================================
+# Equivalence of the placed netlist, tiles and SRAMs as black boxes
+# ============================================================================
+
+SYNTH_TOP_ring_top   := ring_top
+SYNTH_FILES_ring_top  = $(TOP_RTL) $(TOP_FLOW)/macro_stubs.v
+SYNTH_PARAMS_ring_top :=
+EQUIV_BOXES_ring_top := ring_tile fakeram_256x128 fakeram7_256x32
+
+.PHONY: top-equiv
+top-equiv: $(TOP_DIR)/equiv_place.log

@@ -63,6 +63,7 @@ def steps_of_landing():
         Step("placed_slack_ring_tile", "python3 scripts/check_slack.py ring_tile place", needs=["flow_ring_tile"]),
         Step("placed_slack_ring_top", "python3 scripts/check_slack.py ring_top place", needs=["flow_ring_top"]),
         Step("equiv_ring_tile", "make tile-equiv", needs=["flow_ring_tile"], threads=4),
+        Step("equiv_ring_top", "make top-equiv", needs=["flow_ring_top"], threads=4),
     ]
 
 

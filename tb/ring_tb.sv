@@ -50,6 +50,7 @@ module ring_tb;
   int     seed        = 1;
   string  test_name   = "workload";
   longint watchdog_cycles = 60000;
+  real    hop_goal_pct = 95.0;
 
   // ==========================================================================
   // Ports
@@ -1930,6 +1931,7 @@ module ring_tb;
     check_spills_counter("workload");
     check_err_self("workload");
     $display("FIGURE hop_rate_pct %0.2f", hop_rate);
+    if (hop_rate < hop_goal_pct) fail($sformatf("workload: hop rate %0.2f %% below the goal of %0.2f %%", hop_rate, hop_goal_pct));
     $display("FIGURE delivered_per_cycle %0.3f", real'(measure_delivered) / measure_cycles);
   endtask
 
@@ -2071,6 +2073,92 @@ module ring_tb;
     foreach (west[i]) auto_tx[west[i]] = 1'b0;
     wait_drain(2000, "O2 west");
     check_progress(west, "O2 west");
+
+    ring_and_local(7, 8);
+    ring_and_local(8, 7);
+    insertion_wait('{5, 10, 4, 11}, 3);
+    insertion_wait('{7, 8, 6, 9}, 5);
+    insertion_wait('{7, 8, 6, 9, 5, 10}, 4);
+  endtask
+
+  // Engine dst takes a full ring flow on lane 0 and the local flow of the
+  // other engine of its tile at once. Both must progress within the bound.
+  task automatic ring_and_local(input int dst, input int local_src);
+    int ring [$];
+    ring = '{0, 1, 2, 3, 4, 5, 6, 9, 10, 11, 12, 13, 14, 15};
+    clear_stats();
+    foreach (ring[i]) begin
+      dest_primary[ring[i]] = '{dst};
+      dest_secondary[ring[i]] = {};
+      auto_tx[ring[i]] = 1'b1;
+    end
+    dest_primary[local_src] = '{dst};
+    dest_secondary[local_src] = {};
+    auto_tx[local_src] = 1'b1;
+    tick(1200);
+    foreach (ring[i]) auto_tx[ring[i]] = 1'b0;
+    auto_tx[local_src] = 1'b0;
+    wait_drain(2000, "ring and local");
+    foreach (ring[i]) begin
+      if (delivered_from[ring[i]] < 10) fail($sformatf("ring and local flows to %0d: ring source %0d delivered only %0d flits", dst, ring[i], delivered_from[ring[i]]));
+    end
+    check_progress('{local_src}, $sformatf("ring and local flows to %0d", dst));
+  endtask
+
+  // Insertion wait on lane 1. The streams fill lane 1 west of their tiles,
+  // and one flit at a time of the probe engine must find a slot. Its
+  // latency on an idle ring is measured first; under the streams the
+  // insertion head waits at most 8 + 6 x 8 + 1 = 57 cycles more.
+  localparam int INSERT_WAIT_MAX = 8 + 6 * 8 + 1;
+
+  task automatic probe_latency(input int probe, input int cycles, output longint worst, output int count);
+    longint start;
+    worst = 0;
+    count = 0;
+    start = cycle;
+    while (cycle < start + cycles) begin
+      int n;
+      latency_max_from[probe] = 0;
+      send(probe, 15, 1);
+      n = 0;
+      while ((txq[probe].size() > 0 || expected[pair(probe, 15)].size() > 0) && n < 3000) begin
+        tick();
+        n++;
+      end
+      if (n >= 3000) begin
+        fail($sformatf("insertion wait: flit of engine %0d not delivered in 3000 cycles", probe));
+        return;
+      end
+      if (latency_max_from[probe] > worst) worst = latency_max_from[probe];
+      count++;
+      tick(2);
+    end
+  endtask
+
+  task automatic insertion_wait(input int streams [$], input int probe);
+    longint idle;
+    longint worst;
+    int count;
+    int spread [$];
+    spread = '{0, 1, 14, 2, 13};
+    probe_latency(probe, 100, idle, count);
+    clear_stats();
+    foreach (streams[i]) begin
+      dest_primary[streams[i]] = spread;
+      dest_secondary[streams[i]] = {};
+      auto_tx[streams[i]] = 1'b1;
+    end
+    tick(100);
+    probe_latency(probe, 1200, worst, count);
+    foreach (streams[i]) auto_tx[streams[i]] = 1'b0;
+    wait_drain(2000, "insertion wait");
+    $display("  insertion wait at engine %0d: %0d flits, latency %0d idle, %0d at most under the streams (bound %0d)",
+             probe, count, idle, worst, idle + INSERT_WAIT_MAX);
+    if (worst > idle + INSERT_WAIT_MAX) fail($sformatf("insertion wait: engine %0d flit latency %0d under the streams, %0d idle, bound %0d",
+                                                        probe, worst, idle, idle + INSERT_WAIT_MAX));
+    foreach (streams[i]) begin
+      if (delivered_from[streams[i]] < 10) fail($sformatf("insertion wait: stream of engine %0d delivered only %0d flits", streams[i], delivered_from[streams[i]]));
+    end
   endtask
 
   // ==========================================================================
@@ -2123,7 +2211,50 @@ module ring_tb;
     end
     foreach (pause_sources[i]) auto_tx[pause_sources[i]] = 1'b0;
     wait_drain(2000, "O3");
+    master_in_congestion();
     check_spills_counter("O3");
+  endtask
+
+  // Ring-master flits while lane 0 is full and the agent returns spilled
+  // flits at the west end, so that reservations reach the west end. Every
+  // flit accepted by TX_SEND must arrive.
+  task automatic master_in_congestion();
+    int east [$];
+    int sent;
+    longint spilled_before;
+    east = '{0, 1, 2, 3, 4, 5, 6, 9, 10, 11, 12, 13, 14, 15};
+    spilled_before = spills_seen;
+    foreach (east[i]) begin
+      dest_primary[east[i]] = '{7, 8};
+      dest_secondary[east[i]] = {};
+      auto_tx[east[i]] = 1'b1;
+    end
+    hold_run = 1'b1;
+    fork
+      while (hold_run) begin
+        rx_mode[7] = 1'b0;
+        tick(40);
+        rx_mode[7] = 1'b1;
+        rx_mode[8] = 1'b0;
+        tick(40);
+        rx_mode[8] = 1'b1;
+        tick(40);
+      end
+    join_none
+    sent = 0;
+    for (int i = 0; i < 60; i++) begin
+      master_wait_idle(200);
+      master_send_new(east[i % east.size()]);
+      sent++;
+    end
+    hold_run = 1'b0;
+    tick(130);
+    foreach (east[i]) auto_tx[east[i]] = 1'b0;
+    rx_mode[7] = 1'b1;
+    rx_mode[8] = 1'b1;
+    wait_drain(3000, "ring master in congestion");
+    $display("  ring master in congestion: %0d flits sent and delivered, %0d flits spilled meanwhile", sent, spills_seen - spilled_before);
+    if (spills_seen == spilled_before) fail("ring master in congestion: nothing spilled, the agent did not return flits");
   endtask
 
   // ==========================================================================
@@ -2173,8 +2304,35 @@ module ring_tb;
     rx_mode[2] = 1'b1;
     wait_drain(1000, "O5");
     if (delivered_from[4] != msg_depth + PAIR_CREDITS + 4) fail($sformatf("O5: %0d flits of engine 4 delivered, %0d sent", delivered_from[4], msg_depth + PAIR_CREDITS + 4));
+
+    // The same with a source of the same tile, both ways in every tile
+    for (int k = 0; k < engine_count; k++) local_blocking(k, 15 - k);
     check_err_self("errors");
     check_spills_counter("errors");
+  endtask
+
+  // Engine dst grants nothing. D + 4 flits of src leave its egress queue,
+  // the flits beyond the full ingress queue through the spill path, and
+  // the next one blocks the head with 3 flits to another engine behind it.
+  task automatic local_blocking(input int src, input int dst);
+    int other;
+    longint spilled_before;
+    other = (src + 4) % ENGINES;
+    use_up_rx_credits(dst, (dst + 2) % ENGINES);
+    clear_stats();
+    spilled_before = delivered_spilled_to[dst];
+    send(src, dst, msg_depth + PAIR_CREDITS + 1);
+    send(src, other, 3);
+    tick(200);
+    if (txq[src].size() != 0 || tx_credits[src] != msg_depth - 4 || expected[pair(src, other)].size() != 3) begin
+      fail($sformatf("local blocking %0d -> %0d: %0d transmit credits, %0d flits unsent, %0d of 3 to engine %0d waiting, expected %0d credits with D + 4 = %0d flits gone",
+                     src, dst, tx_credits[src], txq[src].size(), expected[pair(src, other)].size(), other, msg_depth - 4, msg_depth + PAIR_CREDITS));
+    end
+    if (delivered_to[dst] != 0) fail($sformatf("local blocking: engine %0d received flits without receive credits", dst));
+    rx_mode[dst] = 1'b1;
+    wait_drain(1000, "local blocking");
+    if (delivered_from[src] != msg_depth + PAIR_CREDITS + 4) fail($sformatf("local blocking %0d -> %0d: %0d flits delivered, %0d sent", src, dst, delivered_from[src], msg_depth + PAIR_CREDITS + 4));
+    $display("  local blocking %0d -> %0d: D + 4 flits left the egress queue, %0d of them spilled", src, dst, delivered_spilled_to[dst] - spilled_before);
   endtask
 
   // ==========================================================================
@@ -2218,7 +2376,57 @@ module ring_tb;
     if (spills_b != spills_a) fail($sformatf("slot recovery: %0d of %0d flits spilled into a drained queue", spills_b - spills_a, msg_depth));
     rx_mode[9] = 1'b1;
     wait_drain(1000, "slot recovery");
+
+    // Every engine through spill and return, four of one agent bank at a
+    // time, with 6 flits from every other engine, so that every pair's
+    // credits come back after spill mode
+    for (int round = 0; round < 2; round++) begin
+      for (int bank = 0; bank < 4; bank++) spill_bank(bank);
+    end
+    master_every_engine();
     check_spills_counter("spill return");
+  endtask
+
+  // Engines 4 b to 4 b + 3 share bank b of the agent. They are released one
+  // after another, so that captures for one meet returns of another.
+  task automatic spill_bank(input int bank);
+    int group [$];
+    int release_gap [$];
+    longint spilled_before [4];
+    group = '{4 * bank, 4 * bank + 1, 4 * bank + 2, 4 * bank + 3};
+    release_gap = '{0, 6, 13, 29};
+    foreach (group[i]) use_up_rx_credits(group[i], (group[i] + 4) % ENGINES);
+    foreach (group[i]) spilled_before[i] = delivered_spilled_to[group[i]];
+    for (int rep = 0; rep < 6; rep++) begin
+      for (int src = 0; src < engine_count; src++) begin
+        foreach (group[i]) if (src != group[i]) send(src, group[i], 1);
+      end
+    end
+    tick(150);
+    foreach (group[i]) begin
+      tick(release_gap[i]);
+      rx_mode[group[i]] = 1'b1;
+    end
+    wait_drain(3000, $sformatf("spill bank %0d", bank));
+    foreach (group[i]) begin
+      if (delivered_spilled_to[group[i]] == spilled_before[i]) fail($sformatf("spill bank %0d: engine %0d spilled nothing", bank, group[i]));
+    end
+    $display("  spill bank %0d: engines %0d to %0d spilled %0d, %0d, %0d and %0d flits", bank, group[0], group[3],
+             delivered_spilled_to[group[0]] - spilled_before[0], delivered_spilled_to[group[1]] - spilled_before[1],
+             delivered_spilled_to[group[2]] - spilled_before[2], delivered_spilled_to[group[3]] - spilled_before[3]);
+  endtask
+
+  // The ring master sends PAIR_CREDITS + 2 flits to every engine, so every
+  // engine returns its credits for the ring master
+  task automatic master_every_engine();
+    for (int k = 0; k < engine_count; k++) begin
+      for (int i = 0; i < PAIR_CREDITS + 2; i++) begin
+        master_wait_idle(200);
+        master_send_new(k);
+      end
+    end
+    master_wait_idle(200);
+    wait_drain(1000, "ring master to every engine");
   endtask
 
   // ==========================================================================
@@ -2676,6 +2884,41 @@ module ring_tb;
     wait_nn_drained(300);
     $display("  scoreboard: %0d posts, %0d thread-cycles stalled", sb_posts - posts_before, sb_stall_cycles);
     if (sb_posts - posts_before < 100) fail("scoreboard: too few posts");
+    sb_full_waits();
+  endtask
+
+  // Waits on nn_full for every thread of every engine. The readers stop, so
+  // every FIFO fills and every nn_full rises; a wait with mask 0 then ends
+  // only when the readers resume.
+  task automatic sb_full_waits();
+    int n;
+    bit all_full;
+    stream_nn(1'b1);
+    for (int k = 0; k < engine_count; k++) nn_read_on[k] = 1'b0;
+    n = 0;
+    do begin
+      tick();
+      n++;
+      all_full = 1'b1;
+      for (int k = 0; k < engine_count; k++) if (nn_full[k] !== 1'b1) all_full = 1'b0;
+    end while (!all_full && n < 200);
+    if (!all_full) fail("full waits: nn_full not high on every engine with the readers stopped");
+    for (int k = 0; k < engine_count; k++) nn_write_on[k] = 1'b0;
+    for (int t = 0; t < 8; t++) begin
+      for (int k = 0; k < engine_count; k++) sb_request_wait(k, t, 16'd0, 1'b0, 1'b1);
+      tick();
+    end
+    tick(20);
+    for (int k = 0; k < engine_count; k++) begin
+      if (sb_stall[k] !== 8'hFF) fail($sformatf("full waits: engine %0d sb_stall %b while nn_full is high, expected every thread waiting", k, sb_stall[k]));
+    end
+    for (int k = 0; k < engine_count; k++) nn_read_on[k] = 1'b1;
+    wait_nn_drained(300);
+    tick(10);
+    for (int k = 0; k < engine_count; k++) begin
+      if (sb_stall[k] !== 8'h00) fail($sformatf("full waits: engine %0d sb_stall %b after its next FIFO drained", k, sb_stall[k]));
+    end
+    $display("  full waits: 8 threads of 16 engines held by nn_full and released by the drain");
   endtask
 
   // ==========================================================================
@@ -2773,12 +3016,14 @@ module ring_tb;
     mailbox_drain(64, popped);
     tick(60);
     mailbox_drain(64, popped);
-    for (int k = 0; k < engine_count; k++) send(k, MASTER, 5);
+    // Each pop returns a credit and a new flit refills the mailbox, so it
+    // stays near full while the head passes every entry twice.
+    for (int k = 0; k < engine_count; k++) send(k, MASTER, 12);
     tick(300);
     axi_expect(A_STATUS, 32'h4000, 32'hFF00, "mailbox full at 64 flits");
-    mailbox_drain(200, popped);
+    mailbox_drain(400, popped);
     tick(60);
-    mailbox_drain(200, popped);
+    mailbox_drain(400, popped);
     wait_drain(500, "mailbox credits");
 
     // TX_SEND: credits for one engine, busy, refused, dropped flag
@@ -2858,11 +3103,14 @@ module ring_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("msg_depth=%d", msg_depth));
+    void'($value$plusargs("hop_goal_pct=%f", hop_goal_pct));
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     case (test_name)
       "workload":     watchdog_cycles = 20000;
       "resets":       watchdog_cycles = 40000;
       "power":        watchdog_cycles = 30000;
+      "axi":          watchdog_cycles = 45000;
+      "spill_return": watchdog_cycles = 45000;
       default:        watchdog_cycles = 30000;
     endcase
     $display("BENCH %s, MSG_DEPTH %0d, clk %0.3f ns", test_name, msg_depth, period_ns);

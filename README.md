@@ -1,0 +1,110 @@
+# RING
+
+RING is the message ring and next-neighbor register unit of a 400G network
+processor, in ASAP7 at 1.41 GHz. Eight identical hardened tiles
+(`ring_tile`) sit end to end on the spine between the two rows of
+microengines; each serves one engine to the north and one to the south
+with two ring stops (one per 160-bit lane), ejection and insertion queues,
+per-destination credits, 16 x 32 next-neighbor registers with a FIFO view,
+a signal scoreboard and one stage of the packet buffer's 576-bit through
+bus. The top (`ring_top`) adds the ring master with its AXI4-Lite mailbox,
+the spill agent in eight SRAM macros, the power sequencer of the switched
+engine supply VDD_ME, and the divided AXI clock.
+
+![Placed ring_tile: always-on band and columns, VDD_ME regions north and south](doc/figures/ring_tile_placed.png)
+
+The design is specified in `doc/` (RING design specification, RING
+interface specification, integration notes, review table, protocol
+models). **It is not signed off.** The trial netlist is placed at both
+levels; scan, clock trees, routing, GDS and sign-off runs are the next
+work.
+
+## Targets and results
+
+Figures are from commit FIGURES_COMMIT unless a row says otherwise; each
+names the run that made it. Timing is at the slow corner (SS, 0.63 V,
+100 C) with 5% OCV and 21 ps setup uncertainty, after placement with
+ideal clocks.
+
+| Item | Target | Measured | Run |
+|---|---|---|---|
+| Setup / hold uncertainty | 21 ps / 8 ps | in the SDC of every mode | `constraints/` |
+| Engine port input/output delay | 284 ps | in the top SDC; tile 310 ps | `constraints/` |
+| Through-bus delay at block ends | 319 ps | in the top SDC; tile 420/350 ps | `constraints/` |
+| AXI4-Lite input/output delay | 709 ps | in the top SDC, from `s_axi_aclk` | `constraints/` |
+| Tile placed setup slack | >= 0 | +31.2 ps (hold +3.5 ps before the tree) | `make tile`, run tile-7 |
+| Top placed setup slack | >= 0 | +27.8 ps (hold -8.0 ps before the tree) | `make top-place`, run top-3 |
+| Tile utilization | 62% | 62.5% of the die, 65.8% of the core | `scripts/check_floorplan.py` |
+| Tile aspect | about 2.2:1 | 2.15 (die 131.27 x 61.02 um), core 2.19 | `scripts/check_floorplan.py` |
+| Channels between tiles | <= 10 um | 8.26 um | `scripts/check_floorplan.py` |
+| SLVT share | <= 25% | 11.1% (tile) | `make tile` |
+| Tile instances (estimate) | about 33,500 | 33,413 placed at `MSG_DEPTH = 5` | `runs/queue_depth.rst` |
+| Top's own cells (estimate) | about 29,000 | 24,914 after synthesis | `make top-synth` |
+| Hop rate, peak workload | >= 95% | 97.41% | bench `test=workload` |
+| Flits delivered a cycle | -- | 11.94 | bench `test=workload` |
+| NN write to neighbor read | <= 6 cycles | 3 cycles (read presented 2 cycles after the write) | bench `test=nn` |
+| Static IR drop per rail | 3% at 1.25 x peak | not run | -- |
+| Isolation audit, routed | zero faults | not run on a routed database; placed: 0 at both levels | `scripts/check_isolation.py` |
+| Power-down simulation (Icarus, < 50,000 cycles) | zero mismatches, no unknown past a clamp | zero mismatches, no unknown, 8,529 cycles | `make power-down` |
+| Four-state runs | no control output unknown after reset | all 11 testbench runs pass | `make four-state` |
+| Sign-off | SIGNOFF PASS | lock, design, bench pass; MUTANTS_RESULT | `signoff run --only` |
+
+## What is closed and what is open
+
+Closed: the specification and review table; the protocol models (`make
+model`, outside CI, about 4 minutes); the full RTL of both levels at
+`MSG_DEPTH = 5`; the testbench (11 runs, two-state and four-state) and the
+Python reference model; the power-down run in Icarus; constraints for
+`func`, `me_off` and `shift` at both levels; synthesis, floorplan, power
+grid and placement of both levels on their designed floorplans, with
+placed timing met at the slow corner, the floorplan checks and the
+isolation audit clean on the placed databases, and the tile's placed
+netlist proved equivalent to its RTL.
+
+Open, each listed in `signoff/pending` where the sign-off command or an
+own check sees it: scan insertion and the scan shift simulation; clock
+trees; routing, GDS and the hand-off views; timing at the fast corner;
+IR drop with the bump map; the isolation audit on the routed databases;
+flat timing across the hierarchy; coverage; the full sign-off run at both
+levels (`make signoff` does not exist yet). See `runs/` for the run
+records and `tb/runs.rst` for the testbench.
+
+## Building and testing
+
+The test command is `make test`, which runs the landing checks
+(`scripts/ci.py`): the reference model's self-test; `signoff run --only
+lock,design,bench,mutants` at the top and `lock,design,bench` at the
+tile; the flow at full size through placement at both levels; `signoff
+run --early` on each placed DEF; the floorplan check and the placed slack
+of each level; and the equivalence proof of the tile's netlist. A miss of
+an own check lands only if `signoff/pending` lists it. CI runs
+`.ci/run`, which installs the Python packages it needs and calls `make
+test`.
+
+Other targets: `make tile`, `make top-place`, `make model`.
+
+## Tools
+
+The project needs the sign-off command `signoff` (the project's sign-off;
+only SIGNOFF PASS is signed off), the team's synthesis, place-and-route,
+simulation and equivalence tools (versions and which tool runs each step
+in `tools/README.rst`), and these open tools: Verilator, Icarus Verilog,
+Yosys, OpenROAD (pictures), KLayout (with its Python module, for the
+layout picture), rumur (Debian package, for `make model`), Python 3 with
+pytest and docutils.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | top testbench, run table, simulation models of kit cells and SRAMs |
+| `model/` | Python reference model, vector generator, protocol models |
+| `tests/` | vectors written by the model (`cases/`), unit tests (`unit/`) |
+| `constraints/` | SDC of each level, all modes |
+| `flow/` | stage scripts of each level (OpenROAD Tcl, Python) |
+| `tools/` | the tool include, synthesis script and tool notes |
+| `signoff/` | sign-off configurations, locked limits, pending list |
+| `scripts/` | landing checks and own checks |
+| `doc/` | specification, interface, integration, review, models |
+| `runs/` | run table and run records |
