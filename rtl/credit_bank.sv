@@ -1,11 +1,6 @@
 // ============================================================================
 // credit_bank.sv                  Transmit credits of one local engine
 // ============================================================================
-//
-// One counter per destination (engines 0 to 15, ring master 16), PAIR_CREDITS
-// after reset. A credit is taken when the crossbar pushes a flit of this
-// engine into an insertion queue (at most one per lane a cycle) and comes
-// back from either credit lane or from the other local engine.
 
 module credit_bank
   import ring_pkg::*;

@@ -1,17 +1,6 @@
 // ============================================================================
 // credit_stop.sv                  Stop of one credit lane in a tile
 // ============================================================================
-//
-// One register per tile for the 18 fields and the reservation vector.
-//   - The fields of the two local engines are rewritten with their returns
-//     for this direction (or empty).
-//   - Any other field whose target is a local engine is taken: the count is
-//     handed to that engine's credit bank (fields 0 to 16) or spill state
-//     (field 17, give-back), and the field leaves empty, so a count is never
-//     taken twice whatever the ends of the lane do with it.
-//   - Every other field passes unchanged.
-//   - Reservation bits pass, less the one taken by this tile's stop, plus
-//     the stop's own request.
 
 module credit_stop
   import ring_pkg::*;

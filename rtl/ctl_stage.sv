@@ -1,12 +1,6 @@
 // ============================================================================
 // ctl_stage.sv                    Control and status chain stage of a tile
 // ============================================================================
-//
-// One register of the control chain (west to east) and one of the status
-// chain (east to west). The control register is the source of every reset
-// in the tile, so it has no reset itself. test_mode holds isolation and the
-// VDD_ME reset inactive after the register, so a scan shift through the
-// chain can't clamp a chain or reset VDD_ME logic.
 
 module ctl_stage
   import ring_pkg::*;
@@ -51,6 +45,7 @@ module ctl_stage
   assign test_mode   = w_test_mode;
 
   // Control chain register
+  // It carries every reset of the tile, so it has no reset of its own.
   always_ff @(posedge clk) begin
     ctl_q <= w_ctl_in;
   end
@@ -58,6 +53,8 @@ module ctl_stage
   assign tile_id   = ctl_q[C_TILE_LO +: 3];
   assign e_ctl_out = {ctl_q[C_TILE_LO +: 3] + 3'd1, ctl_q[C_TILE_LO-1:0]};
 
+  // Test mode holds isolation and the VDD_ME reset off after the register,
+  // so a scan shift through it can't clamp a chain or reset VDD_ME logic.
   assign rst       = ctl_q[C_RST];
   assign rst_me    = ctl_q[C_RST] | (ctl_q[C_ME_RST] & ~w_test_mode);
   assign iso       = ctl_q[C_ISO] & ~w_test_mode;

@@ -1,12 +1,6 @@
 // ============================================================================
 // eject_queue.sv                  Ejection queue of one local engine
 // ============================================================================
-//
-// DEPTH entries, written by both ring stops in one cycle, lane 0 first, and
-// popped by the VDD_ME side (or by the flush while VDD_ME is isolated).
-// One-hot pointers, a valid bit per entry, clock-gated entries without
-// reset. Space is guaranteed by spill_state's accounting (free slots, lent
-// slots), so a write never meets a valid entry.
 
 module eject_queue
   import ring_pkg::*;

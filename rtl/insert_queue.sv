@@ -1,11 +1,6 @@
 // ============================================================================
 // insert_queue.sv                 Insertion queue of a ring stop
 // ============================================================================
-//
-// DEPTH entries, one push and one pop a cycle. One-hot write and read
-// pointers and a valid bit per entry; entries are clock-gated, enabled only
-// in the cycle they are written, and have no reset. The head is a one-hot
-// AND-OR mux from registers, ready early in the cycle.
 
 module insert_queue
   import ring_pkg::*;

@@ -1,25 +1,6 @@
 // ============================================================================
 // ring_stop.sv                    Stop of one lane in a tile
 // ============================================================================
-//
-// One cycle per hop: the incoming lane flit (from the upstream tile's output
-// register) is compared with the two local engines, ejected, spilled, passed
-// or dropped, and the output register takes either the passing flit or the
-// insertion head. Everything that does not depend on the incoming flit comes
-// from registers: the free-slot flags and spill mode of both engines
-// (spill_state), the engine numbers (tile number register), the insertion
-// head (one-hot mux of the insertion queue).
-//
-// Lane 0's decisions come first: lane 1 takes an engine's last free slot
-// only if lane 0 carries no fresh flit for that engine (prior_fresh).
-//
-// Reservations: the stop marks an arriving unmarked empty slot for the
-// lowest requester in rsv_in (the reservation vector of the credit lane that
-// runs upstream of this lane) and clears that bit (rsv_take). Its own
-// request goes upstream (rsv_req) once its insertion head has waited
-// RSV_WAIT cycles; no second one is sent until the marked slot arrives.
-// Slots are only marked when they arrive empty; a slot freed by ejection
-// is used for insertion.
 
 module ring_stop
   import ring_pkg::*;

@@ -1,22 +1,6 @@
 // ============================================================================
 // ring_tile.sv                    Hardened ring tile, two engines
 // ============================================================================
-//
-// Always-on side of the tile around the VDD_ME logic (me_domain):
-//   ctl_stage       control and status chain registers, resets, isolation
-//   ring_stop x2    lane 0 (west to east) and lane 1 (east to west): compare,
-//                   eject or spill, pass or insert, insertion queue,
-//                   reservations; lane 0 decides first
-//   eject_queue x2  north and south engine, two writes a cycle
-//   spill_state x2  free and lent slots, spill mode, held credits and the
-//                   engines' credit lane fields
-//   credit_bank x2  transmit credits of each engine per destination
-//   credit_stop x2  westbound and eastbound credit lanes
-//   tbus_stage      one through bus stage
-// Every VDD_ME output passes an iso_clamp; the VDD_ME clock and its queue
-// entry clocks come from clock_gate cells with test_mode as test enable.
-//
-// North engine of tile t is engine t, south engine is 15 - t.
 
 module ring_tile
   import ring_pkg::*;

@@ -1,28 +1,6 @@
 // ============================================================================
 // spill_state.sv                  Spill and credit-return state of one engine
 // ============================================================================
-//
-// Slots of the engine's ejection queue are in one of three states: holding a
-// flit (the queue's valid bits), free (avail) or lent to the spill agent
-// (lent); occupied + avail + lent = MSG_DEPTH.
-//
-//   fresh ejection        avail - 1
-//   returned ejection     lent - 1 (the flit fills its lent slot)
-//   pop to the engine     avail + 1
-//   give-back of c        lent - c, avail + c
-//   lend                  avail - 1, lent + 1, one a cycle, while in spill
-//                         mode and a slot is free
-//
-// So every slot freed in spill mode (by a pop or a give-back) is lent to the
-// agent, one a cycle, and a slot that is free when spill mode starts is
-// lent too, which keeps the agent supplied while any flit is outstanding.
-//
-// Spill mode is out_cnt != 0, the count of spilled flits not yet popped as
-// returned flits. Credits of popped flits collect per source in pend[] and
-// are held while in spill mode. Each cycle one westbound field and one
-// eastbound field are written (lends first on the westbound field, then
-// sources in round-robin order), and the credits for the other local
-// engine go straight to its credit bank.
 
 module spill_state
   import ring_pkg::*;
