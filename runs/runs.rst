@@ -100,6 +100,16 @@ something has a record, named in the last column.
      - --
      - 6,670
      - top_placement
+   * - top-4
+     - ``ring_top``
+     - placement, landing run of commit ``1e50396``
+     - +34.2
+     - 0
+     - -8.0
+     - 0
+     - --
+     - 6,690
+     - --
 
 2 Function runs
 ===============
@@ -117,12 +127,21 @@ The table gives the runs of the testbench and of the mutant check.
      - 11 testbench runs against the first complete RTL
      - 6 pass, 5 fail on expectations that the specification does not
        support; corrected
-     - ``tb/runs.rst``
+     - RING testbench runs
    * - bench-2
      - 11 runs, two-state and four-state
      - all pass; hop rate 97.41%, 11.94 flits delivered a cycle
-     - ``tb/runs.rst``
+     - RING testbench runs
    * - mutants-1
      - 30 mutants over all modules, 20 in control logic
      - 22 of 30 and 12 of 20 caught, below the bars of 85% and 70%
-     - survivors listed in ``tb/runs.rst``
+     - survivors listed in RING testbench runs
+   * - mutants-2
+     - the same draw, after better tests for the survivors
+     - 28 of 30 and 17 of 20 caught; passes
+     - RING testbench runs, section 6
+   * - power-1
+     - power-down run in Icarus, seed 1
+     - passes in 8,529 cycles; found the divider's unknown power-on state,
+       fixed in the RTL
+     - RING power-down run

@@ -21,8 +21,9 @@ work.
 
 ## Targets and results
 
-Figures are from commit FIGURES_COMMIT unless a row says otherwise; each
-names the run that made it. Timing is at the slow corner (SS, 0.63 V,
+Figures are from the landing run of commit `1e50396` from a clean clone
+(`make test`), unless a row says otherwise; each names the run that made
+it. Timing is at the slow corner (SS, 0.63 V,
 100 C) with 5% OCV and 21 ps setup uncertainty, after placement with
 ideal clocks.
 
@@ -33,12 +34,12 @@ ideal clocks.
 | Through-bus delay at block ends | 319 ps | in the top SDC; tile 420/350 ps | `constraints/` |
 | AXI4-Lite input/output delay | 709 ps | in the top SDC, from `s_axi_aclk` | `constraints/` |
 | Tile placed setup slack | >= 0 | +31.2 ps (hold +3.5 ps before the tree) | `make tile`, run tile-7 |
-| Top placed setup slack | >= 0 | +27.8 ps (hold -8.0 ps before the tree) | `make top-place`, run top-3 |
+| Top placed setup slack | >= 0 | +34.2 ps (hold -8.0 ps before the tree) | `make top-place`, run top-4 |
 | Tile utilization | 62% | 62.5% of the die, 65.8% of the core | `scripts/check_floorplan.py` |
 | Tile aspect | about 2.2:1 | 2.15 (die 131.27 x 61.02 um), core 2.19 | `scripts/check_floorplan.py` |
 | Channels between tiles | <= 10 um | 8.26 um | `scripts/check_floorplan.py` |
 | SLVT share | <= 25% | 11.1% (tile) | `make tile` |
-| Tile instances (estimate) | about 33,500 | 33,413 placed at `MSG_DEPTH = 5` | `runs/queue_depth.rst` |
+| Tile instances (estimate) | about 33,500 | 33,413 placed at `MSG_DEPTH = 5` | run record "Choice of the message queue depth" |
 | Top's own cells (estimate) | about 29,000 | 24,914 after synthesis | `make top-synth` |
 | Hop rate, peak workload | >= 95% | 97.41% | bench `test=workload` |
 | Flits delivered a cycle | -- | 11.94 | bench `test=workload` |
@@ -47,7 +48,7 @@ ideal clocks.
 | Isolation audit, routed | zero faults | not run on a routed database; placed: 0 at both levels | `scripts/check_isolation.py` |
 | Power-down simulation (Icarus, < 50,000 cycles) | zero mismatches, no unknown past a clamp | zero mismatches, no unknown, 8,529 cycles | `make power-down` |
 | Four-state runs | no control output unknown after reset | all 11 testbench runs pass | `make four-state` |
-| Sign-off | SIGNOFF PASS | lock, design, bench pass; MUTANTS_RESULT | `signoff run --only` |
+| Sign-off | SIGNOFF PASS | not run in full; lock, design, bench and mutants (28 of 30, 17 of 20) pass; early runs pass at both levels | `signoff run --only`, `--early` |
 
 ## What is closed and what is open
 
@@ -67,28 +68,34 @@ trees; routing, GDS and the hand-off views; timing at the fast corner;
 IR drop with the bump map; the isolation audit on the routed databases;
 flat timing across the hierarchy; coverage; the full sign-off run at both
 levels (`make signoff` does not exist yet). See `runs/` for the run
-records and `tb/runs.rst` for the testbench.
+records and the testbench's run table ("RING testbench runs") in `tb/`.
 
 ## Building and testing
 
 The test command is `make test`, which runs the landing checks
-(`scripts/ci.py`): the reference model's self-test; `signoff run --only
-lock,design,bench,mutants` at the top and `lock,design,bench` at the
-tile; the flow at full size through placement at both levels; `signoff
-run --early` on each placed DEF; the floorplan check and the placed slack
-of each level; and the equivalence proof of the tile's netlist. A miss of
-an own check lands only if `signoff/pending` lists it. CI runs
+(`scripts/ci.py`) side by side, in about 25 minutes on this machine: the
+reference model's self-test; every testbench run in four states (`make
+four-state`) and the power-down run in Icarus (`make power-down`);
+`signoff run --only lock,design,bench,mutants` at the top and
+`lock,design,bench` at the tile; the flow at full size through placement
+at both levels, with the tile's abstract and views and the top's
+west-region early route; `signoff run --early` on each placed DEF; the
+floorplan check, the isolation audit, the scan check and the placed
+slack of each level; and the equivalence proofs of both placed netlists
+against the RTL. A miss of an own check lands only if `signoff/pending`
+lists it (today: the scan checks, as scan is not inserted yet). CI runs
 `.ci/run`, which installs the Python packages it needs and calls `make
 test`.
 
-Other targets: `make tile`, `make top-place`, `make model`.
+Other targets: `make tile`, `make tile-abstract`, `make top-place`,
+`make top-west-route`, `make model` (the protocol models, outside CI).
 
 ## Tools
 
 The project needs the sign-off command `signoff` (the project's sign-off;
 only SIGNOFF PASS is signed off), the team's synthesis, place-and-route,
 simulation and equivalence tools (versions and which tool runs each step
-in `tools/README.rst`), and these open tools: Verilator, Icarus Verilog,
+in the team tools note in `tools/`), and these open tools: Verilator, Icarus Verilog,
 Yosys, OpenROAD (pictures), KLayout (with its Python module, for the
 layout picture), rumur (Debian package, for `make model`), Python 3 with
 pytest and docutils.
