@@ -48,6 +48,7 @@ ideal clocks.
 | Isolation audit, routed | zero faults | not run on a routed database; placed: 0 at both levels | `scripts/check_isolation.py` |
 | Power-down simulation (Icarus, < 50,000 cycles) | zero mismatches, no unknown past a clamp | zero mismatches, no unknown, 8,529 cycles | `make power-down` |
 | Four-state runs | no control output unknown after reset | all 11 testbench runs pass | `make four-state` |
+| Coverage of the RTL | 90% of lines and branches | 99.4% of lines, 98.1% of branches (top) | `signoff run --only coverage`, outside CI until RTL freeze |
 | Sign-off | SIGNOFF PASS | not run in full; lock, design, bench and mutants (28 of 30, 17 of 20) pass; early runs pass at both levels | `signoff run --only`, `--early` |
 
 ## What is closed and what is open
