@@ -445,7 +445,23 @@ enter on ``w_scan_in`` and leave on ``e_scan_out``. At the top, chains 0 to
 3 run from ``scan_in[3:0]`` through the same chain of every tile to
 ``scan_out[3:0]``, and chains 4 and 5 hold the top's own flops. Flops are
 swapped to scan flops after the floorplan and chains are stitched by
-location after global placement. ASAP7's SDFH has only an inverted
+location after global placement.
+
+The lengths follow from the register counts of the first synthesis at
+``MSG_DEPTH = 5``, given below. Each tile chain is about a quarter of the
+tile's flops, kept apart by domain, and a top chain through eight tiles
+is eight tile chains long.
+
+==========================  ========  ======  ================
+Chains                      Flops     Chains  Length (flops)
+==========================  ========  ======  ================
+tile, always-on             4,652     2       2,326
+tile, VDD_ME                4,931     2       2,466
+top, through the tiles      --        4       18,608 to 19,728
+top, own logic              12,376    2       6,188
+==========================  ========  ======  ================
+
+At 100 MHz the longest chain shifts in about 197 us. ASAP7's SDFH has only an inverted
 output, so chains invert. No chain ends on a synchronizer's first stage.
 
 11 Verification
