@@ -1,5 +1,6 @@
-// Smoke test of ring_tile's always-on side with the real me_domain.
-// Tile 3: north engine 3, south engine 12.
+// ============================================================================
+// tb_tile_ao.sv                   Smoke test of the tile's always-on side
+// ============================================================================
 
 `timescale 1ns/1ps
 

@@ -1,5 +1,6 @@
-// X check of ring_tile's control outputs after reset, under light traffic
-// (4-state simulator: Icarus). Tile 3: north engine 3, south engine 12.
+// ============================================================================
+// tb_xcheck.sv                    Unknowns on tile control outputs after reset
+// ============================================================================
 
 `timescale 1ns/1ps
 
