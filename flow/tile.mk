@@ -14,13 +14,17 @@ SYNTH_MODELS_ring_tile := tb/models/ICGx2_ASAP7_75t_L.sv tb/models/AND2x2_ASAP7_
 
 TILE_VARS = TILE_DIR=$(TILE_DIR) TILE_SDC=constraints/ring_tile.sdc
 
-.PHONY: tile tile-synth tile-floorplan tile-pdn tile-place tile-abstract tile-equiv tile-lint tile-early
+.PHONY: tile tile-synth tile-floorplan tile-pdn tile-place tile-abstract tile-equiv tile-lint tile-early \
+        tile-cts tile-route tile-final
 
 tile: $(TILE_DIR)/reports/3_place_timing.rpt
 tile-synth: $(TILE_DIR)/synth.v
 tile-floorplan: $(TILE_DIR)/2_floorplan.odb
 tile-pdn: $(TILE_DIR)/2_pdn.odb
 tile-place: $(TILE_DIR)/3_place.odb
+tile-cts: $(TILE_DIR)/4_cts.odb
+tile-route: $(TILE_DIR)/5_route.odb
+tile-final: $(TILE_DIR)/6_final.gds
 tile-equiv: $(TILE_DIR)/equiv_place.log
 tile-abstract: $(TILE_DIR)/ring_tile.lef $(TILE_DIR)/ring_tile_fast.lib $(TILE_DIR)/ring_tile_typical.lib
 
@@ -60,6 +64,96 @@ $(TILE_DIR)/3_place.md5: FORCE | $(TILE_DIR)/2_pdn.odb
 
 $(TILE_DIR)/3_place.odb: $(TILE_DIR)/3_place.md5
 	$(call pnr,flow/tile/place.tcl,$(TILE_DIR)/logs/3_place.log,$(TILE_VARS))
+
+# ----------------------------------------------------------------------------
+# Clock tree and timing repair at the slow and fast corners
+# ----------------------------------------------------------------------------
+
+# Skew, hold margin and the setup miss that detailed routing may start
+# from, in ps
+CTS_MAX_SKEW     ?= 30
+HOLD_MARGIN      ?= 5
+ROUTE_SETUP_MISS ?= 25
+
+TILE_CORNERS = KIT_FAST_LIBS='$(call kit_libs,FF)'
+
+$(TILE_DIR)/4_cts.md5: FORCE | $(TILE_DIR)/3_place.odb
+	$(call stamp,$@,$(TILE_DIR)/3_place.md5 flow/tile/cts.tcl flow/tile/common.tcl \
+	  constraints/ring_tile.sdc, $(THREADS) $(CTS_MAX_SKEW) $(HOLD_MARGIN))
+
+$(TILE_DIR)/4_cts.odb: $(TILE_DIR)/4_cts.md5
+	$(call pnr,flow/tile/cts.tcl,$(TILE_DIR)/logs/4_cts.log,$(TILE_VARS) $(TILE_CORNERS) \
+	  CTS_MAX_SKEW=$(CTS_MAX_SKEW) HOLD_MARGIN=$(HOLD_MARGIN))
+
+# ----------------------------------------------------------------------------
+# Global and detailed route
+# ----------------------------------------------------------------------------
+
+$(TILE_DIR)/5_route.md5: FORCE | $(TILE_DIR)/4_cts.odb
+	$(call stamp,$@,$(TILE_DIR)/4_cts.md5 flow/tile/route.tcl flow/tile/common.tcl \
+	  constraints/ring_tile.sdc, $(THREADS) $(CTS_MAX_SKEW) $(HOLD_MARGIN) $(ROUTE_SETUP_MISS))
+
+$(TILE_DIR)/5_route.odb: $(TILE_DIR)/5_route.md5
+	$(call pnr,flow/tile/route.tcl,$(TILE_DIR)/logs/5_route.log,$(TILE_VARS) $(TILE_CORNERS) \
+	  CTS_MAX_SKEW=$(CTS_MAX_SKEW) HOLD_MARGIN=$(HOLD_MARGIN) ROUTE_SETUP_MISS=$(ROUTE_SETUP_MISS))
+
+# ----------------------------------------------------------------------------
+# Fill, extraction, routed results and GDS
+# ----------------------------------------------------------------------------
+
+KIT_RCX := $(KIT_DIR)/rcx_patterns.rules
+KIT_LYT := $(KIT_DIR)/KLayout/asap7.lyt
+KIT_GDS := $(wildcard $(KIT_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
+
+$(TILE_DIR)/6_final.md5: FORCE | $(TILE_DIR)/5_route.odb
+	$(call stamp,$@,$(TILE_DIR)/5_route.md5 flow/tile/final.tcl flow/tile/common.tcl \
+	  constraints/ring_tile.sdc, $(THREADS))
+
+$(TILE_DIR)/6_final.odb: $(TILE_DIR)/6_final.md5
+	$(call pnr,flow/tile/final.tcl,$(TILE_DIR)/logs/6_final.log,$(TILE_VARS) $(TILE_CORNERS) \
+	  KIT_RCX=$(KIT_RCX))
+
+# The platform's technology file names its LEF relative to the flow, so
+# a copy with the full paths is made for the stream-out
+$(TILE_DIR)/6_final.gds: $(TILE_DIR)/6_final.odb
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_LYT) \
+	  --output $(TILE_DIR)/klayout.lyt --lef-files $(KIT_TECH_LEF) $(KIT_CELL_LEFS) \
+	  --reference-dir $(abspath $(TILE_DIR)) > $(TILE_DIR)/logs/6_gds.log 2>&1
+	klayout -zz -rd design_name=ring_tile -rd in_def=$(TILE_DIR)/6_final.def \
+	  -rd in_files="$(KIT_GDS)" -rd seal_file= -rd out_file=$@ \
+	  -rd tech_file=$(TILE_DIR)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(TILE_DIR)/logs/6_gds.log 2>&1 \
+	  || { tail -20 $(TILE_DIR)/logs/6_gds.log; exit 1; }
+	@grep -i 'error' $(TILE_DIR)/logs/6_gds.log || true
+
+# ----------------------------------------------------------------------------
+# Scan shift simulation of the stitched netlist
+# ----------------------------------------------------------------------------
+
+# The kit has cell models of RVT only: copies with the names of the other
+# flavours, without the shared primitives, go into the run folder.
+SCAN_NETLIST ?= $(TILE_DIR)/6_final.v
+SCAN_CHAINS  ?= $(TILE_DIR)/scan_chains.txt
+SCAN_DIR     := $(TILE_DIR)/scan_sim
+KIT_MODELS   := $(wildcard $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v) \
+                $(KIT_DIR)/verilog/stdcell/empty.v
+
+.PHONY: tile-scan
+tile-scan: $(SCAN_NETLIST) $(SCAN_CHAINS) tb/scan_tb.sv
+	@mkdir -p $(SCAN_DIR)
+	cat $(KIT_MODELS) > $(SCAN_DIR)/cells_R.v
+	for flavour in L SL; do \
+	  sed -E -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" \
+	    $(KIT_MODELS) > $(SCAN_DIR)/cells_$$flavour.v; done
+	awk '$$1 == "chain" { length_[$$2] = $$4; invert[$$2] = $$6 % 2 } \
+	  END { printf "localparam int CHAIN_LENGTH [4] = '"'"'{%d, %d, %d, %d};\n", \
+	          length_[0], length_[1], length_[2], length_[3]; \
+	        printf "localparam bit CHAIN_INVERTS [4] = '"'"'{%d, %d, %d, %d};\n", \
+	          invert[0], invert[1], invert[2], invert[3] }' $(SCAN_CHAINS) > $(SCAN_DIR)/scan_chains.svh
+	printf '%s\n' -nospecify +incdir+$(SCAN_DIR) $(SCAN_DIR)/cells_R.v $(SCAN_DIR)/cells_L.v \
+	  $(SCAN_DIR)/cells_SL.v $(SCAN_NETLIST) tb/scan_tb.sv > $(SCAN_DIR)/scan.f
+	$(call simulate,scan_tb,$(SCAN_DIR)/scan.f,1,$(SCAN_DIR)/scan.log)
+	@grep '^scan:' $(SCAN_DIR)/scan.log
 
 # ----------------------------------------------------------------------------
 # Placed timing at the slow corner

@@ -6,17 +6,34 @@ set tile_dir $env(TILE_DIR)
 source $tile_dir/plan.tcl
 set_thread_count $env(PNR_THREADS)
 
+# With KIT_FAST_LIBS set, the slow and fast corners are both loaded
 proc read_views {} {
     read_lef $::env(KIT_TECH_LEF)
     foreach lef $::env(KIT_CELL_LEFS) { read_lef $lef }
-    foreach lib $::env(KIT_LIBS) { read_liberty $lib }
+    if {![info exists ::env(KIT_FAST_LIBS)]} {
+        foreach lib $::env(KIT_LIBS) { read_liberty $lib }
+        return
+    }
+    define_corners slow fast
+    foreach lib $::env(KIT_LIBS) { read_liberty -corner slow $lib }
+    foreach lib $::env(KIT_FAST_LIBS) { read_liberty -corner fast $lib }
 }
 
 proc read_constraints {} {
     set ::env(SIGNOFF_MODE) func
     read_sdc $::env(TILE_SDC)
+
+    # Scan enable is left free, so that hold repair sees the shift paths
+    # from QN to SI. Its own setup is not timed: the enable is constant in
+    # the mission modes and settles within the 10 ns shift clock.
+    unset_case_analysis [get_ports w_scan_en]
+    set_false_path -setup -from [get_ports w_scan_en]
     source $::env(KIT_RC)
     set_dont_use $::env(KIT_DONT_USE)
+
+    # Synthesis must not pick scan flops, but once swapped in their sizes
+    # and thresholds are free for repair
+    unset_dont_use [get_lib_cells */SDFHx*]
 }
 
 proc block {} { ord::get_db_block }
@@ -98,6 +115,51 @@ proc adopt_new_cells {} {
         incr moved
     }
     return $moved
+}
+
+# Clock buffers of the tree: one whose registers all stand in one VDD_ME
+# region joins that region, any other stays always-on. Returns the number
+# moved into a region.
+proc adopt_clock_buffers {} {
+    set moved 0
+    foreach inst [[block] getInsts] {
+        if {[$inst getGroup] ne "NULL" || [$inst isFixed]} continue
+        if {[odb::dbBoolProperty_find $inst synthesized] ne "NULL"} continue
+        if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} continue
+        set groups [clock_sink_groups $inst]
+        if {[llength $groups] != 1 || [lindex $groups 0] eq ""} continue
+        [[block] findGroup [lindex $groups 0]] addInst $inst
+        incr moved
+    }
+    return $moved
+}
+
+# Groups ("" for always-on) of the clock pins behind a buffer of the tree;
+# empty if it drives no clock pin
+proc clock_sink_groups {inst} {
+    set groups {}
+    set front [list $inst]
+    while {[llength $front]} {
+        set next {}
+        foreach cell $front {
+            set output [$cell getFirstOutput]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+            foreach iterm [[$output getNet] getITerms] {
+                if {[$iterm getIoType] ne "INPUT"} continue
+                set load [$iterm getInst]
+                if {$load eq $cell} continue
+                set master [$load getMaster]
+                if {[[$iterm getMTerm] getName] eq "CLK"} {
+                    set group [$load getGroup]
+                    dict set groups [expr {$group eq "NULL" ? "" : [$group getName]}] 1
+                } elseif {[regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
+                    lappend next $load
+                }
+            }
+        }
+        set front $next
+    }
+    dict keys $groups
 }
 
 # ----------------------------------------------------------------------------
@@ -239,4 +301,188 @@ proc register_behind {net} {
 proc pin_y {bterm} {
     set box [[lindex [$bterm getBPins] 0] getBBox]
     microns [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# Puts a new port cell on the row nearest its pin, for legalization to settle
+proc place_near {inst bterm} {
+    lassign [corners [[lindex [$bterm getBPins] 0] getBBox]] llx lly urx ury
+    lassign $::plan_core core_llx core_lly core_urx core_ury
+    set x [expr {max([dbu $core_llx], min(($llx + $urx) / 2, [dbu $core_urx] - [[$inst getMaster] getWidth]))}]
+    set y [expr {max([dbu $core_lly], min(($lly + $ury) / 2, [dbu $core_ury] - [[$inst getMaster] getHeight]))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+# Flops in columns of the given width from west to east, down one column
+# and up the next. points: {inst x y} in microns.
+proc serpentine {points width} {
+    set ordered {}
+    foreach point $points {
+        lassign $point inst x y
+        set column [expr {int(floor($x / $width))}]
+        lappend ordered [list $column [expr {$column % 2 ? $y : -$y}] $inst]
+    }
+    lmap entry [lsort -integer -index 0 [lsort -real -index 1 $ordered]] { lindex $entry 2 }
+}
+
+proc centre {inst} {
+    lassign [corners [$inst getBBox]] llx lly urx ury
+    list [microns [expr {($llx + $urx) / 2}]] [microns [expr {($lly + $ury) / 2}]]
+}
+
+# Joins each flop's SI to the QN of the one before it and returns the net
+# of the last QN
+proc link_chain {flops} {
+    set net ""
+    foreach flop $flops {
+        if {$net ne ""} {
+            set input [$flop findITerm SI]
+            $input disconnect
+            $input connect $net
+        }
+        set output [$flop findITerm QN]
+        set net [$output getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create [block] "scan_q_[$flop getId]"]
+            $output connect $net
+        }
+    }
+    return $net
+}
+
+# Removes buffers that the flow added and that drive nothing, as after a
+# chain is stitched again; returns the number removed
+proc remove_unloaded_buffers {} {
+    set removed 0
+    foreach inst [[block] getInsts] {
+        if {[odb::dbBoolProperty_find $inst synthesized] ne "NULL"} continue
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+        set net [[$inst getFirstOutput] getNet]
+        if {$net ne "NULL" && ([llength [$net getBTerms]] || [llength [$net getITerms]] > 1)} continue
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} { odb::dbNet_destroy $net }
+        incr removed
+    }
+    return $removed
+}
+
+# The next element of a chain behind a net: {flop inversions} for the SI
+# pin of a scan flop, {port inversions} for a scan output, through buffers
+# and inverters. Anything else, or more than one of them, is an error.
+proc scan_next {net} {
+    set found {}
+    set front [list [list $net 0]]
+    for {set depth 0} {$depth < 8 && [llength $front]} {incr depth} {
+        set next {}
+        foreach entry $front {
+            lassign $entry net inversions
+            foreach bterm [$net getBTerms] {
+                if {[string match e_scan_out* [$bterm getName]]} { lappend found [list $bterm $inversions] }
+            }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match SDFH* $master]} {
+                    if {[[$iterm getMTerm] getName] eq "SI"} { lappend found [list $inst $inversions] }
+                    continue
+                }
+                if {![regexp {^(BUF|HB|INV)} $master kind]} continue
+                set output [$inst getFirstOutput]
+                if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+                lappend next [list [$output getNet] [expr {$inversions + ($kind eq "INV")}]]
+            }
+        }
+        set front $next
+    }
+    if {[llength $found] != 1} { return {} }
+    lindex $found 0
+}
+
+# Chains from w_scan_in to e_scan_out, as {index flops inversions}
+proc trace_scan_chains {} {
+    set chains {}
+    foreach chain {0 1 2 3} {
+        set in_port [[block] findBTerm "w_scan_in\[$chain\]"]
+        set out_port [[block] findBTerm "e_scan_out\[$chain\]"]
+        set net [$in_port getNet]
+        set flops {}
+        set inversions 0
+        while {1} {
+            set step [scan_next $net]
+            if {$step eq ""} { error "scan: chain $chain breaks after [llength $flops] flops" }
+            lassign $step target count
+            incr inversions $count
+            if {[string match *dbBTerm* $target]} {
+                set end [$target getName]
+                if {$end ne [$out_port getName]} { error "scan: chain $chain ends on $end" }
+                break
+            }
+            lappend flops $target
+            incr inversions
+            set net [[$target findITerm QN] getNet]
+            if {[llength $flops] > 20000} { error "scan: chain $chain loops" }
+        }
+        lappend chains [list $chain $flops $inversions]
+    }
+    return $chains
+}
+
+# Checks that the chains are whole, hold every scan flop once, never mix
+# supplies and share one enable; returns the number of good chains.
+proc check_scan_chains {} {
+    set seen {}
+    set good 0
+    set enables {}
+    foreach entry [trace_scan_chains] {
+        lassign $entry chain flops inversions
+        set groups {}
+        foreach flop $flops {
+            if {[dict exists $seen $flop]} { error "scan: [$flop getName] in two chains" }
+            dict set seen $flop $chain
+            set group [$flop getGroup]
+            dict set groups [expr {$group eq "NULL" ? "always-on" : [$group getName]}] 1
+            dict set enables [[[$flop findITerm SE] getNet] getName] 1
+        }
+        puts "scan: chain $chain: [llength $flops] flops, $inversions inversions, [dict keys $groups]"
+        if {[dict size $groups] == 1} { incr good }
+    }
+    set total [llength [lmap inst [[block] getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]]} { set inst } else continue
+    }]]
+    if {$total != [dict size $seen]} { error "scan: [expr {$total - [dict size $seen]}] scan flops on no chain" }
+    puts "scan: [dict size $seen] flops on [dict size $enables] enable nets"
+    return $good
+}
+
+# Writes the chains in the DEF's SCANCHAINS section, and a plain list for
+# the shift simulation
+proc write_scan_chains {def list} {
+    set text "SCANCHAINS 4 ;\n"
+    set file [open $list w]
+    foreach entry [trace_scan_chains] {
+        lassign $entry chain flops inversions
+        puts $file "chain $chain length [llength $flops] inversions $inversions"
+        append text "    - chain$chain\n"
+        append text "      + START PIN w_scan_in\[$chain\]\n"
+        append text "      + COMMONSCANPINS ( IN SI ) ( OUT QN )\n"
+        append text "      + ORDERED"
+        foreach flop $flops { append text "\n        [$flop getName]" }
+        append text "\n      + STOP PIN e_scan_out\[$chain\] ;\n"
+    }
+    close $file
+    append text "END SCANCHAINS\n"
+    set handle [open $def]
+    set content [read $handle]
+    close $handle
+    set at [string first "END NETS\n" $content]
+    if {$at < 0} { error "scan: no NETS section in $def" }
+    set at [expr {$at + [string length "END NETS\n"]}]
+    set handle [open $def w]
+    puts -nonewline $handle "[string range $content 0 [expr {$at - 1}]]\n$text[string range $content $at end]"
+    close $handle
 }

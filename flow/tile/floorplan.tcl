@@ -58,6 +58,38 @@ foreach row [[block] getRows] {
 puts "floorplan: $cut rows cut beside the VDD_ME regions"
 
 # ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+
+# Each DFFHQN becomes the SDFH of the same drive and threshold, under the
+# same name. Both have only QN, so the logic keeps its polarity. A master
+# with more pins can't be swapped in place, so the cell is made anew. SI
+# and SE stay open until the chains are stitched after a first placement.
+set swapped 0
+foreach inst [[block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(S?L)$} $master -> drive flavour]} continue
+    set twin [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+    if {$twin eq "NULL"} { error "floorplan: no scan twin of $master" }
+    set name [$inst getName]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} { dict set pins [[$iterm getMTerm] getName] [$iterm getNet] }
+    }
+    odb::dbInst_destroy $inst
+    set scan [odb::dbInst_create [block] $twin $name]
+    dict for {pin net} $pins { [$scan findITerm $pin] connect $net }
+    odb::dbBoolProperty_create $scan synthesized 1
+    incr swapped
+}
+set plain [lmap inst [[block] getInsts] {
+    if {[[$inst getMaster] isSequential] && ![string match SDFH* [[$inst getMaster] getName]]
+        && ![string match ICG* [[$inst getMaster] getName]]} { $inst } else continue
+}]
+if {[llength $plain]} { error "floorplan: [llength $plain] flops without a scan twin" }
+puts "floorplan: $swapped flops swapped for scan flops"
+
+# ----------------------------------------------------------------------------
 # VDD_ME regions
 # ----------------------------------------------------------------------------
 

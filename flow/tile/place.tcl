@@ -45,6 +45,62 @@ set_dont_touch [get_nets $bus_nets]
 global_placement -timing_driven -density 0.68
 puts "place: [adopt_new_cells] cells from timing-driven placement joined a VDD_ME region"
 
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# Four chains by location, none across a supply: chains 0 and 1 take the
+# upper and lower half of the always-on flops, chain 2 the north VDD_ME
+# region and chain 3 the south one. Each runs in columns of 3 um from west
+# to east, down one column and up the next.
+set members {0 {} 1 {} 2 {} 3 {}}
+set always_on {}
+foreach inst [[block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set point [list $inst {*}[centre $inst]]
+    set group [$inst getGroup]
+    switch [expr {$group eq "NULL" ? "" : [$group getName]}] {
+        me_north { dict lappend members 2 $point }
+        me_south { dict lappend members 3 $point }
+        default  { lappend always_on $point }
+    }
+}
+set always_on [lsort -real -decreasing -index 2 $always_on]
+set half [expr {[llength $always_on] / 2}]
+dict set members 0 [lrange $always_on 0 [expr {$half - 1}]]
+dict set members 1 [lrange $always_on $half end]
+
+# Scan enable and the chain inputs get a buffer at their pin
+set scan_en [odb::dbNet_create [block] scan_en]
+set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] scan_en_buf]
+[$buffer findITerm A] connect [[[block] findBTerm w_scan_en] getNet]
+[$buffer findITerm Y] connect $scan_en
+place_near $buffer [[block] findBTerm w_scan_en]
+
+foreach chain {0 1 2 3} {
+    set flops [serpentine [dict get $members $chain] 3.0]
+    set in_port [[block] findBTerm "w_scan_in\[$chain\]"]
+    set net [odb::dbNet_create [block] scan_in_$chain]
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] scan_in_buf_$chain]
+    [$buffer findITerm A] connect [$in_port getNet]
+    [$buffer findITerm Y] connect $net
+    place_near $buffer $in_port
+    foreach flop $flops { [$flop findITerm SE] connect $scan_en }
+    [[lindex $flops 0] findITerm SI] connect $net
+    set net [link_chain $flops]
+
+    # The output buffer that synthesis left on the tied-off port
+    set out_port [[block] findBTerm "e_scan_out\[$chain\]"]
+    foreach iterm [[$out_port getNet] getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set input [[$iterm getInst] findITerm A]
+        $input disconnect
+        $input connect $net
+    }
+    puts "place: scan chain $chain holds [llength $flops] flops"
+}
+if {[check_scan_chains] != 4} { error "place: scan chains not whole" }
+
 estimate_parasitics -placement
 repair_design
 puts "place: [adopt_new_cells] repair buffers joined a VDD_ME region"
@@ -63,7 +119,9 @@ check_placement -verbose
 
 connect_supplies
 if {[check_supplies place]} { error "place: cells on the wrong supply or region" }
+if {[check_scan_chains] != 4} { error "place: scan chains not whole" }
 
 write_db $tile_dir/3_place.odb
 write_def $tile_dir/3_place.def
+write_scan_chains $tile_dir/3_place.def $tile_dir/scan_chains.txt
 write_verilog $tile_dir/3_place.v

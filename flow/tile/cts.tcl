@@ -1,0 +1,114 @@
+# ============================================================================
+# cts.tcl                         Clock tree and timing repair, two corners
+# ============================================================================
+
+source flow/tile/common.tcl
+read_views
+read_db $tile_dir/3_place.odb
+read_constraints
+set_routing_layers -signal M2-M6 -clock M2-M6
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Skew is bounded, or the tree builder spends it on data paths and the
+# port budgets lose their reference
+set_effort high
+clock_tree_synthesis -max_skew $env(CTS_MAX_SKEW)
+puts "cts: [adopt_clock_buffers] clock buffers joined a VDD_ME region"
+puts "cts: [adopt_new_cells] other new cells joined a VDD_ME region"
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ----------------------------------------------------------------------------
+
+# Neighbours on one leaf of the tree have next to no skew, so their shift
+# paths meet hold unaided. Each chain is stitched again leaf by leaf,
+# leaves in columns of 6 um, flops within a leaf nearest first. The first
+# and last flop stay, and with them the wiring to the scan ports.
+set links 0
+foreach entry [trace_scan_chains] {
+    lassign $entry chain flops
+    set middle [lrange $flops 1 end-1]
+    set leaves {}
+    foreach flop $middle { dict lappend leaves [[$flop findITerm CLK] getNet] $flop }
+    set points {}
+    dict for {leaf members} $leaves {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach flop $members {
+            lassign [centre $flop] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set count [llength $members]
+        lappend points [list $leaf [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    }
+    set order [list [lindex $flops 0]]
+    foreach leaf [serpentine $points 6.0] {
+        set left [dict get $leaves $leaf]
+        while {[llength $left]} {
+            lassign [centre [lindex $order end]] x y
+            set best 0
+            set best_distance Inf
+            foreach flop $left index [lsearch -all $left *] {
+                lassign [centre $flop] fx fy
+                set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+                if {$distance < $best_distance} { set best $index; set best_distance $distance }
+            }
+            lappend order [lindex $left $best]
+            set left [lreplace $left $best $best]
+        }
+    }
+    lappend order [lindex $flops end]
+    link_chain $order
+    incr links [expr {[dict size $leaves] + 1}]
+}
+puts "cts: scan chains stitched again, $links links between clock leaves"
+puts "cts: [remove_unloaded_buffers] buffers left without loads removed"
+
+# Port budgets follow the mean clock arrival of the built tree
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_clock_latency -digits 1
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+repair_design
+puts "cts: [adopt_new_cells] repair buffers joined a VDD_ME region"
+repair_timing -setup -skip_pin_swap
+puts "cts: [adopt_new_cells] setup repair cells joined a VDD_ME region"
+
+# Hold with a margin for flat timing at the top, which read hold inside
+# a block some 4 to 6 ps worse than the block alone
+repair_timing -hold -hold_margin $env(HOLD_MARGIN)
+puts "cts: [adopt_new_cells] hold buffers joined a VDD_ME region"
+
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Checks and results
+# ----------------------------------------------------------------------------
+
+connect_supplies
+if {[check_supplies cts]} { error "cts: cells on the wrong supply or region" }
+if {[check_scan_chains] != 4} { error "cts: scan chains not whole" }
+
+foreach corner {slow fast} {
+    puts "cts: $corner setup [format %.1f [worst_slack -max -corner $corner]] ps,\
+          hold [format %.1f [worst_slack -min -corner $corner]] ps"
+}
+
+write_db $tile_dir/4_cts.odb
+write_def $tile_dir/4_cts.def
+write_scan_chains $tile_dir/4_cts.def $tile_dir/scan_chains.txt
+write_sdc $tile_dir/4_cts.sdc

@@ -1,0 +1,113 @@
+# ============================================================================
+# final.tcl                       Fill, extraction and routed results
+# ============================================================================
+
+source flow/tile/common.tcl
+read_views
+read_db $tile_dir/5_route.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-M6 -clock M2-M6
+
+set reports $tile_dir/reports
+file mkdir $reports
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Fillers only: decap cells added after routing can break spacing to the
+# wires. Fillers are held in place, so their supplies follow their region.
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set fillers 0
+foreach inst [[block] getInsts] {
+    if {![string match FILLER* [[$inst getMaster] getName]]} continue
+    $inst setPlacementStatus FIRM
+    incr fillers
+}
+puts "final: $fillers fillers"
+connect_supplies
+if {[check_supplies final]} { error "final: cells on the wrong supply or region" }
+check_placement -verbose
+if {[check_scan_chains] != 4} { error "final: scan chains not whole" }
+
+# ----------------------------------------------------------------------------
+# Extraction and timing at both corners
+# ----------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $env(KIT_RCX)
+write_spef $tile_dir/6_final.spef
+foreach corner {slow fast} { read_spef -corner $corner $tile_dir/6_final.spef }
+
+foreach corner {slow fast} {
+    report_checks -path_delay max -corner $corner -group_path_count 20 -digits 1 \
+        -format full_clock_expanded > $reports/6_final_setup_$corner.rpt
+    report_checks -path_delay min -corner $corner -group_path_count 20 -digits 1 \
+        -format full_clock_expanded > $reports/6_final_hold_$corner.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_drv.rpt
+tee -quiet -file $reports/6_final_clock.rpt {
+    foreach corner {slow fast} {
+        report_clock_skew -corner $corner -digits 1
+        report_clock_latency -corner $corner -digits 1
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Routing checks
+# ----------------------------------------------------------------------------
+
+set wiring_faults [check_wiring]
+set drc [read_file_or_empty $reports/5_route_drc.rpt]
+set router_violations [regexp -all -line {^\s*violation type:} $drc]
+
+set wire_length 0.0
+foreach net [[block] getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { set wire_length [expr {$wire_length + [microns [$wire getLength]]}] }
+}
+
+# ----------------------------------------------------------------------------
+# Summary
+# ----------------------------------------------------------------------------
+
+set cells 0
+set area 0.0
+foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[string match FILLER* [$master getName]]} continue
+    if {[$master getType] ne "CORE" && ![string match TAPCELL* [$master getName]]} continue
+    incr cells
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+lassign $plan_core llx lly urx ury
+set core_area [expr {($urx - $llx) * ($ury - $lly)}]
+
+set summary [open $reports/6_final.rpt w]
+foreach {label value} [list \
+    setup_slow_ps      [format %.1f [worst_slack -max -corner slow]] \
+    setup_fast_ps      [format %.1f [worst_slack -max -corner fast]] \
+    hold_slow_ps       [format %.1f [worst_slack -min -corner slow]] \
+    hold_fast_ps       [format %.1f [worst_slack -min -corner fast]] \
+    tns_ps             [format %.1f [total_negative_slack -max]] \
+    cells              $cells \
+    cell_area_um2      [format %.1f $area] \
+    utilization_pct    [format %.1f [expr {100 * $area / $core_area}]] \
+    wire_length_um     [format %.0f $wire_length] \
+    router_violations  $router_violations \
+    wiring_faults      $wiring_faults] {
+    puts $summary [format "%-18s %s" $label $value]
+}
+close $summary
+puts [exec cat $reports/6_final.rpt]
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+write_db $tile_dir/6_final.odb
+write_def $tile_dir/6_final.def
+write_scan_chains $tile_dir/6_final.def $tile_dir/scan_chains.txt
+write_verilog $tile_dir/6_final.v

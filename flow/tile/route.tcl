@@ -1,0 +1,66 @@
+# ============================================================================
+# route.tcl                       Global route, repair and detailed route
+# ============================================================================
+
+source flow/tile/common.tcl
+read_views
+read_db $tile_dir/4_cts.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-M6 -clock M2-M6
+
+set reports $tile_dir/reports
+file mkdir $reports
+
+# ----------------------------------------------------------------------------
+# Global route and repair on its wires
+# ----------------------------------------------------------------------------
+
+global_route -congestion_report_file $reports/5_congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# The tree is balanced again on routed wires, which set its skew some
+# 40 ps above the estimate of the tree stage
+repair_clock_tree -max_skew $env(CTS_MAX_SKEW)
+estimate_parasitics -global_routing
+
+set_effort high
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $env(HOLD_MARGIN)
+puts "route: [adopt_new_cells] repair cells joined a VDD_ME region"
+detailed_placement
+check_placement -verbose
+
+# The repairs moved cells, so the routes are made again from scratch
+tee -file $reports/5_global_route.rpt {global_route -verbose}
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+    puts "route: global route, $corner setup [format %.1f [worst_slack -max -corner $corner]] ps,\
+          hold [format %.1f [worst_slack -min -corner $corner]] ps"
+}
+write_db $tile_dir/5_1_grt.odb
+
+# Detailed routing only on a global route without overflow and with a
+# near miss of setup at most
+set groute [read_file_or_empty $reports/5_global_route.rpt]
+if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+) /\s*(\d+) /\s*(\d+)} $groute -> h v overflow]} {
+    error "route: no congestion table in the global route log"
+}
+if {$overflow > 0} { error "route: global route overflows on $overflow edges" }
+if {[worst_slack -max -corner slow] < -$env(ROUTE_SETUP_MISS)} {
+    error "route: setup misses by more than $env(ROUTE_SETUP_MISS) ps at global route"
+}
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
+
+connect_supplies
+if {[check_supplies route]} { error "route: cells on the wrong supply or region" }
+if {[check_scan_chains] != 4} { error "route: scan chains not whole" }
+
+write_db $tile_dir/5_route.odb
