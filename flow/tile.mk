@@ -76,6 +76,7 @@ HOLD_MARGIN      ?= 5
 ROUTE_SETUP_MISS ?= 25
 
 TILE_CORNERS = KIT_FAST_LIBS='$(call kit_libs,FF)'
+KIT_RCX     := $(KIT_DIR)/rcx_patterns.rules
 
 $(TILE_DIR)/4_cts.md5: FORCE | $(TILE_DIR)/3_place.odb
 	$(call stamp,$@,$(TILE_DIR)/3_place.md5 flow/tile/cts.tcl flow/tile/common.tcl \
@@ -95,13 +96,13 @@ $(TILE_DIR)/5_route.md5: FORCE | $(TILE_DIR)/4_cts.odb
 
 $(TILE_DIR)/5_route.odb: $(TILE_DIR)/5_route.md5
 	$(call pnr,flow/tile/route.tcl,$(TILE_DIR)/logs/5_route.log,$(TILE_VARS) $(TILE_CORNERS) \
-	  CTS_MAX_SKEW=$(CTS_MAX_SKEW) HOLD_MARGIN=$(HOLD_MARGIN) ROUTE_SETUP_MISS=$(ROUTE_SETUP_MISS))
+	  CTS_MAX_SKEW=$(CTS_MAX_SKEW) HOLD_MARGIN=$(HOLD_MARGIN) ROUTE_SETUP_MISS=$(ROUTE_SETUP_MISS) \
+	  KIT_RCX=$(KIT_RCX))
 
 # ----------------------------------------------------------------------------
 # Fill, extraction, routed results and GDS
 # ----------------------------------------------------------------------------
 
-KIT_RCX := $(KIT_DIR)/rcx_patterns.rules
 KIT_LYT := $(KIT_DIR)/KLayout/asap7.lyt
 KIT_GDS := $(wildcard $(KIT_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
 

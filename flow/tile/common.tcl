@@ -32,8 +32,8 @@ proc read_constraints {} {
     set_dont_use $::env(KIT_DONT_USE)
 
     # Synthesis must not pick scan flops, but once swapped in their sizes
-    # and thresholds are free for repair
-    unset_dont_use [get_lib_cells */SDFHx*]
+    # and the LVT and SLVT flavours are free for repair
+    unset_dont_use [get_lib_cells {*/SDFHx*_ASAP7_75t_L */SDFHx*_ASAP7_75t_SL}]
 }
 
 proc block {} { ord::get_db_block }

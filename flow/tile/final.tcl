@@ -40,6 +40,10 @@ extract_parasitics -ext_model_file $env(KIT_RCX)
 write_spef $tile_dir/6_final.spef
 foreach corner {slow fast} { read_spef -corner $corner $tile_dir/6_final.spef }
 
+# Port budgets again, from the mean arrival on extracted wires
+read_constraints
+set_propagated_clock [all_clocks]
+
 foreach corner {slow fast} {
     report_checks -path_delay max -corner $corner -group_path_count 20 -digits 1 \
         -format full_clock_expanded > $reports/6_final_setup_$corner.rpt
@@ -52,6 +56,17 @@ tee -quiet -file $reports/6_final_clock.rpt {
         report_clock_skew -corner $corner -digits 1
         report_clock_latency -corner $corner -digits 1
     }
+}
+
+# Insertion delay and skew at the registers, each latency midway between
+# early and late as sign-off takes it
+set latencies [::clock_arrival::sinks clk]
+foreach corner {slow fast} {
+    set values [dict values [dict get $latencies $corner]]
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    dict set insertion $corner [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    dict set skew $corner [expr {$high - $low}]
 }
 
 # ----------------------------------------------------------------------------
@@ -75,13 +90,19 @@ foreach net [[block] getNets] {
 
 set cells 0
 set area 0.0
+set slvt 0
 foreach inst [[block] getInsts] {
     set master [$inst getMaster]
     if {[string match FILLER* [$master getName]]} continue
     if {[$master getType] ne "CORE" && ![string match TAPCELL* [$master getName]]} continue
     incr cells
     set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
 }
+set flavours [lsort -unique [lmap inst [[block] getInsts] {
+    regsub {.*_ASAP7_75t_} [[$inst getMaster] getName] {}
+}]]
+if {"R" in $flavours} { error "final: RVT cells in the layout" }
 lassign $plan_core llx lly urx ury
 set core_area [expr {($urx - $llx) * ($ury - $lly)}]
 
@@ -92,9 +113,14 @@ foreach {label value} [list \
     hold_slow_ps       [format %.1f [worst_slack -min -corner slow]] \
     hold_fast_ps       [format %.1f [worst_slack -min -corner fast]] \
     tns_ps             [format %.1f [total_negative_slack -max]] \
+    insertion_slow_ps  [format %.1f [dict get $insertion slow]] \
+    insertion_fast_ps  [format %.1f [dict get $insertion fast]] \
+    skew_slow_ps       [format %.1f [dict get $skew slow]] \
+    skew_fast_ps       [format %.1f [dict get $skew fast]] \
     cells              $cells \
     cell_area_um2      [format %.1f $area] \
     utilization_pct    [format %.1f [expr {100 * $area / $core_area}]] \
+    slvt_pct           [format %.1f [expr {100.0 * $slvt / $cells}]] \
     wire_length_um     [format %.0f $wire_length] \
     router_violations  $router_violations \
     wiring_faults      $wiring_faults] {

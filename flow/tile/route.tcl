@@ -59,6 +59,14 @@ if {[worst_slack -max -corner slow] < -$env(ROUTE_SETUP_MISS)} {
 
 detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
 
+# Setup and hold once more on extracted wires, each round routed again.
+# The repair's own extraction reads setup some 7 ps better than the SPEF
+# of the final stage, so it aims 10 ps past the target.
+repair_routed_timing -setup_margin 10 -hold_margin $env(HOLD_MARGIN) \
+    -extract_args [list -ext_model_file $env(KIT_RCX) -exact] \
+    -route_args [list -output_drc $reports/5_route_drc.rpt]
+puts "route: [adopt_new_cells] routed repair cells joined a VDD_ME region"
+
 connect_supplies
 if {[check_supplies route]} { error "route: cells on the wrong supply or region" }
 if {[check_scan_chains] != 4} { error "route: scan chains not whole" }
