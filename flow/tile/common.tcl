@@ -162,6 +162,37 @@ proc clock_sink_groups {inst} {
     dict keys $groups
 }
 
+# Counts cells in the wrong group: synthesized cells outside the group
+# that the floorplan gave them, and clock buffers against the rule of
+# adopt_clock_buffers. Prints the first few and returns the count.
+proc check_groups {label} {
+    set planned {}
+    set file [open $::tile_dir/me_groups.txt]
+    while {[gets $file line] >= 0} { dict set planned [lindex $line 0] [lindex $line 1] }
+    close $file
+    set wrong 0
+    set clock_buffers 0
+    foreach inst [[block] getInsts] {
+        set group [$inst getGroup]
+        set actual [expr {$group eq "NULL" ? "" : [$group getName]}]
+        if {[odb::dbBoolProperty_find $inst synthesized] ne "NULL"} {
+            set name [string map {\\ ""} [$inst getName]]
+            set expected [expr {[dict exists $planned $name] ? [dict get $planned $name] : ""}]
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
+                  && [llength [set groups [clock_sink_groups $inst]]]} {
+            incr clock_buffers
+            set expected [expr {[llength $groups] == 1 ? [lindex $groups 0] : ""}]
+        } else {
+            continue
+        }
+        if {$actual ne $expected} {
+            if {[incr wrong] <= 5} { puts "group: [$inst getName] in '$actual', belongs to '$expected'" }
+        }
+    }
+    puts "group check ($label): $clock_buffers clock buffers, $wrong cells in the wrong group"
+    return $wrong
+}
+
 # ----------------------------------------------------------------------------
 # Supply connections
 # ----------------------------------------------------------------------------
@@ -460,7 +491,8 @@ proc check_scan_chains {} {
 }
 
 # Writes the chains in the DEF's SCANCHAINS section, and a plain list for
-# the shift simulation
+# the shift simulation. OpenROAD's DEF reader stops on a chain without a
+# partition or on elements without their pins, so both are given.
 proc write_scan_chains {def list} {
     set text "SCANCHAINS 4 ;\n"
     set file [open $list w]
@@ -468,10 +500,10 @@ proc write_scan_chains {def list} {
         lassign $entry chain flops inversions
         puts $file "chain $chain length [llength $flops] inversions $inversions"
         append text "    - chain$chain\n"
+        append text "      + PARTITION p$chain\n"
         append text "      + START PIN w_scan_in\[$chain\]\n"
-        append text "      + COMMONSCANPINS ( IN SI ) ( OUT QN )\n"
         append text "      + ORDERED"
-        foreach flop $flops { append text "\n        [$flop getName]" }
+        foreach flop $flops { append text "\n        [$flop getName] ( IN SI ) ( OUT QN )" }
         append text "\n      + STOP PIN e_scan_out\[$chain\] ;\n"
     }
     close $file

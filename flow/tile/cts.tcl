@@ -101,6 +101,7 @@ check_placement -verbose
 
 connect_supplies
 if {[check_supplies cts]} { error "cts: cells on the wrong supply or region" }
+if {[check_groups cts]} { error "cts: cells in the wrong group" }
 if {[check_scan_chains] != 4} { error "cts: scan chains not whole" }
 
 foreach corner {slow fast} {

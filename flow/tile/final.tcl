@@ -29,6 +29,7 @@ foreach inst [[block] getInsts] {
 puts "final: $fillers fillers"
 connect_supplies
 if {[check_supplies final]} { error "final: cells on the wrong supply or region" }
+if {[check_groups final]} { error "final: cells in the wrong group" }
 check_placement -verbose
 if {[check_scan_chains] != 4} { error "final: scan chains not whole" }
 

@@ -69,6 +69,7 @@ puts "route: [adopt_new_cells] routed repair cells joined a VDD_ME region"
 
 connect_supplies
 if {[check_supplies route]} { error "route: cells on the wrong supply or region" }
+if {[check_groups route]} { error "route: cells in the wrong group" }
 if {[check_scan_chains] != 4} { error "route: scan chains not whole" }
 
 write_db $tile_dir/5_route.odb
