@@ -137,11 +137,21 @@ endef
 # serves, as it may in synthesis. Only exit 0 passes.
 EQUIV_WALL_S ?= 1800
 
+# A level may set EQUIV_CONSTANTS_<level>, inputs held during the check as
+# NAME:VALUE (scan enable), and EQUIV_REMOVE_<level>, outputs that only the
+# netlist drives (scan outputs), which are taken off both sides.
+
+# $(call drop_port,PORT,NETLIST) makes an output of the netlist's header a wire
+drop_port = sed -i -E -e '1,/\);/ s/\<$(1)\>,?[[:space:]]*//' \
+  -e 's/^([[:space:]]*)output([[:space:]]+\[[^]]*\])?[[:space:]]+$(1);/\1wire\2 $(1);/' $(2)
+
 # $(call equiv,LEVEL,NETLIST,FOLDER,LOG)
 define equiv
 	@real=$$(realpath $(BUILD)/$(1)) && rm -rf $$real/$(3) && mkdir -p $$real/$(3)/in && \
 	cp $$real/$(2) $$real/$(3)/in/net.v && cp -r $$real/stages $$real/$(3)/in/stages && \
+	$(foreach port,$(EQUIV_REMOVE_$(1)),$(call drop_port,$(port),$$real/$(3)/in/net.v) && ) \
 	$(SYNTHESIS) ref --top $(SYNTH_TOP_$(1)) $(addprefix --lib ,$(KIT_SLOW_LIBS)) \
+	  $(addprefix --remove-port ,$(EQUIV_REMOVE_$(1))) \
 	  $(addprefix -G ,$(SYNTH_PARAMS_$(1))) --threads $(TOOL_THREADS) \
 	  --findings $$real/$(3)/ref.findings -o $$real/$(3)/in/ref.v $(SYNTH_FILES_$(1)) \
 	  > $$real/$(3)/ref.log 2>&1 || { tail -20 $$real/$(3)/ref.log; exit 1; }
@@ -159,6 +169,7 @@ define equiv
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk']"; \
 	  echo "hints: ['in/stages']"; \
+	  $(if $(EQUIV_CONSTANTS_$(1)),echo "constants: {$(subst :,: ,$(subst $(space),$(comma) ,$(strip $(EQUIV_CONSTANTS_$(1)))))}";) \
 	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
 	  echo "threads: $(TOOL_THREADS)"; \
 	} > $$real/$(3)/job.yaml && cd $$real/$(3) && \
@@ -172,6 +183,10 @@ $(BUILD)/%/equiv.log: $(BUILD)/%/synth.v
 # The placed netlist, with repair buffers and resized cells
 $(BUILD)/%/equiv_place.log: $(BUILD)/%/3_place.v
 	$(call equiv,$*,3_place.v,equiv_place,equiv_place.log)
+
+# The routed netlist, with the tree, hold buffers and fill
+$(BUILD)/%/equiv_final.log: $(BUILD)/%/6_final.v
+	$(call equiv,$*,6_final.v,equiv_final,equiv_final.log)
 
 space := $(subst ,, )
 comma := ,
