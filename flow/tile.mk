@@ -12,10 +12,14 @@ SYNTH_PARAMS_ring_tile :=
 SYNTH_KEEP_ring_tile   := me_domain
 SYNTH_MODELS_ring_tile := tb/models/ICGx2_ASAP7_75t_L.sv tb/models/AND2x2_ASAP7_75t_L.sv
 
+# Scan is checked off: enable held low, chain outputs compared nowhere
+EQUIV_CONSTANTS_ring_tile := w_scan_en:0
+EQUIV_REMOVE_ring_tile    := e_scan_out
+
 TILE_VARS = TILE_DIR=$(TILE_DIR) TILE_SDC=constraints/ring_tile.sdc
 
 .PHONY: tile tile-synth tile-floorplan tile-pdn tile-place tile-abstract tile-equiv tile-lint tile-early \
-        tile-cts tile-route tile-final
+        tile-cts tile-route tile-final tile-equiv-final tile-scan
 
 tile: $(TILE_DIR)/reports/3_place_timing.rpt
 tile-synth: $(TILE_DIR)/synth.v
@@ -26,6 +30,7 @@ tile-cts: $(TILE_DIR)/4_cts.odb
 tile-route: $(TILE_DIR)/5_route.odb
 tile-final: $(TILE_DIR)/6_final.gds
 tile-equiv: $(TILE_DIR)/equiv_place.log
+tile-equiv-final: $(TILE_DIR)/equiv_final.log
 tile-abstract: $(TILE_DIR)/ring_tile.lef $(TILE_DIR)/ring_tile_fast.lib $(TILE_DIR)/ring_tile_typical.lib
 
 tile-lint:
