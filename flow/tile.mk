@@ -75,10 +75,11 @@ $(TILE_DIR)/3_place.odb: $(TILE_DIR)/3_place.md5
 # ----------------------------------------------------------------------------
 
 # Skew, hold margin and the setup miss that detailed routing may start
-# from, in ps
+# from, in ps. Routed and extracted, setup came out 15 to 20 ps better
+# than on the global routes, and the routed repair gained as much again.
 CTS_MAX_SKEW     ?= 30
 HOLD_MARGIN      ?= 5
-ROUTE_SETUP_MISS ?= 25
+ROUTE_SETUP_MISS ?= 40
 
 TILE_CORNERS = KIT_FAST_LIBS='$(call kit_libs,FF)'
 KIT_RCX     := $(KIT_DIR)/rcx_patterns.rules

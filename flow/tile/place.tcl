@@ -101,6 +101,37 @@ foreach chain {0 1 2 3} {
 }
 if {[check_scan_chains] != 4} { error "place: scan chains not whole" }
 
+# ----------------------------------------------------------------------------
+# Buffers behind clamps
+# ----------------------------------------------------------------------------
+
+# buffer_ports passes over an output whose driver is a clamp under
+# dont_touch. Such a port gets its buffer at its pin here: the clamp cell
+# stays as it is and drives a new net into the buffer.
+set clamped 0
+foreach bterm [[block] getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set net [$bterm getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[$iterm getInst] isDoNotTouch]} { set driver $iterm }
+    }
+    if {$driver eq ""} continue
+    set clamp [$driver getInst]
+    set inner [odb::dbNet_create [block] "[$net getName]_clamped"]
+    $clamp setDoNotTouch 0
+    $driver disconnect
+    $driver connect $inner
+    $clamp setDoNotTouch 1
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] \
+        "output_clamped_$clamped"]
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+    place_near $buffer $bterm
+    incr clamped
+}
+puts "place: $clamped clamped outputs buffered"
+
 estimate_parasitics -placement
 repair_design
 puts "place: [adopt_new_cells] repair buffers joined a VDD_ME region"

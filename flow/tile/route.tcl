@@ -17,14 +17,19 @@ file mkdir $reports
 # Global route and repair on its wires
 # ----------------------------------------------------------------------------
 
-global_route -congestion_report_file $reports/5_congestion.rpt -verbose
+tee -file $reports/5_global_route.rpt {
+    global_route -congestion_report_file $reports/5_congestion.rpt -verbose
+}
 estimate_parasitics -global_routing
 
 # The tree is balanced again on routed wires, which set its skew some
 # 40 ps above the estimate of the tree stage
-repair_clock_tree -max_skew $env(CTS_MAX_SKEW)
+repair_clock_tree -max_skew $env(CTS_MAX_SKEW) -rounds 4 -more_rounds
 estimate_parasitics -global_routing
 
+# Only the nets that the repairs touch are routed again. A full route
+# after the repairs moved the tree's skew up by some 10 ps again.
+global_route -start_incremental
 set_effort high
 repair_design
 repair_timing -setup -skip_pin_swap
@@ -32,9 +37,7 @@ repair_timing -hold -hold_margin $env(HOLD_MARGIN)
 puts "route: [adopt_new_cells] repair cells joined a VDD_ME region"
 detailed_placement
 check_placement -verbose
-
-# The repairs moved cells, so the routes are made again from scratch
-tee -file $reports/5_global_route.rpt {global_route -verbose}
+global_route -end_incremental
 estimate_parasitics -global_routing
 foreach corner {slow fast} {
     puts "route: global route, $corner setup [format %.1f [worst_slack -max -corner $corner]] ps,\
@@ -43,7 +46,8 @@ foreach corner {slow fast} {
 write_db $tile_dir/5_1_grt.odb
 
 # Detailed routing only on a global route without overflow and with a
-# near miss of setup at most
+# near miss of setup at most. The incremental route ends in an error on
+# overflow, so the table of the full route is read.
 set groute [read_file_or_empty $reports/5_global_route.rpt]
 if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+) /\s*(\d+) /\s*(\d+)} $groute -> h v overflow]} {
     error "route: no congestion table in the global route log"
@@ -60,9 +64,9 @@ if {[worst_slack -max -corner slow] < -$env(ROUTE_SETUP_MISS)} {
 detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
 
 # Setup and hold once more on extracted wires, each round routed again.
-# The repair's own extraction reads setup some 7 ps better than the SPEF
-# of the final stage, so it aims 10 ps past the target.
-repair_routed_timing -setup_margin 10 -hold_margin $env(HOLD_MARGIN) \
+# The repair's own view reads setup some 10 ps better than the SPEF of the
+# final stage, so it aims 20 ps past the target.
+repair_routed_timing -setup_margin 20 -hold_margin $env(HOLD_MARGIN) \
     -extract_args [list -ext_model_file $env(KIT_RCX) -exact] \
     -route_args [list -output_drc $reports/5_route_drc.rpt]
 puts "route: [adopt_new_cells] routed repair cells joined a VDD_ME region"
