@@ -54,7 +54,7 @@ Chain  Flops                Count  Output         Polarity at ``e_scan_out``
 =====  ===================  =====  =============  ===============================
 
 Each ``SDFH`` inverts, so a chain's polarity follows the parity of its
-flop count. ``scan_en`` reaches the flops through a buffer tree of 356
+flop count. ``scan_en`` reaches the flops through a buffer tree of 390
 leaf nets. The flow times the enable free of case analysis, so hold repair
 sees the shift paths, and takes its setup off, since it is constant in
 the mission modes.
@@ -76,31 +76,34 @@ the flow writes both.
 
 The tree is built with a skew limit of 30 ps and balanced again on the
 global routes, where its skew was read some 40 ps above the tree stage's
-estimate. A clock buffer whose registers all stand in one VDD_ME region
-joins that region, and every other one stays always-on. All 439 clock
-buffers of the routed tile keep that rule. Latency is taken at each
+estimate. The repairs that follow reroute only the nets they touch, since
+a full route after them moved the skew up again. A clock buffer whose
+registers all stand in one VDD_ME region joins that region, and every
+other one stays always-on. All 431 clock buffers of the routed tile keep
+that rule. Latency is taken at each
 register midway between early and late, as sign-off takes it.
 
 =====================  =========  =========
 Figure                 Slow       Fast
 =====================  =========  =========
-mean insertion delay   298.7 ps   179.1 ps
-skew, all registers    39.2 ps    27.2 ps
+mean insertion delay   282.8 ps   173.0 ps
+skew, all registers    32.7 ps    23.4 ps
 =====================  =========  =========
 
 4 Timing closure
 ================
 
-Scan costs the placed tile 9 ps of setup, and the tree costs more,
+Scan costs the placed tile 7 ps of setup, and the tree costs more,
 because the VDD_ME registers sit behind two levels of clock gates and
-launch late into always-on logic. The steps that closed the tile are given below, each at the slow
-corner for setup and the fast corner for hold.
+launch late into always-on logic. The steps that closed the tile are
+given below, each at the slow corner for setup and the fast corner for
+hold.
 
 =======================================================  =========  ========
 Step                                                     Setup      Hold
 =======================================================  =========  ========
 placed, before scan                                      +31.2 ps   ideal
-placed, with scan                                        +21.8 ps   ideal
+placed, with scan                                        +24.0 ps   ideal
 tree and repair, hold margin 10 ps                       -12.0 ps   +6.8 ps
 (6,829 hold buffers, buffer limit reached)
 tree and repair, chains by location, hold margin 5 ps    -12.0 ps   +5.0 ps
@@ -111,6 +114,11 @@ global route, tree balanced again, high effort repair,   -17.4 ps   +3.9 ps
 scan flop sizes free
 routed, final extraction, before routed repair           -6.4 ps    -1.1 ps
 routed, repair on extracted wires with 10 ps in hand     +0.6 ps    +5.2 ps
+clamped outputs buffered before placement, global        -43.9 ps   +3.6 ps
+route (detailed routing not started)
+the same, incremental global route, routed               -14.6 ps   +5.6 ps
+buffers placed after the first placement, routed         -0.7 ps    +5.1 ps
+the same, routed repair with 20 ps in hand               +2.2 ps    +5.1 ps
 =======================================================  =========  ========
 
 The hold margin of 5 ps covers the 4 to 6 ps by which flat timing at the
@@ -121,10 +129,10 @@ buffers sit on paths from the engine-port inputs, whose minimum delay is
 
 The final report reads the constraints again once the SPEF is loaded, so
 the port budgets count from the mean arrival on extracted wires, as in
-sign-off. Read before the SPEF, the same layout missed setup by 5 ps. The
-worst paths left are the lane 1 outputs (``w_l1_valid_out``,
-``w_l1_flit_out``) and the paths from the south egress head into the spill
-counters, with under 2 ps to spare.
+sign-off. Read before the SPEF, an earlier layout missed setup by 5 ps.
+The worst paths left run from the lane 0 input ``w_l0_flit_in[0]`` into
+the spill counters and the stop registers, and from the south engine's
+``s_tx_flit`` into its egress head, with 2 to 5 ps to spare.
 
 5 Routed tile
 =============
@@ -134,16 +142,16 @@ The routed tile is summarised below (``reports/6_final.rpt``).
 ==========================  ============
 Figure                      Value
 ==========================  ============
-setup, slow / fast          +0.6 / +73.4 ps
-hold, slow / fast           +8.3 / +5.2 ps
-cells, with taps            37,980
-cell area                   6,176.9 um2
-utilization of the core     81.3%
-SLVT share                  14.1%
+setup, slow / fast          +2.2 / +78.3 ps
+hold, slow / fast           +14.3 / +5.1 ps
+cells, with taps            38,117
+cell area                   6,192.7 um2
+utilization of the core     81.5%
+SLVT share                  15.0%
 global route overflow       0
 router violations           0
 wiring faults               0
-signal wire length          380,235 um
+signal wire length          377,327 um
 ==========================  ============
 
 The placed netlist and the routed one prove equal to the RTL with
@@ -157,10 +165,14 @@ because the RTL has none on ``e_scan_out``. A two-bit ``iso_clamp`` on
 ``e_scan_out[3:2]`` fed from ``me_domain`` is needed, and the stitch then
 ends these chains on the clamp's input.
 
-Scan takes the core from 65.8% to 75.8% at placement and 81.3% after the
+Scan takes the core from 65.8% to 75.9% at placement and 81.5% after the
 tree, hold buffers and repair, against the 62% that the die was sized
 for. The tile routes without violations, but the placed figures of the
 specification, section 8.1, no longer hold.
 
-Sign-off's own extraction, the ``shift`` and ``me_off`` modes, IR drop,
-DRC and LVS were not run on this layout.
+About 3,600 hold buffers stand in the routed tile, 3,173 of them from the
+tree stage. Sign-off's slack, routing, placement and grid checks passed on
+the layout before the clamped outputs were buffered, in all three modes
+(``func`` at SS: setup +1.8 ps, hold +7.8 ps). Its port buffer check
+failed there on those 78 outputs. IR drop, power, DRC and LVS were not
+run.
