@@ -168,7 +168,17 @@ ends these chains on the clamp's input.
 Scan takes the core from 65.8% to 75.9% at placement and 81.5% after the
 tree, hold buffers and repair, against the 62% that the die was sized
 for. The tile routes without violations, but the placed figures of the
-specification, section 8.1, no longer hold.
+specification, section 8.1, no longer hold, and the floorplan check
+reads 72.0% of the die against 62% +-5.
+
+The repair places 178 buffers of the scan enable tree in the VDD_ME
+regions and groups them there by their loads, although their driver is
+always-on. They are powered only while the flops they drive are, so
+shift is not affected, but the rule that a new cell joins its driver's
+domain does not hold for them. A run that regrouped every new cell by
+its driver after each repair reached -36.0 ps at global route, against
+-9.4 ps, and stopped after the routed repair, whose 15 cells grouped by
+their loads could no longer be moved.
 
 About 3,600 hold buffers stand in the routed tile, 3,173 of them from the
 tree stage. Sign-off's slack, routing, placement and grid checks passed on
