@@ -103,11 +103,14 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.md5
 # Place and route
 # ----------------------------------------------------------------------------
 
+# Steps beyond OpenROAD's commands, which the stage scripts call by proc
+PNR_STEPS := tools/pnr_steps.tcl
+
 # $(call pnr,SCRIPT,LOG,VARIABLES) runs one stage script with the kit's views
 # in the environment and the thread count pinned.
 define pnr
 	@mkdir -p $(dir $(2))
-	PNR_THREADS=$(THREADS) KIT_TECH_LEF='$(KIT_TECH_LEF)' \
+	PNR_THREADS=$(THREADS) PNR_STEPS=$(PNR_STEPS) KIT_TECH_LEF='$(KIT_TECH_LEF)' \
 	KIT_CELL_LEFS='$(KIT_CELL_LEFS)' KIT_LIBS='$(KIT_SLOW_LIBS)' \
 	KIT_RC='$(KIT_RC)' KIT_TRACKS='$(KIT_TRACKS)' KIT_DONT_USE='$(KIT_DONT_USE)' \
 	$(3) $(ROUTER) -exit $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
