@@ -85,7 +85,7 @@ TILE_CORNERS = KIT_FAST_LIBS='$(call kit_libs,FF)'
 KIT_RCX     := $(KIT_DIR)/rcx_patterns.rules
 
 $(TILE_DIR)/4_cts.md5: FORCE | $(TILE_DIR)/3_place.odb
-	$(call stamp,$@,$(TILE_DIR)/3_place.md5 flow/tile/cts.tcl flow/tile/common.tcl \
+	$(call stamp,$@,$(TILE_DIR)/3_place.md5 flow/tile/cts.tcl flow/tile/common.tcl $(PNR_STEPS) \
 	  constraints/ring_tile.sdc, $(THREADS) $(CTS_MAX_SKEW) $(HOLD_MARGIN))
 
 $(TILE_DIR)/4_cts.odb: $(TILE_DIR)/4_cts.md5
@@ -97,7 +97,7 @@ $(TILE_DIR)/4_cts.odb: $(TILE_DIR)/4_cts.md5
 # ----------------------------------------------------------------------------
 
 $(TILE_DIR)/5_route.md5: FORCE | $(TILE_DIR)/4_cts.odb
-	$(call stamp,$@,$(TILE_DIR)/4_cts.md5 flow/tile/route.tcl flow/tile/common.tcl \
+	$(call stamp,$@,$(TILE_DIR)/4_cts.md5 flow/tile/route.tcl flow/tile/common.tcl $(PNR_STEPS) \
 	  constraints/ring_tile.sdc, $(THREADS) $(CTS_MAX_SKEW) $(HOLD_MARGIN) $(ROUTE_SETUP_MISS))
 
 $(TILE_DIR)/5_route.odb: $(TILE_DIR)/5_route.md5
@@ -113,7 +113,7 @@ KIT_LYT := $(KIT_DIR)/KLayout/asap7.lyt
 KIT_GDS := $(wildcard $(KIT_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
 
 $(TILE_DIR)/6_final.md5: FORCE | $(TILE_DIR)/5_route.odb
-	$(call stamp,$@,$(TILE_DIR)/5_route.md5 flow/tile/final.tcl flow/tile/common.tcl \
+	$(call stamp,$@,$(TILE_DIR)/5_route.md5 flow/tile/final.tcl flow/tile/common.tcl $(PNR_STEPS) \
 	  constraints/ring_tile.sdc, $(THREADS))
 
 $(TILE_DIR)/6_final.odb: $(TILE_DIR)/6_final.md5

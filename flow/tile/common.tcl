@@ -4,6 +4,7 @@
 
 set tile_dir $env(TILE_DIR)
 source $tile_dir/plan.tcl
+source $env(PNR_STEPS)
 set_thread_count $env(PNR_THREADS)
 
 # With KIT_FAST_LIBS set, the slow and fast corners are both loaded

@@ -15,8 +15,8 @@ estimate_parasitics -placement
 
 # Skew is bounded, or the tree builder spends it on data paths and the
 # port budgets lose their reference
-set_effort high
-clock_tree_synthesis -max_skew $env(CTS_MAX_SKEW)
+raise_effort
+build_clock_tree $env(CTS_MAX_SKEW)
 puts "cts: [adopt_clock_buffers] clock buffers joined a VDD_ME region"
 puts "cts: [adopt_new_cells] other new cells joined a VDD_ME region"
 detailed_placement

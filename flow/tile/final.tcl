@@ -74,7 +74,7 @@ foreach corner {slow fast} {
 # Routing checks
 # ----------------------------------------------------------------------------
 
-set wiring_faults [check_wiring]
+set wiring_faults [wiring_faults]
 set drc [read_file_or_empty $reports/5_route_drc.rpt]
 set router_violations [regexp -all -line {^\s*violation type:} $drc]
 

@@ -24,13 +24,13 @@ estimate_parasitics -global_routing
 
 # The tree is balanced again on routed wires, which set its skew some
 # 40 ps above the estimate of the tree stage
-repair_clock_tree -max_skew $env(CTS_MAX_SKEW) -rounds 4 -more_rounds
+balance_clock_tree $env(CTS_MAX_SKEW)
 estimate_parasitics -global_routing
 
 # Only the nets that the repairs touch are routed again. A full route
 # after the repairs moved the tree's skew up by some 10 ps again.
 global_route -start_incremental
-set_effort high
+raise_effort
 repair_design
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $env(HOLD_MARGIN)
@@ -66,9 +66,7 @@ detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
 # Setup and hold once more on extracted wires, each round routed again.
 # The repair's own view reads setup some 10 ps better than the SPEF of the
 # final stage, so it aims 20 ps past the target.
-repair_routed_timing -setup_margin 20 -hold_margin $env(HOLD_MARGIN) \
-    -extract_args [list -ext_model_file $env(KIT_RCX) -exact] \
-    -route_args [list -output_drc $reports/5_route_drc.rpt]
+repair_routed 20 $env(HOLD_MARGIN) $env(KIT_RCX) $reports/5_route_drc.rpt
 puts "route: [adopt_new_cells] routed repair cells joined a VDD_ME region"
 
 connect_supplies
