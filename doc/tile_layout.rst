@@ -181,8 +181,17 @@ its driver after each repair reached -36.0 ps at global route, against
 their loads could no longer be moved.
 
 About 3,600 hold buffers stand in the routed tile, 3,173 of them from the
-tree stage. Sign-off's slack, routing, placement and grid checks passed on
-the layout before the clamped outputs were buffered, in all three modes
-(``func`` at SS: setup +1.8 ps, hold +7.8 ps). Its port buffer check
-failed there on those 78 outputs. IR drop, power, DRC and LVS were not
-run.
+tree stage.
+
+Sign-off's placement, grid, electrical, slack and routing checks pass on
+this layout, the slack in all three modes at both corners. Its figures
+are given below. The clock, constraint, power, IR drop, DRC and LVS
+checks were not run on it.
+
+=======================  ==========  ==========
+Mode                     Setup, SS   Hold, FF
+=======================  ==========  ==========
+``func``                 +2.5 ps     +4.6 ps
+``me_off``               +5.9 ps     +4.6 ps
+``shift``                +9.29 ns    +4.6 ps
+=======================  ==========  ==========
