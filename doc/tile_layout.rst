@@ -157,6 +157,19 @@ signal wire length          377,327 um
 The placed netlist and the routed one prove equal to the RTL with
 ``w_scan_en`` held at 0 and ``e_scan_out`` left out.
 
+Sign-off's placement, grid, electrical, slack and routing checks pass on
+this layout, the slack in all three modes at both corners. Its figures
+are given below. The clock, constraint, power, IR drop, DRC and LVS
+checks were not run on it.
+
+=======================  ==========  ==========
+Mode                     Setup, SS   Hold, FF
+=======================  ==========  ==========
+``func``                 +2.5 ps     +4.6 ps
+``me_off``               +5.9 ps     +4.6 ps
+``shift``                +9.29 ns    +4.6 ps
+=======================  ==========  ==========
+
 6 Open items
 ============
 
@@ -182,16 +195,3 @@ their loads could no longer be moved.
 
 About 3,600 hold buffers stand in the routed tile, 3,173 of them from the
 tree stage.
-
-Sign-off's placement, grid, electrical, slack and routing checks pass on
-this layout, the slack in all three modes at both corners. Its figures
-are given below. The clock, constraint, power, IR drop, DRC and LVS
-checks were not run on it.
-
-=======================  ==========  ==========
-Mode                     Setup, SS   Hold, FF
-=======================  ==========  ==========
-``func``                 +2.5 ps     +4.6 ps
-``me_off``               +5.9 ps     +4.6 ps
-``shift``                +9.29 ns    +4.6 ps
-=======================  ==========  ==========
