@@ -78,8 +78,8 @@ total                                              about 9,800
 ==============================  =================  ===============
 
 Synthesis gives 27,626 cells with 9,583 registers at ``D = 5``, and the
-placed tile holds 33,413 instances with its taps, near the estimate of
-33,500. A step of depth moves the tile by about 2,300 cells, so ``D = 5``
+placed tile with scan flops holds 34,314 instances with its taps, near the
+estimate of 33,500. A step of depth moves the tile by about 2,300 cells, so ``D = 5``
 comes nearest and is kept (run record "Choice of the message queue
 depth"). The top's own logic is dominated by the ring master's mailbox
 (64 x 160 registers and a 64-to-1 read path) and comes to 24,893 cells
@@ -306,23 +306,25 @@ band's M4 carries the lanes, the credit lanes and the local nets.
 
 Tiles route on M1 to M6, with power on M1, M2, M5 and M6.
 
-The die is sized from the synthesized cell area. At ``MSG_DEPTH = 5``,
-4,603 um2 of cells plus taps at 62% give a core of 129.11 x 58.86 um
-(2.19:1) and a die of 131.27 x 61.02 um. The regions are then cut at the
-same utilization: the band is 24.84 um high, the north VDD_ME region
-17.82 um and the south one 16.20 um, each between columns of 8 um. The
-table below gives the placed tile.
+The die is sized from the synthesized cell area, with every flop counted
+at the size of its scan twin, which the floorplan swaps in. At
+``MSG_DEPTH = 5``, 5,302 um2 of cells plus taps at 62% give a core of
+138.56 x 63.18 um (2.19:1) and a die of 140.72 x 65.34 um. The regions are
+then cut at the same utilization: the band is 26.46 um high, the north
+VDD_ME region 18.90 um and the south one 17.82 um, each between columns
+of 8 um. The table below gives the placed and the routed tile.
 
-=============================  ===========
-Figure                         Value
-=============================  ===========
-placed cells                   31,975
-taps and end caps              1,438
-utilization of the die         62.5%
-utilization of the core        65.8%
-SLVT share                     11.1%
-global route overflow          0
-=============================  ===========
+=============================  ===========  ===========
+Figure                         Placed       Routed
+=============================  ===========  ===========
+cells                          32,773       38,495
+utilization of the die         62.7%        --
+utilization of the core        65.9%        71.1%
+SLVT share                     10.9%        13.1%
+scan chains                    4            4
+global route overflow          0            0
+router violations              --           0
+=============================  ===========  ===========
 
 8.2 Top
 -------

@@ -174,19 +174,19 @@ $(TILE_DIR)/reports/3_place_timing.rpt: $(TILE_DIR)/3_report.md5
 	@grep -E '^(wns|tns|utilization|groute_overflow)' $@ || true
 
 # ----------------------------------------------------------------------------
-# Abstract and timing view for the top, from the placed tile
+# Abstract and timing views for the top, from the routed tile
 # ----------------------------------------------------------------------------
 
-$(TILE_DIR)/abstract.md5: FORCE | $(TILE_DIR)/3_place.odb
-	$(call stamp,$@,$(TILE_DIR)/3_place.md5 flow/tile/abstract.tcl flow/tile/common.tcl \
+$(TILE_DIR)/abstract.md5: FORCE | $(TILE_DIR)/6_final.gds
+	$(call stamp,$@,$(TILE_DIR)/6_final.md5 flow/tile/abstract.tcl flow/tile/common.tcl \
 	  constraints/ring_tile.sdc, $(THREADS))
 
 $(TILE_DIR)/ring_tile.lef: $(TILE_DIR)/abstract.md5
 	$(call pnr,flow/tile/abstract.tcl,$(TILE_DIR)/logs/3_abstract.log,$(TILE_VARS))
 
 # Fast and typical views, one corner a session
-$(TILE_DIR)/views.md5: FORCE | $(TILE_DIR)/3_place.odb
-	$(call stamp,$@,$(TILE_DIR)/3_place.md5 flow/tile/timing_view.tcl flow/tile/common.tcl \
+$(TILE_DIR)/views.md5: FORCE | $(TILE_DIR)/6_final.gds
+	$(call stamp,$@,$(TILE_DIR)/6_final.md5 flow/tile/timing_view.tcl flow/tile/common.tcl \
 	  constraints/ring_tile.sdc, $(THREADS))
 
 $(TILE_DIR)/ring_tile_fast.lib $(TILE_DIR)/ring_tile_typical.lib &: $(TILE_DIR)/views.md5

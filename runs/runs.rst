@@ -9,12 +9,13 @@ RING runs
 1 Layout runs
 =============
 
-Each row is one run of a level's flow. Slack is the worst setup and hold
-slack at the slow corner after placement, with ideal clocks, 5% OCV and
-the specification's uncertainty; hold is repaired only after the clock
-tree, so placed hold is given for information. Overflow is the global
-route estimate's; no run has reached detailed routing, so there is no DRC
-count yet. Area is the placed standard-cell area. A run that decided
+Each row is one run of a level's flow. For a placed run, slack is the
+worst setup and hold slack at the slow corner with ideal clocks, 5% OCV
+and the specification's uncertainty; hold is repaired only after the
+clock tree, so placed hold is given for information. For a routed run,
+setup is at the slow corner and hold at the fast corner, after the flow's
+own extraction. Overflow is the global route's, DRC the detailed router's
+violation count, and area the standard-cell area. A run that decided
 something has a record, named in the last column.
 
 .. list-table::
@@ -70,6 +71,26 @@ something has a record, named in the last column.
      - --
      - 5,004
      - tile_domain_assignment, queue_depth
+   * - tile-8
+     - ``ring_tile``
+     - GDS (scan, tree, route, fill)
+     - +2.2
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - --
+     - RING tile layout runs
+   * - tile-9
+     - ``ring_tile``
+     - GDS, die sized for the scan flops
+     - -8.9
+     - -78.8
+     - +2.7
+     - 0
+     - 0
+     - 6,221
+     - tile_die_for_scan
    * - top-1
      - ``ring_top``
      - placement, planned tile outline

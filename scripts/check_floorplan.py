@@ -21,8 +21,9 @@ LEGAL_MACRO_ORIENT = {"N", "S", "FN", "FS"}
 TOP_LAYER = {"ring_tile": "M6", "ring_top": "M7"}
 ME_PREFIX = "u_me."
 
-# Cells that the flow adds on a net of their driver's domain
-REPAIR_NAMES = re.compile(r"^(rebuffer|split|buffer|input|output|place|wire|hold|clkbuf|clkload|fanout|max_cap|max_length)\d*")
+# Names that synthesis gives; a cell the flow adds later may join a VDD_ME
+# group, a synthesized always-on cell never
+SYNTHESIZED = re.compile(r"^(_\d+_|u_.*)$")
 
 
 class Def:
@@ -118,7 +119,7 @@ def check_tile(layout, sizes, faults, figures):
         if is_me and not in_me:
             faults.append(f"VDD_ME cell {name} outside the VDD_ME regions at ({x:.2f}, {y:.2f})")
         if not is_me and in_me and not master.startswith("TAPCELL"):
-            if not (grouped and REPAIR_NAMES.match(name)):
+            if not (grouped and not SYNTHESIZED.match(name)):
                 faults.append(f"always-on cell {name} ({master}) in a VDD_ME region at ({x:.2f}, {y:.2f})")
     width = layout.die[2] - layout.die[0]
     height = layout.die[3] - layout.die[1]

@@ -10,11 +10,37 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 MISS_EXIT = 3
 
 
+def check_final(level):
+    report = ROOT / "build" / level / "reports" / "6_final.rpt"
+    if not report.exists():
+        print(f"slack: {report} missing")
+        return 2
+    figures = dict(line.split() for line in report.read_text().splitlines() if len(line.split()) == 2)
+    needed = ("setup_slow_ps", "setup_fast_ps", "hold_slow_ps", "hold_fast_ps", "router_violations",
+              "wiring_faults")
+    missing = [key for key in needed if key not in figures]
+    if missing:
+        print(f"slack: {report} lacks {', '.join(missing)}")
+        return 2
+    try:
+        values = {key: float(figures[key]) for key in needed}
+    except ValueError:
+        print(f"slack: unreadable figures in {report}")
+        return 2
+    print("slack: " + level + " routed " + ", ".join(f"{key} {values[key]:g}" for key in needed))
+    misses = [key for key in needed[:4] if values[key] < 0] + [key for key in needed[4:] if values[key] > 0]
+    for key in misses:
+        print(f"slack: MISS {level} routed {key} {values[key]:g}")
+    return MISS_EXIT if misses else 0
+
+
 def main():
     if len(sys.argv) != 3:
         print("usage: check_slack.py LEVEL STAGE")
         return 2
     level, stage = sys.argv[1:]
+    if stage == "final":
+        return check_final(level)
     report = ROOT / "build" / level / "reports" / f"3_{stage}_timing.rpt"
     if not report.exists():
         print(f"slack: {report} missing")

@@ -310,9 +310,12 @@ def main():
     if not side:
         sys.exit(f"plan: no cell of {me} in the netlist")
 
+    # Flops count at the size of their scan twin, which the floorplan swaps
+    # in, so the die is sized for the scanned netlist
     area = defaultdict(float)
     for name, (cell, _) in cells.items():
-        area[side.get(name, "AO")] += sizes[cell]
+        twin = re.sub(r"^DFFHQNx(\d)_", r"SDFHx\1_", cell)
+        area[side.get(name, "AO")] += sizes.get(twin, sizes[cell])
     total = sum(area.values())
 
     # Core from the cell area, then the regions at the same utilization

@@ -6,10 +6,11 @@
 # clock-to-output and hide hold at the top.
 source flow/tile/common.tcl
 read_views
-read_db $tile_dir/3_place.odb
+read_db $tile_dir/6_final.odb
+set ::clock_tree_built 1
 read_constraints
-set_routing_layers -signal M2-M6 -clock M2-M6
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $tile_dir/6_final.spef
 
 set corner $env(VIEW_CORNER)
 set_input_transition 10 [all_inputs]

@@ -15,15 +15,16 @@ engine supply VDD_ME, and the divided AXI clock.
 
 The design is specified in `doc/` (RING design specification, RING
 interface specification, integration notes, review table, protocol
-models). **It is not signed off.** The trial netlist is placed at both
-levels; scan, clock trees, routing, GDS and sign-off runs are the next
-work.
+models). **It is not signed off.** The tile is taken to GDS with scan
+chains, a clock tree and routing; the top is placed on the routed tile's
+views. The top's scan, clock tree and routing, timing closure at both
+levels and the full sign-off runs are the next work.
 
 ## Targets and results
 
-Figures are from the landing run of commit `1e50396` from a clean clone
-(`make test`), unless a row says otherwise; each names the run that made
-it. Timing is at the slow corner (SS, 0.63 V,
+Figures are from the landing run of the README's commit from a clean
+clone (`make test`), unless a row says otherwise; each names the run that
+made it. Timing is at the slow corner (SS, 0.63 V,
 100 C) with 5% OCV and 21 ps setup uncertainty, after placement with
 ideal clocks.
 
@@ -33,19 +34,19 @@ ideal clocks.
 | Engine port input/output delay | 284 ps | in the top SDC; tile 310 ps | `constraints/` |
 | Through-bus delay at block ends | 319 ps | in the top SDC; tile 420/350 ps | `constraints/` |
 | AXI4-Lite input/output delay | 709 ps | in the top SDC, from `s_axi_aclk` | `constraints/` |
-| Tile placed setup slack | >= 0 | +31.2 ps (hold +3.5 ps before the tree) | `make tile`, run tile-7 |
-| Top placed setup slack | >= 0 | +34.2 ps (hold -8.0 ps before the tree) | `make top-place`, run top-4 |
-| Tile utilization | 62% | 62.5% of the die, 65.8% of the core | `scripts/check_floorplan.py` |
-| Tile aspect | about 2.2:1 | 2.15 (die 131.27 x 61.02 um), core 2.19 | `scripts/check_floorplan.py` |
+| Tile routed setup / hold slack | >= 0 | -8.9 ps slow corner (TNS -78.8 ps) / +2.7 ps fast corner, by the flow's extraction; 0 router violations | `make tile-final`, run tile-9 |
+| Top placed setup slack | >= 0 | -46.6 ps with the routed tile's views (+34.2 ps with the placed tile's, run top-4) | `make top-place`, run top-5 |
+| Tile utilization | 62% | 62.7% of the die placed, with scan flops | `scripts/check_floorplan.py` |
+| Tile aspect | about 2.2:1 | 2.15 (die 140.72 x 65.34 um), core 2.19 | `scripts/check_floorplan.py` |
 | Channels between tiles | <= 10 um | 8.26 um | `scripts/check_floorplan.py` |
-| SLVT share | <= 25% | 11.1% (tile) | `make tile` |
-| Tile instances (estimate) | about 33,500 | 33,413 placed at `MSG_DEPTH = 5` | run record "Choice of the message queue depth" |
+| SLVT share | <= 25% | 13.1% (routed tile) | `make tile-final` |
+| Tile instances (estimate) | about 33,500 | 34,314 placed with scan at `MSG_DEPTH = 5` | run record "Choice of the message queue depth" |
 | Top's own cells (estimate) | about 29,000 | 24,914 after synthesis | `make top-synth` |
 | Hop rate, peak workload | >= 95% | 97.41% | bench `test=workload` |
 | Flits delivered a cycle | -- | 11.94 | bench `test=workload` |
 | NN write to neighbor read | <= 6 cycles | 3 cycles (read presented 2 cycles after the write) | bench `test=nn` |
 | Static IR drop per rail | 3% at 1.25 x peak | not run | -- |
-| Isolation audit, routed | zero faults | not run on a routed database; placed: 0 at both levels | `scripts/check_isolation.py` |
+| Isolation audit, routed | zero faults | routed tile: 2 (the VDD_ME scan chains leave without a clamp); placed top: 0 | `scripts/check_isolation.py` |
 | Power-down simulation (Icarus, < 50,000 cycles) | zero mismatches, no unknown past a clamp | zero mismatches, no unknown, 8,529 cycles | `make power-down` |
 | Four-state runs | no control output unknown after reset | all 11 testbench runs pass | `make four-state` |
 | Coverage of the RTL | 90% of lines and branches | 99.4% of lines, 98.1% of branches (top) | `signoff run --only coverage`, outside CI until RTL freeze |
@@ -58,17 +59,19 @@ model`, outside CI, about 4 minutes); the full RTL of both levels at
 `MSG_DEPTH = 5`; the testbench (11 runs, two-state and four-state) and the
 Python reference model; the power-down run in Icarus; constraints for
 `func`, `me_off` and `shift` at both levels; synthesis, floorplan, power
-grid and placement of both levels on their designed floorplans, with
-placed timing met at the slow corner, the floorplan checks and the
-isolation audit clean on the placed databases, and the tile's placed
-netlist proved equivalent to its RTL.
+grid and placement of both levels on their designed floorplans; the
+tile's scan chains (with a shift simulation), clock tree, routing with no
+router violation and GDS; the floorplan checks and the placed top's
+isolation audit; both levels' last netlists proved equivalent to the
+RTL.
 
 Open, each listed in `signoff/pending` where the sign-off command or an
-own check sees it: scan insertion and the scan shift simulation; clock
-trees; routing, GDS and the hand-off views; timing at the fast corner;
-IR drop with the bump map; the isolation audit on the routed databases;
-flat timing across the hierarchy; coverage; the full sign-off run at both
-levels (`make signoff` does not exist yet). See `runs/` for the run
+own check sees it: the tile's last 8.9 ps of setup (an ECO stage); a clamp
+on the tile's two VDD_ME scan outputs; the top's placed timing on the
+routed tile's views (-46.6 ps on the through bus into tile 0); the top's
+scan, clock tree and routing; GDS and hand-off views of the top; IR drop
+with the bump map; flat timing across the hierarchy; the full sign-off
+run at both levels (`make signoff` does not exist yet). See `runs/` for the run
 records and the testbench's run table ("RING testbench runs") in `tb/`.
 
 ## Building and testing
