@@ -18,6 +18,8 @@ def main():
     parser.add_argument("png")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--width", type=int, default=1200)
+    parser.add_argument("--layers", default="M5,M6,OUTLINE,REGIONS",
+                        help="layers to show, by name; empty shows all")
     args = parser.parse_args()
 
     lefs = [KIT_LEF / "asap7_tech_1x_201209.lef",
@@ -43,6 +45,16 @@ def main():
     index = view.load_layout(args.def_path, options, True)
     view.max_hier()
     view.add_missing_layers()
+
+    # Routed layouts drown in the lower metals: show only the named layers
+    shown = [name for name in args.layers.split(",") if name]
+    if shown:
+        layer = view.begin_layers()
+        while not layer.at_end():
+            props = layer.current()
+            props.visible = props.source.split(" ")[0] in shown
+            view.set_layer_properties(layer, props)
+            layer.next()
     view.zoom_fit()
     layout = view.cellview(index).layout()
     height = int(args.width * layout.top_cell().dbbox().height() / layout.top_cell().dbbox().width()) + 1
