@@ -43,6 +43,9 @@ module me_domain
   // Events for the status chain
   output logic [1:0]             self_err,
 
+  // Ends of the two VDD_ME scan chains
+  output logic [1:0]             scan_out,
+
   // NN chains between tiles
   input  logic [NN_WR_W-1:0]     nn_n_wr_in,
   input  logic                   nn_n_full_in,
@@ -267,5 +270,8 @@ module me_domain
     .ingress_flit_n (ingress_flit_n),
     .ingress_flit_s (ingress_flit_s)
   );
+
+  // Chains are stitched after the floorplan, onto these outputs
+  assign scan_out = '0;
 
 endmodule

@@ -182,8 +182,17 @@ module ring_tile
   assign clamp_en = ~iso;
   assign flush    = iso | rst_me;
 
-  // Scan chains are placeholders for now
-  assign e_scan_out = '0;
+  // Scan chains are stitched after the floorplan: the always-on chains onto
+  // these outputs, the VDD_ME chains onto the clamp's inputs.
+  logic [1:0] me_scan_out;
+
+  assign e_scan_out[1:0] = '0;
+
+  iso_clamp #(.WIDTH(2)) u_clamp_scan (
+    .d      (me_scan_out),
+    .enable (clamp_en),
+    .q      (e_scan_out[3:2])
+  );
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_scan;
@@ -363,6 +372,7 @@ module ring_tile
     .ins_flit_0         (ins_flit_0),
     .ins_flit_1         (ins_flit_1),
     .self_err           (self_err),
+    .scan_out           (me_scan_out),
     .nn_n_wr_in         (nn_n_wr_in),
     .nn_n_full_in       (e_nn_n_full_in),
     .nn_n_wr_out        (nn_n_wr_out),

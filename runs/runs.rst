@@ -91,6 +91,16 @@ something has a record, named in the last column.
      - 0
      - 6,221
      - tile_die_for_scan
+   * - tile-10
+     - ``ring_tile``
+     - GDS, VDD_ME scan chains through a clamp
+     - -5.6
+     - -14.5
+     - +5.3
+     - 0
+     - 0
+     - --
+     - --
    * - top-1
      - ``ring_top``
      - placement, planned tile outline

@@ -423,7 +423,12 @@ proc scan_next {net} {
                     if {[[$iterm getMTerm] getName] eq "SI"} { lappend found [list $inst $inversions] }
                     continue
                 }
-                if {![regexp {^(BUF|HB|INV)} $master kind]} continue
+                # A VDD_ME chain leaves the tile through its clamp's data pin
+                if {[string match AND2x2_ASAP7_75t_L $master] && [[$iterm getMTerm] getName] eq "A"} {
+                    set kind BUF
+                } elseif {![regexp {^(BUF|HB|INV)} $master kind]} {
+                    continue
+                }
                 set output [$inst getFirstOutput]
                 if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
                 lappend next [list [$output getNet] [expr {$inversions + ($kind eq "INV")}]]

@@ -89,13 +89,19 @@ foreach chain {0 1 2 3} {
     [[lindex $flops 0] findITerm SI] connect $net
     set net [link_chain $flops]
 
-    # The output buffer that synthesis left on the tied-off port
+    # The cell that drives the tied-off port: an output buffer for the
+    # always-on chains, the isolation clamp for the VDD_ME ones, whose data
+    # pin A takes the chain's end
     set out_port [[block] findBTerm "e_scan_out\[$chain\]"]
     foreach iterm [[$out_port getNet] getITerms] {
         if {![$iterm isOutputSignal]} continue
-        set input [[$iterm getInst] findITerm A]
+        set cell [$iterm getInst]
+        set kept [$cell isDoNotTouch]
+        $cell setDoNotTouch 0
+        set input [$cell findITerm A]
         $input disconnect
         $input connect $net
+        $cell setDoNotTouch $kept
     }
     puts "place: scan chain $chain holds [llength $flops] flops"
 }

@@ -15,6 +15,7 @@
 //   ins_flit_0       u_xbar.ins_flit_0
 //   ins_flit_1       u_xbar.ins_flit_1
 //   self_err         u_xbar.self_err
+//   scan_out         scan_out
 //   nn_n_wr_out      u_north.nn_chain_out
 //   nn_n_full_out    u_north.u_nn.near_full
 //   nn_s_wr_out      u_south.nn_chain_out
@@ -38,7 +39,7 @@
 //   s_nn_empty       u_south.u_nn.empty
 //   s_sb_stall       u_south.u_sb.stall
 
-localparam int ME_OUTPUTS   = 31;
+localparam int ME_OUTPUTS   = 32;
 localparam int ME_REGISTERS = 184;
 
 always @(posedge me_forced[0]) begin
@@ -51,6 +52,7 @@ always @(posedge me_forced[0]) begin
   force dut.u_tile_0.u_me.u_xbar.ins_flit_0 = 'x;
   force dut.u_tile_0.u_me.u_xbar.ins_flit_1 = 'x;
   force dut.u_tile_0.u_me.u_xbar.self_err = 'x;
+  force dut.u_tile_0.u_me.scan_out = 'x;
   force dut.u_tile_0.u_me.u_north.nn_chain_out = 'x;
   force dut.u_tile_0.u_me.u_north.u_nn.near_full = 'x;
   force dut.u_tile_0.u_me.u_south.nn_chain_out = 'x;
@@ -257,6 +259,7 @@ always @(negedge me_forced[0]) begin
   release dut.u_tile_0.u_me.u_xbar.ins_flit_0;
   release dut.u_tile_0.u_me.u_xbar.ins_flit_1;
   release dut.u_tile_0.u_me.u_xbar.self_err;
+  release dut.u_tile_0.u_me.scan_out;
   release dut.u_tile_0.u_me.u_north.nn_chain_out;
   release dut.u_tile_0.u_me.u_north.u_nn.near_full;
   release dut.u_tile_0.u_me.u_south.nn_chain_out;
@@ -463,6 +466,7 @@ always @(posedge me_forced[1]) begin
   force dut.u_tile_1.u_me.u_xbar.ins_flit_0 = 'x;
   force dut.u_tile_1.u_me.u_xbar.ins_flit_1 = 'x;
   force dut.u_tile_1.u_me.u_xbar.self_err = 'x;
+  force dut.u_tile_1.u_me.scan_out = 'x;
   force dut.u_tile_1.u_me.u_north.nn_chain_out = 'x;
   force dut.u_tile_1.u_me.u_north.u_nn.near_full = 'x;
   force dut.u_tile_1.u_me.u_south.nn_chain_out = 'x;
@@ -669,6 +673,7 @@ always @(negedge me_forced[1]) begin
   release dut.u_tile_1.u_me.u_xbar.ins_flit_0;
   release dut.u_tile_1.u_me.u_xbar.ins_flit_1;
   release dut.u_tile_1.u_me.u_xbar.self_err;
+  release dut.u_tile_1.u_me.scan_out;
   release dut.u_tile_1.u_me.u_north.nn_chain_out;
   release dut.u_tile_1.u_me.u_north.u_nn.near_full;
   release dut.u_tile_1.u_me.u_south.nn_chain_out;
@@ -875,6 +880,7 @@ always @(posedge me_forced[2]) begin
   force dut.u_tile_2.u_me.u_xbar.ins_flit_0 = 'x;
   force dut.u_tile_2.u_me.u_xbar.ins_flit_1 = 'x;
   force dut.u_tile_2.u_me.u_xbar.self_err = 'x;
+  force dut.u_tile_2.u_me.scan_out = 'x;
   force dut.u_tile_2.u_me.u_north.nn_chain_out = 'x;
   force dut.u_tile_2.u_me.u_north.u_nn.near_full = 'x;
   force dut.u_tile_2.u_me.u_south.nn_chain_out = 'x;
@@ -1081,6 +1087,7 @@ always @(negedge me_forced[2]) begin
   release dut.u_tile_2.u_me.u_xbar.ins_flit_0;
   release dut.u_tile_2.u_me.u_xbar.ins_flit_1;
   release dut.u_tile_2.u_me.u_xbar.self_err;
+  release dut.u_tile_2.u_me.scan_out;
   release dut.u_tile_2.u_me.u_north.nn_chain_out;
   release dut.u_tile_2.u_me.u_north.u_nn.near_full;
   release dut.u_tile_2.u_me.u_south.nn_chain_out;
@@ -1287,6 +1294,7 @@ always @(posedge me_forced[3]) begin
   force dut.u_tile_3.u_me.u_xbar.ins_flit_0 = 'x;
   force dut.u_tile_3.u_me.u_xbar.ins_flit_1 = 'x;
   force dut.u_tile_3.u_me.u_xbar.self_err = 'x;
+  force dut.u_tile_3.u_me.scan_out = 'x;
   force dut.u_tile_3.u_me.u_north.nn_chain_out = 'x;
   force dut.u_tile_3.u_me.u_north.u_nn.near_full = 'x;
   force dut.u_tile_3.u_me.u_south.nn_chain_out = 'x;
@@ -1493,6 +1501,7 @@ always @(negedge me_forced[3]) begin
   release dut.u_tile_3.u_me.u_xbar.ins_flit_0;
   release dut.u_tile_3.u_me.u_xbar.ins_flit_1;
   release dut.u_tile_3.u_me.u_xbar.self_err;
+  release dut.u_tile_3.u_me.scan_out;
   release dut.u_tile_3.u_me.u_north.nn_chain_out;
   release dut.u_tile_3.u_me.u_north.u_nn.near_full;
   release dut.u_tile_3.u_me.u_south.nn_chain_out;
@@ -1699,6 +1708,7 @@ always @(posedge me_forced[4]) begin
   force dut.u_tile_4.u_me.u_xbar.ins_flit_0 = 'x;
   force dut.u_tile_4.u_me.u_xbar.ins_flit_1 = 'x;
   force dut.u_tile_4.u_me.u_xbar.self_err = 'x;
+  force dut.u_tile_4.u_me.scan_out = 'x;
   force dut.u_tile_4.u_me.u_north.nn_chain_out = 'x;
   force dut.u_tile_4.u_me.u_north.u_nn.near_full = 'x;
   force dut.u_tile_4.u_me.u_south.nn_chain_out = 'x;
@@ -1905,6 +1915,7 @@ always @(negedge me_forced[4]) begin
   release dut.u_tile_4.u_me.u_xbar.ins_flit_0;
   release dut.u_tile_4.u_me.u_xbar.ins_flit_1;
   release dut.u_tile_4.u_me.u_xbar.self_err;
+  release dut.u_tile_4.u_me.scan_out;
   release dut.u_tile_4.u_me.u_north.nn_chain_out;
   release dut.u_tile_4.u_me.u_north.u_nn.near_full;
   release dut.u_tile_4.u_me.u_south.nn_chain_out;
@@ -2111,6 +2122,7 @@ always @(posedge me_forced[5]) begin
   force dut.u_tile_5.u_me.u_xbar.ins_flit_0 = 'x;
   force dut.u_tile_5.u_me.u_xbar.ins_flit_1 = 'x;
   force dut.u_tile_5.u_me.u_xbar.self_err = 'x;
+  force dut.u_tile_5.u_me.scan_out = 'x;
   force dut.u_tile_5.u_me.u_north.nn_chain_out = 'x;
   force dut.u_tile_5.u_me.u_north.u_nn.near_full = 'x;
   force dut.u_tile_5.u_me.u_south.nn_chain_out = 'x;
@@ -2317,6 +2329,7 @@ always @(negedge me_forced[5]) begin
   release dut.u_tile_5.u_me.u_xbar.ins_flit_0;
   release dut.u_tile_5.u_me.u_xbar.ins_flit_1;
   release dut.u_tile_5.u_me.u_xbar.self_err;
+  release dut.u_tile_5.u_me.scan_out;
   release dut.u_tile_5.u_me.u_north.nn_chain_out;
   release dut.u_tile_5.u_me.u_north.u_nn.near_full;
   release dut.u_tile_5.u_me.u_south.nn_chain_out;
@@ -2523,6 +2536,7 @@ always @(posedge me_forced[6]) begin
   force dut.u_tile_6.u_me.u_xbar.ins_flit_0 = 'x;
   force dut.u_tile_6.u_me.u_xbar.ins_flit_1 = 'x;
   force dut.u_tile_6.u_me.u_xbar.self_err = 'x;
+  force dut.u_tile_6.u_me.scan_out = 'x;
   force dut.u_tile_6.u_me.u_north.nn_chain_out = 'x;
   force dut.u_tile_6.u_me.u_north.u_nn.near_full = 'x;
   force dut.u_tile_6.u_me.u_south.nn_chain_out = 'x;
@@ -2729,6 +2743,7 @@ always @(negedge me_forced[6]) begin
   release dut.u_tile_6.u_me.u_xbar.ins_flit_0;
   release dut.u_tile_6.u_me.u_xbar.ins_flit_1;
   release dut.u_tile_6.u_me.u_xbar.self_err;
+  release dut.u_tile_6.u_me.scan_out;
   release dut.u_tile_6.u_me.u_north.nn_chain_out;
   release dut.u_tile_6.u_me.u_north.u_nn.near_full;
   release dut.u_tile_6.u_me.u_south.nn_chain_out;
@@ -2935,6 +2950,7 @@ always @(posedge me_forced[7]) begin
   force dut.u_tile_7.u_me.u_xbar.ins_flit_0 = 'x;
   force dut.u_tile_7.u_me.u_xbar.ins_flit_1 = 'x;
   force dut.u_tile_7.u_me.u_xbar.self_err = 'x;
+  force dut.u_tile_7.u_me.scan_out = 'x;
   force dut.u_tile_7.u_me.u_north.nn_chain_out = 'x;
   force dut.u_tile_7.u_me.u_north.u_nn.near_full = 'x;
   force dut.u_tile_7.u_me.u_south.nn_chain_out = 'x;
@@ -3141,6 +3157,7 @@ always @(negedge me_forced[7]) begin
   release dut.u_tile_7.u_me.u_xbar.ins_flit_0;
   release dut.u_tile_7.u_me.u_xbar.ins_flit_1;
   release dut.u_tile_7.u_me.u_xbar.self_err;
+  release dut.u_tile_7.u_me.scan_out;
   release dut.u_tile_7.u_me.u_north.nn_chain_out;
   release dut.u_tile_7.u_me.u_north.u_nn.near_full;
   release dut.u_tile_7.u_me.u_south.nn_chain_out;

@@ -34,7 +34,7 @@ ideal clocks.
 | Engine port input/output delay | 284 ps | in the top SDC; tile 310 ps | `constraints/` |
 | Through-bus delay at block ends | 319 ps | in the top SDC; tile 420/350 ps | `constraints/` |
 | AXI4-Lite input/output delay | 709 ps | in the top SDC, from `s_axi_aclk` | `constraints/` |
-| Tile routed setup / hold slack | >= 0 | -8.9 ps slow corner (TNS -78.8 ps) / +2.7 ps fast corner, by the flow's extraction; 0 router violations | `make tile-final`, run tile-9 |
+| Tile routed setup / hold slack | >= 0 | -5.6 ps slow corner (TNS -14.5 ps) / +5.3 ps fast corner, by the flow's extraction; 0 router violations | `make tile-final`, run tile-10 |
 | Top placed setup slack | >= 0 | -46.6 ps with the routed tile's views (+34.2 ps with the placed tile's, run top-4) | `make top-place`, run top-5 |
 | Tile utilization | 62% | 62.7% of the die placed, with scan flops | `scripts/check_floorplan.py` |
 | Tile aspect | about 2.2:1 | 2.15 (die 140.72 x 65.34 um), core 2.19 | `scripts/check_floorplan.py` |
@@ -46,7 +46,7 @@ ideal clocks.
 | Flits delivered a cycle | -- | 11.94 | bench `test=workload` |
 | NN write to neighbor read | <= 6 cycles | 3 cycles (read presented 2 cycles after the write) | bench `test=nn` |
 | Static IR drop per rail | 3% at 1.25 x peak | not run | -- |
-| Isolation audit, routed | zero faults | routed tile: 2 (the VDD_ME scan chains leave without a clamp); placed top: 0 | `scripts/check_isolation.py` |
+| Isolation audit, routed | zero faults | routed tile: 0 (411 clamped inputs); placed top: 0 | `scripts/check_isolation.py` |
 | Power-down simulation (Icarus, < 50,000 cycles) | zero mismatches, no unknown past a clamp | zero mismatches, no unknown, 8,529 cycles | `make power-down` |
 | Four-state runs | no control output unknown after reset | all 11 testbench runs pass | `make four-state` |
 | Coverage of the RTL | 90% of lines and branches | 99.4% of lines, 98.1% of branches (top) | `signoff run --only coverage`, outside CI until RTL freeze |
@@ -66,8 +66,8 @@ isolation audit; both levels' last netlists proved equivalent to the
 RTL.
 
 Open, each listed in `signoff/pending` where the sign-off command or an
-own check sees it: the tile's last 8.9 ps of setup (an ECO stage); a clamp
-on the tile's two VDD_ME scan outputs; the top's placed timing on the
+own check sees it: the tile's last 5.6 ps of setup (an ECO stage); the
+top's placed timing on the
 routed tile's views (-46.6 ps on the through bus into tile 0); the top's
 scan, clock tree and routing; GDS and hand-off views of the top; IR drop
 with the bump map; flat timing across the hierarchy; the full sign-off
