@@ -203,7 +203,10 @@ set_output_delay -clock $gate_clock -min 0 [get_ports s_axi_aclk]
 
 # me_power_good comes from the board regulator with no clock and enters a
 # two-stage synchronizer, so only its wire to the first stage is bounded.
-set_input_delay {*}$outside 0 [get_ports me_power_good]
+# Its delay is set on the clock itself, not on a register's clock pin: the
+# pin's latency would count in the launch, which -ignore_clock_latency
+# does not take off.
+set_input_delay -clock $main_clock 0 [get_ports me_power_good]
 set_max_delay 709 -ignore_clock_latency -from [get_ports me_power_good]
 set_false_path -hold -from [get_ports me_power_good]
 
