@@ -11,8 +11,9 @@ SRAM_LIBS   := $(KIT_LIB_DIR)/fakeram_256x128.lib $(KIT_LIB_DIR)/fakeram7_256x32
 SRAM_LEFS   := $(KIT_DIR)/lef/fakeram_256x128.lef $(KIT_DIR)/lef/fakeram7_256x32.lef
 
 # Tile views, written by the tile flow's abstract stage
-TILE_LEF    := $(TILE_DIR)/ring_tile.lef
-TILE_LIB    := $(TILE_DIR)/ring_tile.lib
+TILE_LEF      := $(TILE_DIR)/ring_tile.lef
+TILE_LIB      := $(TILE_DIR)/ring_tile.lib
+TILE_FAST_LIB := $(TILE_DIR)/ring_tile_fast.lib
 
 TOP_VARS = TOP_BUILD=$(TOP_DIR) TOP_FLOW=$(TOP_FLOW) TOP_SDC=$(TOP_SDC) \
            TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB) SRAM_LEFS='$(SRAM_LEFS)' SRAM_LIBS='$(SRAM_LIBS)'
@@ -21,15 +22,15 @@ TOP_VARS = TOP_BUILD=$(TOP_DIR) TOP_FLOW=$(TOP_FLOW) TOP_SDC=$(TOP_SDC) \
 # tile stages that they wait for keep THREADS and their stamps.
 $(TOP_DIR)/%: private THREADS = $(TOP_THREADS)
 
-.PHONY: top top-synth top-floorplan top-pdn top-place top-west-route top-clock-plan top-sdc
+.PHONY: top top-synth top-floorplan top-pdn top-place top-west-route top-cts top-sdc
 
-top: top-place top-west-route
+top: top-place top-west-route top-cts
 top-synth: $(TOP_DIR)/synth.v
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
 top-pdn: $(TOP_DIR)/2_pdn.odb
 top-place: $(TOP_DIR)/3_place.odb $(TOP_DIR)/reports/3_place_timing.rpt
 top-west-route: $(TOP_DIR)/reports/3_west_sram_pins.rpt
-top-clock-plan: $(TOP_DIR)/reports/4_clock_tiles.rpt
+top-cts: $(TOP_DIR)/4_cts.odb $(TOP_DIR)/reports/4_cts_timing.rpt
 top-sdc: $(foreach mode,func me_off shift,$(TOP_DIR)/logs/sdc_$(mode).log)
 
 .PRECIOUS: $(TOP_DIR)/sdc_%.md5
@@ -116,14 +117,31 @@ $(TOP_DIR)/reports/3_west_sram_pins.rpt: $(TOP_DIR)/3_west_route.md5
 	@grep -h '^SRAM signal pins' $@
 
 # ----------------------------------------------------------------------------
-# Clock trunk and balanced tree to the tiles, tried on the placed design
+# Clock trees and repair at the slow and fast corners
 # ----------------------------------------------------------------------------
 
-$(TOP_DIR)/4_clock_plan.md5: FORCE | $(TOP_DIR)/3_place.odb
-	$(call stamp,$@,$(TOP_DIR)/3_place.md5 $(TOP_FLOW)/clock_tree.tcl $(TOP_FLOW)/read.tcl, $(THREADS))
+# Skew bound of the register tree and hold margin, in ps
+TOP_MAX_SKEW    ?= 30
+TOP_HOLD_MARGIN ?= 5
 
-$(TOP_DIR)/reports/4_clock_tiles.rpt: $(TOP_DIR)/4_clock_plan.md5
-	$(call pnr,$(TOP_FLOW)/clock_tree.tcl,$(TOP_DIR)/logs/4_clock_plan.log,$(TOP_VARS) SIGNOFF_MODE=func)
+TOP_CORNERS = KIT_FAST_LIBS='$(call kit_libs,FF)' TILE_FAST_LIB=$(TILE_FAST_LIB)
+
+$(TOP_DIR)/4_cts.md5: FORCE | $(TOP_DIR)/3_place.odb
+	$(call stamp,$@,$(TOP_DIR)/3_place.md5 $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/timing.tcl \
+	  $(TOP_FLOW)/read.tcl $(TOP_SDC) $(TILE_FAST_LIB), $(THREADS) $(TOP_MAX_SKEW) $(TOP_HOLD_MARGIN))
+
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_cts.md5
+	$(call pnr,$(TOP_FLOW)/cts.tcl,$(TOP_DIR)/logs/4_cts.log,$(TOP_VARS) $(TOP_CORNERS) \
+	  SIGNOFF_MODE=func CTS_MAX_SKEW=$(TOP_MAX_SKEW) HOLD_MARGIN=$(TOP_HOLD_MARGIN))
+	$(PYTHON) scripts/check_isolation.py ring_top --def $(TOP_DIR)/4_cts.def
+
+$(TOP_DIR)/4_report.md5: FORCE | $(TOP_DIR)/4_cts.odb
+	$(call stamp,$@,$(TOP_DIR)/4_cts.md5 $(TOP_FLOW)/cts_timing.tcl $(TOP_FLOW)/timing.tcl \
+	  $(TOP_FLOW)/read.tcl $(TOP_SDC), $(THREADS))
+
+$(TOP_DIR)/reports/4_cts_timing.rpt: $(TOP_DIR)/4_report.md5
+	$(call pnr,$(TOP_FLOW)/cts_timing.tcl,$(TOP_DIR)/logs/4_report.log,$(TOP_VARS) $(TOP_CORNERS) \
+	  SIGNOFF_MODE=func)
 
 # ----------------------------------------------------------------------------
 # Constraints in every mode

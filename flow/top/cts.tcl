@@ -1,28 +1,123 @@
 # ============================================================================
-# clock_tree.tcl                  Clock trunk and balanced tree to the tiles
+# cts.tcl                         Clock trees and repair at two corners
 # ============================================================================
 
 source $::env(TOP_FLOW)/read.tcl
+source $::env(TOP_FLOW)/timing.tcl
 read_db $build/3_place.odb
 source $build/floorplan_data.tcl
 read_sdc $::env(TOP_SDC)
 read_wire_values
+set_dont_use $::env(KIT_DONT_USE)
+set_routing_layers -signal M2-M7 -clock M5-M7
 
-set block  [ord::get_db_block]
-set unit   [[ord::get_db_tech] getDbUnitsPerMicron]
-set buffer BUFx16f_ASAP7_75t_SL
-set repeat 100.0
+set block   [ord::get_db_block]
+set unit    [[ord::get_db_tech] getDbUnitsPerMicron]
+set reports $build/reports
+file mkdir $reports
 
-# One placed, fixed clock buffer driving a new net
-proc clock_buffer {name x y input} {
-  global block unit buffer
-  make_instance $name $buffer
+# Clock cells, repeater spacing in um and the nominal delay stage in ps
+set buffer            BUFx16f_ASAP7_75t_SL
+set drop_buffer       BUFx2_ASAP7_75t_L
+set foot_buffer       BUFx6f_ASAP7_75t_L
+set leaf_buffer       BUFx24_ASAP7_75t_L
+set delay_buffer      BUFx2_ASAP7_75t_L
+set sram_buffer       BUFx4f_ASAP7_75t_L
+set sram_delay_stages 2
+set repeat            100.0
+set delay_nominal     20.0
+
+# ----------------------------------------------------------------------------
+# Free sites
+# ----------------------------------------------------------------------------
+
+# Taken stretches of each row, in database units, keyed by the row's y
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set taken [dict create]
+set fixed [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
+    dict lappend taken $y [list [$box xMin] [$box xMax]]
+    if {[$inst isFixed]} { dict lappend fixed $y [list [$box xMin] [$box xMax]] }
+  }
+}
+
+# Nearest free place to {x y} on the rows within area {x0 y0 x1 y1}, by the
+# sum of the distances along x and y, and that row's orientation; the place
+# is then taken. With others_move, the movable cells that stand there are
+# left to the legalizer to move.
+proc free_site {master x y area {others_move 0}} {
+  global block unit taken fixed
+  lassign [lmap v $area { expr {round($v * $unit)} }] area_x0 area_y0 area_x1 area_y1
+  set width  [$master getWidth]
+  set want_x [expr {round($x * $unit)}]
+  set want_y [expr {round($y * $unit)}]
+  set best ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $area_y0 || [$box yMax] > $area_y1} continue
+    if {[$box xMax] <= $area_x0 || [$box xMin] >= $area_x1} continue
+    set rise [expr {abs([$box yMin] - $want_y)}]
+    if {$best ne "" && $rise >= [lindex $best 0]} continue
+    set site [$row getSpacing]
+    set origin [$box xMin]
+    set first [expr {max(0, ($area_x0 - $origin + $site - 1) / $site)}]
+    set last [expr {(min([$box xMax], $area_x1) - $width - $origin) / $site}]
+    if {$last < $first} continue
+    set start [expr {max($first, min($last, round(double($want_x - $origin) / $site)))}]
+    set stands [expr {$others_move ? $fixed : $taken}]
+    set used [expr {[dict exists $stands [$box yMin]] ? [dict get $stands [$box yMin]] : {}}]
+    set found ""
+    for {set step 0} {$step <= $last - $first} {incr step} {
+      foreach k [list [expr {$start - $step}] [expr {$start + $step}]] {
+        if {$k < $first || $k > $last} continue
+        set x0 [expr {$origin + $k * $site}]
+        set x1 [expr {$x0 + $width}]
+        set clear 1
+        foreach stretch $used {
+          if {$x0 < [lindex $stretch 1] && $x1 > [lindex $stretch 0]} { set clear 0; break }
+        }
+        if {$clear} { set found $x0; break }
+      }
+      if {$found ne ""} break
+    }
+    if {$found eq ""} continue
+    set distance [expr {abs($found - $want_x) + $rise}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $found [$box yMin] [$row getOrient]]
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no free site near ($x, $y) in $area"
+  }
+  lassign $best distance site_x site_y orient
+  foreach name {taken fixed} {
+    dict lappend $name $site_y [list $site_x [expr {$site_x + $width}]]
+  }
+  list $site_x $site_y $orient
+}
+
+# ----------------------------------------------------------------------------
+# Trunk and balanced tree to the tiles
+# ----------------------------------------------------------------------------
+
+# One placed, fixed clock buffer driving a new net. Trunk buffers go on the
+# always-on rows of the north strip, over the tiles, or in the west region
+# at the same height.
+set strip [list 0.0 [lindex $regions(clock_strip) 1] $die_width [lindex $regions(me_north) 1]]
+proc clock_buffer {name x y input {cell ""} {area ""} {others_move 0}} {
+  global block buffer strip
+  if {$cell eq ""} { set cell $buffer }
+  if {$area eq ""} { set area $strip }
+  make_instance $name $cell
   make_net ${name}_out
   connect_pin $input $name/A
   connect_pin ${name}_out $name/Y
   set inst [$block findInst $name]
-  set site_x [expr {round(round($x / 0.054) * 0.054 * $unit)}]
-  set site_y [expr {round(floor($y / 0.27) * 0.27 * $unit)}]
+  lassign [free_site [$inst getMaster] $x $y $area $others_move] site_x site_y orient
+  $inst setOrient $orient
   $inst setLocation $site_x $site_y
   $inst setPlacementStatus FIRM
   set_dont_touch [get_cells $name]
@@ -30,19 +125,15 @@ proc clock_buffer {name x y input} {
 }
 
 # Buffer at x1, with repeaters on the way from x0, none further than repeat
-proc clock_branch {name x0 x1 y input} {
+proc clock_branch {name x0 x1 y input {cell ""}} {
   global repeat
   set stages [expr {max(1, int(ceil(abs($x1 - $x0) / $repeat)))}]
   set net $input
   for {set i 1} {$i < $stages} {incr i} {
     set net [clock_buffer ${name}_r$i [expr {$x0 + ($x1 - $x0) * $i / $stages}] $y $net]
   }
-  return [clock_buffer $name $x1 $y $net]
+  return [clock_buffer $name $x1 $y $net $cell]
 }
-
-# ----------------------------------------------------------------------------
-# Tile sinks off the port net
-# ----------------------------------------------------------------------------
 
 set clock_net [get_nets -of_objects [get_ports clk]]
 set tile_pins {}
@@ -52,75 +143,367 @@ foreach k {0 1 2 3 4 5 6 7} {
   lappend tile_pins $pin
 }
 
-# ----------------------------------------------------------------------------
-# Trunk from the west edge to the middle of the row
-# ----------------------------------------------------------------------------
+# The SRAM clock pins leave the port net here and join the register tree
+# once it is built, so that the tree builder does not balance them as
+# macros against the tiles.
+set srams {}
+foreach inst [$block getInsts] {
+  if {![string match fakeram* [[$inst getMaster] getName]]} continue
+  set iterm [$inst findITerm clk]
+  $iterm disconnect
+  lappend srams $iterm
+}
 
 set net [clock_buffer clk_trunk_0 0.5 $trunk_y [get_full_name $clock_net]]
 set net [clock_branch clk_root 0.5 $clock_root $trunk_y $net]
 
-# ----------------------------------------------------------------------------
-# Balanced tree: two, four, then eight leaves over the channels
-# ----------------------------------------------------------------------------
-
+# Two, four, then eight nodes, one over each channel west of a tile
 set parents [list $clock_root $net]
 foreach level $clock_levels depth {1 2 3} {
   set nodes {}
   set index 0
   foreach x $level {
     lassign [lrange $parents [expr {($index / 2) * 2}] [expr {($index / 2) * 2 + 1}]] parent_x input
-    lappend nodes $x [clock_branch clk_tree_${depth}_$index $parent_x $x $trunk_y $input]
+    set cell [expr {$depth == 3 ? $drop_buffer : ""}]
+    lappend nodes $x [clock_branch clk_tree_${depth}_$index $parent_x $x $trunk_y $input $cell]
     incr index
   }
   set parents $nodes
 }
+
+# A strong leaf buffer in each channel right beside the tile's clock pin
+# drives the pin, which carries the whole clock load of the placed tile
+# (some 760 fF), so that every micron of stub counts. Logic in its place
+# is moved by the legalizer. Each node drops down the channel to a small
+# buffer at the foot, whose delay, with that of the weak node, brings the
+# tiles to the registers' mean arrival.
+set tile_x0 [lindex [lindex $macro_places 0] 1]
+set leaf_master [[ord::get_db] findMaster $leaf_buffer]
+set leaf_width [expr {[$leaf_master getWidth] / double($unit)}]
+set leaf_height [expr {[$leaf_master getHeight] / double($unit)}]
 foreach k {0 1 2 3 4 5 6 7} {
-  connect_pin [lindex $parents [expr {$k * 2 + 1}]] [lindex $tile_pins $k]
+  set pin [lindex $tile_pins $k]
+  set pin_x [expr {$tile_x0 + $k * $tile_pitch}]
+  set pin_y [expr {[lindex [[[$block findInst u_tile_$k] findITerm clk] getAvgXY] 2] / double($unit)}]
+  set area [list [expr {$pin_x - $channel}] [lindex $regions(south_spare) 3] $pin_x [lindex $regions(clock_strip) 1]]
+  set foot [clock_buffer clk_foot_$k [expr {$pin_x - 2 * $leaf_width}] [expr {$pin_y - $leaf_height / 2}] \
+    [lindex $parents [expr {$k * 2 + 1}]] $foot_buffer $area]
+  set leaf [clock_buffer clk_leaf_$k [expr {$pin_x - $leaf_width}] [expr {$pin_y - $leaf_height / 2}] \
+    $foot $leaf_buffer $area 1]
+  connect_pin $leaf $pin
 }
 
 # ----------------------------------------------------------------------------
-# Register tap
+# Register taps
 # ----------------------------------------------------------------------------
 
-# The top's registers, clock gates and SRAMs hang on a tap of tile 0's leaf,
-# so that their tree starts at the tiles' latency. The tree below the tap is
-# built by the tree builder later, with the SRAM clock pins joined after it.
-set tap_net [clock_buffer clk_register_tap [expr {$west_width - 4.0}] $trunk_y [lindex $parents 1]]
+# The top's sinks hang on two taps beside tile 0's node over the channel,
+# fed from that node's input: one for the clock gates, one for the
+# registers that no gate drives. Each gets a tree of its own. The tree
+# builder balances neither against the other, so delay stages are added
+# once the trees are built.
+set tap_input [[[$block findInst clk_tree_3_0] findITerm A] getNet]
+set tap_x [expr {$west_width - 4.0}]
+set gate_tap [$block findNet [clock_buffer clk_gate_tap $tap_x $trunk_y [$tap_input getName]]]
+set register_tap [$block findNet [clock_buffer clk_register_tap $tap_x $trunk_y [$tap_input getName]]]
 set port_net [$block findNet [get_full_name $clock_net]]
-set tap [$block findNet $tap_net]
+set gates {}
 set moved 0
 foreach iterm [$port_net getITerms] {
-  if {[[$iterm getInst] getName] eq "clk_trunk_0"} continue
+  set inst [$iterm getInst]
+  if {[$inst getName] eq "clk_trunk_0"} continue
   $iterm disconnect
-  $iterm connect $tap
-  incr moved
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $iterm connect $gate_tap
+    lappend gates $inst
+  } else {
+    $iterm connect $register_tap
+    incr moved
+  }
 }
-puts "register tap sinks: $moved"
+puts "cts: registers on the tap $moved, clock gates [llength $gates]"
 
 # ----------------------------------------------------------------------------
-# Tile arrivals
+# Trees of the top
 # ----------------------------------------------------------------------------
 
+# Both tap nets and every clock gate's output are listed, or the trunk
+# would be buffered again and the gated registers left without a tree.
+set tree_nets [list [$register_tap getName] [$gate_tap getName]]
+foreach inst $gates {
+  lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+}
+
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets $tree_nets -max_skew $::env(CTS_MAX_SKEW)
+detailed_placement
+puts "cells on VDD_ME: [connect_me_rows]"
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins and the forwarded clock on the register tree
+# ----------------------------------------------------------------------------
+
+# Nets below a clock net, through buffers and inverters, that drive
+# register or clock gate clock pins
+proc leaf_nets {net} {
+  set leaves {}
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|CKINV)} $master]} {
+      foreach iterm_out [$inst getITerms] {
+        if {[$iterm_out isOutputSignal] && [$iterm_out getNet] ne "NULL"} {
+          lappend leaves {*}[leaf_nets [$iterm_out getNet]]
+        }
+      }
+    } elseif {[regexp {^(DFF|ICG)} $master]} {
+      incr loads
+    }
+  }
+  if {$loads} { lappend leaves $net }
+  return $leaves
+}
+
+proc driver_xy {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [lrange [$iterm getAvgXY] 1 2] }
+  }
+  error "cts: [$net getName] has no driver"
+}
+
+# The leaf whose driver stands nearest to an instance pin
+proc nearest_leaf {leaves iterm} {
+  lassign [lrange [$iterm getAvgXY] 1 2] x y
+  set best ""
+  foreach net $leaves {
+    lassign [driver_xy $net] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net] }
+  }
+  return [lindex $best 1]
+}
+
+# Each SRAM gets a buffer of its own beside its clock pin, fed through two
+# delay stages from the nearest leaf of the clock gates' tree. The SRAM is
+# then clocked a little ahead of the registers, against its hold time of
+# 50 ps, and its pin, at the far end of the macro, is not left on a long
+# wire of the registers' tree.
+set gate_leaves [leaf_nets $gate_tap]
+foreach iterm $srams {
+  set inst [$iterm getInst]
+  set name clk_sram_[lindex [split [$inst getName] .] 1]
+  lassign [lmap v [lrange [$iterm getAvgXY] 1 2] { expr {$v / double($unit)} }] pin_x pin_y
+  set side [expr {[$inst getOrient] eq "MY" ? 1.0 : -1.0}]
+  set area [list [expr {$pin_x - 8.0}] [expr {$pin_y - 6.0}] [expr {$pin_x + 8.0}] [expr {$pin_y + 6.0}]]
+  set leaf [nearest_leaf $gate_leaves $iterm]
+  set net [$leaf getName]
+  for {set stage 1} {$stage <= $sram_delay_stages} {incr stage} {
+    set net [clock_buffer ${name}_d$stage [expr {$pin_x + $side * 3.0}] $pin_y $net $delay_buffer $area]
+  }
+  set output [clock_buffer $name [expr {$pin_x + $side * 1.0}] $pin_y $net $sram_buffer $area 1]
+  $iterm connect [$block findNet $output]
+  puts "cts: [$inst getName]/clk by $name on [$leaf getName]"
+}
+
+# The forwarded clock's port buffer moves from the gate's output to the
+# nearest leaf of the AXI tree, so that s_axi_aclk leaves the top about
+# when the AXI registers are clocked.
+set aclk_gate [$block findInst u_clk_div.u_aclk_gate.u_icg]
+set aclk_leaves [leaf_nets [[$aclk_gate findITerm GCLK] getNet]]
+set port_buffer [[lindex [[[$block findBTerm s_axi_aclk] getNet] getITerms] 0] getInst]
+set port_input [$port_buffer findITerm A]
+set leaf [nearest_leaf $aclk_leaves $port_input]
+$port_input disconnect
+$port_input connect $leaf
+puts "cts: s_axi_aclk buffer [$port_buffer getName] on [$leaf getName], [llength $aclk_leaves] aclk leaves"
+
+# ----------------------------------------------------------------------------
+# Built tree
+# ----------------------------------------------------------------------------
+
+# Port budgets follow the mean clock arrival of the built tree
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set arrivals {}
-foreach pin $tile_pins {
-  lappend arrivals [get_property $pin arrival_max_rise]
-}
-set mean [expr {[tcl::mathop::+ {*}$arrivals] / 8.0}]
-set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
-set tap_arrival [get_property [get_pins clk_register_tap/A] arrival_max_rise]
-set report [open $build/reports/4_clock_tiles.rpt w]
-foreach k {0 1 2 3 4 5 6 7} {
-  puts $report [format "u_tile_%d/clk  %7.1f ps  %+6.1f ps from the mean" $k [lindex $arrivals $k] \
-    [expr {[lindex $arrivals $k] - $mean}]]
-}
-puts $report [format "mean %.1f ps, spread %.1f ps" $mean $spread]
-puts $report [format "register tap input %.1f ps" $tap_arrival]
-close $report
-puts [format "tile clock arrival: mean %.1f ps, spread %.1f ps" $mean $spread]
-if {abs([lindex $arrivals 0] - $mean) > 30 || abs([lindex $arrivals 7] - $mean) > 30} {
-  error "clock tree: tile 0 or tile 7 is over 30 ps from the mean"
+
+# ----------------------------------------------------------------------------
+# Register groups and delay stages
+# ----------------------------------------------------------------------------
+
+set free_leaves [lmap net [leaf_nets $register_tap] { $net getName }]
+
+# Mean arrival of the registers that no gate drives, and of the gated ones
+proc register_means {{corner slow}} {
+  global free_leaves
+  set free {}
+  set gated {}
+  dict for {pin latency} [dict get [::clock_arrival::sinks clk] $corner] {
+    if {[get_full_name [get_nets -of_objects $pin]] in $free_leaves} {
+      lappend free $latency
+    } else {
+      lappend gated $latency
+    }
+  }
+  list [mean $free] [mean $gated]
 }
 
-write_db $build/4_clock_plan.odb
+# Buffers between the registers' tap and its feed
+set delay_stages 0
+proc delay_register_tap {count} {
+  global block tap_x trunk_y delay_buffer delay_stages
+  set tap [$block findInst clk_register_tap]
+  set tap_pin [$tap findITerm A]
+  $tap setDoNotTouch 0
+  for {set i 0} {$i < $count} {incr i} {
+    incr delay_stages
+    set output [clock_buffer clk_register_delay_$delay_stages $tap_x $trunk_y \
+      [[$tap_pin getNet] getName] $delay_buffer]
+    $tap_pin disconnect
+    $tap_pin connect [$block findNet $output]
+  }
+  $tap setDoNotTouch 1
+}
+
+proc undelay_register_tap {count} {
+  global block delay_stages
+  set tap [$block findInst clk_register_tap]
+  set tap_pin [$tap findITerm A]
+  $tap setDoNotTouch 0
+  for {set i 0} {$i < $count && $delay_stages > 0} {incr i} {
+    set stage [$block findInst clk_register_delay_$delay_stages]
+    set output [[$stage findITerm Y] getNet]
+    set input [[$stage findITerm A] getNet]
+    $tap_pin disconnect
+    $stage setDoNotTouch 0
+    odb::dbInst_destroy $stage
+    odb::dbNet_destroy $output
+    $tap_pin connect $input
+    incr delay_stages -1
+  }
+  $tap setDoNotTouch 1
+}
+
+# ----------------------------------------------------------------------------
+# Gated trees delayed to the median of them
+# ----------------------------------------------------------------------------
+
+# The tree builder gives each gate's tree the depth that its registers
+# need, two to four levels, so that the gated registers spread over some
+# 60 ps. Gates whose registers come early get delay stages ahead of their
+# clock pin, placed beside the gate.
+set gate_of [dict create]
+foreach gate $gates {
+  foreach net [leaf_nets [[$gate findITerm GCLK] getNet]] {
+    dict set gate_of [$net getName] $gate
+  }
+}
+set per_gate [dict create]
+dict for {pin latency} [dict get [::clock_arrival::sinks clk] slow] {
+  set leaf [get_full_name [get_nets -of_objects $pin]]
+  if {[dict exists $gate_of $leaf]} { dict lappend per_gate [dict get $gate_of $leaf] $latency }
+}
+set gate_means [lsort -real [lmap {gate latencies} $per_gate { mean $latencies }]]
+set gate_target [lindex $gate_means [expr {[llength $gate_means] / 2}]]
+set gate_stages 0
+dict for {gate latencies} $per_gate {
+  set count [expr {round(($gate_target - [mean $latencies]) / $delay_nominal)}]
+  if {$count <= 0} continue
+  set clock_pin [$gate findITerm CLK]
+  lassign [lmap v [lrange [$clock_pin getAvgXY] 1 2] { expr {$v / double($unit)} }] gate_x gate_y
+  set area [list [expr {$gate_x - 10.0}] [expr {$gate_y - 10.0}] [expr {$gate_x + 10.0}] [expr {$gate_y + 10.0}]]
+  for {set i 0} {$i < $count} {incr i} {
+    incr gate_stages
+    set output [clock_buffer clk_gate_delay_$gate_stages $gate_x $gate_y \
+      [[$clock_pin getNet] getName] $delay_buffer $area]
+    $clock_pin disconnect
+    $clock_pin connect [$block findNet $output]
+  }
+}
+estimate_parasitics -placement
+puts [format "cts: gated trees from %.1f to %.1f ps, %d delay stages toward %.1f ps" \
+  [lindex $gate_means 0] [lindex $gate_means end] $gate_stages $gate_target]
+
+# ----------------------------------------------------------------------------
+# Registers without a gate, delayed to the gated ones
+# ----------------------------------------------------------------------------
+
+# A first guess from a nominal stage delay, then one correction from the
+# delay that the stages were found to give
+lassign [register_means] free gated
+set gap [expr {$gated - $free}]
+puts [format "cts: registers without a gate %.1f ps, gated %.1f ps" $free $gated]
+if {$gap > $delay_nominal / 2} {
+  set first [expr {round($gap / $delay_nominal)}]
+  delay_register_tap $first
+  estimate_parasitics -placement
+  lassign [register_means] free gated
+  set stage [expr {($gap - ($gated - $free)) / $first}]
+  set more [expr {round(($gated - $free) / $stage)}]
+  if {$more > 0} {
+    delay_register_tap $more
+  } elseif {$more < 0} {
+    undelay_register_tap [expr {-$more}]
+  }
+  if {$more != 0} {
+    estimate_parasitics -placement
+    lassign [register_means] free gated
+  }
+  puts [format "cts: %d delay stages of %.1f ps, registers without a gate %.1f ps, gated %.1f ps" \
+    $delay_stages $stage $free $gated]
+  lassign [register_means fast] free gated
+  puts [format "cts: fast corner, registers without a gate %.1f ps, gated %.1f ps" $free $gated]
+}
+
+# Budgets again, from the balanced tree
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set window 30.0
+set misses [report_clock_balance $reports/4_cts_clock.rpt $window]
+tee -quiet -file $reports/4_cts_skew.rpt {report_clock_skew -digits 1}
+if {[llength $misses]} {
+  error "cts: over $window ps from the registers' mean: $misses"
+}
+
+# ----------------------------------------------------------------------------
+# Repair at both corners
+# ----------------------------------------------------------------------------
+
+repair_design
+repair_timing -setup -setup_margin 0
+
+# Hold is repaired on the top's own paths alone. Into the tiles, the views
+# of the placed tile give a clock pin that carries the tile's whole clock
+# net (some 760 fF, 550 ps of slew at the slow corner), and the misses
+# there would take some ten thousand buffers that the tile's built views
+# make void. Their hold checks are cut for this step only, and the next
+# step times them again.
+set tile_inputs [get_pins -filter "direction == input" u_tile_*/*]
+set tile_inputs [lsearch -all -inline -not -glob [lmap pin $tile_inputs { get_full_name $pin }] */clk]
+set_false_path -hold -to [get_pins $tile_inputs]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+
+# Hand-placed clock cells get their supplies here
+global_connect
+puts "cells on VDD_ME: [connect_me_rows]"
+
+set held 0
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} { incr held }
+}
+puts "engine nets held from repair: $held"
+
+foreach corner {slow fast} {
+  puts [format "cts: %s setup %.1f ps, hold %.1f ps without the tile inputs" $corner \
+    [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
+
+write_db $build/4_cts.odb
+write_def $build/4_cts.def
+write_verilog $build/4_cts.v

@@ -15,11 +15,22 @@ foreach lef $::env(SRAM_LEFS) {
 }
 read_lef $::env(TILE_LEF)
 
-# Slow corner
-foreach lib [concat $::env(KIT_LIBS) $::env(SRAM_LIBS)] {
-  read_liberty $lib
+# Slow corner, and the fast one for hold where KIT_FAST_LIBS is set. The
+# SRAMs have a typical view alone, which serves both corners.
+if {[info exists ::env(KIT_FAST_LIBS)]} {
+  define_corners slow fast
+  foreach lib [concat $::env(KIT_LIBS) $::env(SRAM_LIBS) $::env(TILE_LIB)] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $::env(KIT_FAST_LIBS) $::env(SRAM_LIBS) $::env(TILE_FAST_LIB)] {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib [concat $::env(KIT_LIBS) $::env(SRAM_LIBS)] {
+    read_liberty $lib
+  }
+  read_liberty $::env(TILE_LIB)
 }
-read_liberty $::env(TILE_LIB)
 
 # Wires
 proc read_wire_values {} {
