@@ -22,15 +22,16 @@ TOP_VARS = TOP_BUILD=$(TOP_DIR) TOP_FLOW=$(TOP_FLOW) TOP_SDC=$(TOP_SDC) \
 # tile stages that they wait for keep THREADS and their stamps.
 $(TOP_DIR)/%: private THREADS = $(TOP_THREADS)
 
-.PHONY: top top-synth top-floorplan top-pdn top-place top-west-route top-cts top-sdc
+.PHONY: top top-synth top-floorplan top-pdn top-place top-west-route top-cts top-route top-sdc
 
-top: top-place top-west-route top-cts
+top: top-place top-west-route top-route
 top-synth: $(TOP_DIR)/synth.v
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
 top-pdn: $(TOP_DIR)/2_pdn.odb
 top-place: $(TOP_DIR)/3_place.odb $(TOP_DIR)/reports/3_place_timing.rpt
 top-west-route: $(TOP_DIR)/reports/3_west_sram_pins.rpt
 top-cts: $(TOP_DIR)/4_cts.odb $(TOP_DIR)/reports/4_cts_timing.rpt
+top-route: $(TOP_DIR)/5_route.odb
 top-sdc: $(foreach mode,func me_off shift,$(TOP_DIR)/logs/sdc_$(mode).log)
 
 .PRECIOUS: $(TOP_DIR)/sdc_%.md5
@@ -110,7 +111,8 @@ $(TOP_DIR)/reports/3_place_timing.rpt: $(TOP_DIR)/3_report.md5
 # ----------------------------------------------------------------------------
 
 $(TOP_DIR)/3_west_route.md5: FORCE | $(TOP_DIR)/3_place.odb
-	$(call stamp,$@,$(TOP_DIR)/3_place.md5 $(TOP_FLOW)/west_route.tcl $(TOP_FLOW)/read.tcl, $(THREADS))
+	$(call stamp,$@,$(TOP_DIR)/3_place.md5 $(TOP_FLOW)/west_route.tcl $(TOP_FLOW)/route_layers.tcl \
+	  $(TOP_FLOW)/read.tcl, $(THREADS))
 
 $(TOP_DIR)/reports/3_west_sram_pins.rpt: $(TOP_DIR)/3_west_route.md5
 	$(call pnr,$(TOP_FLOW)/west_route.tcl,$(TOP_DIR)/logs/3_west_route.log,$(TOP_VARS) SIGNOFF_MODE=func)
@@ -142,6 +144,26 @@ $(TOP_DIR)/4_report.md5: FORCE | $(TOP_DIR)/4_cts.odb
 $(TOP_DIR)/reports/4_cts_timing.rpt: $(TOP_DIR)/4_report.md5
 	$(call pnr,$(TOP_FLOW)/cts_timing.tcl,$(TOP_DIR)/logs/4_report.log,$(TOP_VARS) $(TOP_CORNERS) \
 	  SIGNOFF_MODE=func)
+
+# ----------------------------------------------------------------------------
+# Global and detailed route, fill and extraction
+# ----------------------------------------------------------------------------
+
+# Setup miss of the top's own paths that detailed routing may start from,
+# in ps, and the router's thread count
+TOP_ROUTE_MISS    ?= 50
+TOP_ROUTE_THREADS := 8
+KIT_RCX           := $(KIT_DIR)/rcx_patterns.rules
+
+$(TOP_DIR)/5_route.md5: FORCE | $(TOP_DIR)/4_cts.odb
+	$(call stamp,$@,$(TOP_DIR)/4_cts.md5 $(TOP_FLOW)/route.tcl $(TOP_FLOW)/route_layers.tcl \
+	  $(TOP_FLOW)/timing.tcl $(TOP_FLOW)/read.tcl $(TOP_SDC), $(THREADS) $(TOP_ROUTE_THREADS) $(TOP_ROUTE_MISS))
+
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route.md5
+	$(call pnr,$(TOP_FLOW)/route.tcl,$(TOP_DIR)/logs/5_route.log,$(TOP_VARS) $(TOP_CORNERS) \
+	  SIGNOFF_MODE=func ROUTE_SETUP_MISS=$(TOP_ROUTE_MISS) ROUTE_THREADS=$(TOP_ROUTE_THREADS) \
+	  KIT_RCX=$(KIT_RCX))
+	$(PYTHON) scripts/check_isolation.py ring_top --def $(TOP_DIR)/5_route.def
 
 # ----------------------------------------------------------------------------
 # Constraints in every mode

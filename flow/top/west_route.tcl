@@ -55,9 +55,7 @@ puts "west region nets: $kept kept, $dropped dropped"
 # Global route
 # ----------------------------------------------------------------------------
 
-set_routing_layers -signal M2-M7 -clock M5-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-set_global_routing_layer_adjustment M6 0.10
+source $::env(TOP_FLOW)/route_layers.tcl
 global_route -congestion_report_file $reports/3_west_congestion.rpt -verbose
 
 # ----------------------------------------------------------------------------
