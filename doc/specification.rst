@@ -231,8 +231,13 @@ rows. In the top, ``clk`` enters at the west edge, runs to the middle of
 the row and is spread by a balanced binary tree along the north strip,
 with equal wire to the ``clk`` pin of each tile. A linear trunk would
 stagger the tiles by about 60 ps each (420 ps from tile 0 to tile 7),
-against the through bus's allowance of about 30 ps at each end. The SRAM
-clock pins hang on the top's register tree.
+against the through bus's allowance of about 30 ps at each end. The top's
+registers and clock gates take their trees from two taps at tile 0's node,
+and tile 0 and tile 7 must lie within 30 ps of the registers' mean
+arrival. The SRAM clock pins hang on the top's register tree, each behind
+a buffer of its own beside the pin, a little ahead of the registers for
+the SRAMs' 50 ps of hold time. The forwarded ``s_axi_aclk`` leaves from a
+leaf of the AXI registers' tree.
 
 6.4 Modes
 ---------
@@ -364,7 +369,10 @@ header 2                   131.40       3.78         R0
 header 3                   131.40       45.78        R0
 =========================  ===========  ===========  =========
 
-The top routes signals up to M7 and power on M8 and M9. The top's M8
+The top routes signals up to M7 and power on M8 and M9. In the west
+region signals may also use M8 between its straps, because over the SRAM
+columns M6 is the only other horizontal layer, and the through bus, the
+AXI wires and the bank wires all cross there. The top's M8
 straps lie over the tiles' M6 straps of the same net: the tile's M6
 straps come in close pairs (VSS 0.384 um below VDD or VDD_ME, every
 5.4 um), so the top takes one M8 strap per pair position, 11 over the

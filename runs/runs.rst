@@ -10,12 +10,14 @@ RING runs
 =============
 
 Each row is one run of a level's flow. Slack is the worst setup and hold
-slack at the slow corner after placement, with ideal clocks, 5% OCV and
-the specification's uncertainty; hold is repaired only after the clock
-tree, so placed hold is given for information. Overflow is the global
-route estimate's; no run has reached detailed routing, so there is no DRC
-count yet. Area is the placed standard-cell area. A run that decided
-something has a record, named in the last column.
+slack at the slow corner at the stage reached, with 5% OCV and the
+specification's uncertainty: with ideal clocks after placement, with the
+built tree after it, and on the router's extraction once routed. Hold is
+repaired only after the clock tree, so placed hold is given for
+information. Overflow is that of the global route, DRC the violations
+that the detailed router leaves. Area is the standard-cell area without
+fill. A run that decided something has a record, named in the last
+column.
 
 .. list-table::
    :header-rows: 1
@@ -110,6 +112,26 @@ something has a record, named in the last column.
      - --
      - 6,690
      - --
+   * - top-5
+     - ``ring_top``
+     - clock tree, repair at both corners
+     - -126.3
+     - -87,414
+     - -125.4
+     - --
+     - --
+     - 7,301
+     - Top clock tree and routing (tile views of the placed tile)
+   * - top-6
+     - ``ring_top``
+     - detailed route, fill, extraction
+     - -89.2
+     - -28,899
+     - -85.2
+     - 0
+     - 9
+     - 7,301
+     - Top clock tree and routing
 
 2 Function runs
 ===============

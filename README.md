@@ -35,6 +35,10 @@ ideal clocks.
 | AXI4-Lite input/output delay | 709 ps | in the top SDC, from `s_axi_aclk` | `constraints/` |
 | Tile placed setup slack | >= 0 | +31.2 ps (hold +3.5 ps before the tree) | `make tile`, run tile-7 |
 | Top placed setup slack | >= 0 | +34.2 ps (hold -8.0 ps before the tree) | `make top-place`, run top-4 |
+| Top routed setup slack, own paths and all | >= 0 | -49.2 and -89.2 ps; +111.1 ps at the fast corner (placed tile's views) | `make top-route`, run top-6 |
+| Top routed hold slack | >= 0 | own paths met at both corners; -94.9 ps into tile pins (placed tile's views) | `make top-route`, run top-6 |
+| Tile 0 and tile 7 clock against the registers' mean | within 30 ps | -17.7 and -27.0 ps; +18.1 and +11.2 ps at the fast corner | `make top-route`, run top-6 |
+| Top global route overflow, router violations | 0, 0 | 0, 9 | `make top-route`, run top-6 |
 | Tile utilization | 62% | 62.5% of the die, 65.8% of the core | `scripts/check_floorplan.py` |
 | Tile aspect | about 2.2:1 | 2.15 (die 131.27 x 61.02 um), core 2.19 | `scripts/check_floorplan.py` |
 | Channels between tiles | <= 10 um | 8.26 um | `scripts/check_floorplan.py` |
@@ -45,7 +49,7 @@ ideal clocks.
 | Flits delivered a cycle | -- | 11.94 | bench `test=workload` |
 | NN write to neighbor read | <= 6 cycles | 3 cycles (read presented 2 cycles after the write) | bench `test=nn` |
 | Static IR drop per rail | 3% at 1.25 x peak | not run | -- |
-| Isolation audit, routed | zero faults | not run on a routed database; placed: 0 at both levels | `scripts/check_isolation.py` |
+| Isolation audit, routed | zero faults | 0 on the routed top; placed: 0 at both levels | `scripts/check_isolation.py` |
 | Power-down simulation (Icarus, < 50,000 cycles) | zero mismatches, no unknown past a clamp | zero mismatches, no unknown, 8,529 cycles | `make power-down` |
 | Four-state runs | no control output unknown after reset | all 11 testbench runs pass | `make four-state` |
 | Sign-off | SIGNOFF PASS | not run in full; lock, design, bench and mutants (28 of 30, 17 of 20) pass; early runs pass at both levels | `signoff run --only`, `--early` |
@@ -62,11 +66,19 @@ placed timing met at the slow corner, the floorplan checks and the
 isolation audit clean on the placed databases, and the tile's placed
 netlist proved equivalent to its RTL.
 
+The top has been taken through its clock tree, repair at the slow and
+fast corners, routing, fill and extraction with the placed tile's views
+(run record "Top clock tree and routing"). Its routed timing misses setup
+by 49 ps on the SRAM address paths, and at the tile pins, whose views
+carry the tile's unbuffered clock net, setup and hold miss by up to 89
+and 95 ps.
+
 Open, each listed in `signoff/pending` where the sign-off command or an
-own check sees it: scan insertion and the scan shift simulation; clock
-trees; routing, GDS and the hand-off views; timing at the fast corner;
-IR drop with the bump map; the isolation audit on the routed databases;
-flat timing across the hierarchy; coverage; the full sign-off run at both
+own check sees it: scan insertion and the scan shift simulation; the
+tile's clock tree and routing, and its views from the built tree, after
+which the top's tile branches and interface timing are to be redone; the
+top's remaining setup misses and router violations; GDS and the hand-off
+views; IR drop with the bump map; flat timing across the hierarchy; coverage; the full sign-off run at both
 levels (`make signoff` does not exist yet). See `runs/` for the run
 records and the testbench's run table ("RING testbench runs") in `tb/`.
 
@@ -88,7 +100,9 @@ lists it (today: the scan checks, as scan is not inserted yet). CI runs
 test`.
 
 Other targets: `make tile`, `make tile-abstract`, `make top-place`,
-`make top-west-route`, `make model` (the protocol models, outside CI).
+`make top-west-route`, `make top-cts` (clock trees and repair at both
+corners), `make top-route` (global and detailed route, fill and
+extraction; outside CI), `make model` (the protocol models, outside CI).
 
 ## Tools
 
