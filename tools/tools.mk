@@ -104,10 +104,12 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.md5
 # ----------------------------------------------------------------------------
 
 # $(call pnr,SCRIPT,LOG,VARIABLES) runs one stage script with the kit's views
-# in the environment and the thread count pinned.
+# and the tool's own options in the environment and the thread count pinned.
+PNR_HOOKS := tools/pnr_hooks.tcl
+
 define pnr
 	@mkdir -p $(dir $(2))
-	PNR_THREADS=$(THREADS) KIT_TECH_LEF='$(KIT_TECH_LEF)' \
+	PNR_THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS) KIT_TECH_LEF='$(KIT_TECH_LEF)' \
 	KIT_CELL_LEFS='$(KIT_CELL_LEFS)' KIT_LIBS='$(KIT_SLOW_LIBS)' \
 	KIT_RC='$(KIT_RC)' KIT_TRACKS='$(KIT_TRACKS)' KIT_DONT_USE='$(KIT_DONT_USE)' \
 	$(3) $(ROUTER) -exit $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
