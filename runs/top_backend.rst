@@ -58,8 +58,8 @@ the mean of early and late arrival.
 ==================================  ===============  ==============  ==============  ==============
 Arrival (ps)                        Tree, slow       Tree, fast      Routed, slow    Routed, fast
 ==================================  ===============  ==============  ==============  ==============
-clk registers and SRAMs, mean       980.9            717.0           715.1           478.5
-clk registers and SRAMs, range      948.9 to 1020.7  690.3 to 742.0  681.3 to 742.8  450.8 to 499.4
+clk registers, mean                 980.9            717.0           715.1           478.5
+clk registers, range                964.2 to 1020.7  703.1 to 742.0  697.0 to 742.8  463.8 to 499.4
 registers without a gate, mean      985.0            720.3           --              --
 gated registers, mean               980.6            716.7           --              --
 SRAM clock pins                     948.9 to 977.7   690.3 to 709.8  681.3 to 703.1  450.8 to 466.9
@@ -68,7 +68,7 @@ aclk registers, mean                1017.0           742.9           747.2      
 tile clock pins, mean               962.1            732.9           691.3           492.0
 tile clock pins, spread             12.3             11.4            9.3             7.0
 tile 0 against the registers' mean  -10.1            +24.1           -17.7           +18.1
-tile 7 against the registers' mean  -22.4            +12.7           -27.0           +11.2
+tile 7 against the registers' mean  -22.4            +12.7           -27.0           +11.1
 ==================================  ===============  ==============  ==============  ==============
 
 The routed insertion delay is some 265 ps below the placed estimate; the
@@ -143,8 +143,7 @@ region left the taps of its outer rows without a path to the grid
 ================
 
 The table gives the routed top, timed on the router's own extraction.
-"Own" is the worst setup slack between the top's registers; "tile" counts
-the failing ends at tile pins.
+"Own" is the worst setup slack between the top's registers and SRAMs.
 
 ==========================================  ===========================
 Figure                                      Value

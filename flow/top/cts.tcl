@@ -235,7 +235,7 @@ foreach inst $gates {
 }
 
 estimate_parasitics -placement
-clock_tree_synthesis -clk_nets $tree_nets -max_skew $::env(CTS_MAX_SKEW)
+clock_tree_synthesis -clk_nets $tree_nets {*}$cts_options
 detailed_placement
 puts "cells on VDD_ME: [connect_me_rows]"
 
@@ -340,7 +340,7 @@ proc register_means {{corner slow}} {
   global free_leaves
   set free {}
   set gated {}
-  dict for {pin latency} [dict get [::clock_arrival::sinks clk] $corner] {
+  dict for {pin latency} [register_latencies clk $corner] {
     if {[get_full_name [get_nets -of_objects $pin]] in $free_leaves} {
       lappend free $latency
     } else {
@@ -401,7 +401,7 @@ foreach gate $gates {
   }
 }
 set per_gate [dict create]
-dict for {pin latency} [dict get [::clock_arrival::sinks clk] slow] {
+dict for {pin latency} [register_latencies clk slow] {
   set leaf [get_full_name [get_nets -of_objects $pin]]
   if {[dict exists $gate_of $leaf]} { dict lappend per_gate [dict get $gate_of $leaf] $latency }
 }

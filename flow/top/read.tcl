@@ -32,6 +32,12 @@ if {[info exists ::env(KIT_FAST_LIBS)]} {
   read_liberty $::env(TILE_LIB)
 }
 
+# Options of the tool at hand, from its hook file where one is given
+set cts_options {}
+if {[info exists ::env(PNR_HOOKS)]} {
+  source $::env(PNR_HOOKS)
+}
+
 # Wires
 proc read_wire_values {} {
   source $::env(KIT_RC)

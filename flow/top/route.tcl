@@ -80,7 +80,11 @@ check_placement
 # Extraction and timing
 # ----------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $::env(KIT_RCX) -for_timing
+extract_parasitics -ext_model_file $::env(KIT_RCX)
+write_spef $build/5_route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/5_route.spef
+}
 report_stage 5_route
 report_clock_balance $reports/5_route_clock.rpt
 report_wire_length -net * -summary

@@ -2,9 +2,33 @@
 # timing.tcl                      Slack of a stage at both corners
 # ============================================================================
 
-# Worst setup slack of the paths between the top's own registers
+# The top's own registers and SRAMs, without the tiles and clock gates
+proc own_registers {} {
+  set own {}
+  foreach cell [all_registers -cells] {
+    if {![regexp {^(ring_tile|ICG)} [get_property $cell ref_name]]} { lappend own $cell }
+  }
+  return $own
+}
+
+# Latency of the rising edge at each own register of a clock, as a dict of
+# clock pins and arrivals
+proc register_latencies {clock corner} {
+  set found [dict create]
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[regexp {^(ring_tile|fakeram|ICG)} [get_property $cell ref_name]]} continue
+    # Registers of a clock generated from this one are listed too, and
+    # have no arrival of it
+    if {[catch {arrival $pin $clock $corner} at]} continue
+    dict set found $pin $at
+  }
+  return $found
+}
+
+# Worst setup slack of the paths between the top's own registers and SRAMs
 proc own_setup_slack {corner} {
-  set own [get_cells -quiet -filter "is_macro == false" [all_registers -cells]]
+  set own [own_registers]
   with_output_to_variable text {
     report_checks -path_delay max -scene $corner -from $own -to $own -format end -digits 3
   }
@@ -88,16 +112,16 @@ proc report_clock_balance {path {window 30.0}} {
   set report [open $path w]
   set misses {}
   foreach corner {slow fast} {
-    set registers [dict values [dict get [::clock_arrival::sinks clk] $corner]]
-    set axi [dict values [dict get [::clock_arrival::sinks aclk] $corner]]
+    set registers [dict values [register_latencies clk $corner]]
+    set axi [dict values [register_latencies aclk $corner]]
     set register_mean [mean $registers]
     set tiles [lmap pin $tile_pins { arrival $pin clk $corner }]
     set tile_mean [mean $tiles]
     set srams [lmap pin $sram_pins { arrival $pin clk $corner }]
     set port [arrival [get_ports s_axi_aclk] s_axi_aclk $corner]
     puts $report "$corner corner, ps"
-    puts $report [format "  %-34s %7.1f" "clk registers and SRAMs, mean" $register_mean]
-    puts $report [format "  %-34s %7.1f %7.1f" "clk registers and SRAMs, range" \
+    puts $report [format "  %-34s %7.1f" "clk registers, mean" $register_mean]
+    puts $report [format "  %-34s %7.1f %7.1f" "clk registers, range" \
       [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers]]
     puts $report [format "  %-34s %7.1f %7.1f" "SRAM clock pins, range" \
       [tcl::mathfunc::min {*}$srams] [tcl::mathfunc::max {*}$srams]]

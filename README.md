@@ -37,7 +37,7 @@ ideal clocks.
 | Top placed setup slack | >= 0 | +34.2 ps (hold -8.0 ps before the tree) | `make top-place`, run top-4 |
 | Top routed setup slack, own paths and all | >= 0 | -49.2 and -89.2 ps; +111.1 ps at the fast corner (placed tile's views) | `make top-route`, run top-6 |
 | Top routed hold slack | >= 0 | own paths met at both corners; -94.9 ps into tile pins (placed tile's views) | `make top-route`, run top-6 |
-| Tile 0 and tile 7 clock against the registers' mean | within 30 ps | -17.7 and -27.0 ps; +18.1 and +11.2 ps at the fast corner | `make top-route`, run top-6 |
+| Tile 0 and tile 7 clock against the registers' mean | within 30 ps | -17.7 and -27.0 ps; +18.1 and +11.1 ps at the fast corner | `make top-route`, run top-6 |
 | Top global route overflow, router violations | 0, 0 | 0, 9 | `make top-route`, run top-6 |
 | Tile utilization | 62% | 62.5% of the die, 65.8% of the core | `scripts/check_floorplan.py` |
 | Tile aspect | about 2.2:1 | 2.15 (die 131.27 x 61.02 um), core 2.19 | `scripts/check_floorplan.py` |
