@@ -130,7 +130,8 @@ TOP_CORNERS = KIT_FAST_LIBS='$(call kit_libs,FF)' TILE_FAST_LIB=$(TILE_FAST_LIB)
 
 $(TOP_DIR)/4_cts.md5: FORCE | $(TOP_DIR)/3_place.odb
 	$(call stamp,$@,$(TOP_DIR)/3_place.md5 $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/timing.tcl \
-	  $(TOP_FLOW)/read.tcl $(TOP_SDC) $(TILE_FAST_LIB) $(PNR_HOOKS), $(THREADS) $(TOP_MAX_SKEW) $(TOP_HOLD_MARGIN))
+	  $(TOP_FLOW)/read.tcl $(TOP_SDC) $(TILE_FAST_LIB) $(PNR_HOOKS), \
+	  $(THREADS) $(TOP_MAX_SKEW) $(TOP_HOLD_MARGIN))
 
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_cts.md5
 	$(call pnr,$(TOP_FLOW)/cts.tcl,$(TOP_DIR)/logs/4_cts.log,$(TOP_VARS) $(TOP_CORNERS) \
@@ -150,14 +151,15 @@ $(TOP_DIR)/reports/4_cts_timing.rpt: $(TOP_DIR)/4_report.md5
 # ----------------------------------------------------------------------------
 
 # Setup miss of the top's own paths that detailed routing may start from,
-# in ps, and the router's thread count
+# in ps (7% of the period), and the router's thread count
 TOP_ROUTE_MISS    ?= 50
 TOP_ROUTE_THREADS := 8
 KIT_RCX           := $(KIT_DIR)/rcx_patterns.rules
 
 $(TOP_DIR)/5_route.md5: FORCE | $(TOP_DIR)/4_cts.odb
 	$(call stamp,$@,$(TOP_DIR)/4_cts.md5 $(TOP_FLOW)/route.tcl $(TOP_FLOW)/route_layers.tcl \
-	  $(TOP_FLOW)/timing.tcl $(TOP_FLOW)/read.tcl $(TOP_SDC), $(THREADS) $(TOP_ROUTE_THREADS) $(TOP_ROUTE_MISS))
+	  $(TOP_FLOW)/timing.tcl $(TOP_FLOW)/read.tcl $(TOP_SDC) $(PNR_HOOKS), \
+	  $(THREADS) $(TOP_ROUTE_THREADS) $(TOP_ROUTE_MISS))
 
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route.md5
 	$(call pnr,$(TOP_FLOW)/route.tcl,$(TOP_DIR)/logs/5_route.log,$(TOP_VARS) $(TOP_CORNERS) \

@@ -12,7 +12,6 @@ read_wire_values
 set_dont_use $::env(KIT_DONT_USE)
 set_propagated_clock [all_clocks]
 
-set block   [ord::get_db_block]
 set reports $build/reports
 file mkdir $reports
 
@@ -48,10 +47,10 @@ puts "route: global route overflow $overflow edges"
 write_db $build/5_1_grt.odb
 
 # Detailed routing only on a global route without overflow and with the
-# top's own paths at most a near miss. Paths into and out of the tiles are
-# left out of this test: their clock pin carries the placed tile's whole
-# clock net, whose slew sets their limits until the tile's views come from
-# a built tree.
+# paths between the top's own registers and SRAMs at most a near miss.
+# Paths to and from the tiles and ports are left out of this test: the
+# tiles' clock pin carries the placed tile's whole clock net, whose slew
+# sets their limits until the tile's views come from a built tree.
 if {$overflow > 0} { error "route: global route overflows on $overflow edges" }
 if {[own_setup_slack slow] < -$::env(ROUTE_SETUP_MISS)} {
   error "route: the top's own paths miss setup by more than $::env(ROUTE_SETUP_MISS) ps"
