@@ -163,6 +163,8 @@ hold, slow: worst, top ends failing         -85.2 ps, 0
 hold, fast: worst, top ends failing         -94.9 ps, 0
 hold ends failing at tile pins, slow, fast  3,738, 3,969
 AXI: aclk setup, output setup, output hold  +6.9, +216.5, +36.0 ps
+AXI inputs, hold, slow and fast             +52.7, +23.5 ps
+``s_axi_aclk`` against aclk, hold           +95.5, +43.5 ps (slow, fast)
 isolation audit (4_cts.def, 5_route.def)    0 faults
 run time: tree stage, route stage           35 s, 32 s (detailed route
                                             12 s on 8 threads)
