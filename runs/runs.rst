@@ -141,6 +141,36 @@ something has a record, named in the last column.
      - --
      - 6,690
      - --
+   * - top-5
+     - ``ring_top``
+     - clock tree, repair at both corners
+     - -126.3
+     - -87,414
+     - -125.4
+     - --
+     - --
+     - 7,301
+     - Top clock tree and routing (tile views of the placed tile)
+   * - top-6
+     - ``ring_top``
+     - detailed route, fill, extraction
+     - -89.2
+     - -28,899
+     - -85.2
+     - 0
+     - 9
+     - 7,301
+     - Top clock tree and routing
+   * - top-7
+     - ``ring_top``
+     - placement on the routed tile's views
+     - -46.6
+     - -3,235
+     - -8.0
+     - 0
+     - --
+     - --
+     - --
 
 2 Function runs
 ===============

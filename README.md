@@ -35,7 +35,7 @@ ideal clocks.
 | Through-bus delay at block ends | 319 ps | in the top SDC; tile 420/350 ps | `constraints/` |
 | AXI4-Lite input/output delay | 709 ps | in the top SDC, from `s_axi_aclk` | `constraints/` |
 | Tile routed setup / hold slack | >= 0 | -5.6 ps slow corner (TNS -14.5 ps) / +5.3 ps fast corner, by the flow's extraction; 0 router violations | `make tile-final`, run tile-10 |
-| Top placed setup slack | >= 0 | -46.6 ps with the routed tile's views (+34.2 ps with the placed tile's, run top-4) | `make top-place`, run top-5 |
+| Top placed setup slack | >= 0 | -46.6 ps with the routed tile's views (+34.2 ps with the placed tile's, run top-4) | `make top-place`, run top-7 |
 | Tile utilization | 62% | 62.7% of the die placed, with scan flops | `scripts/check_floorplan.py` |
 | Tile aspect | about 2.2:1 | 2.15 (die 140.72 x 65.34 um), core 2.19 | `scripts/check_floorplan.py` |
 | Channels between tiles | <= 10 um | 8.26 um | `scripts/check_floorplan.py` |
@@ -65,6 +65,13 @@ router violation and GDS; the floorplan checks and the placed top's
 isolation audit; both levels' last netlists proved equivalent to the
 RTL.
 
+The top has been taken through its clock tree, repair at the slow and
+fast corners, routing, fill and extraction with the placed tile's views
+(run record "Top clock tree and routing"). Its routed timing misses setup
+by 49 ps on the SRAM address paths, and at the tile pins, whose views
+carry the tile's unbuffered clock net, setup and hold miss by up to 89
+and 95 ps.
+
 Open, each listed in `signoff/pending` where the sign-off command or an
 own check sees it: the tile's last 5.6 ps of setup (an ECO stage); the
 top's placed timing on the
@@ -92,7 +99,9 @@ lists it (today: the scan checks, as scan is not inserted yet). CI runs
 test`.
 
 Other targets: `make tile`, `make tile-abstract`, `make top-place`,
-`make top-west-route`, `make model` (the protocol models, outside CI).
+`make top-west-route`, `make top-cts` (clock trees and repair at both
+corners), `make top-route` (global and detailed route, fill and
+extraction; outside CI), `make model` (the protocol models, outside CI).
 
 ## Tools
 
