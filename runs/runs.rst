@@ -171,6 +171,16 @@ something has a record, named in the last column.
      - --
      - --
      - --
+   * - top-8
+     - ``ring_top``
+     - clock tree on the routed tile's views: stopped by its own check
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - Top clock tree and routing, section 6
 
 2 Function runs
 ===============

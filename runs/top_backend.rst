@@ -188,3 +188,24 @@ The SRAM address paths miss setup by 49 ps, and the pins at the junction
 of the stacked header SRAMs may want a gap between the two macros. Not
 run: sign-off, the equivalence of the routed netlist, antenna checks,
 metal fill beyond filler cells, and the routed IR analysis.
+
+6 On the routed tile's views
+============================
+
+With the tile's views written from the routed tile, its clock pin is a
+light tree input, and the tree as tuned brings the tiles' pins 170 to
+183 ps ahead of the top's registers at the slow corner and 116 to 129 ps
+at the fast one. The stage stops on its own check:
+
+.. code-block:: text
+
+   u_tile_0/clk, to both means          812.6    +9.2  -170.1
+   u_tile_7/clk, to both means          799.7    -3.6  -183.0
+   Error: cts.tcl, 470 cts: over 30.0 ps from the registers' mean
+
+The check compares the tile's pin with the top registers' mean, while the
+tile's registers are clocked later by the tile's own insertion delay
+(286 ps slow, 175 ps fast), so the tiles' registers actually come 106 and
+49 ps late. The check and the delay in front of the top's sinks are to be
+set again from these views; until then the landing runs the top to
+placement only.

@@ -72,9 +72,15 @@ by 49 ps on the SRAM address paths, and at the tile pins, whose views
 carry the tile's unbuffered clock net, setup and hold miss by up to 89
 and 95 ps.
 
+The top has been taken through its clock tree, repair at both corners,
+routing, fill and extraction on the placed tile's views (run record "Top
+clock tree and routing"): routed setup missed by 89 ps (49 ps on its own
+paths) with 9 router violations. On the routed tile's views the tree
+stage stops on its own check, so the landing runs the top to placement.
+
 Open, each listed in `signoff/pending` where the sign-off command or an
 own check sees it: the tile's last 5.6 ps of setup (an ECO stage); the
-top's placed timing on the
+top's clock tree on the routed tile's views; the top's placed timing on the
 routed tile's views (-46.6 ps on the through bus into tile 0); the top's
 scan, clock tree and routing; GDS and hand-off views of the top; IR drop
 with the bump map; flat timing across the hierarchy; the full sign-off
