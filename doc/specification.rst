@@ -371,9 +371,8 @@ header 2                   131.40       3.78         R0
 header 3                   131.40       45.78        R0
 =========================  ===========  ===========  =========
 
-The top routes signals up to M7 and power on M8 and M9. In the west
-region signals may also use M8 between its straps, because over the SRAM
-columns M6 is the only other horizontal layer, and the through bus, the
+The top routes signals up to M7 and power on M8 and M9. Over the SRAM
+columns M6 is the only horizontal signal layer, and the through bus, the
 AXI wires and the bank wires all cross there. The top's M8
 straps lie over the tiles' M6 straps of the same net: the tile's M6
 straps come in close pairs (VSS 0.384 um below VDD or VDD_ME, every

@@ -209,3 +209,9 @@ tile's registers are clocked later by the tile's own insertion delay
 49 ps late. The check and the delay in front of the top's sinks are to be
 set again from these views; until then the landing runs the top to
 placement only.
+
+Letting west-region signals use M8 broke the layer plan, which keeps M8
+and M9 for power and signals up to M7 (the floorplan check's routing-layer
+rule). The top's routing is back on M2 to M7, and the west-region early
+route overflows again where M6 is the only horizontal layer over the SRAM
+columns; that shortage is open.
