@@ -181,6 +181,16 @@ something has a record, named in the last column.
      - --
      - --
      - Top clock tree and routing, section 6
+   * - top-9
+     - ``ring_top``
+     - placement, landing run of commit ``352ca27``
+     - -44.8
+     - -2,927
+     - -8.0
+     - 0
+     - --
+     - 6,627
+     - --
 
 2 Function runs
 ===============
