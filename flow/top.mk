@@ -15,6 +15,9 @@ TILE_LEF      := $(TILE_DIR)/ring_tile.lef
 TILE_LIB      := $(TILE_DIR)/ring_tile.lib
 TILE_FAST_LIB := $(TILE_DIR)/ring_tile_fast.lib
 
+# Tile's own clock insertion delay at each corner, from its final report
+TILE_REPORT   := $(TILE_DIR)/reports/6_final.rpt
+
 TOP_VARS = TOP_BUILD=$(TOP_DIR) TOP_FLOW=$(TOP_FLOW) TOP_SDC=$(TOP_SDC) \
            TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB) SRAM_LEFS='$(SRAM_LEFS)' SRAM_LIBS='$(SRAM_LIBS)'
 
@@ -126,11 +129,11 @@ $(TOP_DIR)/reports/3_west_sram_pins.rpt: $(TOP_DIR)/3_west_route.md5
 TOP_MAX_SKEW    ?= 30
 TOP_HOLD_MARGIN ?= 5
 
-TOP_CORNERS = KIT_FAST_LIBS='$(call kit_libs,FF)' TILE_FAST_LIB=$(TILE_FAST_LIB)
+TOP_CORNERS = KIT_FAST_LIBS='$(call kit_libs,FF)' TILE_FAST_LIB=$(TILE_FAST_LIB) TILE_REPORT=$(TILE_REPORT)
 
 $(TOP_DIR)/4_cts.md5: FORCE | $(TOP_DIR)/3_place.odb
 	$(call stamp,$@,$(TOP_DIR)/3_place.md5 $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/timing.tcl \
-	  $(TOP_FLOW)/read.tcl $(TOP_SDC) $(TILE_FAST_LIB) $(PNR_HOOKS), \
+	  $(TOP_FLOW)/read.tcl $(TOP_SDC) $(TILE_FAST_LIB) $(TILE_REPORT) $(PNR_HOOKS), \
 	  $(THREADS) $(TOP_MAX_SKEW) $(TOP_HOLD_MARGIN))
 
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_cts.md5
@@ -158,7 +161,7 @@ KIT_RCX           := $(KIT_DIR)/rcx_patterns.rules
 
 $(TOP_DIR)/5_route.md5: FORCE | $(TOP_DIR)/4_cts.odb
 	$(call stamp,$@,$(TOP_DIR)/4_cts.md5 $(TOP_FLOW)/route.tcl $(TOP_FLOW)/route_layers.tcl \
-	  $(TOP_FLOW)/timing.tcl $(TOP_FLOW)/read.tcl $(TOP_SDC) $(PNR_HOOKS), \
+	  $(TOP_FLOW)/timing.tcl $(TOP_FLOW)/read.tcl $(TOP_SDC) $(TILE_REPORT) $(PNR_HOOKS), \
 	  $(THREADS) $(TOP_ROUTE_THREADS) $(TOP_ROUTE_MISS))
 
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route.md5

@@ -98,9 +98,40 @@ proc arrival {pin clock corner} {
 
 proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
 
+# Insertion delay of the tile's own tree at each corner, from the built
+# tile's report
+proc tile_insertion {} {
+  if {![info exists ::env(TILE_REPORT)]} {
+    error "timing: TILE_REPORT is not set"
+  }
+  set path $::env(TILE_REPORT)
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set found [dict create]
+  foreach corner {slow fast} {
+    if {![regexp -line "^insertion_${corner}_ps\\s+(\\d+(\\.\\d*)?)\\s*$" $text -> value]} {
+      error "timing: no insertion_${corner}_ps in $path"
+    }
+    dict set found $corner $value
+  }
+  return $found
+}
+
+# The clock reaches a tile's registers at its pin's arrival plus the tile's
+# insertion delay, as the tile's timing view counts it into its arcs.
+# Returns each tile's register arrival less the top registers' mean.
+proc tile_offsets {corner} {
+  set insertion [dict get [tile_insertion] $corner]
+  set register_mean [mean [dict values [register_latencies clk $corner]]]
+  lmap k {0 1 2 3 4 5 6 7} {
+    expr {[arrival [get_pins u_tile_$k/clk] clk $corner] + $insertion - $register_mean}
+  }
+}
+
 # Arrivals at the registers, SRAMs, forwarded clock and tiles, written to a
-# file. Returns the corners at which tile 0 or tile 7 lies more than the
-# window from the registers' mean.
+# file. Returns the corners at which the registers of tile 0 or tile 7 lie
+# more than the window from the top registers' mean.
 proc report_clock_balance {path {window 30.0}} {
   set tile_pins [lmap k {0 1 2 3 4 5 6 7} { get_pins u_tile_$k/clk }]
   set sram_pins {}
@@ -109,6 +140,7 @@ proc report_clock_balance {path {window 30.0}} {
       lappend sram_pins [get_pins [$inst getName]/clk]
     }
   }
+  set insertion [tile_insertion]
   set report [open $path w]
   set misses {}
   foreach corner {slow fast} {
@@ -119,6 +151,7 @@ proc report_clock_balance {path {window 30.0}} {
     set tile_mean [mean $tiles]
     set srams [lmap pin $sram_pins { arrival $pin clk $corner }]
     set port [arrival [get_ports s_axi_aclk] s_axi_aclk $corner]
+    set tile_insertion [dict get $insertion $corner]
     puts $report "$corner corner, ps"
     puts $report [format "  %-34s %7.1f" "clk registers, mean" $register_mean]
     puts $report [format "  %-34s %7.1f %7.1f" "clk registers, range" \
@@ -127,16 +160,20 @@ proc report_clock_balance {path {window 30.0}} {
       [tcl::mathfunc::min {*}$srams] [tcl::mathfunc::max {*}$srams]]
     puts $report [format "  %-34s %7.1f" "aclk registers, mean" [mean $axi]]
     puts $report [format "  %-34s %7.1f" "s_axi_aclk port" $port]
+    puts $report [format "  %-34s %7.1f" "tile insertion" $tile_insertion]
     puts $report [format "  %-34s %7.1f" "tile clock pins, mean" $tile_mean]
     puts $report [format "  %-34s %7.1f" "tile clock pins, spread" \
       [expr {[tcl::mathfunc::max {*}$tiles] - [tcl::mathfunc::min {*}$tiles]}]]
+    puts $report [format "  %-34s %7s %7s %7s" "" pin regs to_mean]
     foreach k {0 1 2 3 4 5 6 7} {
       set at [lindex $tiles $k]
-      puts $report [format "  %-34s %7.1f %+7.1f %+7.1f" "u_tile_$k/clk, to both means" $at \
-        [expr {$at - $tile_mean}] [expr {$at - $register_mean}]]
+      puts $report [format "  %-34s %7.1f %7.1f %+7.1f" "u_tile_$k, registers to the mean" $at \
+        [expr {$at + $tile_insertion}] [expr {$at + $tile_insertion - $register_mean}]]
     }
     foreach k {0 7} {
-      if {abs([lindex $tiles $k] - $register_mean) > $window} { lappend misses "tile $k at $corner" }
+      if {abs([lindex $tiles $k] + $tile_insertion - $register_mean) > $window} {
+        lappend misses "tile $k at $corner"
+      }
     }
   }
   close $report
