@@ -172,11 +172,10 @@ foreach level $clock_levels depth {1 2 3} {
 }
 
 # A strong leaf buffer in each channel right beside the tile's clock pin
-# drives the pin, which carries the whole clock load of the placed tile
-# (some 760 fF), so that every micron of stub counts. Logic in its place
+# drives the pin. It was sized for the placed tile's whole clock net (some
+# 760 fF); the built tile's pin is a light tree input. Logic in its place
 # is moved by the legalizer. Each node drops down the channel to a small
-# buffer at the foot, whose delay, with that of the weak node, brings the
-# tiles to the registers' mean arrival.
+# buffer at the foot.
 set tile_x0 [lindex [lindex $macro_places 0] 1]
 set leaf_master [[ord::get_db] findMaster $leaf_buffer]
 set leaf_width [expr {[$leaf_master getWidth] / double($unit)}]
@@ -198,14 +197,15 @@ foreach k {0 1 2 3 4 5 6 7} {
 # ----------------------------------------------------------------------------
 
 # The top's sinks hang on two taps beside tile 0's node over the channel,
-# fed from that node's input: one for the clock gates, one for the
-# registers that no gate drives. Each gets a tree of its own. The tree
-# builder balances neither against the other, so delay stages are added
-# once the trees are built.
+# fed through a common tap from that node's input: one for the clock
+# gates, one for the registers that no gate drives. Each gets a tree of its
+# own. The tree builder balances neither against the other, so delay
+# stages are added once the trees are built.
 set tap_input [[[$block findInst clk_tree_3_0] findITerm A] getNet]
 set tap_x [expr {$west_width - 4.0}]
-set gate_tap [$block findNet [clock_buffer clk_gate_tap $tap_x $trunk_y [$tap_input getName]]]
-set register_tap [$block findNet [clock_buffer clk_register_tap $tap_x $trunk_y [$tap_input getName]]]
+set top_tap [clock_buffer clk_top_tap $tap_x $trunk_y [$tap_input getName] $delay_buffer]
+set gate_tap [$block findNet [clock_buffer clk_gate_tap $tap_x $trunk_y $top_tap]]
+set register_tap [$block findNet [clock_buffer clk_register_tap $tap_x $trunk_y $top_tap]]
 set port_net [$block findNet [get_full_name $clock_net]]
 set gates {}
 set moved 0
@@ -350,16 +350,16 @@ proc register_means {{corner slow}} {
   list [mean $free] [mean $gated]
 }
 
-# Buffers between the registers' tap and its feed
-set delay_stages 0
-proc delay_register_tap {count} {
+# Buffers between a tap and its feed, named after the tap
+set delay_stages [dict create clk_register_tap 0 clk_top_tap 0]
+proc delay_tap {name count} {
   global block tap_x trunk_y delay_buffer delay_stages
-  set tap [$block findInst clk_register_tap]
+  set tap [$block findInst $name]
   set tap_pin [$tap findITerm A]
   $tap setDoNotTouch 0
   for {set i 0} {$i < $count} {incr i} {
-    incr delay_stages
-    set output [clock_buffer clk_register_delay_$delay_stages $tap_x $trunk_y \
+    dict incr delay_stages $name
+    set output [clock_buffer ${name}_delay_[dict get $delay_stages $name] $tap_x $trunk_y \
       [[$tap_pin getNet] getName] $delay_buffer]
     $tap_pin disconnect
     $tap_pin connect [$block findNet $output]
@@ -367,13 +367,13 @@ proc delay_register_tap {count} {
   $tap setDoNotTouch 1
 }
 
-proc undelay_register_tap {count} {
+proc undelay_tap {name count} {
   global block delay_stages
-  set tap [$block findInst clk_register_tap]
+  set tap [$block findInst $name]
   set tap_pin [$tap findITerm A]
   $tap setDoNotTouch 0
-  for {set i 0} {$i < $count && $delay_stages > 0} {incr i} {
-    set stage [$block findInst clk_register_delay_$delay_stages]
+  for {set i 0} {$i < $count && [dict get $delay_stages $name] > 0} {incr i} {
+    set stage [$block findInst ${name}_delay_[dict get $delay_stages $name]]
     set output [[$stage findITerm Y] getNet]
     set input [[$stage findITerm A] getNet]
     $tap_pin disconnect
@@ -381,7 +381,7 @@ proc undelay_register_tap {count} {
     odb::dbInst_destroy $stage
     odb::dbNet_destroy $output
     $tap_pin connect $input
-    incr delay_stages -1
+    dict incr delay_stages $name -1
   }
   $tap setDoNotTouch 1
 }
@@ -437,25 +437,72 @@ set gap [expr {$gated - $free}]
 puts [format "cts: registers without a gate %.1f ps, gated %.1f ps" $free $gated]
 if {$gap > $delay_nominal / 2} {
   set first [expr {round($gap / $delay_nominal)}]
-  delay_register_tap $first
+  delay_tap clk_register_tap $first
   estimate_parasitics -placement
   lassign [register_means] free gated
   set stage [expr {($gap - ($gated - $free)) / $first}]
   set more [expr {round(($gated - $free) / $stage)}]
   if {$more > 0} {
-    delay_register_tap $more
+    delay_tap clk_register_tap $more
   } elseif {$more < 0} {
-    undelay_register_tap [expr {-$more}]
+    undelay_tap clk_register_tap [expr {-$more}]
   }
   if {$more != 0} {
     estimate_parasitics -placement
     lassign [register_means] free gated
   }
   puts [format "cts: %d delay stages of %.1f ps, registers without a gate %.1f ps, gated %.1f ps" \
-    $delay_stages $stage $free $gated]
+    [dict get $delay_stages clk_register_tap] $stage $free $gated]
   lassign [register_means fast] free gated
   puts [format "cts: fast corner, registers without a gate %.1f ps, gated %.1f ps" $free $gated]
 }
+
+# ----------------------------------------------------------------------------
+# Top's trees delayed to the tiles' registers
+# ----------------------------------------------------------------------------
+
+# A tile's registers are clocked its insertion delay after its pin, so the
+# top's trees, which leave from the tiles' node, come early. Stages in
+# front of the common tap move every sink of the top together. A stage
+# gains less at the fast corner than at the slow one, in another ratio than
+# the tile's insertion, so the count is the one that leaves tiles 0 and 7
+# nearest the registers' mean at the worse corner, by the stage delays
+# that a first guess shows.
+proc end_offsets {} {
+  set found {}
+  foreach corner {slow fast} {
+    set offsets [tile_offsets $corner]
+    lappend found [lindex $offsets 0] [lindex $offsets 7]
+  }
+  return $found
+}
+
+set before [end_offsets]
+set first [expr {max(1, round([mean [lrange $before 0 1]] / $delay_nominal))}]
+delay_tap clk_top_tap $first
+estimate_parasitics -placement
+set after [end_offsets]
+set stage_slow [expr {([mean [lrange $before 0 1]] - [mean [lrange $after 0 1]]) / $first}]
+set stage_fast [expr {([mean [lrange $before 2 3]] - [mean [lrange $after 2 3]]) / $first}]
+set best ""
+for {set count 0} {$count <= 2 * $first + 2} {incr count} {
+  set worst 0.0
+  foreach offset $before stage [list $stage_slow $stage_slow $stage_fast $stage_fast] {
+    set worst [expr {max($worst, abs($offset - $count * $stage))}]
+  }
+  if {$best eq "" || $worst < [lindex $best 1]} { set best [list $count $worst] }
+}
+lassign $best count worst
+if {$count > $first} {
+  delay_tap clk_top_tap [expr {$count - $first}]
+} elseif {$count < $first} {
+  undelay_tap clk_top_tap [expr {$first - $count}]
+}
+estimate_parasitics -placement
+puts [format "cts: tiles 0 and 7 from the registers' mean %s ps at slow, %s ps at fast" \
+  [lmap v [lrange $before 0 1] { format %+.1f $v }] [lmap v [lrange $before 2 3] { format %+.1f $v }]]
+puts [format "cts: %d common delay stages of %.1f ps at slow, %.1f ps at fast, worst %.1f ps expected" \
+  $count $stage_slow $stage_fast $worst]
 
 # Budgets again, from the balanced tree
 read_sdc $::env(TOP_SDC)
