@@ -215,3 +215,26 @@ and M9 for power and signals up to M7 (the floorplan check's routing-layer
 rule). The top's routing is back on M2 to M7, and the west-region early
 route overflows again where M6 is the only horizontal layer over the SRAM
 columns; that shortage is open.
+
+The check now compares the tiles' registers, at the pin arrival plus the
+tile's own insertion delay, with the top registers' mean, and a common
+delay of five stages in front of the top's sinks, sized from the measured
+offsets, balances them:
+
+====================================  ========  ========
+Offset from the registers' mean (ps)  Slow      Fast
+====================================  ========  ========
+tile 0, before the delay              +87       +43
+tile 7, before the delay              +80       +36
+tile 0, after                         -2.7      -7.2
+tile 7, after                         -10.0     -13.8
+====================================  ========  ========
+
+After repair the tree stage misses setup by 208 ps at the slow corner
+(129 ps on the top's own paths, the rest on ports into tile 0) and hold
+by 25 ps at the fast one, with 7,153 hold buffers. The route stage stops
+at its own gate on 4 overflowed global-route edges in the west region.
+The through-bus path from the ports into tile 0 needs about 186 ps of
+buffered wire across the west region and about 340 ps in the tile,
+against the 369 ps that the specification's budget at the block ends
+leaves; that budget between tile and top is open.

@@ -75,8 +75,10 @@ and 95 ps.
 The top has been taken through its clock tree, repair at both corners,
 routing, fill and extraction on the placed tile's views (run record "Top
 clock tree and routing"): routed setup missed by 89 ps (49 ps on its own
-paths) with 9 router violations. On the routed tile's views the tree
-stage stops on its own check, so the landing runs the top to placement.
+paths) with 9 router violations. On the routed tile's views the tree is
+balanced (tiles 0 and 7 within 14 ps of the registers' mean at both
+corners), but setup misses by 208 ps after repair and the route stage
+stops on global-route overflow, so the landing runs the top to placement.
 
 Open, each listed in `signoff/pending` where the sign-off command or an
 own check sees it: the tile's last 5.6 ps of setup (an ECO stage); the
