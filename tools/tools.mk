@@ -195,5 +195,9 @@ $(BUILD)/%/equiv_place.log: $(BUILD)/%/3_place.v
 $(BUILD)/%/equiv_final.log: $(BUILD)/%/6_final.v
 	$(call equiv,$*,6_final.v,equiv_final,equiv_final.log)
 
+# The netlist after the routed ECO, with its swapped cells
+$(BUILD)/%/equiv_eco.log: $(BUILD)/%/7_eco.v
+	$(call equiv,$*,7_eco.v,equiv_eco,equiv_eco.log)
+
 space := $(subst ,, )
 comma := ,
