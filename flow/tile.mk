@@ -19,7 +19,7 @@ EQUIV_REMOVE_ring_tile    := e_scan_out
 TILE_VARS = TILE_DIR=$(TILE_DIR) TILE_SDC=constraints/ring_tile.sdc
 
 .PHONY: tile tile-synth tile-floorplan tile-pdn tile-place tile-abstract tile-equiv tile-lint tile-early \
-        tile-cts tile-route tile-final tile-equiv-final tile-scan
+        tile-cts tile-route tile-final tile-equiv-final tile-scan tile-eco tile-equiv-eco
 
 tile: $(TILE_DIR)/reports/3_place_timing.rpt
 tile-synth: $(TILE_DIR)/synth.v
@@ -31,6 +31,8 @@ tile-route: $(TILE_DIR)/5_route.odb
 tile-final: $(TILE_DIR)/6_final.gds
 tile-equiv: $(TILE_DIR)/equiv_place.log
 tile-equiv-final: $(TILE_DIR)/equiv_final.log
+tile-eco: $(TILE_DIR)/7_eco.gds
+tile-equiv-eco: $(TILE_DIR)/equiv_eco.log
 tile-abstract: $(TILE_DIR)/ring_tile.lef $(TILE_DIR)/ring_tile_fast.lib $(TILE_DIR)/ring_tile_typical.lib
 
 tile-lint:
@@ -132,6 +134,38 @@ $(TILE_DIR)/6_final.gds: $(TILE_DIR)/6_final.odb
 	  -r $(FLOW_HOME)/util/def2stream.py >> $(TILE_DIR)/logs/6_gds.log 2>&1 \
 	  || { tail -20 $(TILE_DIR)/logs/6_gds.log; exit 1; }
 	@grep -i 'error' $(TILE_DIR)/logs/6_gds.log || true
+
+# ----------------------------------------------------------------------------
+# Threshold swaps on the routed tile
+# ----------------------------------------------------------------------------
+
+# Setup target of the swaps in ps, and the ceiling of the SLVT share in
+# percent of the cells
+ECO_SETUP_MARGIN ?= 3
+ECO_SLVT_LIMIT   ?= 25
+
+# The stage starts from the routed tile as it stands and builds it only
+# when it is missing, so that a dry run shows the earlier stages untouched
+$(TILE_DIR)/7_eco.md5: FORCE $(if $(wildcard $(TILE_DIR)/6_final.odb),,| $(TILE_DIR)/6_final.gds)
+	$(call stamp,$@,$(TILE_DIR)/6_final.md5 flow/tile/eco.tcl flow/tile/common.tcl $(PNR_STEPS) \
+	  constraints/ring_tile.sdc, $(THREADS) $(HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_SLVT_LIMIT))
+
+$(TILE_DIR)/7_eco.odb: $(TILE_DIR)/7_eco.md5
+	$(call pnr,flow/tile/eco.tcl,$(TILE_DIR)/logs/7_eco.log,$(TILE_VARS) $(TILE_CORNERS) \
+	  KIT_RCX=$(KIT_RCX) HOLD_MARGIN=$(HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  ECO_SLVT_LIMIT=$(ECO_SLVT_LIMIT))
+	@cat $(TILE_DIR)/reports/7_eco.rpt
+
+$(TILE_DIR)/7_eco.gds: $(TILE_DIR)/7_eco.odb
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_LYT) \
+	  --output $(TILE_DIR)/klayout.lyt --lef-files $(KIT_TECH_LEF) $(KIT_CELL_LEFS) \
+	  --reference-dir $(abspath $(TILE_DIR)) > $(TILE_DIR)/logs/7_gds.log 2>&1
+	klayout -zz -rd design_name=ring_tile -rd in_def=$(TILE_DIR)/7_eco.def \
+	  -rd in_files="$(KIT_GDS)" -rd seal_file= -rd out_file=$@ \
+	  -rd tech_file=$(TILE_DIR)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(TILE_DIR)/logs/7_gds.log 2>&1 \
+	  || { tail -20 $(TILE_DIR)/logs/7_gds.log; exit 1; }
+	@grep -i 'error' $(TILE_DIR)/logs/7_gds.log || true
 
 # ----------------------------------------------------------------------------
 # Scan shift simulation of the stitched netlist
