@@ -101,6 +101,16 @@ something has a record, named in the last column.
      - 0
      - --
      - --
+   * - tile-11
+     - ``ring_tile``
+     - ECO on tile-10's routed database, 12 cells LVT to SLVT, GDS
+     - +4.2
+     - 0
+     - +5.3
+     - --
+     - 0
+     - 6,230
+     - --
    * - top-1
      - ``ring_top``
      - placement, planned tile outline

@@ -34,12 +34,12 @@ clocks, routed figures the flow's own extraction.
 | Engine port input/output delay | 284 ps | in the top SDC; tile 310 ps | `constraints/` |
 | Through-bus delay at block ends | 319 ps | in the top SDC; tile 420/350 ps | `constraints/` |
 | AXI4-Lite input/output delay | 709 ps | in the top SDC, from `s_axi_aclk` | `constraints/` |
-| Tile routed setup / hold slack | >= 0 | -5.6 ps slow corner (TNS -14.5 ps) / +5.3 ps fast corner, by the flow's extraction; 0 router violations | `make tile-final`, run tile-10 |
+| Tile routed setup / hold slack | >= 0 | +4.2 ps slow corner (TNS 0) / +5.3 ps fast corner after the ECO stage, by the flow's extraction; 0 router violations (-5.6 ps, TNS -14.5 ps before it) | `make tile-eco`, run tile-11 |
 | Top placed setup slack | >= 0 | -44.8 ps with the routed tile's views (+34.2 ps with the placed tile's, run top-4) | `make top-place`, run top-9 |
 | Tile utilization | 62% | 62.7% of the die placed, with scan flops | `scripts/check_floorplan.py` |
 | Tile aspect | about 2.2:1 | 2.15 (die 140.72 x 65.34 um), core 2.19 | `scripts/check_floorplan.py` |
 | Channels between tiles | <= 10 um | 8.26 um | `scripts/check_floorplan.py` |
-| SLVT share | <= 25% | 13.1% (routed tile) | `make tile-final` |
+| SLVT share | <= 25% | 15.7% (routed tile after the ECO stage, 15.6% before) | `make tile-eco` |
 | Tile instances (estimate) | about 33,500 | 34,314 placed with scan at `MSG_DEPTH = 5` | run record "Choice of the message queue depth" |
 | Top's own cells (estimate) | about 29,000 | 24,914 after synthesis | `make top-synth` |
 | Hop rate, peak workload | >= 95% | 97.41% | bench `test=workload` |
@@ -81,9 +81,10 @@ corners), but setup misses by 208 ps after repair and the route stage
 stops on global-route overflow, so the landing runs the top to placement.
 
 Open, each listed in `signoff/pending` where the sign-off command or an
-own check sees it: the tile's last 5.6 ps of setup (an ECO stage); the
-top's clock tree on the routed tile's views; the top's placed timing on the
-routed tile's views (-44.8 ps on the through bus into tile 0); the top's
+own check sees it: hand-off of the tile from its ECO stage (the abstract,
+timing views and sign-off still read the tile before it); the top's clock
+tree on the routed tile's views; the top's placed timing on the routed
+tile's views (-44.8 ps on the through bus into tile 0); the top's
 scan, clock tree and routing; GDS and hand-off views of the top; IR drop
 with the bump map; flat timing across the hierarchy; the full sign-off
 run at both levels (`make signoff` does not exist yet). See `runs/` for the run
