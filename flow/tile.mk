@@ -146,7 +146,7 @@ ECO_SLVT_LIMIT   ?= 25
 
 # The stage starts from the routed tile as it stands and builds it only
 # when it is missing, so that a dry run shows the earlier stages untouched
-$(TILE_DIR)/7_eco.md5: FORCE $(if $(wildcard $(TILE_DIR)/6_final.odb),,| $(TILE_DIR)/6_final.gds)
+$(TILE_DIR)/7_eco.md5: FORCE | $(TILE_DIR)/6_final.gds
 	$(call stamp,$@,$(TILE_DIR)/6_final.md5 flow/tile/eco.tcl flow/tile/common.tcl $(PNR_STEPS) \
 	  constraints/ring_tile.sdc, $(THREADS) $(HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_SLVT_LIMIT))
 
@@ -173,7 +173,7 @@ $(TILE_DIR)/7_eco.gds: $(TILE_DIR)/7_eco.odb
 
 # The kit has cell models of RVT only: copies with the names of the other
 # flavours, without the shared primitives, go into the run folder.
-SCAN_NETLIST ?= $(TILE_DIR)/6_final.v
+SCAN_NETLIST ?= $(TILE_DIR)/7_eco.v
 SCAN_CHAINS  ?= $(TILE_DIR)/scan_chains.txt
 SCAN_DIR     := $(TILE_DIR)/scan_sim
 KIT_MODELS   := $(wildcard $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v) \
@@ -211,16 +211,16 @@ $(TILE_DIR)/reports/3_place_timing.rpt: $(TILE_DIR)/3_report.md5
 # Abstract and timing views for the top, from the routed tile
 # ----------------------------------------------------------------------------
 
-$(TILE_DIR)/abstract.md5: FORCE | $(TILE_DIR)/6_final.gds
-	$(call stamp,$@,$(TILE_DIR)/6_final.md5 flow/tile/abstract.tcl flow/tile/common.tcl \
+$(TILE_DIR)/abstract.md5: FORCE | $(TILE_DIR)/7_eco.gds
+	$(call stamp,$@,$(TILE_DIR)/7_eco.md5 flow/tile/abstract.tcl flow/tile/common.tcl \
 	  constraints/ring_tile.sdc, $(THREADS))
 
 $(TILE_DIR)/ring_tile.lef: $(TILE_DIR)/abstract.md5
 	$(call pnr,flow/tile/abstract.tcl,$(TILE_DIR)/logs/3_abstract.log,$(TILE_VARS))
 
 # Fast and typical views, one corner a session
-$(TILE_DIR)/views.md5: FORCE | $(TILE_DIR)/6_final.gds
-	$(call stamp,$@,$(TILE_DIR)/6_final.md5 flow/tile/timing_view.tcl flow/tile/common.tcl \
+$(TILE_DIR)/views.md5: FORCE | $(TILE_DIR)/7_eco.gds
+	$(call stamp,$@,$(TILE_DIR)/7_eco.md5 flow/tile/timing_view.tcl flow/tile/common.tcl \
 	  constraints/ring_tile.sdc, $(THREADS))
 
 $(TILE_DIR)/ring_tile_fast.lib $(TILE_DIR)/ring_tile_typical.lib &: $(TILE_DIR)/views.md5

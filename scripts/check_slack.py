@@ -10,8 +10,8 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 MISS_EXIT = 3
 
 
-def check_final(level):
-    report = ROOT / "build" / level / "reports" / "6_final.rpt"
+def check_routed(level, name):
+    report = ROOT / "build" / level / "reports" / f"{name}.rpt"
     if not report.exists():
         print(f"slack: {report} missing")
         return 2
@@ -39,8 +39,8 @@ def main():
         print("usage: check_slack.py LEVEL STAGE")
         return 2
     level, stage = sys.argv[1:]
-    if stage == "final":
-        return check_final(level)
+    if stage in ("final", "eco"):
+        return check_routed(level, "6_final" if stage == "final" else "7_eco")
     report = ROOT / "build" / level / "reports" / f"3_{stage}_timing.rpt"
     if not report.exists():
         print(f"slack: {report} missing")

@@ -7,8 +7,8 @@ design  = "designs/ring_tile.json"
 
 [files]
 synth = "build/ring_tile/synth.v"
-def   = "build/ring_tile/6_final.def"
-gds   = "build/ring_tile/6_final.gds"
+def   = "build/ring_tile/7_eco.def"
+gds   = "build/ring_tile/7_eco.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -60,7 +60,7 @@ model = ["tb/models/fakeram7_256x32.sv"]
 [[macro]]
 name = "ring_tile"
 lef  = "build/ring_tile/ring_tile.lef"
-gds  = "build/ring_tile/6_final.gds"
+gds  = "build/ring_tile/7_eco.gds"
 lib  = { slow = "build/ring_tile/ring_tile.lib", fast = "build/ring_tile/ring_tile_fast.lib", typical = "build/ring_tile/ring_tile_typical.lib" }
 
 # ----------------------------------------------------------------------------

@@ -6,11 +6,11 @@
 # clock-to-output and hide hold at the top.
 source flow/tile/common.tcl
 read_views
-read_db $tile_dir/6_final.odb
+read_db $tile_dir/7_eco.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-read_spef $tile_dir/6_final.spef
+read_spef $tile_dir/7_eco.spef
 
 set corner $env(VIEW_CORNER)
 set_input_transition 10 [all_inputs]

@@ -61,7 +61,7 @@ Python reference model; the power-down run in Icarus; constraints for
 `func`, `me_off` and `shift` at both levels; synthesis, floorplan, power
 grid and placement of both levels on their designed floorplans; the
 tile's scan chains (with a shift simulation), clock tree, routing with no
-router violation and GDS; the floorplan checks and the placed top's
+router violation, an ECO stage that closes setup, and GDS; the floorplan checks and the placed top's
 isolation audit; both levels' last netlists proved equivalent to the
 RTL.
 
@@ -81,13 +81,13 @@ corners), but setup misses by 208 ps after repair and the route stage
 stops on global-route overflow, so the landing runs the top to placement.
 
 Open, each listed in `signoff/pending` where the sign-off command or an
-own check sees it: hand-off of the tile from its ECO stage (the abstract,
-timing views and sign-off still read the tile before it); the top's clock
-tree on the routed tile's views; the top's placed timing on the routed
-tile's views (-44.8 ps on the through bus into tile 0); the top's
-scan, clock tree and routing; GDS and hand-off views of the top; IR drop
-with the bump map; flat timing across the hierarchy; the full sign-off
-run at both levels (`make signoff` does not exist yet). See `runs/` for the run
+own check sees it: the top's placed timing on the routed tile's views
+(-44.8 ps on the through bus into tile 0, a budget between tile and top);
+the top's timing after its clock tree and its routing; the top's scan;
+GDS and hand-off views of the top; IR drop with the bump map; flat timing
+across the hierarchy; the full sign-off run at both levels (`make
+signoff` does not exist yet). The tile's abstract, timing views and
+sign-off configuration read the tile after its ECO stage. See `runs/` for the run
 records and the testbench's run table ("RING testbench runs") in `tb/`.
 
 ## Building and testing
