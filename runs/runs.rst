@@ -201,6 +201,16 @@ something has a record, named in the last column.
      - --
      - 6,627
      - --
+   * - top-10
+     - ``ring_top``
+     - placement on the ECO'd tile's views, landing run of commit ``9c3ef3c``
+     - -35.0
+     - -2,335
+     - -8.0
+     - 0
+     - --
+     - --
+     - --
 
 2 Function runs
 ===============

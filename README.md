@@ -22,7 +22,7 @@ levels and the full sign-off runs are the next work.
 
 ## Targets and results
 
-Figures are from the landing run of commit `352ca27` from a clean clone
+Figures are from the landing run of commit `9c3ef3c` from a clean clone
 (`make test`), unless a row says otherwise; each names the run that made
 it. Setup is at the slow corner (SS, 0.63 V, 100 C) and hold at the fast
 one, with 5% OCV and 21 ps setup uncertainty; placed figures have ideal
@@ -35,7 +35,7 @@ clocks, routed figures the flow's own extraction.
 | Through-bus delay at block ends | 319 ps | in the top SDC; tile 420/350 ps | `constraints/` |
 | AXI4-Lite input/output delay | 709 ps | in the top SDC, from `s_axi_aclk` | `constraints/` |
 | Tile routed setup / hold slack | >= 0 | +4.2 ps slow corner (TNS 0) / +5.3 ps fast corner after the ECO stage, by the flow's extraction; 0 router violations (-5.6 ps, TNS -14.5 ps before it) | `make tile-eco`, run tile-11 |
-| Top placed setup slack | >= 0 | -44.8 ps with the routed tile's views (+34.2 ps with the placed tile's, run top-4) | `make top-place`, run top-9 |
+| Top placed setup slack | >= 0 | -35.0 ps (TNS -2,335 ps) with the ECO'd tile's views (+34.2 ps with the placed tile's, run top-4) | `make top-place`, run top-10 |
 | Tile utilization | 62% | 62.7% of the die placed, with scan flops | `scripts/check_floorplan.py` |
 | Tile aspect | about 2.2:1 | 2.15 (die 140.72 x 65.34 um), core 2.19 | `scripts/check_floorplan.py` |
 | Channels between tiles | <= 10 um | 8.26 um | `scripts/check_floorplan.py` |
@@ -82,7 +82,7 @@ stops on global-route overflow, so the landing runs the top to placement.
 
 Open, each listed in `signoff/pending` where the sign-off command or an
 own check sees it: the top's placed timing on the routed tile's views
-(-44.8 ps on the through bus into tile 0, a budget between tile and top);
+(-35.0 ps on the through bus into tile 0, a budget between tile and top);
 the top's timing after its clock tree and its routing; the top's scan;
 GDS and hand-off views of the top; IR drop with the bump map; flat timing
 across the hierarchy; the full sign-off run at both levels (`make
