@@ -69,6 +69,29 @@ name  = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
 
 # ----------------------------------------------------------------------------
+# Netlist structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = [
+  "n_rx_flit[19]", "n_rx_flit[20]", "n_rx_flit[21]", "n_rx_flit[22]", "n_rx_flit[23]",
+  "s_rx_flit[19]", "s_rx_flit[20]", "s_rx_flit[21]", "s_rx_flit[22]", "s_rx_flit[23]",
+]
+reason = "a delivered flit carries zero reservation fields (interface specification, section 2)"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+  "n_tx_flit[5]", "n_tx_flit[6]", "n_tx_flit[7]", "n_tx_flit[8]", "n_tx_flit[9]",
+  "n_tx_flit[17]", "n_tx_flit[18]", "n_tx_flit[19]", "n_tx_flit[20]", "n_tx_flit[21]",
+  "n_tx_flit[22]", "n_tx_flit[23]", "s_tx_flit[5]", "s_tx_flit[6]", "s_tx_flit[7]",
+  "s_tx_flit[8]", "s_tx_flit[9]", "s_tx_flit[17]", "s_tx_flit[18]", "s_tx_flit[19]",
+  "s_tx_flit[20]", "s_tx_flit[21]", "s_tx_flit[22]", "s_tx_flit[23]",
+]
+reason = "the block writes src and clears the spill, return and reservation bits of a flit at egress (interface specification, section 2)"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

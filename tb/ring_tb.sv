@@ -729,6 +729,7 @@ module ring_tb;
   bit          resets_done = 1'b0;
   bit          good_seen = 1'b0;
   bit          engine_defined = 1'b0;
+  bit          engine_defined_once = 1'b0;
   bit          control_unknown_seen = 1'b0;
   longint      good_rise_cycle = 0;
 
@@ -794,16 +795,23 @@ module ring_tb;
     #(period_ns / 4.0);
   endtask
 
+  // An engine port counts as up only after VDD_ME has been defined once
+  // (interface specification, section 5.1): before the first power-up its
+  // outputs mean nothing, for example from a random power-on state.
+  function automatic bit link_up(int k);
+    return engine_defined_once && link_ready[k] === 1'b1;
+  endfunction
+
   function automatic bit all_links_up();
     for (int k = 0; k < engine_count; k++) begin
-      if (link_ready[k] !== 1'b1) return 1'b0;
+      if (!link_up(k)) return 1'b0;
     end
     return 1'b1;
   endfunction
 
   function automatic bit all_links_down();
     for (int k = 0; k < engine_count; k++) begin
-      if (link_ready[k] !== 1'b0) return 1'b0;
+      if (link_up(k)) return 1'b0;
     end
     return 1'b1;
   endfunction
@@ -1008,9 +1016,11 @@ module ring_tb;
   // The regulator follows me_power_en after a delay. A rise while the
   // rail has not been seen low for two clk cycles is a restart on a
   // decaying rail.
+  // Judged only once the resets have acted: a random power-on state may
+  // start with the enable high.
   always @(posedge me_power_en) begin
     power_en_rises++;
-    if (me_power_good !== 1'b0 || ($realtime - good_fell_at) < 2.0 * period_ns) begin
+    if (resets_done && (me_power_good !== 1'b0 || ($realtime - good_fell_at) < 2.0 * period_ns)) begin
       fail("me_power_en rose before me_power_good was low");
     end
     #(regulator_rise_ns);
@@ -1061,7 +1071,7 @@ module ring_tb;
     for (int k = 0; k < engine_count; k++) begin
       logic [255:0] line;
       bit up;
-      up = (link_ready[k] === 1'b1);
+      up = link_up(k);
       line = vectors[(vec_cycle * ENGINES + k) % VEC_LINES];
 
       // Workload sources
@@ -1225,14 +1235,14 @@ module ring_tb;
     want_full = (nn_count_d2[k] >= NN_FULL_AT);
     if (nn_flags_on) begin
       if (nn_empty[k] !== want_empty) fail($sformatf("engine %0d nn_empty %b, expected %b (count %0d)", k, nn_empty[k], want_empty, nn_count[k]));
-      if (link_ready[writer] === 1'b1 && nn_full[writer] !== want_full) fail($sformatf("engine %0d nn_full %b, expected %b", writer, nn_full[writer], want_full));
+      if (link_up(writer) && nn_full[writer] !== want_full) fail($sformatf("engine %0d nn_full %b, expected %b", writer, nn_full[writer], want_full));
     end
     nn_count_d2[k] = nn_count_d1[k];
     nn_count_d1[k] = nn_count[k];
     if (nn_get_reg[k] && nn_count[k] > 0) nn_count[k]--;
     if (nn_put_d2[k] && nn_count_d1[k] < 16) nn_count[k]++;
     nn_put_d2[k]  = nn_put_d1[k];
-    put_now = (link_ready[writer] === 1'b1) && nn_wr_valid[writer] === 1'b1 && nn_wr_put[writer] === 1'b1;
+    put_now = (link_up(writer)) && nn_wr_valid[writer] === 1'b1 && nn_wr_put[writer] === 1'b1;
     nn_put_d1[k]  = put_now;
     nn_get_reg[k] = nn_rd_get[k] === 1'b1;
   endtask
@@ -1254,6 +1264,7 @@ module ring_tb;
     if (me_power_good === 1'b1 && !good_seen) good_rise_cycle = cycle;
     good_seen = (me_power_good === 1'b1);
     engine_defined = good_seen && me_power_en === 1'b1 && cycle >= good_rise_cycle + ENGINE_DEFINED_AFTER;
+    if (engine_defined) engine_defined_once = 1'b1;
     if (resets_done && !control_unknown_seen &&
         $isunknown({me_power_en, s_axi_aclk, s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid, scan_out})) begin
       fail($sformatf("control output unknown: me_power_en %b s_axi_aclk %b awready %b wready %b bvalid %b arready %b rvalid %b scan_out %b",
@@ -1263,7 +1274,7 @@ module ring_tb;
 
     for (int k = 0; k < engine_count; k++) begin
       bit up;
-      up = (link_ready[k] === 1'b1);
+      up = link_up(k);
       if (engine_defined && !link_unknown_seen[k] &&
           $isunknown({link_ready[k], tx_credit[k], rx_valid[k], rx_flit[k], nn_full[k], nn_empty[k], sb_stall[k]})) begin
         fail($sformatf("engine %0d port output unknown %0d cycles after me_power_good rose: link_ready %b tx_credit %b rx_valid %b rx_flit %s nn_full %b nn_empty %b sb_stall %b",
@@ -1280,7 +1291,7 @@ module ring_tb;
         nn_expect[k]      = {};
         sb_reset(k);
         nn_flag_reset(k);
-        if (rx_valid[k] === 1'b1) fail($sformatf("engine %0d rx_valid while link_ready is low", k));
+        if (engine_defined_once && rx_valid[k] === 1'b1) fail($sformatf("engine %0d rx_valid while link_ready is low", k));
         link_prev[k] = 1'b0;
         continue;
       end
@@ -1355,9 +1366,9 @@ module ring_tb;
     for (int reader = 0; reader < engine_count; reader++) begin
       int writer;
       writer = (reader + ENGINES - 1) % ENGINES;
-      if (link_ready[reader] === 1'b1) begin
+      if (link_up(reader)) begin
         nn_flag_step(reader);
-        if (link_ready[writer] === 1'b1 && nn_mode[writer] == NN_STREAM && nn_wr_valid[writer] === 1'b1) begin
+        if (link_up(writer) && nn_mode[writer] == NN_STREAM && nn_wr_valid[writer] === 1'b1) begin
           nn_expect[reader].push_back(nn_wr_data[writer]);
           nn_seq[writer]++;
         end
@@ -1764,7 +1775,7 @@ module ring_tb;
     end
     tick(40);
     for (int k = 0; k < engine_count; k++) begin
-      if (link_ready[k] === 1'b1 && tx_credits[k] != msg_depth) begin
+      if (link_up(k) && tx_credits[k] != msg_depth) begin
         fail($sformatf("%s: engine %0d holds %0d of %0d transmit credits after the drain", drain_what, k, tx_credits[k], msg_depth));
       end
     end
@@ -2691,7 +2702,7 @@ module ring_tb;
     $display("  power: %0d stale flits held the power-up until popped, me_power_en rose at cycle %0d", count_before, cycle);
     for (int n = 0; n < 4000 && !all_links_up(); n++) begin
       for (int k = 0; k < engine_count; k++) begin
-        if (link_ready[k] !== 1'b1 && (rx_valid[k] === 1'b1 || tx_credit[k] === 1'b1)) fail($sformatf("engine %0d port active before link_ready", k));
+        if (engine_defined && link_ready[k] !== 1'b1 && (rx_valid[k] === 1'b1 || tx_credit[k] === 1'b1)) fail($sformatf("engine %0d port active before link_ready", k));
       end
       tick();
     end
