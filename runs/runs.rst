@@ -241,6 +241,15 @@ The table gives the runs of the testbench and of the mutant check.
      - the same draw, after better tests for the survivors
      - 28 of 30 and 17 of 20 caught; passes
      - RING testbench runs, section 6
+   * - signoff-tile-1
+     - full sign-off run of the ECO'd tile
+     - slack, routing, DRC, LVS, equivalence and more pass; structure,
+       electrical, IR and gate-level simulation fail; clocks not reported
+     - First full sign-off run of the tile
+   * - gatesim-2
+     - gate-level check of the tile with the fixed testbench
+     - 22 of 22 pass
+     - First full sign-off run of the tile
    * - power-1
      - power-down run in Icarus, seed 1
      - passes in 8,529 cycles; found the divider's unknown power-on state,

@@ -37,6 +37,8 @@ gatesim       every run failed from random starts: the testbench judged   testbe
 The interface specification, section 5.1, leaves engine port outputs
 undefined while VDD_ME is off, so the testbench now counts a port as up
 only after the first power-up has defined VDD_ME, and judges the
-regulator's enable only after the resets. The gate-level runs were
-repeated with that testbench (see the run table). The clock check was
-still running when this record was written and is not reported here.
+regulator's enable only after the resets. With that testbench the
+gate-level check passes: 22 of 22 items, every run on the synthesized and
+the routed netlist from three random starts and from all ones. The clock
+check had not finished after 40 minutes and the run was stopped, so
+``clocks``, ``goals``, ``levels`` and ``record`` were not reported.

@@ -45,12 +45,12 @@ clocks, routed figures the flow's own extraction.
 | Hop rate, peak workload | >= 95% | 97.41% | bench `test=workload` |
 | Flits delivered a cycle | -- | 11.94 | bench `test=workload` |
 | NN write to neighbor read | <= 6 cycles | 3 cycles (read presented 2 cycles after the write) | bench `test=nn` |
-| Static IR drop per rail | 3% at 1.25 x peak | not run | -- |
+| Static IR drop per rail | 3% at 1.25 x peak (tile 0.5%, top 1.9%) | tile: VDD 0.95%, VSS 1.28% (own pins as sources); top: not run | sign-off `ir` |
 | Isolation audit, routed | zero faults | routed tile: 0 (411 clamped inputs); placed top: 0 | `scripts/check_isolation.py` |
 | Power-down simulation (Icarus, < 50,000 cycles) | zero mismatches, no unknown past a clamp | zero mismatches, no unknown, 8,529 cycles | `make power-down` |
 | Four-state runs | no control output unknown after reset | all 11 testbench runs pass | `make four-state` |
 | Coverage of the RTL | 90% of lines and branches | 99.4% of lines, 98.1% of branches (top) | `signoff run --only coverage`, outside CI until RTL freeze |
-| Sign-off | SIGNOFF PASS | not run in full; lock, design, bench and mutants (28 of 30, 17 of 20) pass; early runs pass at both levels | `signoff run --only`, `--early` |
+| Sign-off | SIGNOFF PASS | not signed off. Tile: a full run passed slack in every mode and corner, routing, DRC, LVS, equivalence, crossings, grid, power, coverage, mutants and (after a testbench fix) gate-level simulation; IR (VDD 0.95%, VSS 1.28% against 0.5%) and two unbuffered inputs are open; the clock check was not reported. Top: lock, design, bench and mutants (28 of 30, 17 of 20) pass; early runs pass at both levels | run record "First full sign-off run of the tile" |
 
 ## What is closed and what is open
 
@@ -81,7 +81,8 @@ corners), but setup misses by 208 ps after repair and the route stage
 stops on global-route overflow, so the landing runs the top to placement.
 
 Open, each listed in `signoff/pending` where the sign-off command or an
-own check sees it: the top's placed timing on the routed tile's views
+own check sees it: the tile's IR drop and two unbuffered lane inputs; the
+top's placed timing on the routed tile's views
 (-35.0 ps on the through bus into tile 0, a budget between tile and top);
 the top's timing after its clock tree and its routing; the top's scan;
 GDS and hand-off views of the top; IR drop with the bump map; flat timing
