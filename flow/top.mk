@@ -25,9 +25,9 @@ TOP_VARS = TOP_BUILD=$(TOP_DIR) TOP_FLOW=$(TOP_FLOW) TOP_SDC=$(TOP_SDC) \
 # tile stages that they wait for keep THREADS and their stamps.
 $(TOP_DIR)/%: private THREADS = $(TOP_THREADS)
 
-.PHONY: top top-synth top-floorplan top-pdn top-place top-west-route top-cts top-route top-sdc
+.PHONY: top top-synth top-floorplan top-pdn top-place top-west-route top-cts top-route top-final top-sdc
 
-top: top-place top-west-route top-route
+top: top-place top-west-route top-route top-final
 top-synth: $(TOP_DIR)/synth.v
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
 top-pdn: $(TOP_DIR)/2_pdn.odb
@@ -35,6 +35,7 @@ top-place: $(TOP_DIR)/3_place.odb $(TOP_DIR)/reports/3_place_timing.rpt
 top-west-route: $(TOP_DIR)/reports/3_west_sram_pins.rpt
 top-cts: $(TOP_DIR)/4_cts.odb $(TOP_DIR)/reports/4_cts_timing.rpt
 top-route: $(TOP_DIR)/5_route.odb
+top-final: $(TOP_DIR)/6_final.gds
 top-sdc: $(foreach mode,func me_off shift,$(TOP_DIR)/logs/sdc_$(mode).log)
 
 .PRECIOUS: $(TOP_DIR)/sdc_%.md5
@@ -70,7 +71,7 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.md5
 $(TOP_DIR)/2_floorplan.md5: FORCE | $(TOP_DIR)/synth.v
 	$(call stamp,$@,$(TOP_DIR)/synth.v $(TILE_LEF) $(TILE_LIB) \
 	  $(TOP_FLOW)/floorplan.py $(TOP_FLOW)/ports.py $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/read.tcl \
-	  rtl/ring_top.sv rtl/ring_pkg.sv, $(THREADS))
+	  $(TOP_FLOW)/scan.tcl rtl/ring_top.sv rtl/ring_pkg.sv, $(THREADS))
 
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/2_floorplan.md5
 	$(PYTHON) $(TOP_FLOW)/floorplan.py --tile-lef $(TILE_LEF) --stat $(TOP_DIR)/reports/synth_cells.txt \
@@ -93,7 +94,8 @@ $(TOP_DIR)/2_pdn.odb: $(TOP_DIR)/2_pdn.md5
 # ----------------------------------------------------------------------------
 
 $(TOP_DIR)/3_place.md5: FORCE | $(TOP_DIR)/2_pdn.odb
-	$(call stamp,$@,$(TOP_DIR)/2_pdn.md5 $(TOP_FLOW)/place.tcl $(TOP_FLOW)/read.tcl $(TOP_SDC), $(THREADS))
+	$(call stamp,$@,$(TOP_DIR)/2_pdn.md5 $(TOP_FLOW)/place.tcl $(TOP_FLOW)/read.tcl $(TOP_FLOW)/scan.tcl \
+	  $(TOP_SDC), $(THREADS))
 
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_place.md5
 	$(call pnr,$(TOP_FLOW)/place.tcl,$(TOP_DIR)/logs/3_place.log,$(TOP_VARS) SIGNOFF_MODE=func)
@@ -132,7 +134,7 @@ TOP_HOLD_MARGIN ?= 5
 TOP_CORNERS = KIT_FAST_LIBS='$(call kit_libs,FF)' TILE_FAST_LIB=$(TILE_FAST_LIB) TILE_REPORT=$(TILE_REPORT)
 
 $(TOP_DIR)/4_cts.md5: FORCE | $(TOP_DIR)/3_place.odb
-	$(call stamp,$@,$(TOP_DIR)/3_place.md5 $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/timing.tcl \
+	$(call stamp,$@,$(TOP_DIR)/3_place.md5 $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/timing.tcl $(TOP_FLOW)/scan.tcl \
 	  $(TOP_FLOW)/read.tcl $(TOP_SDC) $(TILE_FAST_LIB) $(TILE_REPORT) $(PNR_HOOKS), \
 	  $(THREADS) $(TOP_MAX_SKEW) $(TOP_HOLD_MARGIN))
 
@@ -160,7 +162,7 @@ TOP_ROUTE_THREADS := 8
 KIT_RCX           := $(KIT_DIR)/rcx_patterns.rules
 
 $(TOP_DIR)/5_route.md5: FORCE | $(TOP_DIR)/4_cts.odb
-	$(call stamp,$@,$(TOP_DIR)/4_cts.md5 $(TOP_FLOW)/route.tcl $(TOP_FLOW)/route_layers.tcl \
+	$(call stamp,$@,$(TOP_DIR)/4_cts.md5 $(TOP_FLOW)/route.tcl $(TOP_FLOW)/route_layers.tcl $(TOP_FLOW)/scan.tcl \
 	  $(TOP_FLOW)/timing.tcl $(TOP_FLOW)/read.tcl $(TOP_SDC) $(TILE_REPORT) $(PNR_HOOKS), \
 	  $(THREADS) $(TOP_ROUTE_THREADS) $(TOP_ROUTE_MISS))
 
@@ -169,6 +171,26 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route.md5
 	  SIGNOFF_MODE=func ROUTE_SETUP_MISS=$(TOP_ROUTE_MISS) ROUTE_THREADS=$(TOP_ROUTE_THREADS) \
 	  KIT_RCX=$(KIT_RCX))
 	$(PYTHON) scripts/check_isolation.py ring_top --def $(TOP_DIR)/5_route.def
+
+# ----------------------------------------------------------------------------
+# Routed results and GDS
+# ----------------------------------------------------------------------------
+
+# The SRAMs have no layout of their own, so their cells stay empty in the
+# stream-out, and sign-off reads them by their LEF.
+TILE_GDS := $(TILE_DIR)/7_eco.gds
+
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/5_route.odb $(TILE_GDS)
+	for view in odb def v spef; do cp $(TOP_DIR)/5_route.$$view $(TOP_DIR)/6_final.$$view; done
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_LYT) \
+	  --output $(TOP_DIR)/klayout.lyt --lef-files $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(SRAM_LEFS) $(TILE_LEF) \
+	  --reference-dir $(abspath $(TOP_DIR)) > $(TOP_DIR)/logs/6_gds.log 2>&1
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=ring_top -rd in_def=$(TOP_DIR)/6_final.def \
+	  -rd in_files="$(KIT_GDS) $(TILE_GDS)" -rd seal_file= -rd out_file=$@ \
+	  -rd tech_file=$(TOP_DIR)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(TOP_DIR)/logs/6_gds.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/6_gds.log; exit 1; }
+	@grep -i 'error' $(TOP_DIR)/logs/6_gds.log || true
 
 # ----------------------------------------------------------------------------
 # Constraints in every mode
@@ -189,6 +211,10 @@ SYNTH_TOP_ring_top   := ring_top
 SYNTH_FILES_ring_top  = $(TOP_RTL) $(TOP_FLOW)/macro_stubs.v
 SYNTH_PARAMS_ring_top :=
 EQUIV_BOXES_ring_top := ring_tile fakeram_256x128 fakeram7_256x32
+
+# Scan is checked off: enable held low, chain outputs compared nowhere
+EQUIV_CONSTANTS_ring_top := scan_en:0
+EQUIV_REMOVE_ring_top    := scan_out
 
 .PHONY: top-equiv
 top-equiv: $(TOP_DIR)/equiv_place.log

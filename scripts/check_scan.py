@@ -11,8 +11,9 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 MISS_EXIT = 3
 
-# Chains of the RING design specification, section 10
-CHAINS = {"ring_tile": 4, "ring_top": 6}
+# Chains of the RING design specification, section 10, that a level's own
+# DEF lists: the top's chains 0 to 3 run through the tiles' own chains
+CHAINS = {"ring_tile": 4, "ring_top": 2}
 FLOP = re.compile(r"^(DFF|SDF)")
 SCAN_FLOP = re.compile(r"^SDF")
 

@@ -6,7 +6,7 @@ source $::env(TOP_FLOW)/read.tcl
 source $::env(TOP_FLOW)/timing.tcl
 read_db $build/3_place.odb
 source $build/floorplan_data.tcl
-read_sdc $::env(TOP_SDC)
+read_constraints
 read_wire_values
 set_dont_use $::env(KIT_DONT_USE)
 set_routing_layers -signal M2-M7 -clock M5-M7
@@ -258,7 +258,7 @@ proc leaf_nets {net} {
           lappend leaves {*}[leaf_nets [$iterm_out getNet]]
         }
       }
-    } elseif {[regexp {^(DFF|ICG)} $master]} {
+    } elseif {[regexp {^(DFF|SDF|ICG)} $master]} {
       incr loads
     }
   }
@@ -325,7 +325,7 @@ puts "cts: s_axi_aclk buffer [$port_buffer getName] on [$leaf getName], [llength
 
 # Port budgets follow the mean clock arrival of the built tree
 set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
+read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -505,7 +505,7 @@ puts [format "cts: %d common delay stages of %.1f ps at slow, %.1f ps at fast, w
   $count $stage_slow $stage_fast $worst]
 
 # Budgets again, from the balanced tree
-read_sdc $::env(TOP_SDC)
+read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -515,6 +515,16 @@ tee -quiet -file $reports/4_cts_skew.rpt {report_clock_skew -digits 1}
 if {[llength $misses]} {
   error "cts: over $window ps from the registers' mean: $misses"
 }
+
+# ----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ----------------------------------------------------------------------------
+
+source $::env(TOP_FLOW)/scan.tcl
+puts "cts: scan chains stitched again, [stitch_by_leaf] links between clock leaves"
+puts "cts: [remove_unloaded_buffers] buffers left without loads removed"
+check_own_chains
+estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Repair at both corners
@@ -553,4 +563,5 @@ foreach corner {slow fast} {
 
 write_db $build/4_cts.odb
 write_def $build/4_cts.def
+write_own_chains $build/4_cts.def $build/scan_chains.txt
 write_verilog $build/4_cts.v

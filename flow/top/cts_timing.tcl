@@ -6,7 +6,7 @@ source $::env(TOP_FLOW)/read.tcl
 source $::env(TOP_FLOW)/timing.tcl
 read_db $build/4_cts.odb
 set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
+read_constraints
 read_wire_values
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M5-M7

@@ -7,7 +7,7 @@ source $build/floorplan_data.tcl
 
 read_verilog $build/synth.v
 link_design ring_top
-read_sdc $::env(TOP_SDC)
+read_constraints
 
 # ----------------------------------------------------------------------------
 # Die and rows
@@ -82,6 +82,13 @@ foreach region {me_north me_south} {
   set fence [odb::dbRegion_create $block $region]
   odb::dbBox_create $fence {*}[lmap v [list $x0 $y0 $x1 $y1] { expr {round($v * $unit)} }]
 }
+
+# ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+
+source $::env(TOP_FLOW)/scan.tcl
+puts "floorplan: [swap_scan_flops] flops swapped for scan flops"
 
 # ----------------------------------------------------------------------------
 # Taps

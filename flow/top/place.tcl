@@ -5,7 +5,7 @@
 source $::env(TOP_FLOW)/read.tcl
 read_db $build/2_pdn.odb
 source $build/floorplan_data.tcl
-read_sdc $::env(TOP_SDC)
+read_constraints
 read_wire_values
 
 set_dont_use $::env(KIT_DONT_USE)
@@ -18,6 +18,11 @@ set unit  [[ord::get_db_tech] getDbUnitsPerMicron]
 # ----------------------------------------------------------------------------
 
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+
+# Synthesis gives all constant inputs of the tiles and the constant flops
+# one tie cell, whose 400 loads span the die. Each load gets its own.
+repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
 
 # Engine port buffers stay in the VDD_ME rows of their strip.
 foreach {side region} {north me_north south me_south} {
@@ -58,7 +63,69 @@ puts "engine nets held from repair: $held"
 # Global placement
 # ----------------------------------------------------------------------------
 
+# The strips and channels are blocked outright while the logic is placed,
+# and soft again for repair, whose buffers on long nets belong there.
+set held {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend held [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
 global_placement -timing_driven -density 0.65
+
+# A few cells with little to pull them, such as constant flops that drive
+# a tile pin, still come to rest over a tile or a strip, hundreds of microns
+# from their loads, and legalization leaves them on the nearest strip. Each
+# cell between the west and east regions that meets no pin there goes back
+# to the west region's east edge at its height.
+set west_limit [expr {round(($west_width + 8.0) * $unit)}]
+proc meets_far_pin {inst} {
+  global west_limit
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+
+    # The clock and the resets reach every tile
+    if {[llength [$net getITerms]] > 64} continue
+    foreach bterm [$net getBTerms] {
+      foreach pin [$bterm getBPins] {
+        if {[[$pin getBBox] xMin] > $west_limit} { return 1 }
+      }
+    }
+    foreach other [$net getITerms] {
+      if {![[[$other getInst] getMaster] isBlock]} continue
+      lassign [$other getAvgXY] found x y
+      if {$found && $x > $west_limit} { return 1 }
+    }
+  }
+  return 0
+}
+set west_edge  [expr {round(($west_width - 3.0) * $unit)}]
+set east_start [expr {round([lindex $regions(east) 0] * $unit)}]
+set low  [expr {round([lindex $regions(me_south) 3] * $unit)}]
+set high [expr {round([lindex $regions(me_north) 1] * $unit)}]
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE" || [$inst getGroup] ne "NULL"} continue
+  lassign [$inst getLocation] x y
+  if {$x < $west_edge || $x >= $east_start || [meets_far_pin $inst]} continue
+  set y [expr {min(max($y, $low), $high - [[$inst getMaster] getHeight])}]
+  $inst setLocation $west_edge $y
+  incr moved
+}
+foreach blockage $held {
+  odb::dbBlockage_destroy $blockage
+}
+puts "cells moved back to the west region: $moved"
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+source $::env(TOP_FLOW)/scan.tcl
+stitch_own_chains
+check_own_chains
+global_connect
+set_case_analysis 0 [get_pins scan_out_gate_*/B]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -85,4 +152,5 @@ foreach net {VDD VSS VDD_ME} {
 
 write_db $build/3_place.odb
 write_def $build/3_place.def
+write_own_chains $build/3_place.def $build/scan_chains.txt
 write_verilog $build/3_place.v

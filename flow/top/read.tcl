@@ -38,6 +38,21 @@ if {[info exists ::env(PNR_HOOKS)]} {
   source $::env(PNR_HOOKS)
 }
 
+# Constraints of the flow. Scan enable is left free, so that hold repair
+# sees the shift paths from QN to SI. Its own setup is not timed: the enable
+# is constant in the mission modes and settles within the 10 ns shift clock.
+# The gates in front of the top's own scan outputs stay closed, as in the
+# mission modes, so that repair does not chase their 1.2 mm wires.
+proc read_constraints {} {
+  read_sdc $::env(TOP_SDC)
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+  set gates [get_pins -quiet scan_out_gate_*/B]
+  if {[llength $gates]} {
+    set_case_analysis 0 $gates
+  }
+}
+
 # Wires
 proc read_wire_values {} {
   source $::env(KIT_RC)

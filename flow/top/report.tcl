@@ -5,7 +5,7 @@
 source $::env(TOP_FLOW)/read.tcl
 read_db $build/3_place.odb
 source $build/floorplan_data.tcl
-read_sdc $::env(TOP_SDC)
+read_constraints
 read_wire_values
 set_routing_layers -signal M2-M7 -clock M5-M7
 estimate_parasitics -placement

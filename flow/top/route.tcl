@@ -7,7 +7,7 @@ source $::env(TOP_FLOW)/timing.tcl
 read_db $build/4_cts.odb
 source $build/floorplan_data.tcl
 set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
+read_constraints
 read_wire_values
 set_dont_use $::env(KIT_DONT_USE)
 set_propagated_clock [all_clocks]
@@ -46,14 +46,15 @@ set overflow [lindex $totals end]
 puts "route: global route overflow $overflow edges"
 write_db $build/5_1_grt.odb
 
-# Detailed routing only on a global route without overflow and with the
-# paths between the top's own registers and SRAMs at most a near miss.
-# Paths to and from the tiles and ports are left out of this test: the
-# tiles' clock pin carries the placed tile's whole clock net, whose slew
-# sets their limits until the tile's views come from a built tree.
-if {$overflow > 0} { error "route: global route overflows on $overflow edges" }
+# The top is routed in full however far it is from closure, so that every
+# open item is measured on the routed layout. Overflow and a miss of the
+# top's own paths beyond a near miss are reported here, and the routed
+# slack check judges the result against the pending list.
+if {$overflow > 0} {
+  puts "route: warning: detailed routing starts on $overflow overflowed edges"
+}
 if {[own_setup_slack slow] < -$::env(ROUTE_SETUP_MISS)} {
-  error "route: the top's own paths miss setup by more than $::env(ROUTE_SETUP_MISS) ps"
+  puts "route: warning: the top's own paths miss setup by more than $::env(ROUTE_SETUP_MISS) ps"
 }
 
 # ----------------------------------------------------------------------------
@@ -70,7 +71,9 @@ set_thread_count $::env(PNR_THREADS)
 # Fill
 # ----------------------------------------------------------------------------
 
-filler_placement {FILLER* DECAP*}
+# Fillers only: decap cells added after routing can break spacing to the
+# wires
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 puts "cells on VDD_ME: [connect_me_rows]"
 check_placement
@@ -90,4 +93,6 @@ report_wire_length -net * -summary
 
 write_db $build/5_route.odb
 write_def $build/5_route.def
+source $::env(TOP_FLOW)/scan.tcl
+write_own_chains $build/5_route.def $build/scan_chains.txt
 write_verilog $build/5_route.v
