@@ -23,6 +23,7 @@ include tools/tools.mk
 # Flow of each level
 include flow/tile.mk
 include flow/top.mk
+include flow/scan_top.mk
 
 # Four-state runs of the testbench: no control output unknown after reset
 BENCH_TESTS := workload order fairness spill_pause errors spill_return resets power nn scoreboard axi
