@@ -128,10 +128,11 @@ define lint
 	  -Wno-UNUSEDPARAM --top-module $(1) $(2)
 endef
 
-# $(call simulate,TOP,FILE LIST,SEED,LOG,PLUSARGS), four-state
+# $(call simulate,TOP,FILE LIST,SEED,LOG,PLUSARGS), four-state, on TOOL_THREADS
 define simulate
 	@mkdir -p $(dir $(4))
-	$(SIMULATOR) sim -f $(2) --top $(1) --seed $(3) $(5) > $(4) 2>&1 \
+	$(SIMULATOR) sim -f $(2) --top $(1) --seed $(3) --threads $(TOOL_THREADS) \
+	  --build-threads $(TOOL_THREADS) $(5) > $(4) 2>&1 \
 	  || { tail -40 $(4); exit 1; }
 endef
 
