@@ -33,6 +33,18 @@ proc balance_clock_tree {max_skew} {
 }
 
 # ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+# laypnr ends a route whose violations fall too slowly, however much time
+# is left. With a time limit it spends that time on new starts while they
+# gain, and off-track wires give the crowded layers over the SRAMs some
+# room (the top's route stopped at 1,167 violations over an SRAM column).
+proc route_in_detail {drc_report seconds} {
+    detailed_route -output_drc $drc_report -verbose 1 -droute_time_limit $seconds -spread_off_track
+}
+
+# ----------------------------------------------------------------------------
 # Routed repair
 # ----------------------------------------------------------------------------
 
