@@ -25,6 +25,9 @@ include flow/tile.mk
 include flow/top.mk
 include flow/scan_top.mk
 
+# Full rebuild, sign-off and own checks
+include flow/signoff.mk
+
 # Four-state runs of the testbench: no control output unknown after reset
 BENCH_TESTS := workload order fairness spill_pause errors spill_return resets power nn scoreboard axi
 

@@ -1,0 +1,206 @@
+.. ==========================================================================
+.. own_checks.rst                Own sign-off checks and their first runs
+.. ==========================================================================
+
+=====================================
+Own sign-off checks and first runs
+=====================================
+
+``make signoff`` rebuilds both levels to GDS (the tile through its ECO
+stage and views, the top through ``top`` and ``top-final``), runs the
+sign-off command on each level with 8 jobs, and then the project's own
+checks. Every item writes its log to ``build/own_checks/`` and ends as
+pass (exit 0), miss (exit 3, a measured miss) or fail (any other exit,
+which includes a missing input, a crash and a time-out). A failed item
+stops nothing after it, and the target exits non-zero if any item missed
+or failed. It is not part of CI.
+
+The runs below read the routed tile after its ECO stage (run tile-11,
+commit ``a5cf0bd``) and the top's placed database as it stood during this
+work, with scan flops and two of its six chains. The top's routed files
+(``6_final.v``, ``.spef``, ``.def``) did not exist yet, and no flow stage
+was run.
+
+1 Items
+=======
+
+The items of the target, in the order of its report, are given below.
+The new scripts are the flat timing, the clock arrivals, the SLVT share
+and the clock-pin slew; the others were already in use.
+
+=============================  ===================================  =========================================
+Item                           Script or target                     Judged against
+=============================  ===================================  =========================================
+flow_ring_tile                 ``tile tile-final tile-eco           the flow's own stops
+                               tile-abstract``
+flow_ring_top                  ``top top-final``                    the flow's own stops
+signoff_ring_tile, _top        the sign-off command                 SIGNOFF PASS; OPEN counts as a miss
+four_state                     ``four-state``                       no control output unknown after reset
+power_down                     ``power-down``                       no mismatch, no unknown past a clamp
+scan_shift_ring_tile, _top     ``tile-scan``, ``top-scan``          every bit of every chain
+scan_ring_tile, _top           ``check_scan.py``                    every flop a scan flop, every chain
+routed_slack_ring_tile, _top   ``check_slack.py``                   the flow's routed slack at zero
+flat_timing                    ``flat_timing.py``,                  setup and hold slack at zero, every
+                               ``flat_timing.tcl``                  mode at both corners
+clock_skew                     ``tile_clock.tcl``,                  tiles 0 and 7 within 30 ps of the
+                               ``check_clock.py``                   top's registers, neighbours 25 ps
+clock_slew                     ``check_clock_slew.py``              a clock-path slew limit of the SDC
+isolation_ring_tile, _top      ``check_isolation.py``               no unclamped VDD_ME-to-VDD load
+slvt_share                     ``check_slvt.py``                    25% of the standard cells
+floorplan_ring_tile, _top      ``check_floorplan.py``               62% placed utilization, 10 um
+                                                                    channels
+=============================  ===================================  =========================================
+
+2 Flat timing
+=============
+
+Flat timing reads the top's netlist with every ``u_tile_N`` bound to the
+tile's routed netlist, the SRAMs on their Liberty views, the top's SPEF at
+the top and the tile's SPEF under each tile instance (``read_spef
+-path``). Each mode is read from the top's SDC in a session of its own at
+one corner, so that a generated clock's latency does not mix the corners.
+The tile's SDC is not read. The wrapper judges the summaries and fails a
+session in which a tile instance has more unannotated drivers than the
+tile alone (10, the clamps that drive only a port).
+
+The router was tried first. It takes ``-path`` only with the hierarchy
+kept, and on these files it dropped the 74 clamped port nets of every
+tile (which it finds by their pins when the tile is read alone), summed
+about 16 nets a tile into nets of the same short name, and left 413 nets a
+tile with loads that the SPEF did not join to their drivers. OpenSTA read the
+same files without a warning and left exactly 10 drivers a tile
+unannotated, so the sessions run in OpenSTA (``sta``, 2 sessions of 4
+threads in the target). A session takes about 12 minutes and 8 GB at
+2 threads.
+
+Two limits of the flat sessions are worth knowing. In ``me_off`` the
+top holds its sequencer's isolation and reset registers by case
+analysis, which does not cross the tile's control-chain registers, so the
+tiles' VDD_ME paths are timed there as in ``func``. In ``shift`` the
+timer passes no edge through a clock gate whose test enable is held at
+1, and 75,488 tile registers get no ``scan_clk`` edge (8,032 of 9,583 in
+the tile alone, where the router clocks them all). The wrapper fails a
+session of ``func`` or ``shift`` with such registers, since their paths
+go untimed, so shift stays a failure until the sessions time them.
+
+The development run read the top's placed netlist without parasitics
+(``--development``). The top has no clock tree there, so its clock net
+drives every register and tile pin unbuffered (2,352 ps of slew at the
+slowest register pin), and the figures below judge nothing but the
+script. Every session missed, and both shift sessions failed on their
+unclocked registers.
+
+=======  ======  ==========  ============  =======  ==========  =============  =======
+Mode     Corner  Setup WNS   Setup TNS     Setup    Hold WNS    Hold TNS       Hold
+                 (ps)        (ps)          ends     (ps)        (ps)           ends
+=======  ======  ==========  ============  =======  ==========  =============  =======
+func     slow    -611.0      -5,675,420    38,454   -584.8      -16,131,187    66,016
+func     fast    -89.5       -89.5         1        -266.6      -6,946,778     65,371
+me_off   slow    -611.0      -5,429,708    37,781   -584.8      -15,587,024    64,110
+me_off   fast    -88.0       -88.0         1        -266.6      -6,681,507     63,537
+shift    slow    +698.7      0             0        -1,151.8    -2,295,061     13,430
+shift    fast    +673.0      0             0        -554.3      -818,824       12,900
+=======  ======  ==========  ============  =======  ==========  =============  =======
+
+.. code-block:: text
+
+   flat: MISS func slow setup -611.0 ps, 38454 ends, worst: u_ring_master.g_entry[17].u_gate.u_icg/ENA -611.0; ...
+   flat: MISS func fast hold -266.6 ps, 65371 ends, worst: u_ring_regs.tx_word_q[3][26]$_DFFE_PP_/SI -266.6; ...
+
+3 Clock arrivals
+================
+
+Insertion delay is the mean arrival of the rising edge at the registers,
+each midway between early and late, and skew the spread of those
+arrivals. The tile's figures come from its routed database in the
+router, one mode and corner a session, and equal those of the tile's
+final stage. The specification bounds no skew inside the tile, so they
+are reported only. In ``me_off`` the 4,610 VDD_ME registers of the tile
+have no arrival, since the mode holds their clock gate shut.
+
+=======  ==========  ==========  ==========  =========  ==================
+Corner   Insertion   Earliest    Latest      Skew       Clock-pin slew
+         (ps)        (ps)        (ps)        (ps)       (ps)
+=======  ==========  ==========  ==========  =========  ==================
+slow     286.0       272.4       305.2       32.8       48.4
+fast     174.5       159.2       186.6       27.4       38.4
+=======  ==========  ==========  ==========  =========  ==================
+
+At the top the same arrivals come from flat timing in mode ``func``,
+through the top's tree and each tile's own tree. In the development run
+every tile lay 68.8 ps (slow) and 64.7 ps (fast) after the mean of the
+top's 12,376 registers, which the check reports as a miss at tiles 0 and
+7. These figures mean nothing before the top has its tree and parasitics.
+
+4 Other checks
+==============
+
+The other checks read the databases named in the first paragraph and gave
+the results below.
+
+=====================  ==========================================  =======
+Check                  Result                                      Verdict
+=====================  ==========================================  =======
+SLVT share, tile       6,087 of 37,307 cells, 16.3%                pass
+SLVT share, top        13,646 of 46,203 own cells, 29.5%           miss
+SLVT share, flat       62,342 of 344,659 cells, 18.1%              pass
+clock-pin slew         neither SDC sets a clock-path slew limit,   pass
+                       so nothing is checked
+isolation, tile        routed, 411 clamped inputs, 0 faults        pass
+isolation, top         placed, 0 faults                            pass
+floorplan, tile        placed utilization 62.9%, aspect 2.15       pass
+floorplan, top         placed, 8 tiles, channels within 10 um      pass
+scan, tile             9,583 scan flops on 4 chains; shift         pass
+                       simulation of every chain without error
+scan, top              12,376 scan flops on 2 chains, against 6    miss
+                       planned by the check at the time
+four-state             11 testbench runs, each BENCH PASS          pass
+power-down             8,529 cycles without mismatch or unknown    pass
+routed slack, tile     flow report of the ECO stage                pass
+=====================  ==========================================  =======
+
+The SLVT share counts standard cells without fill, taps and decap. It
+counts the tile once, the top's own cells, and the top with its eight
+tiles as one. Most of the top's SLVT cells are repair buffers (BUFx3 and
+BUFx6f alone are 5,877), and its share is a miss for the top's flow.
+
+5 Bad inputs
+============
+
+Each new script was run once on an input made to fail, as listed below.
+
+=====================  =============================================  =================================
+Script                 Bad input                                      Result
+=====================  =============================================  =================================
+``flat_timing.py``     the target before the top's routed files       fail (exit 2): missing input
+                       exist                                          ``build/ring_top/6_final.v``,
+                                                                      ``6_final.spef``
+``flat_timing.py``     the tile's SPEF with every second net cut      fail (exit 2): ``u_tile_0 has
+                       off (``func``, slow)                           18239 unannotated drivers``, and
+                                                                      the same for every tile
+``flat_timing.py``     the placed top without its tree                miss in every mode, fail (exit
+                                                                      2) on the unclocked registers
+                                                                      of shift
+``tile_clock.tcl``     a database that does not exist                 fail: the session stops
+``check_clock.py``     the placed top without its tree                miss (exit 3): tiles 0 and 7
+                                                                      +68.8 ps from the top's mean
+``check_clock.py``     no flat summaries (flat timing failed)         fail (exit 2)
+``check_slvt.py``      the tile's DEF with every second LVT cell      miss (exit 3): tile 58.2%
+                       renamed to its SLVT twin
+``check_clock_slew``   the tile's SDC with ``set_max_transition       miss (exit 3): 48.4 ps at the
+                       -clock_path 40 [all_clocks]`` added            slow corner in every mode
+``signoff.mk``         items whose inputs are missing                 fail lines for those items, the
+                                                                      rest reported, exit non-zero
+=====================  =============================================  =================================
+
+6 Not run
+=========
+
+``make signoff`` as a whole was not run: the flow stages were left alone
+while the top's flow was in use, so neither level was rebuilt and the
+sign-off command was not run at either level. The top's routed files and
+its stage ``top-final`` do not exist yet, so flat timing with parasitics,
+the top's clock balance, its routed isolation audit, SLVT share and
+routed slack all fail today on a missing input. The other items ran
+through the target with the flow and sign-off items left out, and gave
+the verdicts of section 4.
