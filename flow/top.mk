@@ -159,16 +159,18 @@ $(TOP_DIR)/reports/4_cts_timing.rpt: $(TOP_DIR)/4_report.md5
 # in ps (7% of the period), and the router's thread count
 TOP_ROUTE_MISS    ?= 50
 TOP_ROUTE_THREADS := 8
+TOP_ROUTE_SECONDS ?= 1200
 KIT_RCX           := $(KIT_DIR)/rcx_patterns.rules
 
 $(TOP_DIR)/5_route.md5: FORCE | $(TOP_DIR)/4_cts.odb
 	$(call stamp,$@,$(TOP_DIR)/4_cts.md5 $(TOP_FLOW)/route.tcl $(TOP_FLOW)/route_layers.tcl $(TOP_FLOW)/scan.tcl \
-	  $(TOP_FLOW)/timing.tcl $(TOP_FLOW)/read.tcl $(TOP_SDC) $(TILE_REPORT) $(PNR_HOOKS), \
-	  $(THREADS) $(TOP_ROUTE_THREADS) $(TOP_ROUTE_MISS))
+	  $(TOP_FLOW)/timing.tcl $(TOP_FLOW)/read.tcl $(TOP_SDC) $(TILE_REPORT) $(PNR_HOOKS) $(PNR_STEPS), \
+	  $(THREADS) $(TOP_ROUTE_THREADS) $(TOP_ROUTE_MISS) $(TOP_ROUTE_SECONDS))
 
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route.md5
 	$(call pnr,$(TOP_FLOW)/route.tcl,$(TOP_DIR)/logs/5_route.log,$(TOP_VARS) $(TOP_CORNERS) \
 	  SIGNOFF_MODE=func ROUTE_SETUP_MISS=$(TOP_ROUTE_MISS) ROUTE_THREADS=$(TOP_ROUTE_THREADS) \
+	  ROUTE_SECONDS=$(TOP_ROUTE_SECONDS) \
 	  KIT_RCX=$(KIT_RCX))
 	$(PYTHON) scripts/check_isolation.py ring_top --def $(TOP_DIR)/5_route.def
 
@@ -181,7 +183,9 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route.md5
 TILE_GDS := $(TILE_DIR)/7_eco.gds
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/5_route.odb $(TILE_GDS)
-	for view in odb def v spef; do cp $(TOP_DIR)/5_route.$$view $(TOP_DIR)/6_final.$$view; done
+	for view in odb def v; do cp $(TOP_DIR)/5_route.$$view $(TOP_DIR)/6_final.$$view; done
+	rm -f $(TOP_DIR)/6_final.spef
+	if [ -f $(TOP_DIR)/5_route.spef ]; then cp $(TOP_DIR)/5_route.spef $(TOP_DIR)/6_final.spef; fi
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_LYT) \
 	  --output $(TOP_DIR)/klayout.lyt --lef-files $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(SRAM_LEFS) $(TILE_LEF) \
 	  --reference-dir $(abspath $(TOP_DIR)) > $(TOP_DIR)/logs/6_gds.log 2>&1
@@ -216,5 +220,6 @@ EQUIV_BOXES_ring_top := ring_tile fakeram_256x128 fakeram7_256x32
 EQUIV_CONSTANTS_ring_top := scan_en:0
 EQUIV_REMOVE_ring_top    := scan_out
 
-.PHONY: top-equiv
+.PHONY: top-equiv top-equiv-final
 top-equiv: $(TOP_DIR)/equiv_place.log
+top-equiv-final: $(TOP_DIR)/equiv_final.log

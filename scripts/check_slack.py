@@ -39,8 +39,8 @@ def main():
         print("usage: check_slack.py LEVEL STAGE")
         return 2
     level, stage = sys.argv[1:]
-    if stage in ("final", "eco"):
-        return check_routed(level, "6_final" if stage == "final" else "7_eco")
+    if stage in ("route", "final", "eco"):
+        return check_routed(level, {"route": "5_route", "final": "6_final", "eco": "7_eco"}[stage])
     report = ROOT / "build" / level / "reports" / f"3_{stage}_timing.rpt"
     if not report.exists():
         print(f"slack: {report} missing")

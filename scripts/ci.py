@@ -44,30 +44,38 @@ def pending_keys():
 def steps_of_landing():
     early = "signoff run signoff/{0}.toml --early build/{0}/3_place.def --out build/signoff/early_{0}"
     function = "signoff run signoff/{0}.toml --only {1} --out build/signoff/function_{0} -j 4"
+    coverage = "signoff run signoff/{0}.toml --only coverage --out build/signoff/coverage_{0} -j 4"
     return [
         Step("model_selftest", "python3 -m pytest -q model"),
         Step("four_state", "make four-state", threads=4),
         Step("power_down", "make power-down", threads=1),
         Step("function_ring_top", function.format("ring_top", "lock,design,bench,mutants"), threads=4),
         Step("function_ring_tile", function.format("ring_tile", "lock,design,bench"), threads=4),
+        Step("coverage_ring_top", coverage.format("ring_top"), threads=4),
         Step("flow_ring_tile", "make tile tile-final tile-eco tile-abstract", threads=8),
         Step("flow_ring_top", "make top-place top-west-route", needs=["flow_ring_tile"], threads=4),
+        Step("route_ring_top", "make top-cts top-route top-final", needs=["flow_ring_top"], threads=8,
+             timeout_min=90),
         Step("early_ring_tile", early.format("ring_tile"), needs=["flow_ring_tile"], threads=2),
         Step("early_ring_top", early.format("ring_top"), needs=["flow_ring_top"], threads=2),
         Step("floorplan_ring_tile", "python3 scripts/check_floorplan.py ring_tile", needs=["flow_ring_tile"]),
         Step("floorplan_ring_top", "python3 scripts/check_floorplan.py ring_top", needs=["flow_ring_top"]),
         Step("isolation_ring_tile", "python3 scripts/check_isolation.py ring_tile --def build/ring_tile/7_eco.def",
              needs=["flow_ring_tile"]),
-        Step("isolation_ring_top", "python3 scripts/check_isolation.py ring_top", needs=["flow_ring_top"]),
+        Step("isolation_ring_top", "python3 scripts/check_isolation.py ring_top --def build/ring_top/5_route.def",
+             needs=["route_ring_top"]),
         Step("scan_ring_tile", "python3 scripts/check_scan.py ring_tile --def build/ring_tile/7_eco.def",
              needs=["flow_ring_tile"]),
         Step("scan_shift_ring_tile", "make tile-scan", needs=["flow_ring_tile"], threads=2),
-        Step("scan_ring_top", "python3 scripts/check_scan.py ring_top", needs=["flow_ring_top"]),
+        Step("scan_ring_top", "python3 scripts/check_scan.py ring_top --def build/ring_top/5_route.def",
+             needs=["route_ring_top"]),
+        Step("scan_shift_ring_top", "make top-scan", needs=["route_ring_top"], threads=4),
         Step("placed_slack_ring_tile", "python3 scripts/check_slack.py ring_tile place", needs=["flow_ring_tile"]),
         Step("routed_slack_ring_tile", "python3 scripts/check_slack.py ring_tile eco", needs=["flow_ring_tile"]),
         Step("placed_slack_ring_top", "python3 scripts/check_slack.py ring_top place", needs=["flow_ring_top"]),
+        Step("routed_slack_ring_top", "python3 scripts/check_slack.py ring_top route", needs=["route_ring_top"]),
         Step("equiv_ring_tile", "make tile-equiv-eco", needs=["flow_ring_tile"], threads=4),
-        Step("equiv_ring_top", "make top-equiv", needs=["flow_ring_top"], threads=4),
+        Step("equiv_ring_top", "make top-equiv-final", needs=["route_ring_top"], threads=4),
     ]
 
 

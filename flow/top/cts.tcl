@@ -49,8 +49,12 @@ foreach inst [$block getInsts] {
 # is then taken. With others_move, the movable cells that stand there are
 # left to the legalizer to move.
 proc free_site {master x y area {others_move 0}} {
-  global block unit taken fixed
+  global block unit taken fixed regions
   lassign [lmap v $area { expr {round($v * $unit)} }] area_x0 area_y0 area_x1 area_y1
+
+  # Clock cells are always-on, so the VDD_ME rows of both strips are out
+  set area_y0 [expr {max($area_y0, round([lindex $regions(me_south) 3] * $unit))}]
+  set area_y1 [expr {min($area_y1, round([lindex $regions(me_north) 1] * $unit))}]
   set width  [$master getWidth]
   set want_x [expr {round($x * $unit)}]
   set want_y [expr {round($y * $unit)}]
@@ -543,6 +547,11 @@ set tile_inputs [get_pins -filter "direction == input" u_tile_*/*]
 set tile_inputs [lsearch -all -inline -not -glob [lmap pin $tile_inputs { get_full_name $pin }] */clk]
 set_false_path -hold -to [get_pins $tile_inputs]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# Setup repair takes SLVT wherever it gains, which left 26% of the top's
+# cells SLVT against the specification's 25%. Spare slack goes back to
+# leakage on every path that keeps 30 ps of it, for the wires to come.
+repair_timing -recover_power 100 -setup_margin 30
 detailed_placement
 check_placement -verbose
 

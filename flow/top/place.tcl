@@ -70,7 +70,7 @@ foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   lappend held [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-global_placement -timing_driven -density 0.65
+global_placement -timing_driven -routability_driven -density 0.65
 
 # A few cells with little to pull them, such as constant flops that drive
 # a tile pin, still come to rest over a tile or a strip, hundreds of microns

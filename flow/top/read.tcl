@@ -32,7 +32,10 @@ if {[info exists ::env(KIT_FAST_LIBS)]} {
   read_liberty $::env(TILE_LIB)
 }
 
-# Options of the tool at hand, from its hook file where one is given
+# Steps and options of the tool at hand, from its files where given
+if {[info exists ::env(PNR_STEPS)]} {
+  source $::env(PNR_STEPS)
+}
 set cts_options {}
 if {[info exists ::env(PNR_HOOKS)]} {
   source $::env(PNR_HOOKS)

@@ -63,7 +63,7 @@ if {[own_setup_slack slow] < -$::env(ROUTE_SETUP_MISS)} {
 
 set_thread_count $::env(ROUTE_THREADS)
 set started [clock seconds]
-detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
+route_in_detail $reports/5_route_drc.rpt $::env(ROUTE_SECONDS)
 puts "route: detailed route [expr {[clock seconds] - $started}] s"
 set_thread_count $::env(PNR_THREADS)
 
@@ -82,14 +82,44 @@ check_placement
 # Extraction and timing
 # ----------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $::env(KIT_RCX)
-write_spef $build/5_route.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/5_route.spef
+# Extraction refuses a layout with shorts. The routed results are still
+# written, without parasitics, so that the GDS and sign-off show every
+# fault; the timing of such a layout is open.
+file delete -force $build/5_route.spef
+if {[catch {extract_parasitics -ext_model_file $::env(KIT_RCX)} message]} {
+  puts "route: warning: no parasitics: $message"
+  set parasitics estimated
+  estimate_parasitics -global_routing
+} else {
+  set parasitics extracted
+  write_spef $build/5_route.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/5_route.spef
+  }
 }
 report_stage 5_route
 report_clock_balance $reports/5_route_clock.rpt
 report_wire_length -net * -summary
+
+# Summary for the routed slack check
+set file [open $reports/5_route_drc.rpt]
+set router_violations [regexp -all -line {^\s*violation type:} [read $file]]
+close $file
+set summary [open $reports/5_route.rpt w]
+foreach {label value} [list \
+    setup_slow_ps      [format %.1f [worst_slack -max -corner slow]] \
+    setup_fast_ps      [format %.1f [worst_slack -max -corner fast]] \
+    hold_slow_ps       [format %.1f [worst_slack -min -corner slow]] \
+    hold_fast_ps       [format %.1f [worst_slack -min -corner fast]] \
+    own_setup_slow_ps  [format %.1f [own_setup_slack slow]] \
+    groute_overflow    $overflow \
+    router_violations  $router_violations \
+    wiring_faults      [wiring_faults] \
+    parasitics         $parasitics] {
+  puts $summary [format "%-18s %s" $label $value]
+}
+close $summary
+puts [exec cat $reports/5_route.rpt]
 
 write_db $build/5_route.odb
 write_def $build/5_route.def
