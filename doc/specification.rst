@@ -352,11 +352,12 @@ The top's height follows from the macros: 14 rows below the SRAMs,
 84 um of SRAM and 16 rows above them, rounded up to 92.34 um. Fewer rows
 left the horizontal tracks over the SRAMs short, because only M6 runs
 across them and the through bus, the AXI wires and the bank wires all
-cross there. The west region is 221.6 um wide: three logic channels of
+cross there. The west region is 247.1 um wide: three logic channels of
 15 um between the SRAM pairs end at 139.8 um, and open rows follow for the
-ring master and the spill agent, at 50% density. The tiles stand at a
-pitch of 139.54 um, with channels of 8.26 um, and the south and north
-strips are 8.64 and 22.68 um high. The SRAM places are given below.
+ring master and the spill agent, sized for the top's own cells with their
+scan flops at 50% density. The tiles stand at a pitch of 149.04 um, with
+channels of 8.32 um, so the die is 1,442.0 x 92.34 um, and the south and
+north strips are 8.64 and 18.36 um high. The SRAM places are given below.
 
 =========================  ===========  ===========  =========
 Macro                      x (um)       y (um)       Placement
@@ -454,7 +455,14 @@ enter on ``w_scan_in`` and leave on ``e_scan_out``. At the top, chains 0 to
 3 run from ``scan_in[3:0]`` through the same chain of every tile to
 ``scan_out[3:0]``, and chains 4 and 5 hold the top's own flops. Flops are
 swapped to scan flops after the floorplan and chains are stitched by
-location after global placement.
+location after global placement. After the clock tree each chain is
+stitched again leaf by leaf, so that neighbours in a chain share a clock
+leaf and their shift paths meet hold with few buffers.
+
+The top's own chains end in the west region and reach ``scan_out[5:4]``
+on the east edge over some 1.2 mm. Each passes an AND gate that
+``scan_en`` opens, so the wire carries no data in the mission modes and
+needs no mission budget.
 
 The lengths follow from the register counts of the first synthesis at
 ``MSG_DEPTH = 5``, given below. Each tile chain is about a quarter of the
@@ -464,9 +472,9 @@ is eight tile chains long.
 ==========================  ========  ======  ================
 Chains                      Flops     Chains  Length (flops)
 ==========================  ========  ======  ================
-tile, always-on             4,652     2       2,326
-tile, VDD_ME                4,931     2       2,466
-top, through the tiles      --        4       18,608 to 19,728
+tile, always-on             4,651     2       2,325 and 2,326
+tile, VDD_ME                4,932     2       2,466
+top, through the tiles      --        4       18,600 to 19,728
 top, own logic              12,376    2       6,188
 ==========================  ========  ======  ================
 

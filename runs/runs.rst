@@ -255,3 +255,17 @@ The table gives the runs of the testbench and of the mutant check.
      - passes in 8,529 cycles; found the divider's unknown power-on state,
        fixed in the RTL
      - RING power-down run
+
+3 RTL freeze
+============
+
+The RTL is frozen at commit ``1972fc4`` ("VDD_ME scan chains leave the
+tile through a clamp"), the last commit that changed ``rtl/``. The first
+pass of both levels through scan, clock trees, routing and GDS called for
+no RTL change: the top's scan flops, chains and the scan-enable gates in
+front of ``scan_out[5:4]`` are inserted by the flow, and the constant
+reservation bits of the engine ports are listed under ``[[allow]]`` in
+the sign-off configurations. From the freeze on, CI runs the coverage
+check of the top (``signoff run --only coverage``), and an RTL change
+needs a reason from a report, a review or a failing test, named in its
+commit message.

@@ -66,6 +66,37 @@ gds  = "build/ring_tile/7_eco.gds"
 lib  = { slow = "build/ring_tile/ring_tile.lib", fast = "build/ring_tile/ring_tile_fast.lib", typical = "build/ring_tile/ring_tile_typical.lib" }
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = [
+  "eng0_rx_flit[19]", "eng0_rx_flit[20]", "eng0_rx_flit[21]", "eng0_rx_flit[22]", "eng0_rx_flit[23]",
+  "eng1_rx_flit[19]", "eng1_rx_flit[20]", "eng1_rx_flit[21]", "eng1_rx_flit[22]", "eng1_rx_flit[23]",
+  "eng2_rx_flit[19]", "eng2_rx_flit[20]", "eng2_rx_flit[21]", "eng2_rx_flit[22]", "eng2_rx_flit[23]",
+  "eng3_rx_flit[19]", "eng3_rx_flit[20]", "eng3_rx_flit[21]", "eng3_rx_flit[22]", "eng3_rx_flit[23]",
+  "eng4_rx_flit[19]", "eng4_rx_flit[20]", "eng4_rx_flit[21]", "eng4_rx_flit[22]", "eng4_rx_flit[23]",
+  "eng5_rx_flit[19]", "eng5_rx_flit[20]", "eng5_rx_flit[21]", "eng5_rx_flit[22]", "eng5_rx_flit[23]",
+  "eng6_rx_flit[19]", "eng6_rx_flit[20]", "eng6_rx_flit[21]", "eng6_rx_flit[22]", "eng6_rx_flit[23]",
+  "eng7_rx_flit[19]", "eng7_rx_flit[20]", "eng7_rx_flit[21]", "eng7_rx_flit[22]", "eng7_rx_flit[23]",
+  "eng8_rx_flit[19]", "eng8_rx_flit[20]", "eng8_rx_flit[21]", "eng8_rx_flit[22]", "eng8_rx_flit[23]",
+  "eng9_rx_flit[19]", "eng9_rx_flit[20]", "eng9_rx_flit[21]", "eng9_rx_flit[22]", "eng9_rx_flit[23]",
+  "eng10_rx_flit[19]", "eng10_rx_flit[20]", "eng10_rx_flit[21]", "eng10_rx_flit[22]", "eng10_rx_flit[23]",
+  "eng11_rx_flit[19]", "eng11_rx_flit[20]", "eng11_rx_flit[21]", "eng11_rx_flit[22]", "eng11_rx_flit[23]",
+  "eng12_rx_flit[19]", "eng12_rx_flit[20]", "eng12_rx_flit[21]", "eng12_rx_flit[22]", "eng12_rx_flit[23]",
+  "eng13_rx_flit[19]", "eng13_rx_flit[20]", "eng13_rx_flit[21]", "eng13_rx_flit[22]", "eng13_rx_flit[23]",
+  "eng14_rx_flit[19]", "eng14_rx_flit[20]", "eng14_rx_flit[21]", "eng14_rx_flit[22]", "eng14_rx_flit[23]",
+  "eng15_rx_flit[19]", "eng15_rx_flit[20]", "eng15_rx_flit[21]", "eng15_rx_flit[22]", "eng15_rx_flit[23]",
+]
+reason = "a delivered flit carries zero reservation fields (interface specification, section 2)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "registers are 32-bit words, and bits 1:0 of the byte address are ignored (interface specification, section 4)"
+
+# ----------------------------------------------------------------------------
 # Crossings and scan
 # ----------------------------------------------------------------------------
 

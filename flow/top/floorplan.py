@@ -31,6 +31,7 @@ SRAM_CHANNEL     = 15.12         # logic channel between facing pin edges
 EAST_REGION      = 10.8
 WEST_DENSITY     = 0.50          # own logic over free rows, west region
 REPAIR_GROWTH    = 1.30          # buffers and tree added by the layout
+SCAN_GROWTH      = 0.0729        # um2 a flop, SDFHx1 over DFFHQNx1 (cell LEF)
 
 # Top straps on M8
 M8_WIDTH         = 1.2
@@ -77,11 +78,15 @@ def read_tile_lef(path):
 
 
 def own_logic_area(stat):
+    """Synthesized area of the top's own cells, with the scan flops that
+    replace its flops after the floorplan"""
     area = 0.0
     for line in Path(stat).read_text().splitlines():
         match = re.match(r"\s+(\d+)\s+([\d.]+)\s+(\S+)$", line)
         if match and match.group(3) != "cells" and not match.group(3).startswith(("ring_tile", "fakeram")):
             area += float(match.group(2))
+            if match.group(3).startswith("DFFHQN"):
+                area += int(match.group(1)) * SCAN_GROWTH
     if area <= 0:
         raise SystemExit(f"no cell area found in {stat}")
     return area
