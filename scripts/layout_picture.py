@@ -20,6 +20,8 @@ def main():
     parser.add_argument("--width", type=int, default=1200)
     parser.add_argument("--layers", default="M5,M6,OUTLINE,REGIONS",
                         help="layers to show, by name; empty shows all")
+    parser.add_argument("--window", default="",
+                        help="x0,y0,x1,y1 in um; default the whole die")
     args = parser.parse_args()
 
     lefs = [KIT_LEF / "asap7_tech_1x_201209.lef",
@@ -55,9 +57,15 @@ def main():
             props.visible = props.source.split(" ")[0] in shown
             view.set_layer_properties(layer, props)
             layer.next()
-    view.zoom_fit()
     layout = view.cellview(index).layout()
-    height = int(args.width * layout.top_cell().dbbox().height() / layout.top_cell().dbbox().width()) + 1
+    box = layout.top_cell().dbbox()
+    if args.window:
+        x0, y0, x1, y1 = (float(v) for v in args.window.split(","))
+        box = db.DBox(x0, y0, x1, y1)
+        view.zoom_box(box)
+    else:
+        view.zoom_fit()
+    height = int(args.width * box.height() / box.width()) + 1
     view.save_image(args.png, args.width, max(height, 200))
     print(f"picture: {args.png} {args.width} x {height}")
 
