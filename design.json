@@ -16,6 +16,7 @@
   "rtl/iso_clamp.sv",
   "rtl/me_domain.sv",
   "rtl/msg_fifo.sv",
+  "rtl/pair_select.sv",
   "rtl/nn_regfile.sv",
   "rtl/power_seq.sv",
   "rtl/ring_master.sv",

@@ -13,6 +13,7 @@
   "rtl/iso_clamp.sv",
   "rtl/me_domain.sv",
   "rtl/msg_fifo.sv",
+  "rtl/pair_select.sv",
   "rtl/nn_regfile.sv",
   "rtl/ring_stop.sv",
   "rtl/ring_tile.sv",

@@ -10,6 +10,10 @@ TOP_RTL     := rtl/ring_pkg.sv $(filter-out rtl/ring_pkg.sv,$(wildcard rtl/*.sv)
 SRAM_LIBS   := $(KIT_LIB_DIR)/fakeram_256x128.lib $(KIT_LIB_DIR)/fakeram7_256x32.lib
 SRAM_LEFS   := $(KIT_DIR)/lef/fakeram_256x128.lef $(KIT_DIR)/lef/fakeram7_256x32.lef
 
+# Modules that synthesis optimizes apart: each payload pair's read select
+# stays beside its SRAMs
+TOP_SYNTH_KEEP := pair_select
+
 # Tile views, written by the tile flow's abstract stage
 TILE_LEF      := $(TILE_DIR)/ring_tile.lef
 TILE_LIB      := $(TILE_DIR)/ring_tile.lib
@@ -51,12 +55,12 @@ $(TILE_LIB): $(TILE_LEF) ;
 # instance and is not built into the top.
 $(TOP_DIR)/synth.md5: FORCE | $(TILE_LEF)
 	$(call stamp,$@,$(TOP_RTL) $(TOP_SDC) $(TILE_LIB) $(SRAM_LIBS) tools/synth.tcl tools/tools.mk, \
-	  ring_top $(KIT_DONT_USE) $(TOP_THREADS))
+	  ring_top $(TOP_SYNTH_KEEP) $(KIT_DONT_USE) $(TOP_THREADS))
 
 $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.md5
 	@mkdir -p $(TOP_DIR)/reports $(TOP_DIR)/logs
 	SIGNOFF_MODE=func SYNTH_TOP=ring_top SYNTH_FILES='$(TOP_RTL)' \
-	SYNTH_SDC=$(TOP_SDC) SYNTH_PARAMS= SYNTH_KEEP= \
+	SYNTH_SDC=$(TOP_SDC) SYNTH_PARAMS= SYNTH_KEEP='$(TOP_SYNTH_KEEP)' \
 	SYNTH_OUT=$(TOP_DIR) SYNTH_LIBS='$(KIT_SLOW_LIBS) $(SRAM_LIBS) $(TILE_LIB)' \
 	SYNTH_LEFS='$(KIT_TECH_LEF) $(KIT_CELL_LEFS)' SYNTH_DONT_USE='$(KIT_DONT_USE)' \
 	SYNTH_THREADS=$(TOP_THREADS) \

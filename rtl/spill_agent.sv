@@ -324,8 +324,27 @@ module spill_agent
     ret_hold_flit_q <= read_flit;
   end
 
+  // Each pair of payload macros faces one logic channel of the floorplan,
+  // and its select is kept apart in synthesis so that it stays there: one
+  // word instead of two then crosses the macros to the rest of the agent.
+  logic [PAY_W-1:0] pair_rdata [2];
+
+  pair_select #(.W(PAY_W)) u_pay_pair_0 (
+    .select (read_bank_q[0]),
+    .low    (pay_rdata[0]),
+    .high   (pay_rdata[1]),
+    .out    (pair_rdata[0])
+  );
+
+  pair_select #(.W(PAY_W)) u_pay_pair_1 (
+    .select (read_bank_q[0]),
+    .low    (pay_rdata[2]),
+    .high   (pay_rdata[3]),
+    .out    (pair_rdata[1])
+  );
+
   always_comb begin
-    read_flit             = {pay_rdata[read_bank_q], hdr_rdata[read_bank_q]};
+    read_flit             = {pair_rdata[read_bank_q[1]], hdr_rdata[read_bank_q]};
     read_flit[H_RETURNED] = 1'b1;
   end
 

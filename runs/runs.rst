@@ -259,13 +259,16 @@ The table gives the runs of the testbench and of the mutant check.
 3 RTL freeze
 ============
 
-The RTL is frozen at commit ``1972fc4`` ("VDD_ME scan chains leave the
-tile through a clamp"), the last commit that changed ``rtl/``. The first
-pass of both levels through scan, clock trees, routing and GDS called for
-no RTL change: the top's scan flops, chains and the scan-enable gates in
-front of ``scan_out[5:4]`` are inserted by the flow, and the constant
-reservation bits of the engine ports are listed under ``[[allow]]`` in
-the sign-off configurations. From the freeze on, CI runs the coverage
-check of the top (``signoff run --only coverage``), and an RTL change
-needs a reason from a report, a review or a failing test, named in its
-commit message.
+The RTL is frozen at the commit "Payload read select beside each SRAM
+pair", the last commit that changed ``rtl/``. The first pass of the top
+to GDS called for that one change: the spill agent's 4:1 select of the
+payload SRAMs' read ports took the outputs of both macros of a pair out
+of their logic channel, and the router stopped at 791 violations on M6
+over the payload columns (record "First pass of the top to GDS"). With a
+2:1 select beside each pair, optimized apart in synthesis, it ends at 7.
+The top's scan flops, chains and the scan-enable gates in front of
+``scan_out[5:4]`` are inserted by the flow, and the constant reservation
+bits of the engine ports are listed under ``[[allow]]`` in the sign-off
+configurations. From the freeze on, CI runs the coverage check of the top
+(``signoff run --only coverage``), and an RTL change needs a reason from
+a report, a review or a failing test, named in its commit message.

@@ -22,6 +22,7 @@ rtl/ring_tile.sv
 rtl/ring_top.sv
 rtl/round_robin.sv
 rtl/scoreboard.sv
+rtl/pair_select.sv
 rtl/spill_agent.sv
 rtl/spill_state.sv
 rtl/sram_256x128.sv
