@@ -105,6 +105,12 @@ scheme = "synchroniser"
 from   = ["me_power_good"]
 reason = "the board regulator's status is asynchronous to clk"
 
+[[crossing]]
+scheme = "static"
+from   = ["u_tile_*.e_scan_en"]
+to     = ["u_tile_*.w_scan_en"]
+reason = "scan enable passes through each tile without a register (the tile's Liberty view shows it as an unclocked output); it is held low in the mission modes and changes only between shift and capture"
+
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
