@@ -211,6 +211,56 @@ something has a record, named in the last column.
      - --
      - --
      - --
+   * - top-11
+     - ``ring_top``
+     - placement with scan, first try
+     - -571.2
+     - -69,358
+     - -8.0
+     - 0
+     - --
+     - --
+     - First pass of the top to GDS
+   * - top-12
+     - ``ring_top``
+     - placement with scan, strips blocked, per-load ties
+     - -27.3
+     - -105
+     - -8.0
+     - 0
+     - --
+     - --
+     - First pass of the top to GDS
+   * - top-13
+     - ``ring_top``
+     - routed, estimated parasitics (extraction refused shorts)
+     - -199.8
+     - --
+     - -10.8
+     - 263
+     - 1,149
+     - --
+     - First pass of the top to GDS
+   * - top-14
+     - ``ring_top``
+     - routed, west region sized for scan, estimated parasitics
+     - -171.5
+     - --
+     - -4.5
+     - 194
+     - 791
+     - --
+     - First pass of the top to GDS
+   * - top-15
+     - ``ring_top``
+     - routed and extracted, payload read select per SRAM pair
+     - -178.7
+     - --
+     - -19.7
+     - 71
+     - 7
+     - --
+     - First pass of the top to GDS
 
 2 Function runs
 ===============

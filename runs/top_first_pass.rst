@@ -8,7 +8,7 @@ First pass of the top to GDS
 
 The top was taken from synthesis through scan insertion, placement, its
 clock trees, repair, routing, fill and GDS on the views of the routed and
-ECO'd tile (runs top-11 to top-14, ``make top top-final``). Figures are
+ECO'd tile (runs top-11 to top-15, ``make top top-final``). Figures are
 from the flow's own reports at the slow corner for setup and the fast
 corner for hold.
 
@@ -70,7 +70,7 @@ Nets across x = 42 to 76 um                     top-13      top-14
 through bus from the west ports                 576         576
 SRAM write data (``u_west_end.cap_flit``)       139         129
 lane registers of the west end                  127         24
-logic gates, not traced further                515         259
+logic gates, not traced further                 515         259
 payload SRAM outputs                            0           62
 AXI ports and registers, ring registers         30          132
 others                                          107         38
@@ -105,18 +105,52 @@ also gives spare setup slack back to leakage after hold repair, which
 took the SLVT share of the top's own cells under the specification's
 25%.
 
-4 Open
+4 Payload read select
+=====================
+
+The spill agent selected the read word of the four payload SRAMs in one
+4:1 select, so that both macros' outputs of each pair left their channel
+and crossed the neighbouring column. The RTL now selects within each
+pair first (``pair_select``, which synthesis optimizes apart, 128 AO32
+cells a pair) and then between the pairs. This was the last RTL change
+before the freeze.
+
+=============================================  ==========  ==========
+Figure                                         top-14      top-15
+=============================================  ==========  ==========
+placed setup, slow (ps)                        -36.8       -47.1
+global route overflow, route stage (edges)     194         71
+router violations                              791         7
+wiring faults                                  47          0
+parasitics                                     estimated   extracted
+routed setup, slow: worst, own paths (ps)      -171.5,     -178.7,
+                                               -149.1      -169.6
+routed setup, fast (ps)                        -10.1       -30.3
+routed hold, slow and fast (ps)                +17.0,      +1.2,
+                                               -4.5        -19.7
+hold buffers                                   6,330       5,343
+SLVT share of the top's own cells              21.5%       21.8%
+=============================================  ==========  ==========
+
+The seven violations left (three metal spacing, two end of line, one
+corner spacing and one short) lie where the router found no way through
+fixed shapes:
+
+.. code-block:: text
+
+   [WARNING DRT-9910] 7 violations are left after 8 rounds; this layout does not close.
+   [INFO DRT-9984] Why: new starts and the exact solver did not open the last knots.
+
+5 Open
 ======
 
-The demand over the payload column is still close to the M6 supply. The
-routes that remain avoidable are the payload read select, whose 4:1
-multiplexer takes all four SRAMs' outputs to one place, and the AXI wires
-from the west edge. A pair select beside each channel (128 wires out of
-a channel instead of 256) and AXI ports over or under the SRAM columns
-would each take, by estimate, some 100 to 200 nets off M6; the first is an
-RTL change.
-The routed top's timing (setup -171.5 ps, most of it on the through bus
-and the ports into tile 0, and -149 ps on the SRAM address paths) waits
-for a clean route and extracted parasitics. Not run on the routed top:
-flat timing (no top SPEF), the IR analysis with the bump map outside the
-full sign-off run, and the equivalence of the routed netlist outside CI.
+The routed top misses setup by 178.7 ps at the slow corner, on the SRAM
+address paths of the spill agent (-169.6 ps) and on the through bus and
+the ports into tile 0, and hold by 19.7 ps at the fast corner at tile
+pins. The through bus has about 186 ps of buffered wire across the west
+region on top of the tile's input path, against the 369 ps that the
+budget at the block ends leaves, and the port budgets count from a
+reference register some 1.1 ns down the clock tree, where 5% OCV alone
+takes about 110 ps. Seven router violations and 71 overflowed
+global-route edges remain. The AXI wires from the west edge still cross
+the SRAM columns on M6.

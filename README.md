@@ -13,20 +13,24 @@ engine supply VDD_ME, and the divided AXI clock.
 
 ![Placed ring_tile: always-on band and columns, VDD_ME regions north and south](doc/figures/ring_tile_placed.png)
 
+![Routed ring_top: west region with the SRAM columns, eight tiles, north and south strips](doc/figures/ring_top_routed.png)
+
 The design is specified in `doc/` (RING design specification, RING
 interface specification, integration notes, review table, protocol
-models). **It is not signed off.** The tile is taken to GDS with scan
-chains, a clock tree and routing; the top is placed on the routed tile's
-views. The top's scan, clock tree and routing, timing closure at both
-levels and the full sign-off runs are the next work.
+models). **It is not signed off.** Both levels reach GDS: the tile with
+scan, clock tree, routing with no router violation and a scripted ECO
+stage that closes its timing; the top with scan, its balanced clock
+tree, routing with 7 router violations left and a setup miss of 179 ps.
+The RTL is frozen (section "RTL freeze" below). The open items are listed
+in `signoff/pending` and below.
 
 ## Targets and results
 
-Figures are from the landing run of commit `9c3ef3c` from a clean clone
-(`make test`), unless a row says otherwise; each names the run that made
-it. Setup is at the slow corner (SS, 0.63 V, 100 C) and hold at the fast
-one, with 5% OCV and 21 ps setup uncertainty; placed figures have ideal
-clocks, routed figures the flow's own extraction.
+Figures are from the flow runs of commit `ef627b6` unless a row says
+otherwise; each names the run that made it (`runs/runs.rst`). Setup is
+at the slow corner (SS, 0.63 V, 100 C) and hold at the fast one, with 5%
+OCV and 21 ps setup uncertainty; placed figures have ideal clocks,
+routed figures the flow's own extraction.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
@@ -34,84 +38,83 @@ clocks, routed figures the flow's own extraction.
 | Engine port input/output delay | 284 ps | in the top SDC; tile 310 ps | `constraints/` |
 | Through-bus delay at block ends | 319 ps | in the top SDC; tile 420/350 ps | `constraints/` |
 | AXI4-Lite input/output delay | 709 ps | in the top SDC, from `s_axi_aclk` | `constraints/` |
-| Tile routed setup / hold slack | >= 0 | +4.2 ps slow corner (TNS 0) / +5.3 ps fast corner after the ECO stage, by the flow's extraction; 0 router violations (-5.6 ps, TNS -14.5 ps before it) | `make tile-eco`, run tile-11 |
-| Top placed setup slack | >= 0 | -35.0 ps (TNS -2,335 ps) with the ECO'd tile's views (+34.2 ps with the placed tile's, run top-4) | `make top-place`, run top-10 |
+| Tile routed setup / hold slack | >= 0 | +4.2 ps slow corner (TNS 0) / +5.3 ps fast corner after the ECO stage; 0 router violations | `make tile-eco`, run tile-11 |
+| Top placed setup slack | >= 0 | -47.1 ps (TNS -4,938 ps) | `make top-place`, run top-15 |
+| Top routed setup / hold slack | >= 0 | -178.7 ps slow (-169.6 ps on its own paths) / -19.7 ps fast; 7 router violations, 71 overflowed global-route edges | `make top-route`, run top-15 |
 | Tile utilization | 62% | 62.7% of the die placed, with scan flops | `scripts/check_floorplan.py` |
 | Tile aspect | about 2.2:1 | 2.15 (die 140.72 x 65.34 um), core 2.19 | `scripts/check_floorplan.py` |
-| Channels between tiles | <= 10 um | 8.26 um | `scripts/check_floorplan.py` |
-| SLVT share | <= 25% | 15.7% (routed tile after the ECO stage, 15.6% before) | `make tile-eco` |
+| Channels between tiles | <= 10 um | 8.32 um | `scripts/check_floorplan.py` |
+| Top die | -- | 1,442.0 x 92.34 um, west region 247.1 um | run top-15 |
+| SLVT share | <= 25% | tile 16.3%, top's own cells 21.8%, top with its tiles 17.1% | `scripts/check_slvt.py`, run top-15 |
 | Tile instances (estimate) | about 33,500 | 34,314 placed with scan at `MSG_DEPTH = 5` | run record "Choice of the message queue depth" |
-| Top's own cells (estimate) | about 29,000 | 24,914 after synthesis | `make top-synth` |
+| Top's own cells (estimate) | about 29,000 | 25,040 after synthesis, 50,045 routed (hold buffers, repair, tree) | `make top-synth`, run top-15 |
+| Scan chains | specification, section 10 | tile 4 chains (2,325 to 2,466); top 6 chains (18,600 to 19,728 through the tiles, 2 of 6,188); shift simulation passes on every chain | `make tile-scan`, `make top-scan` |
 | Hop rate, peak workload | >= 95% | 97.41% | bench `test=workload` |
 | Flits delivered a cycle | -- | 11.94 | bench `test=workload` |
 | NN write to neighbor read | <= 6 cycles | 3 cycles (read presented 2 cycles after the write) | bench `test=nn` |
-| Static IR drop per rail | 3% at 1.25 x peak (tile 0.5%, top 1.9%) | tile: VDD 0.95%, VSS 1.28% (own pins as sources); top: not run | sign-off `ir` |
-| Isolation audit, routed | zero faults | routed tile: 0 (411 clamped inputs); placed top: 0 | `scripts/check_isolation.py` |
+| Static IR drop per rail | 3% at 1.25 x peak (tile 0.5%, top 1.9%) | tile: VDD 0.95%, VSS 1.28% (own pins as sources); top: see the sign-off row | sign-off `ir` |
+| Isolation audit, routed | zero faults | routed tile: 0 (411 clamped inputs); routed top: 0 | `scripts/check_isolation.py` |
+| Clock balance | tiles 0 and 7 within about 30 ps of the top's registers | tiles within 11 ps of the registers' mean at both corners (tree stage) | `make top-cts`, run top-15 |
 | Power-down simulation (Icarus, < 50,000 cycles) | zero mismatches, no unknown past a clamp | zero mismatches, no unknown, 8,529 cycles | `make power-down` |
 | Four-state runs | no control output unknown after reset | all 11 testbench runs pass | `make four-state` |
-| Coverage of the RTL | 90% of lines and branches | 99.4% of lines, 98.1% of branches (top) | `signoff run --only coverage`, outside CI until RTL freeze |
-| Sign-off | SIGNOFF PASS | not signed off. Tile: a full run passed slack in every mode and corner, routing, DRC, LVS, equivalence, crossings, grid, power, coverage, mutants and (after a testbench fix) gate-level simulation; IR (VDD 0.95%, VSS 1.28% against 0.5%) and two unbuffered inputs are open; the clock check was not reported. Top: lock, design, bench and mutants (28 of 30, 17 of 20) pass; early runs pass at both levels | run record "First full sign-off run of the tile" |
+| Coverage of the RTL | 90% of lines and branches | 99.4% of lines, 98.1% of branches (top) | `signoff run --only coverage`, in CI from the freeze |
+| Equivalence | last netlist equal to the RTL | tile after ECO and routed top, scan held off: equivalent | `make tile-equiv-eco`, `make top-equiv-final` |
+| Sign-off | SIGNOFF PASS | not signed off; see "What is closed and what is open" | `signoff run`, `make signoff` |
 
 ## What is closed and what is open
 
 Closed: the specification and review table; the protocol models (`make
-model`, outside CI, about 4 minutes); the full RTL of both levels at
-`MSG_DEPTH = 5`; the testbench (11 runs, two-state and four-state) and the
-Python reference model; the power-down run in Icarus; constraints for
-`func`, `me_off` and `shift` at both levels; synthesis, floorplan, power
-grid and placement of both levels on their designed floorplans; the
-tile's scan chains (with a shift simulation), clock tree, routing with no
-router violation, an ECO stage that closes setup, and GDS; the floorplan checks and the placed top's
-isolation audit; both levels' last netlists proved equivalent to the
-RTL.
+model`, outside CI); the full RTL of both levels at `MSG_DEPTH = 5`,
+frozen; the testbench (11 runs, two-state and four-state) and the Python
+reference model; the power-down run in Icarus; constraints for `func`,
+`me_off` and `shift` at both levels; synthesis, floorplan, power grid,
+scan, clock tree, routing and GDS of both levels; the tile's ECO stage,
+LEF and timing views; the scan shift simulations of both levels; the
+floorplan checks and the isolation audits of both routed levels; both
+levels' last netlists proved equivalent to the RTL; `make signoff`, which
+rebuilds both levels, runs the sign-off command on each and then the own
+checks (flat timing, clock skew and insertion, clock-pin slew, SLVT
+share, isolation, floorplan, scan, four-state and power-down runs).
 
-The top has been taken through its clock tree, repair at the slow and
-fast corners, routing, fill and extraction with the placed tile's views
-(run record "Top clock tree and routing"). Its routed timing misses setup
-by 49 ps on the SRAM address paths, and at the tile pins, whose views
-carry the tile's unbuffered clock net, setup and hold miss by up to 89
-and 95 ps.
+Open, each in `signoff/pending` with its figure: the top's timing
+(routed setup -178.7 ps on the SRAM address paths, the through bus and
+the ports into tile 0; hold -19.7 ps at tile pins) and its last 7 router
+violations; the tile's IR drop against its 0.5% share and its two
+unbuffered lane inputs; flat timing and the clock skew read from it. The
+full sign-off runs of both levels are recorded in `runs/` with the items
+that fail. The run records in `runs/` give the causes and the fixes
+tried; the testbench's run table is in `tb/`.
 
-The top has been taken through its clock tree, repair at both corners,
-routing, fill and extraction on the placed tile's views (run record "Top
-clock tree and routing"): routed setup missed by 89 ps (49 ps on its own
-paths) with 9 router violations. On the routed tile's views the tree is
-balanced (tiles 0 and 7 within 14 ps of the registers' mean at both
-corners), but setup misses by 208 ps after repair and the route stage
-stops on global-route overflow, so the landing runs the top to placement.
+## RTL freeze
 
-Open, each listed in `signoff/pending` where the sign-off command or an
-own check sees it: the tile's IR drop and two unbuffered lane inputs; the
-top's placed timing on the routed tile's views
-(-35.0 ps on the through bus into tile 0, a budget between tile and top);
-the top's timing after its clock tree and its routing; the top's scan;
-GDS and hand-off views of the top; IR drop with the bump map; flat timing
-across the hierarchy; the full sign-off run at both levels (`make
-signoff` does not exist yet). The tile's abstract, timing views and
-sign-off configuration read the tile after its ECO stage. See `runs/` for the run
-records and the testbench's run table ("RING testbench runs") in `tb/`.
+The RTL is frozen at commit `ef627b6` ("Payload read select beside each
+SRAM pair"); `runs/runs.rst`, section 3, gives the reason for that last
+change. A later RTL change needs a reason from a report, a review or a
+failing test.
 
 ## Building and testing
 
 The test command is `make test`, which runs the landing checks
-(`scripts/ci.py`) side by side, in about 25 minutes on this machine: the
+(`scripts/ci.py`) side by side, in about 45 minutes on this machine: the
 reference model's self-test; every testbench run in four states (`make
 four-state`) and the power-down run in Icarus (`make power-down`);
-`signoff run --only lock,design,bench,mutants` at the top and
-`lock,design,bench` at the tile; the flow at full size through placement
-at both levels, with the tile's abstract and views and the top's
-west-region early route; `signoff run --early` on each placed DEF; the
-floorplan check, the isolation audit, the scan check and the placed
-slack of each level; and the equivalence proofs of both placed netlists
-against the RTL. A miss of an own check lands only if `signoff/pending`
-lists it (today: the scan checks, as scan is not inserted yet). CI runs
-`.ci/run`, which installs the Python packages it needs and calls `make
-test`.
+`signoff run --only lock,design,bench,mutants` at the top,
+`lock,design,bench` at the tile and `coverage` at the top; the flow at
+full size through detailed routing at both levels, with the tile's ECO
+stage, abstract and views and the top's GDS; `signoff run --early` on
+each placed DEF; the floorplan check, the isolation audit and the scan
+check of each level, both scan shift simulations; the placed and routed
+slack of each level; and the equivalence proofs of the tile's ECO'd
+netlist and the top's routed netlist against the RTL. A miss of an own
+check lands only if `signoff/pending` lists it. CI runs `.ci/run`, which
+installs the Python packages it needs and calls `make test`.
 
-Other targets: `make tile`, `make tile-abstract`, `make top-place`,
-`make top-west-route`, `make top-cts` (clock trees and repair at both
-corners), `make top-route` (global and detailed route, fill and
-extraction; outside CI), `make model` (the protocol models, outside CI).
+`make signoff` (outside CI, several hours) rebuilds both levels to GDS,
+runs `signoff run` on each level and every own check, prints one line
+an item and fails on any miss or failure. Other targets: `make tile`,
+`make tile-eco`, `make tile-abstract`, `make top-place`, `make top-cts`,
+`make top-route`, `make top-final`, `make top-scan`, `make own-flat`
+(flat timing), `make model` (the protocol models).
 
 ## Tools
 
@@ -119,8 +122,8 @@ The project needs the sign-off command `signoff` (the project's sign-off;
 only SIGNOFF PASS is signed off), the team's synthesis, place-and-route,
 simulation and equivalence tools (versions and which tool runs each step
 in the team tools note in `tools/`), and these open tools: Verilator, Icarus Verilog,
-Yosys, OpenROAD (pictures), KLayout (with its Python module, for the
-layout picture), rumur (Debian package, for `make model`), Python 3 with
+Yosys, OpenROAD (pictures), OpenSTA (`sta`, flat timing), KLayout (with
+its Python module, for the GDS merge and the layout pictures), rumur (Debian package, for `make model`), Python 3 with
 pytest and docutils.
 
 ## Layout of the repository
