@@ -34,6 +34,35 @@ check_placement -verbose
 if {[check_scan_chains] != 4} { error "final: scan chains not whole" }
 
 # ----------------------------------------------------------------------------
+# VSS rails across the gaps beside the VDD_ME regions
+# ----------------------------------------------------------------------------
+
+# Rows beside the VDD_ME regions are cut with a gap on each side, which
+# also cut their VSS rails, so the rails at a region's east and west edges
+# were fed from its own straps alone. The VSS rails, and only they, are
+# joined across the gaps to the columns' rails on M1, which carries no
+# signal. The joins are made here, after routing: made with the grid,
+# they changed the global routes, and the routed tile missed setup and
+# the slew limit on the through bus.
+set vss_net [[block] findNet VSS]
+lassign $plan_me_north region_llx region_lly region_urx region_ury
+set gaps [list [dbu [expr {[lindex $plan_core 0] + $plan_column}]] [dbu $region_llx] \
+               [dbu $region_urx] [dbu [expr {[lindex $plan_core 2] - $plan_column}]]]
+set joins {}
+foreach wire [$vss_net getSWires] {
+    foreach box [$wire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M1"} continue
+        lassign [corners $box] xmin ymin xmax ymax
+        if {$xmin == [lindex $gaps 1]} { lappend joins [list [$box getTechLayer] [lindex $gaps 0] $ymin $xmin $ymax] }
+        if {$xmax == [lindex $gaps 2]} { lappend joins [list [$box getTechLayer] $xmax $ymin [lindex $gaps 3] $ymax] }
+    }
+}
+set join_wire [odb::dbSWire_create $vss_net ROUTED]
+foreach join $joins { odb::dbSBox_create $join_wire {*}$join FOLLOWPIN }
+puts "final: [llength $joins] VSS rail pieces join the regions' rails to the columns'"
+check_power_grid -net VSS
+
+# ----------------------------------------------------------------------------
 # Extraction and timing at both corners
 # ----------------------------------------------------------------------------
 

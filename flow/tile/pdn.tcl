@@ -41,6 +41,10 @@ foreach {grid domain offsets} [list core_grid CORE core \
     add_pdn_connect -grid $grid -layers {M2 M5}
     add_pdn_connect -grid $grid -layers {M5 M6}
 }
+
+# Second M5 pair in each pitch of the always-on grid
+add_pdn_stripe -grid core_grid -layer M5 -width $m5_width -spacing $m5_spacing \
+    -pitch $m5_pitch -offset [dict get $plan_m5_offset core_second]
 pdngen
 
 # Joins the two VDD_ME regions in metal: each VDD_ME strap on M5 of the
@@ -64,6 +68,64 @@ dict for {span heights} $ends {
     incr bridges
 }
 puts "pdn: $bridges VDD_ME straps carried across the band"
+
+# The VSS straps of the always-on grid in the band stop one rail short of
+# its top and bottom edges, so the VSS rails on those edges were fed by the
+# VDD_ME grids alone and dropped most. Each such strap is carried onto both
+# edge rails, with the via stack of its nearest rail copied there.
+lassign $plan_band band_llx band_lly band_urx band_ury
+set band_low [dbu $band_lly]
+set band_high [dbu $band_ury]
+set vss_net [[block] findNet VSS]
+set m5 [[ord::get_db_tech] findLayer M5]
+set straps {}
+set stacks {}
+foreach wire [$vss_net getSWires] {
+    foreach box [$wire getWires] {
+        if {[$box isVia]} {
+            lassign [$box getViaXY] x y
+            set via [expr {[$box getBlockVia] ne "NULL" ? [$box getBlockVia] : [$box getTechVia]}]
+            dict lappend stacks $x [list $y via $via]
+            continue
+        }
+        lassign [corners $box] xmin ymin xmax ymax
+        set layer [$box getTechLayer]
+        if {[$layer getName] in {M3 M4}} {
+            set x [expr {($xmin + $xmax) / 2}]
+            set y [expr {($ymin + $ymax) / 2}]
+            dict lappend stacks $x [list $y patch $layer [expr {$xmin - $x}] [expr {$ymin - $y}] \
+                                        [expr {$xmax - $x}] [expr {$ymax - $y}]]
+            continue
+        }
+        if {$layer ne $m5 || $ymin <= $band_low || $ymax >= $band_high} continue
+        lappend straps [list $xmin $ymin $xmax $ymax]
+    }
+}
+set overhang [dbu 0.023]
+set reach [odb::dbSWire_create $vss_net ROUTED]
+foreach strap $straps {
+    lassign $strap xmin ymin xmax ymax
+    set x [expr {($xmin + $xmax) / 2}]
+    odb::dbSBox_create $reach $m5 $xmin [expr {$band_low - $overhang}] $xmax $ymin STRIPE
+    odb::dbSBox_create $reach $m5 $xmin $ymax $xmax [expr {$band_high + $overhang}] STRIPE
+    set stack [dict get $stacks $x]
+    set rails [lsort -integer -unique [lmap part $stack {
+        if {[lindex $part 1] eq "patch"} { lindex $part 0 } else continue
+    }]]
+    foreach {edge nearest} [list $band_low [lindex $rails 0] $band_high [lindex $rails end]] {
+        foreach part $stack {
+            lassign $part y kind what dx1 dy1 dx2 dy2
+            if {$y != $nearest} continue
+            if {$kind eq "via"} {
+                odb::dbSBox_create $reach $what $x $edge STRIPE
+            } else {
+                odb::dbSBox_create $reach $what [expr {$x + $dx1}] [expr {$edge + $dy1}] \
+                    [expr {$x + $dx2}] [expr {$edge + $dy2}] STRIPE
+            }
+        }
+    }
+}
+puts "pdn: [llength $straps] VSS straps of the band carried onto its edge rails"
 
 # ----------------------------------------------------------------------------
 # Checks and results

@@ -40,6 +40,12 @@ STRAP_CLEAR = 0.2         # pin to strap edge
 # across the band, which joins the north and south regions in metal.
 ME_M5_SHIFT = STRAP_M5[2] / 2
 
+# The always-on grid has a second M5 pair in each pitch, 2.02 um east of the
+# first. It shortens the M1/M2 rail run to a strap, which set most of the
+# static drop, and puts a pair near each edge of the east column. Farther
+# east, its pair in the west column would reach the VDD_ME regions' edge.
+CORE_M5_SECOND = 2.320
+
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
@@ -371,7 +377,7 @@ def main():
         f"set plan_me_prefix  {me}.",
         f"set plan_m5_strap   {{{' '.join(str(v) for v in STRAP_M5[:3])}}}",
         f"set plan_m6_strap   {{{' '.join(str(v) for v in STRAP_M6[:3])}}}",
-        f"set plan_m5_offset  {{core {STRAP_M5[3]}"
+        f"set plan_m5_offset  {{core {STRAP_M5[3]} core_second {CORE_M5_SECOND}"
         f" me_north {aligned(core[0], STRAP_M5, north_box[0], ME_M5_SHIFT)}"
         f" me_south {aligned(core[0], STRAP_M5, south_box[0], ME_M5_SHIFT)}}}",
         f"set plan_m6_offset  {{core {STRAP_M6[3]} me_north {aligned(core[1], STRAP_M6, north_box[1])}"
