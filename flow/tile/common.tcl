@@ -118,6 +118,43 @@ proc adopt_new_cells {} {
     return $moved
 }
 
+# Gives a buffer back to every input pin that drives anything but buffers
+# and returns the count. Placement and setup repair take port buffers off
+# the worst input paths (w_l0_flit_in[0] and [1]), which leaves the pin
+# driving logic. The new buffer takes all of the pin's loads and stands
+# at the pin; hold buffers that repair put on a pin net stay as they are.
+proc buffer_bare_inputs {} {
+    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+    set added 0
+    foreach bterm [[block] getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getName] eq "clk"} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+        set bare [lmap iterm $loads {
+            if {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} continue
+            set iterm
+        }]
+        if {![llength $bare]} continue
+        set name "input_kept_[$bterm getId]"
+        set buffer [odb::dbInst_create [block] $master $name]
+        set inner [odb::dbNet_create [block] ${name}_net]
+        foreach iterm $loads {
+            set inst [$iterm getInst]
+            set kept [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            $iterm disconnect
+            $iterm connect $inner
+            $inst setDoNotTouch $kept
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+        place_near $buffer $bterm
+        incr added
+    }
+    return $added
+}
+
 # Clock buffers of the tree: one whose registers all stand in one VDD_ME
 # region joins that region, any other stays always-on. Returns the number
 # moved into a region.

@@ -91,6 +91,8 @@ puts "cts: [adopt_new_cells] setup repair cells joined a VDD_ME region"
 # a block some 4 to 6 ps worse than the block alone
 repair_timing -hold -hold_margin $env(HOLD_MARGIN)
 puts "cts: [adopt_new_cells] hold buffers joined a VDD_ME region"
+puts "cts: [buffer_bare_inputs] input pins given their buffer back"
+puts "cts: [adopt_new_cells] of them joined a VDD_ME region"
 
 detailed_placement
 check_placement -verbose
