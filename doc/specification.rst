@@ -309,7 +309,17 @@ the tile on M6 at their pin's height, over the engine regions, from the
 west column's input buffers to their registers in the east column. The
 band's M4 carries the lanes, the credit lanes and the local nets.
 
-Tiles route on M1 to M6, with power on M1, M2, M5 and M6.
+Tiles route on M1 to M6, with power on M1, M2, M5 and M6. Every row
+boundary carries a supply rail 0.018 um wide on M1 and M2. M5 straps
+(0.12 um wide) and M6 straps (0.288 um wide) come in pairs of VSS and a
+supply every 5.4 um, and the grid is joined M1 to M2, M2 to M5 and M5 to
+M6. The always-on band and columns have a second M5 pair 2.02 um east of
+each, so that no cell sits more than about 1.5 um of rail from a strap,
+since the rails set most of the static drop. The band's VSS straps reach
+its top and bottom rails, and the VSS rails are joined across the gaps
+beside the VDD_ME regions. The VDD_ME regions have one M5 pair every
+5.4 um, half a pitch from the always-on pairs, and their VDD_ME straps
+are carried across the band.
 
 The die is sized from the synthesized cell area, with every flop counted
 at the size of its scan twin, which the floorplan swaps in. At
