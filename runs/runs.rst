@@ -111,6 +111,17 @@ something has a record, named in the last column.
      - 0
      - 6,230
      - --
+   * - tile-12
+     - ``ring_tile``
+     - ECO stage, second M5 pair in each pitch, VSS edges joined, input
+       buffers kept, 4 cells LVT to SLVT, GDS
+     - +0.2
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 6,225
+     - Tile power grid and port buffers
    * - top-1
      - ``ring_top``
      - placement, planned tile outline
@@ -246,6 +257,25 @@ The table gives the runs of the testbench and of the mutant check.
      - slack, routing, DRC, LVS, equivalence and more pass; structure,
        electrical, IR and gate-level simulation fail; clocks not reported
      - First full sign-off run of the tile
+   * - ir-1
+     - IR, slack and electrical checks of a tile with the second M5 pair
+     - VDD 0.39%, VSS 0.502% (fails), VDD_ME 0.46%
+     - Tile power grid and port buffers
+   * - ir-2
+     - the same, with the band's VSS straps on its edge rails
+     - VDD 0.34%, VSS 0.56% (fails), VDD_ME 0.49%; slack and electrical
+       pass
+     - Tile power grid and port buffers
+   * - ir-3
+     - the same, with the VSS rails joined at the grid stage
+     - IR passes (VSS 0.44%); setup misses by 0.04 ps, slew over at 12
+       through-bus registers
+     - Tile power grid and port buffers
+   * - signoff-tile-2
+     - full sign-off run of tile-12
+     - 26 checks pass, IR and port buffers among them; record fails for
+       want of a recorded run; clocks pass after 57 minutes
+     - Tile power grid and port buffers
    * - gatesim-2
      - gate-level check of the tile with the fixed testbench
      - 22 of 22 pass

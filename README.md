@@ -34,23 +34,23 @@ clocks, routed figures the flow's own extraction.
 | Engine port input/output delay | 284 ps | in the top SDC; tile 310 ps | `constraints/` |
 | Through-bus delay at block ends | 319 ps | in the top SDC; tile 420/350 ps | `constraints/` |
 | AXI4-Lite input/output delay | 709 ps | in the top SDC, from `s_axi_aclk` | `constraints/` |
-| Tile routed setup / hold slack | >= 0 | +4.2 ps slow corner (TNS 0) / +5.3 ps fast corner after the ECO stage, by the flow's extraction; 0 router violations (-5.6 ps, TNS -14.5 ps before it) | `make tile-eco`, run tile-11 |
+| Tile routed setup / hold slack | >= 0 | +0.2 ps slow corner (TNS 0) / +4.7 ps fast corner after the ECO stage, by the flow's extraction; 0 router violations (+0.1 ps before it) | `make tile-eco`, run tile-12 |
 | Top placed setup slack | >= 0 | -35.0 ps (TNS -2,335 ps) with the ECO'd tile's views (+34.2 ps with the placed tile's, run top-4) | `make top-place`, run top-10 |
-| Tile utilization | 62% | 62.7% of the die placed, with scan flops | `scripts/check_floorplan.py` |
+| Tile utilization | 62% | 63.0% of the die placed, with scan flops (run tile-12) | `scripts/check_floorplan.py` |
 | Tile aspect | about 2.2:1 | 2.15 (die 140.72 x 65.34 um), core 2.19 | `scripts/check_floorplan.py` |
 | Channels between tiles | <= 10 um | 8.26 um | `scripts/check_floorplan.py` |
-| SLVT share | <= 25% | 15.7% (routed tile after the ECO stage, 15.6% before) | `make tile-eco` |
+| SLVT share | <= 25% | 15.2% (routed tile after the ECO stage of run tile-12, 15.2% before) | `make tile-eco` |
 | Tile instances (estimate) | about 33,500 | 34,314 placed with scan at `MSG_DEPTH = 5` | run record "Choice of the message queue depth" |
 | Top's own cells (estimate) | about 29,000 | 24,914 after synthesis | `make top-synth` |
 | Hop rate, peak workload | >= 95% | 97.41% | bench `test=workload` |
 | Flits delivered a cycle | -- | 11.94 | bench `test=workload` |
 | NN write to neighbor read | <= 6 cycles | 3 cycles (read presented 2 cycles after the write) | bench `test=nn` |
-| Static IR drop per rail | 3% at 1.25 x peak (tile 0.5%, top 1.9%) | tile: VDD 0.95%, VSS 1.28% (own pins as sources); top: not run | sign-off `ir` |
+| Static IR drop per rail | 3% at 1.25 x peak (tile 0.5%, top 1.9%) | tile: VDD 0.34%, VSS 0.44%, VDD_ME 0.49% (own pins as sources, run signoff-tile-2); top: not run | sign-off `ir` |
 | Isolation audit, routed | zero faults | routed tile: 0 (411 clamped inputs); placed top: 0 | `scripts/check_isolation.py` |
 | Power-down simulation (Icarus, < 50,000 cycles) | zero mismatches, no unknown past a clamp | zero mismatches, no unknown, 8,529 cycles | `make power-down` |
 | Four-state runs | no control output unknown after reset | all 11 testbench runs pass | `make four-state` |
 | Coverage of the RTL | 90% of lines and branches | 99.4% of lines, 98.1% of branches (top) | `signoff run --only coverage`, outside CI until RTL freeze |
-| Sign-off | SIGNOFF PASS | not signed off. Tile: a full run passed slack in every mode and corner, routing, DRC, LVS, equivalence, crossings, grid, power, coverage, mutants and (after a testbench fix) gate-level simulation; IR (VDD 0.95%, VSS 1.28% against 0.5%) and two unbuffered inputs are open; the clock check was not reported. Top: lock, design, bench and mutants (28 of 30, 17 of 20) pass; early runs pass at both levels | run record "First full sign-off run of the tile" |
+| Sign-off | SIGNOFF PASS | not signed off. Tile: a full run of tile-12 passed all 26 checks that had something to judge, IR, port buffers and clocks among them; `record` fails because no run has been recorded yet. Top: lock, design, bench and mutants (28 of 30, 17 of 20) pass; early runs pass at both levels | run record "Tile power grid and port buffers" |
 
 ## What is closed and what is open
 
@@ -81,8 +81,7 @@ corners), but setup misses by 208 ps after repair and the route stage
 stops on global-route overflow, so the landing runs the top to placement.
 
 Open, each listed in `signoff/pending` where the sign-off command or an
-own check sees it: the tile's IR drop and two unbuffered lane inputs; the
-top's placed timing on the routed tile's views
+own check sees it: the top's placed timing on the routed tile's views
 (-35.0 ps on the through bus into tile 0, a budget between tile and top);
 the top's timing after its clock tree and its routing; the top's scan;
 GDS and hand-off views of the top; IR drop with the bump map; flat timing
