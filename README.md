@@ -38,21 +38,21 @@ routed figures the flow's own extraction.
 | Engine port input/output delay | 284 ps | in the top SDC; tile 310 ps | `constraints/` |
 | Through-bus delay at block ends | 319 ps | in the top SDC; tile 420/350 ps | `constraints/` |
 | AXI4-Lite input/output delay | 709 ps | in the top SDC, from `s_axi_aclk` | `constraints/` |
-| Tile routed setup / hold slack | >= 0 | +4.2 ps slow corner (TNS 0) / +5.3 ps fast corner after the ECO stage; 0 router violations | `make tile-eco`, run tile-11 |
+| Tile routed setup / hold slack | >= 0 | +0.2 ps slow corner (TNS 0) / +4.7 ps fast corner after the ECO stage, by the flow's extraction; sign-off +5.5 ps / +2.9 ps; 0 router violations | `make tile-eco`, run tile-12 |
 | Top placed setup slack | >= 0 | -47.1 ps (TNS -4,938 ps) | `make top-place`, run top-15 |
 | Top routed setup / hold slack | >= 0 | -178.7 ps slow (-169.6 ps on its own paths) / -19.7 ps fast; 7 router violations, 71 overflowed global-route edges | `make top-route`, run top-15 |
-| Tile utilization | 62% | 62.7% of the die placed, with scan flops | `scripts/check_floorplan.py` |
+| Tile utilization | 62% | 63.0% of the die placed, with scan flops (run tile-12) | `scripts/check_floorplan.py` |
 | Tile aspect | about 2.2:1 | 2.15 (die 140.72 x 65.34 um), core 2.19 | `scripts/check_floorplan.py` |
 | Channels between tiles | <= 10 um | 8.32 um | `scripts/check_floorplan.py` |
 | Top die | -- | 1,442.0 x 92.34 um, west region 247.1 um | run top-15 |
-| SLVT share | <= 25% | tile 16.3%, top's own cells 21.8%, top with its tiles 17.1% | `scripts/check_slvt.py`, run top-15 |
+| SLVT share | <= 25% | tile 15.2%, top's own cells 21.8%, top with its tiles 17.1% | `scripts/check_slvt.py`, run top-15 |
 | Tile instances (estimate) | about 33,500 | 34,314 placed with scan at `MSG_DEPTH = 5` | run record "Choice of the message queue depth" |
 | Top's own cells (estimate) | about 29,000 | 25,040 after synthesis, 50,045 routed (hold buffers, repair, tree) | `make top-synth`, run top-15 |
 | Scan chains | specification, section 10 | tile 4 chains (2,325 to 2,466); top 6 chains (18,600 to 19,728 through the tiles, 2 of 6,188); shift simulation passes on every chain | `make tile-scan`, `make top-scan` |
 | Hop rate, peak workload | >= 95% | 97.41% | bench `test=workload` |
 | Flits delivered a cycle | -- | 11.94 | bench `test=workload` |
 | NN write to neighbor read | <= 6 cycles | 3 cycles (read presented 2 cycles after the write) | bench `test=nn` |
-| Static IR drop per rail | 3% at 1.25 x peak (tile 0.5%, top 1.9%) | tile: VDD 0.95%, VSS 1.28% (own pins as sources); top: see the sign-off row | sign-off `ir` |
+| Static IR drop per rail | 3% at 1.25 x peak (tile 0.5%, top 1.9%) | tile: VDD 0.34%, VSS 0.44%, VDD_ME 0.49% (own pins as sources, run signoff-tile-2); top: see the sign-off row | sign-off `ir` |
 | Isolation audit, routed | zero faults | routed tile: 0 (411 clamped inputs); routed top: 0 | `scripts/check_isolation.py` |
 | Clock balance | tiles 0 and 7 within about 30 ps of the top's registers | tiles within 11 ps of the registers' mean at both corners (tree stage) | `make top-cts`, run top-15 |
 | Power-down simulation (Icarus, < 50,000 cycles) | zero mismatches, no unknown past a clamp | zero mismatches, no unknown, 8,529 cycles | `make power-down` |
@@ -79,8 +79,7 @@ share, isolation, floorplan, scan, four-state and power-down runs).
 Open, each in `signoff/pending` with its figure: the top's timing
 (routed setup -178.7 ps on the SRAM address paths, the through bus and
 the ports into tile 0; hold -19.7 ps at tile pins) and its last 7 router
-violations; the tile's IR drop against its 0.5% share and its two
-unbuffered lane inputs; flat timing and the clock skew read from it. The
+violations; flat timing and the clock skew read from it. The
 full sign-off runs of both levels are recorded in `runs/` with the items
 that fail. The run records in `runs/` give the causes and the fixes
 tried; the testbench's run table is in `tb/`.
