@@ -272,6 +272,16 @@ something has a record, named in the last column.
      - 7
      - --
      - First pass of the top to GDS
+   * - top-16
+     - ``ring_top``
+     - routed and extracted on the views of tile-12 (grid and port buffers)
+     - -169.6
+     - --
+     - -12.9
+     - 64
+     - 5
+     - --
+     - First pass of the top to GDS
 
 2 Function runs
 ===============

@@ -8,7 +8,7 @@ First pass of the top to GDS
 
 The top was taken from synthesis through scan insertion, placement, its
 clock trees, repair, routing, fill and GDS on the views of the routed and
-ECO'd tile (runs top-11 to top-15, ``make top top-final``). Figures are
+ECO'd tile (runs top-11 to top-16, ``make top top-final``). Figures are
 from the flow's own reports at the slow corner for setup and the fast
 corner for hold.
 
@@ -141,16 +141,23 @@ fixed shapes:
    [WARNING DRT-9910] 7 violations are left after 8 rounds; this layout does not close.
    [INFO DRT-9984] Why: new starts and the exact solver did not open the last knots.
 
+On the views of the tile with its new grid and port buffers (run
+tile-12), the top's run top-16 gives placed setup -53.7 ps, routed setup
+-169.6 ps at the slow corner (-126.8 ps on its own paths) and +24.7 ps at
+the fast one, hold -12.9 ps at the fast corner, 5 router violations, 1
+wiring fault and 64 overflowed global-route edges, with 5,032 hold
+buffers and 17.6% of the top's own cells in SLVT.
+
 5 Open
 ======
 
-The routed top misses setup by 178.7 ps at the slow corner, on the SRAM
-address paths of the spill agent (-169.6 ps) and on the through bus and
-the ports into tile 0, and hold by 19.7 ps at the fast corner at tile
-pins. The through bus has about 186 ps of buffered wire across the west
+The routed top (top-16) misses setup by 169.6 ps at the slow corner, on
+the SRAM address paths of the spill agent (-126.8 ps) and on the through
+bus and the ports into tile 0, and hold by 12.9 ps at the fast corner at
+tile pins. The through bus has about 186 ps of buffered wire across the west
 region on top of the tile's input path, against the 369 ps that the
 budget at the block ends leaves, and the port budgets count from a
 reference register some 1.1 ns down the clock tree, where 5% OCV alone
-takes about 110 ps. Seven router violations and 71 overflowed
+takes about 110 ps. Five router violations and 64 overflowed
 global-route edges remain. The AXI wires from the west edge still cross
 the SRAM columns on M6.
