@@ -80,6 +80,8 @@ $(TOP_DIR)/2_floorplan.md5: FORCE | $(TOP_DIR)/synth.v
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/2_floorplan.md5
 	$(PYTHON) $(TOP_FLOW)/floorplan.py --tile-lef $(TILE_LEF) --stat $(TOP_DIR)/reports/synth_cells.txt \
 	  --rtl rtl --out $(TOP_DIR)
+	@cmp -s $(TOP_DIR)/power_sources.toml signoff/ring_top.power.toml || { echo "floorplan: \
+	  signoff/ring_top.power.toml differs from $(TOP_DIR)/power_sources.toml; copy it over"; exit 1; }
 	$(call pnr,$(TOP_FLOW)/floorplan.tcl,$(TOP_DIR)/logs/2_1_floorplan.log,$(TOP_VARS) SIGNOFF_MODE=func)
 
 # ----------------------------------------------------------------------------

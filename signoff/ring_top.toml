@@ -2,9 +2,9 @@
 # ring_top.toml                   Sign-off configuration of the top
 # ============================================================================
 
-# The bump map's feed points, written by the floorplan stage, are the
-# sources of the static IR analysis
-include = ["signoff/ring_top.limits.toml", "build/ring_top/power_sources.toml"]
+# The bump map's feed points, written by the floorplan stage and committed,
+# are the sources of the static IR analysis
+include = ["signoff/ring_top.limits.toml", "signoff/ring_top.power.toml"]
 design  = "design.json"
 
 [files]
