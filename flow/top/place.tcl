@@ -125,7 +125,7 @@ source $::env(TOP_FLOW)/scan.tcl
 stitch_own_chains
 check_own_chains
 global_connect
-set_case_analysis 0 [get_pins scan_out_gate_*/B]
+set_false_path -through [get_pins scan_out_gate_*/A]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

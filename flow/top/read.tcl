@@ -44,15 +44,18 @@ if {[info exists ::env(PNR_HOOKS)]} {
 # Constraints of the flow. Scan enable is left free, so that hold repair
 # sees the shift paths from QN to SI. Its own setup is not timed: the enable
 # is constant in the mission modes and settles within the 10 ns shift clock.
-# The gates in front of the top's own scan outputs stay closed, as in the
-# mission modes, so that repair does not chase their 1.2 mm wires.
+# The top's own scan outputs are not timed in the mission modes, where
+# scan enable closes their gates. The flow leaves the enable free, so it
+# cuts those paths by a false path in its own session alone: case
+# analysis on the gates would also make their 1.2 mm wires constant, and
+# repair would then leave them unbuffered.
 proc read_constraints {} {
   read_sdc $::env(TOP_SDC)
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
-  set gates [get_pins -quiet scan_out_gate_*/B]
+  set gates [get_pins -quiet scan_out_gate_*/A]
   if {[llength $gates]} {
-    set_case_analysis 0 $gates
+    set_false_path -through $gates
   }
 }
 
