@@ -282,6 +282,16 @@ something has a record, named in the last column.
      - 5
      - --
      - First pass of the top to GDS
+   * - top-17
+     - ``ring_top``
+     - routed and extracted, scan-output wires buffered
+     - -165.3
+     - --
+     - -15.4
+     - 58
+     - 5
+     - --
+     - First pass of the top to GDS
 
 2 Function runs
 ===============

@@ -8,7 +8,7 @@ First pass of the top to GDS
 
 The top was taken from synthesis through scan insertion, placement, its
 clock trees, repair, routing, fill and GDS on the views of the routed and
-ECO'd tile (runs top-11 to top-16, ``make top top-final``). Figures are
+ECO'd tile (runs top-11 to top-17, ``make top top-final``). Figures are
 from the flow's own reports at the slow corner for setup and the fast
 corner for hold.
 
@@ -146,18 +146,26 @@ tile-12), the top's run top-16 gives placed setup -53.7 ps, routed setup
 -169.6 ps at the slow corner (-126.8 ps on its own paths) and +24.7 ps at
 the fast one, hold -12.9 ps at the fast corner, 5 router violations, 1
 wiring fault and 64 overflowed global-route edges, with 5,032 hold
-buffers and 17.6% of the top's own cells in SLVT.
+buffers and 17.6% of the top's own cells in SLVT. The first full sign-off
+run of the top (record "Sign-off runs of both levels") found the wires
+from the two scan-output gates to the east edge unbuffered: the flow had
+held the gates closed by case analysis, and repair took the wires for
+constant. The flow now cuts those paths by a false path in its own
+session. Run top-17, with 22 and 26 buffers on those wires, gives placed
+setup -61.6 ps, routed setup -165.3 ps at the slow corner (-125.5 ps on
+its own paths), hold -15.4 ps at the fast corner, 5 router violations and
+58 overflowed global-route edges.
 
 5 Open
 ======
 
-The routed top (top-16) misses setup by 169.6 ps at the slow corner, on
-the SRAM address paths of the spill agent (-126.8 ps) and on the through
-bus and the ports into tile 0, and hold by 12.9 ps at the fast corner at
+The routed top (top-17) misses setup by 165.3 ps at the slow corner, on
+the SRAM address paths of the spill agent (-125.5 ps) and on the through
+bus and the ports into tile 0, and hold by 15.4 ps at the fast corner at
 tile pins. The through bus has about 186 ps of buffered wire across the west
 region on top of the tile's input path, against the 369 ps that the
 budget at the block ends leaves, and the port budgets count from a
 reference register some 1.1 ns down the clock tree, where 5% OCV alone
-takes about 110 ps. Five router violations and 64 overflowed
+takes about 110 ps. Five router violations and 58 overflowed
 global-route edges remain. The AXI wires from the west edge still cross
 the SRAM columns on M6.

@@ -20,13 +20,13 @@ interface specification, integration notes, review table, protocol
 models). **It is not signed off.** Both levels reach GDS: the tile with
 scan, clock tree, routing with no router violation and a scripted ECO
 stage that closes its timing; the top with scan, its balanced clock
-tree, routing with 5 router violations left and a setup miss of 170 ps.
+tree, routing with 5 router violations left and a setup miss of 165 ps.
 The RTL is frozen (section "RTL freeze" below). The open items are listed
 in `signoff/pending` and below.
 
 ## Targets and results
 
-Figures are from the flow runs of commit `4558ab7` unless a row says
+Figures are from the flow runs of commit `177e168` unless a row says
 otherwise; each names the run that made it (`runs/runs.rst`). Setup is
 at the slow corner (SS, 0.63 V, 100 C) and hold at the fast one, with 5%
 OCV and 21 ps setup uncertainty; placed figures have ideal clocks,
@@ -39,22 +39,22 @@ routed figures the flow's own extraction.
 | Through-bus delay at block ends | 319 ps | in the top SDC; tile 420/350 ps | `constraints/` |
 | AXI4-Lite input/output delay | 709 ps | in the top SDC, from `s_axi_aclk` | `constraints/` |
 | Tile routed setup / hold slack | >= 0 | +0.2 ps slow corner (TNS 0) / +4.7 ps fast corner after the ECO stage, by the flow's extraction; sign-off +5.5 ps / +2.9 ps; 0 router violations | `make tile-eco`, run tile-12 |
-| Top placed setup slack | >= 0 | -53.7 ps (TNS -3,594 ps) | `make top-place`, run top-16 |
-| Top routed setup / hold slack | >= 0 | -169.6 ps slow (-126.8 ps on its own paths), +24.7 ps fast / -12.9 ps fast, +15.7 ps slow; 5 router violations, 1 wiring fault, 64 overflowed global-route edges | `make top-route`, run top-16 |
+| Top placed setup slack | >= 0 | -61.6 ps (TNS -4,291 ps) | `make top-place`, run top-17 |
+| Top routed setup / hold slack | >= 0 | -165.3 ps slow (-125.5 ps on its own paths), +19.7 ps fast / -15.4 ps fast, +8.1 ps slow; 5 router violations, 58 overflowed global-route edges | `make top-route`, run top-17 |
 | Tile utilization | 62% | 63.0% of the die placed, with scan flops (run tile-12) | `scripts/check_floorplan.py` |
 | Tile aspect | about 2.2:1 | 2.15 (die 140.72 x 65.34 um), core 2.19 | `scripts/check_floorplan.py` |
 | Channels between tiles | <= 10 um | 8.32 um | `scripts/check_floorplan.py` |
-| Top die | -- | 1,442.0 x 92.34 um, west region 247.1 um | run top-16 |
-| SLVT share | <= 25% | tile 15.2%, top's own cells 17.6%, top with its tiles 16.1% | `scripts/check_slvt.py`, run top-16 |
+| Top die | -- | 1,442.0 x 92.34 um, west region 247.1 um | run top-17 |
+| SLVT share | <= 25% | tile 15.2%, top's own cells 19.8%, top with its tiles 16.4% | `scripts/check_slvt.py`, run top-17 |
 | Tile instances (estimate) | about 33,500 | 34,314 placed with scan at `MSG_DEPTH = 5` | run record "Choice of the message queue depth" |
-| Top's own cells (estimate) | about 29,000 | 25,040 after synthesis, 49,297 routed (hold buffers, repair, tree) | `make top-synth`, run top-16 |
+| Top's own cells (estimate) | about 29,000 | 25,040 after synthesis, 49,505 routed (hold buffers, repair, tree) | `make top-synth`, run top-17 |
 | Scan chains | specification, section 10 | tile 4 chains (2,325 to 2,466); top 6 chains (18,600 to 19,728 through the tiles, 2 of 6,188); shift simulation passes on every chain | `make tile-scan`, `make top-scan` |
 | Hop rate, peak workload | >= 95% | 97.41% | bench `test=workload` |
 | Flits delivered a cycle | -- | 11.94 | bench `test=workload` |
 | NN write to neighbor read | <= 6 cycles | 3 cycles (read presented 2 cycles after the write) | bench `test=nn` |
 | Static IR drop per rail | 3% at 1.25 x peak (tile 0.5%, top 1.9%) | tile: VDD 0.34%, VSS 0.44%, VDD_ME 0.49% (own pins as sources, run signoff-tile-2); top: see the sign-off row | sign-off `ir` |
 | Isolation audit, routed | zero faults | routed tile: 0 (411 clamped inputs); routed top: 0 | `scripts/check_isolation.py` |
-| Clock balance | tiles 0 and 7 within about 30 ps of the top's registers | tiles within 7 ps of the registers' mean at both corners (tree stage) | `make top-cts`, run top-16 |
+| Clock balance | tiles 0 and 7 within about 30 ps of the top's registers | tiles within 6 ps of the registers' mean at both corners (tree stage) | `make top-cts`, run top-17 |
 | Power-down simulation (Icarus, < 50,000 cycles) | zero mismatches, no unknown past a clamp | zero mismatches, no unknown, 8,529 cycles | `make power-down` |
 | Four-state runs | no control output unknown after reset | all 11 testbench runs pass | `make four-state` |
 | Coverage of the RTL | 90% of lines and branches | 99.4% of lines, 98.1% of branches (top) | `signoff run --only coverage`, in CI from the freeze |
@@ -77,8 +77,8 @@ checks (flat timing, clock skew and insertion, clock-pin slew, SLVT
 share, isolation, floorplan, scan, four-state and power-down runs).
 
 Open, each in `signoff/pending` with its figure: the top's timing
-(routed setup -169.6 ps on the SRAM address paths, the through bus and
-the ports into tile 0; hold -12.9 ps at tile pins) and its last 5 router
+(routed setup -165.3 ps on the SRAM address paths, the through bus and
+the ports into tile 0; hold -15.4 ps at tile pins) and its last 5 router
 violations; flat timing and the clock skew read from it. The
 full sign-off runs of both levels are recorded in `runs/` with the items
 that fail. The run records in `runs/` give the causes and the fixes
