@@ -346,6 +346,14 @@ The table gives the runs of the testbench and of the mutant check.
      - 26 checks pass, IR and port buffers among them; record fails for
        want of a recorded run; clocks pass after 57 minutes
      - Tile power grid and port buffers
+   * - signoff-tile-2
+     - full sign-off run of tile-12
+     - every check passes but record, which no run had written yet
+     - Sign-off runs of both levels
+   * - signoff-top-1
+     - full sign-off run of top-16
+     - slack, electrical, IR and LVS wells fail; 16 checks pass
+     - Sign-off runs of both levels
    * - gatesim-2
      - gate-level check of the tile with the fixed testbench
      - 22 of 22 pass

@@ -1,0 +1,73 @@
+.. ==========================================================================
+.. signoff_runs.rst              Full sign-off runs of both levels
+.. ==========================================================================
+
+==============================
+Sign-off runs of both levels
+==============================
+
+The sign-off command was run whole on both levels after the first pass
+to GDS: on the tile of run tile-12 (grid and port buffers, runs
+signoff-tile-2 and signoff-tile-3) and on the top of run top-16, built on
+that tile's views (run signoff-top-1, commit ``4558ab7``). Each run took
+about an hour at 5 to 8 jobs, most of it in the timing audit of mode
+``func`` at the slow corner, which the clock, exception, constraint and
+SDC checks wait for.
+
+1 Tile
+======
+
+Run signoff-tile-2 passed all 26 checks that had something to judge,
+among them slack in every mode and corner (45 of 45 items; +5.5 ps setup
+in ``func`` at the slow corner and +2.9 ps hold), electrical (19 of 19,
+so the lane inputs have their port buffers), IR (VDD 0.34%, VSS 0.44%,
+VDD_ME 0.49% against 0.5%), DRC, LVS, routing, equivalence, clocks,
+crossings, coverage, mutants and gate-level simulation. Its verdict was
+FAIL on ``record`` alone:
+
+.. code-block:: text
+
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for ring_tile: run once with --record, and commit it
+
+Run signoff-tile-3 repeats it with ``--record``, which writes the tile's
+figures to ``runs/signoff.csv``.
+
+2 Top
+=====
+
+The table gives the checks of run signoff-top-1 that failed, with their
+first lines. Lock, size, structure, design, equivalence, RTL, bench,
+coverage, gate-level simulation, crossings, placement, grid, macros,
+parasitics, corners and power pass.
+
+==========  ================================================================
+Check       Failing items
+==========  ================================================================
+slack       setup in ``func`` and ``me_off``: -168.1 ps at the slow corner
+            (``scan_in[2]`` to tile 0's ``w_scan_in[2]``; 1,144 of 39,602
+            ends), -36.5 ps at the typical one (through bus into tile 0);
+            hold: -16.7 ps at the fast corner (engine NN index into tile 0;
+            677 ends), also in ``shift``
+electrical  capacitance in ``shift``: the scan-output gates drive 130.8 and
+            123.5 fF against 92.16 fF; ``scan_out[4]`` and ``scan_out[5]``
+            meet logic with no buffer
+ir          VDD 12.5% (87.7 mV at header SRAM 3), VDD_ME 5.5% (38.5 mV at
+            an engine output buffer in the north strip), VSS 353% (2.47 V at
+            a cell on the south strip's VSS rail at 1,349.3, 2.16 um),
+            against 1.9%
+lvs         2,024 n-wells reach no tap, all inside the tiles' GDS (the
+            first at 1,361.2, 48.3 um, a filler and an XOR2 in tile 7's
+            band); the same GDS passes the tile's own ``wells`` item
+==========  ================================================================
+
+The electrical items are fixed in the flow (run top-17, record "First
+pass of the top to GDS"), which was not signed off again. The setup miss
+at ``scan_in[2]`` is a mission-mode path into tile 0's scan input, whose
+Liberty view times it although scan enable is held low. The hold misses
+are the engine inputs' minimum budget of 0 against a reference register
+some 800 ps down the tree, with 5% OCV on either side. The VSS drop of
+more than the supply points at a rail piece on the south strip that
+reaches the grid through almost nothing; the top's grid, with the bump
+map as sources, is the open power item. The n-well item was not
+traced further.

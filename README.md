@@ -52,14 +52,14 @@ routed figures the flow's own extraction.
 | Hop rate, peak workload | >= 95% | 97.41% | bench `test=workload` |
 | Flits delivered a cycle | -- | 11.94 | bench `test=workload` |
 | NN write to neighbor read | <= 6 cycles | 3 cycles (read presented 2 cycles after the write) | bench `test=nn` |
-| Static IR drop per rail | 3% at 1.25 x peak (tile 0.5%, top 1.9%) | tile: VDD 0.34%, VSS 0.44%, VDD_ME 0.49% (own pins as sources, run signoff-tile-2); top: see the sign-off row | sign-off `ir` |
+| Static IR drop per rail | 3% at 1.25 x peak (tile 0.5%, top 1.9%) | tile: VDD 0.34%, VSS 0.44%, VDD_ME 0.49% (own pins as sources, run signoff-tile-2); top with the bump map: VDD 12.5%, VDD_ME 5.5%, VSS 353% (run signoff-top-1) | sign-off `ir` |
 | Isolation audit, routed | zero faults | routed tile: 0 (411 clamped inputs); routed top: 0 | `scripts/check_isolation.py` |
 | Clock balance | tiles 0 and 7 within about 30 ps of the top's registers | tiles within 6 ps of the registers' mean at both corners (tree stage) | `make top-cts`, run top-17 |
 | Power-down simulation (Icarus, < 50,000 cycles) | zero mismatches, no unknown past a clamp | zero mismatches, no unknown, 8,529 cycles | `make power-down` |
 | Four-state runs | no control output unknown after reset | all 11 testbench runs pass | `make four-state` |
 | Coverage of the RTL | 90% of lines and branches | 99.4% of lines, 98.1% of branches (top) | `signoff run --only coverage`, in CI from the freeze |
 | Equivalence | last netlist equal to the RTL | tile after ECO and routed top, scan held off: equivalent | `make tile-equiv-eco`, `make top-equiv-final` |
-| Sign-off | SIGNOFF PASS | not signed off; see "What is closed and what is open" | `signoff run`, `make signoff` |
+| Sign-off | SIGNOFF PASS | not signed off. Tile (run signoff-tile-2): every check passes but `record`, which needs a run with `--record`. Top (run signoff-top-1, on top-16): lock, size, structure, design, equivalence, RTL, bench, coverage, mutants, gate-level simulation, crossings, placement, grid, macros, parasitics, corners and power pass; slack, electrical (fixed in top-17), IR and LVS wells fail | record "Sign-off runs of both levels" |
 
 ## What is closed and what is open
 
@@ -79,9 +79,12 @@ share, isolation, floorplan, scan, four-state and power-down runs).
 Open, each in `signoff/pending` with its figure: the top's timing
 (routed setup -165.3 ps on the SRAM address paths, the through bus and
 the ports into tile 0; hold -15.4 ps at tile pins) and its last 5 router
-violations; flat timing and the clock skew read from it. The
-full sign-off runs of both levels are recorded in `runs/` with the items
-that fail. The run records in `runs/` give the causes and the fixes
+violations; the top's power grid (static drop far over its 1.9%, and one
+VSS rail piece nearly cut off); the n-wells that the top's LVS finds
+without a tap inside the tiles; flat timing and the clock skew read from
+it. The
+full sign-off runs of both levels are in the record "Sign-off runs of
+both levels", with the items that fail. The run records in `runs/` give the causes and the fixes
 tried; the testbench's run table is in `tb/`.
 
 ## RTL freeze
@@ -94,7 +97,7 @@ failing test.
 ## Building and testing
 
 The test command is `make test`, which runs the landing checks
-(`scripts/ci.py`) side by side, in about 45 minutes on this machine: the
+(`scripts/ci.py`) side by side, in about 15 minutes on this machine: the
 reference model's self-test; every testbench run in four states (`make
 four-state`) and the power-down run in Icarus (`make power-down`);
 `signoff run --only lock,design,bench,mutants` at the top,
