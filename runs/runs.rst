@@ -350,6 +350,10 @@ The table gives the runs of the testbench and of the mutant check.
      - full sign-off run of tile-12
      - every check passes but record, which no run had written yet
      - Sign-off runs of both levels
+   * - signoff-tile-3
+     - the same run with --record
+     - all 26 checks pass; record fails only on its own stale pending row
+     - Sign-off runs of both levels
    * - signoff-top-1
      - full sign-off run of top-16
      - slack, electrical, IR and LVS wells fail; 16 checks pass

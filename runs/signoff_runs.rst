@@ -30,8 +30,18 @@ FAIL on ``record`` alone:
    ERROR record       0 of 1 items passed, 0 s
            error run: runs/signoff.csv has no row for ring_tile: run once with --record, and commit it
 
-Run signoff-tile-3 repeats it with ``--record``, which writes the tile's
-figures to ``runs/signoff.csv``.
+Run signoff-tile-3 repeated it with ``--record``, which wrote the tile's
+figures to ``runs/signoff.csv`` (committed as the command wrote it). All
+26 checks passed again; its only failure was the pending row for
+``record``, which the recorded figures made void:
+
+.. code-block:: text
+
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row ring_tile:record: remove the row
+
+The row is removed. No whole run has been made since, so the tile is not
+shown signed off.
 
 2 Top
 =====
