@@ -48,8 +48,12 @@ shown signed off.
 
 The table gives the checks of run signoff-top-1 that failed, with their
 first lines. Lock, size, structure, design, equivalence, RTL, bench,
-coverage, gate-level simulation, crossings, placement, grid, macros,
-parasitics, corners and power pass.
+coverage, mutants, gate-level simulation, crossings, placement, grid,
+macros, parasitics, corners, power and DRC pass. When this record was
+written the run had been going for 110 minutes, its timing audit of mode
+``shift`` at the slow corner was still at work, and routing, clocks, SDC,
+exceptions, constraints and record had not reported; their results are
+not known.
 
 ==========  ================================================================
 Check       Failing items

@@ -59,7 +59,7 @@ routed figures the flow's own extraction.
 | Four-state runs | no control output unknown after reset | all 11 testbench runs pass | `make four-state` |
 | Coverage of the RTL | 90% of lines and branches | 99.4% of lines, 98.1% of branches (top) | `signoff run --only coverage`, in CI from the freeze |
 | Equivalence | last netlist equal to the RTL | tile after ECO and routed top, scan held off: equivalent | `make tile-equiv-eco`, `make top-equiv-final` |
-| Sign-off | SIGNOFF PASS | not signed off. Tile (runs signoff-tile-2 and -3): every check passes; run signoff-tile-3 wrote `runs/signoff.csv` with `--record`, and its one failure was the pending row that it made void, now removed; no whole run has been made since. Top (run signoff-top-1, on top-16): lock, size, structure, design, equivalence, RTL, bench, coverage, mutants, gate-level simulation, crossings, placement, grid, macros, parasitics, corners and power pass; slack, electrical (fixed in top-17), IR and LVS wells fail | record "Sign-off runs of both levels" |
+| Sign-off | SIGNOFF PASS | not signed off. Tile (runs signoff-tile-2 and -3): every check passes; run signoff-tile-3 wrote `runs/signoff.csv` with `--record`, and its one failure was the pending row that it made void, now removed; no whole run has been made since. Top (run signoff-top-1, on top-16): lock, size, structure, design, equivalence, RTL, bench, coverage, mutants, gate-level simulation, crossings, placement, grid, macros, parasitics, corners, power and DRC pass; slack, electrical (fixed in top-17), IR and LVS wells fail; routing, clocks, SDC, exceptions, constraints and record had not reported after 110 minutes | record "Sign-off runs of both levels" |
 
 ## What is closed and what is open
 
