@@ -63,7 +63,13 @@ if {$mode eq "me_off"} {
 # 8 um channel, or by a BUFx4 repeater of the top. The heaviest output is
 # tile 7's through bus into the top's east region (about 20 um of wire and
 # a port buffer, 4.5 fF), so 5 fF covers every pin.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+#
+# The tile's timing views are written without the driving cell, since a
+# model counts it into every arc and the top drives each input with cells
+# of its own; the view scripts set tile_view and an input slew instead.
+if {![info exists ::tile_view]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # ----------------------------------------------------------------------------

@@ -8,6 +8,8 @@ source flow/tile/common.tcl
 read_views
 read_db $tile_dir/7_eco.odb
 set ::clock_tree_built 1
+# Constraints without the driving cell (see the tile's SDC)
+set ::tile_view 1
 read_constraints
 set_propagated_clock [all_clocks]
 read_spef $tile_dir/7_eco.spef
