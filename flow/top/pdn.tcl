@@ -103,6 +103,79 @@ foreach region {me_north_supply me_south_supply} {
 }
 
 # ----------------------------------------------------------------------------
+# Shared VSS rails at the strips' inner edges
+# ----------------------------------------------------------------------------
+
+# The VSS rail between a strip's last VDD_ME row and the first always-on
+# row belongs to the always-on grid, but its M5 straps end at the next VSS
+# rail inward, so the shared rail reached the grid only through cells and
+# the far ends of the die (2.47 V of static drop on it at sign-off). Each
+# always-on VSS strap that ends next to a shared rail is drawn on to it,
+# with a copy of the strap's via stack on the next VSS rail, two rows in.
+proc join_shared_rail {rail_y inward} {
+  global block unit row_height
+  set vss   [$block findNet VSS]
+  set swire [lindex [$vss getSWires] 0]
+  set rail  [expr {round($rail_y * $unit)}]
+  set step  [expr {2 * $row_height}]
+  set next  [expr {$rail + $inward * $step}]
+  set straps {}
+  set stacks {}
+  foreach sw [$vss getSWires] {
+    foreach box [$sw getWires] {
+      set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {[$box isVia]} {
+        if {$cy == $next} { lappend stacks $box }
+        continue
+      }
+      if {[[$box getTechLayer] getName] eq "M3" && $cy == $next} { lappend stacks $box; continue }
+      if {[[$box getTechLayer] getName] ne "M5"} continue
+      set end [expr {$inward > 0 ? [$box yMin] : [$box yMax]}]
+      if {$inward * ($end - $rail) > 0 && $inward * ($end - $rail) < $step} { lappend straps $box }
+    }
+  }
+  set joined 0
+  foreach strap $straps {
+    set x0 [$strap xMin]
+    set x1 [$strap xMax]
+    set copies {}
+    foreach shape $stacks {
+      if {[$shape xMin] < $x0 || [$shape xMax] > $x1} continue
+      lappend copies $shape
+    }
+    if {[llength $copies] == 0} continue
+    set dy [expr {$rail - $next}]
+    set reach [expr {$rail - $inward * 70}]
+    if {$inward > 0} {
+      odb::dbSBox_create $swire [$strap getTechLayer] $x0 $reach $x1 [$strap yMin] STRIPE
+    } else {
+      odb::dbSBox_create $swire [$strap getTechLayer] $x0 [$strap yMax] $x1 $reach STRIPE
+    }
+    foreach shape $copies {
+      if {[$shape isVia]} {
+        lassign [$shape getViaXY] vx vy
+        set via [$shape getBlockVia]
+        if {$via eq "NULL"} { set via [$shape getTechVia] }
+        odb::dbSBox_create $swire $via $vx [expr {$vy + $dy}] STRIPE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [expr {[$shape yMin] + $dy}] \
+          [$shape xMax] [expr {[$shape yMax] + $dy}] STRIPE
+      }
+    }
+    incr joined
+  }
+  return [list [llength $straps] $joined]
+}
+
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+lassign [join_shared_rail [lindex $regions(me_south) 3] 1] found joined
+puts "shared VSS rail of the south strip: $joined of $found straps joined"
+if {$joined == 0 || $joined < $found} { error "pdn: south shared rail: $joined of $found straps joined" }
+lassign [join_shared_rail [lindex $regions(me_north) 1] -1] found joined
+puts "shared VSS rail of the north strip: $joined of $found straps joined"
+if {$joined == 0 || $joined < $found} { error "pdn: north shared rail: $joined of $found straps joined" }
+
+# ----------------------------------------------------------------------------
 # Tile supplies
 # ----------------------------------------------------------------------------
 
