@@ -211,6 +211,11 @@ set_max_delay 709 -ignore_clock_latency -from [get_ports me_power_good]
 set_false_path -hold -from [get_ports me_power_good]
 
 if {$mode ne "shift"} {
+  # Scan inputs reach only scan flops' SI pins and the tiles' scan inputs,
+  # which scan_en, held at 0 in these modes, deselects. The scan-input check
+  # of make signoff traces both in the routed netlists. Hold stays timed.
+  set_false_path -setup -from [get_ports scan_in*]
+
   # The clk-domain sample of s_axi_aresetn loads only on clk edges that are
   # also aclk edges, so the input, launched by s_axi_aclk, has the whole aclk
   # period. While rst_n is asserted it loads on every edge, where a late

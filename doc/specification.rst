@@ -474,6 +474,12 @@ on the east edge over some 1.2 mm. Each passes an AND gate that
 ``scan_en`` opens, so the wire carries no data in the mission modes and
 needs no mission budget.
 
+In the mission modes the scan inputs carry no data either. Each reaches
+only scan flops' SI pins, directly or through a tile's scan input, and
+every SE pin hangs on ``scan_en``, which those modes hold low, so the
+setup of paths from ``scan_in`` is not timed there. The scan-input check
+of ``make signoff`` traces both in the routed netlists of both levels.
+
 The lengths follow from the register counts of the first synthesis at
 ``MSG_DEPTH = 5``, given below. Each tile chain is about a quarter of the
 tile's flops, kept apart by domain, and a top chain through eight tiles

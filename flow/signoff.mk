@@ -24,6 +24,7 @@ KIT_CORNER_fast := FF
 
 SIGNOFF_ITEMS := flow_ring_tile flow_ring_top signoff_ring_tile signoff_ring_top \
                  four_state power_down scan_shift_ring_tile scan_shift_ring_top scan_ring_tile scan_ring_top \
+                 scan_inputs_ring_tile scan_inputs_ring_top \
                  routed_slack_ring_tile routed_slack_ring_top flat_timing clock_skew clock_slew \
                  isolation_ring_tile isolation_ring_top slvt_share floorplan_ring_tile floorplan_ring_top
 
@@ -43,6 +44,8 @@ ITEM_scan_shift_ring_tile   = $(MAKE) --no-print-directory tile-scan
 ITEM_scan_shift_ring_top    = $(MAKE) --no-print-directory top-scan
 ITEM_scan_ring_tile         = $(PYTHON) scripts/check_scan.py ring_tile --def $(TILE_DIR)/7_eco.def
 ITEM_scan_ring_top          = $(PYTHON) scripts/check_scan.py ring_top --def $(TOP_DIR)/6_final.def
+ITEM_scan_inputs_ring_tile  = $(PYTHON) scripts/check_scan_inputs.py ring_tile
+ITEM_scan_inputs_ring_top   = $(PYTHON) scripts/check_scan_inputs.py ring_top --netlist $(TOP_DIR)/6_final.v
 ITEM_routed_slack_ring_tile = $(PYTHON) scripts/check_slack.py ring_tile eco
 ITEM_routed_slack_ring_top  = $(PYTHON) scripts/check_slack.py ring_top route
 ITEM_flat_timing            = $(flat_timing)
