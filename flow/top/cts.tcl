@@ -537,12 +537,14 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0
 
-# Hold is repaired on the top's own paths alone. Into the tiles, the views
-# of the placed tile give a clock pin that carries the tile's whole clock
-# net (some 760 fF, 550 ps of slew at the slow corner), and the misses
-# there would take some ten thousand buffers that the tile's built views
-# make void. Their hold checks are cut for this step only, and the next
-# step times them again.
+# Hold is repaired on the top's own paths alone. Into the tiles, a repair
+# at zero margin stopped at its limit of 12,016 buffers with hold still
+# 15.6 ps short at the fast corner (run top-19). With delay cells it closed
+# hold (run top-20), but setup on the engine inputs, 4.6 ps short at the
+# slow corner before any delay, fell to -208 ps. Between the tile's own
+# input hold and the top's 5% derate on its longer tree, the engine inputs
+# have no window at the top, so the checks into the tiles are cut for this
+# step, and the sign-off lists their misses.
 set tile_inputs [get_pins -filter "direction == input" u_tile_*/*]
 set tile_inputs [lsearch -all -inline -not -glob [lmap pin $tile_inputs { get_full_name $pin }] */clk]
 set_false_path -hold -to [get_pins $tile_inputs]
