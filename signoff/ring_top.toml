@@ -7,6 +7,10 @@
 include = ["signoff/ring_top.limits.toml", "signoff/ring_top.power.toml"]
 design  = "design.json"
 
+# The exception audit of each mode and corner reads some 8,800 ports and
+# took an hour for one mode at the slow corner (run signoff-top-1)
+patience = 4
+
 [files]
 synth = "build/ring_top/synth.v"
 def   = "build/ring_top/6_final.def"
