@@ -88,9 +88,14 @@ signoff:
 
 # The wrapper is called directly, not through make, so that a miss keeps
 # its exit code 3
+# The top's parasitics come from the sign-off run's own extraction, which
+# make signoff has just made, since the flow keeps none when the router
+# leaves a short (run top-22). One set of RC rules serves both corners.
+FLAT_TOP_SPEF ?= $(BUILD)/signoff/ring_top/parasitics/SS.spef
+
 flat_timing = FLAT_LIBS_SLOW='$(call kit_libs,SS) $(SRAM_LIBS)' FLAT_LIBS_FAST='$(call kit_libs,FF) $(SRAM_LIBS)' \
   $(PYTHON) scripts/flat_timing.py --timer '$(FLAT_TIMER)' --jobs $(FLAT_JOBS) --threads $(FLAT_THREADS) \
-  --out $(OWN_DIR)/flat
+  --top-spef $(FLAT_TOP_SPEF) --out $(OWN_DIR)/flat
 
 own-flat:
 	$(flat_timing) $(FLAT_OPTIONS)

@@ -86,9 +86,8 @@ def judge(args, mode, corner):
             raise ValueError(f"{shown(out / 'summary.txt')} lacks {key}")
         row[key] = float(figures[key][0])
     faults = []
-    # Only me_off holds clock gates shut. Test mode opens every gate, but
-    # OpenSTA passes no edge through a gate whose test enable is held at 1,
-    # which leaves those registers untimed in shift.
+    # Only me_off holds clock gates shut. Shift opens every gate by test
+    # mode, which the session leaves free for that reason.
     stopped = int(figures.get("stopped_registers", ["-1"])[0])
     if stopped < 0:
         raise ValueError(f"{shown(out / 'summary.txt')} lacks stopped_registers")

@@ -49,6 +49,13 @@ set ::env(SIGNOFF_MODE) $mode
 read_sdc $env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
+# OpenSTA passes no clock edge through a clock gate whose test enable is
+# held at 1, so shift leaves test_mode free. Besides the gates' SE pins it
+# reaches a few reset and clamp gates, which are then timed both ways.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports test_mode]
+}
+
 # The SDC's port loads are timed wrongly until the parasitics of the port
 # nets are read again.
 if {$env(FLAT_TOP_SPEF) ne ""} {
