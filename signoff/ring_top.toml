@@ -115,6 +115,13 @@ from   = ["u_tile_*.e_scan_en"]
 to     = ["u_tile_*.w_scan_en"]
 reason = "scan enable passes through each tile without a register (the tile's Liberty view shows it as an unclocked output); it is held low in the mission modes and changes only between shift and capture"
 
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_tile_0.w_scan_in"]
+modes  = ["func", "me_off"]
+reason = "in the mission modes the scan inputs reach only scan flops' SI pins, here through tile 0's scan inputs, and scan enable, held low there, deselects them; the SDC cuts their setup in those modes, and the scan-input check of make signoff traces both claims in the routed netlists"
+
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
