@@ -139,7 +139,7 @@ TOP_HOLD_MARGIN ?= 5
 
 TOP_CORNERS = KIT_FAST_LIBS='$(call kit_libs,FF)' TILE_FAST_LIB=$(TILE_FAST_LIB) TILE_REPORT=$(TILE_REPORT)
 
-$(TOP_DIR)/4_cts.md5: FORCE | $(TOP_DIR)/3_place.odb
+$(TOP_DIR)/4_cts.md5: FORCE $(TILE_FAST_LIB) | $(TOP_DIR)/3_place.odb
 	$(call stamp,$@,$(TOP_DIR)/3_place.md5 $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/timing.tcl $(TOP_FLOW)/scan.tcl \
 	  $(TOP_FLOW)/read.tcl $(TOP_SDC) $(TILE_FAST_LIB) $(TILE_REPORT) $(PNR_HOOKS), \
 	  $(THREADS) $(TOP_MAX_SKEW) $(TOP_HOLD_MARGIN))
