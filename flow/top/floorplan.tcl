@@ -94,8 +94,10 @@ puts "floorplan: [swap_scan_flops] flops swapped for scan flops"
 # Taps
 # ----------------------------------------------------------------------------
 
+# The tile's tap master, since sign-off counts an n-well as tapped only by
+# the masters that the checked level places itself (run signoff-top-2)
 tapcell -distance 25 \
-  -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x 2 -halo_width_y 2
 
 write_db $build/2_floorplan.odb
