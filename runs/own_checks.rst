@@ -204,3 +204,66 @@ the top's clock balance, its routed isolation audit, SLVT share and
 routed slack all fail today on a missing input. The other items ran
 through the target with the flow and sign-off items left out, and gave
 the verdicts of section 4.
+
+7 Run on the routed top
+=======================
+
+The own checks were run again on the routed top of run top-22 (commit
+``2cef55d``) and the tile of run tile-12, item by item rather than
+through ``make signoff``. Flat timing read the parasitics of the top
+from sign-off run signoff-top-2, since the flow's own extraction of
+top-22 kept none (two router shorts), and in ``shift`` it now leaves
+``test_mode`` free, so that the timer passes the clock through the clock
+gates. No session had a register without an edge, except the 672 behind
+the gates that ``me_off`` holds shut.
+
+=======  ======  ==========  ============  =======  ==========  =============  =======
+Mode     Corner  Setup WNS   Setup TNS     Setup    Hold WNS    Hold TNS       Hold
+                 (ps)        (ps)          ends     (ps)        (ps)           ends
+=======  ======  ==========  ============  =======  ==========  =============  =======
+func     slow    -150.7      -79,814       2,972    -31.4       -2,512         292
+func     fast    +33.8       0             0        -39.4       -124,476       14,237
+me_off   slow    -150.7      -79,055       2,892    -32.4       -2,783         312
+me_off   fast    +34.1       0             0        -39.6       -127,496       14,410
+shift    slow    +661.7      0             0        -36.6       -4,210         433
+shift    fast    +683.0      0             0        -48.1       -268,075       17,344
+=======  ======  ==========  ============  =======  ==========  =============  =======
+
+.. code-block:: text
+
+   flat: MISS func slow setup -150.7 ps, 2972 ends, worst: u_tile_0/u_stop0.out_flit[109]$_DFF_P_/D -150.7; u_tile_0/u_eject_n.g_entry[0].data[109]$_DFF_P_/D -130.4; u_spill_agent.u_sram_pay_0.u_macro/addr_in[0] -124.2
+   flat: MISS func fast hold -39.4 ps, 14237 ends, worst: u_tile_0/u_me.u_north.u_egress.head_info[7]$_DFFE_PP_/D -39.4; ...
+
+The clock check read the same sessions. Every tile's registers now lie
+before the top's, from 27.8 ps (tile 0) to 44.0 ps (tile 7) at the slow
+corner and 23.1 to 35.2 ps at the fast one, while the tree stage, which
+balances on placement estimates, expected 6 ps. The tiles' means spread
+by 16.2 ps and neighbours by at most 7.5 ps.
+
+.. code-block:: text
+
+   clock: slow: top's registers 12,376, mean 854.7 ps (838.7 to 888.9)
+   clock: MISS slow: u_tile_7 -44.0 ps from the top's registers
+   clock: MISS fast: u_tile_7 -35.2 ps from the top's registers
+
+=====================  ==========================================  =======
+Check                  Result                                      Verdict
+=====================  ==========================================  =======
+flat timing            every session timed; setup and hold miss    miss
+clock skew             tile 7 44.0 ps before the top's registers   miss
+SLVT share             tile 15.8%, top's own 12.7%, flat 15.4%     pass
+isolation, routed      tile 411 clamped inputs, top 0 faults       pass
+floorplan              tile utilization 63.0%; top 8 tiles, 8      pass
+                       SRAMs, channels within 10 um
+scan                   tile 9,583 flops on 4 chains, top 12,376    pass
+                       on 2
+scan inputs            tile 4 and top 6 scan inputs end only on    pass
+                       SI pins or tile scan inputs; 9,584 and
+                       12,384 enable pins traced
+clock-pin slew         neither SDC sets a clock-path slew limit    pass
+routed slack, top      -203.9 ps setup, -24.0 ps hold, 6 router    miss
+                       violations (flow report, estimates)
+=====================  ==========================================  =======
+
+The scan shift simulations, the four-state runs and the power-down run
+were run by CI on the same commit's build, not here.

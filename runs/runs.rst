@@ -292,6 +292,67 @@ something has a record, named in the last column.
      - 5
      - --
      - First pass of the top to GDS
+   * - top-18
+     - ``ring_top``
+     - routed, shared VSS rails joined, hold repaired into the tiles
+     - --
+     - --
+     - -37.4 (after the tree)
+     - --
+     - --
+     - --
+     - Top shared rails, scan inputs and hold into tiles
+   * - top-19
+     - ``ring_top``
+     - routed, tile inputs repaired apart at zero margin, engine buffers in the strips
+     - -159.3
+     - --
+     - -15.6
+     - 45
+     - 9
+     - --
+     - Top shared rails, scan inputs and hold into tiles
+   * - top-20
+     - ``ring_top``
+     - routed, as top-19 with delay cells
+     - -208.4
+     - --
+     - +0.1
+     - 82
+     - 5
+     - --
+     - Top shared rails, scan inputs and hold into tiles
+   * - top-21
+     - ``ring_top``
+     - routed, hold into the tiles cut again, setup from scan_in cut in mission modes, estimated parasitics
+     - -203.9
+     - --
+     - -24.0
+     - 61
+     - 6
+     - --
+     - Top shared rails, scan inputs and hold into tiles
+   * - top-22
+     - ``ring_top``
+     - routed, as top-21 (commit 2cef55d), estimated parasitics
+     - -203.9
+     - --
+     - -24.0
+     - 61
+     - 6
+     - --
+     - Top shared rails, scan inputs and hold into tiles
+   * - top-23
+     - ``ring_top``
+     - routed, the tile's tap master; the DEF of top-22 but for the tap
+       and filler masters
+     - -203.9
+     - --
+     - -24.0
+     - 61
+     - 6
+     - --
+     - Sign-off runs of both levels
 
 2 Function runs
 ===============
@@ -358,6 +419,33 @@ The table gives the runs of the testbench and of the mutant check.
      - full sign-off run of top-16
      - slack, electrical, IR and LVS wells fail; 16 checks pass
      - Sign-off runs of both levels
+   * - signoff-tile-4
+     - full sign-off run of tile-12 with views from constraints without the
+       driving cell, ``--record``
+     - SIGNOFF PASS, 26 checks pass
+     - Sign-off runs of both levels, section 3
+   * - signoff-top-2
+     - full sign-off run of top-22, ``--record``
+     - every check reports; 22 pass; crossings, routing, LVS, electrical
+       and levels fail; slack and IR open
+     - Sign-off runs of both levels, section 3
+   * - cross-top-1
+     - ``--only crossings`` with the scan inputs listed as static
+     - passes, 7 of 7
+     - Sign-off runs of both levels, section 3
+   * - lvs-top-1
+     - ``--only lvs`` on top-22 with the top's taps renamed to the tile's
+       master
+     - wells pass; the M2 short remains
+     - Sign-off runs of both levels, section 3
+   * - taps-top-1
+     - ``--only lvs,drc`` on top-23
+     - wells and DRC pass; the M2 short remains
+     - Sign-off runs of both levels, section 3
+   * - levels-top-1
+     - ``--only levels`` with the tile's run in ``build/signoff/ring_tile``
+     - passes
+     - Sign-off runs of both levels, section 3
    * - gatesim-2
      - gate-level check of the tile with the fixed testbench
      - 22 of 22 pass

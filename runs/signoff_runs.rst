@@ -7,7 +7,7 @@ Sign-off runs of both levels
 ==============================
 
 The sign-off command was run whole on both levels after the first pass
-to GDS: on the tile of run tile-12 (grid and port buffers, runs
+to GDS, and again after the second pass (section 3): on the tile of run tile-12 (grid and port buffers, runs
 signoff-tile-2 and signoff-tile-3) and on the top of run top-16, built on
 that tile's views (run signoff-top-1, commit ``4558ab7``). Each run took
 about an hour at 5 to 8 jobs, most of it in the timing audit of mode
@@ -85,3 +85,77 @@ more than the supply points at a rail piece on the south strip that
 reaches the grid through almost nothing; the top's grid, with the bump
 map as sources, is the open power item. The n-well item was not
 traced further.
+
+3 Second runs
+=============
+
+Both levels were run whole again, side by side at 6 and 8 jobs: the tile
+of run tile-12 with views written from constraints without the driving
+cell (run signoff-tile-4, commit ``ae82851``), and the top of run top-22
+(run signoff-top-2, commit ``2cef55d``, record "Top shared rails, scan
+inputs and hold into tiles"). The tile's run took 75 minutes and the
+top's 148, most of both in the exception audits of each mode at the slow
+corner.
+
+Run signoff-tile-4 passed every check that had something to judge:
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 747 s
+   PASS  ir           3 of 3 items passed, 1006 s
+   PASS  clocks       15 of 15 items passed, 4502 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS ring_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Run signoff-top-2 reported every check. 22 passed, among them DRC,
+equivalence, bench, coverage, mutants, gate-level simulation, power,
+grid, clocks, SDC, exceptions and constraints:
+
+.. code-block:: text
+
+   FAIL  crossings    4 of 6 items passed, 603 s
+   FAIL  lvs          5 of 7 items passed, 1129 s
+   FAIL  electrical   15 of 22 items passed, 1566 s
+   OPEN  slack        44 of 54 items passed, 1568 s
+   OPEN  ir           0 of 3 items passed, 5412 s
+   FAIL  routing      4 of 8 items passed, 8843 s
+   FAIL  levels       0 of 1 items passed, 0 s
+   SIGNOFF FAIL ring_top (not signed off): 22 passed; failed: crossings, routing, lvs, electrical, levels; open: ir, slack
+
+The table gives each failing check, what was done about it and how that
+was checked.
+
+===========  ===============================================  ==============================
+Check        Items and cause                                  Since
+===========  ===============================================  ==============================
+crossings    ``scan_in[3:0]`` into tile 0's ``w_scan_in``,    listed as static in the
+             asynchronous once the SDC cut their setup in     configuration; ``--only
+             the mission modes                                crossings`` passes (run
+                                                              cross-top-1)
+lvs          wells: the 2,024 n-wells of the eight tiles,     the top places the tile's tap
+             which the top did not count as tapped while its  master; ``--only lvs,drc`` on
+             own taps were ``TAPCELL_ASAP7_75t_R`` and the    the rebuilt top passes wells
+             tile's ``_L``                                    and DRC (run taps-top-1)
+lvs          shorts: ``_06361_`` to ``net24215`` on M2        open, in ``signoff/pending``
+routing      3 metal spacing and 1 short on M4 at header      open, in ``signoff/pending``
+             SRAM pins, 1 short on M2 in the south strip
+electrical   slew over 320 ps at 12 pins at the slow          open, in ``signoff/pending``
+             corner; ``s_axi_araddr[7]`` without a port
+             buffer; 3 stale pending rows
+slack        setup -159.2 ps at the slow corner (through      open, in ``signoff/pending``
+             bus into tile 0), hold -11.8 ps at the fast
+             one (engine inputs)
+ir           VDD 12.57%, VDD_ME 8.41%, VSS 9.14% against      open, in ``signoff/pending``
+             1.9% (VSS was 353%)
+levels       the tile's run had been written to another       ``--only levels`` passes with
+             folder than ``build/signoff/ring_tile``, where   the run in that folder (run
+             the check looks, and where ``make signoff``      levels-top-1)
+             writes it
+===========  ===============================================  ==============================
+
+Taps carry no logic, and with the tile's tap master the flow rebuilt the
+top of run top-22 exactly: its DEF differs only in the names of the tap
+and filler masters, so every other result of run signoff-top-2 holds for
+it. An n-well inside the tiles was first shown to pass with the top's
+taps renamed alone (run lvs-top-1). The top's ``--record`` wrote its
+figures to ``runs/signoff.csv`` (committed as the command wrote it).
