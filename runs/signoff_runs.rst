@@ -157,5 +157,8 @@ Taps carry no logic, and with the tile's tap master the flow rebuilt the
 top of run top-22 exactly: its DEF differs only in the names of the tap
 and filler masters, so every other result of run signoff-top-2 holds for
 it. An n-well inside the tiles was first shown to pass with the top's
-taps renamed alone (run lvs-top-1). The top's ``--record`` wrote its
+taps renamed alone (run lvs-top-1). While run signoff-top-2 was going, a
+rebuild of the placed top's reports also rewrote the tile's files; their
+content was unchanged (the tile's netlist, database and views by
+checksum, its GDS by the checksum that run signoff-tile-4 recorded). The top's ``--record`` wrote its
 figures to ``runs/signoff.csv`` (committed as the command wrote it).
