@@ -266,4 +266,6 @@ routed slack, top      -203.9 ps setup, -24.0 ps hold, 6 router    miss
 =====================  ==========================================  =======
 
 The scan shift simulations, the four-state runs and the power-down run
-were run by CI on the same commit's build, not here.
+were not run here. The landing checks ran them from clean clones of
+commits ``c5ae48b`` (the layout of top-22) and ``131361c`` (top-23), and
+all passed.
