@@ -33,7 +33,7 @@ and filler masters) and from the sign-off runs signoff-tile-4 and
 signoff-top-2, unless a row says otherwise; each names the run that made it (`runs/runs.rst`). Setup is
 at the slow corner (SS, 0.63 V, 100 C) and hold at the fast one, with 5%
 OCV and 21 ps setup uncertainty; placed figures have ideal clocks,
-routed figures the flow's own extraction.
+routed figures the flow's own extraction, or its estimates where a row says so.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
