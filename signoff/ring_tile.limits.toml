@@ -30,3 +30,9 @@ uncertainty_ns = [0.008, 0.021]
 [[timing.clock]]
 name           = ["*"]
 uncertainty_ns = [0.008, 0.021]
+
+# Outline at the RTL freeze: 62% utilization with scan flops, 2.15:1,
+# 140.72 x 65.34 um
+[[goal]]
+figure = "die_area_um2"
+max    = 9200

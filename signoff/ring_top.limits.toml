@@ -15,9 +15,9 @@ ir_drop_pct = 1.9
 top_layer        = "M7"
 top_supply_layer = "M9"
 
-[power.macro_mw]
-fakeram_256x128 = 3.0
-fakeram7_256x32 = 1.2
+# SRAM power for IR analysis is at least 3.0 mW per 256x128 and 1.2 mW per
+# 256x32. The macros' own views give 3.9 mW each with their clock running
+# every cycle, as it does, so nothing is added to them here.
 
 [[timing.clock]]
 name           = ["clk"]
@@ -68,3 +68,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_hop_rate_pct"
 min    = 95
+
+# Outline at the RTL freeze: eight tiles, channels and the west and east
+# regions, 1,442.0 x 92.34 um
+[[goal]]
+figure = "die_area_um2"
+max    = 133200
