@@ -88,9 +88,17 @@ proc tile_ports {direction patterns} {
 # pin stand the top's strip buffer (BUFx4, about 20 ps at SS) and a few um
 # of strip wire (under 6 ps): 284 + 20 + 6 = 310 ps each way, which leaves
 # the tile 709 - 310 - 21 = 378 ps from pin to register and back.
+#
+# The top times its engine ports from the mean arrival at its own
+# registers, whose clock path parts from the tiles' at the root of the
+# balanced tree. At the fast corner each side has about 336 ps below the
+# root, so the 5% derate opens 0.05 x 2 x 336 = 34 ps between an engine
+# input's launch and a tile register's capture. The inputs' minimum budget
+# is -35 ps, so the tile puts that hold delay next to its pins, where the
+# input's first register stands behind only the port buffer.
 set engine {n_* s_*}
 set_input_delay  {*}$outside -max 310 [tile_ports input $engine]
-set_input_delay  {*}$outside -min 0   [tile_ports input $engine]
+set_input_delay  {*}$outside -min -35 [tile_ports input $engine]
 set_output_delay {*}$outside -max 310 [tile_ports output $engine]
 set_output_delay {*}$outside -min 0   [tile_ports output $engine]
 
@@ -130,14 +138,28 @@ set_input_delay  {*}$outside -min 0   [get_ports $chain_in]
 set_output_delay {*}$outside -max 370 [get_ports $chain_out]
 set_output_delay {*}$outside -min 0   [get_ports $chain_out]
 
-# Through bus (w_tbus_* in, e_tbus_* out).
-# Tile 0's inputs see the top's 319 ps, its port buffer (20 ps) and about
-# 270 um of buffered wire across the west region (80 ps):
-# 319 + 20 + 80 = 419, rounded to 420 ps. Tile 7's outputs feed the top's
-# 319 ps through about 20 um of wire (10 ps) and its port buffer (20 ps):
-# 319 + 10 + 20 = 349, rounded to 350 ps. Between tiles the bus has a
-# whole cycle less these ends, so the two ends bound every tile.
-set_input_delay  {*}$outside -max 420 [get_ports {w_tbus_data_in w_tbus_side_in}]
-set_input_delay  {*}$outside -min 0   [get_ports {w_tbus_data_in w_tbus_side_in}]
-set_output_delay {*}$outside -max 350 [get_ports {e_tbus_data_out e_tbus_side_out}]
+# Through bus (w_tbus_* in, e_tbus_* out). The registers stand behind the
+# west pins, so the 140 um crossing of the tile is on the output side.
+# At the block's ends 709 - 319 - 21 = 369 ps are shared between the top
+# and the tile.
+#   West end, tile 0's inputs: the top's port buffer (20 ps), 230 um of
+#   buffered wire across the west region (186 ps, run top-22) and 10 ps of
+#   OCV on the clock paths, which part at tile 0's node: 319 + 20 + 186 +
+#   10 = 535 ps, leaving the tile 153 ps for its input buffer and setup.
+#   East end, tile 7's outputs: 10 ps of east-region wire, the top's port
+#   buffer (20 ps), 55 ps of OCV, since tile 7 shares little clock path
+#   with the top's registers, and 20 ps of slack kept for tile 7's clock
+#   offset: 319 + 105 = 424, rounded to 425 ps, leaving the tile 263 ps
+#   for clock to Q, the crossing and its output buffer.
+# Between tiles the bus then needs 263 + 10 + 25 + 153 = 451 ps of the
+# 688, so the ends bound every tile.
+#
+# The minimum budget is the neighbour's shortest crossing: 115 ps at the
+# fast corner from its register's clock to its east pin (run tile-13),
+# 109 ps with the early derate, less 25 ps of skew between neighbouring
+# tiles, rounded down to 80 ps. With 0, hold repair put five delay cells on
+# each of the 576 inputs, which a 140 um wire already delays.
+set_input_delay  {*}$outside -max 535 [get_ports {w_tbus_data_in w_tbus_side_in}]
+set_input_delay  {*}$outside -min 80  [get_ports {w_tbus_data_in w_tbus_side_in}]
+set_output_delay {*}$outside -max 425 [get_ports {e_tbus_data_out e_tbus_side_out}]
 set_output_delay {*}$outside -min 0   [get_ports {e_tbus_data_out e_tbus_side_out}]

@@ -17,6 +17,9 @@ UTILIZATION_TOLERANCE = 5.0
 CHANNEL_MAX_UM = 10.0
 TILE_ASPECT = 2.2
 TILE_ASPECT_TOLERANCE = 0.15
+# Share of a tile region's rows that its cells may fill, so that the hold
+# cells the tile puts beside its pins still find a place
+REGION_UTILIZATION_MAX_PCT = 75.0
 LEGAL_MACRO_ORIENT = {"N", "S", "FN", "FS"}
 TOP_LAYER = {"ring_tile": "M6", "ring_top": "M7"}
 ME_PREFIX = "u_me."
@@ -47,6 +50,11 @@ class Def:
                 self.section(text, "COMPONENTS")):
             self.components.append((name, master, state, int(x) / self.units, int(y) / self.units, orient))
         self.unplaced = len(re.findall(r"\+ UNPLACED", self.section(text, "COMPONENTS")))
+        self.rows = []
+        for x, y, count, step in re.findall(
+                r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0", text, re.M):
+            self.rows.append((int(x) / self.units, int(y) / self.units,
+                              (int(x) + int(count) * int(step)) / self.units))
         self.pins = {}
         for block in self.section(text, "PINS").split(";"):
             name = re.search(r"- (\S+) \+ NET", block)
@@ -121,6 +129,7 @@ def check_tile(layout, sizes, faults, figures):
         if not is_me and in_me and not master.startswith("TAPCELL"):
             if not (grouped and not SYNTHESIZED.match(name)):
                 faults.append(f"always-on cell {name} ({master}) in a VDD_ME region at ({x:.2f}, {y:.2f})")
+    region_utilization(layout, sizes, me_boxes, faults, figures)
     width = layout.die[2] - layout.die[0]
     height = layout.die[3] - layout.die[1]
     figures["die_um"] = f"{width:.2f} x {height:.2f}"
@@ -146,6 +155,48 @@ def check_tile(layout, sizes, faults, figures):
         faults.append(f"{unmatched} west pins without an east twin at the same height and layer")
 
 
+def region_utilization(layout, sizes, me_boxes, faults, figures):
+    """Cell area over row area in the west and east columns, the band and
+    the VDD_ME regions."""
+    if not layout.rows or not me_boxes:
+        faults.append("no rows or no VDD_ME region to measure the regions' utilization")
+        return
+    row_height = min(b[1] for b in layout.rows[1:]) - min(b[1] for b in layout.rows) \
+        if len(layout.rows) > 1 else 0.27
+    core = (min(r[0] for r in layout.rows), min(r[1] for r in layout.rows),
+            max(r[2] for r in layout.rows), max(r[1] for r in layout.rows) + row_height)
+    me_x0 = min(b[0] for b in me_boxes)
+    me_x1 = max(b[2] for b in me_boxes)
+    pieces = [r for r in layout.rows if r[2] <= me_x0 + 1e-6]
+    west_x1 = max((r[2] for r in pieces), default=me_x0)
+    pieces = [r for r in layout.rows if r[0] >= me_x1 - 1e-6]
+    east_x0 = min((r[0] for r in pieces), default=me_x1)
+    zones = {"west_column": (core[0], core[1], west_x1, core[3]),
+             "east_column": (east_x0, core[1], core[2], core[3])}
+    for name, boxes in layout.regions.items():
+        if name.startswith("me_"):
+            zones[name] = boxes[0]
+    south = min(b[3] for b in me_boxes if b[1] <= core[1] + 1e-6)
+    north = max(b[1] for b in me_boxes if b[3] >= core[3] - 1e-6)
+    zones["band"] = (west_x1, south, east_x0, north)
+    used = dict.fromkeys(zones, 0.0)
+    for _name, master, _state, x, y, _orient in layout.components:
+        if master.startswith(("FILLER", "DECAP")):
+            continue
+        width, height = sizes.get(master, (0.0, 0.0))
+        centre = (x + width / 2, y + height / 2)
+        for zone, box in zones.items():
+            if inside(*centre, box):
+                used[zone] += width * height
+                break
+    for zone, box in zones.items():
+        area = (box[2] - box[0]) * (box[3] - box[1])
+        share = 100.0 * used[zone] / area if area > 0 else 100.0
+        figures[f"utilization_{zone}_pct"] = f"{share:.1f} of {box[2] - box[0]:.2f} um"
+        if share > REGION_UTILIZATION_MAX_PCT:
+            faults.append(f"{zone} {share:.1f}% full, limit {REGION_UTILIZATION_MAX_PCT}%")
+
+
 def check_top(layout, sizes, faults, figures):
     tiles = sorted((c for c in layout.components if c[1] == "ring_tile"), key=lambda c: c[3])
     if len(tiles) != 8:
@@ -168,8 +219,8 @@ def check_top(layout, sizes, faults, figures):
             faults.append(f"SRAM {name} not fixed")
     rules = [(r"eng([0-7])_.*", "north", {"M5", "M7"}), (r"eng([89]|1[0-5])_.*", "south", {"M5", "M7"}),
              (r"tbus_in_.*", "west", {"M4", "M6"}), (r"tbus_out_.*", "east", {"M4", "M6"}),
-             (r"scan_out", "east", {"M4", "M6"}),
-             (r"(s_axi_.*|clk|rst_n|me_power_en|me_power_good|scan_en|test_mode|scan_in)", "west", {"M4", "M6"})]
+             (r"scan_out", "east", {"M4", "M6"}), (r"clk", "north", {"M5"}),
+             (r"(s_axi_.*|rst_n|me_power_en|me_power_good|scan_en|test_mode|scan_in)", "west", {"M4", "M6"})]
     check_pins(layout, rules, faults)
 
 

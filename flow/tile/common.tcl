@@ -367,6 +367,28 @@ proc register_behind {net} {
     return ""
 }
 
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    error "driver_of: [$net getName] has no driver"
+}
+
+# The register that an input port feeds, through single buffers and inverters
+proc register_ahead {net} {
+    for {set depth 0} {$depth < 4} {incr depth} {
+        set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+        if {[llength $loads] != 1} { return "" }
+        set load [[lindex $loads 0] getInst]
+        if {[[$load getMaster] isSequential]} { return $load }
+        set next ""
+        foreach iterm [$load getITerms] { if {[$iterm isOutputSignal]} { set next [$iterm getNet] } }
+        if {$next eq "" || $next eq "NULL"} { return "" }
+        set net $next
+    }
+    return ""
+}
+
 proc pin_y {bterm} {
     set box [[lindex [$bterm getBPins] 0] getBBox]
     microns [expr {([$box yMin] + [$box yMax]) / 2}]

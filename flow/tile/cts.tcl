@@ -22,6 +22,68 @@ puts "cts: [adopt_new_cells] other new cells joined a VDD_ME region"
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Through-bus registers at the mean arrival
+# ----------------------------------------------------------------------------
+
+# The tree builder balances the free registers among themselves, and the
+# gated ones come up to 60 ps earlier, while the port budgets count from
+# the mean of all. The through bus has budgets at both ends, so each leaf
+# that clocks through-bus registers moves up the tree to the net whose
+# arrival brings them nearest the mean without passing it.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc clock_arrival {pin} {
+    with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
+    if {![regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+        error "cts: no arrival of clk at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2}
+}
+
+set arrivals {}
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    lappend arrivals [clock_arrival $pin]
+}
+set mean_arrival [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+
+set moved {}
+foreach net [lsort -unique [lmap inst [get_cells u_tbus.*] { get_full_name [get_nets -of_objects [get_pins [get_full_name $inst]/CLK]] }]] {
+    set net [[block] findNet $net]
+    set sinks [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+    set bus [lsearch -all -glob [lmap iterm $sinks { [$iterm getInst] getName }] u_tbus.*]
+    if {[llength $bus] < 0.75 * [llength $sinks]} continue
+    set leaf [driver_of $net]
+    set input [$leaf findITerm A]
+    set late [clock_arrival [get_pins "[[[lindex $sinks [lindex $bus 0]] getInst] getName]/CLK"]]
+    set here [clock_arrival [get_pins [$leaf getName]/A]]
+    set target ""
+    set parent [driver_of [$input getNet]]
+    if {![string match BUF* [[$parent getMaster] getName]]} continue
+    set upper [$parent findITerm A]
+    while {$upper ne "NULL" && [$upper getNet] ne "NULL"} {
+        set gain [expr {$here - [clock_arrival [get_pins [[$upper getInst] getName]/A]]}]
+        if {$late - $gain < $mean_arrival} break
+        set target [$upper getNet]
+        set driver [lindex [lmap iterm [$target getITerms] { if {[$iterm isOutputSignal]} { $iterm getInst } else continue }] 0]
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+        set upper [$driver findITerm A]
+    }
+    if {$target eq ""} continue
+    $leaf setDoNotTouch 0
+    $input disconnect
+    $input connect $target
+    lappend moved [$leaf getName]
+}
+estimate_parasitics -placement
+set arrivals {}
+foreach pin [get_pins u_tbus.*/CLK] { lappend arrivals [clock_arrival $pin] }
+puts [format "cts: %d through-bus leaves moved up the tree, registers %.1f to %.1f ps, mean of all %.1f ps" \
+    [llength $moved] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean_arrival]
+
+# ----------------------------------------------------------------------------
 # Scan chains by clock leaf
 # ----------------------------------------------------------------------------
 

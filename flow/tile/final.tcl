@@ -46,8 +46,8 @@ if {[check_scan_chains] != 4} { error "final: scan chains not whole" }
 # the slew limit on the through bus.
 set vss_net [[block] findNet VSS]
 lassign $plan_me_north region_llx region_lly region_urx region_ury
-set gaps [list [dbu [expr {[lindex $plan_core 0] + $plan_column}]] [dbu $region_llx] \
-               [dbu $region_urx] [dbu [expr {[lindex $plan_core 2] - $plan_column}]]]
+set gaps [list [dbu [expr {[lindex $plan_core 0] + $plan_column_west}]] [dbu $region_llx] \
+               [dbu $region_urx] [dbu [expr {[lindex $plan_core 2] - $plan_column_east}]]]
 set joins {}
 foreach wire [$vss_net getSWires] {
     foreach box [$wire getWires] {

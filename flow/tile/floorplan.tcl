@@ -31,8 +31,8 @@ source $env(KIT_TRACKS)
 
 # Rows beside the VDD_ME regions are cut into three pieces, so that no
 # always-on cell abuts a VDD_ME cell and their VDD rails stay apart.
-set west_end [expr {[lindex $plan_core 0] + $plan_column}]
-set east_end [expr {[lindex $plan_core 2] - $plan_column}]
+set west_end [expr {[lindex $plan_core 0] + $plan_column_west}]
+set east_end [expr {[lindex $plan_core 2] - $plan_column_east}]
 set cut 0
 foreach row [[block] getRows] {
     lassign [corners [$row getBBox]] llx lly urx ury
@@ -125,17 +125,20 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 source $tile_dir/pins.tcl
 
 # ----------------------------------------------------------------------------
-# Through-bus registers in the east column
+# Through-bus registers in the west column
 # ----------------------------------------------------------------------------
 
+# Each register stands at its input pin's height, so the 140 um crossing of
+# the tile lies between the register and the east pin, on the path between
+# tiles that has the whole cycle.
 set pairs {}
 foreach bterm [[block] getBTerms] {
-    if {![string match e_tbus_* [$bterm getName]]} continue
-    set register [register_behind [$bterm getNet]]
-    if {$register eq ""} { error "floorplan: no register behind [$bterm getName]" }
+    if {![string match w_tbus_* [$bterm getName]]} continue
+    set register [register_ahead [$bterm getNet]]
+    if {$register eq ""} { error "floorplan: no register ahead of [$bterm getName]" }
     lappend pairs [list $register [pin_y $bterm]]
 }
-puts "floorplan: [pack_column $pairs $east_end [lindex $plan_core 2]] through-bus registers in the east column"
+puts "floorplan: [pack_column $pairs [lindex $plan_core 0] $west_end] through-bus registers in the west column"
 
 # ----------------------------------------------------------------------------
 # Results

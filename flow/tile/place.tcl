@@ -17,26 +17,43 @@ buffer_ports -outputs -buffer_cell BUFx4_ASAP7_75t_L
 buffer_ports -inputs
 puts "place: [adopt_new_cells] port buffers joined a VDD_ME region"
 
-# Through-bus input buffers stand in the west column at their pin's height.
-# Their long M6 wires to the registers in the east column get no repeaters,
-# so the bus stays on its straight tracks over the VDD_ME regions.
-set west_end [expr {[lindex $plan_core 0] + $plan_column}]
-set pairs {}
-set bus_nets {}
+# Through bus: each input buffer beside its register in the west column,
+# and each output buffer at its pin in the east column. The register's
+# output inverter becomes the crossing's driver, beside the register. The
+# crossing nets get no repeaters, so the bus stays on its straight M6
+# tracks over the VDD_ME regions.
+set west_end [expr {[lindex $plan_core 0] + $plan_column_west}]
+set east_end [expr {[lindex $plan_core 2] - $plan_column_east}]
+# SLVT register and driver: in LVT the path to the east pin missed its
+# 263 ps by 17 ps at the slow corner (run tile-14), in SLVT it keeps 11 ps
+set tbus_register SDFHx1_ASAP7_75t_SL
+set tbus_driver INVx8_ASAP7_75t_SL
+set input_pairs {}
+set driver_pairs {}
+set output_pairs {}
+set crossings {}
 foreach bterm [[block] getBTerms] {
-    if {![string match w_tbus_* [$bterm getName]]} continue
-    foreach iterm [[$bterm getNet] getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set buffer [$iterm getInst]
-        $buffer swapMaster [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
-        lappend pairs [list $buffer [pin_y $bterm]]
-        foreach out [$buffer getITerms] {
-            if {[$out isOutputSignal]} { lappend bus_nets [[$out getNet] getName] }
+    set name [$bterm getName]
+    if {[string match w_tbus_* $name]} {
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[$iterm isInputSignal]} { lappend input_pairs [list [$iterm getInst] [pin_y $bterm]] }
         }
+    } elseif {[string match e_tbus_* $name]} {
+        set buffer [driver_of [$bterm getNet]]
+        set crossing [[$buffer findITerm A] getNet]
+        set driver [driver_of $crossing]
+        if {[[$driver getMaster] isSequential]} { error "place: [$bterm getName] has no driver behind its register" }
+        $driver swapMaster [[ord::get_db] findMaster $tbus_driver]
+        [register_behind $crossing] swapMaster [[ord::get_db] findMaster $tbus_register]
+        lappend output_pairs [list $buffer [pin_y $bterm]]
+        lappend driver_pairs [list $driver [lindex [centre [register_behind $crossing]] 1]]
+        lappend crossings [$crossing getName]
     }
 }
-puts "place: [pack_column $pairs [lindex $plan_core 0] $west_end] through-bus input buffers in the west column"
-set_dont_touch [get_nets $bus_nets]
+puts "place: [pack_column $input_pairs [lindex $plan_core 0] $west_end] through-bus input buffers in the west column"
+puts "place: [pack_column $driver_pairs [lindex $plan_core 0] $west_end] crossing drivers ($tbus_driver) in the west column"
+puts "place: [pack_column $output_pairs $east_end [lindex $plan_core 2]] through-bus output buffers in the east column"
+set_dont_touch [get_nets $crossings]
 
 # ----------------------------------------------------------------------------
 # Global placement and repair

@@ -21,7 +21,12 @@ ROW_H = 0.270
 UTILIZATION = 0.62
 ASPECT = 2.2
 TAP_SHARE = 0.02          # taps and endcaps, as a share of the cell area
-COLUMN_W = 148 * SITE_W   # west and east always-on columns, about 8 um
+# Always-on columns: the west one holds the port buffers, the 576 through-bus
+# registers right behind their inputs and the drivers of the tile crossing;
+# the east one only port buffers. At 11 um the west column filled to 85% at
+# placement and its pin access overflowed global routing (run tile-13).
+COLUMN_W_WEST = 241 * SITE_W   # about 13 um
+COLUMN_W_EAST = 93 * SITE_W    # about 5 um
 SEGMENT_GAP = 4 * SITE_W  # between row pieces of different supplies
 MARGIN_X = 20 * SITE_W    # die edge to core, room for the pins
 MARGIN_Y = 4 * ROW_H
@@ -273,8 +278,8 @@ def plan_pins(ports, core, die, band):
                  f"-force_to_die_boundary")
 
     # North and south: engine bundles on M5 over the VDD_ME regions
-    x_low = core[0] + COLUMN_W + SEGMENT_GAP + 0.5
-    x_high = core[2] - COLUMN_W - SEGMENT_GAP - 0.5
+    x_low = core[0] + COLUMN_W_WEST + SEGMENT_GAP + 0.5
+    x_high = core[2] - COLUMN_W_EAST - SEGMENT_GAP - 0.5
     me_m5 = STRAP_M5[:3] + (STRAP_M5[3] + ME_M5_SHIFT,)
     m5_windows = strap_windows(core[0], me_m5, x_low, x_high)
     m5_free = free(tracks(x_low, x_high, *TRACK_M5_X), m5_windows)
@@ -328,14 +333,14 @@ def main():
     core_area = total * (1 + TAP_SHARE) / UTILIZATION
     width = up(math.sqrt(core_area * ASPECT), SITE_W)
     height = up(core_area / width, 2 * ROW_H)
-    inner = down(width - 2 * (COLUMN_W + SEGMENT_GAP), SITE_W)
+    inner = down(width - COLUMN_W_WEST - COLUMN_W_EAST - 2 * SEGMENT_GAP, SITE_W)
     north_h = up(area["N"] * (1 + TAP_SHARE) / (UTILIZATION * inner), 2 * ROW_H)
     south_h = up(area["S"] * (1 + TAP_SHARE) / (UTILIZATION * inner), 2 * ROW_H)
     band_h = height - north_h - south_h
 
     core = (MARGIN_X, MARGIN_Y, MARGIN_X + width, MARGIN_Y + height)
     die = (0.0, 0.0, core[2] + MARGIN_X, core[3] + MARGIN_Y)
-    me_x = (core[0] + COLUMN_W + SEGMENT_GAP, core[0] + COLUMN_W + SEGMENT_GAP + inner)
+    me_x = (core[0] + COLUMN_W_WEST + SEGMENT_GAP, core[0] + COLUMN_W_WEST + SEGMENT_GAP + inner)
     south_box = (me_x[0], core[1], me_x[1], core[1] + south_h)
     north_box = (me_x[0], core[3] - north_h, me_x[1], core[3])
     band = (core[0], south_box[3], core[2], north_box[1])
@@ -372,7 +377,8 @@ def main():
         f"set plan_me_north   {{{box(north_box)}}}",
         f"set plan_me_south   {{{box(south_box)}}}",
         f"set plan_band       {{{box(band)}}}",
-        f"set plan_column     {COLUMN_W:.3f}",
+        f"set plan_column_west {COLUMN_W_WEST:.3f}",
+        f"set plan_column_east {COLUMN_W_EAST:.3f}",
         f"set plan_gap        {SEGMENT_GAP:.3f}",
         f"set plan_me_prefix  {me}.",
         f"set plan_m5_strap   {{{' '.join(str(v) for v in STRAP_M5[:3])}}}",
