@@ -158,8 +158,8 @@ foreach inst [$block getInsts] {
   lappend srams $iterm
 }
 
-set net [clock_buffer clk_trunk_0 0.5 $trunk_y [get_full_name $clock_net]]
-set net [clock_branch clk_root 0.5 $clock_root $trunk_y $net]
+# The clock pin stands on the north edge over the root
+set net [clock_buffer clk_root $clock_root $trunk_y [get_full_name $clock_net]]
 
 # Two, four, then eight nodes, one over each channel west of a tile
 set parents [list $clock_root $net]
@@ -215,7 +215,7 @@ set gates {}
 set moved 0
 foreach iterm [$port_net getITerms] {
   set inst [$iterm getInst]
-  if {[$inst getName] eq "clk_trunk_0"} continue
+  if {[$inst getName] eq "clk_root"} continue
   $iterm disconnect
   if {[string match ICG* [[$inst getMaster] getName]]} {
     $iterm connect $gate_tap
@@ -537,23 +537,37 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0
 
-# Hold is repaired on the top's own paths alone. Into the tiles, a repair
-# at zero margin stopped at its limit of 12,016 buffers with hold still
-# 15.6 ps short at the fast corner (run top-19). With delay cells it closed
-# hold (run top-20), but setup on the engine inputs, 4.6 ps short at the
-# slow corner before any delay, fell to -208 ps. Between the tile's own
-# input hold and the top's 5% derate on its longer tree, the engine inputs
-# have no window at the top, so the checks into the tiles are cut for this
-# step, and the sign-off lists their misses.
-set tile_inputs [get_pins -filter "direction == input" u_tile_*/*]
-set tile_inputs [lsearch -all -inline -not -glob [lmap pin $tile_inputs { get_full_name $pin }] */clk]
-set_false_path -hold -to [get_pins $tile_inputs]
+# Hold is repaired on every path that the top times, on its own side of a
+# tile pin. The tile puts the hold delay of its engine inputs next to its
+# own pins, from their negative minimum budget.
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
 # Setup repair takes SLVT wherever it gains, which left 26% of the top's
 # cells SLVT against the specification's 25%. Spare slack goes back to
-# leakage on every path that keeps 30 ps of it, for the wires to come.
+# leakage on every path that keeps 30 ps of it, for the wires to come, but
+# not on cells that drive a port, a tile, an SRAM or a wire of over 40 um,
+# whose delay the placement estimate gets least right.
+set kept {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [$master isSequential] || [$inst isDoNotTouch]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set far [expr {[llength [$net getBTerms]] > 0}]
+    foreach other [$net getITerms] {
+      if {[[[$other getInst] getMaster] isBlock]} { set far 1 }
+    }
+    set box [$net getTermBBox]
+    if {[$box dx] + [$box dy] > 40 * $unit} { set far 1 }
+    if {$far} { lappend kept $inst }
+  }
+}
+foreach inst $kept { $inst setDoNotTouch 1 }
 repair_timing -recover_power 100 -setup_margin 30
+foreach inst $kept { $inst setDoNotTouch 0 }
+puts "cts: [llength $kept] cells at ports, tiles, SRAMs and long wires kept out of power recovery"
 detailed_placement
 check_placement -verbose
 
@@ -568,7 +582,7 @@ foreach net [$block getNets] {
 puts "engine nets held from repair: $held"
 
 foreach corner {slow fast} {
-  puts [format "cts: %s setup %.1f ps, hold %.1f ps without the tile inputs" $corner \
+  puts [format "cts: %s setup %.1f ps, hold %.1f ps" $corner \
     [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
 }
 

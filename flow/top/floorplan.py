@@ -220,10 +220,10 @@ def pins(fp, rtl):
         else:
             west_m4.append(bit)
 
-    # Clock at the height of the trunk, the rest spread over the west edge
-    trunk_y = fp["clock"]["trunk_y"]
+    # Clock on the north edge over the tree's root, between tiles 3 and 4,
+    # the rest spread over the west edge
     west_m4.remove("clk")
-    placed.append(("clk", "M4", 0.0, on_track(trunk_y, "M4")))
+    placed.append(("clk", "M5", on_track(fp["clock"]["root_x"], "M5"), height))
     step = 4 * TRACK["M4"][0]
     for side, names, x in (("west", west_m4, 0.0), ("east", east_m4, width)):
         first = height / 2 - step * len(names) / 2
@@ -239,8 +239,8 @@ def pins(fp, rtl):
 
 
 def clock_plan(fp):
-    """Trunk from the west edge to the middle of the row, then a balanced
-    binary tree along the north strip with one leaf per tile."""
+    """Root under the clock pin in the middle of the north edge, then a
+    balanced binary tree along the north strip with one leaf per tile."""
     tile = fp["tile"]
     first_leaf = fp["tiles"][0][1] - tile["channel"] / 2
     leaves = [round(first_leaf + k * tile["pitch"], 4) for k in range(8)]
@@ -256,9 +256,10 @@ def clock_plan(fp):
     clk_pin_y = fp["tile_pins"]["clk"][2] + tile["y"]
     branch = 3.5 * tile["pitch"]
     drop = trunk_y - clk_pin_y
+    trunk = fp["die"]["height"] - trunk_y
     return {"trunk_y": trunk_y, "root_x": root, "levels": levels, "leaves": leaves,
-            "trunk_length": root, "branch_length": branch, "drop_length": round(drop, 3),
-            "leaf_path": round(root + branch + drop + tile["channel"] / 2, 3)}
+            "trunk_length": round(trunk, 3), "branch_length": branch, "drop_length": round(drop, 3),
+            "leaf_path": round(trunk + branch + drop + tile["channel"] / 2, 3)}
 
 
 def bump_map(fp):

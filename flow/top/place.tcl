@@ -19,6 +19,19 @@ set unit  [[ord::get_db_tech] getDbUnitsPerMicron]
 
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 
+# Repair may resize a port buffer but never remove it
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} { lappend port_buffers [$inst getName] }
+  }
+}
+set_dont_touch [get_cells $port_buffers]
+puts "port buffers kept: [llength $port_buffers]"
+
 # Synthesis gives all constant inputs of the tiles and the constant flops
 # one tie cell, whose 400 loads span the die. Each load gets its own.
 repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
@@ -116,6 +129,70 @@ foreach blockage $held {
   odb::dbBlockage_destroy $blockage
 }
 puts "cells moved back to the west region: $moved"
+
+# ----------------------------------------------------------------------------
+# Registers beside their loads
+# ----------------------------------------------------------------------------
+
+# The register behind a net, through up to two buffers or inverters
+proc register_behind {net} {
+  for {set depth 0} {$depth < 3} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    set master [$driver getMaster]
+    if {[$master isSequential] && [$master getType] eq "CORE"} { return $driver }
+    if {![regexp {^(BUF|INV)} [$master getName]]} { return "" }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+proc pull_to {inst x y} {
+  global unit
+  set master [$inst getMaster]
+  $inst setLocation [expr {round($x * $unit)}] [expr {round($y * $unit - [$master getHeight] / 2)}]
+}
+
+# The west end's registers into tile 0 (lanes, credit lanes, NN and control
+# chains) stand against tile 0's west pins, so that the cycle that ends in
+# tile 0 does not cross the west region.
+set pulled 0
+foreach iterm [[$block findInst u_tile_0] getITerms] {
+  if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk"} continue
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getBTerms] ne ""} continue
+  set register [register_behind $net]
+  if {$register eq ""} continue
+  lassign [$iterm getAvgXY] found x y
+  pull_to $register [expr {$west_edge / double($unit) - [[$register getMaster] getWidth] / double($unit)}] \
+    [expr {$y / double($unit)}]
+  incr pulled
+}
+puts "registers against tile 0's west pins: $pulled"
+
+# Registers that drive an SRAM pin stand in the channel beside it
+set pulled 0
+foreach inst [$block getInsts] {
+  if {![string match fakeram* [[$inst getMaster] getName]]} continue
+  lassign [lmap v [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]] { expr {$v / double($unit)} }] macro_x0 macro_x1
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set register [register_behind $net]
+    if {$register eq ""} continue
+    lassign [$iterm getAvgXY] found x y
+    set x [expr {$x / double($unit)}]
+    set width [expr {[[$register getMaster] getWidth] / double($unit)}]
+    set x [expr {$x - $macro_x0 < $macro_x1 - $x ? $macro_x0 - 1.0 - $width : $macro_x1 + 1.0}]
+    pull_to $register $x [expr {$y / double($unit)}]
+    incr pulled
+  }
+}
+puts "registers beside SRAM pins: $pulled"
 
 # ----------------------------------------------------------------------------
 # Scan chains
