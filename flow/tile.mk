@@ -43,12 +43,12 @@ tile-lint:
 # ----------------------------------------------------------------------------
 
 $(TILE_DIR)/2_floorplan.md5: FORCE | $(TILE_DIR)/synth.v
-	$(call stamp,$@,$(TILE_DIR)/synth.v $(TILE_DIR)/ports.json flow/tile/plan.py \
-	  flow/tile/floorplan.tcl flow/tile/common.tcl rtl/ring_tile.sv rtl/me_domain.sv, $(THREADS))
+	$(call stamp,$@,$(TILE_DIR)/synth.v $(TILE_DIR)/ports.json flow/tile/plan.py scripts/upf_domains.py \
+	  flow/tile/floorplan.tcl flow/tile/common.tcl upf/ring_tile.upf rtl/me_domain.sv, $(THREADS))
 
 $(TILE_DIR)/2_floorplan.odb: $(TILE_DIR)/2_floorplan.md5
 	$(PYTHON) flow/tile/plan.py --netlist $(TILE_DIR)/synth.v --ports $(TILE_DIR)/ports.json \
-	  --lefs $(KIT_CELL_LEFS) --rtl rtl/ring_tile.sv rtl/me_domain.sv --out $(TILE_DIR)
+	  --lefs $(KIT_CELL_LEFS) --upf upf/ring_tile.upf --rtl rtl/me_domain.sv --out $(TILE_DIR)
 	$(call pnr,flow/tile/floorplan.tcl,$(TILE_DIR)/logs/2_1_floorplan.log,$(TILE_VARS))
 
 # ----------------------------------------------------------------------------

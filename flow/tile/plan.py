@@ -91,12 +91,23 @@ def instance_of(text, module):
     return found
 
 
-def me_names(tile_rtl, me_rtl):
-    tile = Path(tile_rtl).read_text()
+def me_instance(upf_path):
+    """The one instance of the tile's VDD_ME domain, from the power intent."""
+    sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "scripts"))
+    import upf_domains
+    try:
+        intent = upf_domains.read(upf_path)
+    except upf_domains.UpfError as error:
+        sys.exit(f"plan: {error}")
+    elements = [element for domain in intent.domains.values() if domain.power == "VDD_ME"
+                for element in domain.elements]
+    if len(elements) != 1 or "/" in elements[0] or elements[0] == ".":
+        sys.exit(f"plan: expected one VDD_ME instance in {upf_path}, found {elements}")
+    return elements[0]
+
+
+def me_names(upf_path, me_rtl):
     me = Path(me_rtl).read_text()
-    hits = instance_of(tile, "me_domain")
-    if len(hits) != 1:
-        sys.exit(f"plan: expected one me_domain instance in {tile_rtl}, found {len(hits)}")
     north = south = None
     for name, params in instance_of(me, "engine_port"):
         if re.search(r"SOUTH\s*\(\s*1'b1\s*\)", params):
@@ -105,7 +116,7 @@ def me_names(tile_rtl, me_rtl):
             north = name
     if not north or not south:
         sys.exit(f"plan: north and south engine_port instances not found in {me_rtl}")
-    return hits[0][0], north, south
+    return me_instance(upf_path), north, south
 
 # ----------------------------------------------------------------------------
 # Split of the VDD_ME cells
@@ -301,7 +312,8 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--ports", required=True)
     parser.add_argument("--lefs", nargs="+", required=True)
-    parser.add_argument("--rtl", nargs=2, required=True, metavar=("TILE", "ME_DOMAIN"))
+    parser.add_argument("--upf", required=True)
+    parser.add_argument("--rtl", required=True, metavar="ME_DOMAIN")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     out = Path(args.out)
@@ -311,7 +323,7 @@ def main():
     unknown = {cell for cell, _ in cells.values() if cell not in sizes}
     if unknown:
         sys.exit(f"plan: cells without a LEF size: {sorted(unknown)[:5]}")
-    me, north, south = me_names(*args.rtl)
+    me, north, south = me_names(args.upf, args.rtl)
     side = split_me(cells, me, north, south)
     if not side:
         sys.exit(f"plan: no cell of {me} in the netlist")
