@@ -24,15 +24,26 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
 
-# Engine port buffers stay in the VDD_ME rows of their strip.
+# Buffers of the VDD_ME ports of the power intent stay in the VDD_ME rows
+# of their engine's strip.
 foreach {side region} {north me_north south me_south} {
   set fence [$block findRegion $region]
   $fence setRegionType EXCLUSIVE
   set fence_group($side) [odb::dbGroup_create $fence $region]
 }
+proc me_port {name} {
+  set base [lindex [split $name {[}] 0]
+  foreach pattern $::me_ports {
+    if {[string match $pattern $base]} { return 1 }
+  }
+  return 0
+}
 set fenced 0
 foreach bterm [$block getBTerms] {
-  if {![regexp {^eng(\d+)_} [$bterm getName] -> engine]} continue
+  if {![me_port [$bterm getName]]} continue
+  if {![regexp {^eng(\d+)_} [$bterm getName] -> engine]} {
+    error "VDD_ME port [$bterm getName] names no engine, so it has no strip"
+  }
   set side [expr {$engine < 8 ? "north" : "south"}]
   foreach iterm [[$bterm getNet] getITerms] {
     set inst [$iterm getInst]
