@@ -8,17 +8,16 @@ import pathlib
 import re
 import sys
 
+import upf_domains
+
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 KIT_LEF = pathlib.Path("/opt/orfs/flow/platforms/asap7/lef")
 MISS_EXIT = 3
+LEVELS = ("ring_tile", "ring_top")
 
-# Clamp cells of the iso_clamp wrapper: data on A, enable on B
-CLAMP_CELL = "AND2x2_ASAP7_75t_L"
+# Clamps of the iso_clamp wrapper, of a cell that the power intent gives:
+# data on A, enable on B
 CLAMP_NAME = re.compile(r"u_clamp[^.]*\.g_bit\\?\[\d+\\?\]\.u_and$")
-
-# Ports of the engine bundles belong to VDD_ME at both levels
-ME_PORT = {"ring_tile": re.compile(r"^[ns]_"), "ring_top": re.compile(r"^eng\d+_")}
-ME_TILE_PIN = re.compile(r"^[ns]_")
 
 
 def lef_pins(paths):
@@ -44,9 +43,24 @@ def section(text, key):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("level", choices=sorted(ME_PORT))
+    parser.add_argument("level", choices=LEVELS)
     parser.add_argument("--def", dest="def_path", default=None)
+    parser.add_argument("--upf", default=None, help="power intent of the level")
+    parser.add_argument("--tile-upf", default=None, help="power intent of the tile, for the top")
     args = parser.parse_args()
+
+    # Domains, supplies and clamp cells from the power intent
+    try:
+        intent = upf_domains.read(args.upf or ROOT / "upf" / f"{args.level}.upf")
+        tile_intent = upf_domains.read(args.tile_upf or ROOT / "upf" / "ring_tile.upf")
+    except upf_domains.UpfError as error:
+        print(f"isolation: {error}")
+        return 2
+    always_on = intent.top_domain().power
+    power_nets = {domain.power for domain in intent.domains.values()}
+    ground_nets = {domain.ground for domain in intent.domains.values()}
+    switched = "/".join(sorted(power_nets - {always_on}))
+    clamp_cells = intent.clamp_cells()
 
     path = pathlib.Path(args.def_path or ROOT / "build" / args.level / "3_place.def")
     if not path.exists():
@@ -87,7 +101,7 @@ def main():
     supply = {}
     for block in (section(text, "SPECIALNETS") or "").split(";"):
         head = re.match(r"\s*- (\S+)", block)
-        if head and head.group(1) in ("VDD", "VDD_ME"):
+        if head and head.group(1) in power_nets:
             for inst, _pin in re.findall(r"\( (\S+) (\S+) \)", block.split("+")[0]):
                 if inst not in ("PIN", "*"):
                     supply[inst] = head.group(1)
@@ -98,12 +112,12 @@ def main():
             continue
         name = head.group(1)
         connections = re.findall(r"\( (\S+) (\S+) \)", block.split("+")[0])
-        if name in ("VDD", "VDD_ME"):
+        if name in power_nets:
             for inst, _pin in connections:
                 if inst not in ("PIN", "*"):
                     supply[inst] = name
             continue
-        if name == "VSS":
+        if name in ground_nets:
             continue
         signal_nets[name] = connections
 
@@ -122,24 +136,45 @@ def main():
             continue
         in_me = any(box[0] <= x + 0.01 and x + 0.01 <= box[2] and box[1] <= y + 0.01 and y + 0.01 <= box[3]
                     for box in regions)
-        if in_me != (supply[name] == "VDD_ME"):
+        if in_me != (supply[name] != always_on):
             wrong_rows += 1
             if wrong_rows <= 20:
-                faults.append(f"{supply[name]} cell {name} ({cell}) on {'VDD_ME' if in_me else 'VDD'} rows")
+                faults.append(f"{supply[name]} cell {name} ({cell}) on {switched if in_me else always_on} rows")
+
+    # Cells of the instances that the power intent names, on their domain's
+    # supply. An element inside a tile is checked by the tile's own audit.
+    outside = 0
+    for name, cell in master.items():
+        owner = intent.domain_of_cell(name)
+        if owner is None or name not in supply or supply[name] == owner.power:
+            continue
+        outside += 1
+        if outside <= 20:
+            faults.append(f"{supply[name]} cell {name} ({cell}) of {owner.name}, whose supply is {owner.power}")
+    flat_names = [name.replace("\\", "") for name in master]
+    for domain in intent.domains.values():
+        for element in domain.elements:
+            if element == ".":
+                continue
+            prefix = element.replace("/", ".") + "."
+            if master.get(element.split("/")[0], "").startswith("ring_tile"):
+                continue
+            if not any(name.startswith(prefix) for name in flat_names):
+                faults.append(f"element {element} of {domain.name} has no cell in {path.name}")
 
     def domain(inst, pin):
         if inst == "PIN":
-            return "VDD_ME" if ME_PORT[args.level].match(pin) else "VDD"
+            return intent.domain_of_port(pin).power
         cell = master.get(inst)
         if cell == "ring_tile":
-            return "VDD_ME" if ME_TILE_PIN.match(pin) else "VDD"
+            return tile_intent.domain_of_port(pin).power
         if cell is not None and cell.startswith("fakeram"):
-            return "VDD"
-        return supply.get(inst, "VDD")
+            return always_on
+        return supply.get(inst, always_on)
 
     def is_driver(inst, pin):
         if inst == "PIN":
-            return not ME_PORT[args.level].match(pin) or True
+            return True
         return directions[master[inst]].get(pin) == "OUTPUT"
 
     # Nets from VDD_ME into VDD logic
@@ -152,20 +187,22 @@ def main():
         if not sources:
             continue
         source_domain = {domain(i, p) for i, p in sources}
-        if "VDD_ME" not in source_domain:
+        if source_domain <= {always_on}:
             continue
         for inst, pin in connections:
-            if (inst, pin) in sources or domain(inst, pin) != "VDD":
+            if (inst, pin) in sources or domain(inst, pin) != always_on:
                 continue
-            if inst != "PIN" and master[inst] == CLAMP_CELL and CLAMP_NAME.search(inst) and pin == "A":
+            if inst != "PIN" and master[inst] in clamp_cells and CLAMP_NAME.search(inst) and pin == "A":
                 clamps += 1
                 continue
             unclamped += 1
             if unclamped <= 20:
-                faults.append(f"net {name} from VDD_ME reaches VDD {inst}/{pin} without a clamp")
+                faults.append(f"net {name} from {'/'.join(sorted(source_domain))} reaches {always_on} "
+                              f"{inst}/{pin} without a clamp")
 
     print(f"isolation: {args.level} cells {len(master)}, clamped inputs {clamps}, "
-          f"unclamped VDD_ME-to-VDD loads {unclamped}, cells on wrong rows {wrong_rows}")
+          f"unclamped VDD_ME-to-VDD loads {unclamped}, cells on wrong rows {wrong_rows}, "
+          f"cells outside their domain {outside}")
     for fault in faults:
         print(f"isolation: MISS {fault}")
     return MISS_EXIT if faults else 0
