@@ -286,6 +286,41 @@ first measured tile drop, with the same sum. Peak power is estimated at
 replaced by the first power run. SRAM power for IR analysis is 3.0 mW for
 each 256x128 and 1.2 mW for each 256x32 macro.
 
+7.4 Power intent
+----------------
+
+The power intent of each level is written in IEEE 1801 (UPF), in
+``upf/ring_tile.upf`` and ``upf/ring_top.upf``, and it is the one source
+of domain membership. The tile floorplan takes its VDD_ME instance from
+it, the top places the buffers of its VDD_ME ports in the strips' VDD_ME
+rows by it, and the isolation audit takes from it the domains, their
+supplies, the engine ports and the clamp cell.
+
+Each level's intent holds the items below.
+
+==============  ========================================================
+Item            Content
+==============  ========================================================
+Domains         ``PD_AO`` on VDD holds the scope and names the control
+                stage, the VDD_ME clock gate, the queue-entry gates and
+                the clamps (tile) or the sequencer (top). ``PD_ME`` on
+                VDD_ME holds ``u_me`` (tile) or the eight tiles' ``u_me``
+                (top).
+Supplies        Ports and nets VDD, VDD_ME and VSS. VSS is the ground of
+                both domains.
+Engine ports    ``n_*`` and ``s_*`` (tile) and ``eng*`` (top) are driven
+                and received on VDD_ME.
+Isolation       Tile only. Strategy ``iso_me`` clamps the outputs of
+                ``PD_ME`` to 0 in the parent while ``u_ctl/iso`` is high,
+                with ``AND2x2_ASAP7_75t_L``. It describes the existing
+                ``iso_clamp`` instances, and nothing is inserted.
+Power states    ``func`` with both supplies on and ``me_off`` with VDD_ME
+                off, at the kit's typical 0.70 V.
+==============  ========================================================
+
+Neither level describes a power switch, since the board switches VDD_ME
+from ``me_power_en`` and reports it on ``me_power_good``.
+
 8 Floorplan
 ===========
 
