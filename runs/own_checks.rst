@@ -269,3 +269,66 @@ The scan shift simulations, the four-state runs and the power-down run
 were not run here. The landing checks ran them from clean clones of
 commits ``c5ae48b`` (the layout of top-22) and ``131361c`` (top-23), and
 all passed.
+
+8 Power intent
+==============
+
+The floorplans of both levels and the isolation audit now read their
+domain membership from the UPF of each level. The changed scripts were
+run on the current build's files, outside the flow, as listed below.
+
+=====================  ==========================================  =======
+Check                  Result                                      Verdict
+=====================  ==========================================  =======
+UPF reader             both files read, two domains each           pass
+tile floorplan         ``plan.tcl``, ``pins.tcl``,                 pass
+                       ``me_groups.txt`` and ``plan.json``
+                       byte-identical to the previous script's
+                       on the synthesized netlist
+top floorplan          outputs unchanged but for the added list    pass
+                       of VDD_ME ports (``eng*``)
+top port buffers       on the database after the power grid, the   pass
+                       same 7,808 buffers fenced as before, 3,904
+                       a strip
+isolation, tile        routed, 411 clamped inputs, 0 faults, 0     pass
+                       cells outside their domain
+isolation, top         routed, 0 faults, 0 cells outside their     pass
+                       domain
+=====================  ==========================================  =======
+
+Each script was also run once on a bad power intent, made as a copy of
+the UPF with one change and passed by an option, as listed below.
+
+=========================  =========================================  ================================
+Script                     Bad input                                  Result
+=========================  =========================================  ================================
+``check_isolation.py``     tile UPF with ``u_ctl`` moved from         miss (exit 3): 19 cells outside
+                           ``PD_AO`` to ``PD_ME``                     their domain, such as
+                                                                      ``u_ctl.ctl_q[0]``
+``check_isolation.py``     top UPF with ``u_power_seq`` moved to      miss (exit 3): 17 cells outside
+                           ``PD_ME``                                  their domain
+``check_isolation.py``     tile UPF naming an instance                miss (exit 3): ``element
+                           ``u_clamp_old`` that does not exist        u_clamp_old of PD_AO has no
+                                                                      cell``
+``check_isolation.py``     a UPF path that does not exist, at either  fail (exit 2): missing
+                           level and as the tile UPF of the top
+``check_isolation.py``     tile UPF with ``-diff_supply_only TRUE``   fail (exit 2): option not
+                           added to ``set_isolation``                 understood, with its line
+``plan.py``                the tile UPF with ``u_ctl`` in ``PD_ME``   fail (exit 1): two VDD_ME
+                                                                      instances
+``plan.py``, top           the unparsed and the missing UPF           fail (exit 1)
+``floorplan.py``
+=========================  =========================================  ================================
+
+OpenROAD's ``read_upf`` was tried on both files with the synthesized
+netlist of each level linked. It stops at the first
+``create_supply_port``, because it has none of the supply, port
+attribute and power state commands (``create_supply_port``,
+``create_supply_net``, ``connect_supply_net``, ``set_domain_supply_net``,
+``set_port_attributes``, ``find_objects``, ``add_port_state``,
+``create_pst`` and ``add_pst_state``). With those commands defined as
+empty procedures, it reads the rest, and its ``write_upf`` gives back both
+domains with their elements and the tile's isolation strategy.
+
+The floorplan and placement stages themselves were not run with the
+changed scripts, nor CI or the sign-off command.

@@ -147,6 +147,7 @@ pytest and docutils.
 | `model/` | Python reference model, vector generator, protocol models |
 | `tests/` | vectors written by the model (`cases/`), unit tests (`unit/`) |
 | `constraints/` | SDC of each level, all modes |
+| `upf/` | power intent of each level (UPF), the source of domain membership |
 | `flow/` | stage scripts of each level (OpenROAD Tcl, Python) |
 | `tools/` | the tool include, synthesis script and tool notes |
 | `signoff/` | sign-off configurations, locked limits, pending list |
