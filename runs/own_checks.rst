@@ -273,8 +273,9 @@ all passed.
 8 Power intent
 ==============
 
-The floorplans of both levels and the isolation audit now read their
-domain membership from the UPF of each level. The changed scripts were
+The floorplans of both levels, the isolation audit and the tile's
+floorplan check now read their domain membership from the UPF of each
+level. The changed scripts were
 run on the current build's files, outside the flow, as listed below.
 
 =====================  ==========================================  =======
@@ -294,6 +295,8 @@ isolation, tile        routed, 411 clamped inputs, 0 faults, 0     pass
                        cells outside their domain
 isolation, top         routed, 0 faults, 0 cells outside their     pass
                        domain
+floorplan, tile        placed, the same report as before, 0        pass
+                       faults
 =====================  ==========================================  =======
 
 Each script was also run once on a bad power intent, made as a copy of
@@ -318,6 +321,10 @@ Script                     Bad input                                  Result
                                                                       instances
 ``plan.py``, top           the unparsed and the missing UPF           fail (exit 1)
 ``floorplan.py``
+``check_floorplan.py``     tile UPF with ``u_me`` renamed ``u_ring``  miss (exit 3): 13,621 faults,
+                                                                      VDD_ME cells taken as
+                                                                      always-on
+``check_floorplan.py``     a UPF path that does not exist             fail (exit 2): missing
 =========================  =========================================  ================================
 
 OpenROAD's ``read_upf`` was tried on both files with the synthesized

@@ -8,6 +8,8 @@ import pathlib
 import re
 import sys
 
+import upf_domains
+
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 MISS_EXIT = 3
 
@@ -19,7 +21,6 @@ TILE_ASPECT = 2.2
 TILE_ASPECT_TOLERANCE = 0.15
 LEGAL_MACRO_ORIENT = {"N", "S", "FN", "FS"}
 TOP_LAYER = {"ring_tile": "M6", "ring_top": "M7"}
-ME_PREFIX = "u_me."
 
 # Names that synthesis gives; a cell the flow adds later may join a VDD_ME
 # group, a synthesized always-on cell never
@@ -100,7 +101,18 @@ def check_pins(layout, rules, faults):
             faults.append(f"pin {name} matches no side rule")
 
 
-def check_tile(layout, sizes, faults, figures):
+def me_prefix(upf_path):
+    """Name prefix of the cells of the tile's one VDD_ME instance."""
+    intent = upf_domains.read(upf_path)
+    always_on = intent.top_domain().name
+    elements = [element for domain in intent.domains.values() if domain.name != always_on
+                for element in domain.elements]
+    if len(elements) != 1:
+        raise upf_domains.UpfError(f"{upf_path}: expected one VDD_ME instance, found {elements}")
+    return elements[0].replace("/", ".") + "."
+
+
+def check_tile(layout, sizes, faults, figures, prefix):
     me_boxes = [box for name, boxes in layout.regions.items() if name.startswith("me_") for box in boxes]
     me_groups = set().union(*[members for name, members in layout.groups.items() if name.startswith("me_")]) \
         if layout.groups else set()
@@ -113,8 +125,8 @@ def check_tile(layout, sizes, faults, figures):
             cell_area += width * height
         centre = (x + width / 2, y + height / 2)
         in_me = any(inside(*centre, box) for box in me_boxes)
-        is_me = name.startswith(ME_PREFIX)
-        short = name[len(ME_PREFIX):] if is_me else name
+        is_me = name.startswith(prefix)
+        short = name[len(prefix):] if is_me else name
         grouped = short in me_groups or name in me_groups
         if is_me and not in_me:
             faults.append(f"VDD_ME cell {name} outside the VDD_ME regions at ({x:.2f}, {y:.2f})")
@@ -194,6 +206,7 @@ def main():
     parser.add_argument("level", choices=["ring_tile", "ring_top"])
     parser.add_argument("--def", dest="def_path", default=None)
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--upf", default=ROOT / "upf" / "ring_tile.upf", help="power intent of the tile")
     args = parser.parse_args()
 
     def_path = pathlib.Path(args.def_path or ROOT / "build" / args.level / "3_place.def")
@@ -213,7 +226,12 @@ def main():
     if layout.unplaced:
         faults.append(f"{layout.unplaced} unplaced components")
     if args.level == "ring_tile":
-        check_tile(layout, sizes, faults, figures)
+        try:
+            prefix = me_prefix(args.upf)
+        except upf_domains.UpfError as error:
+            print(f"floorplan: {error}")
+            return 2
+        check_tile(layout, sizes, faults, figures, prefix)
     else:
         check_top(layout, sizes, faults, figures)
     check_layers(args.level, faults)
