@@ -75,11 +75,12 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.md5
 $(TOP_DIR)/2_floorplan.md5: FORCE | $(TOP_DIR)/synth.v
 	$(call stamp,$@,$(TOP_DIR)/synth.v $(TILE_LEF) $(TILE_LIB) \
 	  $(TOP_FLOW)/floorplan.py $(TOP_FLOW)/ports.py $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/read.tcl \
-	  $(TOP_FLOW)/scan.tcl rtl/ring_top.sv rtl/ring_pkg.sv upf/ring_top.upf scripts/upf_domains.py, $(THREADS))
+	  $(TOP_FLOW)/scan.tcl rtl/ring_top.sv rtl/ring_pkg.sv upf/ring_top.upf upf/ring_tile.upf \
+	  scripts/upf_domains.py, $(THREADS))
 
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/2_floorplan.md5
 	$(PYTHON) $(TOP_FLOW)/floorplan.py --tile-lef $(TILE_LEF) --stat $(TOP_DIR)/reports/synth_cells.txt \
-	  --rtl rtl --upf upf/ring_top.upf --out $(TOP_DIR)
+	  --rtl rtl --upf upf/ring_top.upf --tile-upf upf/ring_tile.upf --out $(TOP_DIR)
 	@cmp -s $(TOP_DIR)/power_sources.toml signoff/ring_top.power.toml || { echo "floorplan: \
 	  signoff/ring_top.power.toml differs from $(TOP_DIR)/power_sources.toml; copy it over"; exit 1; }
 	$(call pnr,$(TOP_FLOW)/floorplan.tcl,$(TOP_DIR)/logs/2_1_floorplan.log,$(TOP_VARS) SIGNOFF_MODE=func)

@@ -306,7 +306,7 @@ def bump_map(fp):
 
 
 def me_ports(upf_path):
-    """Port patterns of the VDD_ME domain in the top's power intent."""
+    """Port patterns of the VDD_ME domain in a level's power intent."""
     try:
         intent = upf_domains.read(upf_path)
     except upf_domains.UpfError as error:
@@ -349,6 +349,7 @@ def write_tcl(fp, placed, path):
     lines.append(f"set m9_grid     {{width {grid['m9_width']} spacing {grid['m9_spacing']} "
                  f"pitch {grid['m9_pitch']} offset {grid['m9_offset']} nets {{{' '.join(grid['m9_nets'])}}}}}")
     lines.append("set me_ports {" + " ".join(fp["me_ports"]) + "}")
+    lines.append("set me_tile_pins {" + " ".join(fp["me_tile_pins"]) + "}")
     lines.append("set pin_places {")
     for name, layer, x, y in placed:
         lines.append(f"  {{{name} {layer} {x} {y}}}")
@@ -462,11 +463,13 @@ def main():
     parser.add_argument("--stat", required=True)
     parser.add_argument("--rtl", default="rtl")
     parser.add_argument("--upf", default="upf/ring_top.upf")
+    parser.add_argument("--tile-upf", default="upf/ring_tile.upf")
     parser.add_argument("--out", default="build/ring_top")
     args = parser.parse_args()
 
     fp = plan(args.tile_lef, args.stat)
     fp["me_ports"] = me_ports(args.upf)
+    fp["me_tile_pins"] = me_ports(args.tile_upf)
     fp["clock"] = clock_plan(fp)
     placed = pins(fp, args.rtl)
 

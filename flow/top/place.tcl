@@ -31,16 +31,16 @@ foreach {side region} {north me_north south me_south} {
   $fence setRegionType EXCLUSIVE
   set fence_group($side) [odb::dbGroup_create $fence $region]
 }
-proc me_port {name} {
+proc matches_any {name patterns} {
   set base [lindex [split $name {[}] 0]
-  foreach pattern $::me_ports {
+  foreach pattern $patterns {
     if {[string match $pattern $base]} { return 1 }
   }
   return 0
 }
 set fenced 0
 foreach bterm [$block getBTerms] {
-  if {![me_port [$bterm getName]]} continue
+  if {![matches_any [$bterm getName] $me_ports]} continue
   if {![regexp {^eng(\d+)_} [$bterm getName] -> engine]} {
     error "VDD_ME port [$bterm getName] names no engine, so it has no strip"
   }
@@ -54,14 +54,14 @@ foreach bterm [$block getBTerms] {
 }
 puts "engine port buffers fenced: $fenced"
 
-# The nets between the engine port buffers and the tiles' engine pins are
+# The nets between the engine port buffers and the tiles' VDD_ME pins are
 # VDD_ME nets that cross the always-on rows of the strip, so repair may not
 # put always-on buffers on them.
 set held 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "ring_tile"} continue
   foreach iterm [$inst getITerms] {
-    if {![regexp {^[ns]_} [[$iterm getMTerm] getName]]} continue
+    if {![matches_any [[$iterm getMTerm] getName] $me_tile_pins]} continue
     set net [$iterm getNet]
     if {$net eq "NULL"} continue
     $net setDoNotTouch 1
