@@ -291,9 +291,10 @@ each 256x128 and 1.2 mW for each 256x32 macro.
 
 The power intent of each level is written in IEEE 1801 (UPF), in
 ``upf/ring_tile.upf`` and ``upf/ring_top.upf``, and it is the one source
-of domain membership. The tile floorplan takes its VDD_ME instance from
-it, the top places the buffers of its VDD_ME ports in the strips' VDD_ME
-rows by it, and the isolation audit takes from it the domains, their
+of domain membership. The tile floorplan and its check take the VDD_ME
+instance from it. The top places the buffers of its VDD_ME ports in the
+strips' VDD_ME rows by it, and keeps repair off the nets to the tiles'
+VDD_ME pins. The isolation audit takes from it the domains, their
 supplies, the engine ports and the clamp cell.
 
 Each level's intent holds the items below.

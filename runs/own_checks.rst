@@ -286,11 +286,13 @@ tile floorplan         ``plan.tcl``, ``pins.tcl``,                 pass
                        ``me_groups.txt`` and ``plan.json``
                        byte-identical to the previous script's
                        on the synthesized netlist
-top floorplan          outputs unchanged but for the added list    pass
-                       of VDD_ME ports (``eng*``)
+top floorplan          outputs unchanged but for the added lists   pass
+                       of VDD_ME ports (``eng*``) and tile pins
+                       (``n_*``, ``s_*``)
 top port buffers       on the database after the power grid, the   pass
                        same 7,808 buffers fenced as before, 3,904
-                       a strip
+                       a strip, and the same 7,808 nets held from
+                       repair
 isolation, tile        routed, 411 clamped inputs, 0 faults, 0     pass
                        cells outside their domain
 isolation, top         routed, 0 faults, 0 cells outside their     pass
