@@ -37,15 +37,26 @@ puts "port buffers kept: [llength $port_buffers]"
 repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
 
-# Engine port buffers stay in the VDD_ME rows of their strip.
+# Buffers of the VDD_ME ports of the power intent stay in the VDD_ME rows
+# of their engine's strip.
 foreach {side region} {north me_north south me_south} {
   set fence [$block findRegion $region]
   $fence setRegionType EXCLUSIVE
   set fence_group($side) [odb::dbGroup_create $fence $region]
 }
+proc matches_any {name patterns} {
+  set base [lindex [split $name {[}] 0]
+  foreach pattern $patterns {
+    if {[string match $pattern $base]} { return 1 }
+  }
+  return 0
+}
 set fenced 0
 foreach bterm [$block getBTerms] {
-  if {![regexp {^eng(\d+)_} [$bterm getName] -> engine]} continue
+  if {![matches_any [$bterm getName] $me_ports]} continue
+  if {![regexp {^eng(\d+)_} [$bterm getName] -> engine]} {
+    error "VDD_ME port [$bterm getName] names no engine, so it has no strip"
+  }
   set side [expr {$engine < 8 ? "north" : "south"}]
   foreach iterm [[$bterm getNet] getITerms] {
     set inst [$iterm getInst]
@@ -56,14 +67,14 @@ foreach bterm [$block getBTerms] {
 }
 puts "engine port buffers fenced: $fenced"
 
-# The nets between the engine port buffers and the tiles' engine pins are
+# The nets between the engine port buffers and the tiles' VDD_ME pins are
 # VDD_ME nets that cross the always-on rows of the strip, so repair may not
 # put always-on buffers on them.
 set held 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "ring_tile"} continue
   foreach iterm [$inst getITerms] {
-    if {![regexp {^[ns]_} [[$iterm getMTerm] getName]]} continue
+    if {![matches_any [[$iterm getMTerm] getName] $me_tile_pins]} continue
     set net [$iterm getNet]
     if {$net eq "NULL"} continue
     $net setDoNotTouch 1
