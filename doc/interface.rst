@@ -80,7 +80,10 @@ Port                 Dir  Function
 
 Every engine has the same bundle. All its signals are registered at the
 block's side or combinational from a register, and all belong to VDD_ME.
-Widths and directions are given from the block's point of view.
+Every input goes straight into a register of its own, with no logic
+before it, so the block acts on an input in the cycle after the one in
+which it was presented; sections 5, 9 and 10 give the cycles. Widths and
+directions are given from the block's point of view.
 
 =========================  ===  ==========================================
 Signal                     Dir  Function
@@ -244,28 +247,43 @@ VDD_ME is off, and defined from the first cycle of the VDD_ME reset at
 power-up (section 7.1, step 2) on. ``link_ready`` is low while the port's
 logic is in reset (``rst_n``, the VDD_ME reset) or isolated, and for 16
 cycles after the last of these ends.
-While it is low the block ignores ``tx_valid``, ``rx_credit``,
-``nn_wr_valid``, ``nn_rd_get``, ``sb_wait_valid`` and ``sb_clear_valid``,
-and the engine must reload its counters: it holds ``D`` transmit credits
-and the block holds no receive credit. The engine may send and grant
-credits only from the cycle in which ``link_ready`` is high.
+The block ignores ``tx_valid``, ``rx_credit``, ``nn_wr_valid``,
+``nn_rd_get``, ``sb_wait_valid`` and ``sb_clear_valid`` presented in a
+cycle in which ``link_ready`` is low, including the last such cycle before
+it rises. It takes each of them presented in a cycle in which
+``link_ready`` is high and acts on it one cycle later, also where
+``link_ready`` has fallen by then; a receive credit so taken is dropped
+with the others, and what the reset or isolation that lowered
+``link_ready`` clears is lost. While ``link_ready`` is low the engine must reload its
+counters: it holds ``D`` transmit credits and the block holds no receive
+credit. The engine may send and grant credits only from the cycle in
+which ``link_ready`` is high.
 
 5.2 Transmit and receive
 ------------------------
 
 The engine may raise ``tx_valid`` in a cycle only while it holds a
-transmit credit, and spends one. The block pulses ``tx_credit`` once for
-each egress entry that it frees, no earlier than the cycle after the flit
-was taken. The egress queue has ``D`` entries.
+transmit credit, and spends one. A flit presented in cycle ``c`` is
+registered at the port and written into the egress queue at the end of
+cycle ``c + 1``. The block pulses ``tx_credit`` once for each egress entry
+that it frees, no earlier than cycle ``c + 3`` for that flit: the entry is
+at the queue's head in ``c + 2`` at the earliest, and the pulse follows the
+cycle in which the entry is freed. The egress queue has ``D`` entries; a
+flit in the port register holds a credit too, so the queue never receives
+more than ``D`` flits.
 
 The block raises ``rx_valid`` only while it holds a receive credit, which
 it spends. The engine grants receive credits by pulsing ``rx_credit``, at
-most 15 outstanding. The block's ``rx_flit`` is zero while ``rx_valid`` is
-low.
+most 15 outstanding. A credit granted in cycle ``c`` is added to the
+block's count at the end of cycle ``c + 1``, and ``rx_valid`` can use it
+from cycle ``c + 2`` on. The block's ``rx_flit`` is zero while
+``rx_valid`` is low.
 
 A flit whose ``dest`` equals the sending engine's number is discarded at
 egress, its transmit credit is returned and ``ERR_SELF`` counts it. A flit
-with ``dest`` above 16 is discarded the same way.
+with ``dest`` above 16 is discarded the same way. A discarded flit goes
+through the port register and the egress queue like any other, so its
+``tx_credit`` too comes no earlier than cycle ``c + 3``.
 
 5.3 Message order and delivery
 ------------------------------
@@ -472,31 +490,43 @@ Each engine has 16 NN registers of 32 bits, written by engine ``K - 1``
 entries, with a head pointer, a tail pointer and a count, all 0 after
 reset. The entries themselves are not reset.
 
-A write presented in cycle ``n`` is registered at the writer's port,
-crosses to the reader's tile (or through the top's turn at the ends) in
-cycle ``n + 1``, and is written at the end of cycle ``n + 2``. An indexed
-write writes entry ``nn_wr_index``. A put writes the entry at the tail
-and advances the tail and the count; a put with the count at 16 is lost.
+A write presented in cycle ``n`` is registered at the writer's port at
+the end of cycle ``n``, leaves the port's chain register in cycle
+``n + 2``, crosses to the reader's tile (or through the top's turn at the
+ends) in that cycle, and is written at the end of cycle ``n + 3``. An
+indexed write writes entry ``nn_wr_index``. A put writes the entry at the
+tail and advances the tail and the count; a put with the count at 16 is
+lost.
 
-A read presents its indices in cycle ``m``; they are registered, and in
-cycle ``m + 1`` ``nn_rd_data_b`` shows entry ``index_b`` and
-``nn_rd_data_a`` shows entry ``index_a``, or the head if ``nn_rd_get`` was
-set. A get pops the head at the end of cycle ``m + 1``. A get with the
-count at 0 reads the head entry and does not pop. A read in cycle ``m + 1``
-returns an entry's value before a write at the end of that cycle, so a
-write presented in cycle ``n`` is returned by a read presented in cycle
-``n + 2`` or later, with the data at the port in cycle ``n + 3``. That is
-within the limit of 6 cycles, across a tile boundary too.
+A read presents its indices and ``nn_rd_get`` in cycle ``m``; they are
+registered twice, and in cycle ``m + 2`` ``nn_rd_data_b`` shows entry
+``index_b`` and ``nn_rd_data_a`` shows entry ``index_a``, or the head if
+``nn_rd_get`` was set. A get pops the head at the end of cycle ``m + 2``.
+A get with the count at 0 reads the head entry and does not pop. A read
+in cycle ``m + 2`` returns an entry's value before a write at the end of
+that cycle, so a write presented in cycle ``n`` is returned by a read
+presented in cycle ``n + 2`` or later, with the data at the port in cycle
+``n + 4``. That is 4 cycles, within the limit of 6, across a tile boundary
+too.
 
 9.2 Flags
 ---------
 
-``nn_empty`` in cycle ``c`` is high when the count is 0, or 1 with a get
-registered for this cycle. ``nn_full`` in cycle ``c`` is high when the
-next engine's count register held 12 or more in cycle ``c - 2``. That
-count includes every put presented up to cycle ``c - 5``, so a writer that
-puts only while ``nn_full`` is low has at most five puts beyond it and
-can't overflow the FIFO.
+``nn_empty`` in cycle ``c`` is high when the count is no more than the
+number of gets presented in cycles ``c - 2`` and ``c - 1`` (and taken),
+which pop at the end of cycles ``c`` and ``c + 1``: the count is 0, or 1
+with one of those gets, or 2 with both. A reader that gets only while
+``nn_empty`` is low therefore never gets from an empty FIFO.
+
+``nn_full`` in cycle ``c`` is high when the next engine's count register
+held 11 or more in cycle ``c - 2``. A put presented in cycle ``p`` is
+written at the end of cycle ``p + 3`` and is in the count from cycle
+``p + 4``, so the count of cycle ``c - 2`` includes every put presented up
+to cycle ``c - 6``. A writer that puts in cycle ``c`` only while
+``nn_full`` is low has seen a count of at most 10 two cycles before, and
+has at most six puts beyond it (cycles ``c - 5`` to ``c``), so the count
+reaches at most 16 and the FIFO can't overflow. With one more put in
+flight than before the port register, the threshold is one lower.
 
 10 Signal scoreboard
 ====================
@@ -506,18 +536,20 @@ a flit is presented on ``rx`` (``rx_valid`` high), signal ``signal`` of
 thread ``thread`` from its header is set at the end of that cycle.
 
 ``sb_wait_valid`` in cycle ``c`` makes thread ``sb_wait_thread`` wait from
-cycle ``c + 1`` with the given mask and flags; a new wait replaces an old
-one. A waiting thread's condition in a cycle is true when its mask is zero
+cycle ``c + 2`` with the given mask and flags (the request is registered
+at the port in cycle ``c`` and acts at the end of cycle ``c + 1``); a new
+wait replaces an old one. A waiting thread's condition in a cycle is true when its mask is zero
 or some signal of the mask is set, and ``nn_empty`` is low if it waits on
 empty, and ``nn_full`` is low if it waits on full, all as seen in that
 cycle. In a cycle in which the condition is true, the wait ends at the end
 of the cycle and the signals of the mask are cleared. ``sb_stall[T]`` is
 high exactly while thread ``T`` waits.
 
-``sb_clear_valid`` clears the masked signals of ``sb_clear_thread`` at the
-end of the cycle. Where a post meets a clear (by a wait's end or by
-``sb_clear_valid``) on one signal in one cycle, the post wins and the
-signal stays set.
+``sb_clear_valid`` in cycle ``c`` clears the masked signals of
+``sb_clear_thread`` at the end of cycle ``c + 1``. Where a post meets a
+clear (by a wait's end, or by ``sb_clear_valid`` presented in the cycle
+before) on one signal in one cycle, the post wins and the signal stays
+set.
 
 11 Tile ports
 =============

@@ -73,13 +73,15 @@ through-bus stage               576                576
 credit-lane registers           2 x 160            320
 NN registers                    2 x 16 x 32        1,024
 scoreboards                     2 x (128 + 152)    560
+engine input registers          2 x 240            480
 credits, spill state, control   about 600          600
-total                                              about 9,800
+total                                              about 10,300
 ==============================  =================  ===============
 
-Synthesis gives 27,626 cells with 9,583 registers at ``D = 5``, and the
-placed tile with scan flops holds 34,314 instances with its taps, near the
-estimate of 33,500. A step of depth moves the tile by about 2,300 cells, so ``D = 5``
+Synthesis gives 28,630 cells with 10,063 registers at ``D = 5`` (27,747
+cells with 9,583 registers before the engine input registers of section
+4.4), and the placed tile with scan flops held 34,314 instances with its
+taps before them, near the estimate of 33,500. A step of depth moves the tile by about 2,300 cells, so ``D = 5``
 comes nearest and is kept (run record "Choice of the message queue
 depth"). The top's own logic is dominated by the ring master's mailbox
 (64 x 160 registers and a 64-to-1 read path) and comes to 24,893 cells
@@ -112,8 +114,9 @@ Unit                  Domain  Function
 ``clock_gate``        AO      VDD_ME clock gate and queue-entry gates
 ``xbar``              VDD_ME  routes each engine's egress head to a lane, to
                               the other engine or to the spill path
-``engine_port`` x2    VDD_ME  egress and ingress queues, link, ``nn_regfile``
-                              (16 x 32, FIFO view), ``scoreboard``
+``engine_port`` x2    VDD_ME  a register on every engine input, egress and
+                              ingress queues, link, ``nn_regfile`` (16 x 32,
+                              FIFO view), ``scoreboard``
 ====================  ======  ================================================
 
 The source credit counters are always-on although they belong to the
@@ -147,15 +150,42 @@ select of the 160-bit mux lie on the hop path.
 4.3 NN pipeline
 ---------------
 
-A write to engine ``K + 1`` is registered at the writer's port in the
-writer's VDD_ME region, clamped, leaves the tile on the ``e_`` (north
-chain) or ``w_`` (south chain) edge, is registered in the reader's tile
-and written one cycle later. The turns at the ends are wires in the top.
-A write presented in cycle ``n`` is readable by a read presented in cycle
-``n + 2``, with data at the port in cycle ``n + 3``, so the limit of 6
-cycles holds with 3 cycles to spare. The full flag returns over the same
-path with a register at each end, which is why it asserts at a count of
-12.
+A write to engine ``K + 1`` passes the writer's input register and its
+chain register at the writer's port in the writer's VDD_ME region, is
+clamped, leaves the tile on the ``e_`` (north chain) or ``w_`` (south
+chain) edge, is registered in the reader's tile and written one cycle
+later. The turns at the ends are wires in the top. Read indices and gets
+pass the input register and the index register. A write presented in
+cycle ``n`` is readable by a read presented in cycle ``n + 2``, with data
+at the port in cycle ``n + 4``, so the limit of 6 cycles holds with 2
+cycles to spare. The full flag returns over the same path with a
+register at each end; with those and the write's four registers, six
+puts can be beyond the count the flag was made from, which is why it
+asserts at a count of 11.
+
+4.4 Engine port inputs
+----------------------
+
+Every engine input goes straight into a register of its own, with no
+reset, no enable and no logic before its D pin, and reaches nothing else;
+link gating, route decode, the valid and read-index muxes and the queue
+and scoreboard enables all work from these registers. Read port B's index
+already went only to a plain register, which stays its first; a second
+register keeps its data in step with port A's. The valid registers need
+no reset, because their gate, ``link_ready`` of the cycle in which the
+input was presented, is low in reset and for 16 cycles after. Each
+engine-side latency grows by one cycle: a flit enters the egress queue,
+a receive credit counts, an NN write lands, an NN read returns and a wait
+or clear acts one cycle later than the input alone would allow
+(interface specification, sections 5, 9 and 10).
+
+The reason is the top's timing window at the engine inputs. The top's
+sign-off (run signoff-top-2) missed hold by 11.8 ps at the fast corner on
+these inputs while they kept only 4.6 ps of setup at the slow corner,
+because many met logic before their first register, so no hold buffer
+could be added without breaking setup. With a register straight behind
+each input, the tile's input path is the port buffer and a wire, which
+leaves the setup margin for the hold repair the top needs.
 
 5 Top
 =====
@@ -431,7 +461,8 @@ sending share plus 35 ps, and an output delay the receiving share plus
 35 ps.
 
 Engine ports add the top's strip buffer and wire (about 26 ps) to the
-top's 284 ps. The through bus at tile 0 adds the top's port buffer and
+top's 284 ps. Inside the tile an engine input reaches only its own
+register (section 4.4), so its share holds no logic. The through bus at tile 0 adds the top's port buffer and
 about 270 um of buffered wire across the west region (100 ps) to the top's
 319 ps, and at tile 7 the east region's wire and port buffer (30 ps).
 
@@ -489,12 +520,15 @@ is eight tile chains long.
 Chains                      Flops     Chains  Length (flops)
 ==========================  ========  ======  ================
 tile, always-on             4,651     2       2,325 and 2,326
-tile, VDD_ME                4,932     2       2,466
-top, through the tiles      --        4       18,600 to 19,728
+tile, VDD_ME                5,412     2       2,706
+top, through the tiles      --        4       18,600 to 21,648
 top, own logic              12,376    2       6,188
 ==========================  ========  ======  ================
 
-At 100 MHz the longest chain shifts in about 197 us. ASAP7's SDFH has only an inverted
+The VDD_ME count includes the 480 engine input registers of section 4.4,
+taken from the synthesis that added them; the chains stitched by the
+flow before them held 2,466 flops each. At 100 MHz the longest chain
+shifts in about 216 us. ASAP7's SDFH has only an inverted
 output, so chains invert. No chain ends on a synchronizer's first stage.
 
 11 Verification

@@ -13,7 +13,7 @@ MASTER = 16
 AGENT = 17
 PAIR_CREDITS = 4
 NN_ENTRIES = 16
-NN_FULL_AT = 12
+NN_FULL_AT = 11
 THREADS = 8
 MAILBOX_SIZE = 64
 SPILL_ROWS = 64
@@ -46,9 +46,11 @@ class NNPort:
 class NNModel:
     """NN register files and FIFOs of all engines.
 
-    Engine K writes engine K + 1 (mod 16). A write presented in cycle n is
-    written at the end of cycle n + 2. Read indices are registered, and the
-    data shows in the next cycle. Entries start unknown (None).
+    Engine K writes engine K + 1 (mod 16). Every input is registered at the
+    port first. A write presented in cycle n is written at the end of cycle
+    n + 3. Read indices and the get are registered twice, and the data of a
+    read presented in cycle m shows in cycle m + 2; a get pops at the end of
+    m + 2. Entries start unknown (None).
     """
 
     def __init__(self):
@@ -60,6 +62,10 @@ class NNModel:
         self.index_a = [None] * ENGINES
         self.index_b = [None] * ENGINES
         self.get = [0] * ENGINES
+        self.in_index_a = [None] * ENGINES
+        self.in_index_b = [None] * ENGINES
+        self.in_get = [0] * ENGINES
+        self.stage0 = [None] * ENGINES
         self.stage1 = [None] * ENGINES
         self.stage2 = [None] * ENGINES
         self.lost_puts = 0
@@ -75,7 +81,8 @@ class NNModel:
             else:
                 data_a = self.entry[k][self.index_a[k]]
             data_b = None if self.index_b[k] is None else self.entry[k][self.index_b[k]]
-            empty = self.count[k] == 0 or (self.count[k] == 1 and self.get[k] == 1)
+            # Empty while the count is no more than the gets still to pop
+            empty = self.count[k] <= self.get[k] + self.in_get[k]
             reader = (k + 1) % ENGINES
             full = self.count_history[reader][1] >= NN_FULL_AT
             result.append({"data_a": data_a, "data_b": data_b, "empty": int(empty), "full": int(full)})
@@ -105,14 +112,18 @@ class NNModel:
         for r in range(ENGINES):
             writer = ports[(r + ENGINES - 1) % ENGINES]
             self.stage2[r] = self.stage1[r]
+            self.stage1[r] = self.stage0[r]
             if writer.wr_valid:
-                self.stage1[r] = (writer.wr_put, writer.wr_index, writer.wr_data & MASK32)
+                self.stage0[r] = (writer.wr_put, writer.wr_index, writer.wr_data & MASK32)
             else:
-                self.stage1[r] = None
+                self.stage0[r] = None
             own = ports[r]
-            self.index_a[r] = own.rd_index_a
-            self.index_b[r] = own.rd_index_b
-            self.get[r] = int(bool(own.rd_get))
+            self.index_a[r] = self.in_index_a[r]
+            self.index_b[r] = self.in_index_b[r]
+            self.get[r] = self.in_get[r]
+            self.in_index_a[r] = own.rd_index_a
+            self.in_index_b[r] = own.rd_index_b
+            self.in_get[r] = int(bool(own.rd_get))
 
     def landing_count(self, reader):
         """Count after this cycle's pop and landing put, for a writer that
@@ -142,9 +153,14 @@ class SBPort:
 
 
 class ScoreboardModel:
-    """Signal scoreboard of one engine: 8 threads of 16 signals."""
+    """Signal scoreboard of one engine: 8 threads of 16 signals.
+
+    Wait and clear requests are registered at the port and act in the cycle
+    after they are presented; posts act in their own cycle.
+    """
 
     def __init__(self):
+        self.request = SBPort()
         self.signals = [0] * THREADS
         self.waiting = [0] * THREADS
         self.mask = [0] * THREADS
@@ -156,7 +172,8 @@ class ScoreboardModel:
 
     def step(self, port, nn_empty, nn_full):
         """Ends the cycle. nn_empty and nn_full are the flags seen in it,
-        and port.post is (thread, signal) of a flit on rx, or None."""
+        port.post is (thread, signal) of a flit on rx, or None, and the wait
+        and clear of port are presented in it."""
         for t in range(THREADS):
             if not self.waiting[t]:
                 continue
@@ -168,14 +185,15 @@ class ScoreboardModel:
             if hit:
                 self.waiting[t] = 0
                 self.signals[t] &= ~self.mask[t] & 0xFFFF
-        if port.clear_valid:
-            self.signals[port.clear_thread] &= ~port.clear_mask & 0xFFFF
-        if port.wait_valid:
-            t = port.wait_thread
+        request, self.request = self.request, port
+        if request.clear_valid:
+            self.signals[request.clear_thread] &= ~request.clear_mask & 0xFFFF
+        if request.wait_valid:
+            t = request.wait_thread
             self.waiting[t] = 1
-            self.mask[t] = port.wait_mask & 0xFFFF
-            self.on_empty[t] = int(bool(port.wait_nn_empty))
-            self.on_full[t] = int(bool(port.wait_nn_full))
+            self.mask[t] = request.wait_mask & 0xFFFF
+            self.on_empty[t] = int(bool(request.wait_nn_empty))
+            self.on_full[t] = int(bool(request.wait_nn_full))
         if port.post is not None:
             thread, signal = port.post
             self.signals[thread] |= 1 << signal

@@ -33,13 +33,13 @@ def test_nn_write_to_read_latency():
     ports = idle()
     ports[3].wr_valid, ports[3].wr_index, ports[3].wr_data = 1, 5, 0xCAFE
     seen = []
-    for n in range(6):
+    for n in range(7):
         step = ports if n == 0 else idle()
         step[4].rd_index_b = 5
         seen.append(run_nn(model, step)[4]["data_b"])
-    # read presented in n + 2 shows the data in n + 3
-    assert seen[:3] == [None, None, None]
-    assert seen[3] == 0xCAFE
+    # written at the end of n + 3; read presented in n + 2 shows it in n + 4
+    assert seen[:4] == [None, None, None, None]
+    assert seen[4] == 0xCAFE
 
 
 def test_nn_full_and_lost_puts():
@@ -50,7 +50,7 @@ def test_nn_full_and_lost_puts():
         if c < 18:
             ports[0].wr_valid, ports[0].wr_put, ports[0].wr_data = 1, 1, c
         fulls.append(run_nn(model, ports)[0]["full"])
-    # 12th put presented in cycle 11 counts in cycle 14, flag in cycle 16
+    # 11th put presented in cycle 10 counts in cycle 14, flag in cycle 16
     assert fulls.index(1) == 16
     assert model.count[1] == 16
     assert model.lost_puts == 2
@@ -61,15 +61,20 @@ def test_nn_empty_with_registered_get():
     ports = idle()
     ports[0].wr_valid, ports[0].wr_put, ports[0].wr_data = 1, 1, 0x11
     run_nn(model, ports)
-    for _ in range(2):
+    for _ in range(3):
         run_nn(model, idle())
     assert model.outputs()[1]["empty"] == 0
     ports = idle()
     ports[1].rd_get = 1
     run_nn(model, ports)
+    # the get is registered: empty at once, data and pop a cycle later
+    assert model.outputs()[1]["empty"] == 1
+    run_nn(model, idle())
     out = model.outputs()[1]
     assert out["empty"] == 1
     assert out["data_a"] == 0x11
+    run_nn(model, idle())
+    assert model.count[1] == 0
 
 
 def test_nn_get_on_empty_does_not_pop():
@@ -77,6 +82,7 @@ def test_nn_get_on_empty_does_not_pop():
     ports = idle()
     ports[5].rd_get = 1
     run_nn(model, ports)
+    run_nn(model, idle())
     run_nn(model, idle())
     assert model.count[5] == 0
     assert model.head[5] == 0
@@ -88,14 +94,22 @@ def test_nn_get_on_empty_does_not_pop():
 
 def test_scoreboard_post_wins_over_clear():
     board = ScoreboardModel()
-    board.step(SBPort(clear_valid=1, clear_thread=2, clear_mask=0xFFFF, post=(2, 9)), 1, 0)
+    # the clear acts in the cycle after it is presented, the post in its own
+    board.step(SBPort(clear_valid=1, clear_thread=2, clear_mask=0xFFFF), 1, 0)
+    board.step(SBPort(post=(2, 9)), 1, 0)
     assert board.signals[2] == 1 << 9
+    board.step(SBPort(clear_valid=1, clear_thread=2, clear_mask=0xFFFF), 1, 0)
+    assert board.signals[2] == 1 << 9
+    board.step(SBPort(), 1, 0)
+    assert board.signals[2] == 0
 
 
 def test_scoreboard_wait_stalls_one_cycle_on_set_signal():
     board = ScoreboardModel()
     board.step(SBPort(post=(1, 3)), 1, 0)
     board.step(SBPort(wait_valid=1, wait_thread=1, wait_mask=1 << 3), 1, 0)
+    assert board.stall() == 0
+    board.step(SBPort(), 1, 0)
     assert board.stall() == 0b10
     board.step(SBPort(), 1, 0)
     assert board.stall() == 0
@@ -105,6 +119,8 @@ def test_scoreboard_wait_stalls_one_cycle_on_set_signal():
 def test_scoreboard_wait_on_empty():
     board = ScoreboardModel()
     board.step(SBPort(wait_valid=1, wait_thread=0, wait_nn_empty=1), 1, 0)
+    board.step(SBPort(), 1, 0)
+    assert board.stall() == 1
     board.step(SBPort(), 1, 0)
     assert board.stall() == 1
     board.step(SBPort(), 0, 0)

@@ -83,14 +83,70 @@ module engine_port
   assign other_number = SOUTH ? {2'b00, tile_id} : {2'b01, ~tile_id};
 
   // ---------------------------------------------------------------------------
+  // Engine inputs
+  // ---------------------------------------------------------------------------
+
+  // Every engine input goes straight into a plain register, without reset
+  // or enable, and reaches nothing else, so the top's port buffer and wire
+  // are all that lies between the engine and a D pin. All logic on an input
+  // works from these registers, one cycle after the input was presented.
+  // nn_rd_index_b is the exception: it already went only to the D pin of a
+  // plain register in nn_regfile, which stays its first register.
+  logic [FLIT_W-1:0] tx_flit_q;
+  logic              tx_valid_q;
+  logic              rx_credit_q;
+  logic              nn_wr_valid_q;
+  logic              nn_wr_put_q;
+  logic [3:0]        nn_wr_index_q;
+  logic [NN_W-1:0]   nn_wr_data_q;
+  logic [3:0]        nn_rd_index_a_q;
+  logic              nn_rd_get_q;
+  logic              sb_wait_valid_q;
+  logic [2:0]        sb_wait_thread_q;
+  logic [15:0]       sb_wait_mask_q;
+  logic              sb_wait_nn_empty_q;
+  logic              sb_wait_nn_full_q;
+  logic              sb_clear_valid_q;
+  logic [2:0]        sb_clear_thread_q;
+  logic [15:0]       sb_clear_mask_q;
+
+  always_ff @(posedge clk) begin
+    tx_flit_q          <= tx_flit;
+    tx_valid_q         <= tx_valid;
+    rx_credit_q        <= rx_credit;
+    nn_wr_valid_q      <= nn_wr_valid;
+    nn_wr_put_q        <= nn_wr_put;
+    nn_wr_index_q      <= nn_wr_index;
+    nn_wr_data_q       <= nn_wr_data;
+    nn_rd_index_a_q    <= nn_rd_index_a;
+    nn_rd_get_q        <= nn_rd_get;
+    sb_wait_valid_q    <= sb_wait_valid;
+    sb_wait_thread_q   <= sb_wait_thread;
+    sb_wait_mask_q     <= sb_wait_mask;
+    sb_wait_nn_empty_q <= sb_wait_nn_empty;
+    sb_wait_nn_full_q  <= sb_wait_nn_full;
+    sb_clear_valid_q   <= sb_clear_valid;
+    sb_clear_thread_q  <= sb_clear_thread;
+    sb_clear_mask_q    <= sb_clear_mask;
+  end
+
+  // ---------------------------------------------------------------------------
   // Link state
   // ---------------------------------------------------------------------------
+
+  // link_taken is link_ready one cycle late: an input is taken exactly when
+  // link_ready was high in the cycle in which it was presented. It gates
+  // every valid bit behind its input register, so the valid registers need
+  // no reset: link_taken is low in reset and for 16 cycles after.
+  logic link_taken;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       link_ready <= 1'b0;
+      link_taken <= 1'b0;
     end else begin
       link_ready <= link_en;
+      link_taken <= link_ready;
     end
   end
 
@@ -105,7 +161,7 @@ module engine_port
   logic       tx_lane0;
   logic       tx_lane1;
 
-  assign tx_dest      = tx_flit[H_DEST_LO +: 5];
+  assign tx_dest      = tx_flit_q[H_DEST_LO +: 5];
   assign tx_dest_tile = tx_dest[3] ? ~tx_dest[2:0] : tx_dest[2:0];
   assign tx_discard   = (tx_dest == own_number) || (tx_dest > 5'(ID_MASTER));
   assign tx_local     = (tx_dest == other_number);
@@ -121,10 +177,10 @@ module engine_port
   logic [7:0]                  egress_info;
   logic [EGRESS_W-1:8]         egress_rest;
 
-  assign tx_take   = tx_valid && link_ready;
-  assign egress_in = {tx_flit[FLIT_W-1:H_TAG_LO],
-                      tx_flit[H_SIGNAL_LO +: 4],
-                      tx_flit[H_THREAD_LO +: 3],
+  assign tx_take   = tx_valid_q && link_taken;
+  assign egress_in = {tx_flit_q[FLIT_W-1:H_TAG_LO],
+                      tx_flit_q[H_SIGNAL_LO +: 4],
+                      tx_flit_q[H_THREAD_LO +: 3],
                       tx_dest,
                       tx_local, tx_lane1, tx_lane0};
 
@@ -208,7 +264,8 @@ module engine_port
   logic [3:0] rx_credits_next;
 
   // Credits are dropped while the link is down
-  assign rx_credits_next = link_ready ? rx_credits + 4'(rx_credit) - 4'(rx_valid) : 4'd0;
+  assign rx_credits_next = link_ready ? rx_credits + 4'(rx_credit_q && link_taken) - 4'(rx_valid)
+                                      : 4'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -234,8 +291,8 @@ module engine_port
       nn_chain_out <= '0;
       nn_full      <= 1'b0;
     end else begin
-      nn_chain_out <= (nn_wr_valid && link_ready)
-                    ? {1'b1, nn_wr_put, nn_wr_index, nn_wr_data} : '0;
+      nn_chain_out <= (nn_wr_valid_q && link_taken)
+                    ? {1'b1, nn_wr_put_q, nn_wr_index_q, nn_wr_data_q} : '0;
       nn_full      <= nn_chain_full_in;
     end
   end
@@ -248,9 +305,9 @@ module engine_port
     .clk          (clk),
     .rst          (rst),
     .write_in     (nn_chain_in),
-    .read_index_a (nn_rd_index_a),
+    .read_index_a (nn_rd_index_a_q),
     .read_index_b (nn_rd_index_b),
-    .read_get     (nn_rd_get && link_ready),
+    .read_get     (nn_rd_get_q && link_taken),
     .read_data_a  (nn_rd_data_a),
     .read_data_b  (nn_rd_data_b),
     .empty        (nn_empty),
@@ -267,14 +324,14 @@ module engine_port
     .post_valid    (rx_valid),
     .post_thread   (rx_flit[H_THREAD_LO +: 3]),
     .post_signal   (rx_flit[H_SIGNAL_LO +: 4]),
-    .wait_valid    (sb_wait_valid && link_ready),
-    .wait_thread   (sb_wait_thread),
-    .wait_mask     (sb_wait_mask),
-    .wait_nn_empty (sb_wait_nn_empty),
-    .wait_nn_full  (sb_wait_nn_full),
-    .clear_valid   (sb_clear_valid && link_ready),
-    .clear_thread  (sb_clear_thread),
-    .clear_mask    (sb_clear_mask),
+    .wait_valid    (sb_wait_valid_q && link_taken),
+    .wait_thread   (sb_wait_thread_q),
+    .wait_mask     (sb_wait_mask_q),
+    .wait_nn_empty (sb_wait_nn_empty_q),
+    .wait_nn_full  (sb_wait_nn_full_q),
+    .clear_valid   (sb_clear_valid_q && link_taken),
+    .clear_thread  (sb_clear_thread_q),
+    .clear_mask    (sb_clear_mask_q),
     .nn_empty      (nn_empty),
     .nn_full       (nn_full),
     .stall         (sb_stall)

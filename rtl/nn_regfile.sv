@@ -11,7 +11,9 @@ module nn_regfile
   // Write from the previous engine, as it arrives on the chain
   input  logic [NN_WR_W-1:0] write_in,
 
-  // Read ports, already gated by the link
+  // Read ports. Index A and the get come from the engine port's input
+  // registers, the get already gated by the link; index B comes straight
+  // from the engine.
   input  logic [3:0]         read_index_a,
   input  logic [3:0]         read_index_b,
   input  logic               read_get,
@@ -35,6 +37,7 @@ module nn_regfile
   logic [COUNT_W-1:0]  count;
   logic                get_q;
   logic [3:0]          index_a_q;
+  logic [3:0]          index_b_in;
   logic [3:0]          index_b_q;
 
   logic                put_taken;
@@ -108,15 +111,24 @@ module nn_regfile
   // ---------------------------------------------------------------------------
 
   // On a get, port A registers the head of the next cycle, which keeps its
-  // read mux behind a single index register.
+  // read mux behind a single index register. Index A has passed the engine
+  // port's input register already; index B goes straight from the engine
+  // into index_b_in, its first register, and a second one keeps port B's
+  // data in the same cycle as port A's.
   always_ff @(posedge clk) begin
-    index_a_q <= read_get ? head_next : read_index_a;
-    index_b_q <= read_index_b;
+    index_a_q  <= read_get ? head_next : read_index_a;
+    index_b_in <= read_index_b;
+    index_b_q  <= index_b_in;
   end
 
   assign read_data_a = entry[index_a_q];
   assign read_data_b = entry[index_b_q];
 
-  assign empty = (count == '0) || ((count == COUNT_W'(1)) && get_q);
+  // Empty while the count is no more than the gets still to pop: get_q pops
+  // at the end of this cycle and read_get at the end of the next, so an
+  // engine that gets only while empty is low never gets from an empty FIFO.
+  assign empty = (count == '0)
+              || ((count == COUNT_W'(1)) && (get_q || read_get))
+              || ((count == COUNT_W'(2)) && get_q && read_get);
 
 endmodule

@@ -55,7 +55,7 @@ package ring_pkg;
   // NN registers
   localparam int NN_ENTRIES    = 16;
   localparam int NN_W          = 32;
-  localparam int NN_FULL_AT    = 12;
+  localparam int NN_FULL_AT    = 11;
   localparam int NN_WR_W       = 1 + 1 + 4 + 32;
 
   // Scoreboard

@@ -472,3 +472,19 @@ bits of the engine ports are listed under ``[[allow]]`` in the sign-off
 configurations. From the freeze on, CI runs the coverage check of the top
 (``signoff run --only coverage``), and an RTL change needs a reason from
 a report, a review or a failing test, named in its commit message.
+
+Changes after the freeze
+------------------------
+
+* Engine input registers (run signoff-top-2, record "Sign-off runs of
+  both levels"). The top's sign-off missed hold by 11.8 ps at the fast
+  corner on the tiles' engine inputs, which kept only 4.6 ps of setup at
+  the slow corner, because many of them met logic before their first
+  register. Each engine input now goes straight into a plain register in
+  ``engine_port``, and all logic works from it; every engine-side latency
+  grows by one cycle, the NN write-to-read latency becomes 4 cycles and
+  ``nn_full`` asserts at a count of 11 (interface specification, sections
+  5, 9 and 10). Tile synthesis: 28,630 cells with 10,063 registers, area
+  4,771.5 um2, against 27,747 cells with 9,583 registers and 4,605.3 um2.
+  No port of either level changes. The layouts and sign-off runs named
+  above are of the RTL before this change.

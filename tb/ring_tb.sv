@@ -18,7 +18,7 @@ module ring_tb;
   localparam int PAIR_CREDITS  = 4;
   localparam int RX_CREDIT_MAX = 15;
   localparam int MAILBOX_SIZE  = 64;
-  localparam int NN_FULL_AT    = 12;
+  localparam int NN_FULL_AT    = 11;
   localparam int VEC_LINES     = 16 * 2048;
 
   // Register offsets
@@ -665,12 +665,15 @@ module ring_tb;
   logic [31:0] nn_expect      [ENGINES][$];
   int unsigned nn_seq         [ENGINES];
   bit          nn_check_get   [ENGINES];
+  bit          nn_check_get_d1 [ENGINES];
   int          nn_count       [ENGINES];
   int          nn_count_d1    [ENGINES];
   int          nn_count_d2    [ENGINES];
-  bit          nn_get_reg     [ENGINES];
+  bit          nn_get_d1      [ENGINES];
+  bit          nn_get_d2      [ENGINES];
   bit          nn_put_d1      [ENGINES];
   bit          nn_put_d2      [ENGINES];
+  bit          nn_put_d3      [ENGINES];
   bit          nn_flags_on = 1'b0;
   longint      nn_gets_checked = 0;
 
@@ -694,6 +697,15 @@ module ring_tb;
   bit          sb_on_empty    [ENGINES][8];
   bit          sb_on_full     [ENGINES][8];
   int          sb_mode        [ENGINES];
+  // Scoreboard requests act one cycle after they are presented (10)
+  bit          sbq_wait       [ENGINES];
+  logic [2:0]  sbq_wait_thread [ENGINES];
+  logic [15:0] sbq_wait_mask  [ENGINES];
+  bit          sbq_wait_empty [ENGINES];
+  bit          sbq_wait_full  [ENGINES];
+  bit          sbq_clear      [ENGINES];
+  logic [2:0]  sbq_clear_thread [ENGINES];
+  logic [15:0] sbq_clear_mask [ENGINES];
   longint      sb_posts = 0;
   longint      sb_stall_cycles = 0;
 
@@ -1166,7 +1178,9 @@ module ring_tb;
         sb_wait_mask[k]     <= rq_wait_mask[k];
         sb_wait_nn_empty[k] <= rq_wait_empty[k];
         sb_wait_nn_full[k]  <= rq_wait_full[k];
-        sb_clear_valid[k]   <= rq_clear[k] || rq_clear_hold[k];
+        // A held clear drops in the cycle in which a flit is delivered, so
+        // the clear presented in the cycle before acts in the post's cycle
+        sb_clear_valid[k]   <= rq_clear[k] || (rq_clear_hold[k] && rx_valid[k] !== 1'b1);
         sb_clear_thread[k]  <= rq_clear_thread[k];
         sb_clear_mask[k]    <= rq_clear_mask[k];
         rq_wait[k]  = 1'b0;
@@ -1187,6 +1201,8 @@ module ring_tb;
       sb_on_empty[k][t] = 1'b0;
       sb_on_full[k][t]  = 1'b0;
     end
+    sbq_wait[k]  = 1'b0;
+    sbq_clear[k] = 1'b0;
   endtask
 
   // Scoreboard model, one cycle
@@ -1208,15 +1224,24 @@ module ring_tb;
         end
       end
     end
-    if (sb_clear_valid[k] === 1'b1) begin
-      sb_signals[k][sb_clear_thread[k]] = sb_signals[k][sb_clear_thread[k]] & ~sb_clear_mask[k];
+    // Requests presented in the previous cycle act in this one
+    if (sbq_clear[k]) begin
+      sb_signals[k][sbq_clear_thread[k]] = sb_signals[k][sbq_clear_thread[k]] & ~sbq_clear_mask[k];
     end
-    if (sb_wait_valid[k] === 1'b1) begin
-      sb_waiting[k][sb_wait_thread[k]]  = 1'b1;
-      sb_mask[k][sb_wait_thread[k]]     = sb_wait_mask[k];
-      sb_on_empty[k][sb_wait_thread[k]] = sb_wait_nn_empty[k];
-      sb_on_full[k][sb_wait_thread[k]]  = sb_wait_nn_full[k];
+    if (sbq_wait[k]) begin
+      sb_waiting[k][sbq_wait_thread[k]]  = 1'b1;
+      sb_mask[k][sbq_wait_thread[k]]     = sbq_wait_mask[k];
+      sb_on_empty[k][sbq_wait_thread[k]] = sbq_wait_empty[k];
+      sb_on_full[k][sbq_wait_thread[k]]  = sbq_wait_full[k];
     end
+    sbq_clear[k]        = sb_clear_valid[k] === 1'b1;
+    sbq_clear_thread[k] = sb_clear_thread[k];
+    sbq_clear_mask[k]   = sb_clear_mask[k];
+    sbq_wait[k]         = sb_wait_valid[k] === 1'b1;
+    sbq_wait_thread[k]  = sb_wait_thread[k];
+    sbq_wait_mask[k]    = sb_wait_mask[k];
+    sbq_wait_empty[k]   = sb_wait_nn_empty[k];
+    sbq_wait_full[k]    = sb_wait_nn_full[k];
     if (rx_valid[k] === 1'b1) begin
       sb_signals[k][rx_flit[k][12:10]][rx_flit[k][16:13]] = 1'b1;
       sb_posts++;
@@ -1231,7 +1256,9 @@ module ring_tb;
     bit want_full;
     bit put_now;
     writer = (k + ENGINES - 1) % ENGINES;
-    want_empty = (nn_count[k] == 0) || (nn_count[k] == 1 && nn_get_reg[k]);
+    // Empty while the count is no more than the gets presented in the two
+    // cycles before, which pop at the end of this cycle and the next (9.2)
+    want_empty = (nn_count[k] <= int'(nn_get_d1[k]) + int'(nn_get_d2[k]));
     want_full = (nn_count_d2[k] >= NN_FULL_AT);
     if (nn_flags_on) begin
       if (nn_empty[k] !== want_empty) fail($sformatf("engine %0d nn_empty %b, expected %b (count %0d)", k, nn_empty[k], want_empty, nn_count[k]));
@@ -1239,21 +1266,27 @@ module ring_tb;
     end
     nn_count_d2[k] = nn_count_d1[k];
     nn_count_d1[k] = nn_count[k];
-    if (nn_get_reg[k] && nn_count[k] > 0) nn_count[k]--;
-    if (nn_put_d2[k] && nn_count_d1[k] < 16) nn_count[k]++;
+    // A get presented in cycle m pops at the end of m + 2, a put presented
+    // in cycle n lands at the end of n + 3 (9.1)
+    if (nn_get_d2[k] && nn_count[k] > 0) nn_count[k]--;
+    if (nn_put_d3[k] && nn_count_d1[k] < 16) nn_count[k]++;
+    nn_put_d3[k]  = nn_put_d2[k];
     nn_put_d2[k]  = nn_put_d1[k];
     put_now = (link_up(writer)) && nn_wr_valid[writer] === 1'b1 && nn_wr_put[writer] === 1'b1;
     nn_put_d1[k]  = put_now;
-    nn_get_reg[k] = nn_rd_get[k] === 1'b1;
+    nn_get_d2[k]  = nn_get_d1[k];
+    nn_get_d1[k]  = nn_rd_get[k] === 1'b1;
   endtask
 
   task automatic nn_flag_reset(input int k);
     nn_count[k]    = 0;
     nn_count_d1[k] = 0;
     nn_count_d2[k] = 0;
-    nn_get_reg[k]  = 1'b0;
+    nn_get_d1[k]   = 1'b0;
+    nn_get_d2[k]   = 1'b0;
     nn_put_d1[k]   = 1'b0;
     nn_put_d2[k]   = 1'b0;
+    nn_put_d3[k]   = 1'b0;
   endtask
 
   always @(posedge clk) begin
@@ -1288,6 +1321,7 @@ module ring_tb;
         tx_credits[k]     = msg_depth;
         rx_outstanding[k] = 0;
         nn_check_get[k]   = 1'b0;
+        nn_check_get_d1[k] = 1'b0;
         nn_expect[k]      = {};
         sb_reset(k);
         nn_flag_reset(k);
@@ -1357,7 +1391,9 @@ module ring_tb;
           nn_gets_checked++;
         end
       end
-      nn_check_get[k] = (nn_mode[k] == NN_STREAM) && nn_rd_get[k] === 1'b1;
+      // A get presented in cycle m shows its data in cycle m + 2 (9.1)
+      nn_check_get[k]    = nn_check_get_d1[k];
+      nn_check_get_d1[k] = (nn_mode[k] == NN_STREAM) && nn_rd_get[k] === 1'b1;
 
       sb_step(k);
     end

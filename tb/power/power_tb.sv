@@ -61,7 +61,7 @@ module power_tb;
   localparam int PAIRS        = NODES * NODES;
   localparam int PAIR_CREDITS = 4;
   localparam int RX_MAX       = 15;
-  localparam int NN_FULL_AT   = 12;
+  localparam int NN_FULL_AT   = 11;
   localparam int CAP          = 64;
   localparam int DEPTH        = 5;
   localparam int CLAMP_W      = 4 * 5 + (2 + 2 + 2 * 160 + 2) + (2 * 38 + 2);
@@ -281,9 +281,12 @@ module power_tb;
   int          nn_cnt_d2     [ENGINES];
   bit          nn_put_d1     [ENGINES];
   bit          nn_put_d2     [ENGINES];
+  bit          nn_put_d3     [ENGINES];
   logic [31:0] nn_data_d1    [ENGINES];
   logic [31:0] nn_data_d2    [ENGINES];
-  bit          nn_get_reg    [ENGINES];
+  logic [31:0] nn_data_d3    [ENGINES];
+  bit          nn_get_d1     [ENGINES];
+  bit          nn_get_d2     [ENGINES];
   logic [31:0] nn_fifo       [ENGINES * 32];
   int          nn_fifo_head  [ENGINES];
   int          nn_fifo_count [ENGINES];
@@ -295,6 +298,15 @@ module power_tb;
   bit          sb_on_empty [ENGINES * 8];
   bit          sb_on_full  [ENGINES * 8];
   bit          sb_park     [ENGINES];
+  // Wait and clear requests act one cycle after they are presented
+  bit          sbq_wait        [ENGINES];
+  logic [2:0]  sbq_wait_thread [ENGINES];
+  logic [15:0] sbq_wait_mask   [ENGINES];
+  bit          sbq_wait_empty  [ENGINES];
+  bit          sbq_wait_full   [ENGINES];
+  bit          sbq_clear       [ENGINES];
+  logic [2:0]  sbq_clear_thread [ENGINES];
+  logic [15:0] sbq_clear_mask  [ENGINES];
 
   // Tile power sequence
   longint      clock_start [TILES];
@@ -798,6 +810,8 @@ module power_tb;
     tx_credits[k]     = DEPTH;
     rx_outstanding[k] = 0;
     sb_park[k]        = 1'b0;
+    sbq_wait[k]       = 1'b0;
+    sbq_clear[k]      = 1'b0;
     for (int t = 0; t < 8; t++) begin
       sb_signals[k*8 + t]  = '0;
       sb_waiting[k*8 + t]  = 1'b0;
@@ -815,7 +829,9 @@ module power_tb;
     nn_cnt_d2[k]     = 0;
     nn_put_d1[k]     = 1'b0;
     nn_put_d2[k]     = 1'b0;
-    nn_get_reg[k]    = 1'b0;
+    nn_put_d3[k]     = 1'b0;
+    nn_get_d1[k]     = 1'b0;
+    nn_get_d2[k]     = 1'b0;
     nn_fifo_head[k]  = 0;
     nn_fifo_count[k] = 0;
   endtask
@@ -835,18 +851,26 @@ module power_tb;
       end
       done = sb_waiting[i] && (sb_mask[i] == 0 || (sb_mask[i] & sb_signals[i]) != 0)
           && !(sb_on_empty[i] && nn_empty[k] === 1'b1) && !(sb_on_full[i] && nn_full[k] === 1'b1);
-      start = sb_wait_valid[k] === 1'b1 && sb_wait_thread[k] == t;
+      start = sbq_wait[k] && sbq_wait_thread[k] == t;
       set_bits = (rx_valid[k] === 1'b1 && rx_flit[k][12:10] == t) ? (16'h1 << rx_flit[k][16:13]) : 16'h0;
       clear_bits = (done ? sb_mask[i] : 16'h0)
-                 | ((sb_clear_valid[k] === 1'b1 && sb_clear_thread[k] == t) ? sb_clear_mask[k] : 16'h0);
+                 | ((sbq_clear[k] && sbq_clear_thread[k] == t) ? sbq_clear_mask[k] : 16'h0);
       sb_signals[i] = set_bits | (sb_signals[i] & ~clear_bits);
       sb_waiting[i] = start || (sb_waiting[i] && !done);
       if (start) begin
-        sb_mask[i]     = sb_wait_mask[k];
-        sb_on_empty[i] = sb_wait_nn_empty[k];
-        sb_on_full[i]  = sb_wait_nn_full[k];
+        sb_mask[i]     = sbq_wait_mask[k];
+        sb_on_empty[i] = sbq_wait_empty[k];
+        sb_on_full[i]  = sbq_wait_full[k];
       end
     end
+    sbq_wait[k]         = sb_wait_valid[k] === 1'b1;
+    sbq_wait_thread[k]  = sb_wait_thread[k];
+    sbq_wait_mask[k]    = sb_wait_mask[k];
+    sbq_wait_empty[k]   = sb_wait_nn_empty[k];
+    sbq_wait_full[k]    = sb_wait_nn_full[k];
+    sbq_clear[k]        = sb_clear_valid[k] === 1'b1;
+    sbq_clear_thread[k] = sb_clear_thread[k];
+    sbq_clear_mask[k]   = sb_clear_mask[k];
     sb_cycles_checked++;
   endtask
 
@@ -857,12 +881,15 @@ module power_tb;
     bit pop;
     bit want_empty;
     writer = (k + ENGINES - 1) % ENGINES;
-    want_empty = (nn_cnt[k] == 0) || (nn_cnt[k] == 1 && nn_get_reg[k]);
-    if (nn_empty[k] !== want_empty) fail($sformatf("engine %0d nn_empty %b, model count %0d get %0d", k, nn_empty[k], nn_cnt[k], nn_get_reg[k]));
+    // Empty while the count is no more than the gets still to pop
+    want_empty = nn_cnt[k] <= int'(nn_get_d1[k]) + int'(nn_get_d2[k]);
+    if (nn_empty[k] !== want_empty) fail($sformatf("engine %0d nn_empty %b, model count %0d gets %0d %0d", k, nn_empty[k], nn_cnt[k], nn_get_d2[k], nn_get_d1[k]));
     if (link_ready[writer] === 1'b1 && nn_full[writer] !== (nn_cnt_d2[k] >= NN_FULL_AT)) begin
       fail($sformatf("engine %0d nn_full %b, engine %0d count two cycles ago %0d", writer, nn_full[writer], k, nn_cnt_d2[k]));
     end
-    pop = nn_get_reg[k] && nn_cnt[k] != 0;
+    // A get presented in cycle m shows its data and pops in cycle m + 2, a
+    // put presented in cycle n lands at the end of n + 3
+    pop = nn_get_d2[k] && nn_cnt[k] != 0;
     if (pop) begin
       logic [31:0] want;
       want = nn_fifo[k * 32 + nn_fifo_head[k]];
@@ -871,20 +898,23 @@ module power_tb;
       nn_fifo_count[k]--;
       nn_gets_checked++;
     end
-    put_taken = nn_put_d2[k] && nn_cnt[k] != 16;
+    put_taken = nn_put_d3[k] && nn_cnt[k] != 16;
     if (put_taken) begin
-      nn_fifo[k * 32 + (nn_fifo_head[k] + nn_fifo_count[k]) % 32] = nn_data_d2[k];
+      nn_fifo[k * 32 + (nn_fifo_head[k] + nn_fifo_count[k]) % 32] = nn_data_d3[k];
       nn_fifo_count[k]++;
     end
     nn_cnt_d2[k]  = nn_cnt_d1[k];
     nn_cnt_d1[k]  = nn_cnt[k];
     nn_cnt[k]     = nn_cnt[k] + int'(put_taken) - int'(pop);
+    nn_put_d3[k]  = nn_put_d2[k];
+    nn_data_d3[k] = nn_data_d2[k];
     nn_put_d2[k]  = nn_put_d1[k];
     nn_data_d2[k] = nn_data_d1[k];
     nn_put_d1[k]  = link_ready[writer] === 1'b1 && nn_wr_valid[writer] === 1'b1 && nn_wr_put[writer] === 1'b1;
     nn_data_d1[k] = nn_wr_data[writer];
     if (nn_put_d1[k]) nn_seq[writer]++;
-    nn_get_reg[k] = nn_rd_get[k] === 1'b1;
+    nn_get_d2[k]  = nn_get_d1[k];
+    nn_get_d1[k]  = nn_rd_get[k] === 1'b1;
   endtask
 
   always @(posedge clk) begin

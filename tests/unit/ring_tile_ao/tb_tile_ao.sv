@@ -407,9 +407,10 @@ module tb_tile_ao;
     tick();
     e_cw_rsv_in = '0;
     check(w_cw_rsv_out == 16'h0020 && !e_l0_flit_out[H_RSV], "request passes a busy stop");
-    // A slot marked for another stop passes marked and is not used
+    // A slot marked for another stop passes marked and is not used. The
+    // flit waits a cycle in the engine port's input register first.
     w_l0_valid_in = 1;
-    for (int i = 0; i < 12; i++) begin
+    for (int i = 0; i < 13; i++) begin
       w_l0_flit_in = mk(6, 0, 8'h61 + i);
       if (i == 0) begin
         n_tx_valid = 1; n_tx_flit = mk(5, 0, 8'h70);
