@@ -46,6 +46,7 @@
    "rtl/spill_agent.sv",
    "rtl/sram_256x128.sv",
    "rtl/sram_256x32.sv",
+   "rtl/sram_port_reg.sv",
    "rtl/sync_2ff.sv",
    "rtl/west_end.sv",
    "tb/ring_tb.sv"

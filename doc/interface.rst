@@ -378,9 +378,25 @@ The agent stores a flit as 128 bits of payload in one of four
 flit and returns at most one flit per cycle. When a capture and a return
 meet on one bank in one cycle, the return reads the SRAM and the capture
 waits in that bank's one-entry write buffer, which is written back in the
-next cycle in which the bank is not read. A return is not started from a
-bank whose write buffer is full, nor for a head entry that is still in the
-write buffer.
+next cycle in which the bank is neither read nor written by a capture. A
+return is not started from a bank whose write buffer is full, nor for a
+head entry that is still in the write buffer.
+
+Every SRAM input (address, enable, write enable, write data) comes from a
+register of that macro's own, so each read, capture and write-back reaches
+the SRAM one cycle after the agent chooses it, and all of them in the
+order chosen: a return may read a row in the cycle after that row's
+capture or write-back and finds the flit. A returned flit reaches the
+injector two cycles after its read starts. A return credit that reaches
+the agent in cycle ``t`` lets the head flit of that engine's FIFO enter
+lane 0 in cycle ``t + 4`` at the earliest, one cycle later than with the
+SRAM inputs unregistered; the round trip of a lent slot stays within the
+32 cycles of section 6.4. A flit that the injector does not take waits in
+a return buffer of two flits, oldest first, and a read starts only if at
+most one flit, counting reads in flight and the buffer, would remain after
+the cycle, so returns keep one flit a cycle while the injector takes them.
+The agent reports itself drained only with no read in flight and the
+return buffer empty.
 
 7 Power domains
 ===============

@@ -170,7 +170,8 @@ Unit              Function
 ``ring_master``   64-flit mailbox, transmit register, credits for
                   engines, returns of credits for destination 16
 ``spill_agent``   16 FIFOs of 64 flits in 4 x 256x128 and 4 x 256x32
-                  SRAMs, bank = engine / 4, one-entry write buffer a bank
+                  SRAMs, bank = engine / 4, one-entry write buffer a bank,
+                  input registers at every SRAM, two-flit return buffer
 ``axi_slave``     AXI4-Lite handshakes
 ``ring_regs``     register map of the interface specification
 ``clk_div``       phase register and clock gate that make ``aclk``
@@ -180,6 +181,47 @@ Unit              Function
 The east end turns lane 0 into lane 1, the north NN chain into the south
 one and the eastbound reservations onto the westbound credit lane. The
 west end turns the south NN chain into the north one.
+
+5.1 Spill agent
+---------------
+
+The agent keeps, for each of the 16 engines, a head and a tail pointer, a
+count and its return credits. In each cycle it chooses the use of every
+bank's SRAM port: the read of a return, else the write of a capture, else
+the write-back of the bank's write buffer. A return is chosen by a
+round-robin pick over the engines that hold a credit, have a flit and
+whose bank's write buffer is empty; the pick moves the head pointer and
+takes the credit at once.
+
+The choice is registered at the SRAMs. Each of the eight macros has its
+own input registers for address, enable, write enable and write data (a
+bank's payload and header macros stand in different columns), and each
+register's output is the macro's pin, with no cell between; the registers
+hold the inverted values, since the kit's register has only an inverted
+output. A read thus runs in three cycles: the choice, the input registers,
+and the macro's read, whose data passes the payload pair's select and
+goes to the injector or into the return buffer. Captures and write-backs
+pass the same registers, so every access reaches its macro in the order
+chosen, and a read of a row in the cycle after that row's write finds the
+flit without a bypass. The return buffer holds two flits, oldest first:
+with reads one and two cycles from the injector, a read starts only if at
+most one flit, counting both read stages and the buffer, would remain
+after the cycle, which keeps returns at one flit a cycle while the
+injector takes them and never loses one when it stops. The clear (reset
+or the VDD_ME reset) and the discard empty both read stages and the
+buffer; a write still in the input registers completes into a FIFO that
+the clear has emptied. The agent counts as drained only with both read
+stages and the buffer empty. This adds 885 registers to the top (720 SRAM
+input registers, 160 for the second buffer entry, 5 of control), whose own
+logic comes to 25,664 cells after synthesis, against 25,054 before.
+
+The SRAM inputs were decoded in the cycle of the access, from registers
+spread over the west region, and the placed top of run top-22 missed setup
+by 47.5 ps (TNS -2,808 ps), worst at the payload SRAMs' address pins, which
+also need 50 ps of setup. With a register beside each pin, the logic that
+chooses the access has the whole cycle to a register's setup, and every
+SRAM access takes one cycle more, which the spill loop's 32-cycle round
+trip absorbs.
 
 6 Clocking
 ==========

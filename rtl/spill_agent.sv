@@ -61,10 +61,17 @@ module spill_agent
   logic [1:0]             read_bank;
   logic [ROW_W-1:0]       read_row;
 
+  logic                   read_issued_q;
+  logic [1:0]             read_bank_issued_q;
   logic                   read_pending_q;
   logic [1:0]             read_bank_q;
-  logic                   ret_hold_valid_q;
-  logic [FLIT_W-1:0]      ret_hold_flit_q;
+  logic [1:0]             hold_count_q;
+  logic                   hold_head_q;
+  logic                   hold_any;
+  logic                   hold_slot;
+  logic                   hold_push;
+  logic [FLIT_W-1:0]      hold_flit_q [2];
+  logic [1:0]             in_flight;
   logic [FLIT_W-1:0]      read_flit;
 
   logic [NUM_ENGINES-1:0] give_request;
@@ -113,10 +120,13 @@ module spill_agent
   // Return and give-back selection
   // ==========================================================================
 
-  // A read starts only if its data will find a place one cycle later. The
-  // return register must be empty, and a read still in flight must win its
-  // slot in this cycle.
-  assign can_issue = ~discard & ~ret_hold_valid_q & (~read_pending_q | ret_accept);
+  // A read's data reaches the return path two cycles after the read starts
+  // (SRAM input registers, then the macro), and the two-entry return buffer
+  // takes what the injector does not accept. A read starts only if at most
+  // one flit, counting reads in flight and the buffer, stays after this
+  // cycle, so that every flit always finds a place.
+  assign in_flight = hold_count_q + 2'(read_pending_q) + 2'(read_issued_q);
+  assign can_issue = ~discard & (~in_flight[1] | ret_accept);
   assign issue     = can_issue & return_found;
   assign read_bank = return_engine[3:2];
   assign read_row  = {return_engine[1:0], head_q[return_engine]};
@@ -151,6 +161,13 @@ module spill_agent
   // SRAM banks and write buffers
   // ==========================================================================
 
+  // The port use of every bank is chosen one cycle ahead of the macro: each
+  // macro's ce, we, addr and wdata come straight from its own input registers
+  // (sram_port_reg). Reads, captures and write-buffer drains all reach the
+  // macro one cycle after they are chosen, in the order in which they are
+  // chosen, so a return that reads a row in the cycle after its capture
+  // (or after its write-buffer drain) reaches the macro after that write.
+
   logic [BANKS-1:0]  bank_ce;
   logic [BANKS-1:0]  bank_we;
   logic [ROW_W-1:0]  bank_addr  [BANKS];
@@ -165,12 +182,13 @@ module spill_agent
     assign read_here = issue & (read_bank == 2'(b));
     assign cap_here  = capture & (cap_bank == 2'(b));
 
-    // Port use: read, else capture, else write-buffer drain
+    // Port use: read, else capture, else write-buffer drain. The write data
+    // does not depend on the read: it is the captured flit in a capture
+    // cycle and the buffered one otherwise.
     always_comb begin
       bank_ce[b]    = 1'b0;
       bank_we[b]    = 1'b0;
       bank_addr[b]  = read_row;
-      bank_wdata[b] = cap_flit;
       if (read_here) begin
         bank_ce[b]    = 1'b1;
       end else if (cap_here) begin
@@ -181,9 +199,10 @@ module spill_agent
         bank_ce[b]    = 1'b1;
         bank_we[b]    = 1'b1;
         bank_addr[b]  = buffer_row_q[b];
-        bank_wdata[b] = buffer_flit_q[b];
       end
     end
+
+    assign bank_wdata[b] = cap_here ? cap_flit : buffer_flit_q[b];
 
     always_ff @(posedge clk) begin
       if (clear) begin
@@ -215,113 +234,241 @@ module spill_agent
     assign buffer_flit_q[b] = flit_q;
   end
 
+  // Input registers of each macro, then the macro
+  logic [BANKS-1:0]  pay_ce_q;
+  logic [BANKS-1:0]  pay_we_q;
+  logic [ROW_W-1:0]  pay_addr_q  [BANKS];
+  logic [PAY_W-1:0]  pay_wdata_q [BANKS];
+  logic [BANKS-1:0]  hdr_ce_q;
+  logic [BANKS-1:0]  hdr_we_q;
+  logic [ROW_W-1:0]  hdr_addr_q  [BANKS];
+  logic [HDR_W-1:0]  hdr_wdata_q [BANKS];
+
   // Payload macros
+  sram_port_reg #(.W(PAY_W)) u_pay_port_0 (
+    .clk     (clk),
+    .ce      (bank_ce[0]),
+    .we      (bank_we[0]),
+    .addr    (bank_addr[0]),
+    .wdata   (bank_wdata[0][FLIT_W-1:HDR_W]),
+    .ce_q    (pay_ce_q[0]),
+    .we_q    (pay_we_q[0]),
+    .addr_q  (pay_addr_q[0]),
+    .wdata_q (pay_wdata_q[0])
+  );
+
   sram_256x128 u_sram_pay_0 (
     .clk   (clk),
-    .ce    (bank_ce[0]),
-    .we    (bank_we[0]),
-    .addr  (bank_addr[0]),
-    .wdata (bank_wdata[0][FLIT_W-1:HDR_W]),
+    .ce    (pay_ce_q[0]),
+    .we    (pay_we_q[0]),
+    .addr  (pay_addr_q[0]),
+    .wdata (pay_wdata_q[0]),
     .rdata (pay_rdata[0])
+  );
+
+  sram_port_reg #(.W(PAY_W)) u_pay_port_1 (
+    .clk     (clk),
+    .ce      (bank_ce[1]),
+    .we      (bank_we[1]),
+    .addr    (bank_addr[1]),
+    .wdata   (bank_wdata[1][FLIT_W-1:HDR_W]),
+    .ce_q    (pay_ce_q[1]),
+    .we_q    (pay_we_q[1]),
+    .addr_q  (pay_addr_q[1]),
+    .wdata_q (pay_wdata_q[1])
   );
 
   sram_256x128 u_sram_pay_1 (
     .clk   (clk),
-    .ce    (bank_ce[1]),
-    .we    (bank_we[1]),
-    .addr  (bank_addr[1]),
-    .wdata (bank_wdata[1][FLIT_W-1:HDR_W]),
+    .ce    (pay_ce_q[1]),
+    .we    (pay_we_q[1]),
+    .addr  (pay_addr_q[1]),
+    .wdata (pay_wdata_q[1]),
     .rdata (pay_rdata[1])
+  );
+
+  sram_port_reg #(.W(PAY_W)) u_pay_port_2 (
+    .clk     (clk),
+    .ce      (bank_ce[2]),
+    .we      (bank_we[2]),
+    .addr    (bank_addr[2]),
+    .wdata   (bank_wdata[2][FLIT_W-1:HDR_W]),
+    .ce_q    (pay_ce_q[2]),
+    .we_q    (pay_we_q[2]),
+    .addr_q  (pay_addr_q[2]),
+    .wdata_q (pay_wdata_q[2])
   );
 
   sram_256x128 u_sram_pay_2 (
     .clk   (clk),
-    .ce    (bank_ce[2]),
-    .we    (bank_we[2]),
-    .addr  (bank_addr[2]),
-    .wdata (bank_wdata[2][FLIT_W-1:HDR_W]),
+    .ce    (pay_ce_q[2]),
+    .we    (pay_we_q[2]),
+    .addr  (pay_addr_q[2]),
+    .wdata (pay_wdata_q[2]),
     .rdata (pay_rdata[2])
+  );
+
+  sram_port_reg #(.W(PAY_W)) u_pay_port_3 (
+    .clk     (clk),
+    .ce      (bank_ce[3]),
+    .we      (bank_we[3]),
+    .addr    (bank_addr[3]),
+    .wdata   (bank_wdata[3][FLIT_W-1:HDR_W]),
+    .ce_q    (pay_ce_q[3]),
+    .we_q    (pay_we_q[3]),
+    .addr_q  (pay_addr_q[3]),
+    .wdata_q (pay_wdata_q[3])
   );
 
   sram_256x128 u_sram_pay_3 (
     .clk   (clk),
-    .ce    (bank_ce[3]),
-    .we    (bank_we[3]),
-    .addr  (bank_addr[3]),
-    .wdata (bank_wdata[3][FLIT_W-1:HDR_W]),
+    .ce    (pay_ce_q[3]),
+    .we    (pay_we_q[3]),
+    .addr  (pay_addr_q[3]),
+    .wdata (pay_wdata_q[3]),
     .rdata (pay_rdata[3])
   );
 
   // Header macros
+  sram_port_reg #(.W(HDR_W)) u_hdr_port_0 (
+    .clk     (clk),
+    .ce      (bank_ce[0]),
+    .we      (bank_we[0]),
+    .addr    (bank_addr[0]),
+    .wdata   (bank_wdata[0][HDR_W-1:0]),
+    .ce_q    (hdr_ce_q[0]),
+    .we_q    (hdr_we_q[0]),
+    .addr_q  (hdr_addr_q[0]),
+    .wdata_q (hdr_wdata_q[0])
+  );
+
   sram_256x32  u_sram_hdr_0 (
     .clk   (clk),
-    .ce    (bank_ce[0]),
-    .we    (bank_we[0]),
-    .addr  (bank_addr[0]),
-    .wdata (bank_wdata[0][HDR_W-1:0]),
+    .ce    (hdr_ce_q[0]),
+    .we    (hdr_we_q[0]),
+    .addr  (hdr_addr_q[0]),
+    .wdata (hdr_wdata_q[0]),
     .rdata (hdr_rdata[0])
+  );
+
+  sram_port_reg #(.W(HDR_W)) u_hdr_port_1 (
+    .clk     (clk),
+    .ce      (bank_ce[1]),
+    .we      (bank_we[1]),
+    .addr    (bank_addr[1]),
+    .wdata   (bank_wdata[1][HDR_W-1:0]),
+    .ce_q    (hdr_ce_q[1]),
+    .we_q    (hdr_we_q[1]),
+    .addr_q  (hdr_addr_q[1]),
+    .wdata_q (hdr_wdata_q[1])
   );
 
   sram_256x32  u_sram_hdr_1 (
     .clk   (clk),
-    .ce    (bank_ce[1]),
-    .we    (bank_we[1]),
-    .addr  (bank_addr[1]),
-    .wdata (bank_wdata[1][HDR_W-1:0]),
+    .ce    (hdr_ce_q[1]),
+    .we    (hdr_we_q[1]),
+    .addr  (hdr_addr_q[1]),
+    .wdata (hdr_wdata_q[1]),
     .rdata (hdr_rdata[1])
+  );
+
+  sram_port_reg #(.W(HDR_W)) u_hdr_port_2 (
+    .clk     (clk),
+    .ce      (bank_ce[2]),
+    .we      (bank_we[2]),
+    .addr    (bank_addr[2]),
+    .wdata   (bank_wdata[2][HDR_W-1:0]),
+    .ce_q    (hdr_ce_q[2]),
+    .we_q    (hdr_we_q[2]),
+    .addr_q  (hdr_addr_q[2]),
+    .wdata_q (hdr_wdata_q[2])
   );
 
   sram_256x32  u_sram_hdr_2 (
     .clk   (clk),
-    .ce    (bank_ce[2]),
-    .we    (bank_we[2]),
-    .addr  (bank_addr[2]),
-    .wdata (bank_wdata[2][HDR_W-1:0]),
+    .ce    (hdr_ce_q[2]),
+    .we    (hdr_we_q[2]),
+    .addr  (hdr_addr_q[2]),
+    .wdata (hdr_wdata_q[2]),
     .rdata (hdr_rdata[2])
+  );
+
+  sram_port_reg #(.W(HDR_W)) u_hdr_port_3 (
+    .clk     (clk),
+    .ce      (bank_ce[3]),
+    .we      (bank_we[3]),
+    .addr    (bank_addr[3]),
+    .wdata   (bank_wdata[3][HDR_W-1:0]),
+    .ce_q    (hdr_ce_q[3]),
+    .we_q    (hdr_we_q[3]),
+    .addr_q  (hdr_addr_q[3]),
+    .wdata_q (hdr_wdata_q[3])
   );
 
   sram_256x32  u_sram_hdr_3 (
     .clk   (clk),
-    .ce    (bank_ce[3]),
-    .we    (bank_we[3]),
-    .addr  (bank_addr[3]),
-    .wdata (bank_wdata[3][HDR_W-1:0]),
+    .ce    (hdr_ce_q[3]),
+    .we    (hdr_we_q[3]),
+    .addr  (hdr_addr_q[3]),
+    .wdata (hdr_wdata_q[3]),
     .rdata (hdr_rdata[3])
   );
 
   // ==========================================================================
-  // Read data and return register
+  // Read stages and return buffer
   // ==========================================================================
 
+  // A read is in the macros' input registers in the cycle after it starts
+  // (read_issued_q) and its data is on the macros' outputs in the next one
+  // (read_pending_q).
   always_ff @(posedge clk) begin
     if (clear || discard) begin
-      read_pending_q   <= 1'b0;
-      ret_hold_valid_q <= 1'b0;
+      read_issued_q  <= 1'b0;
+      read_pending_q <= 1'b0;
     end else begin
-      read_pending_q   <= issue;
-      ret_hold_valid_q <= ret_valid & ~ret_accept;
+      read_issued_q  <= issue;
+      read_pending_q <= read_issued_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    read_bank_q <= read_bank;
+    read_bank_issued_q <= read_bank;
+    read_bank_q        <= read_bank_issued_q;
   end
 
-  // Return register, loaded only when the slot is lost
-  logic hold_load;
-  logic hold_clk;
+  // Return buffer of two entries, oldest first: the read data enters it
+  // when it loses its slot or when an older flit waits there. The newest
+  // entry follows the head (hold_head_q) when one entry is full.
+  assign hold_any  = hold_count_q != 2'd0;
+  assign hold_slot = hold_head_q ^ hold_count_q[0];
+  assign hold_push = read_pending_q & (hold_any | ~ret_accept);
 
-  assign hold_load = read_pending_q & ~ret_hold_valid_q & ~ret_accept;
+  always_ff @(posedge clk) begin
+    if (clear || discard) begin
+      hold_count_q <= 2'd0;
+      hold_head_q  <= 1'b0;
+    end else begin
+      hold_count_q <= hold_count_q + 2'(hold_push) - 2'(hold_any & ret_accept);
+      hold_head_q  <= hold_head_q ^ (hold_any & ret_accept);
+    end
+  end
 
-  clock_gate u_hold_gate (
-    .clk         (clk),
-    .enable      (hold_load),
-    .test_enable (test_mode),
-    .gclk        (hold_clk)
-  );
+  for (genvar h = 0; h < 2; h++) begin : g_hold
+    logic              hold_clk;
+    logic [FLIT_W-1:0] flit_q;
 
-  always_ff @(posedge hold_clk) begin
-    ret_hold_flit_q <= read_flit;
+    clock_gate u_hold_gate (
+      .clk         (clk),
+      .enable      (hold_push & (hold_slot == 1'(h))),
+      .test_enable (test_mode),
+      .gclk        (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+      flit_q <= read_flit;
+    end
+
+    assign hold_flit_q[h] = flit_q;
   end
 
   // Each pair of payload macros faces one logic channel of the floorplan,
@@ -348,8 +495,8 @@ module spill_agent
     read_flit[H_RETURNED] = 1'b1;
   end
 
-  assign ret_valid = (ret_hold_valid_q | read_pending_q) & ~discard;
-  assign ret_flit  = ret_hold_valid_q ? ret_hold_flit_q : read_flit;
-  assign drained   = ~ret_hold_valid_q & ~read_pending_q;
+  assign ret_valid = (hold_any | read_pending_q) & ~discard;
+  assign ret_flit  = hold_any ? hold_flit_q[hold_head_q] : read_flit;
+  assign drained   = ~hold_any & ~read_pending_q & ~read_issued_q;
 
 endmodule

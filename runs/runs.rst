@@ -472,3 +472,16 @@ bits of the engine ports are listed under ``[[allow]]`` in the sign-off
 configurations. From the freeze on, CI runs the coverage check of the top
 (``signoff run --only coverage``), and an RTL change needs a reason from
 a report, a review or a failing test, named in its commit message.
+
+A later change, "SRAM inputs from registers", has its reason from a
+report: the placed top of run top-22 misses setup by 47.5 ps (TNS
+-2,808 ps), worst at the payload SRAMs' address pins, whose address,
+enables and write data the spill agent decoded in the cycle of the access
+from registers across the west region (``signoff/pending``, row
+``placed_slack_ring_top``). Every SRAM input now comes straight from a
+register of its own macro (``rtl/sram_port_reg.sv``), every SRAM access
+takes one cycle more, and the agent's return buffer holds two flits so
+that returns keep their rate. The top gains 885 registers and synthesizes
+to 25,664 cells (25,054 before). The testbench's 11 runs, the power-down
+run, and the top's design, bench, mutant and coverage checks pass, with no
+new surviving mutant.

@@ -27,6 +27,7 @@ rtl/spill_agent.sv
 rtl/spill_state.sv
 rtl/sram_256x128.sv
 rtl/sram_256x32.sv
+rtl/sram_port_reg.sv
 rtl/sync_2ff.sv
 rtl/tbus_stage.sv
 rtl/west_end.sv
