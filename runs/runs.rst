@@ -488,3 +488,15 @@ Changes after the freeze
   4,771.5 um2, against 27,747 cells with 9,583 registers and 4,605.3 um2.
   No port of either level changes. The layouts and sign-off runs named
   above are of the RTL before this change.
+
+* SRAM input registers (run top-22). The placed top of run top-22 misses
+  setup by 47.5 ps (TNS -2,808 ps), worst at the payload SRAMs' address pins, whose address,
+  enables and write data the spill agent decoded in the cycle of the access
+  from registers across the west region (``signoff/pending``, row
+  ``placed_slack_ring_top``). Every SRAM input now comes straight from a
+  register of its own macro (``rtl/sram_port_reg.sv``), every SRAM access
+  takes one cycle more, and the agent's return buffer holds two flits so
+  that returns keep their rate. The top gains 885 registers and synthesizes
+  to 25,664 cells (25,054 before). The testbench's 11 runs, the power-down
+  run, and the top's design, bench, mutant and coverage checks pass, with no
+  new surviving mutant.
