@@ -534,6 +534,7 @@ estimate_parasitics -placement
 # Repair at both corners
 # ----------------------------------------------------------------------------
 
+keep_port_buffers 1
 repair_design
 repair_timing -setup -setup_margin 0
 
@@ -567,6 +568,7 @@ foreach inst [$block getInsts] {
 foreach inst $kept { $inst setDoNotTouch 1 }
 repair_timing -recover_power 100 -setup_margin 30
 foreach inst $kept { $inst setDoNotTouch 0 }
+keep_port_buffers 0
 puts "cts: [llength $kept] cells at ports, tiles, SRAMs and long wires kept out of power recovery"
 detailed_placement
 check_placement -verbose

@@ -224,10 +224,20 @@ def pins(fp, rtl):
         else:
             west_m4.append(bit)
 
-    # Clock on the north edge over the tree's root, between tiles 3 and 4,
-    # the rest spread over the west edge
+    # Clock on the north edge over the tree's root, on the free M5 track
+    # nearest to it with two free tracks on each side; the rest spread
+    # over the west edge
     west_m4.remove("clk")
-    placed.append(("clk", "M5", on_track(fp["clock"]["root_x"], "M5"), height))
+    pitch = TRACK["M5"][0]
+    taken = {round(x, 3) for _, layer, x, y in placed if layer == "M5" and y == height}
+    root = on_track(fp["clock"]["root_x"], "M5")
+    for step in range(400):
+        x = root + (step + 1) // 2 * pitch * (1 if step % 2 else -1)
+        if all(round(x + k * pitch, 3) not in taken for k in range(-2, 3)):
+            break
+    else:
+        raise SystemExit("no free M5 track for the clock near the root")
+    placed.append(("clk", "M5", round(x, 3), height))
     step = 4 * TRACK["M4"][0]
     for side, names, x in (("west", west_m4, 0.0), ("east", east_m4, width)):
         first = height / 2 - step * len(names) / 2

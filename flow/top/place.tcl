@@ -19,19 +19,6 @@ set unit  [[ord::get_db_tech] getDbUnitsPerMicron]
 
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 
-# Repair may resize a port buffer but never remove it
-set port_buffers {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} { lappend port_buffers [$inst getName] }
-  }
-}
-set_dont_touch [get_cells $port_buffers]
-puts "port buffers kept: [llength $port_buffers]"
-
 # Synthesis gives all constant inputs of the tiles and the constant flops
 # one tie cell, whose 400 loads span the die. Each load gets its own.
 repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
@@ -145,9 +132,9 @@ puts "cells moved back to the west region: $moved"
 # Registers beside their loads
 # ----------------------------------------------------------------------------
 
-# The register behind a net, through up to two buffers or inverters
+# The register behind a net, through up to five buffers or inverters
 proc register_behind {net} {
-  for {set depth 0} {$depth < 3} {incr depth} {
+  for {set depth 0} {$depth < 6} {incr depth} {
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
@@ -220,8 +207,10 @@ estimate_parasitics -placement
 # Repair
 # ----------------------------------------------------------------------------
 
+puts "port buffers kept: [keep_port_buffers 1]"
 repair_design
 repair_timing -setup -setup_margin 0
+keep_port_buffers 0
 detailed_placement
 check_placement -verbose
 

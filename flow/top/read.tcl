@@ -89,3 +89,21 @@ proc connect_me_rows {} {
   }
   return $moved
 }
+
+# Repair may resize a port buffer but never remove it. The buffers are held
+# only around repair, since a held cell takes no new supply connection.
+proc keep_port_buffers {held} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      $inst setDoNotTouch $held
+      incr count
+    }
+  }
+  return $count
+}
