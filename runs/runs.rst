@@ -455,6 +455,15 @@ The table gives the runs of the testbench and of the mutant check.
      - passes in 8,529 cycles; found the divider's unknown power-on state,
        fixed in the RTL
      - RING power-down run
+   * - inputs-1
+     - with the engine input registers (section 3): 11 runs four-state
+       (``make four-state``), ``make power-down``, model self-test, the
+       tile's always-on unit test, ``--only lock,design,bench,mutants`` at
+       the top, ``lock,design,bench`` at the tile, ``coverage`` at the top
+     - all pass; hop rate 97.90%, 12.15 flits a cycle; power-down 8,577
+       cycles; mutants 28 of 30 and 17 of 20 on a new draw (survivors 0,
+       2, 94, 95, 101); coverage 99.4% of lines, 98.1% of branches
+     - RING testbench runs, section 6
 
 3 RTL freeze
 ============
