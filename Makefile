@@ -28,6 +28,9 @@ include flow/scan_top.mk
 # Full rebuild, sign-off and own checks
 include flow/signoff.mk
 
+# Views for chip integration
+include flow/handoff.mk
+
 # Four-state runs of the testbench: no control output unknown after reset
 BENCH_TESTS := workload order fairness spill_pause errors spill_return resets power nn scoreboard axi
 
