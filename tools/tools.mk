@@ -107,7 +107,7 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.md5
 PNR_STEPS := tools/pnr_steps.tcl
 
 # Warning of an object that a constraint names and the design lacks
-PNR_UNMATCHED := ^\[WARNING STA-[0-9]+\] .* not found\.$$
+PNR_UNMATCHED := ^\[WARNING STA-[0-9]+\] .* not found\.
 
 # $(call pnr,SCRIPT,LOG,VARIABLES) runs one stage script with the kit's views
 # and the tool's own options in the environment and the thread count pinned.
