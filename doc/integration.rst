@@ -87,7 +87,102 @@ has only an inverted output.
 7 Hand-off views
 ================
 
-The Makefile builds, for both levels: GDS, LEF, Liberty for the slow and
-fast corners, the routed netlist, SPEF and the SDC of each mode. The
-hard macro's Liberty is written from an SDC without driving cells, one
-corner at a time.
+7.1 Views
+---------
+
+``make handoff`` writes the views of both levels into ``build/handoff/``,
+from the tile after its ECO stage and from the routed top, and reads each
+view back with a tool that uses it. A view that does not read back fails
+the target, and a check that cannot run fails too. The top's views count
+each tile through the tile's own views: the top is timed, and its Liberty
+model written, with the tile's Liberty model of the same corner loaded,
+and the top's abstract, netlist and SDC name the tile as a macro.
+
+The views of each level are listed below, where ``LEVEL`` stands for
+``ring_tile`` or ``ring_top``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Read back by
+   * - GDS, merged with the kit's cells and the tile
+     - ``LEVEL.gds``
+     - KLayout: the level is the only top cell and its outline equals the
+       LEF's SIZE within one grid step; no cell below it is empty but the
+       SRAMs, for which the kit has no layout
+   * - LEF abstract
+     - ``LEVEL.lef``
+     - the router, with the netlist: every signal pin is a port of the
+       same direction and every port a pin; a power pin, a ground pin and
+       obstructions are present
+   * - Liberty model at SS, TT and FF
+     - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - the router, in a wrapper, against the routed level with its
+       parasitics (section 7.3)
+   * - Netlist, routed, with scan
+     - ``LEVEL.v``
+     - the router, with the abstract and with each SDC
+   * - Parasitics
+     - ``LEVEL.spef``
+     - the routed timing of the model check
+   * - SDC of ``func``, ``me_off`` and ``shift``
+     - ``LEVEL_func.sdc``, ``LEVEL_me_off.sdc``, ``LEVEL_shift.sdc``
+     - the router, on the netlist; any warning of an object not found fails
+   * - UPF
+     - ``LEVEL.upf``
+     - the router's ``read_upf`` on the routed database, which must hold a
+       power domain afterwards
+
+The netlists hold the fill and tap cells as instances without signal
+pins. The top's GDS holds the SRAMs as empty cells, and integration
+merges their layout from the SRAM supplier.
+
+7.2 Parasitics and constraints
+------------------------------
+
+The kit has one set of RC rules, so one extraction of each level serves
+all three corners, and each level has one SPEF. The tile's is the flow's
+extraction after the ECO stage. The top's flow keeps no extraction of a
+layout with router shorts, and the open extractor then reads the routed
+DEF with the same rules; that SPEF holds the shorted nets as drawn.
+
+Each SDC is the level's constraints read in one mode on the routed level
+with its parasitics at the slow corner, and written out with every
+object named. The port budgets count from the mean clock arrival at the
+registers, so the file names as reference pin the register whose arrival
+lies nearest that mean. Clocks are propagated. The UPF files are the
+ones written beside the RTL and are copied unchanged; the target stops
+with a message naming a missing one.
+
+7.3 Liberty models and their check
+----------------------------------
+
+Each model is written in mode ``func``, one corner a session, since with
+several corners loaded the fast model would get the slow delays. The
+model counts no driving cell: its inputs see a 10 ps slew and its outputs
+drive the SDC's 5 fF. Its setup and hold arcs count the SDC's OCV
+derates and its clock-to-output arcs do not, so the level above times it
+with the SDC's derates, as it times its own cells. The top's model
+has one clock pin, ``clk``, and carries the divided clocks ``aclk`` and
+``s_axi_aclk`` as arcs of it.
+
+The check times both sides in the same context: the ``func`` SDC without
+port budgets and driving cells, zero input and output delays from
+``clk`` on every other port, and a 10 ps input slew. One side is the
+routed level with its SPEF at the model's corner, the other a wrapper
+module that holds one instance of the model, with the same context less
+the objects inside the level. For each input bus and each output bus it
+takes the worst setup and the worst hold slack at each capture clock,
+a clock generated inside the level counting as ``clk``. A slack on one
+side without its match on the other fails.
+
+The tolerance is 10 ps, 1.4% of the period and half the 21 ps setup
+uncertainty. It covers the largest difference seen on the ports that the
+model times from ``clk`` alone, 6.8 ps (the tile's ``n_rx_credit`` hold
+at SS, where the model is pessimistic), with room for a new layout. A
+model at another corner misses it by tens to hundreds of ps.
+
+The record "Own sign-off checks and first runs", section 8, gives the
+results on the current layouts, with the top's open differences.

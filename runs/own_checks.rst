@@ -269,3 +269,99 @@ The scan shift simulations, the four-state runs and the power-down run
 were not run here. The landing checks ran them from clean clones of
 commits ``c5ae48b`` (the layout of top-22) and ``131361c`` (top-23), and
 all passed.
+
+8 Hand-off read-back
+====================
+
+``make handoff`` was run on the final databases of runs tile-12 and
+top-23. Their stage stamps were made from scripts other than this
+commit's, so make was told to take ``7_eco.gds``, the tile's abstract and
+the top's ``6_final.gds`` as they stand (``-o``), and with ``-k``, so that
+every check ran. The whole target took 2 min 32 s on 4 threads, one
+session at a time; the top's extraction took 59 s of it, since the top's
+flow had kept none (two router shorts).
+
+The read-back checks gave the results below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``ring_tile``
+     - ``ring_top``
+   * - GDS: top cell, outline against the LEF's SIZE
+     - pass, 140.724 x 65.340 um
+     - fail: the layout reaches 23 nm below and above the die, 92.386 um
+       against 92.340 um: M4-M5 vias and M5 of the grid at the south and
+       north edges, and the gate cut and M1 rails of the edge rows' cells
+       by 9 to 22 nm
+   * - LEF pins against the netlist's ports
+     - pass, 3,619 pins, supplies VDD, VDD_ME, VSS
+     - pass, 9,086 pins, supplies VDD, VDD_ME, VSS
+   * - SDC of each mode on the netlist
+     - pass in ``func``, ``me_off`` and ``shift``
+     - pass in ``func``, ``me_off`` and ``shift``
+   * - Liberty model against the routed level, tolerance 10 ps
+     - pass at SS, TT and FF; 200 slacks each, worst differences -6.8,
+       -5.0 and -4.0 ps (``n_rx_credit`` hold, model pessimistic)
+     - fail at SS, TT and FF: 8 of 916 slacks miss, listed below; the
+       other 908 agree within 1.2 ps
+   * - UPF read on the routed database
+     - fail: no ``upf/ring_tile.upf`` in this commit
+     - fail: no ``upf/ring_top.upf`` in this commit
+
+The top's model misses on the ports of the divided AXI clock and on
+``me_power_good``, as listed below in ps (model less routed level). The
+AXI outputs' hold is optimistic in the model, ``s_axi_aresetn`` and
+``s_axi_araddr`` are pessimistic, and ``me_power_good``, whose bound is a
+maximum delay that ignores the clock's latency, cannot be carried by arcs
+that count the clock tree in.
+
+=========================================  ========  ========  ========
+Slack                                      SS        TT        FF
+=========================================  ========  ========  ========
+``me_power_good`` setup                    +763.1    +601.4    +512.4
+``s_axi_aresetn`` setup                    -187.9    -134.6    -107.0
+``s_axi_araddr`` setup                     -14.8     -12.0     -11.1
+``s_axi_awready`` hold                     +78.3     +48.4     +32.6
+``s_axi_bvalid`` hold                      +77.3     +48.2     +32.4
+``s_axi_wready`` hold                      +77.2     +48.3     +32.5
+``s_axi_arready`` hold                     +71.7     +44.5     +30.0
+``s_axi_rvalid`` hold                      +36.4     +19.4     +11.7
+=========================================  ========  ========  ========
+
+Each check was seen to fail once on a bad input, made from a copy of the
+good views in another folder, as listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - LEF pins
+     - the tile's LEF with ``e_l0_valid_out`` renamed
+     - fail: ``pin e_l0_valid_outx is no port of the netlist``, ``port
+       e_l0_valid_out is no pin of the abstract``
+   * - SDC read-back
+     - the tile's ``func`` SDC with ``w_scan_en`` renamed
+     - first a pass: the timer's warning goes on after "not found" with
+       the nearest name, which the pattern, anchored at the line's end,
+       did not allow. With the pattern mended, fail: ``objects of the SDC
+       not found``
+   * - Liberty model
+     - the tile's FF model in place of its SS model
+     - fail: 190 of 200 slacks miss, worst +264.4 ps
+       (``n_nn_rd_data_b`` setup)
+   * - GDS
+     - the tile's LEF with its width 0.054 um larger
+     - fail: outline 140.724 um wide, LEF 140.778 um
+   * - UPF
+     - a UPF of two domains whose second supply names a domain that it
+       never created
+     - fail: the router stops on the unknown domain; the same file with
+       the name mended read back with ``power domains PD_AO, PD_ME``
+   * - UPF copy
+     - no ``upf/`` folder
+     - fail: ``upf/ring_tile.upf is missing; the hand-off needs the UPF of
+       ring_tile``

@@ -22,7 +22,7 @@ def lef_outline(path, macro):
         raise ValueError(f"{path}: macro {macro} has no SIZE")
     origin = re.search(r"^\s*ORIGIN\s+(-?[\d.]+)\s+(-?[\d.]+)\s*;", body.group(1), re.M)
     x, y = (float(origin.group(1)), float(origin.group(2))) if origin else (0.0, 0.0)
-    return (-x, -y, float(size.group(1)) - x, float(size.group(2)) - y)
+    return (0.0 - x, 0.0 - y, float(size.group(1)) - x, float(size.group(2)) - y)
 
 
 def main():

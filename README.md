@@ -126,7 +126,10 @@ runs `signoff run` on each level and every own check, prints one line
 an item and fails on any miss or failure. Other targets: `make tile`,
 `make tile-eco`, `make tile-abstract`, `make top-place`, `make top-cts`,
 `make top-route`, `make top-final`, `make top-scan`, `make own-flat`
-(flat timing), `make model` (the protocol models).
+(flat timing), `make model` (the protocol models), and `make handoff`
+(outside CI), which writes the views of both levels for chip integration
+into `build/handoff/` and reads each one back (RING integration notes,
+section 7).
 
 ## Tools
 
