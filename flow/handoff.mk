@@ -8,23 +8,22 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES   := func me_off shift
 HANDOFF_LEVELS  := ring_tile ring_top
 
-# Largest difference in ps between a slack of a Liberty model and the same
-# slack of the routed level (doc/integration.rst, "Hand-off views")
+# Model check tolerance in ps (RING integration notes, section 7.3)
 HANDOFF_TOLERANCE ?= 10
 
-# The open extractor stands in where the router keeps no parasitics
+# Extractor of a layout without the router's parasitics
 HANDOFF_EXTRACTOR ?= openroad
 
 # Final databases of each level
 HANDOFF_DB_ring_tile := $(TILE_DIR)/7_eco
 HANDOFF_DB_ring_top  := $(TOP_DIR)/6_final
 
-# Macros that the top places, the tile by its hand-off views
+# Macros of the top, the tile by its hand-off views
 HANDOFF_LEFS_ring_top  = $(SRAM_LEFS) $(HANDOFF_DIR)/ring_tile.lef
 HANDOFF_LIBS_ring_top  = $(SRAM_LIBS) $(HANDOFF_DIR)/ring_tile_$(1).lib
 HANDOFF_LIBS_ring_tile =
 
-# $(call handoff_vars,LEVEL,CORNER)
+# Session settings, $(call handoff_vars,LEVEL,CORNER)
 handoff_vars = HANDOFF_LEVEL=$(1) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(HANDOFF_DB_$(1)).odb \
   HANDOFF_SPEF=$(HANDOFF_DIR)/$(1).spef HANDOFF_CORNER=$(2) KIT_LIBS='$(call kit_libs,$(2))' \
   HANDOFF_LEFS='$(HANDOFF_LEFS_$(1))' HANDOFF_LIBS='$(call HANDOFF_LIBS_$(1),$(2))' \
@@ -32,7 +31,7 @@ handoff_vars = HANDOFF_LEVEL=$(1) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(HANDOF
 
 HANDOFF_SCRIPTS := $(HANDOFF_FLOW)/common.tcl
 
-# The hand-off sessions run one at a time on TOOL_THREADS
+# Threads of the hand-off sessions
 $(HANDOFF_DIR)/%: private THREADS = $(TOOL_THREADS)
 
 # ----------------------------------------------------------------------------
@@ -173,7 +172,7 @@ $(HANDOFF_DIR)/checks/ring_top_sdc_%.rpt: $(HANDOFF_DIR)/ring_top_%.sdc $(HANDOF
 	  $(call handoff_vars,ring_top,SS) HANDOFF_MODE=$*)
 	$(call handoff_unmatched,$(HANDOFF_DIR)/logs/ring_top_sdc_check_$*.log,$@)
 
-# $(call handoff_unmatched,LOG,REPORT)
+# Unmatched objects, $(call handoff_unmatched,LOG,REPORT)
 define handoff_unmatched
 	@if grep -E '$(PNR_UNMATCHED)' $(1); then echo "handoff: objects of the SDC not found ($(1))"; exit 1; fi
 	@line=$$(grep '^sdc read-back' $(1)) || { echo "handoff: the session stopped early ($(1))"; exit 1; }; \

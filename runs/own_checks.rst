@@ -277,9 +277,11 @@ all passed.
 top-23. Their stage stamps were made from scripts other than this
 commit's, so make was told to take ``7_eco.gds``, the tile's abstract and
 the top's ``6_final.gds`` as they stand (``-o``), and with ``-k``, so that
-every check ran. The whole target took 2 min 32 s on 4 threads, one
-session at a time; the top's extraction took 59 s of it, since the top's
-flow had kept none (two router shorts).
+every check ran. The whole target took 2 min 11 s and 2 min 32 s in two
+runs from an empty ``build/handoff/``, on 4 threads, one session at a
+time. The top's extraction took 55 to 59 s of it, since the top's flow
+had kept none (two router shorts); the other sessions take 1 to 11 s
+each.
 
 The read-back checks gave the results below.
 
@@ -315,7 +317,10 @@ The top's model misses on the ports of the divided AXI clock and on
 AXI outputs' hold is optimistic in the model, ``s_axi_aresetn`` and
 ``s_axi_araddr`` are pessimistic, and ``me_power_good``, whose bound is a
 maximum delay that ignores the clock's latency, cannot be carried by arcs
-that count the clock tree in.
+that count the clock tree in. At ``s_axi_arready`` at SS, for example,
+the routed level's earliest change is a rise 892.4 ps after the clock
+edge, through the divider's clock gate, and the model's earliest a fall
+at 964.2 ps.
 
 =========================================  ========  ========  ========
 Slack                                      SS        TT        FF

@@ -42,6 +42,7 @@ def main():
         print(f"gds: FAIL, {error}")
         return 2
 
+    # Top cell
     faults = []
     top = layout.cell(args.top)
     if top is None:
@@ -59,6 +60,7 @@ def main():
         faults.append("outline ({:.3f} {:.3f}) ({:.3f} {:.3f}) um, LEF SIZE ({:.3f} {:.3f}) ({:.3f} {:.3f}) um"
                       .format(*found, *outline))
 
+    # Cells without layout
     used = [layout.cell(index) for index in top.called_cells()]
     empty = [cell.name for cell in used if cell.is_empty() or cell.bbox().empty()]
     allowed = [name for name in empty if any(fnmatch.fnmatch(name, pattern) for pattern in args.allow_empty)]

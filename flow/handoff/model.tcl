@@ -5,9 +5,11 @@
 # One corner a session: with several loaded, the fast model would get the
 # slow delays.
 source flow/handoff/common.tcl
+set corner $::env(HANDOFF_CORNER)
+
+# Routed level at the corner
 read_views
 read_routed
-set corner $::env(HANDOFF_CORNER)
 
 # ----------------------------------------------------------------------------
 # Context: mode func as handed off, without its port budgets and drivers
@@ -36,6 +38,8 @@ foreach clock [all_clocks] {
     }
   }
 }
+
+# Zero budgets and an input slew
 set data_inputs [lmap port [all_inputs] { if {[get_name $port] in $clock_ports} continue; set port }]
 set data_outputs [lmap port [all_outputs] { if {[get_name $port] in $clock_ports} continue; set port }]
 set_input_delay 0 -clock $main_clock $data_inputs
@@ -48,6 +52,8 @@ write_sdc -no_timestamp $checks/${level}_${corner}_context.sdc
 # ----------------------------------------------------------------------------
 
 write_timing_model -library_name ${level}_$corner $handoff/${level}_$corner.lib
+
+# Routed slacks, the generated clocks counted as the port clock
 set roots [dict create]
 foreach clock [all_clocks] {
   if {[get_name $clock] ne $main_clock} { dict set roots [get_name $clock] $main_clock }
@@ -61,10 +67,10 @@ puts "handoff: $level $corner: model written, $count routed slacks"
 
 # Constraints on the level's own pins, cells and nets, and the clocks
 # defined on them, have no object in the wrapper.
-set wrapped {}
-set dropped {}
 set text [read_text $checks/${level}_${corner}_context.sdc]
 regsub -all {\\\n\s*} $text { } text
+set wrapped {}
+set dropped {}
 foreach line [split $text \n] {
   if {[regexp {^create_(generated_)?clock .*-name (\S+)} $line -> generated name]
       && [regexp {get_(pins|cells|nets)} $line]} {
@@ -80,6 +86,7 @@ foreach line [split $text \n] {
 }
 write_text $checks/${level}_${corner}_wrapper.sdc "[join $wrapped \n]\n"
 
+# Wrapper module
 set declarations {}
 set connections {}
 dict for {name ports} [port_groups] {

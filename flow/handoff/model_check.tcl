@@ -7,6 +7,7 @@ set corner $::env(HANDOFF_CORNER)
 set tolerance $::env(HANDOFF_TOLERANCE)
 file delete $checks/${level}_${corner}_model.rpt
 
+# Model in its wrapper
 read_liberty $handoff/${level}_$corner.lib
 read_verilog $checks/${level}_wrapper.v
 link_design ${level}_wrapper

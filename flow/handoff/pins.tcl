@@ -11,6 +11,7 @@ link_design $level
 set master [[ord::get_db] findMaster $level]
 if {$master eq "NULL"} { error "handoff: $handoff/$level.lef has no macro $level" }
 
+# Pins of the abstract
 set pins [dict create]
 set supplies {}
 foreach mterm [$master getMTerms] {
@@ -20,11 +21,13 @@ foreach mterm [$master getMTerms] {
     dict set pins [$mterm getName] [$mterm getIoType]
   }
 }
+# Ports of the netlist
 set ports [dict create]
 foreach bterm [[ord::get_db_block] getBTerms] {
   dict set ports [$bterm getName] [$bterm getIoType]
 }
 
+# Comparison
 set faults {}
 dict for {name direction} $pins {
   if {![dict exists $ports $name]} {
@@ -37,6 +40,7 @@ dict for {name direction} $ports {
   if {![dict exists $pins $name]} { lappend faults "port $name is no pin of the abstract" }
 }
 
+# Supplies and obstructions
 set layers [lsort -unique [lmap box [$master getObstructions] { [$box getTechLayer] getName }]]
 if {![llength [lsearch -all $supplies "*(POWER)"]] || ![llength [lsearch -all $supplies "*(GROUND)"]]} {
   lappend faults "the abstract has no power or no ground pin: $supplies"

@@ -7,6 +7,7 @@ read_views
 read_db $::env(HANDOFF_DB)
 read_upf -file $handoff/$level.upf
 
+# Power domains
 set domains [lmap domain [[ord::get_db_block] getPowerDomains] { $domain getName }]
 if {![llength $domains]} { error "handoff: $handoff/$level.upf defines no power domain" }
 set summary "upf check $level: power domains [join $domains {, }]"
