@@ -94,9 +94,10 @@ has only an inverted output.
 from the tile after its ECO stage and from the routed top, and reads each
 view back with a tool that uses it. A view that does not read back fails
 the target, and a check that cannot run fails too. The top's views count
-each tile through the tile's own views: the top is timed, and its Liberty
-model written, with the tile's Liberty model of the same corner loaded,
-and the top's abstract, netlist and SDC name the tile as a macro.
+each tile through the tile's own views. The top is timed, and its
+Liberty model written, with the tile's Liberty model of the same corner
+loaded, and the top's abstract, netlist and SDC name the tile as a
+macro.
 
 The views of each level are listed below, where ``LEVEL`` stands for
 ``ring_tile`` or ``ring_top``.
@@ -109,35 +110,36 @@ The views of each level are listed below, where ``LEVEL`` stands for
      - Read back by
    * - GDS, merged with the kit's cells and the tile
      - ``LEVEL.gds``
-     - KLayout: the level is the only top cell and its outline equals the
-       LEF's SIZE within one grid step; no cell below it is empty but the
-       SRAMs, for which the kit has no layout
+     - KLayout. The level must be the only top cell, with its outline
+       equal to the LEF's SIZE within one grid step, and no cell below it
+       may be empty but the SRAMs, which have no layout in the kit.
    * - LEF abstract
      - ``LEVEL.lef``
-     - the router, with the netlist: every signal pin is a port of the
-       same direction and every port a pin; a power pin, a ground pin and
-       obstructions are present
+     - The router, with the netlist. Every signal pin must be a port of
+       the same direction and every port a pin, and the abstract must hold
+       a power pin, a ground pin and obstructions.
    * - Liberty model at SS, TT and FF
      - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
-     - the router, in a wrapper, against the routed level with its
-       parasitics (section 7.3)
+     - The router, in a wrapper, against the routed level with its
+       parasitics (section 7.3).
    * - Netlist, routed, with scan
      - ``LEVEL.v``
-     - the router, with the abstract and with each SDC
+     - The router, with the abstract and with each SDC.
    * - Parasitics
      - ``LEVEL.spef``
-     - the routed timing of the model check
+     - The routed timing of the model check.
    * - SDC of ``func``, ``me_off`` and ``shift``
      - ``LEVEL_func.sdc``, ``LEVEL_me_off.sdc``, ``LEVEL_shift.sdc``
-     - the router, on the netlist; any warning of an object not found fails
+     - The router, on the netlist. Any warning of an object not found
+       fails.
    * - UPF
      - ``LEVEL.upf``
-     - the router's ``read_upf`` on the routed database, which must hold a
-       power domain afterwards
+     - The router's ``read_upf``, on the routed database, which must then
+       hold a power domain.
 
 The netlists hold the fill and tap cells as instances without signal
-pins. The top's GDS holds the SRAMs as empty cells, and integration
-merges their layout from the SRAM supplier.
+pins. The top's GDS holds the SRAMs as empty cells, into which
+integration merges the SRAMs' own layout.
 
 7.2 Parasitics and constraints
 ------------------------------
@@ -146,31 +148,31 @@ The kit has one set of RC rules, so one extraction of each level serves
 all three corners, and each level has one SPEF. The tile's is the flow's
 extraction after the ECO stage. The top's flow keeps no extraction of a
 layout with router shorts, and the open extractor then reads the routed
-DEF with the same rules; that SPEF holds the shorted nets as drawn.
+DEF with the same rules. That SPEF holds the shorted nets as drawn.
 
 Each SDC is the level's constraints read in one mode on the routed level
 with its parasitics at the slow corner, and written out with every
 object named. The port budgets count from the mean clock arrival at the
 registers, so the file names as reference pin the register whose arrival
 lies nearest that mean. Clocks are propagated. The UPF files are the
-ones written beside the RTL and are copied unchanged; the target stops
-with a message naming a missing one.
+ones written beside the RTL, copied unchanged, and the target stops
+with a message that names a missing one.
 
 7.3 Liberty models and their check
 ----------------------------------
 
 Each model is written in mode ``func``, one corner a session, since with
 several corners loaded the fast model would get the slow delays. The
-model counts no driving cell: its inputs see a 10 ps slew and its outputs
-drive the SDC's 5 fF. Its setup and hold arcs count the SDC's OCV
+model counts no driving cell. Its inputs see a 10 ps slew, and its
+outputs drive the SDC's 5 fF. Its setup and hold arcs count the SDC's OCV
 derates and its clock-to-output arcs do not, so the level above times it
 with the SDC's derates, as it times its own cells. The top's model
 has one clock pin, ``clk``, and carries the divided clocks ``aclk`` and
 ``s_axi_aclk`` as arcs of it.
 
-The check times both sides in the same context: the ``func`` SDC without
-port budgets and driving cells, zero input and output delays from
-``clk`` on every other port, and a 10 ps input slew. One side is the
+The check times both sides in the same context, which is the ``func``
+SDC without port budgets and driving cells, with zero input and output
+delays from ``clk`` on every other port and a 10 ps input slew. One side is the
 routed level with its SPEF at the model's corner, the other a wrapper
 module that holds one instance of the model, with the same context less
 the objects inside the level. For each input bus and each output bus it
