@@ -317,7 +317,12 @@ The top's model misses on the ports of the divided AXI clock and on
 AXI outputs' hold is optimistic in the model, ``s_axi_aresetn`` and
 ``s_axi_araddr`` are pessimistic, and ``me_power_good``, whose bound is a
 maximum delay that ignores the clock's latency, cannot be carried by arcs
-that count the clock tree in. At ``s_axi_arready`` at SS, for example,
+that count the clock tree in. The router writes a model without the path
+exceptions that end inside the level, and says so in its log. That
+accounts for ``s_axi_aresetn``, whose two-cycle path to its sample in the
+``clk`` domain the model times in one cycle (1,924.0 ps at the sample in
+the routed level, less the 709 ps period, against 1,215.9 ps in the
+model). No exception covers the AXI outputs' earliest paths. At ``s_axi_arready`` at SS, for example,
 the routed level's earliest change is a rise 892.4 ps after the clock
 edge, through the divider's clock gate, and the model's earliest a fall
 at 964.2 ps.
