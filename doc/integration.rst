@@ -169,9 +169,9 @@ derates and its clock-to-output arcs do not, so the level above times it
 with the SDC's derates, as it times its own cells. The top's model
 has one clock pin, ``clk``, and carries the divided clocks ``aclk`` and
 ``s_axi_aclk`` as arcs of it. A model holds no path exception that ends
-inside its level, so integration keeps the top's own checks for the
-multicycle paths of the AXI slave and the maximum delay of
-``me_power_good``.
+inside its level, so the multicycle paths of the AXI slave and the
+maximum delay of ``me_power_good`` are timed in the top's own timing and
+not through its model.
 
 The check times both sides in the same context, which is the ``func``
 SDC without port budgets and driving cells, with zero input and output
