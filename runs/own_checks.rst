@@ -340,6 +340,16 @@ Slack                                      SS        TT        FF
 ``s_axi_rvalid`` hold                      +36.4     +19.4     +11.7
 =========================================  ========  ========  ========
 
+The target's passing end was run on the tile alone (``HANDOFF_LEVELS=ring_tile``),
+with a UPF of two domains put at ``upf/ring_tile.upf`` for the run and
+taken away after it. It exited 0 and printed the last line of each
+report, ending with the one below.
+
+.. code-block:: text
+
+   upf check ring_tile: power domains PD_AO, PD_ME
+   handoff: every view of ring_tile written to build/handoff and read back
+
 Each check was seen to fail once on a bad input, made from a copy of the
 good views in another folder, as listed below.
 
