@@ -161,7 +161,7 @@ with a message that names a missing one.
 7.3 Liberty models and their check
 ----------------------------------
 
-Each model is written in mode ``func``, one corner a session, since with
+Each model is written in mode ``func``, each corner in a run of its own, since with
 several corners loaded the fast model would get the slow delays. The
 model counts no driving cell. Its inputs see a 10 ps slew, and its
 outputs drive the SDC's 5 fF. Its setup and hold arcs count the SDC's OCV

@@ -23,7 +23,7 @@ HANDOFF_LEFS_ring_top  = $(SRAM_LEFS) $(HANDOFF_DIR)/ring_tile.lef
 HANDOFF_LIBS_ring_top  = $(SRAM_LIBS) $(HANDOFF_DIR)/ring_tile_$(1).lib
 HANDOFF_LIBS_ring_tile =
 
-# Session settings, $(call handoff_vars,LEVEL,CORNER)
+# Settings of a run, $(call handoff_vars,LEVEL,CORNER)
 handoff_vars = HANDOFF_LEVEL=$(1) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(HANDOFF_DB_$(1)).odb \
   HANDOFF_SPEF=$(HANDOFF_DIR)/$(1).spef HANDOFF_CORNER=$(2) KIT_LIBS='$(call kit_libs,$(2))' \
   HANDOFF_LEFS='$(HANDOFF_LEFS_$(1))' HANDOFF_LIBS='$(call HANDOFF_LIBS_$(1),$(2))' \
@@ -31,7 +31,7 @@ handoff_vars = HANDOFF_LEVEL=$(1) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(HANDOF
 
 HANDOFF_SCRIPTS := $(HANDOFF_FLOW)/common.tcl
 
-# Threads of the hand-off sessions
+# Threads of the hand-off's tool runs
 $(HANDOFF_DIR)/%: private THREADS = $(TOOL_THREADS)
 
 # ----------------------------------------------------------------------------
@@ -115,7 +115,7 @@ $(HANDOFF_DIR)/ring_top_%.sdc: $(TOP_DIR)/6_final.gds $(HANDOFF_DIR)/ring_top.sp
 	  $(call handoff_vars,ring_top,SS) HANDOFF_MODE=$* HANDOFF_SDC=$(TOP_SDC))
 
 # ----------------------------------------------------------------------------
-# Liberty models, one corner a session, the top's with the tile's models
+# Liberty models, one corner a run, the top's with the tile's models
 # ----------------------------------------------------------------------------
 
 $(HANDOFF_DIR)/ring_tile_%.lib: $(HANDOFF_DIR)/ring_tile_func.sdc $(HANDOFF_DIR)/ring_tile.spef \
@@ -159,7 +159,7 @@ $(HANDOFF_DIR)/checks/ring_top_%_model.rpt: $(HANDOFF_DIR)/ring_top_%.lib $(HAND
 	$(call pnr,$(HANDOFF_FLOW)/model_check.tcl,$(HANDOFF_DIR)/logs/ring_top_model_check_$*.log, \
 	  $(call handoff_vars,ring_top,$*))
 
-# A session that stops early leaves no closing line, and fails too
+# A run that stops early leaves no closing line, and fails too
 $(HANDOFF_DIR)/checks/ring_tile_sdc_%.rpt: $(HANDOFF_DIR)/ring_tile_%.sdc $(HANDOFF_DIR)/ring_tile.v \
                                            $(HANDOFF_FLOW)/sdc_check.tcl $(HANDOFF_SCRIPTS)
 	$(call pnr,$(HANDOFF_FLOW)/sdc_check.tcl,$(HANDOFF_DIR)/logs/ring_tile_sdc_check_$*.log, \
@@ -175,7 +175,7 @@ $(HANDOFF_DIR)/checks/ring_top_sdc_%.rpt: $(HANDOFF_DIR)/ring_top_%.sdc $(HANDOF
 # Unmatched objects, $(call handoff_unmatched,LOG,REPORT)
 define handoff_unmatched
 	@if grep -E '$(PNR_UNMATCHED)' $(1); then echo "handoff: objects of the SDC not found ($(1))"; exit 1; fi
-	@line=$$(grep '^sdc read-back' $(1)) || { echo "handoff: the session stopped early ($(1))"; exit 1; }; \
+	@line=$$(grep '^sdc read-back' $(1)) || { echo "handoff: the run stopped early ($(1))"; exit 1; }; \
 	  echo "$$line, every object found" > $(2)
 endef
 

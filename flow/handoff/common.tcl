@@ -8,7 +8,7 @@ set checks $handoff/checks
 file mkdir $checks
 set_thread_count $::env(PNR_THREADS)
 
-# Kit views of the session's corner, and the macros that the level places
+# Kit views of the run's corner, and the macros that the level places
 proc read_views {} {
   read_lef $::env(KIT_TECH_LEF)
   foreach lef [concat $::env(KIT_CELL_LEFS) $::env(HANDOFF_LEFS)] {

@@ -2,7 +2,7 @@
 # model.tcl                       Liberty model of a level at one corner
 # ============================================================================
 
-# One corner a session: with several loaded, the fast model would get the
+# One corner a run: with several loaded, the fast model would get the
 # slow delays.
 source flow/handoff/common.tcl
 set corner $::env(HANDOFF_CORNER)
@@ -18,7 +18,7 @@ read_routed
 # The model counts a driving cell into every arc, and the level above
 # drives each input with cells of its own, so the ports get an input slew
 # instead. The budgets give way to zero delays from the clock port, so that
-# the wrapper session can set the same ones without the registers that
+# the wrapper's run can set the same ones without the registers that
 # the budgets count from.
 set text [read_text $handoff/${level}_func.sdc]
 regsub -all {\\\n\s*} $text { } text

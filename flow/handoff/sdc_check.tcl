@@ -3,7 +3,7 @@
 # ============================================================================
 
 # Every object that the file names must be found: the make rule fails the
-# session on any warning of an object not found.
+# run on any warning of an object not found.
 source flow/handoff/common.tcl
 set mode $::env(HANDOFF_MODE)
 read_views
