@@ -4,7 +4,6 @@
 
 source flow/handoff/common.tcl
 set corner $::env(HANDOFF_CORNER)
-set tolerance $::env(HANDOFF_TOLERANCE)
 file delete $checks/${level}_${corner}_model.rpt
 
 # Model in its wrapper
@@ -18,6 +17,7 @@ group_slacks $checks/${level}_${corner}_model.txt
 # Comparison
 # ----------------------------------------------------------------------------
 
+set tolerance $::env(HANDOFF_TOLERANCE)
 set routed [read_slacks $checks/${level}_${corner}_routed.txt]
 set model [read_slacks $checks/${level}_${corner}_model.txt]
 if {![dict size $routed]} { error "handoff: no routed slacks of $level at $corner" }
