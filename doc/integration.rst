@@ -127,7 +127,9 @@ The views of each level are listed below, where ``LEVEL`` stands for
      - The router, with the abstract and with each SDC.
    * - Parasitics
      - ``LEVEL.spef``
-     - The routed timing of the model check.
+     - The router, on the routed database. No more than 1% of the nets
+       may have a driver without parasitics, which the nets without load
+       stay well under. The model check's routed timing reads it too.
    * - SDC of ``func``, ``me_off`` and ``shift``
      - ``LEVEL_func.sdc``, ``LEVEL_me_off.sdc``, ``LEVEL_shift.sdc``
      - The router, on the netlist. Any warning of an object not found

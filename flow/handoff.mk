@@ -40,7 +40,7 @@ $(HANDOFF_DIR)/%: private THREADS = $(TOOL_THREADS)
 
 handoff_views = $(addprefix $(HANDOFF_DIR)/$(1),.gds .lef .v .spef \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
-handoff_checks = $(addprefix $(HANDOFF_DIR)/checks/$(1)_,gds.rpt pins.rpt \
+handoff_checks = $(addprefix $(HANDOFF_DIR)/checks/$(1)_,gds.rpt pins.rpt spef.rpt \
   $(foreach corner,$(HANDOFF_CORNERS),$(corner)_model.rpt) $(foreach mode,$(HANDOFF_MODES),sdc_$(mode).rpt))
 
 # The UPF comes last, so that every other view is built and checked
@@ -150,6 +150,11 @@ $(HANDOFF_DIR)/checks/%_pins.rpt: $(HANDOFF_DIR)/%.lef $(HANDOFF_DIR)/%.v $(HAND
 	$(call pnr,$(HANDOFF_FLOW)/pins.tcl,$(HANDOFF_DIR)/logs/$*_pins.log,$(call handoff_vars,$*,SS))
 
 $(HANDOFF_DIR)/checks/ring_top_pins.rpt: $(HANDOFF_DIR)/ring_tile.lef $(HANDOFF_DIR)/ring_tile_SS.lib
+
+$(HANDOFF_DIR)/checks/%_spef.rpt: $(HANDOFF_DIR)/%.spef $(HANDOFF_FLOW)/spef_check.tcl $(HANDOFF_SCRIPTS)
+	$(call pnr,$(HANDOFF_FLOW)/spef_check.tcl,$(HANDOFF_DIR)/logs/$*_spef.log,$(call handoff_vars,$*,SS))
+
+$(HANDOFF_DIR)/checks/ring_top_spef.rpt: $(HANDOFF_DIR)/ring_tile.lef $(HANDOFF_DIR)/ring_tile_SS.lib
 
 $(HANDOFF_DIR)/checks/ring_tile_%_model.rpt: $(HANDOFF_DIR)/ring_tile_%.lib $(HANDOFF_FLOW)/model_check.tcl
 	$(call pnr,$(HANDOFF_FLOW)/model_check.tcl,$(HANDOFF_DIR)/logs/ring_tile_model_check_$*.log, \

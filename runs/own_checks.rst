@@ -303,6 +303,11 @@ The read-back checks gave the results below.
    * - SDC of each mode on the netlist
      - pass in ``func``, ``me_off`` and ``shift``
      - pass in ``func``, ``me_off`` and ``shift``
+   * - SPEF on the routed database, 1% of the nets at most with an
+       unannotated driver
+     - pass, 10 of 39,337 nets (the clamps that drive a port alone)
+     - pass, 260 of 69,844 nets (tile outputs and AXI inputs without a
+       load, 144 of them tile 7's ``e_ce_field_out``)
    * - Liberty model against the routed level, tolerance 10 ps
      - pass at SS, TT and FF; 200 slacks each, worst differences -6.8,
        -5.0 and -4.0 ps (``n_rx_credit`` hold, model pessimistic)
@@ -373,6 +378,9 @@ good views in another folder, as listed below.
      - the tile's FF model in place of its SS model
      - fail: 190 of 200 slacks miss, worst +264.4 ps
        (``n_nn_rd_data_b`` setup)
+   * - SPEF
+     - the tile's SPEF with every second net taken out
+     - fail: 19,672 of 39,337 nets with an unannotated driver, limit 393
    * - GDS
      - the tile's LEF with its width 0.054 um larger
      - fail: outline 140.724 um wide, LEF 140.778 um
