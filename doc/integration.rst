@@ -128,8 +128,8 @@ The views of each level are listed below, where ``LEVEL`` stands for
    * - Parasitics
      - ``LEVEL.spef``
      - The router, on the routed database. No more than 1% of the nets
-       may have a driver without parasitics, which the nets without load
-       stay well under. The model check's routed timing reads it too.
+       may have a driver without parasitics, as nets without load have.
+       The model check's routed timing reads it too.
    * - SDC of ``func``, ``me_off`` and ``shift``
      - ``LEVEL_func.sdc``, ``LEVEL_me_off.sdc``, ``LEVEL_shift.sdc``
      - The router, on the netlist. Any warning of an object not found
