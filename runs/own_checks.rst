@@ -277,7 +277,7 @@ all passed.
 top-23. Their stage stamps were made from scripts other than this
 commit's, so make was told to take ``7_eco.gds``, the tile's abstract and
 the top's ``6_final.gds`` as they stand (``-o``), and with ``-k``, so that
-every check ran. The whole target took 2 min 11 s and 2 min 32 s in two
+every check ran. The whole target took 1 min 59 s to 2 min 32 s in three
 runs from an empty ``build/handoff/``, on 4 threads, one tool run at a
 time. The top's extraction took 55 to 59 s of it, since the top's flow
 had kept none (two router shorts); the other runs take 1 to 11 s
