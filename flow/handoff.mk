@@ -156,11 +156,11 @@ $(HANDOFF_DIR)/checks/%_spef.rpt: $(HANDOFF_DIR)/%.spef $(HANDOFF_FLOW)/spef_che
 
 $(HANDOFF_DIR)/checks/ring_top_spef.rpt: $(HANDOFF_DIR)/ring_tile.lef $(HANDOFF_DIR)/ring_tile_SS.lib
 
-$(HANDOFF_DIR)/checks/ring_tile_%_model.rpt: $(HANDOFF_DIR)/ring_tile_%.lib $(HANDOFF_FLOW)/model_check.tcl
+$(HANDOFF_DIR)/checks/ring_tile_%_model.rpt: $(HANDOFF_DIR)/ring_tile_%.lib $(HANDOFF_FLOW)/model_check.tcl $(HANDOFF_SCRIPTS)
 	$(call pnr,$(HANDOFF_FLOW)/model_check.tcl,$(HANDOFF_DIR)/logs/ring_tile_model_check_$*.log, \
 	  $(call handoff_vars,ring_tile,$*))
 
-$(HANDOFF_DIR)/checks/ring_top_%_model.rpt: $(HANDOFF_DIR)/ring_top_%.lib $(HANDOFF_FLOW)/model_check.tcl
+$(HANDOFF_DIR)/checks/ring_top_%_model.rpt: $(HANDOFF_DIR)/ring_top_%.lib $(HANDOFF_FLOW)/model_check.tcl $(HANDOFF_SCRIPTS)
 	$(call pnr,$(HANDOFF_FLOW)/model_check.tcl,$(HANDOFF_DIR)/logs/ring_top_model_check_$*.log, \
 	  $(call handoff_vars,ring_top,$*))
 
