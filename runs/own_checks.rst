@@ -327,10 +327,10 @@ exceptions that end inside the level, and says so in its log. That
 accounts for ``s_axi_aresetn``, whose two-cycle path to its sample in the
 ``clk`` domain the model times in one cycle (1,924.0 ps at the sample in
 the routed level, less the 709 ps period, against 1,215.9 ps in the
-model). No exception covers the AXI outputs' earliest paths. At ``s_axi_arready`` at SS, for example,
-the routed level's earliest change is a rise 892.4 ps after the clock
-edge, through the divider's clock gate, and the model's earliest a fall
-at 964.2 ps.
+model). No exception covers the AXI outputs' earliest paths. At
+``s_axi_arready`` at SS, for example, the routed level's earliest change
+is a rise 892.4 ps after the clock edge, through the divider's clock
+gate, and the model's earliest a fall at 964.2 ps.
 
 =========================================  ========  ========  ========
 Slack                                      SS        TT        FF
