@@ -87,7 +87,109 @@ has only an inverted output.
 7 Hand-off views
 ================
 
-The Makefile builds, for both levels: GDS, LEF, Liberty for the slow and
-fast corners, the routed netlist, SPEF and the SDC of each mode. The
-hard macro's Liberty is written from an SDC without driving cells, one
-corner at a time.
+7.1 Views
+---------
+
+``make handoff`` writes the views of both levels into ``build/handoff/``,
+from the tile after its ECO stage and from the routed top, and reads each
+view back with a tool that uses it. A view that does not read back fails
+the target, and a check that cannot run fails too. The top's views count
+each tile through the tile's own views. The top is timed, and its
+Liberty model written, with the tile's Liberty model of the same corner
+loaded, and the top's abstract, netlist and SDC name the tile as a
+macro.
+
+The views of each level are listed below, where ``LEVEL`` stands for
+``ring_tile`` or ``ring_top``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Read back by
+   * - GDS, merged with the kit's cells and the tile
+     - ``LEVEL.gds``
+     - KLayout. The level must be the only top cell, with its outline
+       equal to the LEF's SIZE within one grid step, and no cell below it
+       may be empty but the SRAMs, which have no layout in the kit.
+   * - LEF abstract
+     - ``LEVEL.lef``
+     - The router, with the netlist. Every signal pin must be a port of
+       the same direction and every port a pin, and the abstract must hold
+       a power pin, a ground pin and obstructions.
+   * - Liberty model at SS, TT and FF
+     - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - The router, in a wrapper, against the routed level with its
+       parasitics (section 7.3).
+   * - Netlist, routed, with scan
+     - ``LEVEL.v``
+     - The router, with the abstract and with each SDC.
+   * - Parasitics
+     - ``LEVEL.spef``
+     - The router, on the routed database. No more than 1% of the nets
+       may have a driver without parasitics, as nets without load have.
+       The model check's routed timing reads it too.
+   * - SDC of ``func``, ``me_off`` and ``shift``
+     - ``LEVEL_func.sdc``, ``LEVEL_me_off.sdc``, ``LEVEL_shift.sdc``
+     - The router, on the netlist. Any warning of an object not found
+       fails.
+   * - UPF
+     - ``LEVEL.upf``
+     - The router's ``read_upf``, on the routed database, which must then
+       hold a power domain.
+
+The netlists hold the fill and tap cells as instances without signal
+pins. The top's GDS holds the SRAMs as empty cells, into which
+integration merges the SRAMs' own layout.
+
+7.2 Parasitics and constraints
+------------------------------
+
+The kit has one set of RC rules, so one extraction of each level serves
+all three corners, and each level has one SPEF. The tile's is the flow's
+extraction after the ECO stage. The top's flow keeps no extraction of a
+layout with router shorts, and the open extractor then reads the routed
+DEF with the same rules. That SPEF holds the shorted nets as drawn.
+
+Each SDC is the level's constraints read in one mode on the routed level
+with its parasitics at the slow corner, and written out with every
+object named. The port budgets count from the mean clock arrival at the
+registers, so the file names as reference pin the register whose arrival
+lies nearest that mean. Clocks are propagated. The UPF files are the
+ones written beside the RTL, copied unchanged, and the target stops
+with a message that names a missing one.
+
+7.3 Liberty models and their check
+----------------------------------
+
+Each model is written in mode ``func``, each corner in a run of its own, since with
+several corners loaded the fast model would get the slow delays. The
+model counts no driving cell. Its inputs see a 10 ps slew, and its
+outputs drive the SDC's 5 fF. Its setup and hold arcs count the SDC's OCV
+derates and its clock-to-output arcs do not, so the level above times it
+with the SDC's derates, as it times its own cells. The top's model
+has one clock pin, ``clk``, and carries the divided clocks ``aclk`` and
+``s_axi_aclk`` as arcs of it. A model holds no path exception that ends
+inside its level, so the multicycle paths of the AXI slave and the
+maximum delay of ``me_power_good`` are timed in the top's own timing and
+not through its model.
+
+The check times both sides in the same context, which is the ``func``
+SDC without port budgets and driving cells, with zero input and output
+delays from ``clk`` on every other port and a 10 ps input slew. One side is the
+routed level with its SPEF at the model's corner, the other a wrapper
+module that holds one instance of the model, with the same context less
+the objects inside the level. For each input bus and each output bus it
+takes the worst setup and the worst hold slack at each capture clock,
+a clock generated inside the level counting as ``clk``. A slack on one
+side without its match on the other fails.
+
+The tolerance is 10 ps, 1.4% of the period and half the 21 ps setup
+uncertainty. It covers the largest difference seen on the ports that the
+model times from ``clk`` alone, 6.8 ps (the tile's ``n_rx_credit`` hold
+at SS, where the model is pessimistic), with room for a new layout. A
+model at another corner misses it by tens to hundreds of ps.
+
+The record "Own sign-off checks and first runs", section 8, gives the
+results on the current layouts, with the top's open differences.
