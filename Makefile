@@ -29,7 +29,7 @@ include flow/scan_top.mk
 include flow/signoff.mk
 
 # Four-state runs of the testbench: no control output unknown after reset
-BENCH_TESTS := workload order fairness spill_pause errors spill_return resets power nn scoreboard axi
+BENCH_TESTS := workload order fairness spill_pause errors spill_return resets power nn scoreboard axi agent
 
 .PHONY: four-state power-down
 four-state: $(foreach test,$(BENCH_TESTS),$(BUILD)/four_state/$(test).log)

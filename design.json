@@ -75,7 +75,8 @@
    "+test=power",
    "+test=nn",
    "+test=scoreboard",
-   "+test=axi"
+   "+test=axi",
+   "+test=agent"
   ],
   "timescale": "1ns/1ps"
  },

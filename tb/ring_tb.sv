@@ -2051,7 +2051,7 @@ module ring_tb;
   task automatic test_fairness();
     int east [$];
     int west [$];
-    fair_bound = 2 * msg_depth * (8 + 32) + 32;
+    fair_bound = flow_wait_bound();
     east = '{2, 13, 3, 12, 4, 11, 5, 10, 6, 9};
     clear_stats();
     foreach (east[i]) begin
@@ -2090,6 +2090,8 @@ module ring_tb;
     insertion_wait('{5, 10, 4, 11}, 3);
     insertion_wait('{7, 8, 6, 9}, 5);
     insertion_wait('{7, 8, 6, 9, 5, 10}, 4);
+    reservation_at_turn(6);
+    reservation_at_turn(10);
   endtask
 
   // Engine dst takes a full ring flow on lane 0 and the local flow of the
@@ -2110,17 +2112,29 @@ module ring_tb;
     foreach (ring[i]) auto_tx[ring[i]] = 1'b0;
     auto_tx[local_src] = 1'b0;
     wait_drain(2000, "ring and local");
-    foreach (ring[i]) begin
-      if (delivered_from[ring[i]] < 10) fail($sformatf("ring and local flows to %0d: ring source %0d delivered only %0d flits", dst, ring[i], delivered_from[ring[i]]));
-    end
+    check_progress(ring, $sformatf("ring and local flows to %0d", dst));
     check_progress('{local_src}, $sformatf("ring and local flows to %0d", dst));
   endtask
+
+  // Wait of a flit into one engine that takes at full rate (interface
+  // specification, section 6.6): 3 D - 1 insertions of 57 cycles, the lane
+  // to the destination tile, and a spill round of all 64 credits of the
+  // destination with the ingress queue.
+  function automatic int flow_wait_bound();
+    return (3 * msg_depth - 1) * INSERT_WAIT_MAX + 7 + spill_end_bound(ENGINES * PAIR_CREDITS);
+  endfunction
 
   // Insertion wait on lane 1. The streams fill lane 1 west of their tiles,
   // and one flit at a time of the probe engine must find a slot. Its
   // latency on an idle ring is measured first; under the streams the
   // insertion head waits at most 8 + 6 x 8 + 1 = 57 cycles more.
   localparam int INSERT_WAIT_MAX = 8 + 6 * 8 + 1;
+
+  // Wait of an insertion head whose nearest upstream stop with an empty
+  // slot is hops stops away (interface specification, section 6.3)
+  function automatic int reservation_wait(int hops);
+    return 8 + 2 * hops + 1;
+  endfunction
 
   task automatic probe_latency(input int probe, input int cycles, output longint worst, output int count);
     longint start;
@@ -2170,6 +2184,51 @@ module ring_tb;
     foreach (streams[i]) begin
       if (delivered_from[streams[i]] < 10) fail($sformatf("insertion wait: stream of engine %0d delivered only %0d flits", streams[i], delivered_from[streams[i]]));
     end
+  endtask
+
+  // Reservation at the east turn. Tiles 0 to 4 fill lane 0 with flits for
+  // engines 7 and 8, which eject them all, so every slot that turns into
+  // lane 1 is empty, and tile 7 fills those slots westward. The lane-1 stop
+  // of tile 7 is then the first upstream stop with an empty slot for a
+  // lane-1 probe, while every lane-0 stop sees full slots.
+  task automatic reservation_at_turn(input int probe);
+    int ring [$];
+    longint idle;
+    longint worst;
+    int count;
+    int hops;
+    int bound;
+    ring = '{0, 1, 2, 3, 4, 11, 12, 13, 14, 15};
+    hops = 7 - tile_of(probe);
+    bound = reservation_wait(hops);
+    probe_latency(probe, 100, idle, count);
+    clear_stats();
+    foreach (ring[i]) begin
+      dest_primary[ring[i]] = '{7, 8};
+      dest_secondary[ring[i]] = {};
+      auto_tx[ring[i]] = 1'b1;
+    end
+    dest_primary[7] = '{0, 1, 2, 3, 4};
+    dest_primary[8] = '{15, 14, 13, 12, 11};
+    dest_secondary[7] = {};
+    dest_secondary[8] = {};
+    auto_tx[7] = 1'b1;
+    auto_tx[8] = 1'b1;
+    tick(100);
+    probe_latency(probe, 1200, worst, count);
+    foreach (ring[i]) auto_tx[ring[i]] = 1'b0;
+    auto_tx[7] = 1'b0;
+    auto_tx[8] = 1'b0;
+    wait_drain(2000, "reservation at the turn");
+    $display("  reservation at the turn for engine %0d: %0d flits, latency %0d idle, %0d at most (bound %0d), %0d spilled to engines 7 and 8",
+             probe, count, idle, worst, idle + bound, delivered_spilled_to[7] + delivered_spilled_to[8]);
+    if (worst > idle + bound) fail($sformatf("reservation at the turn: engine %0d flit latency %0d, %0d idle, bound %0d",
+                                             probe, worst, idle, idle + bound));
+    if (delivered_spilled_to[7] + delivered_spilled_to[8] > 0) fail("reservation at the turn: engines 7 and 8 spilled, case not reached");
+    foreach (ring[i]) begin
+      if (delivered_from[ring[i]] < 10) fail($sformatf("reservation at the turn: lane-0 source %0d delivered only %0d flits", ring[i], delivered_from[ring[i]]));
+    end
+    if (delivered_from[7] < 10 || delivered_from[8] < 10) fail("reservation at the turn: tile 7 streamed fewer than 10 flits an engine");
   endtask
 
   // ==========================================================================
@@ -2438,6 +2497,69 @@ module ring_tb;
     end
     master_wait_idle(200);
     wait_drain(1000, "ring master to every engine");
+  endtask
+
+  // ==========================================================================
+  // Spill agent rows
+  // ==========================================================================
+
+  // The engine grants nothing and takes 2 D + 2 flits, one at a time, so
+  // its queues fill before the first spill and no slot is left to lend.
+  task automatic agent_fill(input int engine);
+    int sources [$];
+    use_up_rx_credits(engine, (engine + 8) % ENGINES);
+    sources = '{(engine + 5) % ENGINES, (engine + 6) % ENGINES, (engine + 7) % ENGINES};
+    for (int i = 0; i < 2 * msg_depth + 2; i++) begin
+      send(sources[i % 3], engine, 1);
+      tick(24);
+    end
+  endtask
+
+  // Every other engine sends up to its pair's credits. With no slot lent,
+  // the agent captures these flits and returns none.
+  task automatic agent_burst(input int engine);
+    for (int s = 0; s < engine_count; s++) begin
+      if (s != engine && inflight[s][engine] < PAIR_CREDITS) send(s, engine, PAIR_CREDITS - inflight[s][engine]);
+    end
+  endtask
+
+  task automatic agent_release(input int engine, input longint spilled_before, input string what);
+    longint spilled;
+    rx_mode[engine] = 1'b1;
+    wait_drain(2000, what);
+    spilled = delivered_spilled_to[engine] - spilled_before;
+    $display("  %s: engine %0d spilled %0d flits", what, engine, spilled);
+    if (spilled < 32) fail($sformatf("%s: engine %0d spilled only %0d flits, case not reached", what, engine, spilled));
+  endtask
+
+  // A capture that meets a return on one bank waits in the bank's write
+  // buffer (interface specification, section 6.5). Engine 0 captures while
+  // engine 1 of the same bank returns, so a row of engine 0 passes the
+  // buffer. Two more rounds of engine 0 alone, each capturing with no
+  // return and then returning with no capture, reuse every row of engine 0
+  // while the rows captured in the round are unread. A write buffer that
+  // writes back without a conflict puts an old flit into such a row.
+  task automatic test_agent();
+    longint spilled_start;
+    agent_fill(1);
+    agent_burst(1);
+    tick(300);
+    agent_fill(0);
+    spilled_start = delivered_spilled_to[1];
+    rx_mode[1] = 1'b1;
+    agent_burst(0);
+    for (int n = 0; n < 2000 && pending_to(1) > 0; n++) tick();
+    if (pending_to(1) > 0) fail($sformatf("agent: %0d flits for engine 1 not delivered", pending_to(1)));
+    if (delivered_spilled_to[1] - spilled_start < 32) fail($sformatf("agent: engine 1 spilled only %0d flits, case not reached", delivered_spilled_to[1] - spilled_start));
+    agent_release(0, delivered_spilled_to[0], "agent, captures meet returns");
+    for (int round = 0; round < 2; round++) begin
+      spilled_start = delivered_spilled_to[0];
+      agent_fill(0);
+      agent_burst(0);
+      tick(300);
+      agent_release(0, spilled_start, $sformatf("agent, round %0d", round + 1));
+    end
+    check_spills_counter("agent");
   endtask
 
   // ==========================================================================
@@ -2774,6 +2896,61 @@ module ring_tb;
     for (int i = 0; i < 4; i++) master_send_new(6);
     send(6, 5, 4);
     wait_drain(1000, "after the third power cycle");
+    power_lending(10);
+  endtask
+
+  // Power-down while engine takes slowly in spill mode, so that slots are
+  // lent and the agent holds its flits and return credits. The VDD_ME reset
+  // clears both ends (interface specification, section 7.1): after
+  // power-up the engine holds as many flits before a spill as before, and a
+  // spill round returns only new flits, each once.
+  task automatic power_lending(input int engine);
+    int capacity_before;
+    int capacity_after;
+    int popped;
+    longint spilled_start;
+    measure_capacity(engine, capacity_before);
+    use_up_rx_credits(engine, (engine + 1) % ENGINES);
+    for (int s = 0; s < engine_count; s++) begin
+      if (s != engine) send(s, engine, PAIR_CREDITS);
+    end
+    tick(200);
+    spilled_start = delivered_spilled_to[engine];
+    rx_rate[engine] = 5;
+    rx_mode[engine] = 1'b1;
+    for (int n = 0; n < 2000 && delivered_spilled_to[engine] - spilled_start < 3; n++) tick();
+    $display("  lending at power-down: engine %0d took %0d returned flits, %0d flits for it still held",
+             engine, delivered_spilled_to[engine] - spilled_start, pending_to(engine));
+    if (delivered_spilled_to[engine] - spilled_start < 3) fail("lending at power-down: no returned flit delivered, no slot lent");
+    if (pending_to(engine) < 16) fail($sformatf("lending at power-down: only %0d flits held, spill nearly over", pending_to(engine)));
+
+    axi_wr(A_CTRL, 32'd0);
+    mark_optional(1'b1, 1'b1);
+    for (int k = 0; k < engine_count; k++) txq[k] = {};
+    wait_links_down(40, "lending at power-down");
+    mark_optional(1'b1, 1'b1);
+    wait_power_en(1'b0, 4000, "lending at power-down");
+    rx_rate[engine] = 100;
+    mailbox_drain(64, popped);
+    purge_optional(MASTER);
+    axi_wr(A_CTRL, 32'd1);
+    wait_links_up(5000, "power-up after lending");
+    tick(10);
+
+    measure_capacity(engine, capacity_after);
+    if (capacity_after != capacity_before) fail($sformatf("lending at power-down: engine %0d holds %0d flits before a spill after power-up, %0d before",
+                                                          engine, capacity_after, capacity_before));
+    use_up_rx_credits(engine, (engine + 1) % ENGINES);
+    spilled_start = delivered_spilled_to[engine];
+    for (int s = 0; s < engine_count; s++) begin
+      if (s != engine) send(s, engine, PAIR_CREDITS);
+    end
+    tick(200);
+    rx_mode[engine] = 1'b1;
+    wait_drain(1500, "spill round after lending");
+    $display("  spill round after power-up: engine %0d spilled %0d flits, held %0d before a spill (%0d before the power cycle)",
+             engine, delivered_spilled_to[engine] - spilled_start, capacity_after, capacity_before);
+    if (delivered_spilled_to[engine] == spilled_start) fail("spill round after lending: nothing spilled");
   endtask
 
   // ==========================================================================
@@ -3139,6 +3316,7 @@ module ring_tb;
       "nn":           test_nn();
       "scoreboard":   test_scoreboard();
       "axi":          test_axi();
+      "agent":        test_agent();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
