@@ -336,6 +336,14 @@ stop has at most one reservation outstanding, and a slot marked for a stop
 with nothing to insert passes on empty. The wait of an insertion head for
 a slot is therefore at most ``8 + 6 x 8 + 1 = 57`` cycles.
 
+A reservation moves one stop a cycle on the credit lane, and the slot
+marked for it moves one stop a cycle on the lane. Where the nearest
+upstream stop that sees an unmarked empty slot in every cycle is ``h``
+stops away, the head waits at most ``8 + 2h + 1`` cycles. The lane-1 stop
+of tile 7 is such a stop while every flit that comes to it from the east
+turn was ejected at tile 7, so a lane-1 head in tile ``t`` then waits at
+most ``8 + 2 (7 - t) + 1`` cycles, however full lane 0 is.
+
 6.4 Ejection and spill
 ----------------------
 
@@ -382,6 +390,33 @@ next cycle in which the bank is not read. A return is not started from a
 bank whose write buffer is full, nor for a head entry that is still in the
 write buffer.
 
+6.6 Wait of flows into one engine
+---------------------------------
+
+An engine that takes flits at full rate can still be fed faster than it
+takes them, by flows on lane 0 together with the local flow of the other
+engine of its tile. It then goes in and out of spill mode. A flit whose
+source holds a credit for it when it is sent is delivered within
+
+``W = (3 D - 1) x 57 + 7 + (ceil(64 / D) + 2) x 32 + D``
+
+cycles of being taken at the source's port, 1,290 cycles at ``D = 5``,
+provided no other engine is in spill mode. The terms follow from the
+sections above.
+
+* At most ``D - 1`` flits of the same engine are ahead of the flit in its
+  egress queue and at most ``D`` in the insertion queue of its lane. The
+  crossbar may move up to ``D - 1`` flits of the other engine of the tile
+  into that queue between them. Each of these ``3 D - 1`` insertion heads
+  waits at most 57 cycles for a slot (section 6.3). A local flit that
+  spills passes the insertion queue of lane 1 in the same way.
+* The lane carries the flit at most 7 hops to the destination tile.
+* There the flit is ejected, or it spills and is delivered before spill
+  mode ends. The destination has 64 credits, so no more than 64 flits are
+  outstanding, and spill mode ends within ``(ceil(64 / D) + 2) x 32``
+  cycles (section 6.4). The flit then passes the ``D`` entries of the
+  ingress queue.
+
 7 Power domains
 ===============
 
@@ -420,6 +455,18 @@ Power-down, from the on state:
 Engine-bound flits are discarded from step 1 of power-down until step 4
 of power-up. After power-up every engine starts with full credits and no
 stale message.
+
+An engine in spill mode at step 1 may have ejection slots lent to the
+agent, and return credits for them may be travelling on the credit lanes
+or held by the agent, whose flits the flush discards. The flush alone
+need not bring those slots home. The VDD_ME reset of step 4 clears both
+ends of every loan: the tile's count of lent slots and outstanding
+spills, and the agent's FIFOs and return credits. It is held for 32
+cycles, longer than a credit field takes to cross the lane, so a field
+still in flight meets the reset at its target (RING design specification,
+section 6.2). After power-up no slot is lent and no return credit is held,
+so an engine holds as many flits before its first spill as it did before
+the power cycle.
 
 7.2 Test mode
 -------------
