@@ -2503,7 +2503,7 @@ module ring_tb;
   // Spill agent rows
   // ==========================================================================
 
-  // The engine grants nothing and takes 2 D + 2 flits, one at a time, so
+  // The engine grants nothing and is sent 2 D + 2 flits, one at a time, so
   // its queues fill before the first spill and no slot is left to lend.
   task automatic agent_fill(input int engine);
     int sources [$];
