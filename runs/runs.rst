@@ -383,6 +383,31 @@ The table gives the runs of the testbench and of the mutant check.
      - the same draw, after better tests for the survivors
      - 28 of 30 and 17 of 20 caught; passes
      - RING testbench runs, section 6
+   * - mutants-3
+     - the same draw, again with the bench of mutants-2
+     - 28 of 30 and 17 of 20 caught; survivors 2, 5, 94, 95 and 100
+     - RING testbench runs, section 6
+   * - bench-3
+     - 12 runs with the agent run, the east-turn case, the lending case
+       and the flow bound of the interface specification, two-state and
+       four-state
+     - all pass
+     - RING testbench runs
+   * - mutants-4
+     - the same draw with the bench of bench-3
+     - 28 of 30 and 19 of 20 caught; survivors 2, 5 and 94
+     - RING testbench runs, section 6
+   * - function-top-1
+     - sign-off's lock, design, bench and mutant checks of the top with
+       the bench of bench-3
+     - design, bench (12 runs) and mutants (28 of 30, 19 of 20) pass;
+       lock fails, because both limit files differ from their locked
+       copies (the top's in its SRAM power and both in the outline goal)
+     - RING testbench runs, section 6
+   * - coverage-top-1
+     - sign-off's coverage check of the top with the bench of bench-3
+     - 99.4% of lines (684 of 688) and 98.1% of branches (311 of 317)
+     - RING testbench runs
    * - signoff-tile-1
      - full sign-off run of the ECO'd tile
      - slack, routing, DRC, LVS, equivalence and more pass; structure,

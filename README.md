@@ -59,7 +59,7 @@ routed figures the flow's own extraction, or its estimates where a row says so.
 | Isolation audit, routed | zero faults | routed tile: 0 (411 clamped inputs); routed top: 0 | `scripts/check_isolation.py` |
 | Clock balance | tiles 0 and 7 within about 30 ps of the top's registers | flat timing: tiles 27.8 to 44.0 ps before the top's registers at the slow corner, 23.1 to 35.2 ps at the fast one (the tree stage expected 6 ps) | `scripts/check_clock.py`, run top-22 |
 | Power-down simulation (Icarus, < 50,000 cycles) | zero mismatches, no unknown past a clamp | zero mismatches, no unknown, 8,529 cycles | `make power-down` |
-| Four-state runs | no control output unknown after reset | all 11 testbench runs pass | `make four-state` |
+| Four-state runs | no control output unknown after reset | all 12 testbench runs pass (run bench-3) | `make four-state` |
 | Coverage of the RTL | 90% of lines and branches | 99.4% of lines, 98.1% of branches (top) | `signoff run --only coverage`, in CI from the freeze |
 | Equivalence | last netlist equal to the RTL | tile after ECO and routed top, scan held off: equivalent | `make tile-equiv-eco`, `make top-equiv-final` |
 | Sign-off | SIGNOFF PASS | tile: SIGNOFF PASS, 26 checks (run signoff-tile-4). Top (run signoff-top-2, on top-22): 22 checks pass, DRC, equivalence, bench, coverage, mutants, gate-level simulation, power, grid, clocks, SDC, exceptions and constraints among them; slack and IR are open; crossings, routing, LVS, electrical and levels fail. Crossings, LVS wells and levels pass in runs of those checks since; routing, the LVS short and electrical stay open | record "Sign-off runs of both levels" |
@@ -68,7 +68,7 @@ routed figures the flow's own extraction, or its estimates where a row says so.
 
 Closed: the specification and review table; the protocol models (`make
 model`, outside CI); the full RTL of both levels at `MSG_DEPTH = 5`,
-frozen; the testbench (11 runs, two-state and four-state) and the Python
+frozen; the testbench (12 runs, two-state and four-state) and the Python
 reference model; the power-down run in Icarus; constraints for `func`,
 `me_off` and `shift` at both levels; synthesis, floorplan, power grid,
 scan, clock tree, routing and GDS of both levels; the tile's ECO stage,
