@@ -2032,10 +2032,8 @@ module ring_tb;
   // Insertion fairness (review finding O2)
   // ==========================================================================
 
-  // An insertion head waits at most about two ring round trips (2 x 16
-  // stops) after RSV_WAIT. With D flits ahead in the egress queue and D in
-  // the insertion queue, and up to 32 flits for the same engine ahead at
-  // ejection, a flit waits at most 2 D (8 + 32) + 32 cycles from its take.
+  // Flows into the engines of one tile are held to the wait of section 6.6
+  // of the interface specification, for the ring flows and the local flow.
   int fair_bound;
 
   task automatic check_progress(input int sources [$], input string what);
