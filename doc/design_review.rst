@@ -182,3 +182,43 @@ settlement in the design.
      - serious
      - a stop forwards a reservation upstream, through the east turn, unless it has an unmarked empty slot; the west-end injector marks its next slot
      - pipeline model wait bound; bench ``test=fairness``
+
+6 Review of revision 3
+======================
+
+Revision 3 of the plan followed the first full pass of both levels to
+GDS and sign-off. It moved the through-bus registers behind the tiles'
+west pins, the clock pin to the middle of the north edge, every engine
+input to a register right behind its pin, and the SRAM and west-end
+registers beside their loads. One review of the revision found the four
+cases below, each fixed in the plan before the layouts were rebuilt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - V1
+     - Hold from the west end's registers into tile 0 can't be repaired when the two clock branches part at the root and the top repairs no hold into tiles: about -19 ps at the fast corner on some 170 lane inputs
+     - serious
+     - the west region's clock branch leaves at tile 0's node, and the top repairs hold on every path it launches into a tile, on its own side of the pin
+     - sign-off hold at the fast corner in every mode; flat timing; no hold cut in the flow's tree stage
+   * - V2
+     - Tile 7's through-bus end, about 300 ps of path and 55 ps of OCV against 369 ps, fails by about 16 ps at a 30 ps clock offset
+     - serious
+     - the east end budgets its OCV; the crossing's driver and the register are sized so that tile 7's output keeps at least 20 ps of slack with its clock offset
+     - sign-off setup at the slow corner on ``tbus_out_*``; flat timing
+   * - V3
+     - An 8 um west column that holds the through-bus registers fills to 81 to 86%
+     - moderate
+     - the west column is widened and the east one narrowed; a through-bus input's minimum budget is the neighbour's measured shortest crossing
+     - utilization of each tile region in the floorplan check; tile sign-off hold
+   * - V4
+     - Registers beside the SRAMs miss the macros' 50 ps hold by about 40 ps at the fast corner on 1,360 inputs
+     - moderate
+     - each SRAM's clock pin leads its input registers by about 50 ps at the fast corner
+     - sign-off hold at the fast corner at the SRAM pins; hold-cell count of the top's tree stage in the run record

@@ -19,9 +19,10 @@ UTILIZATION_TOLERANCE = 5.0
 CHANNEL_MAX_UM = 10.0
 TILE_ASPECT = 2.2
 TILE_ASPECT_TOLERANCE = 0.15
-# Share of a tile region's rows that its cells may fill, so that the hold
-# cells the tile puts beside its pins still find a place
-REGION_UTILIZATION_MAX_PCT = 75.0
+# Share of a tile region's rows that its cells may fill after placement.
+# An 11 um west column at 84.7% overflowed global routing at its pins (run
+# tile-13); a 13 um one at 82.0% routed with no overflow (run tile-16).
+REGION_UTILIZATION_MAX_PCT = 83.0
 LEGAL_MACRO_ORIENT = {"N", "S", "FN", "FS"}
 TOP_LAYER = {"ring_tile": "M6", "ring_top": "M7"}
 

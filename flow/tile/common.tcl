@@ -463,11 +463,12 @@ proc remove_unloaded_buffers {} {
 
 # The next element of a chain behind a net: {flop inversions} for the SI
 # pin of a scan flop, {port inversions} for a scan output, through buffers
-# and inverters. Anything else, or more than one of them, is an error.
+# and inverters, hold cells among them. Anything else, or more than one of
+# them, is an error.
 proc scan_next {net} {
     set found {}
     set front [list [list $net 0]]
-    for {set depth 0} {$depth < 8 && [llength $front]} {incr depth} {
+    for {set depth 0} {$depth < 40 && [llength $front]} {incr depth} {
         set next {}
         foreach entry $front {
             lassign $entry net inversions

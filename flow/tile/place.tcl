@@ -55,11 +55,35 @@ puts "place: [pack_column $driver_pairs [lindex $plan_core 0] $west_end] crossin
 puts "place: [pack_column $output_pairs $east_end [lindex $plan_core 2]] through-bus output buffers in the east column"
 set_dont_touch [get_nets $crossings]
 
+# Every other west and east port buffer at its pin's height in its column.
+# Left to the placer, the lane and credit-lane output buffers stood up to
+# 25 um from their pins, and 50 ps of the hop went on that wire (run
+# tile-15).
+set west_pairs {}
+set east_pairs {}
+set packed [dict create]
+foreach bterm [[block] getBTerms] {
+    set name [$bterm getName]
+    if {![regexp {^(w|e)_} $name -> side] || [string match *_tbus_* $name]} continue
+    set side [expr {$side eq "w" ? "west" : "east"}]
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]] || [dict exists $packed $inst]} continue
+        dict set packed $inst 1
+        lappend ${side}_pairs [list $inst [pin_y $bterm]]
+    }
+}
+puts "place: [pack_column $west_pairs [lindex $plan_core 0] $west_end] other port buffers in the west column"
+puts "place: [pack_column $east_pairs $east_end [lindex $plan_core 2]] other port buffers in the east column"
+
 # ----------------------------------------------------------------------------
 # Global placement and repair
 # ----------------------------------------------------------------------------
 
 global_placement -timing_driven -density 0.68
+
+# The port buffers may move a little in legalization once repair resizes them
+foreach pair [concat $west_pairs $east_pairs] { [lindex $pair 0] setPlacementStatus PLACED }
 puts "place: [adopt_new_cells] cells from timing-driven placement joined a VDD_ME region"
 
 # ----------------------------------------------------------------------------

@@ -23,8 +23,9 @@ ASPECT = 2.2
 TAP_SHARE = 0.02          # taps and endcaps, as a share of the cell area
 # Always-on columns: the west one holds the port buffers, the 576 through-bus
 # registers right behind their inputs and the drivers of the tile crossing;
-# the east one only port buffers. At 11 um the west column filled to 85% at
-# placement and its pin access overflowed global routing (run tile-13).
+# the east one only port buffers. At 11 um the tile missed setup by 67 ps
+# at global routing (run tile-18), at 13 um by 17 ps after routing (run
+# tile-16).
 COLUMN_W_WEST = 241 * SITE_W   # about 13 um
 COLUMN_W_EAST = 93 * SITE_W    # about 5 um
 SEGMENT_GAP = 4 * SITE_W  # between row pieces of different supplies
