@@ -146,7 +146,7 @@ report_clock_latency -digits 1
 
 repair_design
 puts "cts: [adopt_new_cells] repair buffers joined a VDD_ME region"
-repair_timing -setup -skip_pin_swap
+repair_timing -setup
 puts "cts: [adopt_new_cells] setup repair cells joined a VDD_ME region"
 
 # Hold with a margin for flat timing at the top, which read hold inside

@@ -184,7 +184,7 @@ repair_design
 puts "place: [adopt_new_cells] repair buffers joined a VDD_ME region"
 
 # Setup repair before the tree, with the timing that the report stage reads
-repair_timing -setup -skip_pin_swap
+repair_timing -setup
 puts "place: [adopt_new_cells] timing repair cells joined a VDD_ME region"
 puts "place: [buffer_bare_inputs] input pins given their buffer back"
 puts "place: [adopt_new_cells] of them joined a VDD_ME region"

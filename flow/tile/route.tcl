@@ -32,7 +32,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 raise_effort
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup
 repair_timing -hold -hold_margin $env(HOLD_MARGIN)
 puts "route: [buffer_bare_inputs] input pins given their buffer back"
 puts "route: [adopt_new_cells] repair cells joined a VDD_ME region"
