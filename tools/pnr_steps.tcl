@@ -51,8 +51,11 @@ proc route_in_detail {drc_report seconds} {
 # Setup and hold on extracted wires, each round routed again. The repair's
 # own view read setup some 10 ps better than the SPEF of the final stage,
 # so the caller gives a setup margin to cover that.
+# -all_gains routes a round for any gain and, at the end of a narrow miss,
+# moves the clocks of late registers; without it the tile's routed repair
+# stopped 2 ps short (run tile-21).
 proc repair_routed {setup_margin hold_margin rules drc_report} {
-    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -all_gains -more_rounds \
         -extract_args [list -ext_model_file $rules -exact] \
         -route_args [list -output_drc $drc_report]
 }
