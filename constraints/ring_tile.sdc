@@ -109,17 +109,20 @@ set_output_delay {*}$outside -min 0   [tile_ports output $engine]
 # delays adds up to at most 709 + 10 + 25 - 21 = 723 ps. The 653 ps that
 # the two tiles may use are split in the ratio of their estimated paths.
 
-# Lanes and credit lanes. Sending side 85 ps (clock to Q 45, register to
-# east pin 40); receiving side 225 ps (west pin to band 40, compare and
-# spill lookup 60, select and fan-out 80, mux and setup 45). Shares of
-# 653 ps: 179 sending and 474 receiving, so
-#   input  delay = 179 + 10 + 25 = 214, rounded to 215 ps
-#   output delay = 474 + 10 + 25 = 509, rounded to 510 ps
+# Lanes and credit lanes. Estimated sending side 85 ps (clock to Q 45,
+# register to east pin 40) and receiving side 225 ps (west pin to band 40,
+# compare and spill lookup 60, select and fan-out 80, mux and setup 45)
+# gave shares of 179 and 474 ps of the 653. Measured, the receiving side
+# is the tighter: with 215 and 510 ps the lane inputs kept 2.5 ps and the
+# lane outputs 17 ps at the slow corner (run tile-23), so 10 ps move to
+# the receiving side:
+#   input  delay = 169 + 10 + 25 = 204, rounded to 205 ps
+#   output delay = 484 + 10 + 25 = 519, rounded to 520 ps
 set lane_in  {w_l0_*_in e_l1_*_in e_cw_*_in w_ce_*_in}
 set lane_out {e_l0_*_out w_l1_*_out w_cw_*_out e_ce_*_out}
-set_input_delay  {*}$outside -max 215 [get_ports $lane_in]
+set_input_delay  {*}$outside -max 205 [get_ports $lane_in]
 set_input_delay  {*}$outside -min 0   [get_ports $lane_in]
-set_output_delay {*}$outside -max 510 [get_ports $lane_out]
+set_output_delay {*}$outside -max 520 [get_ports $lane_out]
 set_output_delay {*}$outside -min 0   [get_ports $lane_out]
 
 # NN chains, control and status chains, scan and test feed-throughs.

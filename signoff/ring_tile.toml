@@ -30,15 +30,17 @@ sdc  = ["constraints/ring_tile.sdc"]
 # Port budgets, derived in the design specification, section 9.2
 # ----------------------------------------------------------------------------
 
+# Engine inputs: a negative minimum, the top's unshared OCV at the fast
+# corner, so that the tile puts their hold delay beside its pins
 [[timing.port]]
 name      = ["n_*", "s_*"]
-input_ns  = [0.0, 0.310]
+input_ns  = [-0.035, 0.310]
 output_ns = [0.0, 0.310]
 
 [[timing.port]]
 name      = ["w_l0_*", "e_l0_*", "w_l1_*", "e_l1_*", "w_cw_*", "e_cw_*", "w_ce_*", "e_ce_*"]
-input_ns  = [0.0, 0.215]
-output_ns = [0.0, 0.510]
+input_ns  = [0.0, 0.205]
+output_ns = [0.0, 0.520]
 
 [[timing.port]]
 name      = ["w_nn_*", "e_nn_*", "w_ctl_in", "e_ctl_out", "w_sts_out", "e_sts_in",
@@ -46,10 +48,12 @@ name      = ["w_nn_*", "e_nn_*", "w_ctl_in", "e_ctl_out", "w_sts_out", "e_sts_in
 input_ns  = [0.0, 0.350]
 output_ns = [0.0, 0.370]
 
+# Through bus: the minimum at the inputs is the neighbour's shortest
+# crossing
 [[timing.port]]
 name      = ["w_tbus_*", "e_tbus_*"]
-input_ns  = [0.0, 0.420]
-output_ns = [0.0, 0.350]
+input_ns  = [0.080, 0.535]
+output_ns = [0.0, 0.425]
 
 [[timing.port]]
 name    = ["*"]

@@ -65,8 +65,14 @@ if {[worst_slack -max -corner slow] < -$env(ROUTE_SETUP_MISS)} {
 detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
 
 # Setup and hold once more on extracted wires, each round routed again.
-# The repair's own view reads setup some 10 ps better than the SPEF of the
-# final stage, so it aims 20 ps past the target.
+# The port budgets count from the mean clock arrival, which the
+# constraints fix when they are read: read again on extracted wires, so
+# that the repair aims at the budgets that the final stage and sign-off
+# time. Read once before routing, they left the final stage 8 ps under
+# the repair's own figure (run tile-22).
+extract_parasitics -ext_model_file $env(KIT_RCX)
+read_constraints
+set_propagated_clock [all_clocks]
 repair_routed 20 $env(HOLD_MARGIN) $env(KIT_RCX) $reports/5_route_drc.rpt
 puts "route: [adopt_new_cells] routed repair cells joined a VDD_ME region"
 
