@@ -172,11 +172,12 @@ KIT_RCX           := $(KIT_DIR)/rcx_patterns.rules
 $(TOP_DIR)/5_route.md5: FORCE | $(TOP_DIR)/4_cts.odb
 	$(call stamp,$@,$(TOP_DIR)/4_cts.md5 $(TOP_FLOW)/route.tcl $(TOP_FLOW)/route_layers.tcl $(TOP_FLOW)/scan.tcl \
 	  $(TOP_FLOW)/timing.tcl $(TOP_FLOW)/read.tcl $(TOP_SDC) $(TILE_REPORT) $(PNR_HOOKS) $(PNR_STEPS), \
-	  $(THREADS) $(TOP_ROUTE_THREADS) $(TOP_ROUTE_MISS) $(TOP_ROUTE_SECONDS))
+	  $(THREADS) $(TOP_ROUTE_THREADS) $(TOP_ROUTE_MISS) $(TOP_ROUTE_SECONDS) $(TOP_HOLD_MARGIN))
 
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route.md5
 	$(call pnr,$(TOP_FLOW)/route.tcl,$(TOP_DIR)/logs/5_route.log,$(TOP_VARS) $(TOP_CORNERS) \
 	  SIGNOFF_MODE=func ROUTE_SETUP_MISS=$(TOP_ROUTE_MISS) ROUTE_THREADS=$(TOP_ROUTE_THREADS) \
+	  HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
 	  ROUTE_SECONDS=$(TOP_ROUTE_SECONDS) \
 	  KIT_RCX=$(KIT_RCX))
 	$(PYTHON) scripts/check_isolation.py ring_top --def $(TOP_DIR)/5_route.def

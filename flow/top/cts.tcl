@@ -295,6 +295,7 @@ proc nearest_leaf {leaves iterm} {
 # 50 ps, and its pin, at the far end of the macro, is not left on a long
 # wire of the registers' tree.
 set gate_leaves [leaf_nets $gate_tap]
+set sram_stages [dict create]
 foreach iterm $srams {
   set inst [$iterm getInst]
   set name clk_sram_[lindex [split [$inst getName] .] 1]
@@ -308,6 +309,7 @@ foreach iterm $srams {
   }
   set output [clock_buffer $name [expr {$pin_x + $side * 1.0}] $pin_y $net $sram_buffer $area 1]
   $iterm connect [$block findNet $output]
+  dict set sram_stages $name [list $sram_delay_stages [expr {$pin_x + $side * 3.0}] $pin_y $area]
   puts "cts: [$inst getName]/clk by $name on [$leaf getName]"
 }
 
@@ -508,6 +510,81 @@ puts [format "cts: tiles 0 and 7 from the registers' mean %s ps at slow, %s ps a
 puts [format "cts: %d common delay stages of %.1f ps at slow, %.1f ps at fast, worst %.1f ps expected" \
   $count $stage_slow $stage_fast $worst]
 
+# ----------------------------------------------------------------------------
+# SRAM clocks ahead of their input registers
+# ----------------------------------------------------------------------------
+
+# The macros need 50 ps of hold at the fast corner and their input
+# registers stand beside them, so each SRAM's clock pin is to come about
+# 50 ps before the mean clock of the registers that drive its pins. Delay
+# stages in front of its buffer are taken away or added to come nearest.
+set sram_lead 50.0
+set register_fast [dict create]
+dict for {pin latency} [register_latencies clk fast] {
+  dict set register_fast [string map {\\ ""} [get_full_name [get_cells -of_objects $pin]]] $latency
+}
+proc sram_clock_lead {iterm} {
+  global register_fast
+  set inst [$iterm getInst]
+  set found {}
+  foreach pin [$inst getITerms] {
+    if {![$pin isInputSignal] || [[$pin getMTerm] getName] eq "clk" || [$pin getNet] eq "NULL"} continue
+    set register [register_behind [$pin getNet]]
+    if {$register eq ""} continue
+    set key [string map {\\ ""} [$register getName]]
+    if {[dict exists $register_fast $key]} { lappend found [dict get $register_fast $key] }
+  }
+  if {![llength $found]} { return "" }
+  expr {[mean $found] - [arrival [get_pins [$inst getName]/clk] clk fast]}
+}
+
+proc set_sram_stages {name count} {
+  global block delay_buffer sram_stages
+  lassign [dict get $sram_stages $name] now x y area
+  set buffer [$block findInst $name]
+  set input [$buffer findITerm A]
+  $buffer setDoNotTouch 0
+  while {$now > $count} {
+    set stage [$block findInst ${name}_d$now]
+    set feed [[$stage findITerm A] getNet]
+    set output [[$stage findITerm Y] getNet]
+    $input disconnect
+    $stage setDoNotTouch 0
+    odb::dbInst_destroy $stage
+    odb::dbNet_destroy $output
+    $input connect $feed
+    incr now -1
+  }
+  while {$now < $count} {
+    incr now
+    set output [clock_buffer ${name}_d$now $x $y [[$input getNet] getName] $delay_buffer $area]
+    $input disconnect
+    $input connect [$block findNet $output]
+  }
+  $buffer setDoNotTouch 1
+  dict set sram_stages $name [list $now $x $y $area]
+}
+
+estimate_parasitics -placement
+foreach iterm $srams {
+  set name clk_sram_[lindex [split [[$iterm getInst] getName] .] 1]
+  set lead [sram_clock_lead $iterm]
+  if {$lead eq ""} continue
+  set stage_in  [arrival [get_pins ${name}_d1/A] clk fast]
+  set stage_out [arrival [get_pins ${name}_d1/Y] clk fast]
+  set stage [expr {$stage_out - $stage_in}]
+  set count [expr {max(0, [lindex [dict get $sram_stages $name] 0] + round(($lead - $sram_lead) / $stage))}]
+  set_sram_stages $name $count
+}
+estimate_parasitics -placement
+foreach iterm $srams {
+  set name clk_sram_[lindex [split [[$iterm getInst] getName] .] 1]
+  set lead [sram_clock_lead $iterm]
+  if {$lead eq ""} continue
+  puts [format "cts: %s %d delay stages, clock %.1f ps ahead of its input registers at fast" \
+    [[$iterm getInst] getName] [lindex [dict get $sram_stages $name] 0] $lead]
+}
+
 # Budgets again, from the balanced tree
 read_constraints
 set_propagated_clock [all_clocks]
@@ -535,6 +612,7 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 
 keep_port_buffers 1
+hold_clock_nets 1
 repair_design
 repair_timing -setup -setup_margin 0
 
@@ -546,12 +624,18 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 # Setup repair takes SLVT wherever it gains, which left 26% of the top's
 # cells SLVT against the specification's 25%. Spare slack goes back to
 # leakage on every path that keeps 30 ps of it, for the wires to come, but
-# not on cells that drive a port, a tile, an SRAM or a wire of over 40 um,
-# whose delay the placement estimate gets least right.
+# not on buffers and inverters, which carry the long wires (recovered, the
+# through bus into tile 0 crossed the west region on BUFx2 repeaters, run
+# top-25), nor on cells that drive a port, a tile, an SRAM or a wire of
+# over 40 um, whose delay the placement estimate gets least right.
 set kept {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] ne "CORE" || [$master isSequential] || [$inst isDoNotTouch]} continue
+  if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+    lappend kept $inst
+    continue
+  }
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal]} continue
     set net [$iterm getNet]
@@ -568,6 +652,7 @@ foreach inst [$block getInsts] {
 foreach inst $kept { $inst setDoNotTouch 1 }
 repair_timing -recover_power 100 -setup_margin 30
 foreach inst $kept { $inst setDoNotTouch 0 }
+hold_clock_nets 0
 keep_port_buffers 0
 puts "cts: [llength $kept] cells at ports, tiles, SRAMs and long wires kept out of power recovery"
 detailed_placement

@@ -29,6 +29,9 @@ CHANNEL_MAX      = 10.0
 ME_ROWS          = 8             # VDD_ME rows on the outer side of each strip
 MACRO_MARGIN_S   = 14 * ROW_H    # rows under the SRAMs, for routes round them
 MACRO_MARGIN_N   = 16 * ROW_H    # rows over the SRAMs, for routes and the clock trunk
+# Rows between the two stacked 256x32 macros of a column. Abutted, the
+# pins at their shared edge left M4 spacing faults and a short (run top-25).
+HEADER_GAP       = 4 * ROW_H
 SOUTH_AO_ROWS    = 24
 WEST_EDGE        = 10.8          # port buffers before the first SRAM
 SRAM_CHANNEL     = 15.12         # logic channel between facing pin edges
@@ -136,9 +139,9 @@ def plan(tile_lef, stat):
         channels.append((round(west_x + width, 4), east_x))
         if west == "hdr":
             placements += [("hdr_0", "fakeram7_256x32", west_x, macro_y, "MY"),
-                           ("hdr_1", "fakeram7_256x32", west_x, round(macro_y + hdr_h, 4), "MY"),
+                           ("hdr_1", "fakeram7_256x32", west_x, round(macro_y + hdr_h + HEADER_GAP, 4), "MY"),
                            ("hdr_2", "fakeram7_256x32", east_x, macro_y, "R0"),
-                           ("hdr_3", "fakeram7_256x32", east_x, round(macro_y + hdr_h, 4), "R0")]
+                           ("hdr_3", "fakeram7_256x32", east_x, round(macro_y + hdr_h + HEADER_GAP, 4), "R0")]
         else:
             placements += [(west, "fakeram_256x128", west_x, macro_y, "MY"),
                            (east, "fakeram_256x128", east_x, macro_y, "R0")]

@@ -24,6 +24,125 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
 
+# ----------------------------------------------------------------------------
+# Through-bus repeaters in the west region
+# ----------------------------------------------------------------------------
+
+# Each through-bus input crosses the west region on M6 at its pin's height,
+# over the SRAM columns, to tile 0's west pin. Its repeaters stand in the
+# logic channels between the SRAM pairs and in the open rows beyond, no
+# further apart than the step below, and the nets between them are held
+# from repair, which strung BUFx2 cells along the wire (run top-25).
+set tbus_repeater [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+set tbus_step 70.0
+set sram_end 0.0
+foreach inst [$block getInsts] {
+  if {[string match fakeram* [[$inst getMaster] getName]]} {
+    set sram_end [expr {max($sram_end, [[$inst getBBox] xMax] / double($unit))}]
+  }
+}
+set stations [lmap channel $sram_channels { expr {([lindex $channel 0] + [lindex $channel 1]) / 2.0} }]
+for {set x [expr {ceil($sram_end) + 3.0}]} {$x < $west_width - 5.0} {set x [expr {$x + 1.0}]} {
+  lappend stations $x
+}
+set chosen {}
+set last 0.0
+while {$west_width - $last > $tbus_step} {
+  set next ""
+  foreach x $stations {
+    if {$x > $last && $x <= $last + $tbus_step} { set next $x }
+  }
+  if {$next eq ""} { error "place: no repeater station within $tbus_step um of $last" }
+  lappend chosen $next
+  set last $next
+}
+puts "through-bus repeater stations: [lmap x $chosen { format %.1f $x }]"
+
+# Free place for a cell of the given width nearest to {x y}, on the rows
+# within 3 um of y
+set row_spans [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_spans [expr {[$box yMin] / double($unit)}] \
+    [list [expr {[$box xMin] / double($unit)}] [expr {[$box xMax] / double($unit)}] [$row getOrient]]
+}
+set taken [dict create]
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced] || [[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box xMin] > $west_width * $unit} continue
+  dict lappend taken [expr {[$box yMin] / double($unit)}] \
+    [list [expr {[$box xMin] / double($unit)}] [expr {[$box xMax] / double($unit)}]]
+}
+proc repeater_spot {x y width} {
+  global row_spans taken
+  set best ""
+  foreach ry [dict keys $row_spans] {
+    if {abs($ry - $y) > 3.0} continue
+    foreach span [dict get $row_spans $ry] {
+      lassign $span rx rx1 orient
+      for {set step 0} {$step < 220} {incr step} {
+        set cx [expr {$x - $width / 2.0 + (($step + 1) / 2) * 0.054 * ($step % 2 ? 1 : -1)}]
+        set cx [expr {$rx + round(($cx - $rx) / 0.054) * 0.054}]
+        if {$cx < $rx || $cx + $width > $rx1} continue
+        set clash 0
+        foreach used [expr {[dict exists $taken $ry] ? [dict get $taken $ry] : {}}] {
+          if {$cx < [lindex $used 1] && $cx + $width > [lindex $used 0]} { set clash 1; break }
+        }
+        if {$clash} continue
+        set cost [expr {abs($cx + $width / 2.0 - $x) + abs($ry - $y)}]
+        if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $cx $ry $orient] }
+        break
+      }
+    }
+  }
+  if {$best eq ""} { error "place: no room for a repeater near $x $y" }
+  lassign $best cost cx ry orient
+  dict lappend taken $ry [list $cx [expr {$cx + $width}]]
+  list $cx $ry $orient
+}
+
+set tile0 [$block findInst u_tile_0]
+set width [expr {[$tbus_repeater getWidth] / double($unit)}]
+set repeaters 0
+set held {}
+foreach bterm [$block getBTerms] {
+  if {![string match tbus_in_* [$bterm getName]]} continue
+  set port_buffer ""
+  foreach iterm [[$bterm getNet] getITerms] { set port_buffer [$iterm getInst] }
+  set net [[$port_buffer findITerm Y] getNet]
+  set pin ""
+  foreach iterm [$net getITerms] { if {[$iterm getInst] eq $tile0} { set pin $iterm } }
+  if {$pin eq ""} { error "place: [$bterm getName] does not reach tile 0" }
+  $port_buffer swapMaster $tbus_repeater
+  lassign [$pin getAvgXY] found px py
+  set y [expr {$py / double($unit)}]
+  lassign [repeater_spot [expr {$width / 2.0}] $y $width] cx cy orient
+  $port_buffer setOrient $orient
+  $port_buffer setLocation [expr {round($cx * $unit)}] [expr {round($cy * $unit)}]
+  $port_buffer setPlacementStatus FIRM
+  lappend held [[$port_buffer findITerm A] getNet]
+  $pin disconnect
+  foreach x $chosen {
+    set name "tbus_repeater_$repeaters"
+    set inst [odb::dbInst_create $block $tbus_repeater $name]
+    set out [odb::dbNet_create $block "${name}_out"]
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $out
+    lassign [repeater_spot $x $y $width] cx cy orient
+    $inst setOrient $orient
+    $inst setLocation [expr {round($cx * $unit)}] [expr {round($cy * $unit)}]
+    $inst setPlacementStatus FIRM
+    lappend held $net
+    set net $out
+    incr repeaters
+  }
+  $pin connect $net
+  lappend held $net
+}
+foreach net $held { $net setDoNotTouch 1 }
+puts "through-bus repeaters: $repeaters on [llength $held] held nets"
+
 # Buffers of the VDD_ME ports of the power intent stay in the VDD_ME rows
 # of their engine's strip.
 foreach {side region} {north me_north south me_south} {
@@ -132,22 +251,6 @@ puts "cells moved back to the west region: $moved"
 # Registers beside their loads
 # ----------------------------------------------------------------------------
 
-# The register behind a net, through up to five buffers or inverters
-proc register_behind {net} {
-  for {set depth 0} {$depth < 6} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq ""} { return "" }
-    set master [$driver getMaster]
-    if {[$master isSequential] && [$master getType] eq "CORE"} { return $driver }
-    if {![regexp {^(BUF|INV)} [$master getName]]} { return "" }
-    set net [[$driver findITerm A] getNet]
-  }
-  return ""
-}
-
 proc pull_to {inst x y} {
   global unit
   set master [$inst getMaster]
@@ -162,14 +265,16 @@ foreach iterm [[$block findInst u_tile_0] getITerms] {
   if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk"} continue
   set net [$iterm getNet]
   if {$net eq "NULL" || [$net getBTerms] ne ""} continue
-  set register [register_behind $net]
-  if {$register eq ""} continue
+  set cells [path_behind $net]
+  if {![llength $cells]} continue
   lassign [$iterm getAvgXY] found x y
-  pull_to $register [expr {$west_edge / double($unit) - [[$register getMaster] getWidth] / double($unit)}] \
-    [expr {$y / double($unit)}]
+  foreach cell $cells {
+    pull_to $cell [expr {$west_edge / double($unit) - [[$cell getMaster] getWidth] / double($unit)}] \
+      [expr {$y / double($unit)}]
+  }
   incr pulled
 }
-puts "registers against tile 0's west pins: $pulled"
+puts "registers against tile 0's west pins, with their buffers and inverters: $pulled"
 
 # Registers that drive an SRAM pin stand in the channel beside it
 set pulled 0

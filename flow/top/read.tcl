@@ -107,3 +107,52 @@ proc keep_port_buffers {held} {
   }
   return $count
 }
+
+# The register behind a net, through up to five buffers or inverters
+proc register_behind {net} {
+  lindex [path_behind $net] end
+}
+
+# The buffers and inverters behind a net and the register that drives
+# them, that last, or an empty list where logic or a port comes first
+proc path_behind {net} {
+  set cells {}
+  for {set depth 0} {$depth < 6} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return {} }
+    lappend cells $driver
+    set master [$driver getMaster]
+    if {[$master isSequential] && [$master getType] eq "CORE"} { return $cells }
+    if {![regexp {^(BUF|INV)} [$master getName]]} { return {} }
+    set net [[$driver findITerm A] getNet]
+  }
+  return {}
+}
+
+# Clock nets are held from repair once the tree is built: a repair on
+# global routes put slew buffers on the root net and the tiles' branches
+# (run top-29). Returns the number of nets held or released.
+proc hold_clock_nets {held} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach net [$block getNets] {
+    set clock [expr {[$net getSigType] eq "CLOCK"}]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(clk_|clkbuf_|clkload)} [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]} {
+        set clock 1
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "clk"} { set clock 1 }
+    }
+    if {!$clock} continue
+    $net setDoNotTouch $held
+    incr count
+  }
+  return $count
+}

@@ -44,6 +44,33 @@ if {![llength $totals]} {
 }
 set overflow [lindex $totals end]
 puts "route: global route overflow $overflow edges"
+
+# ----------------------------------------------------------------------------
+# Repair on the global routes
+# ----------------------------------------------------------------------------
+
+# The tree stage balances the tiles against the top's registers on
+# placement estimates. Global routes are no better a guide: they put the
+# tiles' registers 15 to 23 ps before the top's at the slow corner, where
+# extraction put them 0.5 ps after (run top-28), so the tree is left as it
+# stands.
+set block [ord::get_db_block]
+global_route -start_incremental
+
+# Setup and hold repaired once more on the global routes
+keep_port_buffers 1
+puts "route: clock nets held from repair: [hold_clock_nets 1]"
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+hold_clock_nets 0
+keep_port_buffers 0
+detailed_placement
+global_connect
+puts "cells on VDD_ME: [connect_me_rows]"
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_slack "route: global route, repaired"
 write_db $build/5_1_grt.odb
 
 # The top is routed in full however far it is from closure, so that every
