@@ -86,8 +86,14 @@ proc tile_ports {direction patterns} {
 # Engine ports n_* and s_* (VDD_ME, north and south edges).
 # The top gives 284 ps outside its pins. Between the top pin and the tile
 # pin stand the top's strip buffer (BUFx4, about 20 ps at SS) and a few um
-# of strip wire (under 6 ps): 284 + 20 + 6 = 310 ps each way, which leaves
-# the tile 709 - 310 - 21 = 378 ps from pin to register and back.
+# of strip wire (under 6 ps): 284 + 20 + 6 = 310 ps each way. The top
+# times these ports from the mean arrival at its own registers, whose
+# clock path parts from the tiles' at the root, so its 5% derate takes
+# about 0.05 x 2 x 600 = 60 ps at the slow corner, where the tile's own
+# check counts some 30 ps. Engine inputs therefore take 30 ps more,
+# 340 ps (at 310 ps they missed by 16 ps at the top, run top-30), which
+# leaves the tile 709 - 340 - 21 = 348 ps for the port buffer, the hold
+# delay and the register's setup.
 #
 # The top times its engine ports from the mean arrival at its own
 # registers, whose clock path parts from the tiles' at the root of the
@@ -97,7 +103,7 @@ proc tile_ports {direction patterns} {
 # is -35 ps, so the tile puts that hold delay next to its pins, where the
 # input's first register stands behind only the port buffer.
 set engine {n_* s_*}
-set_input_delay  {*}$outside -max 310 [tile_ports input $engine]
+set_input_delay  {*}$outside -max 340 [tile_ports input $engine]
 set_input_delay  {*}$outside -min -35 [tile_ports input $engine]
 set_output_delay {*}$outside -max 310 [tile_ports output $engine]
 set_output_delay {*}$outside -min 0   [tile_ports output $engine]

@@ -34,7 +34,7 @@ sdc  = ["constraints/ring_tile.sdc"]
 # corner, so that the tile puts their hold delay beside its pins
 [[timing.port]]
 name      = ["n_*", "s_*"]
-input_ns  = [-0.035, 0.310]
+input_ns  = [-0.035, 0.340]
 output_ns = [0.0, 0.310]
 
 [[timing.port]]

@@ -25,11 +25,11 @@ detailed_placement
 # Through-bus registers at the mean arrival
 # ----------------------------------------------------------------------------
 
-# The tree builder balances the free registers among themselves, and the
-# gated ones come up to 60 ps earlier, while the port budgets count from
-# the mean of all. The through bus has budgets at both ends, so each leaf
-# that clocks through-bus registers moves up the tree to the net whose
-# arrival brings them nearest the mean without passing it.
+# The port budgets count from the mean arrival of all registers. The
+# through bus's inputs keep some 35 ps to spare and its outputs, behind the
+# 140 um crossing, none (run tile-24), so each leaf that clocks
+# through-bus registers moves up the tree to the net whose arrival brings
+# them nearest to 20 ps before the mean without passing that.
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -49,6 +49,7 @@ foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
 }
 set mean_arrival [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
 
+set tbus_lead 20.0
 set moved {}
 foreach net [lsort -unique [lmap inst [get_cells u_tbus.*] { get_full_name [get_nets -of_objects [get_pins [get_full_name $inst]/CLK]] }]] {
     set net [[block] findNet $net]
@@ -65,7 +66,7 @@ foreach net [lsort -unique [lmap inst [get_cells u_tbus.*] { get_full_name [get_
     set upper [$parent findITerm A]
     while {$upper ne "NULL" && [$upper getNet] ne "NULL"} {
         set gain [expr {$here - [clock_arrival [get_pins [[$upper getInst] getName]/A]]}]
-        if {$late - $gain < $mean_arrival} break
+        if {$late - $gain < $mean_arrival - $tbus_lead} break
         set target [$upper getNet]
         set driver [lindex [lmap iterm [$target getITerms] { if {[$iterm isOutputSignal]} { $iterm getInst } else continue }] 0]
         if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
