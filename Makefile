@@ -31,6 +31,9 @@ include flow/signoff.mk
 # Views for chip integration
 include flow/handoff.mk
 
+# Layout pictures (outside CI)
+include flow/pictures.mk
+
 # Four-state runs of the testbench: no control output unknown after reset
 BENCH_TESTS := workload order fairness spill_pause errors spill_return resets power nn scoreboard axi agent
 
