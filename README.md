@@ -11,9 +11,18 @@ bus. The top (`ring_top`) adds the ring master with its AXI4-Lite mailbox,
 the spill agent in eight SRAM macros, the power sequencer of the switched
 engine supply VDD_ME, and the divided AXI clock.
 
-![Placed ring_tile: always-on band and columns, VDD_ME regions north and south](doc/figures/ring_tile_placed.png)
+![Placed ring_tile, cells by region: always-on band, west and east columns, VDD_ME north and south, through-bus registers](doc/figures/ring_tile_regions.png)
 
-![Routed ring_top: west region with the SRAM columns, eight tiles, north and south strips](doc/figures/ring_top_routed.png)
+![Routed ring_top, west region: SRAM macros, logic channels, tile 0's west-end registers and their buffers, SRAM input registers, through-bus repeaters](doc/figures/ring_top_west.png)
+
+![Routed ring_top: west region, eight tiles, north and south strips](doc/figures/ring_top.png)
+
+The three pictures are made by `make pictures` (`flow/pictures.mk`,
+`scripts/layout_picture.py`, about 8 s) from the tile's placed DEF
+(`3_place.def`) and the top's routed DEF (`6_final.def`) in the build;
+each names its DEF and carries its legend, with the number of cells of
+each colour. No supply straps are drawn. These are from the layouts of
+commit `cdd4972`.
 
 The design is specified in `doc/` (RING design specification, RING
 interface specification, integration notes, review table, protocol
