@@ -9,86 +9,437 @@ RING integration notes
 1 Block
 =======
 
-``ring_top`` is delivered as a hard macro with its own power grid up to
-M9, signal routing up to M7, and the eight ``ring_tile`` instances inside.
-It sits on the spine between the two engine rows. Engine ports face the
-engines: ``eng0_`` to ``eng7_`` on the north edge, each above the tile
-that serves it, and ``eng8_`` to ``eng15_`` on the south edge, ``eng15_``
-at the west end. The through bus enters on the west edge and leaves on
-the east edge. AXI4-Lite, clock, reset, regulator and scan-in ports are on
-the west edge, scan-out on the east edge.
+``ring_top`` is delivered as a hard macro. It sits on the spine between
+the two engine rows, with the north engine row above it and the south row
+below. It holds eight hardened ``ring_tile`` instances in one row, eight
+SRAM macros in its west region, and its own logic. The engine side of
+every tile and the top's engine port buffers are on the switched supply
+VDD_ME. Everything else is on the always-on supply VDD.
 
-2 Clocks
-========
+The two levels are listed below. Sizes are those of the tile's abstract
+of run tile-26 and of the top's floorplan on that tile.
 
-The table below lists what the chip must provide and what it receives.
+=====================  ==================================  ============================================
+Item                   ``ring_top``                        ``ring_tile``
+=====================  ==================================  ============================================
+size (um)              1,469.232 x 92.34                   143.208 x 66.42
+instances              one                                 ``u_tile_0`` to ``u_tile_7``, west to east
+placement              on the chip's spine                 pitch 151.2 um from x = 256.608 um, y = 8.64 um,
+                                                           channels of 7.992 um
+signal layers          M1 to M7                            M1 to M6
+power layers           M1, M2, M8 and M9, bumps on M9      M1, M2, M5, M6
+contents               tiles, 4 x 256x128 and 4 x 256x32   two ring stops, queues, credits, NN registers,
+                       SRAMs, ring master, spill agent,    scoreboards, one through-bus stage
+                       AXI4-Lite slave, power sequencer,
+                       clock divider
+=====================  ==================================  ============================================
 
-==================  ========  ================================================
-Clock               Period    Notes
-==================  ========  ================================================
-``clk``             0.709 ns  from the chip's clock tree; the block balances
-                              its own tree to every tile
-``s_axi_aclk``      1.418 ns  output: the AXI master runs on this pin, and
-                              every ``s_axi_`` input and output is timed
-                              against it (709 ps outside the block)
-``scan_clk``        10 ns     on ``clk`` in shift mode
-==================  ========  ================================================
+The top's west region, 256.608 um wide, holds the SRAMs and the top's own
+logic. The east region is 11.016 um wide. Above the tile row lies a north
+strip of 17.28 um, which carries the clock tree, and below it a south strip
+of 8.64 um. The outer rows of both strips are VDD_ME rows for the engine
+port buffers. The top routes signals up to M7 and its power grid on M8
+and M9.
 
-The AXI master must not divide ``clk`` on its own: its phase would be
-unknown to the block, and an input could arrive on the capture edge.
-
-3 Resets
-========
-
-``rst_n`` must be held for at least 16 ``clk`` cycles and
-``s_axi_aresetn`` for at least 4 ``s_axi_aclk`` cycles. Both are
-synchronous. ``s_axi_aresetn`` must be driven from the ``s_axi_aclk``
-domain. At power-on both may be asserted together; the block then holds
-``s_axi_aclk`` low until ``rst_n`` or ``s_axi_aresetn`` is released, and
-keeps the AXI slave in reset for 8 more ``s_axi_aclk`` edges after both
-are released. The effect of each reset alone is given in the RING
-interface specification, section 8.
-
-4 Supplies and power sequence
-=============================
-
-VDD is always on, VDD_ME is switched by the board regulator, and VSS is
-common. VDD_ME reaches the block from bumps only. The regulator's enable
-is ``me_power_en`` (registered, high to power up), and its status
-``me_power_good`` is read through a two-stage synchronizer, so it may
-change at any time. The block waits for ``me_power_good`` to fall before
-it powers up again. In ``test_mode`` the block holds ``me_power_en``
-high.
-
-The UPF of the hand-off describes two domains: the always-on domain on
-VDD and the engine domain on VDD_ME, which holds every tile's
-``me_domain`` instance and the top's engine port buffers. Isolation cells
-are instantiated in the RTL (``iso_clamp``), enabled from the always-on
-control chain, so no isolation strategy is added by the flow. Engine
-ports are VDD_ME on both sides and need no isolation at the chip level
-as long as the engines are on the same switched supply.
-
-5 Engine links
-==============
-
-An engine must treat ``link_ready`` low as a reset of its link: it
-reloads its transmit credits to the egress depth, drops any receive
-credits it has granted, and sends nothing until ``link_ready`` is high
-again. The egress depth is the block's ``MSG_DEPTH``.
-
-6 Test
+2 Pins
 ======
 
-``scan_en`` and ``test_mode`` are static during shift. Six chains run
-west to east: four through the tiles (two always-on, two VDD_ME) and two
-through the top's own flops. Chains invert, because the kit's scan flop
-has only an inverted output.
+All signal pins sit on the die edge. The engine bundles face the engines,
+each above or below the tile that serves it, so that engine ``K`` and
+engine ``15 - K`` share the same x range. The through bus enters on the
+west edge and leaves on the east edge at the heights of the tiles' own
+through-bus pins. Control, AXI4-Lite, regulator and scan inputs are on the
+west edge, and the scan outputs on the east edge. M4 pins stand on a
+0.192 um pitch with bit 0 lowest.
 
-7 Hand-off views
+The table below gives the pins by interface. It is read from the placed
+top of commit ``cdd4972`` on the views of run tile-26 (placed DEF of
+26 December 2026, 03:48 UTC). Coordinates are pin centres in um from the
+die's south-west corner.
+
+==================================  =====  ====  =====  =====  ================================================
+Interface                           In     Out   Edge   Layer  Position
+==================================  =====  ====  =====  =====  ================================================
+clock ``clk``                       1      --    north  M5     x = 779.532
+engines 0 to 7, ``eng0_`` to        251    237   north  M5     engine ``K`` over tile ``K``, x from
+``eng7_``, each                                                272.124 + 151.2 K to 392.892 + 151.2 K
+engines 8 to 15, ``eng8_`` to       251    237   south  M5     engine ``K`` under tile ``15 - K``, the x range
+``eng15_``, each                                               of engine ``15 - K``
+through bus in, ``tbus_in_*``       576    --    west   M6     ``data[0]`` at y = 73.424 down to ``data[511]``
+                                                               at 17.872, ``side[0]`` at 17.744 down to
+                                                               ``side[63]`` at 11.152
+through bus out, ``tbus_out_*``     --     576   east   M6     the heights of the inputs
+reset, regulator, test and scan     10     1     west   M4     ``rst_n`` at y = 34.764, then ``me_power_en``,
+in                                                             ``me_power_good``, ``scan_en``, ``test_mode``
+                                                               and ``scan_in[5:0]`` up to 36.684
+AXI4-Lite ``s_axi_*``               66     42    west   M4     ``s_axi_aclk`` at y = 36.876, the others in the
+                                                               order of the interface specification up to
+                                                               ``s_axi_rready`` at 57.420
+scan out ``scan_out[5:0]``          --     6     east   M4     y = 45.612 to 46.572
+supplies VDD, VDD_ME, VSS           --     --    --     M9     over the die, on straps 1.6 um wide on a
+                                                               12.8 um pitch in the order VSS, VDD, VSS,
+                                                               VDD_ME, with the bumps of section 7.1
+==================================  =====  ====  =====  =====  ================================================
+
+Signal pins are 0.024 x 0.24 um on M4 and M5 and 0.032 x 0.24 um on M6.
+The block has 9,086 signal pins. The port list and the function of each
+port are given in the RING interface specification, section 3.
+
+3 Clocks
+========
+
+3.1 Clock entry and tree
+------------------------
+
+``clk`` (0.709 ns, 1.41 GHz) enters at the middle of the north edge, over
+the root of the top's balanced tree (RING design specification, section
+6.3). The root stands over the middle of tile 3 at x = 781.812 um, and the
+pin takes the free M5 track nearest to it, 2.28 um to the west. From the
+root a binary tree along the north strip gives equal wire to the clock pin
+of every tile. The west region's registers and the SRAMs take their clock
+from taps at tile 0's node, behind delay stages that bring them to the
+tiles' registers.
+
+The tree's insertion delay from the ``clk`` pin is listed below. The
+figures come from the routed top of commit ``cdd4972`` on the views of run
+tile-26, with the flow's own extraction (clock report of 26 December 2026,
+03:54 UTC). The record "RING runs" does not yet name this run.
+
+======================================  =================  =================
+Arrival after the ``clk`` pin (ps)      Slow corner (SS)   Fast corner (FF)
+======================================  =================  =================
+top's registers, mean                   606.4              382.2
+top's registers, range                  585.9 to 692.4     365.4 to 433.2
+tiles' registers, mean of each tile     600.1 to 604.5     383.9 to 387.0
+tiles' registers against the top's      1.8 to 6.3 early   1.7 to 4.8 late
+mean
+tiles' clock pins                       286.2 to 290.6     188.9 to 192.0
+insertion inside a tile                 313.9              195.0
+SRAM clock pins                         539.0 to 554.5     341.0 to 356.1
+``aclk`` registers, mean                618.4              393.5
+``s_axi_aclk`` port                     647.0              409.0
+======================================  =================  =================
+
+The port budgets of section 4 count from the mean arrival at the top's
+registers. The chip therefore treats the ``clk`` pin as a sink whose
+insertion delay is that mean at each corner, and balances the registers
+on the far side of the engine ports, the through bus and the control
+ports to it. The design requires
+tiles 0 and 7 to lie within 30 ps of the top's mean (RING design
+specification, section 6.3).
+
+3.2 Forwarded AXI clock
+-----------------------
+
+The AXI4-Lite slave runs on ``aclk``, ``clk`` divided by two by a clock
+gate that passes every second rising edge. ``aclk`` leaves the block on
+the output ``s_axi_aclk`` (1.418 ns, 705 MHz) from a leaf of the AXI
+registers' tree, with the arrival given in section 3.1. The AXI master must run on ``s_axi_aclk``, and
+every ``s_axi_`` input and output is timed against the edge at that pin.
+The master must not divide ``clk`` on its own, since its phase would be
+unknown to the block and an input could arrive on the capture edge. The
+block times ``s_axi_aclk`` itself against ``aclk`` so that its insertion
+stays within one ``aclk`` period.
+
+3.3 Scan clock
+--------------
+
+In mode ``shift`` the scan clock runs on ``clk`` at 10 ns, with
+``scan_en`` and ``test_mode`` held high. The divider then passes every
+edge, so ``s_axi_aclk`` carries the scan clock too. Six chains run west to
+east, from ``scan_in[5:0]`` to ``scan_out[5:0]``. Chains 0 to 3 pass the
+same chain of every tile, and chains 4 and 5 hold the top's own flops.
+Every chain inverts, because the kit's scan flop has only an inverted
+output. The chain lengths are given in the RING design specification,
+section 10.
+
+4 Port budgets
+==============
+
+A budget is the delay that the chip may spend outside the block. For an
+input it runs from the launching edge to the pin, and for an output from
+the pin to the capturing edge. Budgets of ``clk`` count from the mean
+arrival at the top's registers (section 3.1). The hand-off constraints
+name as reference pin the register whose arrival lies nearest that mean.
+
+The budgets of the mission modes ``func`` and ``me_off`` are listed below.
+They are set by the top's constraints and its sign-off configuration.
+
+============================  ==============================  ================  ===============  ================
+Interface                     Ports                           Counted from      Input max / min  Output max / min
+                                                                                (ps)             (ps)
+============================  ==============================  ================  ===============  ================
+engine ports                  ``eng0_*`` to ``eng15_*``       ``clk``           284 / 0          284 / 0
+through bus                   ``tbus_in_*``, ``tbus_out_*``   ``clk``           319 / 0          319 / 0
+AXI4-Lite                     ``s_axi_*`` but                 ``s_axi_aclk``    709 / 0          709 / 0
+                              ``s_axi_aclk``                  at its pin
+reset, test and scan          ``rst_n``, ``scan_en``,         ``clk``           354 / 0          --
+                              ``test_mode``, ``scan_in*``
+regulator enable, scan out    ``me_power_en``,                ``clk``           --               354 / 0
+                              ``scan_out*``
+regulator status              ``me_power_good``               none              709 to the       --
+                                                                                first stage
+============================  ==============================  ================  ===============  ================
+
+``me_power_good`` is asynchronous and enters a two-stage synchronizer, so
+only its wire to the first stage is bounded, with no hold check. The
+setup of ``scan_in*`` is not timed in the mission modes, where the scan
+inputs reach only scan flops that ``scan_en`` deselects, and their hold
+is timed. ``s_axi_aresetn`` has two ``clk`` periods, one ``aclk`` period,
+into its sample in the ``clk`` domain.
+
+In mode ``shift`` every port has 2,000 ps outside, a fifth of the 10 ns
+period, with a minimum of 0, counted from the scan clock.
+
+Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output drives
+5 fF. Clocks carry 21 ps of setup and 8 ps of hold uncertainty. Cells and
+nets are derated by 5% early and late, and the SRAMs by 10% (section 10).
+
+5 Resets
+========
+
+Both resets are active low and synchronous. Their minimum lengths are
+given below, from the RING interface specification, section 8, which also
+gives the effect of each reset alone. A shorter reset is not supported.
+
+=====================  ==================  =============================================
+Reset                  Minimum             Clock
+=====================  ==================  =============================================
+``rst_n``              16 ``clk`` cycles   ``clk``, with the budget of section 4
+``s_axi_aresetn``      4 ``aclk`` cycles   driven from the ``s_axi_aclk`` domain
+VDD_ME reset           32 ``clk`` cycles   internal, driven by the power sequencer
+=====================  ==================  =============================================
+
+At power-on both resets must be asserted together at least once, because
+only a joint reset clears the divider's phase register. While both are
+asserted the block holds ``s_axi_aclk`` low. It restarts when either reset
+is released, and the AXI slave stays in reset for 8 more ``s_axi_aclk``
+edges after both are released. A reset of one domain alone keeps
+``s_axi_aclk`` running. ``rst_n`` alone also powers VDD_ME down and, once
+released, up again when ``CTRL.me_power_req`` is set.
+
+6 Power sequence
 ================
 
-7.1 Views
----------
+6.1 Regulator
+-------------
+
+VDD_ME is switched on the board. The block drives the regulator's enable
+on ``me_power_en``, registered and high to power up, and reads its status
+on ``me_power_good``, which may change at any time. In ``test_mode`` the
+block holds ``me_power_en`` high. The block has no power switch of its own.
+
+6.2 Software
+------------
+
+Software controls VDD_ME through bit 0 of ``CTRL``, ``me_power_req``, and
+watches bits 0 ``me_on``, 1 ``me_busy`` and 4 ``rx_stale`` of ``STATUS``
+(RING interface specification, sections 4 and 7.1). ``CTRL`` resets to
+0x1, so after a reset the block powers VDD_ME up on its own. A write that
+changes ``me_power_req`` during a sequence is taken once that sequence
+ends.
+
+Software powers the engines down in the steps below.
+
+1. Write ``CTRL`` = 0x0.
+2. Poll ``STATUS`` until ``me_busy`` and ``me_on`` are both 0.
+
+The block meanwhile lowers every ``link_ready``, turns isolation on and
+discards the flits bound for engines, waits until every tile is empty of
+them, stops the VDD_ME clock, asserts the VDD_ME reset, lowers
+``me_power_en`` and waits for ``me_power_good`` to fall. Each step waits
+16 cycles. A transmit flit that still waits when the sequence starts is
+dropped. Flits from engines stay in the mailbox and set ``rx_stale``.
+
+Software powers the engines up in the steps below.
+
+1. Read ``STATUS``. While ``rx_stale`` is 1, read the mailbox head from
+   ``RX_WORD0`` to ``RX_WORD4`` and write ``RX_POP``. The sequencer does
+   not start while stale flits remain.
+2. Write ``CTRL`` = 0x1.
+3. Poll ``STATUS`` until ``me_on`` is 1.
+
+The block meanwhile raises ``me_power_en``, waits for ``me_power_good`` to
+rise, starts the VDD_ME clock with the VDD_ME reset held for 32 cycles,
+turns isolation off, releases the reset, and raises ``link_ready`` 16
+cycles later. Every engine then starts with full credits.
+
+A ``TX_SEND`` while VDD_ME is not on is refused and sets ``tx_dropped``,
+which ``COUNT_CLEAR`` clears.
+
+7 Supplies and bumps
+====================
+
+7.1 Bump map
+------------
+
+VDD is always on, VDD_ME is switched, and VSS is the ground of both. Each
+reaches the block only from bumps. The bumps are 16 um pads on a 40 um
+grid over the die, on M9, in two rows at y = 26.17 and 66.17 um and 37
+columns from x = 14.616 to 1,454.616 um. Half are VSS, in a checkerboard,
+and the others are split between VDD and VDD_ME by the current under each
+column. Every pad lands on the M9 straps of its net beneath it, and those
+straps are the feed points of the sign-off IR analysis, which
+``signoff/ring_top.power.toml`` lists.
+
+The counts of each rail are given below.
+
+========  =====  ===========
+Rail      Bumps  Feed points
+========  =====  ===========
+VDD       23     29
+VDD_ME    14     18
+VSS       37     93
+========  =====  ===========
+
+The map is listed below by column, with x in um.
+
+==========  ==========  ==========
+x           y = 26.17   y = 66.17
+==========  ==========  ==========
+14.616      VSS         VDD
+54.616      VDD         VSS
+94.616      VSS         VDD
+134.616     VDD         VSS
+174.616     VSS         VDD
+214.616     VDD         VSS
+254.616     VSS         VDD
+294.616     VDD_ME      VSS
+334.616     VSS         VDD
+374.616     VDD_ME      VSS
+414.616     VSS         VDD
+454.616     VDD         VSS
+494.616     VSS         VDD_ME
+534.616     VDD         VSS
+574.616     VSS         VDD_ME
+614.616     VDD         VSS
+654.616     VSS         VDD_ME
+694.616     VDD         VSS
+734.616     VSS         VDD_ME
+774.616     VDD         VSS
+814.616     VSS         VDD_ME
+854.616     VDD         VSS
+894.616     VSS         VDD
+934.616     VDD_ME      VSS
+974.616     VSS         VDD
+1,014.616   VDD_ME      VSS
+1,054.616   VSS         VDD
+1,094.616   VDD_ME      VSS
+1,134.616   VSS         VDD
+1,174.616   VDD_ME      VSS
+1,214.616   VSS         VDD
+1,254.616   VDD         VSS
+1,294.616   VSS         VDD_ME
+1,334.616   VDD         VSS
+1,374.616   VSS         VDD_ME
+1,414.616   VDD         VSS
+1,454.616   VSS         VDD_ME
+==========  ==========  ==========
+
+7.2 Rail currents and static IR drop
+------------------------------------
+
+Peak power is an estimate of 35 mW a tile with queue-entry clock gating
+and about 320 mW in all (RING design specification, section 7.3). It has
+not been replaced by a power run. The bump map splits it as below, with
+the top's own logic at 40 mW on VDD and 45% of each tile on VDD_ME, and
+the currents are at the nominal 0.70 V.
+
+========  ====================  ===================  ===================
+Rail      Peak power (mW)       Current (mA)         Current a bump (mA)
+========  ====================  ===================  ===================
+VDD       194                   277                  12.0
+VDD_ME    126                   180                  12.9
+VSS       320                   457                  12.4
+========  ====================  ===================  ===================
+
+The static IR limit is 3% at 1.25 times peak power, which is 2.4% at peak
+power. The drops of the two levels add, so the limit is split into 0.5%
+in the tile and 1.9% at the top. The limits and the measured drops are
+given below, at 0.70 V.
+
+=========  ================  =====================================  ======================
+Level      Limit             Measured                               Run
+=========  ================  =====================================  ======================
+tile       0.5% (3.5 mV)     worst rail 0.49%, the tile's own pins  sign-off run
+                             as sources                             signoff-tile-4
+top        1.9% (13.3 mV)    VDD 12.57% (88.0 mV), VDD_ME 8.41%     sign-off run
+                             (58.8 mV), VSS 9.14% (64 mV), the      signoff-top-2
+                             bumps as sources
+=========  ================  =====================================  ======================
+
+The top's drops are open (section 12). They were measured on the layout
+of run top-22, 1,442.0 um wide, with the bump map of that layout, and
+each SRAM counted at its view's own 3.9 mW plus the 3.0 mW (256x128) or
+1.2 mW (256x32) that the requirements give as its power. The present
+limits count the views' 3.9 mW alone. The present map has not been
+analysed.
+
+8 Power intent
+==============
+
+The power intent of each level is written in UPF and delivered with the
+views (section 11). It is the one source of domain membership. Both
+levels have the supply ports and nets VDD, VDD_ME and VSS, and the domains
+listed below.
+
+==========  =======  ================================================================
+Domain      Supply   Elements
+==========  =======  ================================================================
+``PD_AO``   VDD      the top's scope and the power sequencer ``u_power_seq``, and in
+                     each tile its scope, control stage, VDD_ME clock gate,
+                     queue-entry gates and clamps
+``PD_ME``   VDD_ME   the eight tiles' ``u_me`` instances
+==========  =======  ================================================================
+
+The engine ports ``eng*`` are driven and received on VDD_ME. Every other
+port is on VDD. Isolation lies inside the tiles only, as AND clamps
+instantiated in the RTL (``iso_clamp``, ``AND2x2_ASAP7_75t_L``) that
+clamp every VDD_ME output to 0 while the tile's ``u_ctl/iso`` is high. The
+flow adds no isolation. The engine ports pass no clamp, so they need none
+at the chip as long as the engines are on the same switched VDD_ME.
+
+Two power states are described, ``func`` with both supplies on and
+``me_off`` with VDD_ME off, at the kit's typical 0.70 V. Neither level
+describes a power switch, since the board switches VDD_ME.
+
+9 Threshold-voltage mix
+=======================
+
+At most 25% of the cells may be SLVT. The shares are given below.
+
+==============================  =======  ============================
+Cells                           SLVT     Run
+==============================  =======  ============================
+tile                            15.8%    run top-22
+top's own cells                 12.7%    run top-22
+top with its tiles              15.4%    run top-22
+tile after its ECO stage        17.6%    run tile-26
+==============================  =======  ============================
+
+10 Estimates
+============
+
+The SRAMs have only a typical Liberty view. The top's timing derates them
+by 10% early and late at every corner, against 5% for the kit's cells, so
+every figure that rests on them is an estimate. These are the paths from
+the SRAM input registers to the macros' pins, the read paths from the
+macros through the payload select to the injector and the return buffer,
+the 50 ps of hold that the macros need at the fast corner, which each SRAM
+clock's lead over its input registers covers, and the setup misses on the
+SRAM address paths among the open items. The SRAMs' power in the top's IR
+analysis comes from the same view, so the VDD and VSS drops at the SRAMs
+are estimates as well. The kit has no SRAM layout, so the top's GDS holds the SRAMs as
+empty cells, and neither DRC nor LVS covers their inside.
+
+The peak power and the rail currents of section 7.2 are estimates, not
+measured. No port path of the Liberty models passes an SRAM.
+
+11 Hand-off views
+=================
+
+11.1 Views
+----------
 
 ``make handoff`` writes the views of both levels into ``build/handoff/``,
 from the tile after its ECO stage and from the routed top, and reads each
@@ -121,7 +472,7 @@ The views of each level are listed below, where ``LEVEL`` stands for
    * - Liberty model at SS, TT and FF
      - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
      - The router, in a wrapper, against the routed level with its
-       parasitics (section 7.3).
+       parasitics (section 11.3).
    * - Netlist, routed, with scan
      - ``LEVEL.v``
      - The router, with the abstract and with each SDC.
@@ -143,8 +494,8 @@ The netlists hold the fill and tap cells as instances without signal
 pins. The top's GDS holds the SRAMs as empty cells, into which
 integration merges the SRAMs' own layout.
 
-7.2 Parasitics and constraints
-------------------------------
+11.2 Parasitics and constraints
+-------------------------------
 
 The kit has one set of RC rules, so one extraction of each level serves
 all three corners, and each level has one SPEF. The tile's is the flow's
@@ -160,8 +511,8 @@ lies nearest that mean. Clocks are propagated. The UPF files are the
 ones written beside the RTL, copied unchanged, and the target stops
 with a message that names a missing one.
 
-7.3 Liberty models and their check
-----------------------------------
+11.3 Liberty models and their check
+-----------------------------------
 
 Each model is written in mode ``func``, each corner in a run of its own, since with
 several corners loaded the fast model would get the slow delays. The
@@ -193,3 +544,90 @@ model at another corner misses it by tens to hundreds of ps.
 
 The record "Own sign-off checks and first runs", section 8, gives the
 results on the current layouts, with the top's open differences.
+
+12 Open items
+=============
+
+The top is not signed off. The table below mirrors ``signoff/pending`` at
+commit ``63174ee``, one row for each item, with the figure of the run that
+the item names. Unless a row says otherwise, the run is the sign-off run
+signoff-top-2 on the layout of run top-22. Setup is at the slow corner,
+hold at the fast one, and TT is the typical corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Figure
+   * - placed setup of the top
+     - -47.5 ps (TNS -2,808 ps) with ideal clocks, worst on the payload
+       SRAMs' address pins (run top-22)
+   * - routed slack of the top, flow
+     - with estimated parasitics, setup -203.9 ps (-160.2 ps on the top's
+       own paths, worst on the ring master's lane registers into tile 0),
+       hold -24.0 ps at the fast corner and -7.3 ps at the slow one, 6
+       router violations and 61 overflowed global-route edges (run top-22)
+   * - flat timing
+     - with every tile's parasitics, setup -150.7 ps in ``func`` and
+       ``me_off`` (tile 0's west lane registers, 2,972 ends), hold -39.4 ps
+       in ``func`` (tiles' egress registers, 14,237 ends) and -48.1 ps in
+       ``shift`` (17,344 ends) (run top-22)
+   * - clock skew
+     - every tile's registers before the top's, 27.8 ps (tile 0) to
+       44.0 ps (tile 7) at the slow corner and 23.1 to 35.2 ps at the fast
+       one, against 30 ps (run top-22)
+   * - setup, ``func``, SS
+     - -159.2 ps, through bus into tile 0 (``tbus_in_data[153]``), 1,321 of
+       39,596 ends, the SRAM address paths and tile 0's lane inputs among
+       them
+   * - setup, ``me_off``, SS
+     - -158.1 ps, as in ``func``
+   * - setup, ``func``, TT
+     - -45.8 ps, through bus into tile 0, 131 ends
+   * - setup, ``me_off``, TT
+     - -46.1 ps, as in ``func``
+   * - hold, ``func``, FF
+     - -11.8 ps, engine NN read index into tile 0, 94 ends
+   * - hold, ``func``, TT
+     - -2.8 ps, the same paths, 5 ends
+   * - hold, ``me_off``, FF
+     - -13.0 ps, the same paths, 175 ends
+   * - hold, ``me_off``, TT
+     - -4.5 ps, the same paths
+   * - hold, ``shift``, FF
+     - -11.8 ps, the same engine input paths
+   * - hold, ``shift``, TT
+     - -2.8 ps, the same engine input paths
+   * - slew, ``func``, SS
+     - 12 pins over the slow corner's 320 ps, worst 409.8 ps at
+       ``_42133_/B2`` and 378 ps at a ring master scan input
+   * - slew, ``me_off``, SS
+     - as in ``func``
+   * - slew, ``shift``, SS
+     - as in ``func``
+   * - port buffers
+     - ``s_axi_araddr[7]`` meets logic with no buffer
+   * - IR drop, VDD
+     - 12.57% (88.0 mV at header SRAM 3, 135.6, 67.0 um) against 1.9%,
+       with the SRAMs' power of section 7.2
+   * - IR drop, VDD_ME
+     - 8.41% (58.8 mV at an engine output buffer in the north strip,
+       1,351.8, 92.1 um) against 1.9%
+   * - IR drop, VSS
+     - 9.14% (64 mV at header SRAM 2, 135.6, 24.6 um) against 1.9%
+   * - LVS shorts
+     - 1 short, ``_06361_`` to ``net24215`` on M2 in the south strip, one
+       of the router's 6 violations
+   * - routing, M4 spacing
+     - 3 markers at the header SRAMs' M4 pins (116.2 and 131.4, 45.8 um)
+   * - routing, M4 short
+     - ``_22477_`` to header SRAM 1's M4 obstruction at 116.3, 45.9 um
+   * - routing, M2 short
+     - ``_06361_`` to ``net24215`` at 135.5, 0.5 um in the south strip
+   * - routing, shorts by trace
+     - the same M2 short
+
+The layouts built since run top-22 change these figures, and a sign-off
+run of a later layout replaces them. Until then they are the top's
+figures of record.
