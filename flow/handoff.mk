@@ -8,7 +8,7 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES   := func me_off shift
 HANDOFF_LEVELS  := ring_tile ring_top
 
-# Model check tolerance in ps (RING integration notes, section 7.3)
+# Model check tolerance in ps (RING integration notes, section 11.3)
 HANDOFF_TOLERANCE ?= 10
 
 # Extractor of a layout without the router's parasitics

@@ -140,7 +140,7 @@ an item and fails on any miss or failure. Other targets: `make tile`,
 (flat timing), `make model` (the protocol models), and `make handoff`
 (outside CI), which writes the views of both levels for chip integration
 into `build/handoff/` and reads each one back (RING integration notes,
-section 7).
+section 11).
 
 ## Tools
 
