@@ -299,17 +299,30 @@ ends.
 
 In the tile the VDD_ME clock gate sits in the band and drives the two
 VDD_ME regions; queue-entry gates sit next to their queues, on always-on
-rows. In the top, ``clk`` enters at the west edge, runs to the middle of
-the row and is spread by a balanced binary tree along the north strip,
-with equal wire to the ``clk`` pin of each tile. A linear trunk would
-stagger the tiles by about 60 ps each (420 ps from tile 0 to tile 7),
-against the through bus's allowance of about 30 ps at each end. The top's
-registers and clock gates take their trees from two taps at tile 0's node,
-and tile 0 and tile 7 must lie within 30 ps of the registers' mean
-arrival. The SRAM clock pins hang on the top's register tree, each behind
-a buffer of its own beside the pin, a little ahead of the registers for
-the SRAMs' 50 ps of hold time. The forwarded ``s_axi_aclk`` leaves from a
-leaf of the AXI registers' tree.
+rows. In the top, ``clk`` enters at the middle of the north edge, over
+the root of a balanced binary tree along the north strip, which gives
+equal wire to the ``clk`` pin of each tile on its west edge. The root
+stands at the mean of the eight tile clock pins, over the middle of
+tile 3, and the clock pin takes the free M5 track nearest to it. A linear
+trunk would stagger the tiles by about 60 ps each (420 ps from tile 0 to
+tile 7), against the through bus's allowance of about 30 ps at each end.
+The first layouts brought the clock in at the west edge and ran it 720 um
+to the root, which put the top's registers some 855 ps down the tree at
+the slow corner; from the middle of the north edge they sit at about
+608 ps (run top-25), with the tiles' registers within 8 ps of them.
+
+The west region's registers and clock gates take their trees from two
+taps at tile 0's node, so that the west end and tile 0, which share the
+lanes, the NN and control chains and the through bus, share most of their
+clock path. Delay stages ahead of the taps bring the top's registers to
+the tiles' registers, and tile 0 and tile 7 must lie within 30 ps of the
+registers' mean arrival. The SRAM clock pins hang on the top's register
+tree, each behind a buffer of its own beside the pin. The macros need
+50 ps of hold at the fast corner and their input registers stand beside
+them, so each SRAM's clock is to lead the mean clock of its input
+registers by about 50 ps at the fast corner; the tree stage sets the
+number of delay stages ahead of each SRAM's buffer to come nearest. The
+forwarded ``s_axi_aclk`` leaves from a leaf of the AXI registers' tree.
 
 6.4 Modes
 ---------
@@ -400,22 +413,28 @@ from ``me_power_en`` and reports it on ``me_power_good``.
 8.1 Tile
 --------
 
-The tile is about 2.2:1 at 62% utilization, its size set from the first
-synthesis (run records). The always-on region is an I shape: a band
-across the middle that holds both stops, the ejection queues, the spill
-state, the credit stops, the clamps and the clock gates, and a column of
-about 8 um at the west and east edges that holds the west and east port
-buffers and the through-bus registers (east column). The north and south
-VDD_ME regions lie above and below the band, between the columns, and hold
-each engine's queues, NN registers, scoreboard and half of the crossbar.
-No cell is placed in a region of the other supply.
+The tile is about 2.2:1 at 62% utilization, its size set from the
+synthesized netlist (run records). The always-on region is an I shape: a
+band across the middle that holds both stops, the ejection queues, the
+spill state, the credit stops, the clamps and the clock gates, and a
+column at the west and east edges that holds every west and east port
+buffer at its pin's height. The west column is 13 um wide: besides its
+port buffers it holds the 576 through-bus registers, each right behind
+its input buffer, and the drivers of the tile crossing. The east column,
+5 um wide, holds only port buffers. At 11 um the west column filled to
+82% and the tile missed setup by 67 ps at global routing (run tile-18);
+no region of a placed tile may fill over 83% (floorplan check). The north
+and south VDD_ME regions lie above and below the band, between the
+columns, and hold each engine's queues, NN registers, scoreboard and half
+of the crossbar. No cell is placed in a region of the other supply.
 
 Engine pins are on the north and south edges on M5. West and east pins
 are on M4 and M6, each ``w_``/``e_`` pair at the same height, so the
 channel wires are straight. The 576 through-bus bits run straight across
 the tile on M6 at their pin's height, over the engine regions, from the
-west column's input buffers to their registers in the east column. The
-band's M4 carries the lanes, the credit lanes and the local nets.
+registers in the west column to the output buffers in the east column,
+as nets that repair may not buffer. The band's M4 carries the lanes, the
+credit lanes and the local nets.
 
 Tiles route on M1 to M6, with power on M1, M2, M5 and M6. Every row
 boundary carries a supply rail 0.018 um wide on M1 and M2. M5 straps
@@ -431,19 +450,24 @@ are carried across the band.
 
 The die is sized from the synthesized cell area, with every flop counted
 at the size of its scan twin, which the floorplan swaps in. At
-``MSG_DEPTH = 5``, 5,302 um2 of cells plus taps at 62% give a core of
-138.56 x 63.18 um (2.19:1) and a die of 140.72 x 65.34 um. The regions are
-then cut at the same utilization: the band is 26.46 um high, the north
-VDD_ME region 18.90 um and the south one 17.82 um, each between columns
-of 8 um. The table below gives the placed and the routed tile.
+``MSG_DEPTH = 5`` with the engine input registers, 5,499.7 um2 of cells
+plus taps at 62% give a core of 141.10 x 64.26 um (2.20:1) and a die of
+143.26 x 66.42 um, 9,515 um2 against the 9,200 um2 of the outline at
+the RTL freeze. The regions are then cut at the same utilization: the
+band is 25.38 um high, the north VDD_ME region 19.98 um and the south
+one 18.90 um. The table below gives the placed and the routed tile of
+run tile-21.
 
 =============================  ===========  ===========
 Figure                         Placed       Routed
 =============================  ===========  ===========
-cells                          32,773       38,495
-utilization of the die         62.7%        --
-utilization of the core        65.9%        71.1%
-SLVT share                     10.9%        13.1%
+utilization of the die         63.6%        --
+west column                    82.2%        --
+east column                    71.6%        --
+band                           69.4%        --
+VDD_ME north, south           63.7, 62.8%  --
+cells, after the ECO stage     --           40,692
+SLVT share                     --           19.8%
 scan chains                    4            4
 global route overflow          0            0
 router violations              --           0
@@ -459,12 +483,26 @@ direction, so a macro can only be placed R0, R180, MX or MY. The
 256x128 macro is 16.72 x 84 um and the 256x32 macro 8.36 x 42 um, with
 every pin on one long edge. The macros therefore form columns in pairs,
 one mirrored (MY, pins east) and one unmirrored (R0, pins west), each pair
-facing a vertical logic channel, and two 256x32 macros stack in one column.
+facing a vertical logic channel, and two 256x32 macros stack in one column
+with four rows between them, since abutted macros left M4 spacing faults
+and a short at the pins of their shared edge (run top-25).
 The top's height is set by the 84 um macros plus margins, so it is taller
 than the tile row; the difference forms the north and south strips. The
 outer rows of each strip are a VDD_ME region for the engine port buffers,
 and the inner rows of the north strip are always-on and carry the clock
 tree. The through bus crosses the west region on M6 over the macros.
+
+Registers stand beside their loads. Every register that drives one of
+tile 0's west pins, with the inverters and buffers behind it, stands
+against tile 0, so that the west end's lanes, credit lanes and chains
+reach the tile in a few microns and the cycle that ends in tile 0 does
+not cross the west region. Every SRAM input comes from a register of its
+own macro, and that register stands in the logic channel beside the pin.
+Each through-bus input has a buffer at its port and repeaters at fixed
+stations: the centres of the first two logic channels and places in the
+open rows, at most 70 um apart, four in all. The wires between them are
+held from repair, which strung small buffers along them otherwise (run
+top-25).
 
 The top's height follows from the macros: 14 rows below the SRAMs,
 84 um of SRAM and 16 rows above them, rounded up to 92.34 um. Fewer rows
@@ -530,19 +568,39 @@ The tile's port delays follow from the top's budgets and the hop. A port
 between tiles is a register in one tile and a register in the next, one
 cycle apart. Of the 709 ps, the channel wire takes 10 ps, the skew between
 neighbouring tiles 25 ps and the uncertainty 21 ps, which leaves 653 ps for
-the two tiles' paths. They are split in the ratio of the estimated paths:
-for the lanes 85 ps on the sending side (clock to Q, register to pin) and
-225 ps on the receiving side (pin to band, compare, select, setup), so 179
-and 474 ps; for the NN, control and status chains 145 and 155 ps (the
+the two tiles' paths. They are split in the ratio of the estimated paths,
+and for the lanes then by the measured ones: the estimate of 85 ps on the
+sending side (clock to Q, register to pin) and 225 ps on the receiving
+side (pin to band, compare, select, setup) gave 179 and 474 ps, and the
+routed tile kept 2.5 ps on its lane inputs and 17 ps on its lane outputs
+(run tile-23), so 10 ps moved to the receiving side, 169 and 484 ps; for
+the NN, control and status chains 145 and 155 ps (the
 sending side holds a clamp), so 316 and 337 ps. An input delay is then the
 sending share plus 35 ps, and an output delay the receiving share plus
 35 ps.
 
 Engine ports add the top's strip buffer and wire (about 26 ps) to the
-top's 284 ps. Inside the tile an engine input reaches only its own
-register (section 4.4), so its share holds no logic. The through bus at tile 0 adds the top's port buffer and
-about 270 um of buffered wire across the west region (100 ps) to the top's
-319 ps, and at tile 7 the east region's wire and port buffer (30 ps).
+top's 284 ps, 310 ps in all. The top times these ports from its own
+registers' mean arrival, and its 5% derate on the clock paths below the
+root takes about 60 ps at the slow corner where the tile's own check
+counts some 30, so engine inputs take 30 ps more, 340 ps (at 310 ps they
+missed by 16 ps at the top, run top-30). Inside the tile an engine input reaches only its own
+register (section 4.4), so its share holds no logic. Their minimum budget
+is negative: the top times its engine ports from the mean arrival at its
+own registers, whose clock path parts from the tiles' at the root of the
+balanced tree, so at the fast corner the 5% derate on about 336 ps of
+unshared insertion on each side opens 0.05 x 2 x 336 = 34 ps between an
+engine input's launch and a tile register's capture. With a minimum
+budget of -35 ps the tile puts that hold delay beside its own pins.
+
+The through bus is a register in each tile, right behind the west pins;
+the 140 um crossing of the tile lies between the register and the east
+pin, on the path between tiles that has the whole cycle (section 9.3).
+Its minimum input budget is the neighbour's shortest crossing, 115 ps at
+the fast corner from the register's clock to the east pin (run tile-13),
+109 ps with the early derate, less the 25 ps of skew between
+neighbouring tiles, rounded down to 80 ps. With a budget of 0 the tile
+put five hold cells on each of its 576 inputs.
 
 The table below gives the tile's budgets, as the tile's constraints set
 them.
@@ -550,20 +608,41 @@ them.
 ========================================  ==========  ===========  =================
 Interface                                 Input (ps)  Output (ps)  Left in tile (ps)
 ========================================  ==========  ===========  =================
-engine ports ``n_*``, ``s_*``             310         310          378
-lanes and credit lanes                    215         510          473 in, 178 out
+engine ports ``n_*``, ``s_*``             340, -35    310          348 in, 378 out
+lanes and credit lanes                    205         520          483 in, 168 out
 NN, control and status chains, scan       350         370          338 in, 318 out
-through bus ``w_tbus_*``, ``e_tbus_*``    420         350          268 in, 338 out
+through bus ``w_tbus_*``, ``e_tbus_*``    535, 80     425          153 in, 263 out
 ========================================  ==========  ===========  =================
+
+Where the input column gives two figures, the second is the minimum
+budget; the others are 0.
 
 9.3 Through bus at the block ends
 ---------------------------------
 
-At the top's ports 709 - 319 - 21 leaves 369 ps. At tile 0 it covers the
-port buffer, the wire across the west region, the tile's input path and
-setup; at tile 7 the register's clock to Q, the tile's output path and the
-port buffer. Both ends need tile 0 and tile 7 within about 30 ps of the
-mean clock arrival, which the balanced tree gives.
+At the top's ports 709 - 319 - 21 leaves 369 ps, which the top and the
+end tile share.
+
+At tile 0 the top's port buffer (20 ps), about 230 um of buffered wire
+across the west region (186 ps, run top-22) and 10 ps of on-chip
+variation on the clock paths, which part at tile 0's node, come to
+535 ps with the top's 319 ps. That leaves the tile 153 ps for its input
+buffer and the register's setup, which take about 40 ps. The west
+region's repeaters stand in the logic channels between the SRAM pairs and
+in the open rows, at most 70 um apart, and the wires between them are
+held from repair.
+
+At tile 7 the east region's wire (10 ps), the top's port buffer (20 ps),
+55 ps of on-chip variation, since tile 7 shares little clock path with
+the top's registers (5% of about 550 ps on each side at the slow corner),
+and 20 ps of slack kept for tile 7's clock offset come to 424 ps with the
+top's 319 ps, rounded to 425 ps. That leaves the tile 263 ps for the
+register's clock to Q, the crossing and the output buffer. The crossing
+is driven by an SLVT INVx8 beside an SLVT register: in LVT the path
+missed the 263 ps by 17 ps at the slow corner (run tile-14).
+
+Between tiles the bus then needs 263 + 10 + 25 + 153 = 451 ps of the
+688 ps, so the two ends bound every tile.
 
 10 Scan
 =======

@@ -353,6 +353,216 @@ something has a record, named in the last column.
      - 6
      - --
      - Sign-off runs of both levels
+   * - tile-13
+     - ``ring_tile``
+     - routed attempt, 11 um west column, RTL of the freeze, through-bus minimum 0
+     - --
+     - --
+     - --
+     - 435
+     - --
+     - --
+     - Closure of revision 3
+   * - tile-14
+     - ``ring_tile``
+     - tree, 13 um west column, through-bus minimum 80 ps
+     - -18.1
+     - --
+     - +11.5
+     - --
+     - --
+     - --
+     - Closure of revision 3
+   * - tile-15
+     - ``ring_tile``
+     - ECO stage, engine input registers, SLVT crossing driver
+     - -20.4
+     - --
+     - +6.2
+     - 0
+     - 0
+     - --
+     - Closure of revision 3
+   * - tile-16
+     - ``ring_tile``
+     - ECO stage, every west and east port buffer at its pin
+     - -21.2
+     - -1,069
+     - +5.1
+     - 0
+     - 0
+     - --
+     - Closure of revision 3
+   * - tile-17
+     - ``ring_tile``
+     - ECO stage, tree-stage setup margin of 15 ps (withdrawn)
+     - -27.4
+     - -3,050
+     - +5.8
+     - 0
+     - 0
+     - --
+     - Closure of revision 3
+   * - tile-18
+     - ``ring_tile``
+     - global route, 11 um west column (stopped at the route gate)
+     - -67.1
+     - --
+     - +1.3
+     - 0
+     - --
+     - --
+     - Closure of revision 3
+   * - tile-19
+     - ``ring_tile``
+     - ECO stage, tile-16 rebuilt
+     - -21.2
+     - -1,069
+     - +5.1
+     - 0
+     - 0
+     - --
+     - Closure of revision 3
+   * - tile-20
+     - ``ring_tile``
+     - routed, clock wire values of M5 (withdrawn)
+     - -27.1
+     - -4,358
+     - +6.6
+     - 0
+     - 0
+     - --
+     - Closure of revision 3
+   * - tile-21
+     - ``ring_tile``
+     - ECO stage, repair free to swap pins
+     - -2.1
+     - -5.5
+     - +5.2
+     - 0
+     - 0
+     - --
+     - Closure of revision 3
+   * - tile-22
+     - ``ring_tile``
+     - ECO stage, routed repair with rounds for any gain
+     - -2.5
+     - -2.5
+     - +5.2
+     - 0
+     - 0
+     - --
+     - Closure of revision 3
+   * - tile-23
+     - ``ring_tile``
+     - ECO stage, budgets read again on extracted wires
+     - -1.7
+     - -4.3
+     - +5.3
+     - 0
+     - 0
+     - --
+     - Closure of revision 3
+   * - tile-24
+     - ``ring_tile``
+     - ECO stage, lanes 205/520 ps
+     - -2.1
+     - -2.1
+     - +5.7
+     - 0
+     - 0
+     - --
+     - Closure of revision 3
+   * - tile-25
+     - ``ring_tile``
+     - ECO stage, through-bus leaves aimed 20 ps early (no leaf moved)
+     - -10.0
+     - -135.7
+     - +6.0
+     - 0
+     - 0
+     - --
+     - Closure of revision 3
+   * - tile-26
+     - ``ring_tile``
+     - ECO stage, engine inputs 340 ps
+     - +6.3
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - --
+     - Closure of revision 3
+   * - top-24
+     - ``ring_top``
+     - tree, clock pin over the root, on the views of tile-12
+     - -146.4
+     - --
+     - -2.7
+     - --
+     - --
+     - --
+     - Closure of revision 3
+   * - top-25
+     - ``ring_top``
+     - routed and extracted, views of tile-19, SRAM input registers
+     - -101.1
+     - --
+     - -1.4
+     - 8
+     - 7
+     - --
+     - Closure of revision 3
+   * - top-26
+     - ``ring_top``
+     - routed and extracted, through-bus repeaters, views of tile-21
+     - -86.4
+     - --
+     - -0.7
+     - 144
+     - 2
+     - --
+     - Closure of revision 3
+   * - top-27
+     - ``ring_top``
+     - routed and extracted, registers into tile 0 with their inverters
+     - -72.1
+     - --
+     - -21.2
+     - 67
+     - 2
+     - --
+     - Closure of revision 3
+   * - top-28
+     - ``ring_top``
+     - routed and extracted, repair and clock balance on global routes
+     - -35.6
+     - --
+     - +8.9
+     - 46
+     - 2
+     - --
+     - Closure of revision 3
+   * - top-29
+     - ``ring_top``
+     - routed and extracted, clock balance on global routes withdrawn
+     - -24.3
+     - --
+     - -0.5
+     - 46
+     - 0
+     - --
+     - Closure of revision 3
+   * - top-30
+     - ``ring_top``
+     - routed and extracted, clock nets held from repair
+     - -15.8
+     - --
+     - +3.9
+     - 46
+     - 2
+     - --
+     - Closure of revision 3
 
 2 Function runs
 ===============
