@@ -465,7 +465,7 @@ utilization of the die         63.6%        --
 west column                    82.2%        --
 east column                    71.6%        --
 band                           69.4%        --
-VDD_ME north, south           63.7, 62.8%  --
+VDD_ME north, south            63.7, 62.8%  --
 cells, after the ECO stage     --           40,692
 SLVT share                     --           19.8%
 scan chains                    4            4
