@@ -3107,6 +3107,68 @@ module ring_tb;
     $display("  scoreboard: %0d posts, %0d thread-cycles stalled", sb_posts - posts_before, sb_stall_cycles);
     if (sb_posts - posts_before < 100) fail("scoreboard: too few posts");
     sb_full_waits();
+    sb_clear_sweep();
+  endtask
+
+  // Clears on every thread of every engine. Every signal of every thread is
+  // posted, each thread is cleared once with its own mask, and a wait on
+  // each single signal then ends at once where the signal should remain and
+  // stalls where it should be gone. Each mask bit is set in four clears and
+  // unset in four, so a clear thread or mask bit stuck at either value
+  // leaves or clears a signal against the model.
+  task automatic sb_clear_sweep();
+    logic [15:0] clear_masks [8] = '{16'h00FF, 16'hFF00, 16'h0F0F, 16'hF0F0,
+                                     16'h3333, 16'hCCCC, 16'h5555, 16'hAAAA};
+    longint posts_before;
+    longint stalls_before;
+    int missing;
+
+    // Posts
+    clear_stats();
+    posts_before = sb_posts;
+    for (int k = 0; k < engine_count; k++) begin
+      for (int t = 0; t < 8; t++) begin
+        for (int s = 0; s < 16; s++) send_tagged((k + 1 + t) % engine_count, k, t, s);
+      end
+    end
+    wait_drain(3000, "clear sweep posts");
+    missing = 0;
+    for (int k = 0; k < engine_count; k++) begin
+      for (int t = 0; t < 8; t++) if (sb_signals[k][t] != 16'hFFFF) missing++;
+    end
+    if (missing > 0) fail($sformatf("clear sweep: %0d threads without every signal posted", missing));
+
+    // Clears
+    for (int t = 0; t < 8; t++) begin
+      for (int k = 0; k < engine_count; k++) begin
+        rq_clear_thread[k] = t[2:0];
+        rq_clear_mask[k]   = clear_masks[t];
+        rq_clear[k]        = 1'b1;
+      end
+      tick();
+    end
+    tick(4);
+
+    // Single-signal waits, threads in turn
+    stalls_before = sb_stall_cycles;
+    for (int s = 0; s < 16; s++) begin
+      for (int t = 0; t < 8; t++) begin
+        for (int k = 0; k < engine_count; k++) sb_request_wait(k, t, 16'(1 << s), 1'b0, 1'b0);
+        tick();
+      end
+    end
+
+    // Waits with mask 0 end the stalls that remain
+    for (int t = 0; t < 8; t++) begin
+      for (int k = 0; k < engine_count; k++) sb_request_wait(k, t, 16'd0, 1'b0, 1'b0);
+      tick();
+    end
+    tick(4);
+    for (int k = 0; k < engine_count; k++) begin
+      if (sb_stall[k] !== 8'h00) fail($sformatf("clear sweep: engine %0d sb_stall %b after waits with mask 0", k, sb_stall[k]));
+    end
+    $display("  clear sweep: %0d posts, 8 clears and 128 waits on each of 16 engines, %0d engine-cycles with a stall",
+             sb_posts - posts_before, sb_stall_cycles - stalls_before);
   endtask
 
   // Waits on nn_full for every thread of every engine. The readers stop, so
