@@ -2797,6 +2797,16 @@ module ring_tb;
     if (me_power_good !== 1'b0) fail($sformatf("%s: me_power_good not low after %0d cycles", what, limit));
   endtask
 
+  // The queues are emptied a quarter cycle after a clk edge and not on the
+  // s_axi_aclk edge at which an AXI write returns. That edge is also a clk
+  // edge, and whether the monitor takes the flit sent in its cycle before or
+  // after the queues empty depends on the simulator's order of events.
+  task automatic drop_queued_flits();
+    tick();
+    for (int k = 0; k < engine_count; k++) txq[k] = {};
+    mark_optional(1'b1, 1'b1);
+  endtask
+
   task automatic test_power();
     logic [159:0] f;
     logic [31:0] data;
@@ -2829,7 +2839,7 @@ module ring_tb;
     falls_before = power_en_falls;
     axi_wr(A_CTRL, 32'd0);
     mark_optional(1'b1, 1'b1);
-    for (int k = 0; k < engine_count; k++) txq[k] = {};
+    drop_queued_flits();
     wait_links_down(40, "power-down");
     traffic(1'b0);
     mark_optional(1'b1, 1'b1);
@@ -2896,7 +2906,7 @@ module ring_tb;
     axi_wr(A_CTRL, 32'd0);
     mark_optional(1'b1, 1'b1);
     traffic(1'b0);
-    for (int k = 0; k < engine_count; k++) txq[k] = {};
+    drop_queued_flits();
     tick(10);
     axi_wr(A_CTRL, 32'd1);
     wait_power_en(1'b0, 4000, "power-down before a pending power-up");
@@ -2960,7 +2970,7 @@ module ring_tb;
 
     axi_wr(A_CTRL, 32'd0);
     mark_optional(1'b1, 1'b1);
-    for (int k = 0; k < engine_count; k++) txq[k] = {};
+    drop_queued_flits();
     wait_links_down(40, "lending at power-down");
     mark_optional(1'b1, 1'b1);
     wait_power_en(1'b0, 4000, "lending at power-down");
