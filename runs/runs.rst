@@ -489,6 +489,26 @@ The table gives the runs of the testbench and of the mutant check.
        cycles; mutants 28 of 30 and 17 of 20 on a new draw (survivors 0,
        2, 94, 95, 101); coverage 99.4% of lines, 98.1% of branches
      - RING testbench runs, section 6
+   * - bench-4
+     - the merged RTL with the engine input registers and the SRAM input
+       registers: 12 runs two-state and four-state (``make four-state``),
+       ``make power-down``, model self-test, the tile's always-on unit
+       test, ``--only lock,design,bench`` at the top, ``lock,design,bench``
+       at the tile and ``coverage`` at the top; then the same with the
+       clear sweep of the scoreboard run and the power run's queues
+       emptied off the clk edge
+     - all pass, no test mended for a latency; hop rate 97.59%, 12.05
+       flits a cycle; power-down 8,577 cycles; coverage 99.4% of lines
+       (718 of 722) and 98.1% of branches (315 of 321), with and without
+       the sweep; the power run failed in the simulator's two-state build,
+       on a race of the bench, mended
+     - RING testbench runs, sections 2 to 4
+   * - mutants-5
+     - new draw on the merged RTL, with the merged bench and then with
+       the clear sweep of the scoreboard run
+     - 27 of 30 and 19 of 20 caught (survivors 0, 2, 5, 96), then 28 of 30
+       and 19 of 20 (survivors 2, 5, 96); passes
+     - RING testbench runs, section 6
 
 3 RTL freeze
 ============
