@@ -52,14 +52,14 @@ routed figures the flow's own extraction, or its estimates where a row says so.
 | Tile instances (estimate) | about 33,500 | 34,314 placed with scan at `MSG_DEPTH = 5` | run record "Choice of the message queue depth" |
 | Top's own cells (estimate) | about 29,000 | 25,038 after synthesis, 50,172 routed without fill and taps (hold buffers, repair, tree) | `make top-synth`, run top-22 |
 | Scan chains | specification, section 10 | tile 4 chains (2,325 to 2,466); top 6 chains (18,600 to 19,728 through the tiles, 2 of 6,188); shift simulation passes on every chain | `make tile-scan`, `make top-scan` |
-| Hop rate, peak workload | >= 95% | 97.90% | bench `test=workload` |
-| Flits delivered a cycle | -- | 12.15 | bench `test=workload` |
+| Hop rate, peak workload | >= 95% | 97.59% (run bench-4) | bench `test=workload` |
+| Flits delivered a cycle | -- | 12.05 (run bench-4) | bench `test=workload` |
 | NN write to neighbor read | <= 6 cycles | 4 cycles (read presented 2 cycles after the write), with the engine input registers | bench `test=nn` |
 | Static IR drop per rail | 3% at 1.25 x peak (tile 0.5%, top 1.9%) | tile: worst rail 0.49% (own pins as sources, run signoff-tile-4); top with the bump map: VDD 12.57%, VDD_ME 8.41%, VSS 9.14% (run signoff-top-2) | sign-off `ir` |
 | Isolation audit, routed | zero faults | routed tile: 0 (411 clamped inputs); routed top: 0 | `scripts/check_isolation.py` |
 | Clock balance | tiles 0 and 7 within about 30 ps of the top's registers | flat timing: tiles 27.8 to 44.0 ps before the top's registers at the slow corner, 23.1 to 35.2 ps at the fast one (the tree stage expected 6 ps) | `scripts/check_clock.py`, run top-22 |
-| Power-down simulation (Icarus, < 50,000 cycles) | zero mismatches, no unknown past a clamp | zero mismatches, no unknown, 8,577 cycles | `make power-down` |
-| Four-state runs | no control output unknown after reset | all 12 testbench runs pass (run bench-3) | `make four-state` |
+| Power-down simulation (Icarus, < 50,000 cycles) | zero mismatches, no unknown past a clamp | zero mismatches, no unknown, 8,577 cycles (run bench-4) | `make power-down` |
+| Four-state runs | no control output unknown after reset | all 12 testbench runs pass (run bench-4) | `make four-state` |
 | Coverage of the RTL | 90% of lines and branches | 99.4% of lines, 98.1% of branches (top) | `signoff run --only coverage`, in CI from the freeze |
 | Equivalence | last netlist equal to the RTL | tile after ECO and routed top, scan held off: equivalent | `make tile-equiv-eco`, `make top-equiv-final` |
 | Sign-off | SIGNOFF PASS | tile: SIGNOFF PASS, 26 checks (run signoff-tile-4). Top (run signoff-top-2, on top-22): 22 checks pass, DRC, equivalence, bench, coverage, mutants, gate-level simulation, power, grid, clocks, SDC, exceptions and constraints among them; slack and IR are open; crossings, routing, LVS, electrical and levels fail. Crossings, LVS wells and levels pass in runs of those checks since; routing, the LVS short and electrical stay open | record "Sign-off runs of both levels" |
