@@ -504,10 +504,11 @@ The table gives the runs of the testbench and of the mutant check.
        on a race of the bench, mended
      - RING testbench runs, sections 2 to 4
    * - mutants-5
-     - new draw on the merged RTL, with the merged bench and then with
-       the clear sweep of the scoreboard run
+     - new draw on the merged RTL, with the merged bench, then with the
+       clear sweep of the scoreboard run, then with the power run's queues
+       emptied off the clk edge
      - 27 of 30 and 19 of 20 caught (survivors 0, 2, 5, 96), then 28 of 30
-       and 19 of 20 (survivors 2, 5, 96); passes
+       and 19 of 20 (survivors 2, 5, 96) twice; passes
      - RING testbench runs, section 6
 
 3 RTL freeze
