@@ -152,7 +152,14 @@ puts "cts: [adopt_new_cells] setup repair cells joined a VDD_ME region"
 
 # Hold with a margin for flat timing at the top, which read hold inside
 # a block some 4 to 6 ps worse than the block alone
+# The engine inputs' hold delay waits for the global routes: repaired
+# here on the placement's estimate of the clock, which comes later than
+# the routed clock, it overshot by 25 to 49 ps at the fast corner and cost
+# the top that much setup (runs tile-21 and tile-26)
+set engine_inputs [get_ports -filter "direction == input" {n_* s_*}]
+set_false_path -hold -from $engine_inputs
 repair_timing -hold -hold_margin $env(HOLD_MARGIN)
+unset_path_exceptions -hold -from $engine_inputs
 puts "cts: [adopt_new_cells] hold buffers joined a VDD_ME region"
 puts "cts: [buffer_bare_inputs] input pins given their buffer back"
 puts "cts: [adopt_new_cells] of them joined a VDD_ME region"

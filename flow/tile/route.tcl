@@ -27,6 +27,12 @@ estimate_parasitics -global_routing
 balance_clock_tree $env(CTS_MAX_SKEW)
 estimate_parasitics -global_routing
 
+# Port budgets again, from the mean arrival on global routes: read at the
+# tree stage, the mean lay some 20 ps late at the fast corner, and hold
+# repair padded the engine inputs 38 ps beyond their need (run tile-27)
+read_constraints
+set_propagated_clock [all_clocks]
+
 # Only the nets that the repairs touch are routed again. A full route
 # after the repairs moved the tree's skew up by some 10 ps again.
 global_route -start_incremental
