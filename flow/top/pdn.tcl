@@ -176,6 +176,70 @@ puts "shared VSS rail of the north strip: $joined of $found straps joined"
 if {$joined == 0 || $joined < $found} { error "pdn: north shared rail: $joined of $found straps joined" }
 
 # ----------------------------------------------------------------------------
+# Outer rails of the strips
+# ----------------------------------------------------------------------------
+
+# The engine pins stand on M5 at the die's north and south edges, so three
+# of four strap pairs of the strips stop two rows short of the outermost
+# VDD_ME and VSS rails, which then reached the grid only in the tile
+# channels (59 mV along the north VDD_ME rail at sign-off). Each such strap
+# is carried on to its outer rail on M3, under the pins, and the strap's
+# via onto M2 is copied there.
+proc via_layers {box} {
+  set via [$box getBlockVia]
+  if {$via eq "NULL"} { set via [$box getTechVia] }
+  list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]
+}
+
+proc join_outer_rail {net rail_y inward} {
+  global block unit row_height
+  set rail  [expr {round($rail_y * $unit)}]
+  set last  [expr {$rail + 2 * $inward * $row_height}]
+  set swire [lindex [[$block findNet $net] getSWires] 0]
+  set m3    [[ord::get_db_tech] findLayer M3]
+  set straps {}
+  set vias {}
+  foreach sw [[$block findNet $net] getSWires] {
+    foreach box [$sw getWires] {
+      if {[$box isVia]} {
+        lassign [$box getViaXY] vx vy
+        if {$vy == $last && [via_layers $box] eq {M2 M3}} { lappend vias $box }
+        continue
+      }
+      if {[[$box getTechLayer] getName] ne "M5"} continue
+      set end [expr {$inward > 0 ? [$box yMin] : [$box yMax]}]
+      if {$inward * ($end - $rail) > 0 && $inward * ($end - $last) <= 0} { lappend straps $box }
+    }
+  }
+  set joined 0
+  foreach strap $straps {
+    foreach via $vias {
+      lassign [$via getViaXY] vx vy
+      if {$vx < [$strap xMin] || $vx > [$strap xMax]} continue
+      set half [expr {[$m3 getWidth] / 2}]
+      odb::dbSBox_create $swire $m3 [expr {$vx - $half}] [expr {min($rail, $last)}] \
+        [expr {$vx + $half}] [expr {max($rail, $last)}] STRIPE
+      set master [$via getBlockVia]
+      if {$master eq "NULL"} { set master [$via getTechVia] }
+      odb::dbSBox_create $swire $master $vx $rail STRIPE
+      incr joined
+      break
+    }
+  }
+  return [list [llength $straps] $joined]
+}
+
+foreach {net north south} [list VDD_ME [expr {$die_height - $row_height / double($unit)}] \
+    [expr {$row_height / double($unit)}] VSS $die_height 0.0] {
+  lassign [join_outer_rail $net $north -1] found joined
+  puts "outer $net rail of the north strip: $joined of $found straps joined"
+  if {$joined < $found} { error "pdn: north outer $net rail: $joined of $found straps joined" }
+  lassign [join_outer_rail $net $south 1] found joined
+  puts "outer $net rail of the south strip: $joined of $found straps joined"
+  if {$joined < $found} { error "pdn: south outer $net rail: $joined of $found straps joined" }
+}
+
+# ----------------------------------------------------------------------------
 # Tile supplies
 # ----------------------------------------------------------------------------
 
@@ -184,12 +248,6 @@ if {$joined == 0 || $joined < $found} { error "pdn: north shared rail: $joined o
 # a tile, every M8 strap must be centred on an M6 shape of its own net: the
 # grid generator adds straps of its own where a net would float, and those
 # lie anywhere.
-proc via_layers {box} {
-  set via [$box getBlockVia]
-  if {$via eq "NULL"} { set via [$box getTechVia] }
-  list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]
-}
-
 proc overlaps {a b} {
   lassign $a ax0 ay0 ax1 ay1
   lassign $b bx0 by0 bx1 by1
