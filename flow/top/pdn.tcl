@@ -184,7 +184,8 @@ if {$joined == 0 || $joined < $found} { error "pdn: north shared rail: $joined o
 # VDD_ME and VSS rails, which then reached the grid only in the tile
 # channels (59 mV along the north VDD_ME rail at sign-off). Each such strap
 # is carried on to its outer rail on M3, under the pins, and the strap's
-# via onto M2 is copied there.
+# via onto M2 is copied there. The M3 stub is as wide as the via's M3, so
+# that the two make one rectangle, as M3 allows no other shape.
 proc via_layers {box} {
   set via [$box getBlockVia]
   if {$via eq "NULL"} { set via [$box getTechVia] }
@@ -196,7 +197,6 @@ proc join_outer_rail {net rail_y inward} {
   set rail  [expr {round($rail_y * $unit)}]
   set last  [expr {$rail + 2 * $inward * $row_height}]
   set swire [lindex [[$block findNet $net] getSWires] 0]
-  set m3    [[ord::get_db_tech] findLayer M3]
   set straps {}
   set vias {}
   foreach sw [[$block findNet $net] getSWires] {
@@ -216,11 +216,14 @@ proc join_outer_rail {net rail_y inward} {
     foreach via $vias {
       lassign [$via getViaXY] vx vy
       if {$vx < [$strap xMin] || $vx > [$strap xMax]} continue
-      set half [expr {[$m3 getWidth] / 2}]
-      odb::dbSBox_create $swire $m3 [expr {$vx - $half}] [expr {min($rail, $last)}] \
-        [expr {$vx + $half}] [expr {max($rail, $last)}] STRIPE
       set master [$via getBlockVia]
       if {$master eq "NULL"} { set master [$via getTechVia] }
+      foreach shape [$master getBoxes] {
+        if {[[$shape getTechLayer] getName] ne "M3"} continue
+        odb::dbSBox_create $swire [$shape getTechLayer] [expr {$vx + [$shape xMin]}] \
+          [expr {min($rail, $last) + [$shape yMin]}] [expr {$vx + [$shape xMax]}] \
+          [expr {max($rail, $last) + [$shape yMax]}] STRIPE
+      }
       odb::dbSBox_create $swire $master $vx $rail STRIPE
       incr joined
       break
@@ -238,6 +241,33 @@ foreach {net north south} [list VDD_ME [expr {$die_height - $row_height / double
   puts "outer $net rail of the south strip: $joined of $found straps joined"
   if {$joined < $found} { error "pdn: south outer $net rail: $joined of $found straps joined" }
 }
+
+# ----------------------------------------------------------------------------
+# Die edges
+# ----------------------------------------------------------------------------
+
+# The through-bus pins stand on M6 at the west and east edges, and the M6 of
+# a stack under every VDD and VSS M8 strap came within spacing of 15 of
+# them. Stacks from M5 to M8 within a micron of those edges are removed;
+# their straps keep the stacks farther in.
+set edge [expr {$unit * 1.0}]
+set trimmed 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        if {[via_layers $box] ni {{M5 M6} {M6 M7} {M7 M8}}} continue
+      } elseif {[[$box getTechLayer] getName] ni {M6 M7}} {
+        continue
+      }
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {$x > $edge && $x < round($die_width * $unit) - $edge} continue
+      odb::dbSBox_destroy $box
+      incr trimmed
+    }
+  }
+}
+puts "stack shapes at the west and east edges removed: $trimmed"
 
 # ----------------------------------------------------------------------------
 # Tile supplies
