@@ -27,11 +27,15 @@ estimate_parasitics -global_routing
 balance_clock_tree $env(CTS_MAX_SKEW)
 estimate_parasitics -global_routing
 
-# Port budgets again, from the mean arrival on global routes: read at the
-# tree stage, the mean lay some 20 ps late at the fast corner, and hold
-# repair padded the engine inputs 38 ps beyond their need (run tile-27)
+# Port budgets again, from the mean arrival on global routes
 read_constraints
 set_propagated_clock [all_clocks]
+
+# The engine inputs' hold delay waits for extracted wires: repaired on
+# global routes it still overshot by 33 to 38 ps at the fast corner (runs
+# tile-27 and tile-28), which the top pays in setup
+set engine_inputs [get_ports -filter "direction == input" {n_* s_*}]
+set_false_path -hold -from $engine_inputs
 
 # Only the nets that the repairs touch are routed again. A full route
 # after the repairs moved the tree's skew up by some 10 ps again.
@@ -69,6 +73,7 @@ if {[worst_slack -max -corner slow] < -$env(ROUTE_SETUP_MISS)} {
 # ----------------------------------------------------------------------------
 
 detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
+unset_path_exceptions -hold -from $engine_inputs
 
 # Setup and hold once more on extracted wires, each round routed again.
 # The port budgets count from the mean clock arrival, which the
