@@ -465,3 +465,28 @@ good views in another folder, as listed below.
      - no ``upf/`` folder
      - fail: ``upf/ring_tile.upf is missing; the hand-off needs the UPF of
        ring_tile``
+
+10 Region utilization of the tile
+=================================
+
+The floorplan check now gives the utilization of each region of the
+placed tile (west and east columns, band, north and south VDD_ME
+regions) and misses a region over 83%, the figure between the 11 um west
+column that overflowed global routing at 84.7% (run tile-13) and the
+13 um one that routed clean at 82.0% (run tile-16). It was run on the
+placed DEFs below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Result
+   * - tile-28, 13 um west column
+     - pass: west column 82.5%, east column 71.6%, band 69.4%, VDD_ME
+       63.7% and 62.8%
+   * - tile-12 of revision 2, through-bus registers in the east column,
+       at a first limit of 75%
+     - miss: east column 81.6%
+   * - tile-28 with a copy of each of the 576 through-bus registers
+       added in place
+     - miss: west column 107.7%
