@@ -22,9 +22,11 @@ foreach name $me_regions {
     set_voltage_domain -name $name -region $name -power VDD_ME -ground VSS
 }
 
-# M6 straps of every domain lie on one pitch and offset across the die, so
-# the through bus runs straight over the VDD_ME regions between them. The
-# VDD_ME straps on M5 sit half a pitch from the always-on ones.
+# M6 straps of every domain lie on one pitch. The always-on and south ones
+# share one offset across the die, which the through-bus pins keep clear
+# of; the north region's pairs are centred in it, four where the die's
+# offset left three. The VDD_ME straps on M5 sit half a pitch from the
+# always-on ones.
 lassign $plan_m5_strap m5_width m5_spacing m5_pitch
 lassign $plan_m6_strap m6_width m6_spacing m6_pitch
 foreach {grid domain offsets} [list core_grid CORE core \
@@ -42,13 +44,16 @@ foreach {grid domain offsets} [list core_grid CORE core \
     add_pdn_connect -grid $grid -layers {M5 M6}
 }
 
-# Second M5 pair in each pitch of the always-on grid
-add_pdn_stripe -grid core_grid -layer M5 -width $m5_width -spacing $m5_spacing \
-    -pitch $m5_pitch -offset [dict get $plan_m5_offset core_second]
+# Second M5 pair in each pitch of every grid
+foreach {grid offsets} {core_grid core_second me_north_grid me_north_second me_south_grid me_south_second} {
+    add_pdn_stripe -grid $grid -layer M5 -width $m5_width -spacing $m5_spacing \
+        -pitch $m5_pitch -offset [dict get $plan_m5_offset $offsets]
+}
 pdngen
 
 # Joins the two VDD_ME regions in metal: each VDD_ME strap on M5 of the
 # south region is carried across the band to its twin in the north region.
+# The second pairs lie in line with the band's always-on pairs and are not.
 set me_net [[block] findNet VDD_ME]
 set ends {}
 foreach wire [$me_net getSWires] {
@@ -57,12 +62,24 @@ foreach wire [$me_net getSWires] {
         dict lappend ends [list [$box xMin] [$box xMax]] [list [$box yMin] [$box yMax]]
     }
 }
+set always_on {}
+foreach wire [[[block] findNet VDD] getSWires] {
+    foreach box [$wire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+        lappend always_on [list [$box xMin] [$box xMax]]
+    }
+}
 set bridge [odb::dbSWire_create $me_net ROUTED]
 set bridges 0
 dict for {span heights} $ends {
     set south_top [tcl::mathfunc::min {*}[lmap h $heights { lindex $h 1 }]]
     set north_low [tcl::mathfunc::max {*}[lmap h $heights { lindex $h 0 }]]
     if {$north_low <= $south_top} continue
+    lassign $span xmin xmax
+    if {[llength [lmap strap $always_on {
+        if {[lindex $strap 1] < $xmin || [lindex $strap 0] > $xmax} continue
+        set strap
+    }]]} continue
     odb::dbSBox_create $bridge [[ord::get_db_tech] findLayer M5] [lindex $span 0] $south_top \
         [lindex $span 1] $north_low STRIPE
     incr bridges

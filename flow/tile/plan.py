@@ -52,6 +52,13 @@ ME_M5_SHIFT = STRAP_M5[2] / 2
 # east, its pair in the west column would reach the VDD_ME regions' edge.
 CORE_M5_SECOND = 2.320
 
+# The VDD_ME grids have a second M5 pair half a pitch from their first, in
+# line with the always-on pairs that the regions cut. With one pair every
+# 5.4 um, clock leaf buffers of up to 46 uW midway between pairs dropped
+# 3.6 mV in the south region (run ir-4). The engine pins stay clear of the
+# first pairs only; those over a second pair leave M5 above the core.
+ME_M5_SECOND = STRAP_M5[2] / 2
+
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
@@ -384,6 +391,15 @@ def main():
     def aligned(origin, strap, low, shift=0.0):
         return round((origin + strap[3] + shift - low) % strap[2], 3)
 
+    # As many M6 pairs as fit, centred between the region's edges. On the
+    # die's pitch the north region of 19.98 um held three pairs, its outer
+    # edge 3.8 um from the last one, and dropped 5.4 mV there (run ir-4).
+    def centred(low, high, strap):
+        width, spacing, pitch = strap[:3]
+        pair = 2 * width + spacing
+        count = math.floor((high - low - pair) / pitch) + 1
+        return round((high - low - (count - 1) * pitch - pair) / 2 + width / 2, 3)
+
     plan = [
         f"set plan_die        {{{box(die)}}}",
         f"set plan_core       {{{box(core)}}}",
@@ -398,8 +414,10 @@ def main():
         f"set plan_m6_strap   {{{' '.join(str(v) for v in STRAP_M6[:3])}}}",
         f"set plan_m5_offset  {{core {STRAP_M5[3]} core_second {CORE_M5_SECOND}"
         f" me_north {aligned(core[0], STRAP_M5, north_box[0], ME_M5_SHIFT)}"
-        f" me_south {aligned(core[0], STRAP_M5, south_box[0], ME_M5_SHIFT)}}}",
-        f"set plan_m6_offset  {{core {STRAP_M6[3]} me_north {aligned(core[1], STRAP_M6, north_box[1])}"
+        f" me_south {aligned(core[0], STRAP_M5, south_box[0], ME_M5_SHIFT)}"
+        f" me_north_second {aligned(core[0], STRAP_M5, north_box[0], ME_M5_SHIFT + ME_M5_SECOND)}"
+        f" me_south_second {aligned(core[0], STRAP_M5, south_box[0], ME_M5_SHIFT + ME_M5_SECOND)}}}",
+        f"set plan_m6_offset  {{core {STRAP_M6[3]} me_north {centred(north_box[1], north_box[3], STRAP_M6)}"
         f" me_south {aligned(core[1], STRAP_M6, south_box[1])}}}",
     ]
     header = "# {} written by flow/tile/plan.py from {}\n"
