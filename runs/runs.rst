@@ -493,6 +493,17 @@ something has a record, named in the last column.
      - 0
      - --
      - Closure of revision 3
+   * - tile-29
+     - ``ring_tile``
+     - ECO stage, north VDD_ME M6 pairs centred, second M5 pair in the
+       VDD_ME grids
+     - +1.2
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - --
+     - Tile power grid and port buffers, section 7
    * - top-24
      - ``ring_top``
      - tree, clock pin over the root, on the views of tile-12
@@ -637,6 +648,16 @@ The table gives the runs of the testbench and of the mutant check.
      - IR passes (VSS 0.44%); setup misses by 0.04 ps, slew over at 12
        through-bus registers
      - Tile power grid and port buffers
+   * - ir-4
+     - ``--only ir`` on tile-28
+     - fails: VDD_ME 0.775% and VSS 0.770% (5.42 and 5.39 mV) at a clock
+       leaf buffer by the north region's top edge; VDD 0.42% passes
+     - Tile power grid and port buffers, section 7
+   * - ir-5
+     - ``--only ir,slack,routing,grid`` on tile-29
+     - all pass: VDD 0.36%, VDD_ME 0.30%, VSS 0.37% (8 VDD_ME pin shapes);
+       setup +9.4 ps, hold +5.9 ps
+     - Tile power grid and port buffers, section 7
    * - signoff-tile-2
      - full sign-off run of tile-12
      - 26 checks pass, IR and port buffers among them; record fails for

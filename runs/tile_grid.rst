@@ -214,3 +214,93 @@ The grid options of section 2 were judged on run tile-11's placement with
 that run's instance powers. The first IR-only sign-off run on the new
 grid stopped before analysis, because a restored input buffer and its
 net had the same name; the buffer's net now has its own.
+
+7 VDD_ME grid of revision 3
+============================
+
+The layout of revision 3 (run tile-28) widened the west column to 13 um,
+grew the die to 143.2 x 66.4 um and put the engine input registers and
+their clock leaf buffers at the VDD_ME regions' outer edges. Sign-off's IR
+check on it (run ir-4) failed on both VDD_ME and VSS at one leaf buffer
+near the north region's top edge::
+
+   fail drop/VDD_ME: 0.775 % (at most 0.5), 5.42 mV at clkbuf_leaf_19__04662_ (45.468, 62.91)
+   fail drop/VSS: 0.77043 % (at most 0.5), 5.39 mV at clkbuf_leaf_19__04662_ (45.468, 62.64)
+
+Two causes stood out in the grid under it. The VDD_ME M6 pairs took the
+die's offset, which fits four pairs in the south region (0.4 and 1.7 um
+from its edges) but only three in the north one, at 50.2, 55.6 and
+61.0 um: the region's outer edge at 65.34 um was 3.8 um from a pair (2.7
+um before the die grew by four rows) and its inner edge 4.7 um, and
+VDD_ME had 7 pin shapes, 3 of them in the north. The VDD_ME grids had one
+M5 pair every 5.4 um, so leaf buffers of up to 46 uW midway between pairs
+drew their current over up to 3.4 um of M1/M2 rail; the south region's
+worst, 3.62 mV at ``clkbuf_leaf_5__04662_`` (33.6, 3.5 um), also failed.
+
+The options were ranked with OpenROAD's ``analyze_power_grid`` on
+tile-28's routed grid with the instance powers of run ir-4. It read 1.5
+to 1.8 times sign-off's figures, more so where the drop is in the rails,
+so it was used only to rank them (mV, worst node).
+
+================================================  ======  =====
+Grid on tile-28's placement                       VDD_ME  VSS
+================================================  ======  =====
+as built                                          8.33    8.24
+north M6 pairs centred in the region              6.30    6.04
+second M5 pair in the VDD_ME grids                3.76    --
+both                                              3.76    4.57
+================================================  ======  =====
+
+Both were taken. ``plan.py`` centres the north region's M6 pairs in it,
+four where three were (offset 1.698 um from its low edge, pairs at 47.1,
+52.5, 57.9 and 63.3 um); the south region and the columns keep the die's
+offset, which the through-bus pins keep clear of. Each VDD_ME grid has a
+second M5 pair half a pitch from its first, in line with the always-on
+pairs that the regions cut; those pairs are not bridged across the band,
+where always-on pairs lie on the same tracks. The engine pins keep their
+places, so those over a second pair leave M5 above the core. Global route
+loses 5.1% of its M5 resources (292,767 to 277,943) and 1.3% of M6.
+
+At the region edges, pdngen dropped 46 VSS via stacks where a second
+pair meets a band VSS strap on the same track (PDN-0195); the band's
+edge-rail stacks stand there, and sign-off's grid check passes.
+
+The top follows through the tile's LEF alone: the M6 pitch and nets are
+unchanged, and only the north region's VDD_ME and VSS rows move. Run
+against the new abstract, ``flow/top/floorplan.py`` lays 16 M8 straps
+over the tile row instead of 12: VDD_ME at 47.44, 52.84, 58.24 and 63.64
+um of the tile, VDD at 50.58 and 55.98 over the columns' rows, and VSS at
+60.99 as before. The top's floorplan and grid need rebuilding from the
+new abstract; no file of the top changes.
+
+==================================  ===================  ===================
+Figure                              tile-28 (ir-4)       tile-29 (ir-5)
+==================================  ===================  ===================
+static drop, VDD                    0.42% (2.96 mV)      0.36% (2.49 mV)
+static drop, VDD_ME                 0.78% (5.42 mV)      0.30% (2.07 mV)
+static drop, VSS                    0.77% (5.39 mV)      0.37% (2.57 mV)
+VDD_ME pin shapes on M6             7                    8
+routed setup, slow corner (ps)      +4.9                 +1.2
+routed hold, fast corner (ps)       +5.5                 +6.3
+routed hold, slow corner (ps)       +21.5                +11.9
+sign-off setup / hold (ps)          --                   +9.4 / +5.9
+cells swapped in the ECO            0                    2
+SLVT share                          18.2%                20.3%
+cells, with taps                    41,301               41,525
+clock skew, slow / fast (ps)        26.7 / 18.7          48.0 / 34.2
+router violations                   0                    0
+==================================  ===================  ===================
+
+::
+
+   PASS  ir           3 of 3 items passed, 747 s
+           note: static, with ideal supplies: VDD over its 20 pin shapes on M6; VDD_ME over its 8 pin shapes on M6; VSS over its 27 pin shapes on M6
+   figures: wire_length_um=4.0692e+05 period_ns=0.709 setup_slack_ns=0.009444 hold_slack_ns=0.005903
+
+The worst VDD_ME node is now ``clkbuf_leaf_5__04662_`` (43.7, 62.9 um),
+the worst VDD and VSS nodes lie at the west column's top edge (``_14018_``
+at 6.5, 64.0 um; ``input3431`` at 5.7, 64.3 um), 3.7 um above the
+column's last M6 pair, which the through-bus pins hold in place. Slack,
+routing and grid pass (run ir-5); the clock, electrical and full checks
+were not run. The tree's skew grew to 48.0 ps at the slow corner,
+over the 30 ps the tree stage aims for, and is not judged here.
