@@ -493,7 +493,7 @@ something has a record, named in the last column.
      - 0
      - --
      - Closure of revision 3
-   * - tile-29
+   * - tile-30
      - ``ring_tile``
      - ECO stage, north VDD_ME M6 pairs centred, second M5 pair in the
        VDD_ME grids
@@ -654,7 +654,7 @@ The table gives the runs of the testbench and of the mutant check.
        leaf buffer by the north region's top edge; VDD 0.42% passes
      - Tile power grid and port buffers, section 7
    * - ir-5
-     - ``--only ir,slack,routing,grid`` on tile-29
+     - ``--only ir,slack,routing,grid`` on tile-30
      - all pass: VDD 0.36%, VDD_ME 0.30%, VSS 0.37% (8 VDD_ME pin shapes);
        setup +9.4 ps, hold +5.9 ps
      - Tile power grid and port buffers, section 7

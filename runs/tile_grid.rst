@@ -274,7 +274,7 @@ um of the tile, VDD at 50.58 and 55.98 over the columns' rows, and VSS at
 new abstract; no file of the top changes.
 
 ==================================  ===================  ===================
-Figure                              tile-28 (ir-4)       tile-29 (ir-5)
+Figure                              tile-28 (ir-4)       tile-30 (ir-5)
 ==================================  ===================  ===================
 static drop, VDD                    0.42% (2.96 mV)      0.36% (2.49 mV)
 static drop, VDD_ME                 0.78% (5.42 mV)      0.30% (2.07 mV)
