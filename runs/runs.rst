@@ -574,6 +574,86 @@ something has a record, named in the last column.
      - 2
      - --
      - Closure of revision 3
+   * - tile-27
+     - ``ring_tile``
+     - ECO stage, engine inputs' hold left by the tree stage to the route stage
+     - +5.1
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - --
+     - Closure of revision 3
+   * - tile-28
+     - ``ring_tile``
+     - ECO stage, port budgets read again on global routes
+     - +4.9
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - --
+     - Closure of revision 3
+   * - tile-29
+     - ``ring_tile``
+     - ECO stage, engine inputs' hold repaired on extracted wires only
+     - +2.6
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - --
+     - Closure of revision 3
+   * - tile-31
+     - ``ring_tile``
+     - ECO stage, tile-29 with the grid of tile-30
+     - +7.8
+     - 0
+     - +0.4
+     - 0
+     - 0
+     - --
+     - Closure of revision 3
+   * - top-31
+     - ``ring_top``
+     - routed and extracted, views of tile-26
+     - -25.0
+     - --
+     - +7.5
+     - 0
+     - 0
+     - --
+     - Closure of revision 3
+   * - top-32
+     - ``ring_top``
+     - routed and extracted, views of tile-28
+     - -26.0
+     - --
+     - -5.4
+     - 78
+     - 2
+     - --
+     - Closure of revision 3
+   * - top-33
+     - ``ring_top``
+     - routed and extracted, views of tile-29, strips' outer rails joined
+     - -20.0
+     - --
+     - -17.7
+     - 8
+     - 0
+     - --
+     - Closure of revision 3
+   * - top-34
+     - ``ring_top``
+     - routed and extracted, views of tile-31
+     - -28.0
+     - --
+     - -5.6
+     - 89
+     - 2
+     - --
+     - Closure of revision 3
 
 2 Function runs
 ===============

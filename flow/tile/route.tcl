@@ -84,7 +84,11 @@ unset_path_exceptions -hold -from $engine_inputs
 extract_parasitics -ext_model_file $env(KIT_RCX)
 read_constraints
 set_propagated_clock [all_clocks]
-repair_routed 20 $env(HOLD_MARGIN) $env(KIT_RCX) $reports/5_route_drc.rpt
+
+# The repair's hold aim lies 8 ps above the stage's margin: the final stage read
+# hold 4.6 ps under the repair's own figure at the engine inputs, and
+# sign-off 2.8 ps under the final stage, in me_off (run tile-31).
+repair_routed 20 [expr {$env(HOLD_MARGIN) + 8}] $env(KIT_RCX) $reports/5_route_drc.rpt
 puts "route: [adopt_new_cells] routed repair cells joined a VDD_ME region"
 
 connect_supplies
