@@ -103,6 +103,26 @@ common clock path credited, so its 5% derate takes about 60 ps at the
 slow corner, where the tile's own check counts about 30 ps. The engine
 inputs' budget in the tile rose from 310 to 340 ps (run tile-26).
 
+The tile's hold repair padded the engine inputs beyond their need: ten
+hold cells and +49 ps of hold at the fast corner where +5 ps was asked
+(run tile-26). Repaired at the tree stage the padding followed the
+placement's estimate of the clock, and on global routes it still
+overshot by 33 to 38 ps (runs tile-27 and tile-28). The route stage now
+leaves the engine inputs' hold to the repair on extracted wires: five
+cells and +10.1 ps (run tile-29). That repair aims 8 ps above the hold
+margin, since sign-off read hold 2.4 ps short in ``me_off`` on run
+tile-31 where the final stage read +0.4 ps.
+
+.. code-block:: text
+
+   tile-26  n_nn_wr_data[5]: 10 hold cells, hold +49.3 ps (fast), setup +4.7 ps (slow)
+   tile-29  n_nn_wr_data[5]:  5 hold cells, hold +10.1 ps (fast), setup +95.6 ps (slow)
+
+At the top the flow, which times both corners in one session, still
+reads hold misses of 5 to 18 ps at the engine outputs (runs top-33 and
+top-34), which sign-off, one corner a session, does not: on the layout
+of run top-33 sign-off found every hold check met in every mode.
+
 5 The top's own paths
 =====================
 
@@ -133,11 +153,24 @@ leaves two violations at one west-edge M4 pin, ``s_axi_araddr[7]``,
 beside a via of the grid's M5 strap at the die edge; the grid's edge
 straps belong to the power grid's work (section 7).
 
-7 Top power grid
-================
+7 Power grids
+=============
 
-See the record "Top power grid" for the grid, the bump map and the IR
-figures.
+The tile's drop rose to 0.65% on VDD_ME and 0.69% on VSS when the
+columns moved (run tile-26): the north VDD_ME region took the die's M6
+offset, which fitted only three strap pairs in it, and the VDD_ME grids
+had one M5 pair in 5.4 um. Its M6 pairs are now centred in the region
+(four pairs) and both VDD_ME grids have a second M5 pair, which brought
+every rail under 0.4% (record "Tile power grid and port buffers",
+section 7, run tile-30).
+
+The top's grid was reworked in the record "Top power grid". Of that
+work the strips' outer rails, joined to every strap by M3 stubs, are in
+the flow (VDD_ME 58.8 mV to 4.0 mV in run ir-top-1). The denser M8 and
+the SRAMs' own straps brought VDD and VSS from 9.7% and 7.0% to 2.6% and
+2.3%, but overflowed global routing on 591 edges over the SRAM columns
+and failed the grid stage on the layout of this revision (run grid-1 and
+a build of it on run top-33's flow), so they are not in the flow.
 
 8 Scan shift hold
 =================
