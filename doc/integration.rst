@@ -17,14 +17,14 @@ every tile and the top's engine port buffers are on the switched supply
 VDD_ME. Everything else is on the always-on supply VDD.
 
 The two levels are listed below. Sizes are those of the tile's abstract
-of run tile-26 and of the top's floorplan on that tile.
+of run tile-32 and of the top's floorplan on that tile (run top-35).
 
 =====================  ==================================  ============================================
 Item                   ``ring_top``                        ``ring_tile``
 =====================  ==================================  ============================================
-size (um)              1,469.232 x 92.34                   143.208 x 66.42
+size (um)              1,470.528 x 92.34                   143.208 x 66.42
 instances              one                                 ``u_tile_0`` to ``u_tile_7``, west to east
-placement              on the chip's spine                 pitch 151.2 um from x = 256.608 um, y = 8.64 um,
+placement              on the chip's spine                 pitch 151.2 um from x = 257.904 um, y = 8.64 um,
                                                            channels of 7.992 um
 signal layers          M1 to M7                            M1 to M6
 power layers           M1, M2, M8 and M9, bumps on M9      M1, M2, M5, M6
@@ -34,7 +34,7 @@ contents               tiles, 4 x 256x128 and 4 x 256x32   two ring stops, queue
                        clock divider
 =====================  ==================================  ============================================
 
-The top's west region, 256.608 um wide, holds the SRAMs and the top's own
+The top's west region, 257.904 um wide, holds the SRAMs and the top's own
 logic. The east region is 11.016 um wide. Above the tile row lies a north
 strip of 17.28 um, which carries the clock tree, and below it a south strip
 of 8.64 um. The outer rows of both strips are VDD_ME rows for the engine
@@ -53,16 +53,15 @@ west edge, and the scan outputs on the east edge. M4 pins stand on a
 0.192 um pitch with bit 0 lowest.
 
 The table below gives the pins by interface. It is read from the placed
-top of commit ``cdd4972`` on the views of run tile-26 (placed DEF of
-26 December 2026, 03:48 UTC). Coordinates are pin centres in um from the
+top of run top-35 on the views of run tile-32. Coordinates are pin centres in um from the
 die's south-west corner.
 
 ==================================  =====  ====  =====  =====  ================================================
 Interface                           In     Out   Edge   Layer  Position
 ==================================  =====  ====  =====  =====  ================================================
-clock ``clk``                       1      --    north  M5     x = 779.532
+clock ``clk``                       1      --    north  M5     x = 780.828
 engines 0 to 7, ``eng0_`` to        251    237   north  M5     engine ``K`` over tile ``K``, x from
-``eng7_``, each                                                272.124 + 151.2 K to 392.892 + 151.2 K
+``eng7_``, each                                                273.42 + 151.2 K to 394.188 + 151.2 K
 engines 8 to 15, ``eng8_`` to       251    237   south  M5     engine ``K`` under tile ``15 - K``, the x range
 ``eng15_``, each                                               of engine ``15 - K``
 through bus in, ``tbus_in_*``       576    --    west   M6     ``data[0]`` at y = 73.424 down to ``data[511]``
@@ -93,31 +92,30 @@ port are given in the RING interface specification, section 3.
 
 ``clk`` (0.709 ns, 1.41 GHz) enters at the middle of the north edge, over
 the root of the top's balanced tree (RING design specification, section
-6.3). The root stands over the middle of tile 3 at x = 781.812 um, and the
+6.3). The root stands over the middle of tile 3 at x = 783.108 um, and the
 pin takes the free M5 track nearest to it, 2.28 um to the west. From the
 root a binary tree along the north strip gives equal wire to the clock pin
 of every tile. The west region's registers and the SRAMs take their clock
 from taps at tile 0's node, behind delay stages that bring them to the
 tiles' registers.
 
-The tree's insertion delay from the ``clk`` pin is listed below. The
-figures come from the routed top of commit ``cdd4972`` on the views of run
-tile-26, with the flow's own extraction (clock report of 26 December 2026,
-03:54 UTC). The record "RING runs" does not yet name this run.
+The tree's insertion delay from the ``clk`` pin is listed below, from the
+routed top of run top-35 on the views of run tile-32, with the flow's own
+extraction.
 
 ======================================  =================  =================
 Arrival after the ``clk`` pin (ps)      Slow corner (SS)   Fast corner (FF)
 ======================================  =================  =================
-top's registers, mean                   606.4              382.2
-top's registers, range                  585.9 to 692.4     365.4 to 433.2
-tiles' registers, mean of each tile     600.1 to 604.5     383.9 to 387.0
-tiles' registers against the top's      1.8 to 6.3 early   1.7 to 4.8 late
-mean
-tiles' clock pins                       286.2 to 290.6     188.9 to 192.0
-insertion inside a tile                 313.9              195.0
-SRAM clock pins                         539.0 to 554.5     341.0 to 356.1
-``aclk`` registers, mean                618.4              393.5
-``s_axi_aclk`` port                     647.0              409.0
+top's registers, mean                   613.7              390.1
+top's registers, range                  594.3 to 677.8     377.3 to 428.1
+tiles' registers, mean of each tile     612.3 to 617.4     388.6 to 391.9
+tiles' registers against the top's      1.3 early to       1.5 early to
+mean                                    3.7 late           1.8 late
+tiles' clock pins                       285.2 to 290.3     188.5 to 191.8
+insertion inside a tile                 327.1              200.1
+SRAM clock pins                         541.1 to 551.3     346.0 to 355.6
+``aclk`` registers, mean                631.2              403.6
+``s_axi_aclk`` port                     660.8              418.4
 ======================================  =================  =================
 
 The port budgets of section 4 count from the mean arrival at the top's
@@ -411,10 +409,9 @@ At most 25% of the cells may be SLVT. The shares are given below.
 ==============================  =======  ============================
 Cells                           SLVT     Run
 ==============================  =======  ============================
-tile                            15.8%    run top-22
-top's own cells                 12.7%    run top-22
-top with its tiles              15.4%    run top-22
-tile after its ECO stage        17.6%    run tile-26
+tile, after its ECO stage       20.3%    run tile-32
+top's own cells                 18.4%    run top-35
+top with its tiles              20.0%    run top-35
 ==============================  =======  ============================
 
 10 Estimates
@@ -548,11 +545,13 @@ results on the current layouts, with the top's open differences.
 12 Open items
 =============
 
-The top is not signed off. The table below mirrors ``signoff/pending`` at
-commit ``63174ee``, one row for each item, with the figure of the run that
-the item names. Unless a row says otherwise, the run is the sign-off run
-signoff-top-2 on the layout of run top-22. Setup is at the slow corner,
-hold at the fast one, and TT is the typical corner.
+Neither level is signed off. The tile passes every sign-off check but the
+goal on its outline (run signoff-tile-7); the top passes sign-off's
+timing in every mode and corner, LVS and the electrical checks on the
+layout of run top-35 (run signoff-top-5), and its routing, IR and clock
+checks had not been reported for that layout. The table below mirrors
+``signoff/pending`` at the commit that brings this document to run
+top-35, one row for each item.
 
 .. list-table::
    :header-rows: 1
@@ -560,74 +559,26 @@ hold at the fast one, and TT is the typical corner.
 
    * - Item
      - Figure
-   * - placed setup of the top
-     - -47.5 ps (TNS -2,808 ps) with ideal clocks, worst on the payload
-       SRAMs' address pins (run top-22)
+   * - static IR drop of the top
+     - VDD 12.57%, VDD_ME 8.41%, VSS 9.14% against 1.9% on run top-22
+       (run signoff-top-2), not measured again on run top-35; the
+       strips' outer rails are now joined to every strap (VDD_ME 0.57% in
+       run ir-top-1), and a denser M8 that read VDD 2.62% and VSS 2.26%
+       is not in the flow, since it overflowed global routing
+   * - outline of the tile
+     - 9,511.9 um2 against the goal of 9,200 um2 (run signoff-tile-7),
+       from 62% with the engine input registers
+   * - outline of the top
+     - 135,788.6 um2 against the goal of 133,200 um2 (run top-35)
    * - routed slack of the top, flow
-     - with estimated parasitics, setup -203.9 ps (-160.2 ps on the top's
-       own paths, worst on the ring master's lane registers into tile 0),
-       hold -24.0 ps at the fast corner and -7.3 ps at the slow one, 6
-       router violations and 61 overflowed global-route edges (run top-22)
+     - both corners in one session: setup -43.3 ps at the engine NN read
+       outputs and -9.1 ps on the mailbox-to-AXI read path, hold +6.0 ps,
+       0 router violations, 72 overflowed global-route edges (run top-35);
+       sign-off, one corner a session, meets both
    * - flat timing
-     - with every tile's parasitics, setup -150.7 ps in ``func`` and
-       ``me_off`` (tile 0's west lane registers, 2,972 ends), hold -39.4 ps
-       in ``func`` (tiles' egress registers, 14,237 ends) and -48.1 ps in
-       ``shift`` (17,344 ends) (run top-22)
-   * - clock skew
-     - every tile's registers before the top's, 27.8 ps (tile 0) to
-       44.0 ps (tile 7) at the slow corner and 23.1 to 35.2 ps at the fast
-       one, against 30 ps (run top-22)
-   * - setup, ``func``, SS
-     - -159.2 ps, through bus into tile 0 (``tbus_in_data[153]``), 1,321 of
-       39,596 ends, the SRAM address paths and tile 0's lane inputs among
-       them
-   * - setup, ``me_off``, SS
-     - -158.1 ps, as in ``func``
-   * - setup, ``func``, TT
-     - -45.8 ps, through bus into tile 0, 131 ends
-   * - setup, ``me_off``, TT
-     - -46.1 ps, as in ``func``
-   * - hold, ``func``, FF
-     - -11.8 ps, engine NN read index into tile 0, 94 ends
-   * - hold, ``func``, TT
-     - -2.8 ps, the same paths, 5 ends
-   * - hold, ``me_off``, FF
-     - -13.0 ps, the same paths, 175 ends
-   * - hold, ``me_off``, TT
-     - -4.5 ps, the same paths
-   * - hold, ``shift``, FF
-     - -11.8 ps, the same engine input paths
-   * - hold, ``shift``, TT
-     - -2.8 ps, the same engine input paths
-   * - slew, ``func``, SS
-     - 12 pins over the slow corner's 320 ps, worst 409.8 ps at
-       ``_42133_/B2`` and 378 ps at a ring master scan input
-   * - slew, ``me_off``, SS
-     - as in ``func``
-   * - slew, ``shift``, SS
-     - as in ``func``
-   * - port buffers
-     - ``s_axi_araddr[7]`` meets logic with no buffer
-   * - IR drop, VDD
-     - 12.57% (88.0 mV at header SRAM 3, 135.6, 67.0 um) against 1.9%,
-       with the SRAMs' power of section 7.2
-   * - IR drop, VDD_ME
-     - 8.41% (58.8 mV at an engine output buffer in the north strip,
-       1,351.8, 92.1 um) against 1.9%
-   * - IR drop, VSS
-     - 9.14% (64 mV at header SRAM 2, 135.6, 24.6 um) against 1.9%
-   * - LVS shorts
-     - 1 short, ``_06361_`` to ``net24215`` on M2 in the south strip, one
-       of the router's 6 violations
-   * - routing, M4 spacing
-     - 3 markers at the header SRAMs' M4 pins (116.2 and 131.4, 45.8 um)
-   * - routing, M4 short
-     - ``_22477_`` to header SRAM 1's M4 obstruction at 116.3, 45.9 um
-   * - routing, M2 short
-     - ``_06361_`` to ``net24215`` at 135.5, 0.5 um in the south strip
-   * - routing, shorts by trace
-     - the same M2 short
-
-The layouts built since run top-22 change these figures, and a sign-off
-run of a later layout replaces them. Until then they are the top's
-figures of record.
+     - with every tile's parasitics: setup -8.7 ps on the mailbox-to-AXI
+       read path, hold -4.0 ps in ``func`` and -11.7 ps in ``shift`` at one
+       NN write data input of each tile's south engine port (run top-35)
+   * - clock balance
+     - the tiles' registers 26 to 31 ps before the top's at the slow
+       corner in flat timing, against 30 ps (run top-35)

@@ -450,24 +450,24 @@ are carried across the band.
 
 The die is sized from the synthesized cell area, with every flop counted
 at the size of its scan twin, which the floorplan swaps in. At
-``MSG_DEPTH = 5`` with the engine input registers, 5,499.7 um2 of cells
-plus taps at 62% give a core of 141.10 x 64.26 um (2.20:1) and a die of
-143.26 x 66.42 um, 9,515 um2 against the 9,200 um2 of the outline at
+``MSG_DEPTH = 5`` with the engine input registers, 5,494.9 um2 of cells
+plus taps at 62% give a core of 141.05 x 64.26 um (2.20:1) and a die of
+143.21 x 66.42 um, 9,512 um2 against the 9,200 um2 of the outline at
 the RTL freeze. The regions are then cut at the same utilization: the
 band is 25.38 um high, the north VDD_ME region 19.98 um and the south
 one 18.90 um. The table below gives the placed and the routed tile of
-run tile-21.
+run tile-32.
 
 =============================  ===========  ===========
 Figure                         Placed       Routed
 =============================  ===========  ===========
-utilization of the die         63.6%        --
-west column                    82.2%        --
-east column                    71.6%        --
-band                           69.4%        --
-VDD_ME north, south            63.7, 62.8%  --
-cells, after the ECO stage     --           40,692
-SLVT share                     --           19.8%
+utilization of the die         63.8%        --
+west column                    82.6%        --
+east column                    73.7%        --
+band                           69.5%        --
+VDD_ME north, south            63.7, 62.9%  --
+cells, after the ECO stage     --           42,071
+SLVT share                     --           19.5%
 scan chains                    4            4
 global route overflow          0            0
 router violations              --           0
@@ -508,12 +508,14 @@ The top's height follows from the macros: 14 rows below the SRAMs,
 84 um of SRAM and 16 rows above them, rounded up to 92.34 um. Fewer rows
 left the horizontal tracks over the SRAMs short, because only M6 runs
 across them and the through bus, the AXI wires and the bank wires all
-cross there. The west region is 247.1 um wide: three logic channels of
+cross there. The west region is 257.9 um wide: three logic channels of
 15 um between the SRAM pairs end at 139.8 um, and open rows follow for the
 ring master and the spill agent, sized for the top's own cells with their
-scan flops at 50% density. The tiles stand at a pitch of 149.04 um, with
-channels of 8.32 um, so the die is 1,442.0 x 92.34 um, and the south and
-north strips are 8.64 and 18.36 um high. The SRAM places are given below.
+scan flops at 50% density. The tiles stand at a pitch of 151.2 um, with
+channels of 7.99 um, so the die is 1,470.5 x 92.34 um (135,789 um2,
+against the 133,200 um2 of the outline at the RTL freeze, since the tile
+grew with its engine input registers), and the south and north strips
+are 8.64 and 17.28 um high (run top-35). The SRAM places are given below.
 
 =========================  ===========  ===========  =========
 Macro                      x (um)       y (um)       Placement
@@ -523,9 +525,9 @@ payload 1                  42.64        3.78         R0
 payload 2                  59.36        3.78         MY
 payload 3                  91.20        3.78         R0
 header 0 (256x32)          107.92       3.78         MY
-header 1                   107.92       45.78        MY
+header 1                   107.92       46.86        MY
 header 2                   131.40       3.78         R0
-header 3                   131.40       45.78        R0
+header 3                   131.40       46.86        R0
 =========================  ===========  ===========  =========
 
 The top routes signals up to M7 and power on M8 and M9. Over the SRAM

@@ -654,6 +654,26 @@ something has a record, named in the last column.
      - 2
      - --
      - Closure of revision 3
+   * - tile-32
+     - ``ring_tile``
+     - ECO stage, routed repair aimed 8 ps above the hold margin; the layout of sign-off run signoff-tile-7
+     - +6.1
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - --
+     - Closure of revision 3
+   * - top-35
+     - ``ring_top``
+     - routed and extracted, views of tile-32; the layout of sign-off run signoff-top-5
+     - -43.3
+     - --
+     - +6.0
+     - 72
+     - 0
+     - --
+     - Closure of revision 3
 
 2 Function runs
 ===============
@@ -821,6 +841,26 @@ The table gives the runs of the testbench and of the mutant check.
      - 27 of 30 and 19 of 20 caught (survivors 0, 2, 5, 96), then 28 of 30
        and 19 of 20 (survivors 2, 5, 96) twice; passes
      - RING testbench runs, section 6
+   * - signoff-tile-5
+     - full sign-off run of tile-26, stopped after IR
+     - IR fails (VDD_ME 0.65%, VSS 0.69%); the checks run before pass
+     - Sign-off runs of both levels, section 4
+   * - signoff-tile-6
+     - full sign-off run of tile-31, stopped after slack
+     - hold -2.4 ps at the fast corner in me_off on 33 engine inputs
+     - Sign-off runs of both levels, section 4
+   * - signoff-tile-7
+     - full sign-off run of tile-32, ``--record``
+     - 26 checks pass, the goal on the outline fails (9,511.9 um2 against 9,200)
+     - Sign-off runs of both levels, section 4
+   * - signoff-top-3
+     - ``--only`` slack, electrical, LVS and more on top-33
+     - setup -1.2 ps at the slow corner on 2 ends; LVS and electrical pass
+     - Sign-off runs of both levels, section 4
+   * - signoff-top-5
+     - ``--only`` slack, electrical, LVS, routing, IR and clocks on top-35
+     - slack in every mode and corner, LVS and electrical pass; routing, IR and clocks not reported at landing
+     - Sign-off runs of both levels, section 4
 
 3 RTL freeze
 ============

@@ -162,3 +162,50 @@ rebuild of the placed top's reports also rewrote the tile's files; their
 content was unchanged (the tile's netlist, database and views by
 checksum, its GDS by the checksum that run signoff-tile-4 recorded). The top's ``--record`` wrote its
 figures to ``runs/signoff.csv`` (committed as the command wrote it).
+
+4 Runs of revision 3
+====================
+
+Both levels were rebuilt on revision 3 of the design specification and
+run through the sign-off command again: the tile whole (run
+signoff-tile-7, on run tile-32, ``--record``), the top item by item on
+its last layouts (runs signoff-top-3 on run top-33 and signoff-top-5 on
+run top-35, each ``--only`` the checks that had failed or were open).
+Three other runs were stopped: signoff-tile-5 (run tile-26) once its IR
+drop had failed, signoff-tile-6 (run tile-31) once its hold had failed,
+and signoff-top-4 (run top-34) for the next layout; a first start of
+signoff-top-5 was ended by the machine's memory after two checks, while a
+whole tile run and the landing's checks ran beside it, and was started
+again.
+
+The table gives what each run found.
+
+==================  ===============================================  ====================
+Run                 Result                                           Layout
+==================  ===============================================  ====================
+signoff-tile-5      IR fails: VDD_ME 0.65%, VSS 0.69% against 0.5%   tile-26
+                    at a clock leaf buffer by the north VDD_ME
+                    region's outer edge; slack, routing, DRC, LVS,
+                    equivalence, bench, coverage, power, mutants
+                    and gate-level simulation pass
+signoff-tile-6      hold -2.4 ps at the fast corner in ``me_off``    tile-31
+                    on 33 engine inputs; routing and the rest run
+                    pass
+signoff-top-3       setup -1.2 ps at the slow corner in ``func``     top-33
+                    (ring master to the west end's lane register, 2
+                    ends); every other slack item, LVS and
+                    electrical pass, and their pending rows are
+                    stale
+signoff-top-5       slack, LVS and electrical pass: setup +3.4 ps    top-35
+                    at the slow corner, hold +6.5 ps at the fast
+                    one, in every mode
+==================  ===============================================  ====================
+
+.. code-block:: text
+
+   signoff-top-3  fail setup/func/SS: -0.001165 ns (at least 0), u_ring_master.tx_flit[0]$_DFF_P_/QN
+                  to u_west_end.l0_flit[23]$_DFF_P_/D; 2 of 41366 endpoints miss, by 0.001808 ns in all
+   signoff-top-5  FAIL  slack  54 of 64 items passed: the ten that fail are pending rows with nothing
+                  left under them
+   signoff-tile-6 fail hold/me_off/FF: -0.002449 ns (at least 0), n_tx_flit[3] to
+                  u_me.u_north.tx_flit_q[3]$_DFF_P_/D; 33 of 10889 endpoints miss

@@ -11,108 +11,122 @@ bus. The top (`ring_top`) adds the ring master with its AXI4-Lite mailbox,
 the spill agent in eight SRAM macros, the power sequencer of the switched
 engine supply VDD_ME, and the divided AXI clock.
 
-![Placed ring_tile, cells by region: always-on band, west and east columns, VDD_ME north and south, through-bus registers](doc/figures/ring_tile_regions.png)
+![Routed ring_top: west region with the SRAM columns, eight tiles, north and south strips](doc/figures/ring_top.png)
 
-![Routed ring_top, west region: SRAM macros, logic channels, tile 0's west-end registers and their buffers, SRAM input registers, through-bus repeaters](doc/figures/ring_top_west.png)
-
-![Routed ring_top: west region, eight tiles, north and south strips](doc/figures/ring_top.png)
-
-The three pictures are made by `make pictures` (`flow/pictures.mk`,
-`scripts/layout_picture.py`, about 8 s) from the tile's placed DEF
-(`3_place.def`) and the top's routed DEF (`6_final.def`) in the build;
-each names its DEF and carries its legend, with the number of cells of
-each colour. No supply straps are drawn. These are from the layouts of
-commit `cdd4972`.
+The picture is made by `make pictures` (`flow/pictures.mk`,
+`scripts/layout_picture.py`), with two more: the placed tile by region
+(`doc/figures/ring_tile_regions.png`) and the top's west region with its
+macros, channels, the registers beside tile 0 and the SRAMs, and the
+through-bus repeaters (`doc/figures/ring_top_west.png`). They show the
+layouts of runs tile-32 and top-35.
 
 The design is specified in `doc/` (RING design specification, RING
 interface specification, integration notes, review table, protocol
-models). **The tile is signed off; the top is not.** Both levels reach
-GDS: the tile with scan, clock tree, routing with no router violation
-and a scripted ECO stage that closes its timing, and SIGNOFF PASS in
-every mode (run signoff-tile-4); the top with scan, its balanced clock
-tree, routing with 6 router violations left, and a setup miss of 159 ps
-at sign-off (run signoff-top-2). The RTL is frozen (section "RTL freeze"
-below). The open items are listed in `signoff/pending` and below.
+models). **Neither level is signed off at this commit.** Revision 3 of
+the specification moved the through-bus registers behind the tiles' west
+pins, the clock pin to the middle of the north edge, every engine input
+and every SRAM input to a register of its own, and the west end's
+registers against tile 0; both levels were rebuilt on it. The tile
+passes 26 sign-off checks in a whole run, timing, IR, LVS, DRC,
+equivalence and the testbench among them, and fails only the goal on its
+outline, which the added registers grew (run signoff-tile-7). The top
+routes with no router violation and passes sign-off's timing in every
+mode and corner, LVS and the electrical checks (run signoff-top-5); its
+static IR drop is open. The open items are listed in `signoff/pending`
+and below; the record "Closure of revision 3" in `runs/` follows each
+class of miss.
 
 ## Targets and results
 
-Figures are from the flow runs of commit `2cef55d` (tile-12 and top-22;
-top-23, the layout of this commit, differs from top-22 only in its tap
-and filler masters) and from the sign-off runs signoff-tile-4 and
-signoff-top-2, unless a row says otherwise; each names the run that made it (`runs/runs.rst`). Setup is
-at the slow corner (SS, 0.63 V, 100 C) and hold at the fast one, with 5%
-OCV and 21 ps setup uncertainty; placed figures have ideal clocks,
-routed figures the flow's own extraction, or its estimates where a row says so.
+Figures are from the flow runs tile-32 and top-35 of commit `a58f63b`
+and from the sign-off runs named in the rows; each names the run that
+made it (`runs/runs.rst`). Setup is at the slow corner (SS, 0.63 V,
+100 C) and hold at the fast one, with 5% OCV and 21 ps setup
+uncertainty; routed figures are after the flow's own extraction.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
 | Setup / hold uncertainty | 21 ps / 8 ps | in the SDC of every mode | `constraints/` |
-| Engine port input/output delay | 284 ps | in the top SDC; tile 310 ps | `constraints/` |
-| Through-bus delay at block ends | 319 ps | in the top SDC; tile 420/350 ps | `constraints/` |
+| Engine port input/output delay | 284 ps | in the top SDC; tile 340 ps in (minimum -35 ps), 310 ps out | `constraints/`, design specification, section 9.2 |
+| Through-bus delay at block ends | 319 ps | in the top SDC; tile 535 ps in (minimum 80 ps), 425 ps out | `constraints/`, design specification, section 9.3 |
 | AXI4-Lite input/output delay | 709 ps | in the top SDC, from `s_axi_aclk` | `constraints/` |
-| Tile routed setup / hold slack | >= 0 | +0.2 ps slow corner (TNS 0) / +4.7 ps fast corner after the ECO stage, by the flow's extraction; sign-off +5.5 ps / +2.9 ps in every mode; 0 router violations | `make tile-eco`, run tile-12; run signoff-tile-4 |
-| Top placed setup slack | >= 0 | -47.5 ps (TNS -2,808 ps) | `make top-place`, run top-22 |
-| Top routed setup / hold slack | >= 0 | flow, estimated parasitics: -203.9 ps slow (-160.2 ps on its own paths), +1.7 ps fast / -24.0 ps fast, -7.3 ps slow; sign-off: -159.2 ps / -11.8 ps; 6 router violations (2 shorts), 61 overflowed global-route edges | `make top-route`, run top-22; run signoff-top-2 |
-| Tile utilization | 62% | 63.0% of the die placed, with scan flops (run tile-12) | `scripts/check_floorplan.py` |
-| Tile aspect | about 2.2:1 | 2.15 (die 140.72 x 65.34 um), core 2.19 | `scripts/check_floorplan.py` |
-| Channels between tiles | <= 10 um | 8.32 um | `scripts/check_floorplan.py` |
-| Top die | -- | 1,442.0 x 92.34 um, west region 247.1 um | run top-22 |
-| SLVT share | <= 25% | tile 15.8%, top's own cells 12.7%, top with its tiles 15.4% | `scripts/check_slvt.py`, run top-22 |
-| Tile instances (estimate) | about 33,500 | 34,314 placed with scan at `MSG_DEPTH = 5` | run record "Choice of the message queue depth" |
-| Top's own cells (estimate) | about 29,000 | 25,038 after synthesis, 50,172 routed without fill and taps (hold buffers, repair, tree) | `make top-synth`, run top-22 |
-| Scan chains | specification, section 10 | tile 4 chains (2,325 to 2,466); top 6 chains (18,600 to 19,728 through the tiles, 2 of 6,188); shift simulation passes on every chain | `make tile-scan`, `make top-scan` |
+| Tile routed setup / hold slack | >= 0 | +6.1 ps / +7.2 ps after the ECO stage, TNS 0, 0 router violations | `make tile-eco`, run tile-32 |
+| Tile sign-off | SIGNOFF PASS | 26 checks pass in every mode and corner, setup +14.6 ps and hold +3.0 ps among them; the outline goal fails (9,511.9 um2 against 9,200, listed), so the verdict is not PASS | run signoff-tile-7, on tile-32 |
+| Top routed setup / hold slack | >= 0 | flow, both corners in one session: -43.3 ps at the engine NN read outputs, -9.1 ps on the top's own paths / +6.0 ps; 0 router violations, 72 overflowed global-route edges | `make top-route`, run top-35 |
+| Top sign-off | SIGNOFF PASS | slack in every mode and corner (setup +3.4 ps at the slow corner, hold +6.5 ps at the fast one), LVS, electrical, structure and crossings pass (runs signoff-top-3 and 5); its routing, IR and clock checks had not finished when this commit landed | run signoff-top-5 (`--only`), on top-35 |
+| Tile utilization | 62% | 63.8% of the die placed, with scan flops; west column 82.6%, east 73.7%, band 69.5%, VDD_ME 63.7% and 62.9% (limit 83% a region) | `scripts/check_floorplan.py`, run tile-32 |
+| Tile outline (goal) | 9,200 um2 | 143.21 x 66.42 um, 9,512 um2, from 62% with the engine input registers (listed) | run tile-32 |
+| Top outline (goal) | 133,200 um2 | 1,470.53 x 92.34 um, 135,789 um2 (listed) | run top-35 |
+| Channels between tiles | <= 10 um | 7.99 um | `scripts/check_floorplan.py`, run top-35 |
+| Clock insertion | about half of 1.1 ns to the tiles' registers | top's registers 614 ps at the slow corner, tiles' registers 612 to 617 ps (855 ps in run top-22) | run top-35, `5_route_clock.rpt` |
+| SLVT share | <= 25% | tile 20.3%, top's own cells 18.4%, top with its tiles 20.0% | `scripts/check_slvt.py`, runs tile-32, top-35 |
+| Placed instances | about 300,000 | 378,326 with the tiles (tile 40,490, top's own 54,406) | `scripts/check_slvt.py`, run top-35 |
+| Tile instances (estimate) | about 33,500 | 28,475 cells after synthesis, 42,071 after the ECO stage with scan, hold cells and repair | run tile-32 |
+| Scan chains | specification, section 10 | tile 4 chains (2,325 to 2,708); top 2 chains of its own (6,630 and 6,631) and 4 through the tiles | runs tile-32, top-35 |
 | Hop rate, peak workload | >= 95% | 97.59% (run bench-4) | bench `test=workload` |
 | Flits delivered a cycle | -- | 12.05 (run bench-4) | bench `test=workload` |
 | NN write to neighbor read | <= 6 cycles | 4 cycles (read presented 2 cycles after the write), with the engine input registers | bench `test=nn` |
-| Static IR drop per rail | 3% at 1.25 x peak (tile 0.5%, top 1.9%) | tile: worst rail 0.49% (own pins as sources, run signoff-tile-4); top with the bump map: VDD 12.57%, VDD_ME 8.41%, VSS 9.14% (run signoff-top-2) | sign-off `ir` |
-| Isolation audit, routed | zero faults | routed tile: 0 (411 clamped inputs); routed top: 0 | `scripts/check_isolation.py` |
-| Clock balance | tiles 0 and 7 within about 30 ps of the top's registers | flat timing: tiles 27.8 to 44.0 ps before the top's registers at the slow corner, 23.1 to 35.2 ps at the fast one (the tree stage expected 6 ps) | `scripts/check_clock.py`, run top-22 |
+| Static IR drop per rail | 3% at 1.25 x peak (tile 0.5%, top 1.9%) | tile: VDD 0.35%, VDD_ME 0.31%, VSS 0.36% (run signoff-tile-7); top: VDD 12.57%, VDD_ME 8.41%, VSS 9.14% on run top-22 (run signoff-top-2), not yet measured on top-35 (listed) | sign-off `ir` |
+| Isolation audit, routed | zero faults | routed tile: 0 (411 clamped inputs); routed top: 0 | `scripts/check_isolation.py`, runs tile-32, top-35 |
 | Power-down simulation (Icarus, < 50,000 cycles) | zero mismatches, no unknown past a clamp | zero mismatches, no unknown, 8,577 cycles (run bench-4) | `make power-down` |
 | Four-state runs | no control output unknown after reset | all 12 testbench runs pass (run bench-4) | `make four-state` |
-| Coverage of the RTL | 90% of lines and branches | 99.4% of lines, 98.1% of branches (top) | `signoff run --only coverage`, in CI from the freeze |
-| Equivalence | last netlist equal to the RTL | tile after ECO and routed top, scan held off: equivalent | `make tile-equiv-eco`, `make top-equiv-final` |
-| Sign-off | SIGNOFF PASS | tile: SIGNOFF PASS, 26 checks (run signoff-tile-4). Top (run signoff-top-2, on top-22): 22 checks pass, DRC, equivalence, bench, coverage, mutants, gate-level simulation, power, grid, clocks, SDC, exceptions and constraints among them; slack and IR are open; crossings, routing, LVS, electrical and levels fail. Crossings, LVS wells and levels pass in runs of those checks since; routing, the LVS short and electrical stay open | record "Sign-off runs of both levels" |
+| Coverage of the RTL | 90% of lines and branches | 99.4% of lines, 98.1% of branches (top) | `signoff run --only coverage` |
+| Mutants | sign-off's bars | top 28 of 30 and 19 of 20 caught (run mutants-5); survivors explained in the testbench's run table | `signoff run --only mutants` |
 
 ## What is closed and what is open
 
-Closed: the specification and review table; the protocol models (`make
-model`, outside CI); the full RTL of both levels at `MSG_DEPTH = 5`,
-frozen; the testbench (12 runs, two-state and four-state) and the Python
-reference model; the power-down run in Icarus; constraints for `func`,
-`me_off` and `shift` at both levels; synthesis, floorplan, power grid,
-scan, clock tree, routing and GDS of both levels; the tile's ECO stage,
-LEF and timing views; the scan shift simulations of both levels; the
-floorplan checks and the isolation audits of both routed levels; both
-levels' last netlists proved equivalent to the RTL; the tile's sign-off
-(SIGNOFF PASS); `make signoff`, which
+Closed: the specification at revision 3 and the review table with its
+four new cases; the protocol models (`make model`, outside CI); the RTL
+of both levels at `MSG_DEPTH = 5`, with the engine input registers and
+the SRAM input registers added after the freeze; the testbench (12 runs,
+two-state and four-state) and the Python reference model; the power-down
+run in Icarus; the UPF of both levels, which the floorplans and the
+isolation audit read; constraints for `func`, `me_off` and `shift` at
+both levels, with the tile's budgets derived again; synthesis,
+floorplan, power grid, scan, clock tree, routing and GDS of both levels;
+the tile's ECO stage, LEF and timing views; the hand-off views (`make
+handoff`); the layout pictures (`make pictures`); `make signoff`, which
 rebuilds both levels, runs the sign-off command on each and then the own
-checks (flat timing, clock skew and insertion, clock-pin slew, SLVT
-share, isolation, floorplan, scan, scan inputs, four-state and
-power-down runs).
+checks.
 
-Open, each in `signoff/pending` with its figure: the top's timing
-(setup -159.2 ps at sign-off on the through bus into tile 0, the SRAM
-address paths and tile 0's lane inputs; hold -11.8 ps at the engine
-inputs, which have no window between the tile's own input hold and the
-top's derate) and its 6 router violations, 2 of them shorts; slew at 12
-pins and one input port without its buffer; the top's power grid (VDD
-12.57%, VDD_ME 8.41% and VSS 9.14% against 1.9%, mostly at the SRAMs,
-whose current climbs to M8 through small via stacks); flat timing, and
-the tiles' clock arriving 28 to 44 ps before the top's registers once
-routed. The IR limit adds 3.0 and 1.2 mW to each SRAM view's own 3.9 mW,
-where the requirements give those figures as the SRAMs' power; the
-pending row says so. The full sign-off runs of both levels are in the
-record "Sign-off runs of both levels", with the items that fail. The run records in `runs/` give the causes and the fixes
-tried; the testbench's run table is in `tb/`.
+Open, each in `signoff/pending` with its figure and cause:
+
+- the top's static IR drop (VDD 12.57%, VDD_ME 8.41%, VSS 9.14% against
+  1.9% on run top-22; not measured again on run top-35). The strips'
+  outer rails are now joined to every strap (VDD_ME 0.57% in a trial); a
+  denser M8 with SRAM straps of their own read VDD 2.62% and VSS 2.26%
+  but overflowed global routing over the SRAM columns and is not in the
+  flow (record "Top power grid");
+- the outline goals: the tile is 9,511.9 um2 against 9,200 and the top
+  135,788.6 um2 against 133,200, since the engine input registers grew
+  the tile (design specification, section 8.1);
+- the flow's own view of the routed top (both corners in one session):
+  setup -43.3 ps at the engine NN read outputs and -9.1 ps on the
+  mailbox-to-AXI read path, which sign-off, one corner a session, meets;
+- flat timing with every tile's SPEF: setup -8.7 ps on the same mailbox
+  path and hold -4.0 ps (func) to -11.7 ps (shift) at one NN write data
+  input of each tile's south engine port, and the tiles' registers 26 to
+  31 ps before the top's, against 30 ps, because the top's tree balances
+  on the tile report's insertion, which the tile's constraints lengthen
+  by the BUFx4 that drives their clock pin;
+- the top's routing, IR and clock checks of run signoff-top-5, which had
+  not finished when this commit landed, and a whole top run with
+  `--record`.
+
+The record "Closure of revision 3" follows each class of miss through
+the runs; the sign-off runs are in "Sign-off runs of both levels",
+section 4, and the testbench's run table is in `tb/`.
+
 
 ## RTL freeze
 
 The RTL is frozen at commit `ef627b6` ("Payload read select beside each
-SRAM pair"); `runs/runs.rst`, section 3, gives the reason for that last
-change. A later RTL change needs a reason from a report, a review or a
-failing test. One has been made since, listed in that section: a register
-straight behind every engine input, for the hold miss at the engine
-inputs in run signoff-top-2; the layout figures above are from before it.
+SRAM pair"). A later RTL change needs a reason from a report, a review or
+a failing test. Two have been made since, with their reasons in
+`runs/runs.rst`, section 3: a register straight behind every engine
+input, for the hold miss at the engine inputs in run signoff-top-2, and a
+register of its own for every SRAM input, for the setup miss at the SRAM
+address pins in run top-22.
 
 ## Building and testing
 
