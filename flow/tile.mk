@@ -212,7 +212,7 @@ $(TILE_DIR)/reports/3_place_timing.rpt: $(TILE_DIR)/3_report.md5
 # ----------------------------------------------------------------------------
 
 $(TILE_DIR)/abstract.md5: FORCE | $(TILE_DIR)/7_eco.gds
-	$(call stamp,$@,$(TILE_DIR)/7_eco.md5 flow/tile/abstract.tcl flow/tile/common.tcl \
+	$(call stamp,$@,$(TILE_DIR)/7_eco.md5 flow/tile/abstract.tcl flow/tile/insertion.tcl flow/tile/common.tcl \
 	  constraints/ring_tile.sdc, $(THREADS))
 
 $(TILE_DIR)/ring_tile.lef: $(TILE_DIR)/abstract.md5
@@ -220,7 +220,7 @@ $(TILE_DIR)/ring_tile.lef: $(TILE_DIR)/abstract.md5
 
 # Fast and typical views, one corner a session
 $(TILE_DIR)/views.md5: FORCE | $(TILE_DIR)/7_eco.gds
-	$(call stamp,$@,$(TILE_DIR)/7_eco.md5 flow/tile/timing_view.tcl flow/tile/common.tcl \
+	$(call stamp,$@,$(TILE_DIR)/7_eco.md5 flow/tile/timing_view.tcl flow/tile/insertion.tcl flow/tile/common.tcl \
 	  constraints/ring_tile.sdc, $(THREADS))
 
 $(TILE_DIR)/ring_tile_fast.lib $(TILE_DIR)/ring_tile_typical.lib &: $(TILE_DIR)/views.md5

@@ -19,8 +19,9 @@ TILE_LEF      := $(TILE_DIR)/ring_tile.lef
 TILE_LIB      := $(TILE_DIR)/ring_tile.lib
 TILE_FAST_LIB := $(TILE_DIR)/ring_tile_fast.lib
 
-# Tile's own clock insertion delay at each corner, from its final report
-TILE_REPORT   := $(TILE_DIR)/reports/6_final.rpt
+# Tile's own clock insertion delay at each corner, written with its timing
+# views: the clock pin driven by an input slew, as the views count it
+TILE_REPORT   := $(TILE_DIR)/reports/3_insertion_slow.rpt $(TILE_DIR)/reports/3_insertion_fast.rpt
 
 TOP_VARS = TOP_BUILD=$(TOP_DIR) TOP_FLOW=$(TOP_FLOW) TOP_SDC=$(TOP_SDC) \
            TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB) SRAM_LEFS='$(SRAM_LEFS)' SRAM_LIBS='$(SRAM_LIBS)'
@@ -44,8 +45,11 @@ top-sdc: $(foreach mode,func me_off shift,$(TOP_DIR)/logs/sdc_$(mode).log)
 
 .PRECIOUS: $(TOP_DIR)/sdc_%.md5
 
-# The Liberty view is written with the abstract
+# The Liberty view is written with the abstract, the insertion delays with
+# the views
 $(TILE_LIB): $(TILE_LEF) ;
+$(TILE_DIR)/reports/3_insertion_slow.rpt: $(TILE_LEF) ;
+$(TILE_DIR)/reports/3_insertion_fast.rpt: $(TILE_FAST_LIB) ;
 
 # ----------------------------------------------------------------------------
 # Synthesis, tiles and SRAMs as macros
@@ -138,7 +142,7 @@ $(TOP_DIR)/reports/3_west_sram_pins.rpt: $(TOP_DIR)/3_west_route.md5
 TOP_MAX_SKEW    ?= 30
 TOP_HOLD_MARGIN ?= 5
 
-TOP_CORNERS = KIT_FAST_LIBS='$(call kit_libs,FF)' TILE_FAST_LIB=$(TILE_FAST_LIB) TILE_REPORT=$(TILE_REPORT)
+TOP_CORNERS = KIT_FAST_LIBS='$(call kit_libs,FF)' TILE_FAST_LIB=$(TILE_FAST_LIB) TILE_REPORT='$(TILE_REPORT)'
 
 $(TOP_DIR)/4_cts.md5: FORCE $(TILE_FAST_LIB) | $(TOP_DIR)/3_place.odb
 	$(call stamp,$@,$(TOP_DIR)/3_place.md5 $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/timing.tcl $(TOP_FLOW)/scan.tcl \

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/tile/common.tcl
+source flow/tile/insertion.tcl
 read_views
 read_db $tile_dir/7_eco.odb
 set ::clock_tree_built 1
@@ -26,4 +27,5 @@ write_abstract_lef -bloat_occupied_layers $tile_dir/ring_tile.lef
 # input slew in place of the constraints' driving cell, which the model
 # would otherwise count into every arc.
 set_input_transition 10 [all_inputs]
+write_insertion slow
 write_timing_model -library_name ring_tile_slow $tile_dir/ring_tile.lib

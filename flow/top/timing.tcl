@@ -98,20 +98,22 @@ proc arrival {pin clock corner} {
 
 proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
 
-# Insertion delay of the tile's own tree at each corner, from the built
-# tile's report
+# Insertion delay of the tile's own tree at each corner, from the reports
+# that the tile's view sessions write
 proc tile_insertion {} {
-  if {![info exists ::env(TILE_REPORT)]} {
+  if {![info exists ::env(TILE_REPORT)] || ![llength $::env(TILE_REPORT)]} {
     error "timing: TILE_REPORT is not set"
   }
-  set path $::env(TILE_REPORT)
-  set file [open $path]
-  set text [read $file]
-  close $file
+  set text ""
+  foreach path $::env(TILE_REPORT) {
+    set file [open $path]
+    append text [read $file] "\n"
+    close $file
+  }
   set found [dict create]
   foreach corner {slow fast} {
     if {![regexp -line "^insertion_${corner}_ps\\s+(\\d+(\\.\\d*)?)\\s*$" $text -> value]} {
-      error "timing: no insertion_${corner}_ps in $path"
+      error "timing: no insertion_${corner}_ps in $::env(TILE_REPORT)"
     }
     dict set found $corner $value
   }
