@@ -44,8 +44,8 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 # Over the tile row each M8 strap is centred on a tile M6 strap of its own
 # net, one strap to each close pair of M6 straps. M9 follows the bump map.
 foreach strap $m8_straps {
-  lassign $strap net y
-  add_pdn_stripe -grid top -layer M8 -width $m8_width -pitch $die_height \
+  lassign $strap net y width
+  add_pdn_stripe -grid top -layer M8 -width $width -pitch $die_height \
     -offset $y -number_of_straps 1 -nets $net
 }
 add_pdn_stripe -grid top -layer M9 -width [dict get $m9_grid width] \
