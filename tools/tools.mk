@@ -109,6 +109,9 @@ PNR_STEPS := tools/pnr_steps.tcl
 # Warning of an object that a constraint names and the design lacks
 PNR_UNMATCHED := ^\[WARNING STA-[0-9]+\] .* not found\.
 
+# Note of the IR solver on block pin metal that it joins inside the block
+PNR_UNJOINED := ^\[WARNING PSM-9101\] Net (\S+): (.*?)\. The drops
+
 # $(call pnr,SCRIPT,LOG,VARIABLES) runs one stage script with the kit's views
 # and the tool's own options in the environment and the thread count pinned.
 PNR_HOOKS := tools/pnr_hooks.tcl
