@@ -26,7 +26,8 @@ SIGNOFF_ITEMS := flow_ring_tile flow_ring_top signoff_ring_tile signoff_ring_top
                  four_state power_down scan_shift_ring_tile scan_shift_ring_top scan_ring_tile scan_ring_top \
                  scan_inputs_ring_tile scan_inputs_ring_top \
                  routed_slack_ring_tile routed_slack_ring_top flat_timing clock_skew clock_slew \
-                 isolation_ring_tile isolation_ring_top slvt_share floorplan_ring_tile floorplan_ring_top
+                 isolation_ring_tile isolation_ring_top slvt_share floorplan_ring_tile floorplan_ring_top \
+                 ir_split_ring_top
 
 # The sign-off command exits 0 for an open verdict too, so its last line
 # decides between a pass and a miss.
@@ -56,6 +57,7 @@ ITEM_isolation_ring_top     = $(PYTHON) scripts/check_isolation.py ring_top --de
 ITEM_slvt_share             = $(PYTHON) scripts/check_slvt.py
 ITEM_floorplan_ring_tile    = $(PYTHON) scripts/check_floorplan.py ring_tile
 ITEM_floorplan_ring_top     = $(PYTHON) scripts/check_floorplan.py ring_top --def $(TOP_DIR)/6_final.def
+ITEM_ir_split_ring_top      = $(ir_split)
 
 define newline
 
@@ -99,6 +101,25 @@ flat_timing = FLAT_LIBS_SLOW='$(call kit_libs,SS) $(SRAM_LIBS)' FLAT_LIBS_FAST='
 
 own-flat:
 	$(flat_timing) $(FLAT_OPTIONS)
+
+# ----------------------------------------------------------------------------
+# Static IR drop of the top, the tile's power split by supply
+# ----------------------------------------------------------------------------
+
+# Sign-off's ir check gives each tile instance the tile's whole power on
+# every supply net it has. This item gives it each net's share from the
+# tile's own sign-off run, two nets at a time on TOOL_THREADS each.
+IR_SPLIT_JOBS ?= 2
+
+ir_split = $(PYTHON) scripts/check_ir_split.py --router '$(ROUTER)' --kit-rc $(KIT_RC) --unjoined '$(PNR_UNJOINED)' \
+  --db $(TOP_DIR)/6_final.odb --power $(BUILD)/signoff/ring_top/power/instances.tsv \
+  --tile-ir $(BUILD)/signoff/ring_tile/ir --jobs $(IR_SPLIT_JOBS) --threads $(TOOL_THREADS) \
+  --out $(OWN_DIR)/ir_split
+
+.PHONY: own-ir-split
+
+own-ir-split:
+	$(ir_split) $(IR_SPLIT_OPTIONS)
 
 # ----------------------------------------------------------------------------
 # Clock arrivals in the routed tile, one mode and corner a session
