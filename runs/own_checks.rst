@@ -49,6 +49,9 @@ isolation_ring_tile, _top      ``check_isolation.py``               no unclamped
 slvt_share                     ``check_slvt.py``                    25% of the standard cells
 floorplan_ring_tile, _top      ``check_floorplan.py``               62% placed utilization, 10 um
                                                                     channels
+ir_split_ring_top              ``check_ir_split.py``,               1.9% of the supply on VDD, VDD_ME
+                               ``ir_split.tcl``                     and VSS, each tile at its own run's
+                                                                    power of the net
 =============================  ===================================  =========================================
 
 2 Flat timing
@@ -490,3 +493,198 @@ placed DEFs below.
    * - tile-28 with a copy of each of the 576 through-bus registers
        added in place
      - miss: west column 107.7%
+
+11 Top IR drop with the tile's supplies split
+=============================================
+
+Sign-off's ir check counts each tile instance of the top with the whole
+power of the tile's own sign-off run, 30.3 mW, and gives that figure to
+every supply net of the instance. On the routed top of run top-35 its VDD
+and VDD_ME analyses therefore each carry 242.4 mW of tile power (totals
+0.292 W and 0.247 W, VSS 0.297 W), where the tile draws 16.8 mW from VDD
+and 13.5 mW from VDD_ME. The item ``ir_split_ring_top`` stands in for
+that check. ``scripts/ir_split.tcl`` solves one supply net of the routed
+top in the router. Each tile instance draws on that net the total power
+of the tile's sign-off run of the same net, and every other instance
+draws the total of the top's sign-off power run on the one supply that it
+has, and on VSS. ``scripts/check_ir_split.py`` runs the three nets, two at
+a time on 4 threads each, and judges them.
+
+The inputs and settings are listed below, with their values on run
+top-35.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Read from
+     - Value on run top-35
+   * - routed top
+     - ``build/ring_top/6_final.odb``
+     - 1,247,546 instances, 8 of them tiles
+   * - top's power
+     - ``build/signoff/ring_top/power/instances.tsv``
+     - a row for every instance, the tiles' at 0.0 mW, each SRAM's at
+       3.92 mW and the other cells' at 54.1 mW in all
+   * - tile's power by net
+     - ``build/signoff/ring_tile/ir/NET.log``, line "Total power"
+     - VDD 16.8 mW, VDD_ME 13.5 mW, VSS 30.3 mW
+   * - feed points
+     - ``signoff/ring_top.power.toml``
+     - 28 on VDD, 18 on VDD_ME, 93 on VSS, all on M9
+   * - supply
+     - port states of ``upf/ring_top.upf``
+     - 0.70 V
+   * - limit
+     - ``ir_drop_pct`` of the top's limits
+     - 1.9%
+
+A feed point stands for a bump and is read as a 1.6 um square on the
+net's M9 wire, which is the width of the M9 stripes and the size of the
+squares that sign-off drew. A point that does not lie within a wire of its
+net stops the run. The nets' pins at the die's edges are no sources, and
+the cells at the west edge of the VDD rails read 0.689 V. The check fails
+(exit 2) on a power file without a tile row, an SRAM row under 3.0 mW
+(256x128) or 1.2 mW (256x32), as the design specification requires in
+section 7.3, an instance without a row, a cell other than a tile on two
+supplies, a net without feed points, a tile log without its line, tile
+figures whose VDD and VDD_ME do not add up to VSS within 1%, a shape that
+the solver finds unjoined, and a solver that takes a power other than the
+one set.
+
+The kit gives no resistance in its technology LEF. Sheet resistance is
+the kit's RC rules (kilohms per um at the layer's minimum width) times the
+LEF's width, rounded up to the milliohm, and a via's is the rules' figure
+for one cut. The rules give none for M8, M9 and V9, which take the values
+of M7 and V8, as sign-off's did. The values used are given below in ohms.
+They equal sign-off's, but for M2, M4 and M5, which are 1 milliohm higher.
+
+=======  ==========  =======  ==========
+Layer    Per square  Via      Per cut
+=======  ==========  =======  ==========
+M1       1.268       V1       17.2
+M2       0.833       V2       17.2
+M3       0.654       V3       17.2
+M4       0.488       V4       11.8
+M5       0.464       V5       11.8
+M6       0.380       V6       8.2
+M7       0.401       V7       8.2
+M8       0.401       V8       6.3
+M9       0.401       V9       6.3
+=======  ==========  =======  ==========
+
+The check was run on copies of run top-35's routed database, the top's
+power run and the tile's IR logs, passed by options, as below. Each net
+took 2 to 6 s in the router, its solve 0.5 to 2.6 s and at most 1.1 GB,
+and the whole check 10 s.
+
+.. code-block:: text
+
+   make own-ir-split IR_SPLIT_OPTIONS="--db /var/cache/ring-top35/6_final.odb \
+     --power /var/cache/ring-top35/power_instances.tsv --tile-ir /var/cache/ring-top35/tile_ir_signoff"
+
+Every net misses the limit by far. The results are given below beside
+sign-off's run on the same layout, in which every tile drew 30.3 mW on
+each net.
+
+========  =======  =======  ======  ======  ==========================  ===============================
+Net       Tile     Total    Drop    Drop    Worst pin                   Sign-off
+          (mW)     (mW)     (mV)    (%)
+========  =======  =======  ======  ======  ==========================  ===============================
+VDD       16.80    184.3    100.5   14.36   header SRAM 2               292 mW, 110 mV, 15.68%,
+                                            (135.58, 24.96)             ``u_tile_5``
+VDD_ME    13.50    112.3    104.2   14.89   ``u_tile_2``                247 mW, 509 mV, 72.76%,
+                                            (635.90, 41.45)             ``u_tile_5``
+VSS       30.30    296.5    93.0    13.29   header SRAM 2               297 mW, 49.7 mV, 7.10%,
+                                            (135.58, 24.58)             header SRAM 2
+========  =======  =======  ======  ======  ==========================  ===============================
+
+.. code-block:: text
+
+   ir_split: VDD: worst tile pin u_tile_7 (1389.51, 40.32) 51.8 mV, 7.40%; the tile's own run adds up to 0.35% inside it, not counted here
+   ir_split: VDD: 8 pin(s) of blocks have metal that no wire or via joins to a source, most of all u_tile_0/VDD (5.8 % of its area)
+   ir_split: VSS: worst tile pin u_tile_0 (331.73, 39.77) 8.8 mV, 1.25%; the tile's own run adds up to 0.36% inside it, not counted here
+   ir_split: MISS VDD_ME 14.89% against 1.9%
+
+Most of the distance from sign-off's figures lies between the two
+solvers and not in the split. The script was run once more on VDD and
+VDD_ME with every tile at 30.3 mW, the power that sign-off gives it, and
+read the drops below. The split lowers VDD_ME from 33.00% to 14.89% and
+the worst tile pin on VDD from 91.3 mV to 51.8 mV, and leaves the worst
+VDD pin, at header SRAM 2, where it was. On the same power sign-off's
+solver reads more at the tiles and less at header SRAM 2 (65.4 mV on
+VDD and 49.7 mV on VSS, against 100.6 mV and 93.0 mV here). The router's
+solver joins the metal of a tile pin that no top wire reaches to the
+pin's nearest metal inside the tile (5.8% of ``u_tile_0``'s VDD pin and
+2.0% of its VSS pin), and it counts 414,321 resistors on VDD where
+sign-off counted 1,352,762. The two solvers were not compared further.
+
+========  ===============  ==================================  ==================
+Net       Tile power       This check                          Sign-off
+========  ===============  ==================================  ==================
+VDD       30.3 mW          14.37% at header SRAM 2, tiles      15.68%,
+                           91.3 mV at ``u_tile_7``             ``u_tile_5``
+VDD       16.8 mW          14.36% at header SRAM 2, tiles      not run
+                           51.8 mV at ``u_tile_7``
+VDD_ME    30.3 mW          33.00% at ``u_tile_2``              72.76%,
+                                                               ``u_tile_5``
+VDD_ME    13.5 mW          14.89% at ``u_tile_2``              not run
+========  ===============  ==================================  ==================
+
+The current files show what sets the worst drops. On VDD and VSS the
+current of header SRAM 2 leaves its M4 pins along one M5 strap (x =
+135.30 um on VDD, 135.49 um on VSS) and climbs to M8 through one stack
+whose V6 has a single cut. That stack carries 1.9 mA on VDD and 2.2 mA on
+VSS, against 0.1 mA on any M4-M5 via of the SRAM. At 8.2 ohms, V6 alone
+accounts for about 16 mV on VDD and 18 mV on VSS, and the stack from M5 to
+M8 (two cuts on V5 and V7) for about 35 and 40 mV. On VDD_ME the largest
+currents over tile 2 are on the M9 stripe at x = 651.2 um (5.9 mA), on the
+M8 straps (2.6 mA) and on M7 (1.5 mA), which feed the tile's M6 pins. The
+tile draws 19 mA from VDD_ME, and only two VDD_ME feed points lie over it
+(574.4 and 651.2 um).
+
+Each bad input below was a copy of one input with one change, passed by
+its option.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Result
+   * - the top's power file without the 8 tile rows
+     - fail (exit 2): ``no row of a ring_tile instance``
+   * - the top's power file without the row of payload SRAM 0
+     - fail (exit 2): the VDD and VSS runs stop on ``has no row``, and
+       VDD_ME, which that SRAM is not on, misses
+   * - header SRAM 1 at 0.9 mW
+     - fail (exit 2): ``draws 0.90 mW, under the 1.2 mW of a
+       fakeram7_256x32``
+   * - the feed points without VDD_ME
+     - fail (exit 2): ``no feed point of VDD_ME``
+   * - the first VDD feed point 3 um east of its stripe
+     - fail (exit 2): ``feed point M9 20.6, 66.17 is not within a wire of
+       VDD`` in the VDD run and in the VSS run, which solves VDD first
+   * - the tile's VDD_ME log without its "Total power" line
+     - fail (exit 2): ``no line 'Total power'``
+   * - a time-out of 1.2 s
+     - fail (exit 2): ``timed out`` on every net
+   * - the item's default inputs under ``build/``, which had not been
+       made
+     - fail (exit 2): ``missing input build/ring_top/6_final.odb``
+   * - a configuration with a limit of 20%
+     - pass (exit 0), with the figures above
+
+The check is static and reads the power run's average power alone. It
+takes the SRAMs at the power run's 3.92 mW, which it checks against the
+specification's minima and does not raise. The tile's own drop is not
+added. The tile's sign-off run reads 0.35% on VDD, 0.31% on VDD_ME and
+0.36% on VSS inside the tile and judges it against the tile's own limit,
+and the check prints these figures beside the worst tile pins. The
+tile's power is spread over its pin metal by the solver, not by the
+tile's own grid and cells. The tile's figures have three digits (about
+0.4 mW over eight tiles). The solver converts a ground net's power into
+current at the voltage of the power net solved last in the session, so
+the VSS run solves VDD first and drops that result. Current density is
+not judged, although the current files are written. The item was not run
+through ``make signoff``, which would rebuild both levels, and no flow
+stage was run.
