@@ -48,6 +48,10 @@ M8_MIN_WIDTH     = 1.0
 M8_CLUSTER       = 1.8           # tile M6 rows closer than this share a strap
 M8_EDGE          = 2.4           # first strip strap from the strip's edge
 
+# Tile straps on M7: VDD, VSS, VDD_ME, VSS, 0.544 um wide
+M7_PITCH         = 10.88
+M7_STEP          = 1.998           # centre to centre within a group
+
 # Bumps
 BUMP_PITCH       = 40.0
 BUMP_PAD         = 16.0
@@ -301,8 +305,10 @@ def bump_map(fp):
         row = max(0.0, min(hi, row_x1) - max(lo, row_x0)) / (row_x1 - row_x0) * 8 * TILE_POWER_MW
         return {"VDD": west + row * (1 - TILE_ME_SHARE), "VDD_ME": row * TILE_ME_SHARE}
 
+    # Each row keeps its own account, so that VDD_ME, which feeds the tiles'
+    # north and south engine bands, gets bumps in every row and not in one.
     bumps = []
-    owed = {"VDD": 0.0, "VDD_ME": 0.0}
+    owed = [{"VDD": 0.0, "VDD_ME": 0.0} for _ in range(rows)]
     for i in range(columns):
         x = round(x0 + i * BUMP_PITCH, 3)
         load = current(x)
@@ -311,10 +317,10 @@ def bump_map(fp):
             if (i + j) % 2 == 0:
                 bumps.append({"net": "VSS", "x": x, "y": y})
                 continue
-            for net in owed:
-                owed[net] += load[net] / (rows / 2)
-            net = max(owed, key=owed.get)
-            owed[net] -= sum(load.values()) / (rows / 2)
+            for net in owed[j]:
+                owed[j][net] += load[net]
+            net = max(owed[j], key=owed[j].get)
+            owed[j][net] -= sum(load.values())
             bumps.append({"net": net, "x": x, "y": y})
     counts = {net: sum(b["net"] == net for b in bumps) for net in ("VSS", "VDD", "VDD_ME")}
     if counts["VDD_ME"] == 0 or counts["VDD"] == 0:
@@ -362,6 +368,7 @@ def write_tcl(fp, placed, path):
     lines.append("}")
     grid = fp["grid"]
     lines.append("set m8_straps {" + " ".join(f"{{{net} {y} {width}}}" for net, y, width in grid["m8_straps"]) + "}")
+    lines.append(f"set tile_m7_offset {grid['tile_m7_offset']}")
     lines.append(f"set m9_grid     {{width {grid['m9_width']} spacing {grid['m9_spacing']} "
                  f"pitch {grid['m9_pitch']} offset {grid['m9_offset']} nets {{{' '.join(grid['m9_nets'])}}}}}")
     lines.append("set me_ports {" + " ".join(fp["me_ports"]) + "}")
@@ -485,6 +492,21 @@ def m8_straps(fp):
     return sized
 
 
+def tile_m7_offset(fp):
+    """Centre of the first VDD M7 strap over a tile, so that a VDD strap
+    crosses the middle of the tile's longest VDD M6 shape, and the VDD_ME
+    strap of the same group the middle of its longest VDD_ME shape."""
+    def middle(net):
+        shapes = [box for layer, box in fp["tile_supplies"][net] if layer == "M6"]
+        x0, _, x1, _ = max(shapes, key=lambda box: box[2] - box[0])
+        return (x0 + x1) / 2
+    vdd, me = middle("VDD"), middle("VDD_ME")
+    if abs(me - vdd - 2 * M7_STEP) > 0.3:
+        raise SystemExit(f"tile VDD and VDD_ME shapes centred at {vdd:.3f} and {me:.3f} um: "
+                         f"no M7 group fits both")
+    return round(vdd % M7_PITCH, 3)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--tile-lef", required=True)
@@ -506,6 +528,7 @@ def main():
     grid = {"m9_width": 1.8, "m9_spacing": 1.4, "m9_pitch": 12.8, "m9_offset": 1.6,
             "m9_nets": ["VSS", "VDD", "VSS", "VDD_ME"]}
     grid["m8_straps"] = m8_straps(fp)
+    grid["tile_m7_offset"] = tile_m7_offset(fp)
     fp["grid"] = grid
     bumps = bump_map(fp)
 

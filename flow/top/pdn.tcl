@@ -89,10 +89,14 @@ add_pdn_connect -grid sram -layers {M4 M5}
 # Tiles
 # ----------------------------------------------------------------------------
 
-# M7 straps over each tile join its M6 straps to the top's M8 straps.
+# M7 straps over each tile join its M6 straps to the top's M8 straps. The
+# groups are placed so that a VDD strap crosses the middle of the tile's
+# full-width VDD straps and a VDD_ME strap the middle of its VDD_ME straps,
+# because sign-off's drop analysis draws a block's current from the middle
+# of each pin shape.
 define_pdn_grid -name tile -voltage_domains CORE -macro -cells {ring_tile} \
   -orient {R0 R180 MX MY} -halo {0.5 0.5 0.5 0.5}
-add_pdn_stripe -grid tile -layer M7 -width 0.544 -spacing 0.544 -pitch 10.88 -offset 1.0 \
+add_pdn_stripe -grid tile -layer M7 -width 0.544 -spacing 1.454 -pitch 10.88 -offset $tile_m7_offset \
   -nets {VDD VSS VDD_ME VSS}
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid tile -layers {M7 M8}
