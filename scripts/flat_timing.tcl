@@ -31,12 +31,19 @@ if {![llength $tiles]} {
 # Parasitics
 # ----------------------------------------------------------------------------
 
-if {$env(FLAT_TOP_SPEF) ne ""} {
-  read_spef $env(FLAT_TOP_SPEF)
+# The top goes first. A tile's SPEF read under its instance then adds each
+# port net to the top's net at the instance pin, while reading the top's
+# SPEF afterwards replaces every boundary net by the top's part alone.
+proc read_parasitics {tiles} {
+  if {$::env(FLAT_TOP_SPEF) ne ""} {
+    read_spef $::env(FLAT_TOP_SPEF)
+  }
+  foreach tile $tiles {
+    read_spef -path [get_full_name $tile] $::env(FLAT_TILE_SPEF)
+  }
 }
-foreach tile $tiles {
-  read_spef -path [get_full_name $tile] $env(FLAT_TILE_SPEF)
-}
+
+read_parasitics $tiles
 
 # ----------------------------------------------------------------------------
 # Constraints of the mode
@@ -56,11 +63,9 @@ if {$mode eq "shift"} {
   unset_case_analysis [get_ports test_mode]
 }
 
-# The SDC's port loads are timed wrongly until the parasitics of the port
-# nets are read again.
-if {$env(FLAT_TOP_SPEF) ne ""} {
-  read_spef $env(FLAT_TOP_SPEF)
-}
+# The SDC's output loads delete the parasitics of the top's port nets, so
+# both levels are read again in the same order.
+read_parasitics $tiles
 
 # ----------------------------------------------------------------------------
 # Slack
