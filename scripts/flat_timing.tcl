@@ -121,6 +121,20 @@ foreach group [lsort -dictionary [dict keys $groups]] {
     [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
+# A hierarchical pin has no arrival of its own, so each tile's clock is
+# taken at the output of the top's cell that drives its clock pin.
+foreach tile $tiles {
+  set driver [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $tile]/clk]] \
+    -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    error "flat_timing: no single driver of [get_full_name $tile]/clk"
+  }
+  set early [get_property $driver arrival_min_rise]
+  set late [get_property $driver arrival_max_rise]
+  puts $summary [format "%-22s %.1f %s" clock_driver_[get_full_name $tile] [expr {($early + $late) / 2.0}] \
+    [get_full_name $driver]]
+}
+
 # Worst slew at the clock pin of any register or SRAM, of every clock
 set worst_slew 0.0
 set worst_pin none
