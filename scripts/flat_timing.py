@@ -26,6 +26,11 @@ TILE_UNANNOTATED_MAX = 10
 # Guard that the top's SPEF was read at all; its own count is reported
 TOP_UNANNOTATED_MAX = 100
 
+# A driver with some loads outside its parasitics. With the top's SPEF read
+# before the tiles', every net that crosses a tile pin holds both parts, and
+# none is left.
+PARTIAL_MAX = 0
+
 
 def shown(path):
     path = pathlib.Path(os.path.abspath(path))
@@ -56,20 +61,53 @@ def run_session(args, mode, corner):
     return ""
 
 
-def unannotated(path):
-    """Drivers without parasitics by tile instance, "top" for the rest."""
-    text = path.read_text()
-    section = re.search(r"^Found \d+ unannotated drivers\.\n(.*?)(?=^Found|\Z)", text, re.S | re.M)
-    if not section:
-        raise ValueError(f"{shown(path)} is no annotation report")
-    counts = {}
-    for line in section.group(1).splitlines():
+def group(pin):
+    match = re.match(r"(u_tile_\d+)/", pin)
+    return match.group(1) if match else "top"
+
+
+def annotation(path):
+    """Unannotated drivers by tile instance ("top" for the rest), and
+    partially unannotated drivers by the sides of driver and loads."""
+    heading = r"^Found (\d+) (unannotated|partially unannotated) drivers\.\n"
+    sections = re.split(heading, path.read_text(), flags=re.M)
+    if (len(sections) != 7 or sections[0].strip()
+            or sections[2] != "unannotated" or sections[5] != "partially unannotated"):
+        raise ValueError(f"{shown(path)} lacks the two sections of an annotation report")
+
+    unannotated = {}
+    drivers = [line for line in sections[3].splitlines() if line.strip()]
+    for line in drivers:
+        if not re.match(r"^ \S+$", line):
+            raise ValueError(f"{shown(path)}: unparsed line '{line}'")
+        unannotated[group(line.strip())] = unannotated.get(group(line.strip()), 0) + 1
+    if len(drivers) != int(sections[1]):
+        raise ValueError(f"{shown(path)} lists {len(drivers)} unannotated drivers, not {sections[1]}")
+
+    # The tile's SPEF holds each of its own nets whole, so a load in a tile
+    # that a driver misses is reached through a tile pin, even from a driver
+    # in the same tile (the ring's return path runs through the top).
+    loads = {}
+    driver = None
+    for line in sections[6].splitlines():
         if not line.strip():
             continue
-        match = re.match(r"^\s*(u_tile_\d+)/", line)
-        group = match.group(1) if match else "top"
-        counts[group] = counts.get(group, 0) + 1
-    return counts
+        if re.match(r"^ \S+$", line):
+            driver = line.strip()
+            loads[driver] = set()
+        elif re.match(r"^  \S+$", line) and driver:
+            loads[driver].add("tile" if group(line.strip()) != "top" else "top")
+        else:
+            raise ValueError(f"{shown(path)}: unparsed line '{line}'")
+    if len(loads) != int(sections[4]):
+        raise ValueError(f"{shown(path)} lists {len(loads)} partially unannotated drivers, not {sections[4]}")
+    partial = {}
+    for driver, sides in loads.items():
+        if not sides:
+            raise ValueError(f"{shown(path)} lists no load of {driver}")
+        kind = f"{'tile' if group(driver) != 'top' else 'top'} to {' and '.join(sorted(sides))}"
+        partial[kind] = partial.get(kind, 0) + 1
+    return unannotated, partial
 
 
 def judge(args, mode, corner):
@@ -93,13 +131,18 @@ def judge(args, mode, corner):
         raise ValueError(f"{shown(out / 'summary.txt')} lacks stopped_registers")
     if stopped and mode != "me_off":
         faults.append(f"{stopped} registers get no edge of {figures['main_clock'][0]} and are not timed")
-    counts = unannotated(out / "annotation.rpt")
+    counts, partial = annotation(out / "annotation.rpt")
     for tile in (f"u_tile_{k}" for k in range(int(row["tiles"]))):
         if counts.get(tile, 0) > TILE_UNANNOTATED_MAX:
             faults.append(f"{tile} has {counts[tile]} unannotated drivers")
     if args.top_spef and counts.get("top", 0) > TOP_UNANNOTATED_MAX:
         faults.append(f"the top has {counts['top']} unannotated drivers")
     row["unannotated_top"] = counts.get("top", 0)
+    row["partial"] = sum(partial.values())
+    row["partial_kinds"] = ", ".join(f"{count} {kind}" for kind, count in sorted(partial.items())) or "none"
+    # Without the top's parasitics every net at a tile pin holds the tile's part alone
+    if args.top_spef and row["partial"] > PARTIAL_MAX:
+        faults.append(f"{row['partial']} partially unannotated drivers ({row['partial_kinds']})")
     return row, faults
 
 
@@ -173,6 +216,7 @@ def main():
           f"{'hold WNS':>10} {'TNS':>12} {'ends':>7}")
     misses = []
     faults = []
+    annotated = []
     for mode, corner in sessions:
         try:
             row, session_faults = judge(args, mode, corner)
@@ -183,12 +227,16 @@ def main():
         print(f"flat: {mode:<7} {corner:<6} {row['setup_wns_ps']:>10.1f} {row['setup_tns_ps']:>12.1f} "
               f"{row['setup_failing_ends']:>7.0f} {row['hold_wns_ps']:>10.1f} {row['hold_tns_ps']:>12.1f} "
               f"{row['hold_failing_ends']:>7.0f}")
+        annotated.append(f"{mode} {corner}: {row['partial']} partially unannotated drivers "
+                         f"({row['partial_kinds']}), {row['unannotated_top']} unannotated in the top")
         out = pathlib.Path(args.out) / f"{mode}_{corner}"
         for check in ("setup", "hold"):
             if row[f"{check}_wns_ps"] < 0:
                 misses.append(f"{mode} {corner} {check} {row[check + '_wns_ps']:.1f} ps, "
                               f"{row[check + '_failing_ends']:.0f} ends, worst: "
                               + "; ".join(worst_ends(out / f"{check}_ends.rpt")))
+    for line in annotated:
+        print(f"flat: {line}")
     if not args.top_spef:
         print("flat: development run, the top's nets carry no parasitics")
     for fault in faults:
