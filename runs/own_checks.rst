@@ -56,12 +56,18 @@ floorplan_ring_tile, _top      ``check_floorplan.py``               62% placed u
 
 Flat timing reads the top's netlist with every ``u_tile_N`` bound to the
 tile's routed netlist, the SRAMs on their Liberty views, the top's SPEF at
-the top and the tile's SPEF under each tile instance (``read_spef
--path``). Each mode is read from the top's SDC in a session of its own at
-one corner, so that a generated clock's latency does not mix the corners.
-The tile's SDC is not read. The wrapper judges the summaries and fails a
-session in which a tile instance has more unannotated drivers than the
-tile alone (10, the clamps that drive only a port).
+the top and then the tile's SPEF under each tile instance (``read_spef
+-path``). Read in this order, OpenSTA adds each port net of the tile to
+the top's net at the instance pin, so a net that crosses a tile pin
+carries the parasitics of both levels. Each mode is read from the top's
+SDC in a session of its own at one corner, so that a generated clock's
+latency does not mix the corners. The SDC's output loads delete the
+parasitics of the top's port nets, and both SPEFs are read again after
+it in the same order. The tile's SDC is not read. The wrapper judges the
+summaries and fails a session in which a tile instance has more
+unannotated drivers than the tile alone (10, the clamps that drive only a
+port), or in which any driver is partially unannotated. It counts the
+latter by the sides of the driver and of its missed loads.
 
 The router was tried first. It takes ``-path`` only with the hierarchy
 kept, and on these files it dropped the 74 clamped port nets of every
@@ -106,6 +112,84 @@ shift    fast    +673.0      0             0        -554.3      -818,824       1
 
    flat: MISS func slow setup -611.0 ps, 38454 ends, worst: u_ring_master.g_entry[17].u_gate.u_icg/ENA -611.0; ...
    flat: MISS func fast hold -266.6 ps, 65371 ends, worst: u_ring_regs.tx_word_q[3][26]$_DFFE_PP_/SI -266.6; ...
+
+Flat timing was run again on run top-35, with the top's routed netlist,
+the sign-off extraction of its layout (``SS.spef``, whose RC rules serve
+both corners) and the tile of run tile-32, in every mode at both corners
+(``flat_timing.py`` with 2 sessions of 4 threads). Until then a session
+read the top's SPEF a second time after the SDC without the tiles',
+which replaced every boundary net by the top's part alone. The
+annotation report listed 19,261 partially unannotated drivers, such as
+the top's ``clk_leaf_0/Y``, whose load ``u_tile_0/clkbuf_0_clk/A`` lies
+beyond the tile's wire from its clk pin, so every path through a tile
+pin lacked the tile's wire. No OpenSTA manual is installed here, and
+the help of ``read_spef`` names no option that joins the two levels. The
+reading order was found on a netlist of two small instances, where a
+second reading of the top's SPEF split the nets at both pins again, and
+no merged SPEF was needed. The same inputs read the old way now fail,
+and read with the tiles after the top they pass:
+
+.. code-block:: text
+
+   flat: FAIL func slow: 19261 partially unannotated drivers (9249 tile to tile, 4861 tile to top, 5151 top to tile)
+   flat: func slow: 0 partially unannotated drivers (none), 10 unannotated in the top
+
+The 10 unannotated drivers of the top are the two low bits of both AXI
+address inputs, which drive nothing, two tie cells and an unused output
+of each of the four header SRAMs.
+The slack of the old reading (the top's SPEF last) and of the new one
+(the tiles after it) is given below. Setup TNS is 0 in every session,
+and the old reading missed hold at the fast corner on 7, 7 and 49 ends.
+
+=======  ======  =========  =========  =========  =========  ==========  ==========
+Mode     Corner  Setup WNS  Setup WNS  Hold WNS   Hold WNS   Hold TNS    Hold TNS
+                 old (ps)   new (ps)   old (ps)   new (ps)   old (ps)    new (ps)
+=======  ======  =========  =========  =========  =========  ==========  ==========
+func     slow    +3.4       +3.4       +16.8      +23.8      0           0
+func     fast    +159.0     +151.7     -3.6       +6.5       -10.7       0
+me_off   slow    +3.4       +3.4       +16.8      +23.8      0           0
+me_off   fast    +159.3     +152.0     -3.7       +6.5       -11.1       0
+shift    slow    +635.6     +635.6     +14.8      +23.8      0           0
+shift    fast    +670.3     +670.3     -13.0      +6.5       -182.4      0
+=======  ======  =========  =========  =========  =========  ==========  ==========
+
+The tile's wire delays the clock of each tile's registers by 11.0 ps at
+the slow corner and 9.1 ps at the fast one, and paths from the top or a
+neighbour into a tile by the wire behind the tile's pin. The NN write
+data inputs of the tiles' south engine port, which missed hold by up to
+3.6 ps at the fast corner, now have more than 10.3 ps, and the worst
+hold end is a scan input in the top. The mean arrival at each tile's
+registers is given below for ``func``; the other modes give the same
+figures.
+
+=========  ==========  ==========  ==========  ==========
+Group      Slow old    Slow new    Fast old    Fast new
+           (ps)        (ps)        (ps)        (ps)
+=========  ==========  ==========  ==========  ==========
+top        609.5       609.5       387.9       387.9
+u_tile_0   584.5       595.5       372.8       381.9
+u_tile_1   580.9       591.9       370.6       379.7
+u_tile_2   581.1       592.1       370.9       380.0
+u_tile_3   580.2       591.2       370.1       379.2
+u_tile_4   584.0       595.0       373.5       382.6
+u_tile_5   584.6       595.6       373.9       383.0
+u_tile_6   580.5       591.6       370.7       379.8
+u_tile_7   580.6       591.6       370.6       379.7
+=========  ==========  ==========  ==========  ==========
+
+Tile 0's registers now lie 310.7 ps (slow) and 194.1 ps (fast) after the
+output of ``clk_leaf_0``, which drives its clk pin, against 301.3 ps at
+the slow corner before. The tile read alone in OpenSTA with its SPEF, a
+10 ps slew at its clk pin and no SDC gave 308.2 ps and 192.7 ps, and the
+rest is the top's wire to the pin. The clock check, run on these
+sessions with the tile's summaries of the earlier run, passes: every
+tile lies 13.9 to 18.3 ps before the top's registers at the slow corner
+(24.9 to 29.3 ps with the old reading), against 30 ps.
+
+The six sessions took 22 minutes, 2 at a time, against 21 minutes for
+the old reading, since the tiles' second reading adds about 50 seconds
+to a session. The tile's SPEF was not changed, and the flow's own
+extraction of the top (``6_final.spef``) was not read.
 
 3 Clock arrivals
 ================
@@ -181,6 +265,11 @@ Script                 Bad input                                      Result
 ``flat_timing.py``     the placed top without its tree                miss in every mode, fail (exit
                                                                       2) on the unclocked registers
                                                                       of shift
+``flat_timing.py``     the sessions of run top-35 with the top's      fail (exit 2): 19261 partially
+                       SPEF read last, every mode at both corners     unannotated drivers in each
+``flat_timing.py``     an annotation report without its second        fail (exit 2): the report lacks
+                       section, or with a line added                  its two sections, or the
+                                                                      unparsed line
 ``tile_clock.tcl``     a database that does not exist                 fail: the session stops
 ``check_clock.py``     the placed top without its tree                miss (exit 3): tiles 0 and 7
                                                                       +68.8 ps from the top's mean
