@@ -31,12 +31,19 @@ if {![llength $tiles]} {
 # Parasitics
 # ----------------------------------------------------------------------------
 
-if {$env(FLAT_TOP_SPEF) ne ""} {
-  read_spef $env(FLAT_TOP_SPEF)
+# The top goes first. A tile's SPEF read under its instance then adds each
+# port net to the top's net at the instance pin, while reading the top's
+# SPEF afterwards replaces every boundary net by the top's part alone.
+proc read_parasitics {tiles} {
+  if {$::env(FLAT_TOP_SPEF) ne ""} {
+    read_spef $::env(FLAT_TOP_SPEF)
+  }
+  foreach tile $tiles {
+    read_spef -path [get_full_name $tile] $::env(FLAT_TILE_SPEF)
+  }
 }
-foreach tile $tiles {
-  read_spef -path [get_full_name $tile] $env(FLAT_TILE_SPEF)
-}
+
+read_parasitics $tiles
 
 # ----------------------------------------------------------------------------
 # Constraints of the mode
@@ -56,11 +63,9 @@ if {$mode eq "shift"} {
   unset_case_analysis [get_ports test_mode]
 }
 
-# The SDC's port loads are timed wrongly until the parasitics of the port
-# nets are read again.
-if {$env(FLAT_TOP_SPEF) ne ""} {
-  read_spef $env(FLAT_TOP_SPEF)
-}
+# The SDC's output loads delete the parasitics of the top's port nets, so
+# both levels are read again in the same order.
+read_parasitics $tiles
 
 # ----------------------------------------------------------------------------
 # Slack
@@ -114,6 +119,20 @@ foreach group [lsort -dictionary [dict keys $groups]] {
   puts $summary [format "%-22s %d %.1f %.1f %.1f" arrival_$group [llength $values] \
     [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
     [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+# A hierarchical pin has no arrival of its own, so each tile's clock is
+# taken at the output of the top's cell that drives its clock pin.
+foreach tile $tiles {
+  set driver [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $tile]/clk]] \
+    -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    error "flat_timing: no single driver of [get_full_name $tile]/clk"
+  }
+  set early [get_property $driver arrival_min_rise]
+  set late [get_property $driver arrival_max_rise]
+  puts $summary [format "%-22s %.1f %s" clock_driver_[get_full_name $tile] [expr {($early + $late) / 2.0}] \
+    [get_full_name $driver]]
 }
 
 # Worst slew at the clock pin of any register or SRAM, of every clock
