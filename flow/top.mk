@@ -138,20 +138,22 @@ $(TOP_DIR)/reports/3_west_sram_pins.rpt: $(TOP_DIR)/3_west_route.md5
 # Clock trees and repair at the slow and fast corners
 # ----------------------------------------------------------------------------
 
-# Skew bound of the register tree and hold margin, in ps
+# Skew bound of the register tree and hold margin, in ps, and the common
+# delay stages by which the tiles' registers lead the top's
 TOP_MAX_SKEW    ?= 30
 TOP_HOLD_MARGIN ?= 5
+TOP_TILE_LEAD   ?= 1
 
 TOP_CORNERS = KIT_FAST_LIBS='$(call kit_libs,FF)' TILE_FAST_LIB=$(TILE_FAST_LIB) TILE_REPORT='$(TILE_REPORT)'
 
 $(TOP_DIR)/4_cts.md5: FORCE $(TILE_FAST_LIB) | $(TOP_DIR)/3_place.odb
 	$(call stamp,$@,$(TOP_DIR)/3_place.md5 $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/timing.tcl $(TOP_FLOW)/scan.tcl \
 	  $(TOP_FLOW)/read.tcl $(TOP_SDC) $(TILE_FAST_LIB) $(TILE_REPORT) $(PNR_HOOKS), \
-	  $(THREADS) $(TOP_MAX_SKEW) $(TOP_HOLD_MARGIN))
+	  $(THREADS) $(TOP_MAX_SKEW) $(TOP_HOLD_MARGIN) $(TOP_TILE_LEAD))
 
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_cts.md5
 	$(call pnr,$(TOP_FLOW)/cts.tcl,$(TOP_DIR)/logs/4_cts.log,$(TOP_VARS) $(TOP_CORNERS) \
-	  SIGNOFF_MODE=func CTS_MAX_SKEW=$(TOP_MAX_SKEW) HOLD_MARGIN=$(TOP_HOLD_MARGIN))
+	  SIGNOFF_MODE=func CTS_MAX_SKEW=$(TOP_MAX_SKEW) HOLD_MARGIN=$(TOP_HOLD_MARGIN) TILE_LEAD_STAGES=$(TOP_TILE_LEAD))
 	$(PYTHON) scripts/check_isolation.py ring_top --def $(TOP_DIR)/4_cts.def
 
 $(TOP_DIR)/4_report.md5: FORCE | $(TOP_DIR)/4_cts.odb

@@ -499,6 +499,14 @@ for {set count 0} {$count <= 2 * $first + 2} {incr count} {
   if {$best eq "" || $worst < [lindex $best 1]} { set best [list $count $worst] }
 }
 lassign $best count worst
+
+# The tiles' registers lead the top's by whole stages: the paths from a
+# tile into the top's registers (tile 0's status chain into the event
+# counters, 3.4 ps of slack in sign-off run signoff-top-5 with a lead of
+# one stage) have less margin than those from the top into a tile.
+set lead $::env(TILE_LEAD_STAGES)
+incr count $lead
+set worst [expr {$worst + $lead * $stage_slow}]
 if {$count > $first} {
   delay_tap clk_top_tap [expr {$count - $first}]
 } elseif {$count < $first} {
@@ -507,8 +515,8 @@ if {$count > $first} {
 estimate_parasitics -placement
 puts [format "cts: tiles 0 and 7 from the registers' mean %s ps at slow, %s ps at fast" \
   [lmap v [lrange $before 0 1] { format %+.1f $v }] [lmap v [lrange $before 2 3] { format %+.1f $v }]]
-puts [format "cts: %d common delay stages of %.1f ps at slow, %.1f ps at fast, worst %.1f ps expected" \
-  $count $stage_slow $stage_fast $worst]
+puts [format "cts: %d common delay stages of %.1f ps at slow, %.1f ps at fast, %d of them the tiles' lead, worst %.1f ps expected" \
+  $count $stage_slow $stage_fast $lead $worst]
 
 # ----------------------------------------------------------------------------
 # SRAM clocks ahead of their input registers
