@@ -100,23 +100,28 @@ from taps at tile 0's node, behind delay stages that bring them to the
 tiles' registers.
 
 The tree's insertion delay from the ``clk`` pin is listed below, from the
-routed top of run top-35 on the views of run tile-32, with the flow's own
+routed top of run top-38 on the views of run tile-32, with the flow's own
 extraction.
 
 ======================================  =================  =================
 Arrival after the ``clk`` pin (ps)      Slow corner (SS)   Fast corner (FF)
 ======================================  =================  =================
-top's registers, mean                   613.7              390.1
-top's registers, range                  594.3 to 677.8     377.3 to 428.1
-tiles' registers, mean of each tile     612.3 to 617.4     388.6 to 391.9
-tiles' registers against the top's      1.3 early to       1.5 early to
-mean                                    3.7 late           1.8 late
-tiles' clock pins                       285.2 to 290.3     188.5 to 191.8
-insertion inside a tile                 327.1              200.1
-SRAM clock pins                         541.1 to 551.3     346.0 to 355.6
-``aclk`` registers, mean                631.2              403.6
-``s_axi_aclk`` port                     660.8              418.4
+top's registers, mean                   615.3              390.6
+top's registers, range                  594.8 to 673.5     376.7 to 424.6
+tiles' registers, mean of each tile     594.4 to 599.8     381.6 to 385.3
+tiles' registers against the top's      15.5 to 21.0       5.2 to 9.0
+mean                                    early              early
+tiles' clock pins                       285.8 to 291.2     188.7 to 192.4
+insertion inside a tile                 308.6              192.9
+SRAM clock pins                         537.4 to 552.5     341.3 to 355.8
+``aclk`` registers, mean                606.2              385.4
+``s_axi_aclk`` port                     638.7              405.6
 ======================================  =================  =================
+
+The insertion inside a tile is the mean arrival at its registers after its
+``clk`` pin, with the pin driven by a sharp edge, as the tile's timing
+views count it. The tiles' registers lead the top's by one delay stage of
+the top's tree (RING design specification, section 6.3).
 
 The port budgets of section 4 count from the mean arrival at the top's
 registers. The chip therefore treats the ``clk`` pin as a sink whose
@@ -410,8 +415,8 @@ At most 25% of the cells may be SLVT. The shares are given below.
 Cells                           SLVT     Run
 ==============================  =======  ============================
 tile, after its ECO stage       20.3%    run tile-32
-top's own cells                 18.4%    run top-35
-top with its tiles              20.0%    run top-35
+top's own cells                 18.9%    run top-38
+top with its tiles              20.1%    run top-38
 ==============================  =======  ============================
 
 10 Estimates

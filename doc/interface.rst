@@ -665,7 +665,8 @@ Bits  Field           Meaning
 The status chain runs east to west with one register per tile:
 bit 0 ``drained`` (AND of every tile's), bits 5:1 the number of
 self-addressed flits discarded in the cycle, and bits 10:6 the number of
-flits spilled in the cycle, summed over the tiles.
+flits spilled in the cycle, summed over the tiles. ``ERR_SELF`` and
+``SPILLS`` add a status word's counts one cycle after it leaves tile 0.
 
 11.2 Credit lane fields
 -----------------------

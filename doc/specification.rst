@@ -316,7 +316,14 @@ taps at tile 0's node, so that the west end and tile 0, which share the
 lanes, the NN and control chains and the through bus, share most of their
 clock path. Delay stages ahead of the taps bring the top's registers to
 the tiles' registers, and tile 0 and tile 7 must lie within 30 ps of the
-registers' mean arrival. The SRAM clock pins hang on the top's register
+registers' mean arrival. The tiles' registers are taken at their clock
+pin's arrival plus the tile's insertion delay as its timing views count
+it, with the pin driven by a sharp edge (308.6 ps at the slow corner and
+192.9 ps at the fast one, run tile-32). They lead the top's registers by
+one delay stage (about 18 ps at the slow corner and 10 ps at the fast
+one), because the paths from a tile into the top's registers, tile 0's
+status chain into the event counters above all, have less margin than
+those from the top into a tile (run top-37). The SRAM clock pins hang on the top's register
 tree, each behind a buffer of its own beside the pin. The macros need
 50 ps of hold at the fast corner and their input registers stand beside
 them, so each SRAM's clock is to lead the mean clock of its input
@@ -535,11 +542,23 @@ columns M6 is the only horizontal signal layer, and the through bus, the
 AXI wires and the bank wires all cross there. The top's M8
 straps lie over the tiles' M6 straps of the same net: the tile's M6
 straps come in close pairs (VSS 0.384 um below VDD or VDD_ME, every
-5.4 um), so the top takes one M8 strap per pair position, 11 over the
-tile row (3 VDD, 4 VDD_ME, 4 VSS), and checks that every tile supply pin
-is fed. Bumps sit on a
-40 um grid over the die: half are VSS, and the rest are split between VDD
-and VDD_ME by each rail's current.
+5.4 um), so the top takes one M8 strap per pair position, 16 over the
+tile row (5 VDD, 6 VDD_ME, 5 VSS), and checks that every tile supply pin
+is fed. Each M8 strap is as wide as its neighbours allow, from 1.26 to
+1.8 um (1.8 um stays under the 1.805 um at which the kit asks for two
+cuts a via). M9 straps are 1.8 um wide at 1.4 um spacing in groups of
+VSS, VDD, VSS and VDD_ME every 12.8 um. Over each tile, M7 straps in
+groups of VDD, VSS, VDD_ME and VSS every 10.88 um join the tile's M6
+straps to M8; a group's straps stand 1.998 um apart, so that one VDD
+strap crosses the middle of the tile's full-width VDD straps and the
+VDD_ME strap of the same group the middle of its VDD_ME straps.
+
+Bumps sit on a 40 um grid over the die, in two rows at y = 26.17 and
+66.17 um. Half are VSS, in a checkerboard, and the rest are split between
+VDD and VDD_ME by each rail's current, row by row, so that VDD_ME has
+bumps over both engine bands of a tile. A bump's 16 um pad joins the M9
+straps of its net under it over its whole length, and the feed points of
+the IR analysis lie along those straps.
 
 9 Budgets
 =========

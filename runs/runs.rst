@@ -674,6 +674,36 @@ something has a record, named in the last column.
      - 0
      - --
      - Closure of revision 3
+   * - top-36
+     - ``ring_top``
+     - routed and extracted; balanced on the tile's insertion as its views count it, M8 and M9 straps wider, feed points along the bump pads
+     - -44.1
+     - --
+     - +8.5
+     - 43
+     - 0
+     - --
+     - Top power grid and clock balance, third pass
+   * - top-37
+     - ``ring_top``
+     - routed and extracted; M7 straps over the middle of the tile's VDD and VDD_ME pins, VDD_ME bumps in both rows
+     - -58.7
+     - --
+     - +7.9
+     - 31
+     - 0
+     - --
+     - Top power grid and clock balance, third pass
+   * - top-38
+     - ``ring_top``
+     - routed and extracted; the tiles' registers lead the top's by one delay stage; the layout of sign-off run signoff-top-9
+     - -43.0
+     - --
+     - +5.2
+     - 34
+     - 0
+     - --
+     - Top power grid and clock balance, third pass
 
 2 Function runs
 ===============
@@ -906,3 +936,15 @@ Changes after the freeze
   to 25,664 cells (25,054 before). The testbench's 11 runs, the power-down
   run, and the top's design, bench, mutant and coverage checks pass, with no
   new surviving mutant.
+
+* Event registers of the counters (run signoff-top-9). The whole top
+  sign-off run of run top-38 missed setup by 1.3 ps at the slow corner
+  from tile 0's status chain output ``w_sts_out[6]`` into the ``SPILLS``
+  counter, and run signoff-top-8 by 11.6 ps into ``ERR_SELF``: the chain
+  leaves tile 0 some 530 ps into the cycle and met a 32-bit saturating
+  adder across 88 um of the west region. ``event_counters`` now registers
+  its events before the adders, so a status event is counted one cycle
+  after it reaches the west end; the interface specification states no
+  latency from an event to its count.
+  The top gains 11 registers and synthesizes to 25,699 cells (26,615
+  before). The top's design and bench checks pass.

@@ -122,11 +122,13 @@ section 4, and the testbench's run table is in `tb/`.
 
 The RTL is frozen at commit `ef627b6` ("Payload read select beside each
 SRAM pair"). A later RTL change needs a reason from a report, a review or
-a failing test. Two have been made since, with their reasons in
+a failing test. Three have been made since, with their reasons in
 `runs/runs.rst`, section 3: a register straight behind every engine
-input, for the hold miss at the engine inputs in run signoff-top-2, and a
+input, for the hold miss at the engine inputs in run signoff-top-2; a
 register of its own for every SRAM input, for the setup miss at the SRAM
-address pins in run top-22.
+address pins in run top-22; and registers in front of the event
+counters' adders, for the setup miss from tile 0's status chain in run
+signoff-top-9.
 
 ## Building and testing
 
