@@ -18,8 +18,18 @@ module event_counters (
   logic [32:0] err_sum;
   logic [32:0] spill_sum;
 
-  assign err_events   = {1'b0, sts_err} + {5'b0, self_send};
-  assign spill_events = sts_spill;
+  // Event registers
+  // Tile 0's status chain reaches the counters late in the cycle, so the
+  // events are counted one cycle after they arrive.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      err_events   <= '0;
+      spill_events <= '0;
+    end else begin
+      err_events   <= {1'b0, sts_err} + {5'b0, self_send};
+      spill_events <= sts_spill;
+    end
+  end
 
   // Saturating sums
   // A clear in the cycle of an event leaves the count of that cycle.
