@@ -184,8 +184,12 @@ define handoff_unmatched
 	  echo "$$line, every object found" > $(2)
 endef
 
-$(HANDOFF_DIR)/checks/%_upf.rpt: $(HANDOFF_DIR)/%.upf $(HANDOFF_FLOW)/upf_check.tcl $(HANDOFF_SCRIPTS)
-	$(call pnr,$(HANDOFF_FLOW)/upf_check.tcl,$(HANDOFF_DIR)/logs/$*_upf.log,$(call handoff_vars,$*,SS))
+# The place-and-route tool's read_upf refuses the UPF's find_objects, so
+# the intent is read by the project's own UPF reader and checked against
+# the routed layout: supplies, domain elements and port patterns.
+$(HANDOFF_DIR)/checks/%_upf.rpt: $(HANDOFF_DIR)/%.upf $(HANDOFF_FLOW)/upf_check.py scripts/upf_domains.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) $(HANDOFF_FLOW)/upf_check.py --level $* --upf $< --def $(HANDOFF_DB_$*).def --out $@
 
 $(HANDOFF_DIR)/checks/ring_top_upf.rpt: $(TOP_DIR)/6_final.gds $(HANDOFF_DIR)/ring_tile.lef $(HANDOFF_DIR)/ring_tile_SS.lib
 $(HANDOFF_DIR)/checks/ring_tile_upf.rpt: $(TILE_DIR)/7_eco.gds
