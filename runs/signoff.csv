@@ -14,20 +14,20 @@ ring_tile,setup_slack_ns,0.014648
 ring_tile,synth_cells,28475
 ring_tile,timed_endpoints,56442
 ring_tile,wire_length_um,406651
-ring_top,bench_cycles,3199
-ring_top,bench_delivered_per_cycle,11.938
-ring_top,bench_hop_rate_pct,97.41
-ring_top,cell_area_um2,8417.05
-ring_top,core_area_um2,133196
-ring_top,die_area_um2,133196
+ring_top,bench_cycles,3201
+ring_top,bench_delivered_per_cycle,12.047
+ring_top,bench_hop_rate_pct,97.59
+ring_top,cell_area_um2,9154.07
+ring_top,core_area_um2,135789
+ring_top,die_area_um2,135789
 ring_top,excepted_endpoints,42
 ring_top,exceptions,12
-ring_top,hold_slack_ns,-0.012964
+ring_top,hold_slack_ns,0.009302
 ring_top,max_delays_ns,0.709
 ring_top,multicycles,3
 ring_top,period_ns,0.709
-ring_top,power_mw,70.9546
-ring_top,setup_slack_ns,-0.159228
-ring_top,synth_cells,25038
-ring_top,timed_endpoints,129788
-ring_top,wire_length_um,949024
+ring_top,power_mw,296.519
+ring_top,setup_slack_ns,-0.001324
+ring_top,synth_cells,26599
+ring_top,timed_endpoints,134456
+ring_top,wire_length_um,824673

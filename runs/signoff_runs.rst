@@ -209,3 +209,48 @@ signoff-top-5       slack, LVS and electrical pass: setup +3.4 ps    top-35
                   left under them
    signoff-tile-6 fail hold/me_off/FF: -0.002449 ns (at least 0), n_tx_flit[3] to
                   u_me.u_north.tx_flit_q[3]$_DFF_P_/D; 33 of 10889 endpoints miss
+
+5 Whole run of the top
+======================
+
+The top was run whole with ``--record`` on the layout of run top-38
+(run signoff-top-9, 2 h 41 min on 8 jobs, beside other work). The
+verdict is SIGNOFF FAIL: 25 checks pass, slack and levels fail, and IR
+and goals are open. The checks and their results are given below.
+
+==========================================  =====================================================
+Checks                                      Result
+==========================================  =====================================================
+lock, size, structure, design, equiv,       pass
+rtl, bench, coverage, gatesim, crossings,
+mutants
+lvs, drc, routing, placement, macros,       pass (DRC 2,967 s, the clock check 9,357 s)
+grid, parasitics, power
+electrical, corners, clocks, constrained,   pass
+sdc, exceptions
+slack                                       fail: setup -1.3 ps on one end in ``func`` and
+                                            ``me_off`` at SS, tile 0's ``w_sts_out[6]`` into
+                                            the ``SPILLS`` counter; hold +9.3 ps
+ir                                          open: VDD 5.86%, VDD_ME 25.91%, VSS 6.56%
+goals                                       open: die area 135,788.6 um2 against 133,200
+levels                                      fail: the tile's whole run (signoff-tile-7) ends in
+                                            FAIL on its outline goal, and ``rtl/`` changed
+                                            while this run went on (the event counters, which
+                                            the tile does not hold)
+frozen, rebuilt, antenna, faults, record    N/A; the run wrote 17 figures to
+                                            ``runs/signoff.csv``
+==========================================  =====================================================
+
+The registers in front of the event counters took the setup miss away
+(run signoff-top-10 on top-39, ``--only``), which then missed by 2.2 ps
+on the mailbox's read into the AXI read data. Run signoff-top-11 is the
+same set of checks on top-42, the layout with stacks of four rows of
+cuts over the SRAMs (record "Top power grid and clock balance, third
+pass").
+
+.. code-block:: text
+
+   signoff-top-9   SIGNOFF FAIL ring_top (not signed off): 25 passed; failed: slack, levels;
+                   open: ir, goals; not applicable: frozen, antenna, rebuilt, faults, record
+   signoff-top-9   fail ring_tile: build/signoff/ring_tile/report.json says FAIL, but changed
+                   since: rtl/event_counters.sv
