@@ -84,7 +84,6 @@ add_pdn_connect -grid me_rows -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_256x32} \
   -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -max_rows 4 -ongrid {M6 M7}
 
 # ----------------------------------------------------------------------------
 # Tiles
