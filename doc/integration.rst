@@ -17,14 +17,14 @@ every tile and the top's engine port buffers are on the switched supply
 VDD_ME. Everything else is on the always-on supply VDD.
 
 The two levels are listed below. Sizes are those of the tile's abstract
-of run tile-32 and of the top's floorplan on that tile (run top-35).
+of run tile-32 and of the top's floorplan on that tile (run top-39).
 
 =====================  ==================================  ============================================
 Item                   ``ring_top``                        ``ring_tile``
 =====================  ==================================  ============================================
-size (um)              1,470.528 x 92.34                   143.208 x 66.42
+size (um)              1,469.232 x 92.34                   143.208 x 66.42
 instances              one                                 ``u_tile_0`` to ``u_tile_7``, west to east
-placement              on the chip's spine                 pitch 151.2 um from x = 257.904 um, y = 8.64 um,
+placement              on the chip's spine                 pitch 151.2 um from x = 256.608 um, y = 8.64 um,
                                                            channels of 7.992 um
 signal layers          M1 to M7                            M1 to M6
 power layers           M1, M2, M8 and M9, bumps on M9      M1, M2, M5, M6
@@ -34,7 +34,7 @@ contents               tiles, 4 x 256x128 and 4 x 256x32   two ring stops, queue
                        clock divider
 =====================  ==================================  ============================================
 
-The top's west region, 257.904 um wide, holds the SRAMs and the top's own
+The top's west region, 256.608 um wide, holds the SRAMs and the top's own
 logic. The east region is 11.016 um wide. Above the tile row lies a north
 strip of 17.28 um, which carries the clock tree, and below it a south strip
 of 8.64 um. The outer rows of both strips are VDD_ME rows for the engine
@@ -53,15 +53,15 @@ west edge, and the scan outputs on the east edge. M4 pins stand on a
 0.192 um pitch with bit 0 lowest.
 
 The table below gives the pins by interface. It is read from the placed
-top of run top-35 on the views of run tile-32. Coordinates are pin centres in um from the
+top of run top-39 on the views of run tile-32. Coordinates are pin centres in um from the
 die's south-west corner.
 
 ==================================  =====  ====  =====  =====  ================================================
 Interface                           In     Out   Edge   Layer  Position
 ==================================  =====  ====  =====  =====  ================================================
-clock ``clk``                       1      --    north  M5     x = 780.828
+clock ``clk``                       1      --    north  M5     x = 779.532
 engines 0 to 7, ``eng0_`` to        251    237   north  M5     engine ``K`` over tile ``K``, x from
-``eng7_``, each                                                273.42 + 151.2 K to 394.188 + 151.2 K
+``eng7_``, each                                                272.124 + 151.2 K to 392.892 + 151.2 K
 engines 8 to 15, ``eng8_`` to       251    237   south  M5     engine ``K`` under tile ``15 - K``, the x range
 ``eng15_``, each                                               of engine ``15 - K``
 through bus in, ``tbus_in_*``       576    --    west   M6     ``data[0]`` at y = 73.424 down to ``data[511]``
@@ -92,7 +92,7 @@ port are given in the RING interface specification, section 3.
 
 ``clk`` (0.709 ns, 1.41 GHz) enters at the middle of the north edge, over
 the root of the top's balanced tree (RING design specification, section
-6.3). The root stands over the middle of tile 3 at x = 783.108 um, and the
+6.3). The root stands over the middle of tile 3 at x = 781.812 um, and the
 pin takes the free M5 track nearest to it, 2.28 um to the west. From the
 root a binary tree along the north strip gives equal wire to the clock pin
 of every tile. The west region's registers and the SRAMs take their clock
@@ -281,8 +281,10 @@ reaches the block only from bumps. The bumps are 16 um pads on a 40 um
 grid over the die, on M9, in two rows at y = 26.17 and 66.17 um and 37
 columns from x = 14.616 to 1,454.616 um. Half are VSS, in a checkerboard,
 and the others are split between VDD and VDD_ME by the current under each
-column. Every pad lands on the M9 straps of its net beneath it, and those
-straps are the feed points of the sign-off IR analysis, which
+column, each row keeping its own account, so that VDD_ME has bumps in
+both rows. Tile 4 still has none within 80 um (x = 894.6 to 1,054.6 um). Every pad lands on the M9 straps of its
+net beneath it over its whole length, and eight points along each such
+strap are the feed points of the sign-off IR analysis, which
 ``signoff/ring_top.power.toml`` lists.
 
 The counts of each rail are given below.
@@ -290,9 +292,9 @@ The counts of each rail are given below.
 ========  =====  ===========
 Rail      Bumps  Feed points
 ========  =====  ===========
-VDD       23     29
-VDD_ME    14     18
-VSS       37     93
+VDD       23     200
+VDD_ME    14     136
+VSS       37     672
 ========  =====  ===========
 
 The map is listed below by column, with x in um.
@@ -307,36 +309,36 @@ x           y = 26.17   y = 66.17
 174.616     VSS         VDD
 214.616     VDD         VSS
 254.616     VSS         VDD
-294.616     VDD_ME      VSS
-334.616     VSS         VDD
+294.616     VDD         VSS
+334.616     VSS         VDD_ME
 374.616     VDD_ME      VSS
 414.616     VSS         VDD
 454.616     VDD         VSS
 494.616     VSS         VDD_ME
-534.616     VDD         VSS
-574.616     VSS         VDD_ME
+534.616     VDD_ME      VSS
+574.616     VSS         VDD
 614.616     VDD         VSS
-654.616     VSS         VDD_ME
-694.616     VDD         VSS
+654.616     VSS         VDD
+694.616     VDD_ME      VSS
 734.616     VSS         VDD_ME
 774.616     VDD         VSS
-814.616     VSS         VDD_ME
-854.616     VDD         VSS
-894.616     VSS         VDD
-934.616     VDD_ME      VSS
+814.616     VSS         VDD
+854.616     VDD_ME      VSS
+894.616     VSS         VDD_ME
+934.616     VDD         VSS
 974.616     VSS         VDD
-1,014.616   VDD_ME      VSS
-1,054.616   VSS         VDD
+1,014.616   VDD         VSS
+1,054.616   VSS         VDD_ME
 1,094.616   VDD_ME      VSS
 1,134.616   VSS         VDD
-1,174.616   VDD_ME      VSS
-1,214.616   VSS         VDD
-1,254.616   VDD         VSS
-1,294.616   VSS         VDD_ME
+1,174.616   VDD         VSS
+1,214.616   VSS         VDD_ME
+1,254.616   VDD_ME      VSS
+1,294.616   VSS         VDD
 1,334.616   VDD         VSS
 1,374.616   VSS         VDD_ME
-1,414.616   VDD         VSS
-1,454.616   VSS         VDD_ME
+1,414.616   VDD_ME      VSS
+1,454.616   VSS         VDD
 ==========  ==========  ==========
 
 7.2 Rail currents and static IR drop
@@ -364,19 +366,27 @@ given below, at 0.70 V.
 =========  ================  =====================================  ======================
 Level      Limit             Measured                               Run
 =========  ================  =====================================  ======================
-tile       0.5% (3.5 mV)     worst rail 0.49%, the tile's own pins  sign-off run
-                             as sources                             signoff-tile-4
-top        1.9% (13.3 mV)    VDD 12.57% (88.0 mV), VDD_ME 8.41%     sign-off run
-                             (58.8 mV), VSS 9.14% (64 mV), the      signoff-top-2
-                             bumps as sources
+tile       0.5% (3.5 mV)     VDD 0.35%, VDD_ME 0.31%, VSS 0.36%,    sign-off run
+                             the tile's own pins as sources         signoff-tile-7
+top        1.9% (13.3 mV)    VDD 5.86% (41.0 mV), VDD_ME 25.91%     sign-off run
+                             (181 mV), VSS 6.56% (45.9 mV), the     signoff-top-9,
+                             bumps as sources, each tile at         layout top-38
+                             30.3 mW on every net
+top        1.9% (13.3 mV)    VDD 12.98%, VDD_ME 11.78%, VSS         own check
+                             12.61%, each tile at its own run's     ``ir_split_ring_top``,
+                             power of each net                      layout top-39
 =========  ================  =====================================  ======================
 
-The top's drops are open (section 12). They were measured on the layout
-of run top-22, 1,442.0 um wide, with the bump map of that layout, and
-each SRAM counted at its view's own 3.9 mW plus the 3.0 mW (256x128) or
-1.2 mW (256x32) that the requirements give as its power. The present
-limits count the views' 3.9 mW alone. The present map has not been
-analysed.
+The top's drops are open (section 12). Sign-off gives each tile its whole
+30.3 mW on VDD and on VDD_ME alike, where the tile draws 16.8 mW from VDD
+and 13.5 mW from VDD_ME, so its VDD_ME figure is some twice the drop that
+the tiles cause. The own check gives each net its share, with the place
+and route tool's solver, which spreads a block's current over its pin
+metal where sign-off draws it from the middle of each pin shape. The
+worst VDD and VSS points are at header SRAM 2, whose supply climbs from
+its M4 pins along one M5 strap to M5-to-M8 stacks with one V6 cut; the
+worst VDD_ME point is at tile 4 (record "Top power grid and clock
+balance, third pass").
 
 8 Power intent
 ==============
@@ -489,8 +499,11 @@ The views of each level are listed below, where ``LEVEL`` stands for
        fails.
    * - UPF
      - ``LEVEL.upf``
-     - The router's ``read_upf``, on the routed database, which must then
-       hold a power domain.
+     - The project's UPF reader (``scripts/upf_domains.py``), against the
+       routed DEF: every supply net must be a special net, every supply
+       port a pin, every domain element a cell's hierarchy or a hard
+       macro on its path, and every port pattern must match a pin. The
+       router's ``read_upf`` stops on the UPF's ``find_objects``.
 
 The netlists hold the fill and tap cells as instances without signal
 pins. The top's GDS holds the SRAMs as empty cells, into which
@@ -551,12 +564,16 @@ results on the current layouts, with the top's open differences.
 =============
 
 Neither level is signed off. The tile passes every sign-off check but the
-goal on its outline (run signoff-tile-7); the top passes sign-off's
-timing in every mode and corner, LVS and the electrical checks on the
-layout of run top-35 (run signoff-top-5), and its routing, IR and clock
-checks had not been reported for that layout. The table below mirrors
+goal on its outline (run signoff-tile-7). The top's whole sign-off run
+on the layout of run top-38 (run signoff-top-9) passes 25 checks, LVS,
+DRC, routing and the clock check among them, and misses setup by 1.3 ps
+on one end, the levels check (the tile's run fails its outline goal) and
+the static IR drop. On run
+top-39, with registers in front of the event counters, sign-off misses
+setup by 2.2 ps on one other end and passes LVS and the electrical
+checks (run signoff-top-10). The table below mirrors
 ``signoff/pending`` at the commit that brings this document to run
-top-35, one row for each item.
+top-39, one row for each item.
 
 .. list-table::
    :header-rows: 1
@@ -565,25 +582,35 @@ top-35, one row for each item.
    * - Item
      - Figure
    * - static IR drop of the top
-     - VDD 12.57%, VDD_ME 8.41%, VSS 9.14% against 1.9% on run top-22
-       (run signoff-top-2), not measured again on run top-35; the
-       strips' outer rails are now joined to every strap (VDD_ME 0.57% in
-       run ir-top-1), and a denser M8 that read VDD 2.62% and VSS 2.26%
-       is not in the flow, since it overflowed global routing
+     - VDD 5.86%, VDD_ME 25.91%, VSS 6.56% against 1.9% by sign-off (run
+       signoff-top-9), which counts each tile's whole 30.3 mW on VDD and
+       VDD_ME alike; 12.98%, 11.78% and 12.61% by the own check with each
+       net's share (run top-39), worst at header SRAM 2 on VDD and VSS and
+       at tile 4 on VDD_ME (section 7.2)
+   * - setup of the top at sign-off
+     - -2.2 ps at the slow corner on one end, the mailbox's read into the
+       AXI read data register, which carries two hold buffers that the
+       flow put in for a hold miss that the fast corner alone does not
+       have (run signoff-top-10)
    * - outline of the tile
      - 9,511.9 um2 against the goal of 9,200 um2 (run signoff-tile-7),
        from 62% with the engine input registers
    * - outline of the top
-     - 135,788.6 um2 against the goal of 133,200 um2 (run top-35)
+     - 135,668.9 um2 against the goal of 133,200 um2 (run top-39)
    * - routed slack of the top, flow
-     - both corners in one session: setup -43.3 ps at the engine NN read
-       outputs and -9.1 ps on the mailbox-to-AXI read path, hold +6.0 ps,
-       0 router violations, 72 overflowed global-route edges (run top-35);
-       sign-off, one corner a session, meets both
+     - both corners in one session: setup -23.9 ps at the east end's
+       through-bus outputs and -14.5 ps on the AXI read path, hold
+       -12.3 ps at engine outputs, 0 router violations, 48 overflowed
+       global-route edges (run top-39)
    * - flat timing
-     - with every tile's parasitics: setup -8.7 ps on the mailbox-to-AXI
-       read path, hold -4.0 ps in ``func`` and -11.7 ps in ``shift`` at one
-       NN write data input of each tile's south engine port (run top-35)
-   * - clock balance
-     - the tiles' registers 26 to 31 ps before the top's at the slow
-       corner in flat timing, against 30 ps (run top-35)
+     - with both levels' parasitics: the same -2.2 ps on the AXI read
+       path; hold is met in every mode (run top-39)
+   * - the top's GDS outline
+     - the hand-off's GDS check finds the top's layout 23 nm past the die
+       at its south and north edges, where the cell rails and the outer
+       rails' stubs and vias are centred on the die's edge rows (run
+       top-39); the tile's GDS stays inside its outline
+   * - the top's Liberty model
+     - the model check finds the model's arcs of ``me_power_good``,
+       ``s_axi_aresetn`` and five AXI outputs outside the 10 ps tolerance
+       against the routed level at every corner (run top-39, section 11.3)

@@ -515,14 +515,14 @@ The top's height follows from the macros: 14 rows below the SRAMs,
 84 um of SRAM and 16 rows above them, rounded up to 92.34 um. Fewer rows
 left the horizontal tracks over the SRAMs short, because only M6 runs
 across them and the through bus, the AXI wires and the bank wires all
-cross there. The west region is 257.9 um wide: three logic channels of
+cross there. The west region is 256.6 um wide: three logic channels of
 15 um between the SRAM pairs end at 139.8 um, and open rows follow for the
 ring master and the spill agent, sized for the top's own cells with their
 scan flops at 50% density. The tiles stand at a pitch of 151.2 um, with
-channels of 7.99 um, so the die is 1,470.5 x 92.34 um (135,789 um2,
+channels of 7.99 um, so the die is 1,469.2 x 92.34 um (135,669 um2,
 against the 133,200 um2 of the outline at the RTL freeze, since the tile
 grew with its engine input registers), and the south and north strips
-are 8.64 and 17.28 um high (run top-35). The SRAM places are given below.
+are 8.64 and 17.28 um high (run top-39). The SRAM places are given below.
 
 =========================  ===========  ===========  =========
 Macro                      x (um)       y (um)       Placement

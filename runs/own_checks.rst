@@ -194,6 +194,26 @@ the old reading, since the tiles' second reading adds about 50 seconds
 to a session. The tile's SPEF was not changed, and the flow's own
 extraction of the top (``6_final.spef``) was not read.
 
+
+The check was run on the routed tops of runs top-38 and top-39, each with
+the top's parasitics of its sign-off run (signoff-top-9 and
+signoff-top-10), six sessions two at a time on 4 threads, 26 minutes for
+each layout. Every session read 0 partially unannotated drivers.
+
+=======  =======  ==========  ==========  =========================================
+Layout   Mode     Setup WNS   Hold WNS    Worst end
+=======  =======  ==========  ==========  =========================================
+top-38   func     -0.2        +9.3        ``u_event_counters.spills[25]``, slow
+top-38   me_off   -0.2        +9.3        the same
+top-38   shift    +640.2      +9.3        --
+top-39   func     -2.2        +7.7        ``u_axi_slave.s_axi_rdata[11]``, slow
+top-39   me_off   -2.2        +7.7        the same
+top-39   shift    +635.6      +0.8        --
+=======  =======  ==========  ==========  =========================================
+
+Both misses are the ones that sign-off reads on the same layouts (1.3 ps
+and 2.2 ps). The clock arrivals of top-39 pass (section 3): every tile's
+registers lie 23.1 to 27.4 ps before the top's at the slow corner.
 3 Clock arrivals
 ================
 
@@ -558,6 +578,19 @@ good views in another folder, as listed below.
      - fail: ``upf/ring_tile.upf is missing; the hand-off needs the UPF of
        ring_tile``
 
+
+``make handoff`` was run again with ``-k`` on the final databases of runs
+tile-32 and top-39, after the UPF read-back had moved to the project's
+UPF reader (the router's ``read_upf`` had stopped on ``find_objects``).
+Both levels' UPF now read back: two domains, three supply nets, 27
+elements and 2 port patterns in the tile, 9 elements and 1 port pattern
+in the top. The new check was seen to fail on an element that does not
+exist in either level. The tile's views all pass. The top's GDS check
+fails as above (92.386 um against 92.340 um), and the top's Liberty model
+differs from the routed level by more than 10 ps on the same seven ports
+(``me_power_good``, ``s_axi_aresetn``, ``s_axi_arready``,
+``s_axi_awready``, ``s_axi_bvalid``, ``s_axi_rvalid``, ``s_axi_wready``)
+at SS, TT and FF.
 10 Region utilization of the tile
 =================================
 
@@ -777,3 +810,21 @@ the VSS run solves VDD first and drops that result. Current density is
 not judged, although the current files are written. The item was not run
 through ``make signoff``, which would rebuild both levels, and no flow
 stage was run.
+
+The check was run again on the routed top of run top-39 (run ir-split-2),
+with the power file of sign-off run signoff-top-10 and the tile's own
+run of signoff-tile-7. Each net took under 10 seconds.
+
+========  ===============  ==================================
+Net       Top total (mW)   Worst drop
+========  ===============  ==================================
+VDD       185.3            90.9 mV, 12.98%, header SRAM 2;
+                           37.1 mV at ``u_tile_4``
+VDD_ME    112.2            82.5 mV, 11.78%, ``u_tile_4``
+VSS       297.5            88.2 mV, 12.61%, header SRAM 2
+========  ===============  ==================================
+
+On the same grid (run top-38, sign-off run signoff-top-9) sign-off's own
+check read 41.0 mV on VDD at header SRAM 2, where this check's solver
+reads 90.9 mV; the two solvers model the SRAM's M4 pins and the stacks
+above them differently, and neither was checked against a third.

@@ -704,6 +704,36 @@ something has a record, named in the last column.
      - 0
      - --
      - Top power grid and clock balance, third pass
+   * - top-39
+     - ``ring_top``
+     - routed and extracted; event counters take their events from registers (RTL), die 1,469.2 um wide; the layout of sign-off run signoff-top-10
+     - -23.9
+     - --
+     - -12.3
+     - 48
+     - 0
+     - --
+     - Top power grid and clock balance, third pass
+   * - top-40, top-41
+     - ``ring_top``
+     - trials on top-39, withdrawn: hold repair to leave 20 ps of setup (top-40), and clk-to-aclk paths out of the flow's hold repair (top-41)
+     - -22.6, -40.6
+     - --
+     - -10.6, -13.7
+     - 37, 40
+     - 2, 2
+     - --
+     - Top power grid and clock balance, third pass
+   * - top-42
+     - ``ring_top``
+     - trial on top-39, withdrawn for this commit: M5-to-M8 stacks over the SRAMs with four rows of cuts (no DRC run on it)
+     - -43.0
+     - --
+     - +7.5
+     - 20
+     - 0
+     - --
+     - Top power grid and clock balance, third pass
 
 2 Function runs
 ===============
@@ -891,6 +921,42 @@ The table gives the runs of the testbench and of the mutant check.
      - ``--only`` slack, electrical, LVS, routing, IR and clocks on top-35
      - slack in every mode and corner, LVS and electrical pass; routing, IR and clocks not reported at landing
      - Sign-off runs of both levels, section 4
+   * - signoff-top-6
+     - ``--only`` placement, macros, grid, routing, power, IR and clocks on top-35, with the tiles' own power counted (sign-off 1.6d)
+     - IR VDD 15.68%, VDD_ME 72.76%, VSS 7.10%; placement, macros, grid and power pass; stopped in the clock check after an hour
+     - Top power grid and clock balance, third pass
+   * - signoff-top-7
+     - ``--only`` power, IR and clocks on top-36
+     - IR VDD 6.49%; stopped in the clock check, VDD_ME and VSS not reported
+     - Top power grid and clock balance, third pass
+   * - signoff-top-8
+     - ``--only`` power, IR, slack and electrical on top-37
+     - setup -11.6 ps from tile 0's status chain into ``ERR_SELF``; IR VDD 5.86%, VDD_ME 25.93%, VSS 6.56%; electrical passes
+     - Top power grid and clock balance, third pass
+   * - signoff-top-9
+     - whole run of top-38, ``--record``
+     - see "Sign-off runs of both levels", section 5
+     - Sign-off runs of both levels, section 5
+   * - signoff-top-10
+     - ``--only`` slack, electrical, LVS, power and IR on top-39, in a build without the tile's sign-off run
+     - setup -2.2 ps on the mailbox's read into the AXI read data (1 end); LVS, electrical pass; IR counted the tiles at 0 mW, since the tile's own run was not in that build, and is not taken
+     - Sign-off runs of both levels, section 5
+   * - signoff-top-11
+     - ``--only`` power and IR on top-42, in a build without the tile's sign-off run
+     - VDD 4.00%, VSS 3.79% at header SRAM 0, against 5.81% and 6.47% on top-39 in the same kind of build (run signoff-top-10; the tiles at 0 mW in both)
+     - Top power grid and clock balance, third pass
+   * - signoff-top-12
+     - ``--only`` placement, grid, routing, power, IR, LVS, DRC, slack and electrical on top-42
+     - placement and grid pass; ended by the machine's memory beside a flow and flat timing
+     - Top power grid and clock balance, third pass
+   * - signoff-top-13
+     - ``--only`` DRC, routing, power and IR on top-39, the tile's own run in the build
+     - DRC, routing, power and IR: results in "Sign-off runs of both levels", section 5
+     - Sign-off runs of both levels, section 5
+   * - ir-split-1, ir-split-2
+     - own IR check with each tile at its own run's power of each net, on top-35 and top-39
+     - top-35: VDD 14.36%, VDD_ME 14.89%, VSS 13.29%; top-39: VDD 12.98%, VDD_ME 11.78%, VSS 12.61%
+     - Own sign-off checks and first runs, section 11
 
 3 RTL freeze
 ============

@@ -243,10 +243,11 @@ frozen, rebuilt, antenna, faults, record    N/A; the run wrote 17 figures to
 
 The registers in front of the event counters took the setup miss away
 (run signoff-top-10 on top-39, ``--only``), which then missed by 2.2 ps
-on the mailbox's read into the AXI read data. Run signoff-top-11 is the
-same set of checks on top-42, the layout with stacks of four rows of
-cuts over the SRAMs (record "Top power grid and clock balance, third
-pass").
+on the mailbox's read into the AXI read data. Run signoff-top-13 ran
+DRC, routing, power and IR on top-39 (below). A run of the same checks
+and slack on the trial layout top-42 (run signoff-top-12) was ended by
+the machine's memory while a flow and flat timing ran beside it (record
+"Top power grid and clock balance, third pass").
 
 .. code-block:: text
 

@@ -18,27 +18,28 @@ The picture is made by `make pictures` (`flow/pictures.mk`,
 (`doc/figures/ring_tile_regions.png`) and the top's west region with its
 macros, channels, the registers beside tile 0 and the SRAMs, and the
 through-bus repeaters (`doc/figures/ring_top_west.png`). They show the
-layouts of runs tile-32 and top-35.
+layouts of runs tile-32 and top-39.
 
 The design is specified in `doc/` (RING design specification, RING
 interface specification, integration notes, review table, protocol
-models). **Neither level is signed off at this commit.** Revision 3 of
-the specification moved the through-bus registers behind the tiles' west
-pins, the clock pin to the middle of the north edge, every engine input
-and every SRAM input to a register of its own, and the west end's
-registers against tile 0; both levels were rebuilt on it. The tile
-passes 26 sign-off checks in a whole run, timing, IR, LVS, DRC,
-equivalence and the testbench among them, and fails only the goal on its
-outline, which the added registers grew (run signoff-tile-7). The top
-routes with no router violation and passes sign-off's timing in every
-mode and corner, LVS and the electrical checks (run signoff-top-5); its
-static IR drop is open. The open items are listed in `signoff/pending`
-and below; the record "Closure of revision 3" in `runs/` follows each
-class of miss.
+models). **Neither level is signed off at this commit.** The tile passes
+26 sign-off checks in a whole run, timing, IR, LVS, DRC, equivalence and
+the testbench among them, and fails only the goal on its outline (run
+signoff-tile-7). The top's whole sign-off run (signoff-top-9, layout
+top-38) passes 25 checks, LVS, DRC, routing, clocks, equivalence, the
+testbench, mutants and gate-level simulation among them; it misses setup
+by 1.3 ps on one end, the levels check (the tile's run fails its outline
+goal) and its static IR drop (VDD 5.86%, VDD_ME 25.91%, VSS 6.56% against 1.9%).
+The setup miss is gone in the next layout (top-39, with registers in
+front of the event counters), which misses by 2.2 ps on another end,
+the mailbox's read into the AXI read data (run signoff-top-10). The open
+items are listed in `signoff/pending` and below; the records "Closure of
+revision 3" and "Top power grid and clock balance, third pass" in
+`runs/` follow each class of miss.
 
 ## Targets and results
 
-Figures are from the flow runs tile-32 and top-35 of commit `a58f63b`
+Figures are from the flow runs tile-32 and top-39 of commit `4b104af`
 and from the sign-off runs named in the rows; each names the run that
 made it (`runs/runs.rst`). Setup is at the slow corner (SS, 0.63 V,
 100 C) and hold at the fast one, with 5% OCV and 21 ps setup
@@ -52,22 +53,22 @@ uncertainty; routed figures are after the flow's own extraction.
 | AXI4-Lite input/output delay | 709 ps | in the top SDC, from `s_axi_aclk` | `constraints/` |
 | Tile routed setup / hold slack | >= 0 | +6.1 ps / +7.2 ps after the ECO stage, TNS 0, 0 router violations | `make tile-eco`, run tile-32 |
 | Tile sign-off | SIGNOFF PASS | 26 checks pass in every mode and corner, setup +14.6 ps and hold +3.0 ps among them; the outline goal fails (9,511.9 um2 against 9,200, listed), so the verdict is not PASS | run signoff-tile-7, on tile-32 |
-| Top routed setup / hold slack | >= 0 | flow, both corners in one session: -43.3 ps at the engine NN read outputs, -9.1 ps on the top's own paths / +6.0 ps; 0 router violations, 72 overflowed global-route edges | `make top-route`, run top-35 |
-| Top sign-off | SIGNOFF PASS | slack in every mode and corner (setup +3.4 ps at the slow corner, hold +6.5 ps at the fast one), LVS, electrical, structure and crossings pass (runs signoff-top-3 and 5); its routing, IR and clock checks had not finished when this commit landed | run signoff-top-5 (`--only`), on top-35 |
+| Top routed setup / hold slack | >= 0 | flow, both corners in one session: -23.9 ps at the east end's through-bus outputs, -14.5 ps on the mailbox's read into the AXI read data / -12.3 ps at engine outputs; 0 router violations, 48 overflowed global-route edges | `make top-route`, run top-39 |
+| Top sign-off | SIGNOFF PASS | whole run on top-38: 25 checks pass (LVS, DRC, routing, clocks, electrical, equivalence, bench, mutants, gate-level simulation); levels fails on the tile's outline goal; setup -1.3 ps on 1 end (tile 0's status chain into the event counters) and the IR drop fail. On top-39: setup -2.2 ps on 1 end (the mailbox's read into the AXI read data), LVS and electrical pass | runs signoff-top-9 (`--record`), signoff-top-10 (`--only`) |
 | Tile utilization | 62% | 63.8% of the die placed, with scan flops; west column 82.6%, east 73.7%, band 69.5%, VDD_ME 63.7% and 62.9% (limit 83% a region) | `scripts/check_floorplan.py`, run tile-32 |
 | Tile outline (goal) | 9,200 um2 | 143.21 x 66.42 um, 9,512 um2, from 62% with the engine input registers (listed) | run tile-32 |
-| Top outline (goal) | 133,200 um2 | 1,470.53 x 92.34 um, 135,789 um2 (listed) | run top-35 |
-| Channels between tiles | <= 10 um | 7.99 um | `scripts/check_floorplan.py`, run top-35 |
-| Clock insertion | about half of 1.1 ns to the tiles' registers | top's registers 614 ps at the slow corner, tiles' registers 612 to 617 ps (855 ps in run top-22) | run top-35, `5_route_clock.rpt` |
-| SLVT share | <= 25% | tile 20.3%, top's own cells 18.4%, top with its tiles 20.0% | `scripts/check_slvt.py`, runs tile-32, top-35 |
-| Placed instances | about 300,000 | 378,326 with the tiles (tile 40,490, top's own 54,406) | `scripts/check_slvt.py`, run top-35 |
+| Top outline (goal) | 133,200 um2 | 1,469.23 x 92.34 um, 135,669 um2 (listed) | run top-39 |
+| Channels between tiles | <= 10 um | 7.99 um | `scripts/check_floorplan.py`, run top-39 |
+| Clock insertion | about half of 1.1 ns to the tiles' registers | top's registers 625 ps at the slow corner, tiles' registers 597 to 601 ps, one delay stage ahead of them (855 ps in run top-22) | run top-39, `5_route_clock.rpt` |
+| SLVT share | <= 25% | tile 20.3%, top's own cells 16.4%, top with its tiles 19.7% | `scripts/check_slvt.py`, runs tile-32, top-39 |
+| Placed instances | about 300,000 | 380,860 with the tiles (tile 40,490, top's own 56,940) | `scripts/check_slvt.py`, run top-39 |
 | Tile instances (estimate) | about 33,500 | 28,475 cells after synthesis, 42,071 after the ECO stage with scan, hold cells and repair | run tile-32 |
-| Scan chains | specification, section 10 | tile 4 chains (2,325 to 2,708); top 2 chains of its own (6,630 and 6,631) and 4 through the tiles | runs tile-32, top-35 |
+| Scan chains | specification, section 10 | tile 4 chains (2,325 to 2,708); top 2 chains of its own (6,636 each) and 4 through the tiles | runs tile-32, top-39 |
 | Hop rate, peak workload | >= 95% | 97.59% (run bench-4) | bench `test=workload` |
 | Flits delivered a cycle | -- | 12.05 (run bench-4) | bench `test=workload` |
 | NN write to neighbor read | <= 6 cycles | 4 cycles (read presented 2 cycles after the write), with the engine input registers | bench `test=nn` |
-| Static IR drop per rail | 3% at 1.25 x peak (tile 0.5%, top 1.9%) | tile: VDD 0.35%, VDD_ME 0.31%, VSS 0.36% (run signoff-tile-7); top: VDD 12.57%, VDD_ME 8.41%, VSS 9.14% on run top-22 (run signoff-top-2), not yet measured on top-35 (listed) | sign-off `ir` |
-| Isolation audit, routed | zero faults | routed tile: 0 (411 clamped inputs); routed top: 0 | `scripts/check_isolation.py`, runs tile-32, top-35 |
+| Static IR drop per rail | 3% at 1.25 x peak (tile 0.5%, top 1.9%) | tile: VDD 0.35%, VDD_ME 0.31%, VSS 0.36% (run signoff-tile-7); top: VDD 5.86%, VDD_ME 25.91%, VSS 6.56% by sign-off, which counts each tile's whole 30.3 mW on VDD and VDD_ME alike (run signoff-top-9); 12.98%, 11.78% and 12.61% by the own check with each net's share (run ir-split-2) (listed) | sign-off `ir`, `ir_split_ring_top` |
+| Isolation audit, routed | zero faults | routed tile: 0 (411 clamped inputs); routed top: 0 | `scripts/check_isolation.py`, runs tile-32, top-39 |
 | Power-down simulation (Icarus, < 50,000 cycles) | zero mismatches, no unknown past a clamp | zero mismatches, no unknown, 8,577 cycles (run bench-4) | `make power-down` |
 | Four-state runs | no control output unknown after reset | all 12 testbench runs pass (run bench-4) | `make four-state` |
 | Coverage of the RTL | 90% of lines and branches | 99.4% of lines, 98.1% of branches (top) | `signoff run --only coverage` |
@@ -91,31 +92,40 @@ checks.
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- the top's static IR drop (VDD 12.57%, VDD_ME 8.41%, VSS 9.14% against
-  1.9% on run top-22; not measured again on run top-35). The strips'
-  outer rails are now joined to every strap (VDD_ME 0.57% in a trial); a
-  denser M8 with SRAM straps of their own read VDD 2.62% and VSS 2.26%
-  but overflowed global routing over the SRAM columns and is not in the
-  flow (record "Top power grid");
+- the top's static IR drop: VDD 5.86%, VDD_ME 25.91%, VSS 6.56% against
+  1.9% by sign-off on run top-38. The worst VDD and VSS points are at
+  header SRAM 2, whose supply climbs through M5-to-M8 stacks with one V6
+  cut; the worst VDD_ME point is at tile 4, which has no VDD_ME bump
+  within 80 um. Sign-off counts each tile's whole 30.3 mW on VDD and on
+  VDD_ME alike, where the tile's own run draws 16.8 and 13.5 mW; that
+  row is marked `tool:`, and the own check `ir_split_ring_top`, which
+  gives each net its share, stands in for it and misses too (12.98%,
+  11.78%, 12.61% on run top-39, with the place-and-route solver);
+- setup of the top at sign-off: -2.2 ps on one end on run top-39, the
+  mailbox's read into the AXI read data, which carries two hold buffers
+  that the flow's session of both corners put in for a hold miss that
+  the fast corner alone does not have;
+- the levels check of the top, since the tile's whole run fails its
+  outline goal;
 - the outline goals: the tile is 9,511.9 um2 against 9,200 and the top
-  135,788.6 um2 against 133,200, since the engine input registers grew
+  135,668.9 um2 against 133,200, since the engine input registers grew
   the tile (design specification, section 8.1);
 - the flow's own view of the routed top (both corners in one session):
-  setup -43.3 ps at the engine NN read outputs and -9.1 ps on the
-  mailbox-to-AXI read path, which sign-off, one corner a session, meets;
-- flat timing with every tile's SPEF: setup -8.7 ps on the same mailbox
-  path and hold -4.0 ps (func) to -11.7 ps (shift) at one NN write data
-  input of each tile's south engine port, and the tiles' registers 26 to
-  31 ps before the top's, against 30 ps, because the top's tree balances
-  on the tile report's insertion, which the tile's constraints lengthen
-  by the BUFx4 that drives their clock pin;
-- the top's routing, IR and clock checks of run signoff-top-5, which had
-  not finished when this commit landed, and a whole top run with
-  `--record`.
+  setup -23.9 ps at the east end's through-bus outputs and -14.5 ps on
+  the AXI read path, hold -12.3 ps at engine outputs;
+- flat timing with both levels' parasitics: the same -2.2 ps on the AXI
+  read path; its hold and the tiles' clock arrivals (23.1 to 27.4 ps ahead
+  of the top's registers at the slow corner, within 30 ps) pass.
 
-The record "Closure of revision 3" follows each class of miss through
-the runs; the sign-off runs are in "Sign-off runs of both levels",
-section 4, and the testbench's run table is in `tb/`.
+Sign-off's IR check was seen to count a hardened block at 0 mW when the
+block's own sign-off run is not in the build (run signoff-top-10); `make
+signoff` runs the tile's sign-off first, so its top run counts the
+tiles. `make signoff` was not run from a clean checkout at this commit.
+
+The records "Closure of revision 3" and "Top power grid and clock
+balance, third pass" follow each class of miss through the runs; the
+sign-off runs are in "Sign-off runs of both levels", sections 4 and 5,
+and the testbench's run table is in `tb/`.
 
 
 ## RTL freeze
