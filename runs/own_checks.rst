@@ -696,14 +696,15 @@ M9       0.401       V9       6.3
 =======  ==========  =======  ==========
 
 The check was run on copies of run top-35's routed database, the top's
-power run and the tile's IR logs, passed by options, as below. Each net
+power run and the tile's IR logs in one folder (``COPY``), passed by
+options, as below. Each net
 took 2 to 6 s in the router, its solve 0.5 to 2.6 s and at most 1.1 GB,
 and the whole check 10 s.
 
 .. code-block:: text
 
-   make own-ir-split IR_SPLIT_OPTIONS="--db /var/cache/ring-top35/6_final.odb \
-     --power /var/cache/ring-top35/power_instances.tsv --tile-ir /var/cache/ring-top35/tile_ir_signoff"
+   make own-ir-split IR_SPLIT_OPTIONS="--db COPY/6_final.odb \
+     --power COPY/power_instances.tsv --tile-ir COPY/tile_ir_signoff"
 
 Every net misses the limit by far. The results are given below beside
 sign-off's run on the same layout, in which every tile drew 30.3 mW on
