@@ -255,3 +255,8 @@ the machine's memory while a flow and flat timing ran beside it (record
                    open: ir, goals; not applicable: frozen, antenna, rebuilt, faults, record
    signoff-top-9   fail ring_tile: build/signoff/ring_tile/report.json says FAIL, but changed
                    since: rtl/event_counters.sv
+
+Run signoff-top-13 ran routing, power, IR and DRC on top-39, with the
+tile's own run in the build. Routing and power pass; IR reads VDD 5.81%
+(40.7 mV at header SRAM 2), VDD_ME 25.09% (176 mV at tile 4) and VSS
+6.47% (45.3 mV at header SRAM 2). DRC had not finished when this record was written.

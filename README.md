@@ -54,7 +54,7 @@ uncertainty; routed figures are after the flow's own extraction.
 | Tile routed setup / hold slack | >= 0 | +6.1 ps / +7.2 ps after the ECO stage, TNS 0, 0 router violations | `make tile-eco`, run tile-32 |
 | Tile sign-off | SIGNOFF PASS | 26 checks pass in every mode and corner, setup +14.6 ps and hold +3.0 ps among them; the outline goal fails (9,511.9 um2 against 9,200, listed), so the verdict is not PASS | run signoff-tile-7, on tile-32 |
 | Top routed setup / hold slack | >= 0 | flow, both corners in one session: -23.9 ps at the east end's through-bus outputs, -14.5 ps on the mailbox's read into the AXI read data / -12.3 ps at engine outputs; 0 router violations, 48 overflowed global-route edges | `make top-route`, run top-39 |
-| Top sign-off | SIGNOFF PASS | whole run on top-38: 25 checks pass (LVS, DRC, routing, clocks, electrical, equivalence, bench, mutants, gate-level simulation); levels fails on the tile's outline goal; setup -1.3 ps on 1 end (tile 0's status chain into the event counters) and the IR drop fail. On top-39: setup -2.2 ps on 1 end (the mailbox's read into the AXI read data), LVS and electrical pass | runs signoff-top-9 (`--record`), signoff-top-10 (`--only`) |
+| Top sign-off | SIGNOFF PASS | whole run on top-38: 25 checks pass (LVS, DRC, routing, clocks, electrical, equivalence, bench, mutants, gate-level simulation); levels fails on the tile's outline goal; setup -1.3 ps on 1 end (tile 0's status chain into the event counters) and the IR drop fail. On top-39: setup -2.2 ps on 1 end (the mailbox's read into the AXI read data); LVS, electrical and routing pass | runs signoff-top-9 (`--record`), signoff-top-10 and 13 (`--only`) |
 | Tile utilization | 62% | 63.8% of the die placed, with scan flops; west column 82.6%, east 73.7%, band 69.5%, VDD_ME 63.7% and 62.9% (limit 83% a region) | `scripts/check_floorplan.py`, run tile-32 |
 | Tile outline (goal) | 9,200 um2 | 143.21 x 66.42 um, 9,512 um2, from 62% with the engine input registers (listed) | run tile-32 |
 | Top outline (goal) | 133,200 um2 | 1,469.23 x 92.34 um, 135,669 um2 (listed) | run top-39 |
@@ -67,7 +67,7 @@ uncertainty; routed figures are after the flow's own extraction.
 | Hop rate, peak workload | >= 95% | 97.59% (run bench-4) | bench `test=workload` |
 | Flits delivered a cycle | -- | 12.05 (run bench-4) | bench `test=workload` |
 | NN write to neighbor read | <= 6 cycles | 4 cycles (read presented 2 cycles after the write), with the engine input registers | bench `test=nn` |
-| Static IR drop per rail | 3% at 1.25 x peak (tile 0.5%, top 1.9%) | tile: VDD 0.35%, VDD_ME 0.31%, VSS 0.36% (run signoff-tile-7); top: VDD 5.86%, VDD_ME 25.91%, VSS 6.56% by sign-off, which counts each tile's whole 30.3 mW on VDD and VDD_ME alike (run signoff-top-9); 12.98%, 11.78% and 12.61% by the own check with each net's share (run ir-split-2) (listed) | sign-off `ir`, `ir_split_ring_top` |
+| Static IR drop per rail | 3% at 1.25 x peak (tile 0.5%, top 1.9%) | tile: VDD 0.35%, VDD_ME 0.31%, VSS 0.36% (run signoff-tile-7); top: VDD 5.81%, VDD_ME 25.09%, VSS 6.47% by sign-off on top-39, which counts each tile's whole 30.3 mW on VDD and VDD_ME alike (run signoff-top-13); 12.98%, 11.78% and 12.61% by the own check with each net's share (run ir-split-2) (listed) | sign-off `ir`, `ir_split_ring_top` |
 | Isolation audit, routed | zero faults | routed tile: 0 (411 clamped inputs); routed top: 0 | `scripts/check_isolation.py`, runs tile-32, top-39 |
 | Power-down simulation (Icarus, < 50,000 cycles) | zero mismatches, no unknown past a clamp | zero mismatches, no unknown, 8,577 cycles (run bench-4) | `make power-down` |
 | Four-state runs | no control output unknown after reset | all 12 testbench runs pass (run bench-4) | `make four-state` |
@@ -92,8 +92,8 @@ checks.
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- the top's static IR drop: VDD 5.86%, VDD_ME 25.91%, VSS 6.56% against
-  1.9% by sign-off on run top-38. The worst VDD and VSS points are at
+- the top's static IR drop: VDD 5.81%, VDD_ME 25.09%, VSS 6.47% against
+  1.9% by sign-off on run top-39 (run signoff-top-13). The worst VDD and VSS points are at
   header SRAM 2, whose supply climbs through M5-to-M8 stacks with one V6
   cut; the worst VDD_ME point is at tile 4, which has no VDD_ME bump
   within 80 um. Sign-off counts each tile's whole 30.3 mW on VDD and on
