@@ -570,8 +570,8 @@ DRC, routing and the clock check among them, and misses setup by 1.3 ps
 on one end, the levels check (the tile's run fails its outline goal) and
 the static IR drop. On run
 top-39, with registers in front of the event counters, sign-off misses
-setup by 2.2 ps on one other end and passes LVS and the electrical
-checks (run signoff-top-10). The table below mirrors
+setup by 2.2 ps on one other end and passes LVS, DRC, routing and the
+electrical checks (runs signoff-top-10 and signoff-top-13). The table below mirrors
 ``signoff/pending`` at the commit that brings this document to run
 top-39, one row for each item.
 

@@ -951,7 +951,7 @@ The table gives the runs of the testbench and of the mutant check.
      - Top power grid and clock balance, third pass
    * - signoff-top-13
      - ``--only`` DRC, routing, power and IR on top-39, the tile's own run in the build
-     - DRC, routing, power and IR: results in "Sign-off runs of both levels", section 5
+     - routing, power and DRC pass; IR VDD 5.81%, VDD_ME 25.09%, VSS 6.47%
      - Sign-off runs of both levels, section 5
    * - ir-split-1, ir-split-2
      - own IR check with each tile at its own run's power of each net, on top-35 and top-39

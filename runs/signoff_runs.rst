@@ -259,4 +259,4 @@ the machine's memory while a flow and flat timing ran beside it (record
 Run signoff-top-13 ran routing, power, IR and DRC on top-39, with the
 tile's own run in the build. Routing and power pass; IR reads VDD 5.81%
 (40.7 mV at header SRAM 2), VDD_ME 25.09% (176 mV at tile 4) and VSS
-6.47% (45.3 mV at header SRAM 2). DRC had not finished when this record was written.
+6.47% (45.3 mV at header SRAM 2). DRC passes (2,348 s).

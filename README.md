@@ -54,7 +54,7 @@ uncertainty; routed figures are after the flow's own extraction.
 | Tile routed setup / hold slack | >= 0 | +6.1 ps / +7.2 ps after the ECO stage, TNS 0, 0 router violations | `make tile-eco`, run tile-32 |
 | Tile sign-off | SIGNOFF PASS | 26 checks pass in every mode and corner, setup +14.6 ps and hold +3.0 ps among them; the outline goal fails (9,511.9 um2 against 9,200, listed), so the verdict is not PASS | run signoff-tile-7, on tile-32 |
 | Top routed setup / hold slack | >= 0 | flow, both corners in one session: -23.9 ps at the east end's through-bus outputs, -14.5 ps on the mailbox's read into the AXI read data / -12.3 ps at engine outputs; 0 router violations, 48 overflowed global-route edges | `make top-route`, run top-39 |
-| Top sign-off | SIGNOFF PASS | whole run on top-38: 25 checks pass (LVS, DRC, routing, clocks, electrical, equivalence, bench, mutants, gate-level simulation); levels fails on the tile's outline goal; setup -1.3 ps on 1 end (tile 0's status chain into the event counters) and the IR drop fail. On top-39: setup -2.2 ps on 1 end (the mailbox's read into the AXI read data); LVS, electrical and routing pass | runs signoff-top-9 (`--record`), signoff-top-10 and 13 (`--only`) |
+| Top sign-off | SIGNOFF PASS | whole run on top-38: 25 checks pass (LVS, DRC, routing, clocks, electrical, equivalence, bench, mutants, gate-level simulation); levels fails on the tile's outline goal; setup -1.3 ps on 1 end (tile 0's status chain into the event counters) and the IR drop fail. On top-39: setup -2.2 ps on 1 end (the mailbox's read into the AXI read data); LVS, electrical, routing and DRC pass | runs signoff-top-9 (`--record`), signoff-top-10 and 13 (`--only`) |
 | Tile utilization | 62% | 63.8% of the die placed, with scan flops; west column 82.6%, east 73.7%, band 69.5%, VDD_ME 63.7% and 62.9% (limit 83% a region) | `scripts/check_floorplan.py`, run tile-32 |
 | Tile outline (goal) | 9,200 um2 | 143.21 x 66.42 um, 9,512 um2, from 62% with the engine input registers (listed) | run tile-32 |
 | Top outline (goal) | 133,200 um2 | 1,469.23 x 92.34 um, 135,669 um2 (listed) | run top-39 |
