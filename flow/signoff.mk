@@ -5,6 +5,10 @@
 OWN_DIR      := $(BUILD)/own_checks
 SIGNOFF_JOBS ?= 8
 
+# A whole run writes its main figures to runs/signoff.csv, which is
+# committed with the run's record, so that later runs are compared to it
+SIGNOFF_FLAGS ?= --record
+
 # Routed tile that the tile's clock sessions read
 OWN_TILE_DB   ?= $(TILE_DIR)/7_eco.odb
 OWN_TILE_SPEF ?= $(TILE_DIR)/7_eco.spef
@@ -31,7 +35,7 @@ SIGNOFF_ITEMS := flow_ring_tile flow_ring_top signoff_ring_tile signoff_ring_top
 
 # The sign-off command exits 0 for an open verdict too, so its last line
 # decides between a pass and a miss.
-signoff_run = signoff run signoff/$(1).toml --out $(BUILD)/signoff/$(1) -j $(SIGNOFF_JOBS); code=$$?; \
+signoff_run = signoff run signoff/$(1).toml --out $(BUILD)/signoff/$(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); code=$$?; \
   case "$$(grep -o 'SIGNOFF [A-Z]*' $(OWN_DIR)/signoff_$(1).log | tail -1)" in \
     "SIGNOFF PASS") exit 0 ;; "SIGNOFF OPEN") exit 3 ;; *) exit $$(( code ? code : 1 )) ;; esac
 
@@ -48,7 +52,7 @@ ITEM_scan_ring_top          = $(PYTHON) scripts/check_scan.py ring_top --def $(T
 ITEM_scan_inputs_ring_tile  = $(PYTHON) scripts/check_scan_inputs.py ring_tile
 ITEM_scan_inputs_ring_top   = $(PYTHON) scripts/check_scan_inputs.py ring_top --netlist $(TOP_DIR)/6_final.v
 ITEM_routed_slack_ring_tile = $(PYTHON) scripts/check_slack.py ring_tile eco
-ITEM_routed_slack_ring_top  = $(PYTHON) scripts/check_slack.py ring_top route
+ITEM_routed_slack_ring_top  = $(PYTHON) scripts/check_slack.py ring_top eco
 ITEM_flat_timing            = $(flat_timing)
 ITEM_clock_skew             = rm -f $(OWN_DIR)/tile_clock/*/summary.txt && $(MAKE) --no-print-directory own-tile-clock && $(PYTHON) scripts/check_clock.py
 ITEM_clock_slew             = $(PYTHON) scripts/check_clock_slew.py

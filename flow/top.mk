@@ -30,9 +30,9 @@ TOP_VARS = TOP_BUILD=$(TOP_DIR) TOP_FLOW=$(TOP_FLOW) TOP_SDC=$(TOP_SDC) \
 # tile stages that they wait for keep THREADS and their stamps.
 $(TOP_DIR)/%: private THREADS = $(TOP_THREADS)
 
-.PHONY: top top-synth top-floorplan top-pdn top-place top-west-route top-cts top-route top-final top-sdc
+.PHONY: top top-synth top-floorplan top-pdn top-place top-west-route top-cts top-route top-eco top-final top-sdc
 
-top: top-place top-west-route top-route top-final
+top: top-place top-west-route top-route top-eco top-final
 top-synth: $(TOP_DIR)/synth.v
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
 top-pdn: $(TOP_DIR)/2_pdn.odb
@@ -40,6 +40,7 @@ top-place: $(TOP_DIR)/3_place.odb $(TOP_DIR)/reports/3_place_timing.rpt
 top-west-route: $(TOP_DIR)/reports/3_west_sram_pins.rpt
 top-cts: $(TOP_DIR)/4_cts.odb $(TOP_DIR)/reports/4_cts_timing.rpt
 top-route: $(TOP_DIR)/5_route.odb
+top-eco: $(TOP_DIR)/5_eco.odb
 top-final: $(TOP_DIR)/6_final.gds
 top-sdc: $(foreach mode,func me_off shift,$(TOP_DIR)/logs/sdc_$(mode).log)
 
@@ -189,6 +190,38 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route.md5
 	$(PYTHON) scripts/check_isolation.py ring_top --def $(TOP_DIR)/5_route.def
 
 # ----------------------------------------------------------------------------
+# Hold buffers off setup paths, one corner a session
+# ----------------------------------------------------------------------------
+
+# Setup margin of the paths whose hold buffers are looked at, and the hold
+# slack above HOLD_MARGIN that each removal must leave, in ps
+TOP_ECO_SETUP_MARGIN ?= 10
+TOP_ECO_HOLD_GUARD   ?= 10
+
+# The fast corner's views alone, in place of the slow ones
+TOP_FAST_VIEW = KIT_LIBS='$(call kit_libs,FF)' TILE_LIB=$(TILE_FAST_LIB)
+
+$(TOP_DIR)/5_eco.md5: FORCE $(TILE_FAST_LIB) | $(TOP_DIR)/5_route.odb
+	$(call stamp,$@,$(TOP_DIR)/5_route.md5 $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/route_layers.tcl $(TOP_FLOW)/scan.tcl \
+	  $(TOP_FLOW)/read.tcl $(TOP_SDC) $(TILE_FAST_LIB) $(PNR_HOOKS) $(PNR_STEPS), \
+	  $(THREADS) $(TOP_ROUTE_THREADS) $(TOP_ROUTE_SECONDS) $(TOP_HOLD_MARGIN) $(TOP_ECO_SETUP_MARGIN) \
+	  $(TOP_ECO_HOLD_GUARD))
+
+$(TOP_DIR)/5_eco.odb: $(TOP_DIR)/5_eco.md5
+	$(call pnr,$(TOP_FLOW)/eco.tcl,$(TOP_DIR)/logs/5_eco_select.log,$(TOP_VARS) SIGNOFF_MODE=func \
+	  ECO_STEP=select ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN))
+	@grep -h '^eco:' $(TOP_DIR)/logs/5_eco_select.log
+	$(call pnr,$(TOP_FLOW)/eco.tcl,$(TOP_DIR)/logs/5_eco_apply.log,$(TOP_VARS) $(TOP_FAST_VIEW) \
+	  SIGNOFF_MODE=func ECO_STEP=apply HOLD_MARGIN=$(TOP_HOLD_MARGIN) ECO_HOLD_GUARD=$(TOP_ECO_HOLD_GUARD) \
+	  ROUTE_THREADS=$(TOP_ROUTE_THREADS) ROUTE_SECONDS=$(TOP_ROUTE_SECONDS) KIT_RCX=$(KIT_RCX))
+	@grep -h '^eco:' $(TOP_DIR)/logs/5_eco_apply.log
+	$(call pnr,$(TOP_FLOW)/eco.tcl,$(TOP_DIR)/logs/5_eco_report.log,$(TOP_VARS) SIGNOFF_MODE=func \
+	  ECO_STEP=report)
+	cat $(TOP_DIR)/reports/5_eco_slow.rpt $(TOP_DIR)/reports/5_eco_fast.rpt > $(TOP_DIR)/reports/5_eco.rpt
+	@cat $(TOP_DIR)/reports/5_eco.rpt
+	$(PYTHON) scripts/check_isolation.py ring_top --def $(TOP_DIR)/5_eco.def
+
+# ----------------------------------------------------------------------------
 # Routed results and GDS
 # ----------------------------------------------------------------------------
 
@@ -196,10 +229,8 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route.md5
 # stream-out, and sign-off reads them by their LEF.
 TILE_GDS := $(TILE_DIR)/7_eco.gds
 
-$(TOP_DIR)/6_final.gds: $(TOP_DIR)/5_route.odb $(TILE_GDS)
-	for view in odb def v; do cp $(TOP_DIR)/5_route.$$view $(TOP_DIR)/6_final.$$view; done
-	rm -f $(TOP_DIR)/6_final.spef
-	if [ -f $(TOP_DIR)/5_route.spef ]; then cp $(TOP_DIR)/5_route.spef $(TOP_DIR)/6_final.spef; fi
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/5_eco.odb $(TILE_GDS)
+	for view in odb def v spef; do cp $(TOP_DIR)/5_eco.$$view $(TOP_DIR)/6_final.$$view; done
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_LYT) \
 	  --output $(TOP_DIR)/klayout.lyt --lef-files $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(SRAM_LEFS) $(TILE_LEF) \
 	  --reference-dir $(abspath $(TOP_DIR)) > $(TOP_DIR)/logs/6_gds.log 2>&1

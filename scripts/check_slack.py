@@ -40,7 +40,8 @@ def main():
         return 2
     level, stage = sys.argv[1:]
     if stage in ("route", "final", "eco"):
-        return check_routed(level, {"route": "5_route", "final": "6_final", "eco": "7_eco"}[stage])
+        eco = "5_eco" if level == "ring_top" else "7_eco"
+        return check_routed(level, {"route": "5_route", "final": "6_final", "eco": eco}[stage])
     report = ROOT / "build" / level / "reports" / f"3_{stage}_timing.rpt"
     if not report.exists():
         print(f"slack: {report} missing")
