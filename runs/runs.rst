@@ -734,6 +734,16 @@ something has a record, named in the last column.
      - 0
      - --
      - Top power grid and clock balance, third pass
+   * - top-50
+     - ``ring_top``
+     - top-39 after the ECO stage: 2,116 hold buffers off setup paths, one corner a session; the layout of sign-off run signoff-top-20
+     - -18.6
+     - --
+     - -6.6
+     - 48
+     - 0
+     - --
+     - Top ECO stage: hold buffers off setup paths
 
 2 Function runs
 ===============
@@ -953,6 +963,14 @@ The table gives the runs of the testbench and of the mutant check.
      - ``--only`` DRC, routing, power and IR on top-39, the tile's own run in the build
      - routing, power and DRC pass; IR VDD 5.81%, VDD_ME 25.09%, VSS 6.47%
      - Sign-off runs of both levels, section 5
+   * - signoff-top-20
+     - ``--only`` slack, electrical and routing on top-50
+     - setup and hold met in every mode and corner (setup +1.1 ps at SS, hold +7.7 ps at FF); the two pending setup rows fail as empty and were removed; electrical passes
+     - Top ECO stage: hold buffers off setup paths
+   * - signoff-top-21
+     - ``--only`` power and IR on top-39, sign-off 1.6d again, the tile's own run in the build; the ECO stage wrote top-50 into the same build while the IR step ran
+     - the same figures as signoff-top-13 (VDD 5.81%, VDD_ME 25.09%, VSS 6.47%); each tile still counts with its whole 30.3 mW on VDD and VDD_ME, so both ``tool:`` rows stand
+     - Top ECO stage: hold buffers off setup paths
    * - ir-split-1, ir-split-2
      - own IR check with each tile at its own run's power of each net, on top-35 and top-39
      - top-35: VDD 14.36%, VDD_ME 14.89%, VSS 13.29%; top-39: VDD 12.98%, VDD_ME 11.78%, VSS 12.61%
