@@ -18,7 +18,7 @@ The picture is made by `make pictures` (`flow/pictures.mk`,
 (`doc/figures/ring_tile_regions.png`) and the top's west region with its
 macros, channels, the registers beside tile 0 and the SRAMs, and the
 through-bus repeaters (`doc/figures/ring_top_west.png`). They show the
-layouts of runs tile-32 and top-39.
+layouts of runs tile-32 and top-50.
 
 The design is specified in `doc/` (RING design specification, RING
 interface specification, integration notes, review table, protocol
