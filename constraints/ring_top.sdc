@@ -227,7 +227,9 @@ if {$mode ne "shift"} {
   # The AXI hold counter is loaded during the joint reset, while aclk stands,
   # and reaches zero 16 clk cycles after it, on a clk edge that is also an
   # aclk edge. Its effect on the AXI outputs therefore starts at an aclk edge,
-  # one clk period before the edge that the timer assumes.
+  # one clk period before the edge that the timer assumes. The testbench's
+  # check "AXI outputs move on s_axi_aclk edges only" fails every run in
+  # which an AXI output changes between two aclk edges.
   set hold_counter [get_cells u_clk_div*hold_q*]
   set_multicycle_path 2 -setup -start -from $hold_counter -to $axi_out
   set_multicycle_path 1 -hold  -start -from $hold_counter -to $axi_out
