@@ -965,7 +965,7 @@ The table gives the runs of the testbench and of the mutant check.
      - Sign-off runs of both levels, section 5
    * - signoff-top-20
      - ``--only`` slack, electrical and routing on top-50
-     - setup and hold met in every mode and corner (setup +1.1 ps at SS, hold +7.7 ps at FF); the two pending setup rows fail as empty and were removed; electrical passes
+     - setup and hold met in every mode and corner (setup +1.1 ps at SS, hold +7.7 ps at FF); the two pending setup rows fail as empty and were removed; electrical and routing pass
      - Top ECO stage: hold buffers off setup paths
    * - signoff-top-21
      - ``--only`` power and IR on top-39, sign-off 1.6d again, the tile's own run in the build; the ECO stage wrote top-50 into the same build while the IR step ran

@@ -85,6 +85,7 @@ sign-off electrical        pass            pass
                    fail pending/setup/func/SS: nothing fails under the pending row
                         ring_top:slack:setup/func/SS: remove the row
                    PASS  electrical  19 of 19 items passed
+                   PASS  routing     6 of 6 items passed
 
 The two pending setup rows were removed. The worst setup end at
 sign-off is now ``u_spill_agent.u_pay_port_0.addr_n_q[2]`` (+1.1 ps at
