@@ -544,9 +544,12 @@ straps lie over the tiles' M6 straps of the same net: the tile's M6
 straps come in close pairs (VSS 0.384 um below VDD or VDD_ME, every
 5.4 um), so the top takes one M8 strap per pair position, 16 over the
 tile row (5 VDD, 6 VDD_ME, 5 VSS), and checks that every tile supply pin
-is fed. Each M8 strap is as wide as its neighbours allow, from 1.26 to
-1.8 um (1.8 um stays under the 1.805 um at which the kit asks for two
-cuts a via). M9 straps are 1.8 um wide at 1.4 um spacing in groups of
+is fed and that every planned M8 strap is drawn. Each M8 strap is as wide
+as its neighbours allow: the grid builder keeps two straps of different
+nets apart by the sum of their spacings (1.0 um from 1.0 um wide, 0.5 um
+below), so the straps stand 1.8 um wide where they are 5.4 um apart and
+0.996 um wide among the close pairs over the north engine band (1.8 um
+stays under the 1.805 um at which the kit asks for two cuts a via). M9 straps are 1.8 um wide at 1.4 um spacing in groups of
 VSS, VDD, VSS and VDD_ME every 12.8 um. Over each tile, M7 straps in
 groups of VDD, VSS, VDD_ME and VSS every 10.88 um join the tile's M6
 straps to M8; a group's straps stand 1.998 um apart, so that one VDD
@@ -554,9 +557,11 @@ strap crosses the middle of the tile's full-width VDD straps and the
 VDD_ME strap of the same group the middle of its VDD_ME straps.
 
 Bumps sit on a 40 um grid over the die, in two rows at y = 26.17 and
-66.17 um. Half are VSS, in a checkerboard, and the rest are split between
-VDD and VDD_ME by each rail's current, row by row, so that VDD_ME has
-bumps over both engine bands of a tile. A bump's 16 um pad joins the M9
+66.17 um. Half are VSS, in a checkerboard. In each row the free place
+nearest the middle of each tile's VDD_ME straps takes a VDD_ME bump, at
+most 40 um from it, and the other free places are VDD (16 VDD_ME, 21 VDD
+and 37 VSS bumps). The floorplan stops if a tile lacks, in a row, a bump
+of a supply within 80 um of the middle of its straps of that supply. A bump's 16 um pad joins the M9
 straps of its net under it over its whole length, and the feed points of
 the IR analysis lie along those straps.
 

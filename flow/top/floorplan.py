@@ -42,9 +42,9 @@ SCAN_GROWTH      = 0.0729        # um2 a flop, SDFHx1 over DFFHQNx1 (cell LEF)
 
 # Top straps on M8
 M8_WIDTH         = 1.8           # under the two-cut rule's 1.805
-M8_SPACE         = 1.0           # long wide wires
+M8_SPACE         = ((1.0, 1.0), (0.5, 0.5))  # (from width, spacing) of long wires
 M8_STEP          = 5.4
-M8_MIN_WIDTH     = 1.0
+M8_MIN_WIDTH     = 0.5
 M8_CLUSTER       = 1.8           # tile M6 rows closer than this share a strap
 M8_EDGE          = 2.4           # first strip strap from the strip's edge
 
@@ -55,9 +55,6 @@ M7_STEP          = 1.998           # centre to centre within a group
 # Bumps
 BUMP_PITCH       = 40.0
 BUMP_PAD         = 16.0
-TILE_POWER_MW    = 35.0
-TILE_ME_SHARE    = 0.45
-TOP_POWER_MW     = 40.0
 
 
 def snap(value, step=GRID):
@@ -286,44 +283,55 @@ def clock_plan(fp):
             "leaf_path": round(trunk + branch + drop + tile["channel"] / 2, 3)}
 
 
+def pin_middles(fp, net):
+    """x of the middle of each M6 shape of a tile supply net, in the tile,
+    where sign-off's drop analysis draws the tile's current"""
+    return sorted({round((x0 + x1) / 2, 3) for layer, (x0, _, x1, _) in fp["tile_supplies"][net]
+                   if layer == "M6"})
+
+
 def bump_map(fp):
-    """Bumps on a 40 um grid. Half are VSS in a checkerboard; the others go to
-    VDD or VDD_ME by the current under them."""
+    """Bumps on a 40 um grid. Half are VSS in a checkerboard. In each row,
+    the free place nearest the middle of each tile's VDD_ME straps takes a
+    VDD_ME bump, so that each tile has one within a bump pitch of the
+    point where its VDD_ME current enters, in both rows; the other free
+    places are VDD."""
     width, height = fp["die"]["width"], fp["die"]["height"]
     columns = int((width - BUMP_PITCH / 2) // BUMP_PITCH) + 1
     x0 = (width - (columns - 1) * BUMP_PITCH) / 2
     rows = max(1, int(height // BUMP_PITCH))
     y0 = (height - (rows - 1) * BUMP_PITCH) / 2
-    west_w = fp["west"]["width"]
-    row_x0 = fp["tiles"][0][1]
-    row_x1 = fp["tiles"][7][1] + fp["tile"]["width"]
+    me_x = pin_middles(fp, "VDD_ME")
+    vdd_x = pin_middles(fp, "VDD")
 
-    def current(x):
-        """mW of each rail in the 40 um column around x."""
-        lo, hi = x - BUMP_PITCH / 2, x + BUMP_PITCH / 2
-        west = max(0.0, min(hi, west_w) - max(lo, 0.0)) / west_w * TOP_POWER_MW
-        row = max(0.0, min(hi, row_x1) - max(lo, row_x0)) / (row_x1 - row_x0) * 8 * TILE_POWER_MW
-        return {"VDD": west + row * (1 - TILE_ME_SHARE), "VDD_ME": row * TILE_ME_SHARE}
-
-    # Each row keeps its own account, so that VDD_ME, which feeds the tiles'
-    # north and south engine bands, gets bumps in every row and not in one.
     bumps = []
-    owed = [{"VDD": 0.0, "VDD_ME": 0.0} for _ in range(rows)]
-    for i in range(columns):
-        x = round(x0 + i * BUMP_PITCH, 3)
-        load = current(x)
-        for j in range(rows):
-            y = round(y0 + j * BUMP_PITCH, 3)
-            if (i + j) % 2 == 0:
-                bumps.append({"net": "VSS", "x": x, "y": y})
-                continue
-            for net in owed[j]:
-                owed[j][net] += load[net]
-            net = max(owed[j], key=owed[j].get)
-            owed[j][net] -= sum(load.values())
+    for j in range(rows):
+        y = round(y0 + j * BUMP_PITCH, 3)
+        free = [round(x0 + i * BUMP_PITCH, 3) for i in range(columns) if (i + j) % 2]
+        me = set()
+        for _, tx, _ in fp["tiles"]:
+            middle = tx + sum(me_x) / len(me_x)
+            me.add(min(free, key=lambda x: abs(x - middle)))
+        for i in range(columns):
+            x = round(x0 + i * BUMP_PITCH, 3)
+            net = "VSS" if (i + j) % 2 == 0 else "VDD_ME" if x in me else "VDD"
             bumps.append({"net": net, "x": x, "y": y})
+
+    # In every row, each tile has a VDD_ME bump within two bump pitches of
+    # the middle of its VDD_ME straps, and a VDD and a VSS bump within two
+    # pitches of the middle of one of its straps of that net
+    reach = 2 * BUMP_PITCH
+    vss_x = pin_middles(fp, "VSS")
+    for j in range(rows):
+        row = [b for b in bumps if b["y"] == round(y0 + j * BUMP_PITCH, 3)]
+        for name, tx, _ in fp["tiles"]:
+            for net, middles in (("VDD_ME", me_x), ("VDD", vdd_x), ("VSS", vss_x)):
+                near = min(abs(b["x"] - tx - m) for b in row if b["net"] == net for m in middles)
+                if near > reach:
+                    raise SystemExit(f"bump map: {name} has no {net} bump within {reach} um "
+                                     f"of its {net} straps' middles in row {j}")
     counts = {net: sum(b["net"] == net for b in bumps) for net in ("VSS", "VDD", "VDD_ME")}
-    if counts["VDD_ME"] == 0 or counts["VDD"] == 0:
+    if min(counts.values()) == 0:
         raise SystemExit(f"bump map leaves a rail unfed: {counts}")
     return {"pitch": BUMP_PITCH, "pad": BUMP_PAD, "layer": "M9", "bumps": bumps, "counts": counts}
 
@@ -435,6 +443,11 @@ def strap_rows(supplies, layer="M6"):
                   for (low, high), cover in rows.items())
 
 
+def m8_spacing(width):
+    """Spacing of a long M8 wire of this width"""
+    return next((space for low, space in M8_SPACE if width >= low - 0.00025), 0.04)
+
+
 def m8_straps(fp):
     """(net, centre y, width) of the M8 straps. Over the tile row each strap is
     centred on a tile M6 strap row of its own net; over the strips they
@@ -480,15 +493,30 @@ def m8_straps(fp):
             k += 1
     straps.sort(key=lambda strap: strap[1])
 
-    # Each strap as wide as its nearer neighbour leaves room for
+    # Each strap as wide as its nearer neighbour leaves room for. The grid
+    # builder keeps each strap's own spacing clear of its neighbour's
+    # spacing, so two straps of other nets stand the sum of the two
+    # spacings apart; closer, it drops the later strap without a word (run
+    # top-39 had lost the four VDD_ME straps over the north engine bands).
     gaps = [b - a for (_, a), (_, b) in zip(straps, straps[1:])]
     sized = []
     for k, (net, y) in enumerate(straps):
         near = min(gaps[max(0, k - 1)] if k else gaps[0], gaps[k] if k < len(gaps) else gaps[-1])
-        width = min(M8_WIDTH, round((near - M8_SPACE) / 0.004) * 0.004 - 0.004)
+        width = 0.0
+        high = M8_WIDTH
+        for low, space in M8_SPACE:
+            fit = min(high, math.floor((near - 2 * space) / 0.004) * 0.004 - 0.004)
+            if fit >= low:
+                width = fit
+                break
+            high = low - 0.004
         if width < M8_MIN_WIDTH:
             raise SystemExit(f"M8 strap at {y} um has {near:.3f} um to its neighbour")
         sized.append((net, y, round(width, 3)))
+    for (net_a, y_a, w_a), (net_b, y_b, w_b) in zip(sized, sized[1:]):
+        need = m8_spacing(w_a) + m8_spacing(w_b)
+        if net_a != net_b and y_b - y_a - (w_a + w_b) / 2 < need:
+            raise SystemExit(f"M8 straps at {y_a} and {y_b} um stand closer than {need} um")
     return sized
 
 

@@ -54,9 +54,13 @@ add_pdn_stripe -grid top -layer M9 -width [dict get $m9_grid width] \
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-# Small stacks from M5 to M8: full arrays under the 1.6 um straps would close
-# half the M6 tracks that the through bus needs over the SRAMs.
-add_pdn_connect -grid top -layers {M5 M8} -max_rows 2 -ongrid {M6 M7} -min_width_layers {M6 M7}
+# Stacks from M5 to M8 with four rows of cuts at each layer change, at the
+# 80 nm cut pitch that keeps V5 to V7 at the deck's spacing. The grid no
+# longer runs over the SRAMs, which have grids of their own, so these stand
+# in the channels and the open rows only, where M4 also carries the
+# through bus; full arrays under the 1.8 um straps would still close too
+# many M6 tracks there.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 4 -ongrid {M6 M7}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # ----------------------------------------------------------------------------
@@ -74,16 +78,22 @@ add_pdn_stripe -grid me_rows -layer M8 -width 0.6 -spacing 0.5 -pitch 12.8 -offs
   -nets {VDD_ME VSS}
 add_pdn_connect -grid me_rows -layers {M1 M2}
 add_pdn_connect -grid me_rows -layers {M2 M5}
-add_pdn_connect -grid me_rows -layers {M5 M8} -max_rows 2 -ongrid {M6 M7} -min_width_layers {M6 M7}
+add_pdn_connect -grid me_rows -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 4 -ongrid {M6 M7}
 add_pdn_connect -grid me_rows -layers {M8 M9} -cut_pitch 0.114
 
 # ----------------------------------------------------------------------------
 # SRAMs
 # ----------------------------------------------------------------------------
 
+# Straps of their own over each SRAM's M4 supply pins, a VDD and VSS pair
+# every 2.16 um, and stacks up to the top's M8 straps with four rows of
+# cuts at every layer change. The cut pitch of 80 nm keeps V5, V6 and V7
+# at the deck's spacing (33, 45 and 45 nm).
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_256x32} \
-  -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0}
+  -orient {R0 R180 MX MY} -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid sram -layer M5 -width 0.312 -spacing 0.768 -pitch 2.16 -offset 0.5 -nets {VDD VSS}
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 4 -ongrid {M6 M7}
 
 # ----------------------------------------------------------------------------
 # Tiles
@@ -105,6 +115,29 @@ pdngen
 foreach region {me_north_supply me_south_supply} {
   odb::dbRegion_destroy [$block findRegion $region]
 }
+
+# The grid builder leaves out a strap that would stand too close to one
+# drawn before it, and says nothing. Every M8 strap of the floorplan must
+# be there, at its place and width.
+set missing {}
+foreach strap $m8_straps {
+  lassign $strap net y width
+  set centre [expr {round($y * $unit)}]
+  set found 0
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M8"} continue
+      if {abs(([$box yMin] + [$box yMax]) - 2 * $centre) <= 2 && [$box getDY] == round($width * $unit)} {
+        set found 1
+        break
+      }
+    }
+    if {$found} break
+  }
+  if {!$found} { lappend missing "$net $y" }
+}
+puts "M8 straps of the floorplan: [llength $m8_straps], missing [llength $missing]"
+if {[llength $missing]} { error "pdn: M8 straps left out of the grid: $missing" }
 
 # ----------------------------------------------------------------------------
 # Shared VSS rails at the strips' inner edges
