@@ -193,10 +193,14 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route.md5
 # Hold buffers off setup paths, one corner a session
 # ----------------------------------------------------------------------------
 
-# Setup margin of the paths whose hold buffers are looked at, and the hold
-# slack above HOLD_MARGIN that each removal must leave, in ps
+# Setup margin of the paths whose hold buffers are looked at, the hold
+# slack above HOLD_MARGIN that each removal must leave, and the setup slack
+# that threshold swaps aim at on the top's own paths, in ps. The flow's view
+# of the mailbox's read into the AXI read data was 12 ps below sign-off's
+# (runs top-39 and signoff-top-10).
 TOP_ECO_SETUP_MARGIN ?= 10
 TOP_ECO_HOLD_GUARD   ?= 10
+TOP_ECO_SWAP_TARGET  ?= 0
 
 # The fast corner's views alone, in place of the slow ones
 TOP_FAST_VIEW = KIT_LIBS='$(call kit_libs,FF)' TILE_LIB=$(TILE_FAST_LIB)
@@ -205,16 +209,22 @@ $(TOP_DIR)/5_eco.md5: FORCE $(TILE_FAST_LIB) | $(TOP_DIR)/5_route.odb
 	$(call stamp,$@,$(TOP_DIR)/5_route.md5 $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/route_layers.tcl $(TOP_FLOW)/scan.tcl \
 	  $(TOP_FLOW)/read.tcl $(TOP_SDC) $(TILE_FAST_LIB) $(PNR_HOOKS) $(PNR_STEPS), \
 	  $(THREADS) $(TOP_ROUTE_THREADS) $(TOP_ROUTE_SECONDS) $(TOP_HOLD_MARGIN) $(TOP_ECO_SETUP_MARGIN) \
-	  $(TOP_ECO_HOLD_GUARD))
+	  $(TOP_ECO_HOLD_GUARD) $(TOP_ECO_SWAP_TARGET))
 
 $(TOP_DIR)/5_eco.odb: $(TOP_DIR)/5_eco.md5
 	$(call pnr,$(TOP_FLOW)/eco.tcl,$(TOP_DIR)/logs/5_eco_select.log,$(TOP_VARS) SIGNOFF_MODE=func \
 	  ECO_STEP=select ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN))
-	@grep -h '^eco:' $(TOP_DIR)/logs/5_eco_select.log
+	@grep -h '^eco:' $(TOP_DIR)/logs/5_eco_select.log | grep -v ' removed, ' || true
 	$(call pnr,$(TOP_FLOW)/eco.tcl,$(TOP_DIR)/logs/5_eco_apply.log,$(TOP_VARS) $(TOP_FAST_VIEW) \
 	  SIGNOFF_MODE=func ECO_STEP=apply HOLD_MARGIN=$(TOP_HOLD_MARGIN) ECO_HOLD_GUARD=$(TOP_ECO_HOLD_GUARD) \
 	  ROUTE_THREADS=$(TOP_ROUTE_THREADS) ROUTE_SECONDS=$(TOP_ROUTE_SECONDS) KIT_RCX=$(KIT_RCX))
-	@grep -h '^eco:' $(TOP_DIR)/logs/5_eco_apply.log
+	@grep -h '^eco:' $(TOP_DIR)/logs/5_eco_apply.log | grep -v ' removed, ' || true
+	$(call pnr,$(TOP_FLOW)/eco.tcl,$(TOP_DIR)/logs/5_eco_swap.log,$(TOP_VARS) SIGNOFF_MODE=func \
+	  ECO_STEP=swap ECO_SWAP_TARGET=$(TOP_ECO_SWAP_TARGET))
+	@grep -h '^eco:' $(TOP_DIR)/logs/5_eco_swap.log | tail -1 || true
+	$(call pnr,$(TOP_FLOW)/eco.tcl,$(TOP_DIR)/logs/5_eco_check.log,$(TOP_VARS) $(TOP_FAST_VIEW) \
+	  SIGNOFF_MODE=func ECO_STEP=check HOLD_MARGIN=$(TOP_HOLD_MARGIN))
+	@grep -h '^eco:' $(TOP_DIR)/logs/5_eco_check.log
 	$(call pnr,$(TOP_FLOW)/eco.tcl,$(TOP_DIR)/logs/5_eco_report.log,$(TOP_VARS) SIGNOFF_MODE=func \
 	  ECO_STEP=report)
 	cat $(TOP_DIR)/reports/5_eco_slow.rpt $(TOP_DIR)/reports/5_eco_fast.rpt > $(TOP_DIR)/reports/5_eco.rpt

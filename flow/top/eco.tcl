@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl                         Hold buffers off setup paths, routed top
+# eco.tcl                         Setup repair of the routed top
 # ============================================================================
 
 # The route stage repairs hold with both corners in one session, where the
@@ -9,7 +9,10 @@
 # one. Each corner is judged here in a session of its own: the slow one
 # lists the hold buffers on paths short of the setup margin, the fast one
 # removes those that its own hold slack can spare and routes the nets
-# again, and a last slow session reports the result.
+# again. A second pair of sessions then swaps LVT cells to SLVT along the
+# top's own register paths that still miss, the slow one choosing them and
+# the fast one keeping those that leave hold its margin, and a last slow
+# session reports the result.
 
 source $::env(TOP_FLOW)/read.tcl
 source $build/floorplan_data.tcl
@@ -18,7 +21,7 @@ set ::clock_tree_built 1
 set step     $::env(ECO_STEP)
 set reports  $build/reports
 set listing  $build/eco_hold_buffers.txt
-set database [expr {$step eq "report" ? "5_eco" : "5_route"}]
+set database [dict get {select 5_route apply 5_route swap 5_eco_1 check 5_eco_1 report 5_eco} $step]
 file mkdir $reports
 
 read_db $build/$database.odb
@@ -47,6 +50,13 @@ proc early_arrival {pin} {
 proc hold_through {pin} {
   set paths [find_timing_paths -path_delay min -through $pin -group_path_count 1 -endpoint_path_count 1]
   if {![llength $paths]} { error "eco: no hold path through [get_full_name $pin]" }
+  expr {[[lindex $paths 0] slack] * 1e12}
+}
+
+# Worst setup slack at an end
+proc setup_at {pin} {
+  set paths [find_timing_paths -path_delay max -to $pin -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $paths]} { error "eco: no setup path to [get_full_name $pin]" }
   expr {[[lindex $paths 0] slack] * 1e12}
 }
 
@@ -151,19 +161,115 @@ if {$step eq "apply"} {
   check_placement
 
   extract_parasitics -ext_model_file $::env(KIT_RCX)
-  write_spef $build/5_eco.spef
-  read_spef $build/5_eco.spef
-  write_figures $reports/5_eco_fast.rpt fast
-  report_checks -path_delay min -group_path_count 20 -format end -digits 1 > $reports/5_eco_hold_ends.rpt
+  write_spef $build/5_eco_1.spef
 
   set file [open $reports/5_eco_drc.rpt]
   set violations [regexp -all -line {^\s*violation type:} [read $file]]
   close $file
-  set file [open $reports/5_eco_fast.rpt a]
+  set file [open $reports/5_eco_route.rpt w]
   puts $file [format "%-18s %s" router_violations $violations]
   puts $file [format "%-18s %s" wiring_faults [wiring_faults]]
   puts $file [format "%-18s %s" hold_buffers_removed [llength $removed]]
   close $file
+
+  write_db $build/5_eco_1.odb
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Slow corner: threshold swaps along the top's own paths that still miss
+# ----------------------------------------------------------------------------
+
+# LVT and SLVT cells share every shape but the implant, so a swap leaves
+# the wires and their parasitics as they are. Clock cells, clock gates and
+# held cells keep their flavour.
+proc swappable {inst} {
+  set name [[$inst getMaster] getName]
+  if {![string match *_ASAP7_75t_L $name] || [string match ICG* $name]} { return 0 }
+  if {[regexp {^(clk_|clkbuf_|clkload)} [$inst getName]] || [$inst isDoNotTouch]} { return 0 }
+  expr {[[ord::get_db] findMaster [regsub {_L$} $name _SL]] ne "NULL"}
+}
+
+proc swap_flavour {inst from to} {
+  set name [[$inst getMaster] getName]
+  $inst swapMaster [[ord::get_db] findMaster [regsub "_${from}\$" $name "_$to"]]
+}
+
+if {$step eq "swap"} {
+  source $::env(TOP_FLOW)/timing.tcl
+  set target [expr {double($::env(ECO_SWAP_TARGET))}]
+  set own [own_registers]
+  set swaps {}
+  for {set round 1} {$round <= 20} {incr round} {
+    set paths [find_timing_paths -path_delay max -from $own -to $own -group_path_count 200 \
+      -endpoint_path_count 1 -slack_max $target]
+    set progress 0
+    foreach path_end $paths {
+      set end [$path_end pin]
+      set before [expr {[$path_end slack] * 1e12}]
+      if {$before >= $target} continue
+      foreach pin [[$path_end path] pins] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst eq "NULL" || $inst eq "" || ![swappable $inst]} continue
+        swap_flavour $inst L SL
+        set after [setup_at $end]
+        if {$after <= $before} {
+          swap_flavour $inst SL L
+          continue
+        }
+        lappend swaps [$inst getName]
+        incr progress
+        puts [format "eco: %s to SLVT, %.1f to %.1f ps at %s" [$inst getName] $before $after [get_full_name $end]]
+        break
+      }
+    }
+    if {!$progress} break
+  }
+  set file [open $build/eco_swaps.txt w]
+  foreach name $swaps { puts $file $name }
+  close $file
+  puts "eco: [llength $swaps] cells chosen for SLVT"
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Fast corner: the swaps that hold allows
+# ----------------------------------------------------------------------------
+
+if {$step eq "check"} {
+  set hold_floor [expr {double($::env(HOLD_MARGIN))}]
+  set block [ord::get_db_block]
+  set kept 0
+  set refused 0
+  set file [open $build/eco_swaps.txt]
+  while {[gets $file name] >= 0} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "eco: $name is not in the database" }
+    set outputs [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+    set before [tcl::mathfunc::min {*}[lmap pin $outputs { hold_through $pin }]]
+    swap_flavour $inst L SL
+    set after [tcl::mathfunc::min {*}[lmap pin $outputs { hold_through $pin }]]
+    if {$after < $hold_floor && $after < $before} {
+      swap_flavour $inst SL L
+      incr refused
+      puts [format "eco: %s kept LVT, hold %.1f ps would fall to %.1f ps" $name $before $after]
+      continue
+    }
+    incr kept
+  }
+  close $file
+  puts "eco: $kept cells swapped to SLVT, $refused kept LVT for hold"
+
+  file copy -force $build/5_eco_1.spef $build/5_eco.spef
+  write_figures $reports/5_eco_fast.rpt fast
+  set file [open $reports/5_eco_route.rpt]
+  set routed [read $file]
+  close $file
+  set file [open $reports/5_eco_fast.rpt a]
+  puts -nonewline $file $routed
+  puts $file [format "%-18s %s" slvt_swaps $kept]
+  close $file
+  report_checks -path_delay min -group_path_count 20 -format end -digits 1 > $reports/5_eco_hold_ends.rpt
 
   write_db $build/5_eco.odb
   write_def $build/5_eco.def
