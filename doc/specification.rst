@@ -554,7 +554,15 @@ VSS, VDD, VSS and VDD_ME every 12.8 um. Over each tile, M7 straps in
 groups of VDD, VSS, VDD_ME and VSS every 10.88 um join the tile's M6
 straps to M8; a group's straps stand 1.998 um apart, so that one VDD
 strap crosses the middle of the tile's full-width VDD straps and the
-VDD_ME strap of the same group the middle of its VDD_ME straps.
+VDD_ME strap of the same group the middle of its VDD_ME straps. Further
+VDD M7 straps fill the gaps between the group straps over the tile's
+short VDD straps at its west and east edges (five and three a tile),
+which the groups cross with one VDD strap at most. Outside the tiles the
+top has M5 pairs of VDD and VSS, 0.312 um wide, every 2.7 um, over the
+SRAMs too, whose M4 supply pins they cross (three pairs over a 256x32
+SRAM, six over a 256x128), and joins them to M8 by stacks of four by
+four cuts at every layer change at an 80 nm cut pitch. The strips' pairs
+are 0.216 um wide, every 5.4 um.
 
 Bumps sit on a 40 um grid over the die, in two rows at y = 26.17 and
 66.17 um. Half are VSS, in a checkerboard. In each row the free place

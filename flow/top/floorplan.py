@@ -51,6 +51,8 @@ M8_EDGE          = 2.4           # first strip strap from the strip's edge
 # Tile straps on M7: VDD, VSS, VDD_ME, VSS, 0.544 um wide
 M7_PITCH         = 10.88
 M7_STEP          = 1.998           # centre to centre within a group
+M7_WIDTH         = 0.544
+M7_CLEAR         = 0.2             # edge to edge, past the tool's doubled 0.072
 
 # Bumps
 BUMP_PITCH       = 40.0
@@ -377,6 +379,7 @@ def write_tcl(fp, placed, path):
     grid = fp["grid"]
     lines.append("set m8_straps {" + " ".join(f"{{{net} {y} {width}}}" for net, y, width in grid["m8_straps"]) + "}")
     lines.append(f"set tile_m7_offset {grid['tile_m7_offset']}")
+    lines.append("set tile_edge_m7 {" + " ".join(str(x) for x in grid["tile_edge_m7"]) + "}")
     lines.append(f"set m9_grid     {{width {grid['m9_width']} spacing {grid['m9_spacing']} "
                  f"pitch {grid['m9_pitch']} offset {grid['m9_offset']} nets {{{' '.join(grid['m9_nets'])}}}}}")
     lines.append("set me_ports {" + " ".join(fp["me_ports"]) + "}")
@@ -535,6 +538,34 @@ def tile_m7_offset(fp):
     return round(vdd % M7_PITCH, 3)
 
 
+def tile_edge_m7(fp, offset):
+    """Centres of further VDD M7 straps over the tile's narrow VDD columns at
+    its west and east edges, one in each gap between the group straps that
+    holds a strap with M7_CLEAR to both sides. The groups cross each column
+    with one VDD strap at most (the east one only at its edge), and the
+    column's four rows in the south engine band lie under M8 straps of other
+    nets, so their current climbs up to 22 um of a single M7 strap."""
+    tile_w = fp["tile"]["width"]
+    half = M7_WIDTH / 2
+    groups = []
+    x = offset
+    while x - half < tile_w:
+        groups += [round(x + k * M7_STEP, 3) for k in range(4)]
+        x += M7_PITCH
+    groups = [g for g in groups if g + half <= tile_w]
+    columns = sorted({(x0, x1) for layer, (x0, _, x1, _) in fp["tile_supplies"]["VDD"]
+                      if layer == "M6" and x1 - x0 < tile_w / 2})
+    extra = []
+    for x0, x1 in columns:
+        edges = [x0 - M7_CLEAR] + sorted(e for g in groups if x0 - half < g < x1 + half
+                                         for e in (g - half, g + half)) + [x1 + M7_CLEAR]
+        for low, high in zip(edges[::2], edges[1::2]):
+            if high - low >= M7_WIDTH + 2 * M7_CLEAR:
+                centre = (max(low, x0 - M7_CLEAR) + min(high, x1 + M7_CLEAR)) / 2
+                extra.append(round(math.floor(centre / 0.016) * 0.016, 3))
+    return extra
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--tile-lef", required=True)
@@ -557,6 +588,7 @@ def main():
             "m9_nets": ["VSS", "VDD", "VSS", "VDD_ME"]}
     grid["m8_straps"] = m8_straps(fp)
     grid["tile_m7_offset"] = tile_m7_offset(fp)
+    grid["tile_edge_m7"] = tile_edge_m7(fp, grid["tile_m7_offset"])
     fp["grid"] = grid
     bumps = bump_map(fp)
 

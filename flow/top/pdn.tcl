@@ -38,7 +38,12 @@ set_voltage_domain -name ME_SOUTH -power VDD_ME -ground VSS -region me_south_sup
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 \
+# M5 pairs of 0.312 um every 2.7 um, over the SRAMs as well: at 0.12 um
+# every 5.4 um the logic in the SRAM channels and the SRAMs' M4 pins
+# reached M8 along too little M5 (20.5 mV on VSS at a clock buffer in a
+# channel, run signoff-top-14). The SRAMs keep no straps of their own, so
+# that the rows between them and the strips keep theirs.
+add_pdn_stripe -grid top -layer M5 -width 0.312 -spacing 0.072 -pitch 2.7 -offset 0.3 \
   -nets {VDD VSS}
 
 # Over the tile row each M8 strap is centred on a tile M6 strap of its own
@@ -54,12 +59,12 @@ add_pdn_stripe -grid top -layer M9 -width [dict get $m9_grid width] \
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-# Stacks from M5 to M8 with four rows of cuts at each layer change, at the
-# 80 nm cut pitch that keeps V5 to V7 at the deck's spacing. The grid no
-# longer runs over the SRAMs, which have grids of their own, so these stand
-# in the channels and the open rows only, where M4 also carries the
-# through bus; full arrays under the 1.8 um straps would still close too
-# many M6 tracks there.
+# Stacks from M5 to M8 with four rows and, on the 0.312 um straps, four
+# columns of cuts at each layer change (16 cuts), at the 80 nm cut pitch
+# that keeps V5 to V7 at the deck's spacing (48 nm against 33, 45 and 45).
+# Four rows keep the M6 landing 0.27 um high: full arrays under the 1.8 um
+# straps would close too many of the M6 tracks that the through bus needs
+# over the SRAMs, where M6 is the only horizontal signal layer.
 add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 4 -ongrid {M6 M7}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
@@ -72,7 +77,9 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name me_rows -voltage_domains {ME_NORTH ME_SOUTH}
 add_pdn_stripe -grid me_rows -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid me_rows -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid me_rows -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 \
+# The strips' pairs are 0.216 um wide: at 0.12 um, beside the wider
+# always-on pairs, the strips' outer rails found no strap to join.
+add_pdn_stripe -grid me_rows -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 0.3 \
   -nets {VDD_ME VSS}
 add_pdn_stripe -grid me_rows -layer M8 -width 0.6 -spacing 0.5 -pitch 12.8 -offset 0.2 \
   -nets {VDD_ME VSS}
@@ -85,15 +92,11 @@ add_pdn_connect -grid me_rows -layers {M8 M9} -cut_pitch 0.114
 # SRAMs
 # ----------------------------------------------------------------------------
 
-# Straps of their own over each SRAM's M4 supply pins, a VDD and VSS pair
-# every 2.16 um, and stacks up to the top's M8 straps with four rows of
-# cuts at every layer change. The cut pitch of 80 nm keeps V5, V6 and V7
-# at the deck's spacing (33, 45 and 45 nm).
+# The top's M5 pairs cross each SRAM's M4 supply pins every 2.7 um (three
+# pairs over a 256x32, six over a 256x128); the SRAM grid joins them.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_256x32} \
-  -orient {R0 R180 MX MY} -halo {0.5 0.5 0.5 0.5}
-add_pdn_stripe -grid sram -layer M5 -width 0.312 -spacing 0.768 -pitch 2.16 -offset 0.5 -nets {VDD VSS}
+  -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 4 -ongrid {M6 M7}
 
 # ----------------------------------------------------------------------------
 # Tiles
@@ -108,6 +111,13 @@ define_pdn_grid -name tile -voltage_domains CORE -macro -cells {ring_tile} \
   -orient {R0 R180 MX MY} -halo {0.5 0.5 0.5 0.5}
 add_pdn_stripe -grid tile -layer M7 -width 0.544 -spacing 1.454 -pitch 10.88 -offset $tile_m7_offset \
   -nets {VDD VSS VDD_ME VSS}
+# The tile's VDD straps at its west and east edges are 13.2 and 5.2 um long
+# columns that the groups cross with one VDD strap (the east one only at its
+# edge), and in the south engine band they lie under M8 straps of other
+# nets. Further VDD straps fill the gaps between the group straps there.
+foreach x $tile_edge_m7 {
+  add_pdn_stripe -grid tile -layer M7 -width 0.544 -pitch $tile_pitch -offset $x -number_of_straps 1 -nets VDD
+}
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid tile -layers {M7 M8}
 
