@@ -734,6 +734,36 @@ something has a record, named in the last column.
      - 0
      - --
      - Top power grid and clock balance, third pass
+   * - top-43 to top-45
+     - ``ring_top``
+     - trials of the fourth grid pass on top-39's flow: VDD_ME bumps at every tile and an SRAM macro grid (top-43), the north band's M8 straps drawn again (top-44), four-by-four stacks (top-45); IR of top-45 by sign-off VDD 5.20%, VDD_ME 4.26%, VSS 2.93% (run signoff-top-14)
+     - --
+     - --
+     - --
+     - 28 (top-45)
+     - 0
+     - --
+     - Top power grid, fourth pass
+   * - top-46
+     - ``ring_top``
+     - fourth grid pass, last form: core M5 pairs of 0.312 um every 2.7 um over logic and SRAMs, VDD M7 straps over the tiles' edge columns; before the ECO stage
+     - -29.3
+     - --
+     - -13.9
+     - 90
+     - 0
+     - --
+     - Top power grid, fourth pass
+   * - top-47
+     - ``ring_top``
+     - trial on top-46, not in the flow: the west region's VDD_ME M9 straps joined to VDD as second VDD straps; IR by sign-off VDD 3.17%, VDD_ME 4.28%, VSS 1.59% (run signoff-top-16)
+     - --
+     - --
+     - --
+     - 90
+     - 0
+     - --
+     - Top power grid, fourth pass
    * - top-50
      - ``ring_top``
      - top-39 after the ECO stage: 2,116 hold buffers off setup paths, one corner a session; the layout of sign-off run signoff-top-20
@@ -741,6 +771,36 @@ something has a record, named in the last column.
      - --
      - -6.6
      - 48
+     - 0
+     - --
+     - Top ECO stage: hold buffers off setup paths
+   * - top-51
+     - ``ring_top``
+     - top-39's flow with the grid of top-45 and the first form of the ECO stage (40 hold buffers removed); the layout of sign-off run signoff-top-23
+     - -40.8
+     - --
+     - -1.1
+     - 28
+     - 0
+     - --
+     - Top ECO stage: hold buffers off setup paths
+   * - top-52, top-53
+     - ``ring_top``
+     - the ECO stage with threshold swaps on the routes of top-50 (16 swaps) and top-51 (37 swaps)
+     - -18.6, -40.8
+     - --
+     - -6.6, -1.1
+     - 48, 28
+     - 0, 0
+     - --
+     - Top ECO stage: hold buffers off setup paths
+   * - top-54
+     - ``ring_top``
+     - the grid of top-46 and the ECO stage with threshold swaps (1,851 hold buffers removed, 91 swaps); the landed layout
+     - -33.6
+     - --
+     - +1.6
+     - 92
      - 0
      - --
      - Top ECO stage: hold buffers off setup paths
@@ -970,6 +1030,26 @@ The table gives the runs of the testbench and of the mutant check.
    * - signoff-top-21
      - ``--only`` power and IR on top-39, sign-off 1.6d again, the tile's own run in the build; the ECO stage wrote top-50 into the same build while the IR step ran
      - the same figures as signoff-top-13 (VDD 5.81%, VDD_ME 25.09%, VSS 6.47%); each tile still counts with its whole 30.3 mW on VDD and VDD_ME, so both ``tool:`` rows stand
+     - Top ECO stage: hold buffers off setup paths
+   * - signoff-top-14, signoff-top-15
+     - ``--only`` routing, power and IR on top-45 and top-46
+     - top-45: VDD 5.20%, VDD_ME 4.26%, VSS 2.93%; top-46: VDD 3.18%, VDD_ME 4.26%, VSS 1.59% (passes); routing passes on both
+     - Top power grid, fourth pass
+   * - signoff-top-16
+     - ``--only`` routing, power, IR and DRC on the trial top-47
+     - VDD 3.17%, VDD_ME 4.28%, VSS 1.59%; routing passes
+     - Top power grid, fourth pass
+   * - signoff-tile-8, signoff-top-22
+     - ``make signoff`` from a clean checkout of commit ``a3e1b85`` (tile-32, top-50), ``--record``
+     - both SIGNOFF OPEN; tile 26 checks pass, open on its outline goal; top 26 checks pass, slack, LVS, DRC, routing and clocks among them, open on IR, levels and its outline goal
+     - Sign-off runs of both levels, section 6
+   * - signoff-top-23
+     - ``--only`` slack on top-51
+     - setup -1.3 ps on one end, the mailbox's read into ``s_axi_rdata[18]``; hold +8.5 ps
+     - Top ECO stage: hold buffers off setup paths
+   * - signoff-top-24
+     - ``--only`` slack, electrical, routing, LVS, power and IR on top-54
+     - setup +7.9 ps and hold +9.4 ps in every mode and corner; LVS, electrical and power pass; IR counted the tiles at 0 mW, since the tile's run in that build was made on another stream of the same GDS, and is not taken
      - Top ECO stage: hold buffers off setup paths
    * - ir-split-1, ir-split-2
      - own IR check with each tile at its own run's power of each net, on top-35 and top-39

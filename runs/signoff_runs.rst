@@ -260,3 +260,48 @@ Run signoff-top-13 ran routing, power, IR and DRC on top-39, with the
 tile's own run in the build. Routing and power pass; IR reads VDD 5.81%
 (40.7 mV at header SRAM 2), VDD_ME 25.09% (176 mV at tile 4) and VSS
 6.47% (45.3 mV at header SRAM 2). DRC passes (2,348 s).
+
+6 Whole run from a clean checkout
+=================================
+
+``make signoff`` ran from a clean checkout of commit ``a3e1b85`` into an
+empty build folder, on 8 sign-off jobs beside other work: synthesis and
+both flows (layouts tile-32 and top-50, the latter equal to the layout
+of run signoff-top-20 to the byte), the tile's whole sign-off run
+(signoff-tile-8, 57 minutes), the top's (signoff-top-22, about 2 h 40 min)
+and the own checks. Both levels end in SIGNOFF OPEN, with nothing
+failing that the pending list does not hold. The tile is open on its
+outline goal alone. The top is open on its static IR drop, on the
+levels check, since the tile's run is open, and on its outline goal;
+its setup and hold slack pass in every mode and corner (setup +1.1 ps
+and hold +7.7 ps at worst), as do LVS, DRC, routing and the clock check.
+Both runs wrote their figures to ``runs/signoff.csv``.
+
+==========================================  ==================  ==================
+Checks                                      signoff-tile-8      signoff-top-22
+==========================================  ==================  ==================
+lock, size, structure, design, equiv, rtl,  pass                pass
+bench, coverage, gatesim, crossings,
+mutants
+lvs, drc, routing, placement, grid,         pass                pass
+parasitics, power
+macros                                      N/A                 pass
+electrical, corners, slack, clocks,         pass                pass
+constrained, sdc, exceptions
+ir                                          pass (0.36%)        open: VDD 5.81%,
+                                                                VDD_ME 25.09%,
+                                                                VSS 6.47%
+levels                                      N/A                 open (the tile's
+                                                                run is open)
+goals                                       open: 9,511.9 um2   open: 135,668.9 um2
+frozen, rebuilt, antenna, faults, record    N/A                 N/A
+==========================================  ==================  ==================
+
+.. code-block:: text
+
+   signoff-tile-8  SIGNOFF OPEN ring_tile (not signed off): 26 passed; open: goals; not applicable:
+                   frozen, macros, antenna, rebuilt, levels, faults, record
+   signoff-top-22  SIGNOFF OPEN ring_top (not signed off): 26 passed; open: ir, levels, goals; not
+                   applicable: frozen, antenna, rebuilt, faults, record
+   signoff-top-22  PASS  slack  54 of 54 items passed; PASS  clocks  24 of 24 items passed;
+                   PASS  drc  3 of 3 items passed

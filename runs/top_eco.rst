@@ -91,7 +91,54 @@ The two pending setup rows were removed. The worst setup end at
 sign-off is now ``u_spill_agent.u_pay_port_0.addr_n_q[2]`` (+1.1 ps at
 SS in ``func``), and the AXI read data keeps +4.1 ps.
 
-4 What failed or went unchecked
+4 Threshold swaps
+=================
+
+The first form of the stage left the top's own register paths with
+little room at sign-off (+1.1 ps on top-50), and the next layout, with
+the fourth pass of the grid (run top-51), missed by 1.3 ps on the AXI
+read data (run signoff-top-23), whose path carried no hold buffer. The
+stage therefore goes on in two more sessions. A slow-corner session
+swaps LVT cells to SLVT, one cell a path and round, along the top's own
+register paths that the flow's view puts below 0 ps, and keeps a swap
+only where the end's slack rises. A fast-corner session then applies the
+swaps and keeps each one whose output's worst hold path keeps the 5 ps
+margin, or loses nothing. The flow's view of these paths lies about
+12 ps below sign-off's (runs top-39 and signoff-top-10), so the target
+of 0 ps leaves that margin at sign-off. LVT and SLVT cells share every
+shape but the implant, so the wires and their extraction stand.
+
+.. code-block:: text
+
+   eco: u_axi_slave.s_axi_rdata\[22\]$_DFFE_PP_ to SLVT, -8.5 to -5.0 ps at u_axi_slave.s_axi_rdata[22]$_DFFE_PP_/D
+   eco: load_slew28586 to SLVT, -5.0 to -2.8 ps at u_axi_slave.s_axi_rdata[22]$_DFFE_PP_/D
+   eco: hold34265 to SLVT, -2.8 to 1.4 ps at u_axi_slave.s_axi_rdata[22]$_DFFE_PP_/D
+   eco: 16 cells chosen for SLVT
+   eco: 16 cells swapped to SLVT, 0 kept LVT for hold
+
+The table gives the stage on three routes.
+
+=========================  ==========  ==========  ==========
+Figure                     top-52      top-53      top-54
+=========================  ==========  ==========  ==========
+route                      top-39      top-51      its own
+hold buffers listed        2,123       41          1,858
+hold buffers removed       2,116       40          1,851
+cells swapped to SLVT      16          37          91
+flow, own paths, SS        met         met         -6.0 ps
+flow, all ends, SS         -18.6 ps    -40.8 ps    -33.6 ps
+flow, hold, FF             -6.6 ps     -1.1 ps     +1.6 ps
+router violations          0           0           0
+=========================  ==========  ==========  ==========
+
+Run top-52 is top-50 with the swaps. Runs top-53 and top-54 carry the
+fourth pass of the grid (record "Top power grid, fourth pass"), top-54
+its last form; their routes differ, and the route stage of top-54 put in
+1,858 hold buffers on near paths where that of top-51 put in 41. On
+top-54 the swaps stop at ``u_axi_slave.s_axi_rdata[14]``, whose path
+has no LVT cell left. Top-54 is the landed layout.
+
+5 What failed or went unchecked
 ===============================
 
 - The flow's own view still misses: setup -18.6 ps at engine outputs
