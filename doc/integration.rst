@@ -100,22 +100,22 @@ from taps at tile 0's node, behind delay stages that bring them to the
 tiles' registers.
 
 The tree's insertion delay from the ``clk`` pin is listed below, from the
-routed top of run top-38 on the views of run tile-32, with the flow's own
+routed top of run top-54 on the views of run tile-32, with the flow's own
 extraction.
 
 ======================================  =================  =================
 Arrival after the ``clk`` pin (ps)      Slow corner (SS)   Fast corner (FF)
 ======================================  =================  =================
-top's registers, mean                   615.3              390.6
-top's registers, range                  594.8 to 673.5     376.7 to 424.6
-tiles' registers, mean of each tile     594.4 to 599.8     381.6 to 385.3
-tiles' registers against the top's      15.5 to 21.0       5.2 to 9.0
+top's registers, mean                   626.0              394.7
+top's registers, range                  609.4 to 697.9     380.5 to 443.0
+tiles' registers, mean of each tile     597.8 to 601.5     383.8 to 386.4
+tiles' registers against the top's      24.5 to 28.2       8.3 to 10.8
 mean                                    early              early
-tiles' clock pins                       285.8 to 291.2     188.7 to 192.4
+tiles' clock pins                       289.2 to 292.9     190.9 to 193.5
 insertion inside a tile                 308.6              192.9
-SRAM clock pins                         537.4 to 552.5     341.3 to 355.8
-``aclk`` registers, mean                606.2              385.4
-``s_axi_aclk`` port                     638.7              405.6
+SRAM clock pins                         556.1 to 577.2     351.6 to 371.8
+``aclk`` registers, mean                679.9              431.8
+``s_axi_aclk`` port                     708.9              443.5
 ======================================  =================  =================
 
 The insertion inside a tile is the mean arrival at its registers after its
@@ -280,9 +280,9 @@ VDD is always on, VDD_ME is switched, and VSS is the ground of both. Each
 reaches the block only from bumps. The bumps are 16 um pads on a 40 um
 grid over the die, on M9, in two rows at y = 26.17 and 66.17 um and 37
 columns from x = 14.616 to 1,454.616 um. Half are VSS, in a checkerboard,
-and the others are split between VDD and VDD_ME by the current under each
-column, each row keeping its own account, so that VDD_ME has bumps in
-both rows. Tile 4 still has none within 80 um (x = 894.6 to 1,054.6 um). Every pad lands on the M9 straps of its
+and in each row the free place nearest the middle of each tile's VDD_ME
+straps is a VDD_ME bump, at most 40 um from it; the other free places
+are VDD. Every pad lands on the M9 straps of its
 net beneath it over its whole length, and eight points along each such
 strap are the feed points of the sign-off IR analysis, which
 ``signoff/ring_top.power.toml`` lists.
@@ -292,8 +292,8 @@ The counts of each rail are given below.
 ========  =====  ===========
 Rail      Bumps  Feed points
 ========  =====  ===========
-VDD       23     200
-VDD_ME    14     136
+VDD       21     192
+VDD_ME    16     144
 VSS       37     672
 ========  =====  ===========
 
@@ -309,24 +309,24 @@ x           y = 26.17   y = 66.17
 174.616     VSS         VDD
 214.616     VDD         VSS
 254.616     VSS         VDD
-294.616     VDD         VSS
+294.616     VDD_ME      VSS
 334.616     VSS         VDD_ME
-374.616     VDD_ME      VSS
+374.616     VDD         VSS
 414.616     VSS         VDD
-454.616     VDD         VSS
+454.616     VDD_ME      VSS
 494.616     VSS         VDD_ME
-534.616     VDD_ME      VSS
+534.616     VDD         VSS
 574.616     VSS         VDD
-614.616     VDD         VSS
-654.616     VSS         VDD
-694.616     VDD_ME      VSS
-734.616     VSS         VDD_ME
-774.616     VDD         VSS
-814.616     VSS         VDD
-854.616     VDD_ME      VSS
-894.616     VSS         VDD_ME
-934.616     VDD         VSS
-974.616     VSS         VDD
+614.616     VDD_ME      VSS
+654.616     VSS         VDD_ME
+694.616     VDD         VSS
+734.616     VSS         VDD
+774.616     VDD_ME      VSS
+814.616     VSS         VDD_ME
+854.616     VDD         VSS
+894.616     VSS         VDD
+934.616     VDD_ME      VSS
+974.616     VSS         VDD_ME
 1,014.616   VDD         VSS
 1,054.616   VSS         VDD_ME
 1,094.616   VDD_ME      VSS
@@ -353,8 +353,8 @@ the currents are at the nominal 0.70 V.
 ========  ====================  ===================  ===================
 Rail      Peak power (mW)       Current (mA)         Current a bump (mA)
 ========  ====================  ===================  ===================
-VDD       194                   277                  12.0
-VDD_ME    126                   180                  12.9
+VDD       194                   277                  13.2
+VDD_ME    126                   180                  11.2
 VSS       320                   457                  12.4
 ========  ====================  ===================  ===================
 
@@ -367,26 +367,26 @@ given below, at 0.70 V.
 Level      Limit             Measured                               Run
 =========  ================  =====================================  ======================
 tile       0.5% (3.5 mV)     VDD 0.35%, VDD_ME 0.31%, VSS 0.36%,    sign-off run
-                             the tile's own pins as sources         signoff-tile-7
-top        1.9% (13.3 mV)    VDD 5.86% (41.0 mV), VDD_ME 25.91%     sign-off run
-                             (181 mV), VSS 6.56% (45.9 mV), the     signoff-top-9,
-                             bumps as sources, each tile at         layout top-38
+                             the tile's own pins as sources         signoff-tile-8
+top        1.9% (13.3 mV)    VDD 3.18% (22.2 mV), VDD_ME 4.26%      sign-off run
+                             (29.8 mV), VSS 1.59% (11.2 mV), the    signoff-top-15,
+                             bumps as sources, each tile at         layout top-46
                              30.3 mW on every net
-top        1.9% (13.3 mV)    VDD 12.98%, VDD_ME 11.78%, VSS         own check
-                             12.61%, each tile at its own run's     ``ir_split_ring_top``,
-                             power of each net                      layout top-39
+top        1.9% (13.3 mV)    VDD 2.81%, VDD_ME 2.14%, VSS 2.14%,    own check
+                             each tile at its own run's power of    ``ir_split_ring_top``,
+                             each net                               layout top-54
 =========  ================  =====================================  ======================
 
-The top's drops are open (section 12). Sign-off gives each tile its whole
-30.3 mW on VDD and on VDD_ME alike, where the tile draws 16.8 mW from VDD
-and 13.5 mW from VDD_ME, so its VDD_ME figure is some twice the drop that
+The top's drops on VDD and VDD_ME are open (section 12); layout top-54
+has the grid of top-46. Sign-off gives each tile its whole 30.3 mW on
+VDD and on VDD_ME alike, where the tile draws 16.8 mW from VDD and
+13.5 mW from VDD_ME, so its VDD_ME figure is some twice the drop that
 the tiles cause. The own check gives each net its share, with the place
 and route tool's solver, which spreads a block's current over its pin
 metal where sign-off draws it from the middle of each pin shape. The
-worst VDD and VSS points are at header SRAM 2, whose supply climbs from
-its M4 pins along one M5 strap to M5-to-M8 stacks with one V6 cut; the
-worst VDD_ME point is at tile 4 (record "Top power grid and clock
-balance, third pass").
+worst VDD point is at header SRAM 0, the worst VDD_ME point at tile 0
+and the worst VSS point at header SRAM 2 (record "Top power grid, fourth
+pass").
 
 8 Power intent
 ==============
@@ -563,17 +563,18 @@ results on the current layouts, with the top's open differences.
 12 Open items
 =============
 
-Neither level is signed off. The tile passes every sign-off check but the
-goal on its outline (run signoff-tile-7). The top's whole sign-off run
-on the layout of run top-38 (run signoff-top-9) passes 25 checks, LVS,
-DRC, routing and the clock check among them, and misses setup by 1.3 ps
-on one end, the levels check (the tile's run fails its outline goal) and
-the static IR drop. On run
-top-39, with registers in front of the event counters, sign-off misses
-setup by 2.2 ps on one other end and passes LVS, DRC, routing and the
-electrical checks (runs signoff-top-10 and signoff-top-13). The table below mirrors
-``signoff/pending`` at the commit that brings this document to run
-top-39, one row for each item.
+Neither level is signed off. From a clean checkout, ``make signoff``
+ends in SIGNOFF OPEN at both levels (runs signoff-tile-8 and
+signoff-top-22, layouts tile-32 and top-50). The tile passes every
+check but the goal on its outline. The top passes 26 checks, setup and
+hold in every mode and corner, LVS, DRC, routing and the clock check
+among them, and is open on its static IR drop, the levels check and its
+outline goal. The landed layout top-54 carries the fourth pass of the
+grid and the ECO stage's threshold swaps; sign-off passes setup
+(+7.9 ps), hold (+9.4 ps), LVS and the electrical checks on it (run
+signoff-top-24). The table below mirrors ``signoff/pending`` at the
+commit that brings this document to run top-54, one row for each item,
+with the two hand-off findings after it.
 
 .. list-table::
    :header-rows: 1
@@ -582,35 +583,36 @@ top-39, one row for each item.
    * - Item
      - Figure
    * - static IR drop of the top
-     - VDD 5.86%, VDD_ME 25.91%, VSS 6.56% against 1.9% by sign-off (run
-       signoff-top-9), which counts each tile's whole 30.3 mW on VDD and
-       VDD_ME alike; 12.98%, 11.78% and 12.61% by the own check with each
-       net's share (run top-39), worst at header SRAM 2 on VDD and VSS and
-       at tile 4 on VDD_ME (section 7.2)
-   * - setup of the top at sign-off
-     - -2.2 ps at the slow corner on one end, the mailbox's read into the
-       AXI read data register, which carries two hold buffers that the
-       flow put in for a hold miss that the fast corner alone does not
-       have (run signoff-top-10)
+     - VDD 3.18%, VDD_ME 4.26% against 1.9% by sign-off on top-46, whose
+       grid top-54 shares (run signoff-top-15), counting each tile's whole
+       30.3 mW on VDD and VDD_ME alike; VSS passes at 1.59%. The own check
+       with each net's share reads 2.81%, 2.14% and 2.14% on top-54
+       (section 7.2)
    * - outline of the tile
-     - 9,511.9 um2 against the goal of 9,200 um2 (run signoff-tile-7),
+     - 9,511.9 um2 against the goal of 9,200 um2 (run signoff-tile-8),
        from 62% with the engine input registers
    * - outline of the top
-     - 135,668.9 um2 against the goal of 133,200 um2 (run top-39)
+     - 135,668.9 um2 against the goal of 133,200 um2 (run top-54)
+   * - levels check of the top
+     - open while the tile's run is open on its outline goal
    * - routed slack of the top, flow
-     - both corners in one session: setup -23.9 ps at the east end's
-       through-bus outputs and -14.5 ps on the AXI read path, hold
-       -12.3 ps at engine outputs, 0 router violations, 48 overflowed
-       global-route edges (run top-39)
+     - one corner a session: setup -33.6 ps at engine outputs against the
+       SDC's reference register and -6.0 ps on the AXI read path, hold
+       +1.6 ps, 0 router violations, 92 overflowed global-route edges
+       (run top-54); sign-off meets both
    * - flat timing
-     - with both levels' parasitics: the same -2.2 ps on the AXI read
-       path; hold is met in every mode (run top-39)
+     - with both levels' parasitics on top-54: setup met in every mode
+       (+7.9 ps); hold met in ``func`` and ``me_off``, and in ``shift``
+       -6.1 ps at SS and -2.4 ps at FF on ``rst_n`` into the top's reset
+       register, which sign-off meets (+9.4 ps); on top-50 every mode
+       passed
    * - the top's GDS outline
      - the hand-off's GDS check finds the top's layout 23 nm past the die
        at its south and north edges, where the cell rails and the outer
-       rails' stubs and vias are centred on the die's edge rows (run
-       top-39); the tile's GDS stays inside its outline
+       rails' stubs and vias are centred on the die's edge rows (runs
+       top-39 and top-50); the tile's GDS stays inside its outline
    * - the top's Liberty model
      - the model check finds the model's arcs of ``me_power_good``,
        ``s_axi_aresetn`` and five AXI outputs outside the 10 ps tolerance
-       against the routed level at every corner (run top-39, section 11.3)
+       against the routed level at every corner (runs top-39 and top-50,
+       section 11.3)

@@ -209,7 +209,23 @@ top-38   shift    +640.2      +9.3        --
 top-39   func     -2.2        +7.7        ``u_axi_slave.s_axi_rdata[11]``, slow
 top-39   me_off   -2.2        +7.7        the same
 top-39   shift    +635.6      +0.8        --
+top-50   func     +1.1        +7.7        ``u_spill_agent.u_pay_port_0.addr_n_q[2]``
+top-50   me_off   +3.0        +7.7        --
+top-50   shift    +635.6      +0.8        --
+top-54   func     +7.9        +5.4        --
+top-54   me_off   +7.9        +6.6        --
+top-54   shift    +634.4      -6.1        ``rst$_DFF_P_`` from ``rst_n``, slow
 =======  =======  ==========  ==========  =========================================
+
+Top-50 was checked inside ``make signoff`` from a clean checkout, with
+the parasitics of run signoff-top-22, and top-54 with those of run
+signoff-top-24, one session at a time (48 minutes). On top-54 the shift
+mode's hold misses at both corners (-6.1 ps slow, -2.4 ps fast) on one
+end, ``rst_n`` into the top's reset register. The flat session takes
+the input's launch from a register near the mean arrival of all
+registers, tiles included (a tile register at 351 ps at the fast
+corner), where sign-off times the tiles by their views and meets the
+same end (+9.4 ps).
 
 Both misses are the ones that sign-off reads on the same layouts (1.3 ps
 and 2.2 ps). The clock arrivals of top-39 pass (section 3): every tile's

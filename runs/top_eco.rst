@@ -2,9 +2,9 @@
 .. top_eco.rst                   Top ECO stage, hold buffers off setup paths
 .. ==========================================================================
 
-==========================================
+===========================================
 Top ECO stage: hold buffers off setup paths
-==========================================
+===========================================
 
 1 Cause
 =======

@@ -18,30 +18,30 @@ The picture is made by `make pictures` (`flow/pictures.mk`,
 (`doc/figures/ring_tile_regions.png`) and the top's west region with its
 macros, channels, the registers beside tile 0 and the SRAMs, and the
 through-bus repeaters (`doc/figures/ring_top_west.png`). They show the
-layouts of runs tile-32 and top-50.
+layouts of runs tile-32 and top-54.
 
 The design is specified in `doc/` (RING design specification, RING
 interface specification, integration notes, review table, protocol
-models). **Neither level is signed off at this commit.** The tile passes
-26 sign-off checks in a whole run, timing, IR, LVS, DRC, equivalence and
-the testbench among them, and fails only the goal on its outline (run
-signoff-tile-7). The top's whole sign-off run (signoff-top-9, layout
-top-38) passes 25 checks, LVS, DRC, routing, clocks, equivalence, the
-testbench, mutants and gate-level simulation among them; it misses setup
-by 1.3 ps on one end, the levels check (the tile's run fails its outline
-goal) and its static IR drop (VDD 5.86%, VDD_ME 25.91%, VSS 6.56% against 1.9%).
-The setup miss is gone in the next layout (top-39, with registers in
-front of the event counters), which misses by 2.2 ps on another end,
-the mailbox's read into the AXI read data (run signoff-top-10). The open
-items are listed in `signoff/pending` and below; the records "Closure of
-revision 3" and "Top power grid and clock balance, third pass" in
-`runs/` follow each class of miss.
+models). **Neither level is signed off at this commit.** `make signoff`
+from a clean checkout (commit `a3e1b85`, layouts tile-32 and top-50)
+ends in SIGNOFF OPEN at both levels, with nothing failing that
+`signoff/pending` does not hold. The tile passes 26 checks and is open
+on its outline goal alone (run signoff-tile-8). The top passes 26
+checks, setup and hold in every mode and corner, LVS, DRC, routing and
+the clock check among them, and is open on its static IR drop, on the
+levels check (the tile's run is open) and on its outline goal (run
+signoff-top-22). The landed layout, top-54, adds the fourth pass of the
+top's power grid and threshold swaps in the top's ECO stage; sign-off
+runs of the checks that these touch pass setup, hold, LVS, electrical
+and routing on it (run signoff-top-24). The open items are listed in
+`signoff/pending` and below; the records in `runs/` follow each class
+of miss.
 
 ## Targets and results
 
-Figures are from the flow runs tile-32 and top-39 of commit `4b104af`
-and from the sign-off runs named in the rows; each names the run that
-made it (`runs/runs.rst`). Setup is at the slow corner (SS, 0.63 V,
+Figures are from the flow runs tile-32 and top-54, which the flow at
+this commit rebuilds exactly, and from the sign-off runs named in the
+rows; each names the run that made it (`runs/runs.rst`). Setup is at the slow corner (SS, 0.63 V,
 100 C) and hold at the fast one, with 5% OCV and 21 ps setup
 uncertainty; routed figures are after the flow's own extraction.
 
@@ -52,23 +52,23 @@ uncertainty; routed figures are after the flow's own extraction.
 | Through-bus delay at block ends | 319 ps | in the top SDC; tile 535 ps in (minimum 80 ps), 425 ps out | `constraints/`, design specification, section 9.3 |
 | AXI4-Lite input/output delay | 709 ps | in the top SDC, from `s_axi_aclk` | `constraints/` |
 | Tile routed setup / hold slack | >= 0 | +6.1 ps / +7.2 ps after the ECO stage, TNS 0, 0 router violations | `make tile-eco`, run tile-32 |
-| Tile sign-off | SIGNOFF PASS | 26 checks pass in every mode and corner, setup +14.6 ps and hold +3.0 ps among them; the outline goal fails (9,511.9 um2 against 9,200, listed), so the verdict is not PASS | run signoff-tile-7, on tile-32 |
-| Top routed setup / hold slack | >= 0 | flow, both corners in one session: -23.9 ps at the east end's through-bus outputs, -14.5 ps on the mailbox's read into the AXI read data / -12.3 ps at engine outputs; 0 router violations, 48 overflowed global-route edges | `make top-route`, run top-39 |
-| Top sign-off | SIGNOFF PASS | whole run on top-38: 25 checks pass (LVS, DRC, routing, clocks, electrical, equivalence, bench, mutants, gate-level simulation); levels fails on the tile's outline goal; setup -1.3 ps on 1 end (tile 0's status chain into the event counters) and the IR drop fail. On top-39: setup -2.2 ps on 1 end (the mailbox's read into the AXI read data); LVS, electrical, routing and DRC pass | runs signoff-top-9 (`--record`), signoff-top-10 and 13 (`--only`) |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF OPEN from a clean checkout: 26 checks pass in every mode and corner, setup +14.6 ps and hold +3.0 ps among them; open on the outline goal alone (9,511.9 um2 against 9,200, listed) | run signoff-tile-8 (`make signoff`), on tile-32 |
+| Top routed setup / hold slack | >= 0 | flow, one corner a session, after the ECO stage: the top's own paths -6.0 ps (the AXI read data), -33.6 ps at engine outputs against the SDC's reference register / +1.6 ps; 0 router violations, 92 overflowed global-route edges (listed; sign-off meets both) | `make top-eco`, run top-54 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN from a clean checkout on top-50: 26 checks pass (setup +1.1 ps, hold +7.7 ps, LVS, DRC, routing, clocks, electrical, equivalence, bench, mutants, gate-level simulation); open: IR, levels (the tile's run is open), outline goal. On top-54: setup +7.9 ps and hold +9.4 ps in every mode and corner, LVS and electrical pass | runs signoff-top-22 (`make signoff`), signoff-top-24 (`--only`) |
 | Tile utilization | 62% | 63.8% of the die placed, with scan flops; west column 82.6%, east 73.7%, band 69.5%, VDD_ME 63.7% and 62.9% (limit 83% a region) | `scripts/check_floorplan.py`, run tile-32 |
 | Tile outline (goal) | 9,200 um2 | 143.21 x 66.42 um, 9,512 um2, from 62% with the engine input registers (listed) | run tile-32 |
-| Top outline (goal) | 133,200 um2 | 1,469.23 x 92.34 um, 135,669 um2 (listed) | run top-39 |
-| Channels between tiles | <= 10 um | 7.99 um | `scripts/check_floorplan.py`, run top-39 |
-| Clock insertion | about half of 1.1 ns to the tiles' registers | top's registers 625 ps at the slow corner, tiles' registers 597 to 601 ps, one delay stage ahead of them (855 ps in run top-22) | run top-39, `5_route_clock.rpt` |
-| SLVT share | <= 25% | tile 20.3%, top's own cells 16.4%, top with its tiles 19.7% | `scripts/check_slvt.py`, runs tile-32, top-39 |
-| Placed instances | about 300,000 | 380,860 with the tiles (tile 40,490, top's own 56,940) | `scripts/check_slvt.py`, run top-39 |
+| Top outline (goal) | 133,200 um2 | 1,469.23 x 92.34 um, 135,669 um2 (listed) | run top-54 |
+| Channels between tiles | <= 10 um | 7.99 um | `scripts/check_floorplan.py`, run top-54 |
+| Clock insertion | about half of 1.1 ns to the tiles' registers | top's registers 626 ps at the slow corner, tiles' registers 598 to 602 ps, one delay stage ahead of them (855 ps in run top-22) | run top-54, `5_route_clock.rpt` |
+| SLVT share | <= 25% | tile 20.3%, top's own cells 16.8%, top with its tiles 19.7% | `scripts/check_slvt.py`, runs tile-32, top-54 |
+| Placed instances | about 300,000 | 380,734 with the tiles (tile 40,490, top's own 56,814) | `scripts/check_slvt.py`, run top-54 |
 | Tile instances (estimate) | about 33,500 | 28,475 cells after synthesis, 42,071 after the ECO stage with scan, hold cells and repair | run tile-32 |
-| Scan chains | specification, section 10 | tile 4 chains (2,325 to 2,708); top 2 chains of its own (6,636 each) and 4 through the tiles | runs tile-32, top-39 |
+| Scan chains | specification, section 10 | tile 4 chains (2,325 to 2,708); top 2 chains of its own (6,636 each) and 4 through the tiles | runs tile-32, top-54 |
 | Hop rate, peak workload | >= 95% | 97.59% (run bench-4) | bench `test=workload` |
 | Flits delivered a cycle | -- | 12.05 (run bench-4) | bench `test=workload` |
 | NN write to neighbor read | <= 6 cycles | 4 cycles (read presented 2 cycles after the write), with the engine input registers | bench `test=nn` |
-| Static IR drop per rail | 3% at 1.25 x peak (tile 0.5%, top 1.9%) | tile: VDD 0.35%, VDD_ME 0.31%, VSS 0.36% (run signoff-tile-7); top: VDD 5.81%, VDD_ME 25.09%, VSS 6.47% by sign-off on top-39, which counts each tile's whole 30.3 mW on VDD and VDD_ME alike (run signoff-top-13); 12.98%, 11.78% and 12.61% by the own check with each net's share (run ir-split-2) (listed) | sign-off `ir`, `ir_split_ring_top` |
-| Isolation audit, routed | zero faults | routed tile: 0 (411 clamped inputs); routed top: 0 | `scripts/check_isolation.py`, runs tile-32, top-39 |
+| Static IR drop per rail | 3% at 1.25 x peak (tile 0.5%, top 1.9%) | tile: VDD 0.35%, VDD_ME 0.31%, VSS 0.36% (run signoff-tile-8); top: VDD 3.18%, VDD_ME 4.26%, VSS 1.59% by sign-off on top-46, whose grid top-54 shares, counting each tile's whole 30.3 mW on VDD and VDD_ME alike (run signoff-top-15); 2.81%, 2.14% and 2.14% by the own check with each net's share on top-54 (VDD and VDD_ME listed) | sign-off `ir`, `ir_split_ring_top` |
+| Isolation audit, routed | zero faults | routed tile: 0 (411 clamped inputs); routed top: 0 | `scripts/check_isolation.py`, runs tile-32, top-54 |
 | Power-down simulation (Icarus, < 50,000 cycles) | zero mismatches, no unknown past a clamp | zero mismatches, no unknown, 8,577 cycles (run bench-4) | `make power-down` |
 | Four-state runs | no control output unknown after reset | all 12 testbench runs pass (run bench-4) | `make four-state` |
 | Coverage of the RTL | 90% of lines and branches | 99.4% of lines, 98.1% of branches (top) | `signoff run --only coverage` |
@@ -85,48 +85,54 @@ run in Icarus; the UPF of both levels, which the floorplans and the
 isolation audit read; constraints for `func`, `me_off` and `shift` at
 both levels, with the tile's budgets derived again; synthesis,
 floorplan, power grid, scan, clock tree, routing and GDS of both levels;
-the tile's ECO stage, LEF and timing views; the hand-off views (`make
+the tile's ECO stage, LEF and timing views; the top's ECO stage, which
+takes off hold buffers that a session of both corners put on setup paths
+and swaps cells to SLVT on the top's own paths, each corner judged in a
+session of its own; setup and hold of the top at sign-off in every mode
+and corner; the hand-off views (`make
 handoff`); the layout pictures (`make pictures`); `make signoff`, which
 rebuilds both levels, runs the sign-off command on each and then the own
 checks.
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- the top's static IR drop: VDD 5.81%, VDD_ME 25.09%, VSS 6.47% against
-  1.9% by sign-off on run top-39 (run signoff-top-13). The worst VDD and VSS points are at
-  header SRAM 2, whose supply climbs through M5-to-M8 stacks with one V6
-  cut; the worst VDD_ME point is at tile 4, which has no VDD_ME bump
-  within 80 um. Sign-off counts each tile's whole 30.3 mW on VDD and on
-  VDD_ME alike, where the tile's own run draws 16.8 and 13.5 mW; that
-  row is marked `tool:`, and the own check `ir_split_ring_top`, which
-  gives each net its share, stands in for it and misses too (12.98%,
-  11.78%, 12.61% on run top-39, with the place-and-route solver);
-- setup of the top at sign-off: -2.2 ps on one end on run top-39, the
-  mailbox's read into the AXI read data, which carries two hold buffers
-  that the flow's session of both corners put in for a hold miss that
-  the fast corner alone does not have;
-- the levels check of the top, since the tile's whole run fails its
-  outline goal;
+- the top's static IR drop on VDD and VDD_ME: 3.18% and 4.26% against
+  1.9% by sign-off on top-46 (run signoff-top-15), whose grid top-54
+  shares; VSS passes at 1.59%. Sign-off counts each tile's whole
+  30.3 mW on VDD and on VDD_ME alike, where the tile's own run draws
+  16.8 and 13.5 mW, so both rows are marked `tool:`; the own check
+  `ir_split_ring_top`, which gives each net its share, stands in and
+  misses too, at 2.81%, 2.14% and 2.14% on top-54, worst at header
+  SRAM 0, tile 0 and header SRAM 2 (record "Top power grid, fourth
+  pass");
+- the levels check of the top, since the tile's whole run is open on
+  its outline goal;
 - the outline goals: the tile is 9,511.9 um2 against 9,200 and the top
   135,668.9 um2 against 133,200, since the engine input registers grew
   the tile (design specification, section 8.1);
-- the flow's own view of the routed top (both corners in one session):
-  setup -23.9 ps at the east end's through-bus outputs and -14.5 ps on
-  the AXI read path, hold -12.3 ps at engine outputs;
-- flat timing with both levels' parasitics: the same -2.2 ps on the AXI
-  read path; its hold and the tiles' clock arrivals (23.1 to 27.4 ps ahead
-  of the top's registers at the slow corner, within 30 ps) pass.
+- the flow's own view of the routed top, one corner a session: setup
+  -33.6 ps at engine outputs and -6.0 ps on the AXI read path, where
+  sign-off meets both; on sign-off's own parasitics the flow's timer
+  reads the engine outputs short too, so the gap lies in the output
+  budget's reference register, not in the extraction;
+- flat timing with both levels' parasitics on top-54: setup is met in
+  every mode (+7.9 ps), hold in `func` and `me_off`; in `shift` it
+  misses by 6.1 ps at the slow corner and 2.4 ps at the fast one on
+  `rst_n` into the top's reset register, which the flat session
+  launches from a tile register near the mean of all registers, where
+  sign-off meets it (+9.4 ps). On top-50 flat timing passed (make
+  signoff from a clean checkout);
+- the own clock-slew check passes with nothing to check, since neither
+  level's SDC sets a clock-path slew limit; sign-off's clock check
+  judges clock slew instead.
 
-Sign-off's IR check was seen to count a hardened block at 0 mW when the
-block's own sign-off run is not in the build (run signoff-top-10); `make
-signoff` runs the tile's sign-off first, so its top run counts the
-tiles. `make signoff` was not run from a clean checkout at this commit.
-
-The records "Closure of revision 3" and "Top power grid and clock
-balance, third pass" follow each class of miss through the runs; the
-sign-off runs are in "Sign-off runs of both levels", sections 4 and 5,
-and the testbench's run table is in `tb/`.
-
+A sign-off run's IR check counts a hardened block with its own run's
+power only where that run is in the build and was made on the same GDS
+file; the tile's GDS stream differs from build to build in the time
+stamps of its records, so a copied tile run left the tiles at 0 mW in run signoff-top-24, whose
+IR figures are not taken. `make signoff` runs the tile's sign-off first,
+in the same build. Release 1.0 is not made: the layout changed after the
+clean-checkout run, whose figures are those of top-50.
 
 ## RTL freeze
 
