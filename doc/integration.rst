@@ -588,6 +588,11 @@ with the two hand-off findings after it.
        30.3 mW on VDD and VDD_ME alike; VSS passes at 1.59%. The own check
        with each net's share reads 2.81%, 2.14% and 2.14% on top-54
        (section 7.2)
+   * - DRC of the top
+     - M7.W.3 at the strips' M5-to-M8 stacks on top-54 (run
+       signoff-top-25), whose three cut columns on 0.216 um M5 straps
+       leave M7 landings 0.192 um wide; a trial with two columns at most
+       passed DRC (top-48, run signoff-top-17) and is not yet in the flow
    * - outline of the tile
      - 9,511.9 um2 against the goal of 9,200 um2 (run signoff-tile-8),
        from 62% with the engine input registers

@@ -1051,6 +1051,14 @@ The table gives the runs of the testbench and of the mutant check.
      - ``--only`` slack, electrical, routing, LVS, power and IR on top-54
      - setup +7.9 ps and hold +9.4 ps in every mode and corner; LVS, electrical and power pass; IR counted the tiles at 0 mW, since the tile's run in that build was made on another stream of the same GDS, and is not taken
      - Top ECO stage: hold buffers off setup paths
+   * - signoff-top-17
+     - ``--only`` routing, power, IR and DRC on the trial top-48 (two cut columns at most in the strips' stacks), not in the flow
+     - VDD 3.17%, VDD_ME 4.28%, VSS 1.59%; routing and DRC pass
+     - Top power grid, fourth pass
+   * - signoff-top-25
+     - ``--only`` DRC on top-54
+     - M7.W.3 markers at the strips' M5-to-M8 stacks (248 in the first 173 of 294 windows), the fault that run signoff-top-16 found on top-47 (582 markers); the run had not ended at landing
+     - Top power grid, fourth pass
    * - ir-split-1, ir-split-2
      - own IR check with each tile at its own run's power of each net, on top-35 and top-39
      - top-35: VDD 14.36%, VDD_ME 14.89%, VSS 13.29%; top-39: VDD 12.98%, VDD_ME 11.78%, VSS 12.61%

@@ -168,5 +168,9 @@ router left none. The flow's routed timing read setup -29.3 ps and hold
 -13.9 ps against -23.9 and -12.3 ps on top-39; sign-off's slack, LVS and
 the flat timing were not run on top-45 to top-47; on top-54 sign-off
 passes setup, hold, LVS, routing and the electrical checks (run
-signoff-top-24), and its DRC is given in the run table (run
-signoff-top-25).
+signoff-top-24). DRC fails on top-54 (run signoff-top-25) with M7.W.3
+markers at the strips' stacks: three cut columns on the strips' 0.216 um
+M5 pairs leave M7 landings 0.192 um wide. Run signoff-top-16 found the
+same on the trial top-47 (582 markers), and the trial top-48, with two
+cut columns at most in the strips' stacks, passed DRC (run
+signoff-top-17); that change is not yet in the flow.

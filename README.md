@@ -33,7 +33,10 @@ levels check (the tile's run is open) and on its outline goal (run
 signoff-top-22). The landed layout, top-54, adds the fourth pass of the
 top's power grid and threshold swaps in the top's ECO stage; sign-off
 runs of the checks that these touch pass setup, hold, LVS, electrical
-and routing on it (run signoff-top-24). The open items are listed in
+and routing on it (run signoff-top-24), but its DRC run (signoff-top-25)
+finds M7.W.3 markers at the north and south strips' M5-to-M8 stacks,
+whose three cut columns on 0.216 um M5 straps leave M7 landings
+0.192 um wide. The open items are listed in
 `signoff/pending` and below; the records in `runs/` follow each class
 of miss.
 
@@ -54,7 +57,7 @@ uncertainty; routed figures are after the flow's own extraction.
 | Tile routed setup / hold slack | >= 0 | +6.1 ps / +7.2 ps after the ECO stage, TNS 0, 0 router violations | `make tile-eco`, run tile-32 |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF OPEN from a clean checkout: 26 checks pass in every mode and corner, setup +14.6 ps and hold +3.0 ps among them; open on the outline goal alone (9,511.9 um2 against 9,200, listed) | run signoff-tile-8 (`make signoff`), on tile-32 |
 | Top routed setup / hold slack | >= 0 | flow, one corner a session, after the ECO stage: the top's own paths -6.0 ps (the AXI read data), -33.6 ps at engine outputs against the SDC's reference register / +1.6 ps; 0 router violations, 92 overflowed global-route edges (listed; sign-off meets both) | `make top-eco`, run top-54 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN from a clean checkout on top-50: 26 checks pass (setup +1.1 ps, hold +7.7 ps, LVS, DRC, routing, clocks, electrical, equivalence, bench, mutants, gate-level simulation); open: IR, levels (the tile's run is open), outline goal. On top-54: setup +7.9 ps and hold +9.4 ps in every mode and corner, LVS and electrical pass | runs signoff-top-22 (`make signoff`), signoff-top-24 (`--only`) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN from a clean checkout on top-50: 26 checks pass (setup +1.1 ps, hold +7.7 ps, LVS, DRC, routing, clocks, electrical, equivalence, bench, mutants, gate-level simulation); open: IR, levels (the tile's run is open), outline goal. On top-54: setup +7.9 ps and hold +9.4 ps in every mode and corner, LVS, routing and electrical pass; DRC fails on M7.W.3 at the strips' stacks | runs signoff-top-22 (`make signoff`), signoff-top-24 and signoff-top-25 (`--only`) |
 | Tile utilization | 62% | 63.8% of the die placed, with scan flops; west column 82.6%, east 73.7%, band 69.5%, VDD_ME 63.7% and 62.9% (limit 83% a region) | `scripts/check_floorplan.py`, run tile-32 |
 | Tile outline (goal) | 9,200 um2 | 143.21 x 66.42 um, 9,512 um2, from 62% with the engine input registers (listed) | run tile-32 |
 | Top outline (goal) | 133,200 um2 | 1,469.23 x 92.34 um, 135,669 um2 (listed) | run top-54 |
@@ -105,6 +108,11 @@ Open, each in `signoff/pending` with its figure and cause:
   misses too, at 2.81%, 2.14% and 2.14% on top-54, worst at header
   SRAM 0, tile 0 and header SRAM 2 (record "Top power grid, fourth
   pass");
+- DRC of the top on top-54: M7.W.3 at the strips' stacks, a fault of
+  the fourth grid pass that a later trial (top-48, two cut columns at
+  most in the strips) removed, with DRC passing on it (run
+  signoff-top-17); that trial is not in the flow at this commit, and
+  top-50, before the pass, passed DRC (run signoff-top-22);
 - the levels check of the top, since the tile's whole run is open on
   its outline goal;
 - the outline goals: the tile is 9,511.9 um2 against 9,200 and the top
