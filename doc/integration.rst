@@ -279,21 +279,23 @@ which ``COUNT_CLEAR`` clears.
 VDD is always on, VDD_ME is switched, and VSS is the ground of both. Each
 reaches the block only from bumps. The bumps are 16 um pads on a 40 um
 grid over the die, on M9, in two rows at y = 26.17 and 66.17 um and 37
-columns from x = 14.616 to 1,454.616 um. Half are VSS, in a checkerboard,
-and the others are split between VDD and VDD_ME by the current under each
-column, each row keeping its own account, so that VDD_ME has bumps in
-both rows. Tile 4 still has none within 80 um (x = 894.6 to 1,054.6 um). Every pad lands on the M9 straps of its
-net beneath it over its whole length, and eight points along each such
-strap are the feed points of the sign-off IR analysis, which
-``signoff/ring_top.power.toml`` lists.
+columns from x = 14.616 to 1,454.616 um. Half are VSS, in a checkerboard.
+In each row the free place nearest the middle of each tile's VDD_ME
+straps is a VDD_ME bump, at most 40 um from it, and the other free places
+are VDD, so that every tile has a VDD_ME bump over both engine bands.
+Every pad lands on the M9 straps of its net beneath it over its whole
+length, and eight points along each such strap are the feed points of
+the sign-off IR analysis, which ``signoff/ring_top.power.toml`` lists.
+Over the west region each M9 group's fourth strap is VDD, so that a VDD
+pad there covers two VDD straps.
 
 The counts of each rail are given below.
 
 ========  =====  ===========
 Rail      Bumps  Feed points
 ========  =====  ===========
-VDD       23     200
-VDD_ME    14     136
+VDD       21     256
+VDD_ME    16     144
 VSS       37     672
 ========  =====  ===========
 
@@ -309,24 +311,24 @@ x           y = 26.17   y = 66.17
 174.616     VSS         VDD
 214.616     VDD         VSS
 254.616     VSS         VDD
-294.616     VDD         VSS
+294.616     VDD_ME      VSS
 334.616     VSS         VDD_ME
-374.616     VDD_ME      VSS
+374.616     VDD         VSS
 414.616     VSS         VDD
-454.616     VDD         VSS
+454.616     VDD_ME      VSS
 494.616     VSS         VDD_ME
-534.616     VDD_ME      VSS
+534.616     VDD         VSS
 574.616     VSS         VDD
-614.616     VDD         VSS
-654.616     VSS         VDD
-694.616     VDD_ME      VSS
-734.616     VSS         VDD_ME
-774.616     VDD         VSS
-814.616     VSS         VDD
-854.616     VDD_ME      VSS
-894.616     VSS         VDD_ME
-934.616     VDD         VSS
-974.616     VSS         VDD
+614.616     VDD_ME      VSS
+654.616     VSS         VDD_ME
+694.616     VDD         VSS
+734.616     VSS         VDD
+774.616     VDD_ME      VSS
+814.616     VSS         VDD_ME
+854.616     VDD         VSS
+894.616     VSS         VDD
+934.616     VDD_ME      VSS
+974.616     VSS         VDD_ME
 1,014.616   VDD         VSS
 1,054.616   VSS         VDD_ME
 1,094.616   VDD_ME      VSS
@@ -353,8 +355,8 @@ the currents are at the nominal 0.70 V.
 ========  ====================  ===================  ===================
 Rail      Peak power (mW)       Current (mA)         Current a bump (mA)
 ========  ====================  ===================  ===================
-VDD       194                   277                  12.0
-VDD_ME    126                   180                  12.9
+VDD       194                   277                  13.2
+VDD_ME    126                   180                  11.3
 VSS       320                   457                  12.4
 ========  ====================  ===================  ===================
 
@@ -368,16 +370,16 @@ Level      Limit             Measured                               Run
 =========  ================  =====================================  ======================
 tile       0.5% (3.5 mV)     VDD 0.35%, VDD_ME 0.31%, VSS 0.36%,    sign-off run
                              the tile's own pins as sources         signoff-tile-7
-top        1.9% (13.3 mV)    VDD 5.86% (41.0 mV), VDD_ME 25.91%     sign-off run
-                             (181 mV), VSS 6.56% (45.9 mV), the     signoff-top-9,
-                             bumps as sources, each tile at         layout top-38
+top        1.9% (13.3 mV)    VDD 3.17% (22.2 mV), VDD_ME 4.28%      sign-off run
+                             (29.9 mV), VSS 1.59% (11.2 mV), the    signoff-top-17,
+                             bumps as sources, each tile at         layout top-48
                              30.3 mW on every net
-top        1.9% (13.3 mV)    VDD 12.98%, VDD_ME 11.78%, VSS         own check
-                             12.61%, each tile at its own run's     ``ir_split_ring_top``,
-                             power of each net                      layout top-39
+top        1.9% (13.3 mV)    VDD 2.30%, VDD_ME 2.14%, VSS 2.14%,    own check
+                             each tile at its own run's power of    ``ir_split_ring_top``,
+                             each net                               layout top-48
 =========  ================  =====================================  ======================
 
-The top's drops are open (section 12). Sign-off gives each tile its whole
+The top's VDD and VDD_ME drops are open (section 12). Sign-off gives each tile its whole
 30.3 mW on VDD and on VDD_ME alike, where the tile draws 16.8 mW from VDD
 and 13.5 mW from VDD_ME, so its VDD_ME figure is some twice the drop that
 the tiles cause. The own check gives each net its share, with the place
@@ -573,7 +575,9 @@ top-39, with registers in front of the event counters, sign-off misses
 setup by 2.2 ps on one other end and passes LVS, DRC, routing and the
 electrical checks (runs signoff-top-10 and signoff-top-13). The table below mirrors
 ``signoff/pending`` at the commit that brings this document to run
-top-39, one row for each item.
+top-39, one row for each item; the IR row is at run top-48, the grid of
+the record "Top power grid, fourth pass", on which sign-off has run
+routing, power, IR and DRC only.
 
 .. list-table::
    :header-rows: 1
@@ -582,11 +586,12 @@ top-39, one row for each item.
    * - Item
      - Figure
    * - static IR drop of the top
-     - VDD 5.86%, VDD_ME 25.91%, VSS 6.56% against 1.9% by sign-off (run
-       signoff-top-9), which counts each tile's whole 30.3 mW on VDD and
-       VDD_ME alike; 12.98%, 11.78% and 12.61% by the own check with each
-       net's share (run top-39), worst at header SRAM 2 on VDD and VSS and
-       at tile 4 on VDD_ME (section 7.2)
+     - VDD 3.17%, VDD_ME 4.28% against 1.9% by sign-off on the grid of
+       run top-48 (run signoff-top-17), which counts each tile's whole
+       30.3 mW on VDD and VDD_ME alike, worst at tiles 4 and 2; VSS
+       passes (1.59%); 2.30%, 2.14% and 2.14% by the own check with each
+       net's share, worst at header SRAM 0, tile 0 and header SRAM 2
+       (section 7.2)
    * - setup of the top at sign-off
      - -2.2 ps at the slow corner on one end, the mailbox's read into the
        AXI read data register, which carries two hold buffers that the

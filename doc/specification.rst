@@ -562,7 +562,9 @@ top has M5 pairs of VDD and VSS, 0.312 um wide, every 2.7 um, over the
 SRAMs too, whose M4 supply pins they cross (three pairs over a 256x32
 SRAM, six over a 256x128), and joins them to M8 by stacks of four by
 four cuts at every layer change at an 80 nm cut pitch. The strips' pairs
-are 0.216 um wide, every 5.4 um.
+are 0.216 um wide, every 5.4 um. Over the west region, which draws no
+VDD_ME current but the strips' fill, each group's VDD_ME M9 strap is a
+second VDD strap, joined to the VDD M8 straps it crosses.
 
 Bumps sit on a 40 um grid over the die, in two rows at y = 26.17 and
 66.17 um. Half are VSS, in a checkerboard. In each row the free place

@@ -424,10 +424,14 @@ def m9_straps(fp, grid):
     straps = []
     x = grid["m9_offset"]
     step = grid["m9_width"] + grid["m9_spacing"]
+    half = grid["m9_width"] / 2
     while x < fp["die"]["width"]:
         for k, net in enumerate(grid["m9_nets"]):
             centre = x + k * step
-            if centre + grid["m9_width"] / 2 <= fp["die"]["width"]:
+            if centre + half <= fp["die"]["width"]:
+                # The grid stage makes each VDD_ME strap over the west region VDD
+                if net == "VDD_ME" and centre + half <= fp["west"]["width"]:
+                    net = "VDD"
                 straps.append((net, round(centre, 4)))
         x += grid["m9_pitch"]
     return straps

@@ -85,7 +85,11 @@ add_pdn_stripe -grid me_rows -layer M8 -width 0.6 -spacing 0.5 -pitch 12.8 -offs
   -nets {VDD_ME VSS}
 add_pdn_connect -grid me_rows -layers {M1 M2}
 add_pdn_connect -grid me_rows -layers {M2 M5}
-add_pdn_connect -grid me_rows -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 4 -ongrid {M6 M7}
+# Two columns of cuts at most on the strips' 0.216 um pairs: three make
+# the M7 landing 0.192 um wide, six times M7's minimum width, which the
+# deck refuses (M7.W.3, 582 markers in the strips, run signoff-top-16).
+add_pdn_connect -grid me_rows -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 4 -max_columns 2 \
+  -ongrid {M6 M7}
 add_pdn_connect -grid me_rows -layers {M8 M9} -cut_pitch 0.114
 
 # ----------------------------------------------------------------------------
@@ -288,6 +292,119 @@ foreach {net north south} [list VDD_ME [expr {$die_height - $row_height / double
   puts "outer $net rail of the south strip: $joined of $found straps joined"
   if {$joined < $found} { error "pdn: south outer $net rail: $joined of $found straps joined" }
 }
+
+# ----------------------------------------------------------------------------
+# M9 over the west region
+# ----------------------------------------------------------------------------
+
+# The west region draws no VDD_ME current but the strips' fill, and its
+# VDD bumps feed the SRAMs and the logic there along one M9 strap each.
+# Each VDD_ME M9 strap wholly over it becomes a VDD strap: its vias onto
+# VDD_ME M8 are removed, and it gets the VDD grid's vias wherever it
+# crosses a VDD M8 strap. The floorplan gives those straps feed points.
+proc via_at {net layers y height} {
+  global block
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [via_layers $box] ne $layers} continue
+      lassign [$box getViaXY] vx vy
+      if {$vy == $y && [$box getDY] == $height} {
+        set via [$box getBlockVia]
+        return [expr {$via eq "NULL" ? [$box getTechVia] : $via}]
+      }
+    }
+  }
+  return ""
+}
+
+# Moves the pin shapes of one supply net on a layer within a box to another
+proc move_pins {from to layer x0 y0 x1 y1} {
+  set port [lindex [$to getBTerms] 0]
+  set moved 0
+  foreach term [$from getBTerms] {
+    foreach pin [$term getBPins] {
+      set keep {}
+      set move {}
+      foreach box [$pin getBoxes] {
+        set shape [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {[[$box getTechLayer] getName] eq $layer && [$box xMin] >= $x0 && [$box xMax] <= $x1
+            && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+          lappend move $shape
+        } else {
+          lappend keep $shape
+        }
+      }
+      if {![llength $move]} continue
+      set status [$pin getPlacementStatus]
+      odb::dbBPin_destroy $pin
+      foreach {owner shapes} [list $term $keep $port $move] {
+        if {![llength $shapes]} continue
+        set new [odb::dbBPin_create $owner]
+        foreach shape $shapes { odb::dbBox_create $new {*}$shape }
+        $new setPlacementStatus $status
+      }
+      incr moved [llength $move]
+    }
+  }
+  return $moved
+}
+
+proc west_m9 {limit} {
+  global block
+  set me [$block findNet VDD_ME]
+  set vdd [$block findNet VDD]
+  set straps {}
+  foreach swire [$me getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9" || [$box xMax] > $limit} continue
+      lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      odb::dbSBox_destroy $box
+    }
+  }
+  foreach swire [$me getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [lindex [via_layers $box] 1] ne "M9"} continue
+      lassign [$box getViaXY] vx vy
+      foreach strap $straps {
+        if {$vx >= [lindex $strap 0] && $vx <= [lindex $strap 2]} { odb::dbSBox_destroy $box; break }
+      }
+    }
+  }
+  set m9 [[ord::get_db_tech] findLayer M9]
+  set swire [lindex [$vdd getSWires] 0]
+  set rails {}
+  foreach sw [$vdd getSWires] {
+    foreach box [$sw getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M8"} continue
+      lappend rails [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set vias 0
+  foreach strap $straps {
+    lassign $strap x0 y0 x1 y1
+    odb::dbSBox_create $swire $m9 $x0 $y0 $x1 $y1 STRIPE
+    set cx [expr {($x0 + $x1) / 2}]
+    foreach rail $rails {
+      lassign $rail rx0 ry0 rx1 ry1
+      if {$rx0 > $x0 || $rx1 < $x1} continue
+      set cy [expr {($ry0 + $ry1) / 2}]
+      set via [via_at VDD {M8 M9} $cy [expr {$ry1 - $ry0}]]
+      if {$via eq ""} { error "pdn: no VDD via onto the M8 strap at [expr {$cy / 1000.0}] um to copy" }
+      odb::dbSBox_create $swire $via $cx $cy STRIPE
+      incr vias
+    }
+  }
+  # The supply pins that the grid builder put at the straps' ends move along
+  set pins 0
+  foreach strap $straps {
+    incr pins [move_pins $me $vdd M9 {*}$strap]
+  }
+  return [list [llength $straps] $vias $pins]
+}
+
+lassign [west_m9 [expr {round($west_width * $unit)}]] moved vias pins
+puts "VDD_ME M9 straps over the west region made VDD: $moved, with $vias vias and $pins pins"
+if {$moved == 0 || $vias == 0} { error "pdn: no VDD_ME M9 strap over the west region became VDD" }
 
 # ----------------------------------------------------------------------------
 # Die edges

@@ -92,15 +92,15 @@ checks.
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- the top's static IR drop: VDD 5.81%, VDD_ME 25.09%, VSS 6.47% against
-  1.9% by sign-off on run top-39 (run signoff-top-13). The worst VDD and VSS points are at
-  header SRAM 2, whose supply climbs through M5-to-M8 stacks with one V6
-  cut; the worst VDD_ME point is at tile 4, which has no VDD_ME bump
-  within 80 um. Sign-off counts each tile's whole 30.3 mW on VDD and on
-  VDD_ME alike, where the tile's own run draws 16.8 and 13.5 mW; that
-  row is marked `tool:`, and the own check `ir_split_ring_top`, which
-  gives each net its share, stands in for it and misses too (12.98%,
-  11.78%, 12.61% on run top-39, with the place-and-route solver);
+- the top's static IR drop on VDD and VDD_ME: 3.17% and 4.28% against
+  1.9% by sign-off on run top-48 (run signoff-top-17), worst at tiles 4
+  and 2; VSS passes (1.59%). Sign-off counts each tile's whole 30.3 mW
+  on VDD and on VDD_ME alike, where the tile's own run draws 16.8 and
+  13.5 mW; those rows are marked `tool:`, and the own check
+  `ir_split_ring_top`, which gives each net its share, stands in for it
+  and misses too (VDD 2.30%, VDD_ME 2.14%, VSS 2.14% on run top-48, with
+  the place-and-route solver), at header SRAMs 0 and 2 and at tile 0
+  (record "Top power grid, fourth pass");
 - setup of the top at sign-off: -2.2 ps on one end on run top-39, the
   mailbox's read into the AXI read data, which carries two hold buffers
   that the flow's session of both corners put in for a hold miss that
