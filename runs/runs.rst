@@ -734,6 +734,56 @@ something has a record, named in the last column.
      - 0
      - --
      - Top power grid and clock balance, third pass
+   * - top-43, top-44
+     - ``ring_top``
+     - trials on top-39: VDD_ME bumps at every tile and an M5 grid over each SRAM (top-43), with the north band's VDD_ME M8 straps restored (top-44)
+     - --
+     - --
+     - --
+     - 25, 40
+     - 0, 0
+     - --
+     - Top power grid, fourth pass
+   * - top-45
+     - ``ring_top``
+     - routed and extracted; bumps, M8 straps, SRAM grid and core stacks of four rows of cuts; the layout of sign-off run signoff-top-14
+     - --
+     - --
+     - --
+     - 28
+     - 0
+     - --
+     - Top power grid, fourth pass
+   * - top-46
+     - ``ring_top``
+     - routed and extracted; M5 pairs of 0.312 um every 2.7 um over logic and SRAMs, VDD M7 straps over the tiles' edge columns; sign-off run signoff-top-15
+     - -29.3
+     - --
+     - -13.9
+     - 90
+     - 0
+     - --
+     - Top power grid, fourth pass
+   * - top-47
+     - ``ring_top``
+     - routed and extracted; the west region's VDD_ME M9 straps made VDD; sign-off run signoff-top-16 (DRC fails in the strips' stacks)
+     - -29.3
+     - --
+     - -13.9
+     - 90
+     - 0
+     - --
+     - Top power grid, fourth pass
+   * - top-48
+     - ``ring_top``
+     - routed and extracted; the strips' stacks with two columns of cuts at most; sign-off run signoff-top-17
+     - -23.1
+     - --
+     - -13.8
+     - 121
+     - 0
+     - --
+     - Top power grid, fourth pass
 
 2 Function runs
 ===============
@@ -957,6 +1007,26 @@ The table gives the runs of the testbench and of the mutant check.
      - own IR check with each tile at its own run's power of each net, on top-35 and top-39
      - top-35: VDD 14.36%, VDD_ME 14.89%, VSS 13.29%; top-39: VDD 12.98%, VDD_ME 11.78%, VSS 12.61%
      - Own sign-off checks and first runs, section 11
+   * - signoff-top-14
+     - ``--only`` routing, power and IR on top-45
+     - routing and power pass; IR VDD 5.20%, VDD_ME 4.26%, VSS 2.93% (a clock buffer in an SRAM channel)
+     - Top power grid, fourth pass
+   * - signoff-top-15
+     - ``--only`` routing, power and IR on top-46
+     - routing and power pass; IR VDD 3.18%, VDD_ME 4.26% (the tiles at 30.3 mW on each), VSS 1.59%, passes
+     - Top power grid, fourth pass
+   * - signoff-top-16
+     - ``--only`` routing, power, IR and DRC on top-47
+     - routing and power pass; IR VDD 3.17%, VDD_ME 4.28%, VSS 1.59%, passes; DRC fails on M7.W.3, 582 markers in the strips' stacks
+     - Top power grid, fourth pass
+   * - signoff-top-17
+     - ``--only`` routing, power, IR and DRC on top-48
+     - routing and power pass; IR VDD 3.17%, VDD_ME 4.28% (the tiles at 30.3 mW on each), VSS 1.59%, passes; DRC passes (294 of the die's 1,470 windows)
+     - Top power grid, fourth pass
+   * - ir-split-3 to ir-split-6
+     - own IR check with each tile at its own run's power of each net, on top-45 to top-48, with the power of the sign-off run of the same layout
+     - top-45: VDD 4.22%, VDD_ME 2.14%, VSS 3.37%; top-46: VDD 2.81%, VDD_ME 2.14%, VSS 2.14%; top-47 and top-48: VDD 2.30%, VDD_ME 2.14%, VSS 2.14%
+     - Top power grid, fourth pass
 
 3 RTL freeze
 ============
