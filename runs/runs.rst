@@ -756,11 +756,21 @@ something has a record, named in the last column.
      - Top power grid, fourth pass
    * - top-47
      - ``ring_top``
-     - trial on top-46, not in the flow: the west region's VDD_ME M9 straps joined to VDD as second VDD straps; IR by sign-off VDD 3.17%, VDD_ME 4.28%, VSS 1.59% (run signoff-top-16)
+     - routed and extracted; the west region's VDD_ME M9 straps made VDD; sign-off run signoff-top-16 (DRC fails in the strips' stacks)
+     - -29.3
      - --
-     - --
-     - --
+     - -13.9
      - 90
+     - 0
+     - --
+     - Top power grid, fourth pass
+   * - top-48
+     - ``ring_top``
+     - routed and extracted; the strips' stacks with two columns of cuts at most; sign-off run signoff-top-17
+     - -23.1
+     - --
+     - -13.8
+     - 121
      - 0
      - --
      - Top power grid, fourth pass
@@ -1063,6 +1073,26 @@ The table gives the runs of the testbench and of the mutant check.
      - own IR check with each tile at its own run's power of each net, on top-35 and top-39
      - top-35: VDD 14.36%, VDD_ME 14.89%, VSS 13.29%; top-39: VDD 12.98%, VDD_ME 11.78%, VSS 12.61%
      - Own sign-off checks and first runs, section 11
+   * - signoff-top-14
+     - ``--only`` routing, power and IR on top-45
+     - routing and power pass; IR VDD 5.20%, VDD_ME 4.26%, VSS 2.93% (a clock buffer in an SRAM channel)
+     - Top power grid, fourth pass
+   * - signoff-top-15
+     - ``--only`` routing, power and IR on top-46
+     - routing and power pass; IR VDD 3.18%, VDD_ME 4.26% (the tiles at 30.3 mW on each), VSS 1.59%, passes
+     - Top power grid, fourth pass
+   * - signoff-top-16
+     - ``--only`` routing, power, IR and DRC on top-47
+     - routing and power pass; IR VDD 3.17%, VDD_ME 4.28%, VSS 1.59%, passes; DRC fails on M7.W.3, 582 markers in the strips' stacks
+     - Top power grid, fourth pass
+   * - signoff-top-17
+     - ``--only`` routing, power, IR and DRC on top-48
+     - routing and power pass; IR VDD 3.17%, VDD_ME 4.28% (the tiles at 30.3 mW on each), VSS 1.59%, passes; DRC passes (294 of the die's 1,470 windows)
+     - Top power grid, fourth pass
+   * - ir-split-3 to ir-split-6
+     - own IR check with each tile at its own run's power of each net, on top-45 to top-48, with the power of the sign-off run of the same layout
+     - top-45: VDD 4.22%, VDD_ME 2.14%, VSS 3.37%; top-46: VDD 2.81%, VDD_ME 2.14%, VSS 2.14%; top-47 and top-48: VDD 2.30%, VDD_ME 2.14%, VSS 2.14%
+     - Top power grid, fourth pass
 
 3 RTL freeze
 ============

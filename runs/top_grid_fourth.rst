@@ -16,9 +16,10 @@ run on every supply net it has, where the tile draws 16.8 mW from VDD and
 13.5 mW from VDD_ME; the own check ``ir_split_ring_top``, which gives
 each net its share, read 12.98%, 11.78% and 12.61% (record "Top power
 grid and clock balance, third pass", sections 3 and 4). This record
-follows the top's grid through runs top-43 to top-47. The grid of run
-top-46 is the one in the flow, and layout top-54 carries it with the
-ECO stage (record "Top ECO stage: hold buffers off setup paths"). The tile is the
+follows the top's grid through runs top-43 to top-48; the grid of top-48
+is the one in the flow since the merge of this pass's last two changes.
+Layout top-54 carries top-46's grid under the ECO stage (record "Top ECO
+stage: hold buffers off setup paths"). The tile is the
 layout of run tile-32 throughout, and the top's synthesized netlist that of
 top-39.
 
@@ -41,8 +42,9 @@ one drawn before it. The north straps were 1.26 to 1.64 um wide with
 1.005 um to their neighbours. The north bands' current therefore crossed
 to the south band inside the tiles and ran along the two south straps to
 bumps up to 150 um away: with M8 at no resistance, VDD_ME fell from
-176 mV to 21 mV. The M9 VDD_ME strap under tile 0's north bump had vias
-onto M8 only at 0.3, 10.6, 21.4 and 90.5 um.
+176 mV to 21 mV. On run top-43, before the straps were restored, the M9
+VDD_ME strap under tile 0's north bump had vias onto M8 only at 0.3,
+10.6, 21.4 and 90.5 um.
 
 VDD_ME bumps. Each bump row has a free place every 80 um, and the row
 account of run top-39 left tile 4 with its nearest VDD_ME bump 82 um from
@@ -63,7 +65,8 @@ edge (a via of three cuts on 0.19 um of overlap), and the columns' rows in
 the south engine band lie under M8 straps of other nets, so their current
 climbed up to 22 um of one M7 strap. The own check spreads a tile's
 current over its pin metal and read 29.5 mV on VDD at tile 1 of run
-top-45; with M7 at no resistance, 11.8 mV.
+top-45; in a trial with the core pairs of top-46 it read 29.4 mV there,
+and 11.8 mV at the worst tile with M7 at no resistance.
 
 3 Changes
 =========
@@ -82,16 +85,18 @@ top-45; with M7 at no resistance, 11.8 mV.
   deck's 33, 45 and 45 nm). The strips' pairs are 0.216 um wide.
 - Further VDD M7 straps over each tile's edge columns, in the gaps
   between the group straps (five at the west edge, three at the east).
-
-Later trials, not in the flow, are given in section 4.
+- Over the west region, which draws no VDD_ME current but the strips'
+  fill, each group's VDD_ME M9 strap is a second VDD strap, joined to the
+  VDD M8 straps it crosses; its feed points are written with it.
 
 4 Results
 =========
 
 The table gives sign-off's drop, the own check's (each tile at its
 net's share, with the top's power of the sign-off run of the same
-layout; runs ir-split-2 to ir-split-5) and the global route's
-overflowed edges. The detailed router left no violation on any run.
+layout; runs ir-split-2 to ir-split-6) and the global route's
+overflowed edges. The detailed router left no violation on any of these
+runs.
 
 =======  =====================  =====================  ========  ============================
 Run      Sign-off VDD, VDD_ME,  Own check VDD,         Overflow  Sign-off run
@@ -101,21 +106,19 @@ top-39   5.81, 25.09, 6.47      12.98, 11.78, 12.61    48        signoff-top-13
 top-45   5.20, 4.26, 2.93       4.22, 2.14, 3.37       28        signoff-top-14
 top-46   3.18, 4.26, 1.59       2.81, 2.14, 2.14       90        signoff-top-15
 top-47   3.17, 4.28, 1.59       2.30, 2.14, 2.14       90        signoff-top-16
+top-48   3.17, 4.28, 1.59       2.30, 2.14, 2.14       121       signoff-top-17
 top-54   not taken              2.81, 2.14, 2.14       92        signoff-top-24
 =======  =====================  =====================  ========  ============================
 
 Run top-43 had the bump map and a macro grid of M5 straps over each SRAM,
 top-44 the M8 straps too, and top-45 the core stacks; top-46 replaced
 the SRAMs' macro grid by the core's M5 pairs and added the tiles' edge
-straps. Top-47 was a trial beyond it, with each group's VDD_ME M9 strap
-over the west region, which draws no VDD_ME current but the strips',
-joined to the VDD M8 straps as a second VDD strap; it gained 0.5 points
-of the own check on VDD and nothing at sign-off, and is not in the flow.
-Further trials ran after this record was written and are not in it.
-Run top-54 has top-46's grid under the routes and ECO stage of the
-landed flow; sign-off's IR run on it found the tile's own run made on
-another stream of the same GDS and counted the tiles at 0 mW, so only
-the own check is taken there. The macro grid of top-45 cut
+straps, top-47 the west region's M9, and top-48 two columns of cuts at
+most in the strips' stacks (section 5). Run top-54 has top-46's grid
+under the ECO stage; sign-off's IR run on it (signoff-top-24) counted
+the tiles at 0 mW, since the tile's own run had been made on another
+stream of the same GDS, so only the own check is taken there. The macro
+grid of top-45 cut
 the core grid around each SRAM, which left the rows between the SRAMs
 and the north strip with no VSS strap: with 0.216 um core pairs, the
 shared VSS rail above the payload SRAMs read 28 mV in a trial.
@@ -126,14 +129,21 @@ shared VSS rail above the payload SRAMs read 28 mV in a trial.
                    fail drop/VDD_ME: 25.089 %, 176 mV at u_tile_4 (937.008, 41.449)
                    fail drop/VSS: 6.4696 %, 45.3 mV at u_spill_agent.u_sram_hdr_2.u_macro
    signoff-top-14  fail drop/VSS: 2.9287 %, 20.5 mV at clkbuf_leaf_13_clk_register_tap_out (78.948, 60.48)
-   signoff-top-16  OPEN  ir  1 of 3 items passed, 1690 s
+   signoff-top-16  FAIL  drc  3 of 4 items passed, 3919 s
+                   fail rule/M7.W.3: 582 of 'M7 horizontal width may not be an even integer multiple
+                   of its minimum width' at (124.82, 1.44) in ring_top, (124.82, 1.15) in ring_top, ...
+   signoff-top-17  OPEN  ir  1 of 3 items passed, 1624 s
                    fail drop/VDD: 3.1743 % (at most 1.9), 22.2 mV at u_tile_4 (934.61, 40.317) [open: tool: ...]
-                   fail drop/VDD_ME: 4.2757 % (at most 1.9), 29.9 mV at u_tile_2 (634.608, 41.449) [open: tool: ...]
+                   fail drop/VDD_ME: 4.2763 % (at most 1.9), 29.9 mV at u_tile_2 (634.608, 41.449) [open: tool: ...]
                    note: static, with ideal supplies: VDD at the 256 points of power.sources;
                          VDD_ME at the 144 points of power.sources; VSS at the 672 points of power.sources
-                   PASS  routing  6 of 6 items passed, 1766 s
-   ir-split-5      VDD 2.30% u_spill_agent.u_sram_hdr_0.u_macro, VDD_ME 2.14% u_tile_0,
-                   VSS 2.14% u_spill_agent.u_sram_hdr_2.u_macro; worst tile pins VDD 15.6 mV (u_tile_6),
+                   VSS.log: Worstcase IR drop: 1.12e-02 V, Percentage drop : 1.59 %
+                   PASS  routing  6 of 6 items passed, 1673 s
+                   PASS  drc  3 of 3 items passed, 3660 s
+                   note: the deck ran on 294 of the die's 1470 windows; --seed draws others
+                   note: 488583 markers lie in 16 rules that stock blocks break too, and are not judged
+   ir-split-6      VDD 2.30% u_spill_agent.u_sram_hdr_0.u_macro, VDD_ME 2.14% u_tile_0,
+                   VSS 2.14% u_spill_agent.u_sram_hdr_2.u_macro; worst tile pins VDD 15.7 mV (u_tile_6),
                    VSS 6.2 mV
 
 5 What failed or went unchecked
@@ -147,7 +157,7 @@ check, which counts the tiles' shares, misses on all three nets by
 which has no neighbour to share bumps with in the west, and VSS at
 header SRAM 2. In the own check the SRAMs draw their current along the
 whole of each M4 pin, where sign-off draws it at the pins' middles (8 to
-10 mV there on top-47). The rest of the drop lies in M8 and M9 between
+10 mV there on top-48). The rest of the drop lies in M8 and M9 between
 the bumps, 40 um apart, and the loads: the west region's seven VDD and
 seven VSS bumps feed its 48 mW (69 mA each way, 31 mW of it in the
 SRAMs), and six of its M8 rows are VDD_ME straps that go on to the tile
@@ -162,15 +172,24 @@ of its own drew nothing over the west region, since the grid builder
 takes the offset modulo the pitch; the west region's M9 is therefore
 changed after the grid is built.
 
-Global routing overflowed on 90 edges on top-46 and top-47, against 48
-on top-39 (M2 31, M4 48, M7 12; all with free tracks), and the detailed
-router left none. The flow's routed timing read setup -29.3 ps and hold
--13.9 ps against -23.9 and -12.3 ps on top-39; sign-off's slack, LVS and
-the flat timing were not run on top-45 to top-47; on top-54 sign-off
-passes setup, hold, LVS, routing and the electrical checks (run
-signoff-top-24). DRC fails on top-54 (run signoff-top-25) with M7.W.3
-markers at the strips' stacks: three cut columns on the strips' 0.216 um
-M5 pairs leave M7 landings 0.192 um wide. Run signoff-top-16 found the
-same on the trial top-47 (582 markers), and the trial top-48, with two
-cut columns at most in the strips' stacks, passed DRC (run
-signoff-top-17); that change is not yet in the flow.
+Global routing overflowed on 90 edges on top-46 and top-47 and on 121 on
+top-48, against 48 on top-39 (top-48: M2 36, M3 23, M4 50, M5 3, M7 11;
+all with free tracks), and the detailed router left none. The overflow
+was not worked down, and its cause was not traced. The flow's routed timing on top-48 read
+setup -23.1 ps at the slow corner and hold -13.8 ps at the fast one and
+-2.8 ps at the slow one (23 ends), against -23.9 and -12.3 ps on top-39
+and +0.9 ps of slow-corner hold on top-46 and top-47; sign-off's slack,
+LVS, the electrical checks and the flat timing were not run on the new
+layouts.
+
+DRC of run signoff-top-16 on top-47 failed on one rule, M7.W.3 (an M7
+width may not be an even multiple of the minimum width): 582 markers,
+all 0.192 um wide and all in the strips, whose 0.216 um M5 pairs had
+stacks of three columns of cuts, and so M7 landings six times the
+minimum width. Since top-48 the strips' stacks take two columns at most
+(0.112 um). DRC of run signoff-top-17 on top-48 passes: no marker in a
+judged rule. The deck ran on 294 of the die's 1,470 windows, which
+sign-off draws; the others were not checked. The markers in the rules
+that stock blocks break too rose from 179,867 on top-39 to 488,583,
+nearly all of them the via rules V2.M3.AUX.2, V4.M5.AUX.2, V5.M6.AUX.2
+and V7.M8.AUX.2 at the new straps and stacks.
