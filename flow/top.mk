@@ -215,8 +215,14 @@ $(TOP_DIR)/5_eco.odb: $(TOP_DIR)/5_eco.md5
 	$(call pnr,$(TOP_FLOW)/eco.tcl,$(TOP_DIR)/logs/5_eco_select.log,$(TOP_VARS) SIGNOFF_MODE=func \
 	  ECO_STEP=select ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN))
 	@grep -h '^eco:' $(TOP_DIR)/logs/5_eco_select.log | grep -v ' removed, ' || true
+	$(call pnr,$(TOP_FLOW)/eco.tcl,$(TOP_DIR)/logs/5_eco_guard_shift.log,$(TOP_VARS) $(TOP_FAST_VIEW) \
+	  SIGNOFF_MODE=shift ECO_STEP=guard)
+	@grep -h '^eco:' $(TOP_DIR)/logs/5_eco_guard_shift.log
+	$(call pnr,$(TOP_FLOW)/eco.tcl,$(TOP_DIR)/logs/5_eco_guard_me_off.log,$(TOP_VARS) $(TOP_FAST_VIEW) \
+	  SIGNOFF_MODE=me_off ECO_STEP=guard)
+	@grep -h '^eco:' $(TOP_DIR)/logs/5_eco_guard_me_off.log
 	$(call pnr,$(TOP_FLOW)/eco.tcl,$(TOP_DIR)/logs/5_eco_apply.log,$(TOP_VARS) $(TOP_FAST_VIEW) \
-	  SIGNOFF_MODE=func ECO_STEP=apply HOLD_MARGIN=$(TOP_HOLD_MARGIN) ECO_HOLD_GUARD=$(TOP_ECO_HOLD_GUARD) \
+	  SIGNOFF_MODE=func ECO_STEP=apply ECO_GUARD_MODES="shift me_off" HOLD_MARGIN=$(TOP_HOLD_MARGIN) ECO_HOLD_GUARD=$(TOP_ECO_HOLD_GUARD) \
 	  ROUTE_THREADS=$(TOP_ROUTE_THREADS) ROUTE_SECONDS=$(TOP_ROUTE_SECONDS) KIT_RCX=$(KIT_RCX))
 	@grep -h '^eco:' $(TOP_DIR)/logs/5_eco_apply.log | grep -v ' removed, ' || true
 	$(call pnr,$(TOP_FLOW)/eco.tcl,$(TOP_DIR)/logs/5_eco_swap.log,$(TOP_VARS) SIGNOFF_MODE=func \

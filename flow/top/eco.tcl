@@ -21,7 +21,7 @@ set ::clock_tree_built 1
 set step     $::env(ECO_STEP)
 set reports  $build/reports
 set listing  $build/eco_hold_buffers.txt
-set database [dict get {select 5_route apply 5_route swap 5_eco_1 check 5_eco_1 report 5_eco} $step]
+set database [dict get {select 5_route guard 5_route apply 5_route swap 5_eco_1 check 5_eco_1 report 5_eco} $step]
 file mkdir $reports
 
 read_db $build/$database.odb
@@ -92,6 +92,41 @@ if {$step eq "select"} {
 }
 
 # ----------------------------------------------------------------------------
+# Fast corner, test and power-down modes: hold through each listed buffer
+# ----------------------------------------------------------------------------
+
+# The removal is judged in func, but a buffer may also hold a path that
+# only another mode times (scan shift's port budgets, for one). A session
+# in each other mode writes the hold through every listed buffer; the
+# removal then takes the worst of all modes.
+if {$step eq "guard"} {
+  set mode $::env(SIGNOFF_MODE)
+  set block [ord::get_db_block]
+  set file [open $listing]
+  set out [open $build/eco_hold_$mode.txt w]
+  set count 0
+  set untimed 0
+  while {[gets $file line] >= 0} {
+    set name [lindex $line 0]
+    if {[$block findInst $name] eq "NULL"} { error "eco: $name is not in the database" }
+    # A buffer that the mode leaves untimed (no path through it) sets no limit
+    set paths [find_timing_paths -path_delay min -through [get_pins $name/Y] -group_path_count 1 \
+      -endpoint_path_count 1]
+    if {[llength $paths]} {
+      puts $out [format "%s %.3f" $name [expr {[[lindex $paths 0] slack] * 1e12}]]
+    } else {
+      puts $out "$name untimed"
+      incr untimed
+    }
+    incr count
+  }
+  close $file
+  close $out
+  puts "eco: hold in $mode written for $count listed buffers, $untimed of them untimed in it"
+  exit
+}
+
+# ----------------------------------------------------------------------------
 # Fast corner: remove the buffers that hold can spare, then route
 # ----------------------------------------------------------------------------
 
@@ -102,6 +137,21 @@ if {$step eq "apply"} {
 
   # Buffers on one setup path sit in series: each one removed takes its
   # delay from the hold slack of the others on that path.
+  # Hold through each buffer in the other modes (guard step)
+  set other [dict create]
+  foreach mode [split $::env(ECO_GUARD_MODES)] {
+    set file [open $build/eco_hold_$mode.txt]
+    while {[gets $file line] >= 0} {
+      lassign $line name hold
+      if {$hold eq "untimed"} { set hold 1e9 }
+      if {![string is double -strict $hold]} { error "eco: unread line in eco_hold_$mode.txt: $line" }
+      if {![dict exists $other $name] || $hold < [dict get $other $name]} {
+        dict set other $name $hold
+      }
+    }
+    close $file
+  }
+
   set spent [dict create]
   set removed {}
   set nets {}
@@ -113,6 +163,8 @@ if {$step eq "apply"} {
     set input [get_pins $name/A]
     set output [get_pins $name/Y]
     set hold [hold_through $output]
+    if {![dict exists $other $name]} { error "eco: no hold in the other modes for $name" }
+    set hold [expr {min($hold, [dict get $other $name])}]
     set delay [expr {[early_arrival $output] - [early_arrival $input]}]
     set before [expr {[dict exists $spent $end] ? [dict get $spent $end] : 0.0}]
     set left [expr {$hold - $before - $delay}]
