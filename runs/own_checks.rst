@@ -215,6 +215,9 @@ top-50   shift    +635.6      +0.8        --
 top-54   func     +7.9        +5.4        --
 top-54   me_off   +7.9        +6.6        --
 top-54   shift    +634.4      -6.1        ``rst$_DFF_P_`` from ``rst_n``, slow
+top-55   func     +0.5        +0.6        --
+top-55   me_off   +0.5        +0.6        --
+top-55   shift    +639.9      +0.6        --
 =======  =======  ==========  ==========  =========================================
 
 Top-50 was checked inside ``make signoff`` from a clean checkout, with
@@ -226,6 +229,16 @@ the input's launch from a register near the mean arrival of all
 registers, tiles included (a tile register at 351 ps at the fast
 corner), where sign-off times the tiles by their views and meets the
 same end (+9.4 ps).
+
+Top-55 carries the ECO stage's hold-buffer removal judged in ``shift``
+and ``me_off`` as well as ``func`` (record "Top ECO stage: hold buffers
+off setup paths", section 5). It was checked with the parasitics of run
+signoff-top-26, two sessions at a time (29 minutes): every mode passes
+at both corners, setup +0.5 ps and hold +0.6 ps at worst, the same
+figures as sign-off on that layout; the reset register is no longer
+among the worst ends. The clock check on the same sessions passes: the
+tiles' registers lie 22.2 to 29.3 ps before the top's at the slow
+corner and 6.4 to 12.5 ps at the fast one, against 30 ps.
 
 Both misses are the ones that sign-off reads on the same layouts (1.3 ps
 and 2.2 ps). The clock arrivals of top-39 pass (section 3): every tile's

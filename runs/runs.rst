@@ -806,11 +806,21 @@ something has a record, named in the last column.
      - Top ECO stage: hold buffers off setup paths
    * - top-54
      - ``ring_top``
-     - the grid of top-46 and the ECO stage with threshold swaps (1,851 hold buffers removed, 91 swaps); the landed layout
+     - the grid of top-46 and the ECO stage with threshold swaps (1,851 hold buffers removed, 91 swaps)
      - -33.6
      - --
      - +1.6
      - 92
+     - 0
+     - --
+     - Top ECO stage: hold buffers off setup paths
+   * - top-55
+     - ``ring_top``
+     - the grid of top-48 (west region's M9 on VDD, strips' stacks two cut columns wide) and the ECO stage keeping hold in ``shift`` and ``me_off`` too (1,936 hold buffers removed, 77 swaps); the landed layout
+     - -17.1
+     - --
+     - +0.8 (-3.1 at SS)
+     - 123
      - 0
      - --
      - Top ECO stage: hold buffers off setup paths
@@ -1041,14 +1051,6 @@ The table gives the runs of the testbench and of the mutant check.
      - ``--only`` power and IR on top-39, sign-off 1.6d again, the tile's own run in the build; the ECO stage wrote top-50 into the same build while the IR step ran
      - the same figures as signoff-top-13 (VDD 5.81%, VDD_ME 25.09%, VSS 6.47%); each tile still counts with its whole 30.3 mW on VDD and VDD_ME, so both ``tool:`` rows stand
      - Top ECO stage: hold buffers off setup paths
-   * - signoff-top-14, signoff-top-15
-     - ``--only`` routing, power and IR on top-45 and top-46
-     - top-45: VDD 5.20%, VDD_ME 4.26%, VSS 2.93%; top-46: VDD 3.18%, VDD_ME 4.26%, VSS 1.59% (passes); routing passes on both
-     - Top power grid, fourth pass
-   * - signoff-top-16
-     - ``--only`` routing, power, IR and DRC on the trial top-47
-     - VDD 3.17%, VDD_ME 4.28%, VSS 1.59%; routing passes
-     - Top power grid, fourth pass
    * - signoff-tile-8, signoff-top-22
      - ``make signoff`` from a clean checkout of commit ``a3e1b85`` (tile-32, top-50), ``--record``
      - both SIGNOFF OPEN; tile 26 checks pass, open on its outline goal; top 26 checks pass, slack, LVS, DRC, routing and clocks among them, open on IR, levels and its outline goal
@@ -1061,14 +1063,14 @@ The table gives the runs of the testbench and of the mutant check.
      - ``--only`` slack, electrical, routing, LVS, power and IR on top-54
      - setup +7.9 ps and hold +9.4 ps in every mode and corner; LVS, electrical and power pass; IR counted the tiles at 0 mW, since the tile's run in that build was made on another stream of the same GDS, and is not taken
      - Top ECO stage: hold buffers off setup paths
-   * - signoff-top-17
-     - ``--only`` routing, power, IR and DRC on the trial top-48 (two cut columns at most in the strips' stacks), not in the flow
-     - VDD 3.17%, VDD_ME 4.28%, VSS 1.59%; routing and DRC pass
-     - Top power grid, fourth pass
    * - signoff-top-25
      - ``--only`` DRC on top-54
      - M7.W.3 markers at the strips' M5-to-M8 stacks (248 in the first 173 of 294 windows), the fault that run signoff-top-16 found on top-47 (582 markers); the run had not ended at landing
      - Top power grid, fourth pass
+   * - signoff-top-26
+     - ``--only`` slack and LVS on top-55
+     - setup +0.5 ps (``u_spill_agent.u_hdr_port_2.addr_n_q[3]``, SS) and hold +0.6 ps (header SRAM 3's ``we_in``, FF) in every mode and corner; LVS passes
+     - Top ECO stage: hold buffers off setup paths
    * - ir-split-1, ir-split-2
      - own IR check with each tile at its own run's power of each net, on top-35 and top-39
      - top-35: VDD 14.36%, VDD_ME 14.89%, VSS 13.29%; top-39: VDD 12.98%, VDD_ME 11.78%, VSS 12.61%

@@ -138,7 +138,49 @@ its last form; their routes differ, and the route stage of top-54 put in
 top-54 the swaps stop at ``u_axi_slave.s_axi_rdata[14]``, whose path
 has no LVT cell left. Top-54 is the landed layout.
 
-5 What failed or went unchecked
+5 Hold in the other modes
+=========================
+
+Flat timing of top-54 missed hold in ``shift`` by 6.1 ps at the slow
+corner and 2.4 ps at the fast one on ``rst_n`` into the top's reset
+register, where top-50, before the swaps and the fourth grid pass,
+passed (+0.8 ps). The removal step judged each buffer by its hold in
+``func`` alone, and a buffer may also hold a path whose budget only
+another mode sets: ``shift`` times the ports at its own 10 ns period and
+budgets. The stage now runs a guard step before the removal, one
+fast-corner session in ``shift`` and one in ``me_off`` on the routed
+database, which writes the worst hold through each listed buffer in that
+mode (``eco_hold_shift.txt``, ``eco_hold_me_off.txt``; a buffer that the
+mode does not time is written as untimed). The removal takes the worst
+hold of the three modes and stops, as before, where a removal would
+leave less than 15 ps.
+
+Run top-55 is the first with the guard and the grid of top-48. Of 1,942
+listed buffers, none was untimed in ``shift`` and 12 were untimed in
+``me_off``; 1,936 were removed and 6 kept, and on five of the six the
+binding hold was that of ``me_off`` (for example 30.8 ps through
+``hold30505`` and ``hold30506`` on ``scan_out[2]``). 77 cells were
+swapped to SLVT and 6 kept LVT for hold.
+
+.. code-block:: text
+
+   eco: 3819 ends within 10.0 ps of setup, 1942 hold buffers on them
+   eco: hold in shift written for 1942 listed buffers, 0 of them untimed in it
+   eco: hold in me_off written for 1942 listed buffers, 12 of them untimed in it
+   eco: 1936 hold buffers removed
+   eco: 77 cells swapped to SLVT, 6 kept LVT for hold
+   setup_slow_ps -17.1   hold_slow_ps -3.1   hold_fast_ps 0.8   router_violations 0
+
+Sign-off's slack on top-55 (run signoff-top-26) passes in every mode and
+corner, with setup +0.5 ps at ``u_spill_agent.u_hdr_port_2.addr_n_q[3]``
+at SS and hold +0.6 ps at header SRAM 3's ``we_in`` at FF; LVS passes.
+Flat timing with the same parasitics passes in every mode, hold +0.6 ps
+in ``shift`` at worst (record "Own sign-off checks and first runs").
+Both margins are thin: the setup end is one whose LVT cell the check
+step kept for hold, and the hold end is an SRAM input that the flow's
+own view reads with more margin than sign-off does.
+
+6 What failed or went unchecked
 ===============================
 
 - The flow's own view still misses: setup -18.6 ps at engine outputs
@@ -151,3 +193,12 @@ has no LVT cell left. Top-54 is the landed layout.
   reports after routing and by sign-off.
 - The route stage's hold repair itself is unchanged, so it still
   inserts the buffers that this stage takes out.
+- The guard step reads the other modes' hold before the removal, not
+  after it; the threshold swaps are checked in ``func`` alone. Sign-off
+  and flat timing judge the result in every mode.
+- On top-55 the flow's own view reads hold -3.1 ps at the slow corner
+  and setup -17.1 ps, where sign-off meets both. The slow corner's hold
+  ends are engine outputs (``eng8_nn_rd_data_b[7]`` -3.1 ps, then
+  ``eng9_*``, ``eng7_*`` and ``eng6_sb_stall[5]`` up to -1.8 ps), read
+  against the SDC's reference register for the output budget, the same
+  gap as the flow's setup figure there.
