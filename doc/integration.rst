@@ -100,22 +100,22 @@ from taps at tile 0's node, behind delay stages that bring them to the
 tiles' registers.
 
 The tree's insertion delay from the ``clk`` pin is listed below, from the
-routed top of run top-54 on the views of run tile-32, with the flow's own
+routed top of run top-55 on the views of run tile-32, with the flow's own
 extraction.
 
 ======================================  =================  =================
 Arrival after the ``clk`` pin (ps)      Slow corner (SS)   Fast corner (FF)
 ======================================  =================  =================
-top's registers, mean                   626.0              394.7
-top's registers, range                  609.4 to 697.9     380.5 to 443.0
-tiles' registers, mean of each tile     597.8 to 601.5     383.8 to 386.4
-tiles' registers against the top's      24.5 to 28.2       8.3 to 10.8
+top's registers, mean                   626.9              394.7
+top's registers, range                  606.8 to 706.5     377.3 to 450.3
+tiles' registers, mean of each tile     596.9 to 601.1     383.1 to 386.2
+tiles' registers against the top's      25.8 to 30.1       8.5 to 11.5
 mean                                    early              early
-tiles' clock pins                       289.2 to 292.9     190.9 to 193.5
+tiles' clock pins                       288.3 to 292.5     190.2 to 193.3
 insertion inside a tile                 308.6              192.9
-SRAM clock pins                         556.1 to 577.2     351.6 to 371.8
-``aclk`` registers, mean                679.9              431.8
-``s_axi_aclk`` port                     708.9              443.5
+SRAM clock pins                         563.2 to 588.6     358.2 to 382.2
+``aclk`` registers, mean                649.8              411.4
+``s_axi_aclk`` port                     680.2              433.3
 ======================================  =================  =================
 
 The insertion inside a tile is the mean arrival at its registers after its
@@ -129,7 +129,10 @@ insertion delay is that mean at each corner, and balances the registers
 on the far side of the engine ports, the through bus and the control
 ports to it. The design requires
 tiles 0 and 7 to lie within 30 ps of the top's mean (RING design
-specification, section 6.3).
+specification, section 6.3). With the flow's extraction tile 7 reads
+30.1 ps early at SS; the own clock check reads the flat timing on
+sign-off's extraction, where tile 0 is 23.5 ps and tile 7 29.3 ps early
+(run signoff-top-26's parasitics), and passes with 0.7 ps to spare.
 
 3.2 Forwarded AXI clock
 -----------------------
@@ -279,20 +282,22 @@ which ``COUNT_CLEAR`` clears.
 VDD is always on, VDD_ME is switched, and VSS is the ground of both. Each
 reaches the block only from bumps. The bumps are 16 um pads on a 40 um
 grid over the die, on M9, in two rows at y = 26.17 and 66.17 um and 37
-columns from x = 14.616 to 1,454.616 um. Half are VSS, in a checkerboard,
-and in each row the free place nearest the middle of each tile's VDD_ME
-straps is a VDD_ME bump, at most 40 um from it; the other free places
-are VDD. Every pad lands on the M9 straps of its
-net beneath it over its whole length, and eight points along each such
-strap are the feed points of the sign-off IR analysis, which
-``signoff/ring_top.power.toml`` lists.
+columns from x = 14.616 to 1,454.616 um. Half are VSS, in a checkerboard.
+In each row the free place nearest the middle of each tile's VDD_ME
+straps is a VDD_ME bump, at most 40 um from it, and the other free places
+are VDD, so that every tile has a VDD_ME bump over both engine bands.
+Every pad lands on the M9 straps of its net beneath it over its whole
+length, and eight points along each such strap are the feed points of
+the sign-off IR analysis, which ``signoff/ring_top.power.toml`` lists.
+Over the west region each M9 group's fourth strap is VDD, so that a VDD
+pad there covers two VDD straps.
 
 The counts of each rail are given below.
 
 ========  =====  ===========
 Rail      Bumps  Feed points
 ========  =====  ===========
-VDD       21     192
+VDD       21     256
 VDD_ME    16     144
 VSS       37     672
 ========  =====  ===========
@@ -354,7 +359,7 @@ the currents are at the nominal 0.70 V.
 Rail      Peak power (mW)       Current (mA)         Current a bump (mA)
 ========  ====================  ===================  ===================
 VDD       194                   277                  13.2
-VDD_ME    126                   180                  11.2
+VDD_ME    126                   180                  11.3
 VSS       320                   457                  12.4
 ========  ====================  ===================  ===================
 
