@@ -81,7 +81,8 @@ signoff:
 	$(foreach item,$(SIGNOFF_ITEMS),@echo "signoff: running $(item)"; \
 	  ( $(ITEM_$(item)) ) > $(OWN_DIR)/$(item).log 2>&1; echo "$(item) $$?" >> $(OWN_DIR)/items.txt$(newline))
 	@status=0; while read -r item code; do \
-	  case $$code in 0) verdict=pass ;; 3) verdict=miss; status=1 ;; *) verdict="fail (exit $$code)"; status=1 ;; esac; \
+	  case $$code in 0) verdict=pass ;; 3) verdict=miss; status=1 ;; \
+	    4) verdict="not applicable, nothing to measure" ;; *) verdict="fail (exit $$code)"; status=1 ;; esac; \
 	  if [ $$code -eq 3 ] && grep -q "^$$item\b" signoff/pending; then verdict="$$verdict, listed in signoff/pending"; fi; \
 	  printf 'signoff: %-24s %-40s %s\n' $$item "$$verdict" $(OWN_DIR)/$$item.log; \
 	done < $(OWN_DIR)/items.txt; exit $$status

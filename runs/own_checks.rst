@@ -330,6 +330,12 @@ Script                 Bad input                                      Result
                        renamed to its SLVT twin
 ``check_clock_slew``   the tile's SDC with ``set_max_transition       miss (exit 3): 48.4 ps at the
                        -clock_path 40 [all_clocks]`` added            slow corner in every mode
+``check_clock_slew``   the top's SDC with the same limit added,       miss (exit 3): 63.6 ps at
+                       on the flat sessions of top-55                 payload SRAM 2's clock pin,
+                                                                      slow corner, every mode
+``check_clock_slew``   both SDCs as committed, with no clock-path     not applicable (exit 4), which
+                       slew limit                                     ``make signoff`` prints as such
+                                                                      and counts as no pass
 ``signoff.mk``         items whose inputs are missing                 fail lines for those items, the
                                                                       rest reported, exit non-zero
 =====================  =============================================  =================================

@@ -11,6 +11,7 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 MISS_EXIT = 3
+NOT_APPLICABLE_EXIT = 4
 MODES = ("func", "me_off", "shift")
 CORNERS = ("slow", "fast")
 
@@ -59,13 +60,15 @@ def main():
     levels = (("ring_tile", pathlib.Path(args.tile_sdc), pathlib.Path(args.tile)),
               ("ring_top", pathlib.Path(args.top_sdc), pathlib.Path(args.flat)))
     misses = []
+    checked = 0
     try:
         for level, sdc, sessions in levels:
             limits = clock_path_limits(sdc)
             if not limits:
-                print(f"slew: {level}: {shown(sdc)} sets no clock-path slew limit (set_max_transition -clock_path), "
-                      f"so nothing is checked")
+                print(f"slew: {level}: not applicable, {shown(sdc)} sets no clock-path slew limit "
+                      f"(set_max_transition -clock_path)")
                 continue
+            checked += 1
             limit, number = min(limits)
             print(f"slew: {level}: limit {limit:g} ps from {shown(sdc)}:{number}, taken in every mode")
             for mode in MODES:
@@ -81,7 +84,10 @@ def main():
 
     for miss in misses:
         print(f"slew: MISS {miss}")
-    return MISS_EXIT if misses else 0
+    if misses:
+        return MISS_EXIT
+    # Nothing to measure is reported as such, never as a pass
+    return 0 if checked else NOT_APPLICABLE_EXIT
 
 
 if __name__ == "__main__":
