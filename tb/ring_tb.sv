@@ -2061,7 +2061,29 @@ module ring_tb;
     wait_drain(3000, "order local");
     rx_max[0]  = RX_CREDIT_MAX;
     rx_rate[0] = 100;
+
+    // One receive credit at a time, at every engine
+    for (int k = 0; k < engine_count; k++) last_on_next_credit(k);
     check_spills_counter("order");
+  endtask
+
+  // The engine grants nothing while three flits arrive, then one credit at
+  // a time. The last flit waits alone in the ingress queue after the
+  // credits ran out, and must leave on the next credit.
+  task automatic last_on_next_credit(input int engine);
+    int source;
+    longint delivered_before;
+    source = (engine + 5) % ENGINES;
+    use_up_rx_credits(engine, source);
+    delivered_before = delivered_to[engine];
+    send(source, engine, 3);
+    tick(60);
+    if (delivered_to[engine] != delivered_before) fail($sformatf("one credit at a time: engine %0d received flits without receive credits", engine));
+    rx_max[engine]  = 1;
+    rx_rate[engine] = 100;
+    rx_mode[engine] = 1'b1;
+    wait_drain(300, $sformatf("one credit at a time to engine %0d", engine));
+    rx_max[engine]  = RX_CREDIT_MAX;
   endtask
 
   // ==========================================================================
