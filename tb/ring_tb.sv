@@ -2963,6 +2963,37 @@ module ring_tb;
     send(6, 5, 4);
     wait_drain(1000, "after the third power cycle");
     power_lending(10);
+    power_master_waiting('{2, 12});
+  endtask
+
+  // Each source fills its 4 credits for the ring master, and one more flit
+  // waits at its egress head through the power cycle. That flit may be
+  // lost, but no flit reaches the mailbox twice, so the mailbox keeps the
+  // flits it held and at most the waiting ones.
+  task automatic power_master_waiting(input int sources [$]);
+    logic [31:0] status;
+    int held;
+    int popped;
+    foreach (sources[i]) send(sources[i], MASTER, PAIR_CREDITS + 1);
+    tick(200);
+    held = PAIR_CREDITS * sources.size();
+    axi_expect(A_STATUS, 32'(held) << 8, 32'hFF00, "mailbox before a power-down with flits waiting for it");
+
+    axi_wr(A_CTRL, 32'd0);
+    mark_optional(1'b1, 1'b1);
+    wait_links_down(40, "power-down with flits waiting for the mailbox");
+    wait_power_en(1'b0, 4000, "power-down with flits waiting for the mailbox");
+    tick(200);
+    axi_rd(A_STATUS, status);
+    if (status[15:8] < held || status[15:8] > held + sources.size()) begin
+      fail($sformatf("mailbox holds %0d flits with VDD_ME off, %0d held before and %0d waiting", status[15:8], held, sources.size()));
+    end
+
+    axi_wr(A_CTRL, 32'd1);
+    mailbox_drain(64, popped);
+    purge_optional(MASTER);
+    $display("  flits waiting for the mailbox at power-down: %0d held, %0d popped after power-down", held, popped);
+    wait_links_up(5000, "power-up after flits waited for the mailbox");
   endtask
 
   // Power-down while engine takes slowly in spill mode, so that slots are
