@@ -2401,6 +2401,11 @@ module ring_tb;
       f[4:0] = bad[i][4:0];
       txq[5].push_back(f);
     end
+    for (int d = MASTER + 1; d < 32; d++) begin
+      f = make_flit(12, 0);
+      f[4:0] = d[4:0];
+      txq[12].push_back(f);
+    end
     send(5, 6, 2);
     tick(150);
     for (int k = 0; k < engine_count; k++) begin
