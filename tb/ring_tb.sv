@@ -2061,7 +2061,29 @@ module ring_tb;
     wait_drain(3000, "order local");
     rx_max[0]  = RX_CREDIT_MAX;
     rx_rate[0] = 100;
+
+    // One receive credit at a time, at every engine
+    for (int k = 0; k < engine_count; k++) last_on_next_credit(k);
     check_spills_counter("order");
+  endtask
+
+  // The engine grants nothing while three flits arrive, then one credit at
+  // a time. The last flit waits alone in the ingress queue after the
+  // credits ran out, and must leave on the next credit.
+  task automatic last_on_next_credit(input int engine);
+    int source;
+    longint delivered_before;
+    source = (engine + 5) % ENGINES;
+    use_up_rx_credits(engine, source);
+    delivered_before = delivered_to[engine];
+    send(source, engine, 3);
+    tick(60);
+    if (delivered_to[engine] != delivered_before) fail($sformatf("one credit at a time: engine %0d received flits without receive credits", engine));
+    rx_max[engine]  = 1;
+    rx_rate[engine] = 100;
+    rx_mode[engine] = 1'b1;
+    wait_drain(300, $sformatf("one credit at a time to engine %0d", engine));
+    rx_max[engine]  = RX_CREDIT_MAX;
   endtask
 
   // ==========================================================================
@@ -2378,6 +2400,11 @@ module ring_tb;
       f = make_flit(5, 0);
       f[4:0] = bad[i][4:0];
       txq[5].push_back(f);
+    end
+    for (int d = MASTER + 1; d < 32; d++) begin
+      f = make_flit(12, 0);
+      f[4:0] = d[4:0];
+      txq[12].push_back(f);
     end
     send(5, 6, 2);
     tick(150);
@@ -2941,6 +2968,37 @@ module ring_tb;
     send(6, 5, 4);
     wait_drain(1000, "after the third power cycle");
     power_lending(10);
+    power_master_waiting('{2, 12});
+  endtask
+
+  // Each source fills its 4 credits for the ring master, and one more flit
+  // waits at its egress head through the power cycle. That flit may be
+  // lost, but no flit reaches the mailbox twice, so the mailbox keeps the
+  // flits it held and at most the waiting ones.
+  task automatic power_master_waiting(input int sources [$]);
+    logic [31:0] status;
+    int held;
+    int popped;
+    foreach (sources[i]) send(sources[i], MASTER, PAIR_CREDITS + 1);
+    tick(200);
+    held = PAIR_CREDITS * sources.size();
+    axi_expect(A_STATUS, 32'(held) << 8, 32'hFF00, "mailbox before a power-down with flits waiting for it");
+
+    axi_wr(A_CTRL, 32'd0);
+    mark_optional(1'b1, 1'b1);
+    wait_links_down(40, "power-down with flits waiting for the mailbox");
+    wait_power_en(1'b0, 4000, "power-down with flits waiting for the mailbox");
+    tick(200);
+    axi_rd(A_STATUS, status);
+    if (status[15:8] < held || status[15:8] > held + sources.size()) begin
+      fail($sformatf("mailbox holds %0d flits with VDD_ME off, %0d held before and %0d waiting", status[15:8], held, sources.size()));
+    end
+
+    axi_wr(A_CTRL, 32'd1);
+    mailbox_drain(64, popped);
+    purge_optional(MASTER);
+    $display("  flits waiting for the mailbox at power-down: %0d held, %0d popped after power-down", held, popped);
+    wait_links_up(5000, "power-up after flits waited for the mailbox");
   endtask
 
   // Power-down while engine takes slowly in spill mode, so that slots are
