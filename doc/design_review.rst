@@ -222,3 +222,31 @@ cases below, each fixed in the plan before the layouts were rebuilt.
      - moderate
      - each SRAM's clock pin leads its input registers by about 50 ps at the fast corner
      - sign-off hold at the fast corner at the SRAM pins; hold-cell count of the top's tree stage in the run record
+
+The cases were run on layouts tile-32 and top-55, with the results below
+(runs signoff-tile-9 and signoff-top-26, flat timing with the parasitics
+of signoff-top-26, and the tile's floorplan check).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 80 15
+
+   * - ID
+     - Result
+     - Status
+   * - V1
+     - hold from ``u_west_end`` into tile 0 at FF +79.6 ps in ``func`` and ``shift`` (``w_l0_flit_in[73]``); hold +0.6 ps at worst in every mode and corner, flat timing included; the tree stage cuts no hold
+     - met
+   * - V2
+     - ``tbus_out_*`` setup at SS +150.0 ps at the top (``tbus_out_data[405]``), ``tbus_in_*`` into tile 0 +14.0 ps; flat timing meets setup in every mode (+0.5 ps)
+     - met
+   * - V3
+     - tile west column 82.6% placed and east column 73.7%, against 83% a region; tile sign-off hold +3.0 ps at FF
+     - met
+   * - V4
+     - hold at the SRAM pins at FF +0.6 ps (header SRAM 3's ``we_in``); 2,612 hold cells after the top's tree stage, 4,289 in the final layout
+     - met
+
+Every result holds at sign-off, but the hold margin at the SRAM pins is
+thin: header SRAM 3's ``we_in`` is an input that the flow's own view
+reads with more margin than sign-off does.
