@@ -5,6 +5,11 @@
 include = "signoff/ring_tile.limits.toml"
 design  = "designs/ring_tile.json"
 
+# The exception audit of mode func at the slow corner took about an hour
+# (clocks at 4,502 s in run signoff-tile-4) and ran past the one-hour
+# time-out in run signoff-tile-10, with other runs on the machine
+patience = 3
+
 [files]
 synth = "build/ring_tile/synth.v"
 def   = "build/ring_tile/7_eco.def"
