@@ -1071,6 +1071,22 @@ The table gives the runs of the testbench and of the mutant check.
      - ``--only`` slack and LVS on top-55
      - setup +0.5 ps (``u_spill_agent.u_hdr_port_2.addr_n_q[3]``, SS) and hold +0.6 ps (header SRAM 3's ``we_in``, FF) in every mode and corner; LVS passes
      - Top ECO stage: hold buffers off setup paths
+   * - signoff-tile-9, signoff-top-27
+     - ``make signoff`` from a clean checkout of commit ``9e83958`` (tile-32, top-55)
+     - tile SIGNOFF OPEN on its outline goal alone (setup +14.6 ps, hold +3.0 ps); the top's run was ended by a restart of the machine before it reported, so neither it nor the own checks gave a result
+     - Release 1.0
+   * - signoff-tile-10, signoff-top-28
+     - ``make signoff`` from a clean checkout of commit ``bfe584a`` (tile-32, top-55), ``--record``; the release run
+     - tile SIGNOFF FAIL: the exception audit of ``func`` at SS ran past the one-hour time-out, so clocks, sdc, constrained and exceptions failed as not run, 22 checks pass; top not ended at the release: 21 checks pass (setup +0.5 ps, hold +0.6 ps, LVS, DRC, electrical, mutants 28 of 30 and 19 of 20), IR open on VDD 3.17% and VDD_ME 4.28% (``tool:``), VSS 1.59%; the exception audit of ``shift`` at SS still running after two hours
+     - Release 1.0
+   * - signoff-tile-11
+     - the tile's sign-off run again on the release build with ``patience = 3`` (commit ``a7fce6a``), into a folder of its own, ``--record``
+     - SIGNOFF OPEN on the outline goal alone, 26 checks pass: setup +14.6 ps, hold +3.0 ps, IR 0.35%, 0.31% and 0.36%; the audit took 79 minutes
+     - Release 1.0
+   * - own-release, ir-split-7
+     - the own checks of ``make signoff`` on the release build, run beside signoff-top-28; the own IR check once more alone
+     - all pass but the two listed misses: flat timing +0.5 ps setup and +0.6 ps hold in every mode; clock balance tiles 22.2 to 29.3 ps early at SS; SLVT 20.0%; IR split VDD 2.30%, VDD_ME 2.14%, VSS 2.14%; flow's routed view -17.1 ps
+     - Release 1.0
    * - ir-split-1, ir-split-2
      - own IR check with each tile at its own run's power of each net, on top-35 and top-39
      - top-35: VDD 14.36%, VDD_ME 14.89%, VSS 13.29%; top-39: VDD 12.98%, VDD_ME 11.78%, VSS 12.61%
