@@ -372,18 +372,17 @@ given below, at 0.70 V.
 Level      Limit             Measured                               Run
 =========  ================  =====================================  ======================
 tile       0.5% (3.5 mV)     VDD 0.35%, VDD_ME 0.31%, VSS 0.36%,    sign-off run
-                             the tile's own pins as sources         signoff-tile-8
-top        1.9% (13.3 mV)    VDD 3.18% (22.2 mV), VDD_ME 4.26%      sign-off run
-                             (29.8 mV), VSS 1.59% (11.2 mV), the    signoff-top-15,
-                             bumps as sources, each tile at         layout top-46
+                             the tile's own pins as sources         signoff-tile-11
+top        1.9% (13.3 mV)    VDD 3.17% (22.2 mV), VDD_ME 4.28%      sign-off run
+                             (29.9 mV), VSS 1.59% (11.2 mV), the    signoff-top-28,
+                             bumps as sources, each tile at         layout top-55
                              30.3 mW on every net
-top        1.9% (13.3 mV)    VDD 2.81%, VDD_ME 2.14%, VSS 2.14%,    own check
+top        1.9% (13.3 mV)    VDD 2.30%, VDD_ME 2.14%, VSS 2.14%,    own check
                              each tile at its own run's power of    ``ir_split_ring_top``,
-                             each net                               layout top-54
+                             each net                               layout top-55
 =========  ================  =====================================  ======================
 
-The top's drops on VDD and VDD_ME are open (section 12); layout top-54
-has the grid of top-46. Sign-off gives each tile its whole 30.3 mW on
+The top's drops on VDD and VDD_ME are open (section 12). Sign-off gives each tile its whole 30.3 mW on
 VDD and on VDD_ME alike, where the tile draws 16.8 mW from VDD and
 13.5 mW from VDD_ME, so its VDD_ME figure is some twice the drop that
 the tiles cause. The own check gives each net its share, with the place
@@ -568,18 +567,15 @@ results on the current layouts, with the top's open differences.
 12 Open items
 =============
 
-Neither level is signed off. From a clean checkout, ``make signoff``
-ends in SIGNOFF OPEN at both levels (runs signoff-tile-8 and
-signoff-top-22, layouts tile-32 and top-50). The tile passes every
-check but the goal on its outline. The top passes 26 checks, setup and
-hold in every mode and corner, LVS, DRC, routing and the clock check
-among them, and is open on its static IR drop, the levels check and its
-outline goal. The landed layout top-54 carries the fourth pass of the
-grid and the ECO stage's threshold swaps; sign-off passes setup
-(+7.9 ps), hold (+9.4 ps), LVS and the electrical checks on it (run
-signoff-top-24). The table below mirrors ``signoff/pending`` at the
-commit that brings this document to run top-54, one row for each item,
-with the two hand-off findings after it.
+Neither level is signed off. Release 1.0 comes from ``make signoff``
+from a clean checkout (record "Release 1.0", layouts tile-32 and top-55).
+The tile passes every check but the goal on its outline (run
+signoff-tile-11, on the release build). The top's whole sign-off run of the release had not ended
+when these notes were written; the checks that had reported pass but IR,
+which is open on VDD and VDD_ME, and setup (+0.5 ps) and hold (+0.6 ps)
+are met in every mode and corner (run signoff-top-28). The table below
+mirrors ``signoff/pending`` at release 1.0, one row for each item, with
+the two hand-off findings after it.
 
 .. list-table::
    :header-rows: 1
@@ -588,41 +584,33 @@ with the two hand-off findings after it.
    * - Item
      - Figure
    * - static IR drop of the top
-     - VDD 3.18%, VDD_ME 4.26% against 1.9% by sign-off on top-46, whose
-       grid top-54 shares (run signoff-top-15), counting each tile's whole
-       30.3 mW on VDD and VDD_ME alike; VSS passes at 1.59%. The own check
-       with each net's share reads 2.81%, 2.14% and 2.14% on top-54
-       (section 7.2)
-   * - DRC of the top
-     - M7.W.3 at the strips' M5-to-M8 stacks on top-54 (run
-       signoff-top-25), whose three cut columns on 0.216 um M5 straps
-       leave M7 landings 0.192 um wide; a trial with two columns at most
-       passed DRC (top-48, run signoff-top-17) and is not yet in the flow
+     - VDD 3.17%, VDD_ME 4.28% against 1.9% by sign-off on top-55 (run
+       signoff-top-28), counting each tile's whole 30.3 mW on VDD and
+       VDD_ME alike; VSS passes at 1.59%. The own check with each net's
+       share reads 2.30%, 2.14% and 2.14% on top-55 (release build) (section 7.2)
    * - outline of the tile
-     - 9,511.9 um2 against the goal of 9,200 um2 (run signoff-tile-8),
+     - 9,511.9 um2 against the goal of 9,200 um2 (run signoff-tile-11),
        from 62% with the engine input registers
    * - outline of the top
-     - 135,668.9 um2 against the goal of 133,200 um2 (run top-54)
+     - 135,668.9 um2 against the goal of 133,200 um2 (run top-55)
    * - levels check of the top
      - open while the tile's run is open on its outline goal
    * - routed slack of the top, flow
-     - one corner a session: setup -33.6 ps at engine outputs against the
-       SDC's reference register and -6.0 ps on the AXI read path, hold
-       +1.6 ps, 0 router violations, 92 overflowed global-route edges
-       (run top-54); sign-off meets both
-   * - flat timing
-     - with both levels' parasitics on top-54: setup met in every mode
-       (+7.9 ps); hold met in ``func`` and ``me_off``, and in ``shift``
-       -6.1 ps at SS and -2.4 ps at FF on ``rst_n`` into the top's reset
-       register, which sign-off meets (+9.4 ps); on top-50 every mode
-       passed
+     - one corner a session: setup -17.1 ps at engine inputs into the
+       tiles against the SDC's reference register, hold -3.1 ps at SS and
+       +0.8 ps at FF, 0 router violations, 123 overflowed global-route
+       edges (run top-55); sign-off and flat timing meet both
    * - the top's GDS outline
-     - the hand-off's GDS check finds the top's layout 23 nm past the die
-       at its south and north edges, where the cell rails and the outer
-       rails' stubs and vias are centred on the die's edge rows (runs
-       top-39 and top-50); the tile's GDS stays inside its outline
+     - the hand-off's GDS check finds the top's layout 22 nm past the die
+       at its south and north edges, where the vias from the edge rows'
+       cell rails to the M4 and M5 straps are centred on the die's edge,
+       since the core fills the die (release build); the tile's GDS stays
+       inside its outline
    * - the top's Liberty model
-     - the model check finds the model's arcs of ``me_power_good``,
-       ``s_axi_aresetn`` and five AXI outputs outside the 10 ps tolerance
-       against the routed level at every corner (runs top-39 and top-50,
-       section 11.3)
+     - the model check finds the setup of ``me_power_good`` and the hold
+       of ``s_axi_arready``, ``s_axi_awready``, ``s_axi_wready``,
+       ``s_axi_bvalid`` and ``s_axi_rvalid`` outside the 10 ps tolerance
+       against the routed level at every corner (release build, section
+       11.3); the model is optimistic there, by 376.7 to 585.9 ps at
+       ``me_power_good`` and 18.2 to 237.4 ps at the AXI outputs, where
+       the routed top has at least 435.6 ps of hold

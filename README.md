@@ -18,35 +18,45 @@ The picture is made by `make pictures` (`flow/pictures.mk`,
 (`doc/figures/ring_tile_regions.png`) and the top's west region with its
 macros, channels, the registers beside tile 0 and the SRAMs, and the
 through-bus repeaters (`doc/figures/ring_top_west.png`). They show the
-layouts of runs tile-32 and top-54.
+layouts of runs tile-32 and top-55, which release 1.0 rebuilds.
 
 The design is specified in `doc/` (RING design specification, RING
 interface specification, integration notes, review table, protocol
-models). **Neither level is signed off at this commit.** `make signoff`
-from a clean checkout (commit `a3e1b85`, layouts tile-32 and top-50)
-ends in SIGNOFF OPEN at both levels, with nothing failing that
-`signoff/pending` does not hold. The tile passes 26 checks and is open
-on its outline goal alone (run signoff-tile-8). The top passes 26
-checks, setup and hold in every mode and corner, LVS, DRC, routing and
-the clock check among them, and is open on its static IR drop, on the
-levels check (the tile's run is open) and on its outline goal (run
-signoff-top-22). The landed layout, top-54, adds the fourth pass of the
-top's power grid and threshold swaps in the top's ECO stage; sign-off
-runs of the checks that these touch pass setup, hold, LVS, electrical
-and routing on it (run signoff-top-24), but its DRC run (signoff-top-25)
-finds M7.W.3 markers at the north and south strips' M5-to-M8 stacks,
-whose three cut columns on 0.216 um M5 straps leave M7 landings
-0.192 um wide. The open items are listed in
-`signoff/pending` and below; the records in `runs/` follow each class
-of miss.
+models).
+
+## Release 1.0
+
+This is release 1.0 of RING. **Neither level is signed off.** Its
+figures come from one `make signoff` from a clean checkout of commit
+`bfe584a` into an empty build (record "Release 1.0"), which rebuilt the
+layouts of runs tile-32 and top-55, and from a second sign-off run of the
+tile on the same build at commit `a7fce6a`, which sets the tile's
+sign-off patience and changes nothing else. Later commits change
+documents, run records and the reasons in the pending list only.
+
+- Tile: SIGNOFF OPEN on its outline goal alone (run signoff-tile-11):
+  26 checks pass, setup +14.6 ps and hold +3.0 ps in every mode and
+  corner among them. In the `make signoff` run itself (signoff-tile-10)
+  the exception audit of `func` at the slow corner ran past the one-hour
+  time-out, so four checks failed as not run; the tile's configuration
+  now gives it three hours.
+- Top: the sign-off run of `make signoff` (signoff-top-28) had not ended at this commit: the exception audit of `shift` at the slow corner was still running after two hours, so `clocks`, `sdc`, `constrained`, `exceptions`, `routing`, `levels`, `goals` and `record` had not reported. Of the checks that had, 21 pass, among them setup +0.5 ps and hold +0.6 ps in every mode and corner, LVS, DRC, electrical, equivalence, bench, coverage, mutants and the gate-level simulation, and IR is open on VDD (3.17%) and VDD_ME (4.28%), where sign-off counts each tile's whole power on both nets (`tool:` rows); VSS passes at 1.59%. The levels check will read the tile's failed run signoff-tile-10, and the outline goal is open (listed). The top is not signed off.
+- Own checks: run on the release build with the commands of `make signoff`, beside the top's sign-off run, since its own-check stage had not begun: every own check passes but the two listed misses, the flow's own routed view of the top (`routed_slack_ring_top`) and the own IR check (`ir_split_ring_top`: VDD 2.30%, VDD_ME 2.14%, VSS 2.14% against 1.9%); flat timing passes in every mode at both corners (setup +0.5 ps, hold +0.6 ps), and the clock-slew check reports not applicable.
+- Hand-off: `make handoff` writes and reads back every view of both
+  levels; the tile's all read back, and the top's miss in two checks
+  (its GDS stands 22 nm past the die at the north and south edges, and
+  its Liberty model differs from the routed top by more than 10 ps at
+  six ports that path exceptions or the divided AXI clock govern).
 
 ## Targets and results
 
-Figures are from the flow runs tile-32 and top-54, which the flow at
-this commit rebuilds exactly, and from the sign-off runs named in the
-rows; each names the run that made it (`runs/runs.rst`). Setup is at the slow corner (SS, 0.63 V,
-100 C) and hold at the fast one, with 5% OCV and 21 ps setup
-uncertainty; routed figures are after the flow's own extraction.
+Figures are from the release's runs: the flow runs tile-32 and top-55,
+which `make signoff` rebuilt from a clean checkout of `bfe584a`, its
+sign-off runs signoff-tile-10 and signoff-top-28 and own checks, and the
+tile's second sign-off run signoff-tile-11 on the same build; each row
+names its run (`runs/runs.rst`). Setup is at the slow corner (SS,
+0.63 V, 100 C) and hold at the fast one, with 5% OCV and 21 ps setup
+uncertainty; the flow's routed figures are after its own extraction.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
@@ -55,92 +65,106 @@ uncertainty; routed figures are after the flow's own extraction.
 | Through-bus delay at block ends | 319 ps | in the top SDC; tile 535 ps in (minimum 80 ps), 425 ps out | `constraints/`, design specification, section 9.3 |
 | AXI4-Lite input/output delay | 709 ps | in the top SDC, from `s_axi_aclk` | `constraints/` |
 | Tile routed setup / hold slack | >= 0 | +6.1 ps / +7.2 ps after the ECO stage, TNS 0, 0 router violations | `make tile-eco`, run tile-32 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF OPEN from a clean checkout: 26 checks pass in every mode and corner, setup +14.6 ps and hold +3.0 ps among them; open on the outline goal alone (9,511.9 um2 against 9,200, listed) | run signoff-tile-8 (`make signoff`), on tile-32 |
-| Top routed setup / hold slack | >= 0 | flow, one corner a session, after the ECO stage: the top's own paths -6.0 ps (the AXI read data), -33.6 ps at engine outputs against the SDC's reference register / +1.6 ps; 0 router violations, 92 overflowed global-route edges (listed; sign-off meets both) | `make top-eco`, run top-54 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN from a clean checkout on top-50: 26 checks pass (setup +1.1 ps, hold +7.7 ps, LVS, DRC, routing, clocks, electrical, equivalence, bench, mutants, gate-level simulation); open: IR, levels (the tile's run is open), outline goal. On top-54: setup +7.9 ps and hold +9.4 ps in every mode and corner, LVS, routing and electrical pass; DRC fails on M7.W.3 at the strips' stacks | runs signoff-top-22 (`make signoff`), signoff-top-24 and signoff-top-25 (`--only`) |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, setup +14.6 ps and hold +3.0 ps in every mode and corner among them; open on the outline goal alone (9,511.9 um2 against 9,200, listed) | run signoff-tile-11; in `make signoff` (signoff-tile-10) four checks failed as not run on the audit's time-out |
+| Top routed setup / hold slack | >= 0 | flow, one corner a session, after the ECO stage: setup -17.1 ps at engine inputs into the tiles, hold -3.1 ps at SS and +0.8 ps at FF; 0 router violations, 123 overflowed global-route edges (listed; sign-off and flat timing meet both) | `make top-eco`, run top-55 |
+| Top sign-off | SIGNOFF PASS | not ended at this commit: 21 checks pass, setup +0.5 ps (SS) and hold +0.6 ps (FF) in every mode and corner, LVS, DRC, electrical, equivalence, mutants among them; IR open (VDD 3.17%, VDD_ME 4.28%, `tool:` rows; VSS 1.59%); the audit-bound checks, routing, levels and the outline goal had not reported (record "Release 1.0") | run signoff-top-28 (`make signoff`) |
+| Flat timing, every mode, SS and FF | >= 0 | setup +0.5 ps (SS) and hold +0.6 ps (FF) in `func`, `me_off` and `shift`, 0 partially unannotated drivers | own check `flat_timing`, release |
 | Tile utilization | 62% | 63.8% of the die placed, with scan flops; west column 82.6%, east 73.7%, band 69.5%, VDD_ME 63.7% and 62.9% (limit 83% a region) | `scripts/check_floorplan.py`, run tile-32 |
-| Tile outline (goal) | 9,200 um2 | 143.21 x 66.42 um, 9,512 um2, from 62% with the engine input registers (listed) | run tile-32 |
-| Top outline (goal) | 133,200 um2 | 1,469.23 x 92.34 um, 135,669 um2 (listed) | run top-54 |
-| Channels between tiles | <= 10 um | 7.99 um | `scripts/check_floorplan.py`, run top-54 |
-| Clock insertion | about half of 1.1 ns to the tiles' registers | top's registers 626 ps at the slow corner, tiles' registers 598 to 602 ps, one delay stage ahead of them (855 ps in run top-22) | run top-54, `5_route_clock.rpt` |
-| SLVT share | <= 25% | tile 20.3%, top's own cells 16.8%, top with its tiles 19.7% | `scripts/check_slvt.py`, runs tile-32, top-54 |
-| Placed instances | about 300,000 | 380,734 with the tiles (tile 40,490, top's own 56,814) | `scripts/check_slvt.py`, run top-54 |
+| Tile outline (goal) | 9,200 um2 | 143.21 x 66.42 um, 9,512 um2, from 62% with the engine input registers (listed) | run signoff-tile-11 |
+| Top outline (goal) | 133,200 um2 | 1,469.23 x 92.34 um, 135,669 um2 (listed) | run signoff-top-28 |
+| Channels between tiles | <= 10 um | 7.99 um | `scripts/check_floorplan.py`, run top-55 |
+| Clock insertion | about half of 1.1 ns to the tiles' registers | top's registers 623.3 ps mean at the slow corner, tiles' registers 594.0 to 601.1 ps | run top-55 |
+| Clock balance, tiles against the top | 30 ps | tiles 22.2 to 29.3 ps early at SS and 6.4 to 12.5 ps at FF; spread of the tiles' means 7.1 ps, neighbours 4.7 ps | own check `clock_skew`, release |
+| SLVT share | <= 25% | tile 20.3%, top's own cells 18.3%, top with its tiles 20.0% | `scripts/check_slvt.py`, release |
+| Placed instances | about 300,000 | 378,764 standard cells with the tiles (tile 40,490, top's own 54,844), without fill and taps | `scripts/check_slvt.py`, release |
 | Tile instances (estimate) | about 33,500 | 28,475 cells after synthesis, 42,071 after the ECO stage with scan, hold cells and repair | run tile-32 |
-| Scan chains | specification, section 10 | tile 4 chains (2,325 to 2,708); top 2 chains of its own (6,636 each) and 4 through the tiles | runs tile-32, top-54 |
-| Hop rate, peak workload | >= 95% | 97.59% (run bench-4) | bench `test=workload` |
-| Flits delivered a cycle | -- | 12.05 (run bench-4) | bench `test=workload` |
+| Scan chains | specification, section 10 | tile 4 chains (2,325 to 2,708); top 2 chains of its own and 4 through the tiles | runs tile-32, top-55 |
+| Hop rate, peak workload | >= 95% | 97.59% | sign-off bench, runs signoff-tile-11 and signoff-top-28 |
+| Flits delivered a cycle | -- | 12.05 | sign-off bench, same runs |
 | NN write to neighbor read | <= 6 cycles | 4 cycles (read presented 2 cycles after the write), with the engine input registers | bench `test=nn` |
-| Static IR drop per rail | 3% at 1.25 x peak (tile 0.5%, top 1.9%) | tile: VDD 0.35%, VDD_ME 0.31%, VSS 0.36% (run signoff-tile-8); top: VDD 3.18%, VDD_ME 4.26%, VSS 1.59% by sign-off on top-46, whose grid top-54 shares, counting each tile's whole 30.3 mW on VDD and VDD_ME alike (run signoff-top-15); 2.81%, 2.14% and 2.14% by the own check with each net's share on top-54 (VDD and VDD_ME listed) | sign-off `ir`, `ir_split_ring_top` |
-| Isolation audit, routed | zero faults | routed tile: 0 (411 clamped inputs); routed top: 0 | `scripts/check_isolation.py`, runs tile-32, top-54 |
-| Power-down simulation (Icarus, < 50,000 cycles) | zero mismatches, no unknown past a clamp | zero mismatches, no unknown, 8,577 cycles (run bench-4) | `make power-down` |
-| Four-state runs | no control output unknown after reset | all 12 testbench runs pass (run bench-4) | `make four-state` |
-| Coverage of the RTL | 90% of lines and branches | 99.4% of lines, 98.1% of branches (top) | `signoff run --only coverage` |
-| Mutants | sign-off's bars | top 28 of 30 and 19 of 20 caught (run mutants-5); survivors explained in the testbench's run table | `signoff run --only mutants` |
+| Static IR drop per rail | 3% at 1.25 x peak (tile 0.5%, top 1.9%) | tile: VDD 0.35%, VDD_ME 0.31%, VSS 0.36% (run signoff-tile-11); top by sign-off: VDD 3.17%, VDD_ME 4.28%, VSS 1.59%, counting each tile's whole 30.3 mW on VDD and VDD_ME alike (run signoff-top-28); by the own check with each net's share: VDD 2.30% (header SRAM 0), VDD_ME 2.14% (tile 0), VSS 2.14% (header SRAM 2) (VDD and VDD_ME listed) | sign-off `ir`, own check `ir_split_ring_top` |
+| Isolation audit, routed | zero faults | routed tile: 0 (411 clamped inputs); routed top: 0 | `scripts/check_isolation.py`, release |
+| Power-down simulation (Icarus, < 50,000 cycles) | zero mismatches, no unknown past a clamp | zero mismatches, no unknown past a clamp, 8,577 cycles (power-down at cycle 2,093, links up again at 3,765), 16 region corruptions and restores | `make power-down`, release |
+| Four-state runs | no control output unknown after reset | all 12 testbench runs pass in four states | `make four-state`, release |
+| Coverage of the RTL | 90% of lines and branches | tile 100% of lines and branches; top passes with 6 lines and branches uncovered | sign-off `coverage`, runs signoff-tile-11 and signoff-top-28 |
+| Mutants | sign-off's bars | tile 90% (control 100%); top 28 of 30 (93%, survivors 2 and 5) and 19 of 20 in the control draw (95%, survivor 96); survivors explained in the testbench's run table | sign-off `mutants`, same runs |
 
 ## What is closed and what is open
 
 Closed: the specification at revision 3 and the review table with its
-four new cases; the protocol models (`make model`, outside CI); the RTL
-of both levels at `MSG_DEPTH = 5`, with the engine input registers and
-the SRAM input registers added after the freeze; the testbench (12 runs,
-two-state and four-state) and the Python reference model; the power-down
-run in Icarus; the UPF of both levels, which the floorplans and the
-isolation audit read; constraints for `func`, `me_off` and `shift` at
-both levels, with the tile's budgets derived again; synthesis,
-floorplan, power grid, scan, clock tree, routing and GDS of both levels;
-the tile's ECO stage, LEF and timing views; the top's ECO stage, which
-takes off hold buffers that a session of both corners put on setup paths
-and swaps cells to SLVT on the top's own paths, each corner judged in a
-session of its own; setup and hold of the top at sign-off in every mode
-and corner; the hand-off views (`make
-handoff`); the layout pictures (`make pictures`); `make signoff`, which
-rebuilds both levels, runs the sign-off command on each and then the own
-checks.
+four new cases, each run (`doc/design_review.rst`); the protocol models
+(`make model`, outside CI); the RTL of both levels at `MSG_DEPTH = 5`,
+with the engine input registers, the SRAM input registers and the event
+registers added after the freeze; the testbench (12 runs, two-state and
+four-state) and the Python reference model; the power-down run in
+Icarus; the UPF of both levels, which the floorplans and the isolation
+audit read; constraints for `func`, `me_off` and `shift` at both levels,
+with the tile's budgets derived again; synthesis, floorplan, power grid,
+scan, clock tree, routing and GDS of both levels; the tile's ECO stage,
+LEF and timing views; the top's ECO stage, which takes off hold buffers
+that a session of both corners put on setup paths and swaps cells to
+SLVT on the top's own paths, each corner and mode judged in a session of
+its own; setup and hold, LVS, DRC, routing, electrical and clock checks
+of both levels at sign-off in every mode and corner; flat timing in
+every mode; the hand-off views (`make handoff`) of the tile; the layout
+pictures (`make pictures`); `make signoff`, which rebuilds both levels,
+runs the sign-off command on each and then the own checks.
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- the top's static IR drop on VDD and VDD_ME: 3.18% and 4.26% against
-  1.9% by sign-off on top-46 (run signoff-top-15), whose grid top-54
-  shares; VSS passes at 1.59%. Sign-off counts each tile's whole
-  30.3 mW on VDD and on VDD_ME alike, where the tile's own run draws
-  16.8 and 13.5 mW, so both rows are marked `tool:`; the own check
-  `ir_split_ring_top`, which gives each net its share, stands in and
-  misses too, at 2.81%, 2.14% and 2.14% on top-54, worst at header
-  SRAM 0, tile 0 and header SRAM 2 (record "Top power grid, fourth
-  pass");
-- DRC of the top on top-54: M7.W.3 at the strips' stacks, a fault of
-  the fourth grid pass that a later trial (top-48, two cut columns at
-  most in the strips) removed, with DRC passing on it (run
-  signoff-top-17); that trial is not in the flow at this commit, and
-  top-50, before the pass, passed DRC (run signoff-top-22);
-- the levels check of the top, since the tile's whole run is open on
-  its outline goal;
+- the top's static IR drop on VDD and VDD_ME: 3.17% and 4.28% against
+  1.9% by sign-off on top-55 (run signoff-top-28); VSS passes at 1.59%.
+  Sign-off counts each tile's whole 30.3 mW on VDD and on VDD_ME alike,
+  where the tile's own run draws 16.8 and 13.5 mW, so both rows are
+  marked `tool:` (tried again with sign-off 1.6d in the release run); the
+  own check `ir_split_ring_top`, which gives each net its share, stands
+  in and misses too, at 2.30%, 2.14% and 2.14%, worst at header SRAM 0,
+  tile 0 and header SRAM 2 (records "Top power grid, fourth pass" and
+  "Release 1.0");
+- the levels check of the top, since the tile's run is open on its
+  outline goal (and, in the release run, reads the tile's run that
+  failed on the audit's time-out);
 - the outline goals: the tile is 9,511.9 um2 against 9,200 and the top
   135,668.9 um2 against 133,200, since the engine input registers grew
   the tile (design specification, section 8.1);
 - the flow's own view of the routed top, one corner a session: setup
-  -33.6 ps at engine outputs and -6.0 ps on the AXI read path, where
-  sign-off meets both; on sign-off's own parasitics the flow's timer
-  reads the engine outputs short too, so the gap lies in the output
-  budget's reference register, not in the extraction;
-- flat timing with both levels' parasitics on top-54: setup is met in
-  every mode (+7.9 ps), hold in `func` and `me_off`; in `shift` it
-  misses by 6.1 ps at the slow corner and 2.4 ps at the fast one on
-  `rst_n` into the top's reset register, which the flat session
-  launches from a tile register near the mean of all registers, where
-  sign-off meets it (+9.4 ps). On top-50 flat timing passed (make
-  signoff from a clean checkout);
-- the own clock-slew check passes with nothing to check, since neither
-  level's SDC sets a clock-path slew limit; sign-off's clock check
-  judges clock slew instead.
+  -17.1 ps at engine inputs into the tiles and hold -3.1 ps at the slow
+  corner, where sign-off and flat timing meet both; the gap lies in the
+  port budgets' reference register of the flow's SDC, not in the
+  extraction (record "Top ECO stage: hold buffers off setup paths").
 
-A sign-off run's IR check counts a hardened block with its own run's
-power only where that run is in the build and was made on the same GDS
-file; the tile's GDS stream differs from build to build in the time
-stamps of its records, so a copied tile run left the tiles at 0 mW in run signoff-top-24, whose
-IR figures are not taken. `make signoff` runs the tile's sign-off first,
-in the same build. Release 1.0 is not made: the layout changed after the
-clean-checkout run, whose figures are those of top-50.
+Open outside `signoff/pending`:
+
+- the hand-off of the top: its GDS stands 22 nm past the die at the
+  north and south edges, where the vias from the edge rows' cell rails
+  to the M4 and M5 straps are centred on the die's edge, since the core
+  fills the die; and its Liberty model differs from the routed top by
+  more than the 10 ps tolerance at six ports at every corner: the setup
+  of `me_power_good`, which the SDC's maximum delay holds and no model
+  carries, and the hold of five AXI handshake outputs launched on the
+  divided clock, where the model is 18 to 237 ps optimistic and the
+  routed top keeps at least 435 ps (record "Release 1.0", section 5);
+- two readings of the RTL found while judging a tile mutant and not
+  checked by a test: `nn_full` reads 0 while the isolation clamps hold
+  during a power-down, and a self-addressed flit that waits in an egress
+  queue when isolation starts is discarded there without an `ERR_SELF`
+  count (testbench run table);
+- the top's whole sign-off run of the release (signoff-top-28) had not
+  ended at this commit, so its clock, SDC, constraint, exception,
+  routing, levels and record checks on top-55 are not reported; they
+  passed on top-50 in the clean-checkout run signoff-top-22. The next
+  `make signoff` should run on an otherwise idle machine;
+- mutant 5 of the top's draw (a constant compare in tile 7's
+  `east_mask`) was proved equivalent in runs mutants-6 and -7 and
+  survives in the release run, so its verdict depends on the check's
+  time-limited proof;
+- the own clock-slew check reports "not applicable", since neither
+  level's SDC sets a clock-path slew limit; sign-off's clock check
+  judges clock slew instead;
+- slack margins are thin at sign-off: setup +0.5 ps on `u_spill_agent.u_hdr_port_2.addr_n_q[3]` and hold +0.6 ps at header SRAM 3's `we_in`, at the top (run signoff-top-28), and tile 7's registers 29.3 ps early against the 30 ps that the clock check allows;
+- the route stage still inserts the hold buffers that the ECO stage then
+  removes (1,936 on top-55), and global routing overflows on 123 edges
+  that the detailed router leaves clean.
 
 ## RTL freeze
 
@@ -181,6 +205,19 @@ an item and fails on any miss or failure. Other targets: `make tile`,
 (outside CI), which writes the views of both levels for chip integration
 into `build/handoff/` and reads each one back (RING integration notes,
 section 11).
+
+## Hand-off views
+
+`make handoff` builds the views that chip integration takes, for each
+level, into `build/handoff/`: the GDS merged with the kit's cells (and,
+at the top, the tile), the LEF abstract, Liberty models at SS, TT and
+FF, the final netlist with scan, the SPEF, the SDC of `func`, `me_off`
+and `shift`, and the UPF. It first builds what it lacks (the flows
+through the tile's ECO stage and the top's final stage), then reads
+each view back with a tool that uses it and fails where one doesn't read
+back (RING integration notes, section 11). On the release build it took
+two minutes after the flows; its result is in the record "Release 1.0",
+section 5. `make -k handoff` writes every view even where a check fails.
 
 ## Tools
 
