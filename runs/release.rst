@@ -13,8 +13,9 @@ Release 1.0
 empty build folder (``build/`` a link to an empty folder), at 8
 place-and-route threads and 8 sign-off jobs, from 22:50 UTC. It rebuilt
 both levels from the RTL, ran the sign-off command on the tile (run
-signoff-tile-10) and on the top (run signoff-top-28), then every own
-check. ``make -k handoff`` ran on the same build once the top was
+signoff-tile-10) and on the top (run signoff-top-28), after which it
+runs every own check; it had not reached the own checks when this record
+was written (section 4). ``make -k handoff`` ran on the same build once the top was
 routed, beside the tile's sign-off run.
 
 The flows gave the layouts of runs tile-32 and top-55 again: the tile
@@ -33,7 +34,8 @@ the one-hour time-out, so ``clocks``, ``sdc``, ``constrained`` and
 ``exceptions`` failed as not run. The audit had taken about an hour
 before (``clocks`` at 4,502 s in run signoff-tile-4), and here it ran
 while the landing checks and the hand-off ran beside it, with a load of
-about 17 on 15 cores for its first 35 minutes. Every other check passed.
+about 17 on 15 cores for its first 35 minutes. Every other check passed
+but the outline goal, which is open.
 
 .. code-block:: text
 
