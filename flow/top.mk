@@ -77,15 +77,20 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.md5
 # Floorplan: sizes, SRAM places, pins, clock plan, bumps, then the die
 # ----------------------------------------------------------------------------
 
+# The top grid's pass: 4, the grid of release 1.0, or 5, the trial of M9
+# width, M8 fill straps over the tile row and the west region's M8 (record
+# "Top power grid, fifth pass")
+TOP_GRID_PASS ?= 4
+
 $(TOP_DIR)/2_floorplan.md5: FORCE | $(TOP_DIR)/synth.v
 	$(call stamp,$@,$(TOP_DIR)/synth.v $(TILE_LEF) $(TILE_LIB) \
 	  $(TOP_FLOW)/floorplan.py $(TOP_FLOW)/ports.py $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/read.tcl \
 	  $(TOP_FLOW)/scan.tcl rtl/ring_top.sv rtl/ring_pkg.sv upf/ring_top.upf upf/ring_tile.upf \
-	  scripts/upf_domains.py, $(THREADS))
+	  scripts/upf_domains.py, $(THREADS) $(TOP_GRID_PASS))
 
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/2_floorplan.md5
 	$(PYTHON) $(TOP_FLOW)/floorplan.py --tile-lef $(TILE_LEF) --stat $(TOP_DIR)/reports/synth_cells.txt \
-	  --rtl rtl --upf upf/ring_top.upf --tile-upf upf/ring_tile.upf --out $(TOP_DIR)
+	  --rtl rtl --upf upf/ring_top.upf --tile-upf upf/ring_tile.upf --out $(TOP_DIR) --grid-pass $(TOP_GRID_PASS)
 	@cmp -s $(TOP_DIR)/power_sources.toml signoff/ring_top.power.toml || { echo "floorplan: \
 	  signoff/ring_top.power.toml differs from $(TOP_DIR)/power_sources.toml; copy it over"; exit 1; }
 	$(call pnr,$(TOP_FLOW)/floorplan.tcl,$(TOP_DIR)/logs/2_1_floorplan.log,$(TOP_VARS) SIGNOFF_MODE=func)

@@ -1087,6 +1087,22 @@ The table gives the runs of the testbench and of the mutant check.
      - the own checks of ``make signoff`` on the release build, run beside signoff-top-28; the own IR check once more alone
      - all pass but the two listed misses: flat timing +0.5 ps setup and +0.6 ps hold in every mode; clock balance tiles 22.2 to 29.3 ps early at SS; SLVT 20.0%; IR split VDD 2.30%, VDD_ME 2.14%, VSS 2.14%; flow's routed view -17.1 ps
      - Release 1.0
+   * - top-56 to top-58
+     - the top's fifth grid pass, first trials (``TOP_GRID_PASS=5`` and its forerunners): M9 at 1.96 um, M8 fill straps, the west region's VDD_ME M8 parts on VDD and VSS
+     - router clean on each; flow's view after the ECO stage: top-56 (fills over the whole width, strips too) setup -57.9 ps on the through bus into tile 0; top-57 (fills from the west region's edge) -31.6 ps, hold -16.6 ps at SS; top-58 (fills over the tile row only) -38.4 ps at engine outputs, hold +23.6 and +4.8 ps
+     - Top power grid, fifth pass (trial)
+   * - top-59, top-60
+     - fifth pass with the west parts joined to M9 alone (top-59) and by two-row stacks to M5 (top-60)
+     - own IR check, power of signoff-top-30 filled by cell medians: top-59 VDD 2.06%, VDD_ME 1.73%, VSS 1.91%; top-60 VDD 1.71%, VDD_ME 1.73%, VSS 1.38%; top-60 overflow 100 edges, router clean
+     - Top power grid, fifth pass (trial)
+   * - signoff-top-31
+     - ``--only`` slack, electrical and routing on top-60
+     - setup +3.3 ps in every mode and corner; hold misses at one end, ``rst_n`` into its entry register, by 6.8 ps (``func``) and 7.9 ps (``me_off``) at FF; electrical and routing pass
+     - Top power grid, fifth pass (trial)
+   * - top-61
+     - the whole top flow with ``TOP_GRID_PASS`` at its default, 4, on the release build's tile
+     - the final DEF of top-55 again, the same file
+     - Top power grid, fifth pass (trial)
    * - ir-split-1, ir-split-2
      - own IR check with each tile at its own run's power of each net, on top-35 and top-39
      - top-35: VDD 14.36%, VDD_ME 14.89%, VSS 13.29%; top-39: VDD 12.98%, VDD_ME 11.78%, VSS 12.61%

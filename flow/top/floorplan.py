@@ -47,6 +47,11 @@ M8_STEP          = 5.4
 M8_MIN_WIDTH     = 0.5
 M8_CLUSTER       = 1.8           # tile M6 rows closer than this share a strap
 M8_EDGE          = 2.4           # first strip strap from the strip's edge
+M8_LONG_SPACE    = 1.0           # deck's spacing between any two long M8 wires
+M8_FILL_MIN      = 0.4           # narrowest fill strap between the planned ones
+# A tile's power by rail in its own sign-off run (signoff-tile-12, tile-32),
+# which shares the fill straps between VDD and VDD_ME
+TILE_RAIL_MW     = {"VDD": 16.8, "VDD_ME": 13.5}
 
 # Tile straps on M7: VDD, VSS, VDD_ME, VSS, 0.544 um wide
 M7_PITCH         = 10.88
@@ -378,6 +383,8 @@ def write_tcl(fp, placed, path):
     lines.append("}")
     grid = fp["grid"]
     lines.append("set m8_straps {" + " ".join(f"{{{net} {y} {width}}}" for net, y, width in grid["m8_straps"]) + "}")
+    lines.append("set m8_fills {" + " ".join(f"{{{net} {y} {width}}}" for net, y, width in grid["m8_fills"]) + "}")
+    lines.append("set m8_west {" + " ".join(f"{{{y} {net}}}" for y, net in grid["m8_west"]) + "}")
     lines.append(f"set tile_m7_offset {grid['tile_m7_offset']}")
     lines.append("set tile_edge_m7 {" + " ".join(str(x) for x in grid["tile_edge_m7"]) + "}")
     lines.append(f"set m9_grid     {{width {grid['m9_width']} spacing {grid['m9_spacing']} "
@@ -527,6 +534,66 @@ def m8_straps(fp):
     return sized
 
 
+def m8_fills(fp, straps):
+    """(net, centre y, width) of further M8 straps in the gaps that the
+    planned straps leave, each as wide as the grid builder's spacing rule
+    (the sum of both straps' spacings, between straps of other nets) and the
+    deck's long-wire spacing allow on both sides, over the tile row only. The
+    fills go to VDD and VDD_ME, widest first, each to the rail with the least
+    M8 width over the tile row for the tile's power on it. VSS takes none,
+    since half the bumps are VSS. The strips get none, and the grid stage
+    starts each fill at the west region's edge."""
+    tile_y = fp["tile"]["y"]
+    tile_top = tile_y + fp["tile"]["height"]
+    rail_width = {net: sum(w for n, y, w in straps if n == net and tile_y <= y <= tile_top)
+                  for net in TILE_RAIL_MW}
+
+    def side(a, b):
+        return max(m8_spacing(a) + m8_spacing(b), M8_LONG_SPACE)
+
+    fills = []
+    for (_, y_a, w_a), (_, y_b, w_b) in zip(straps, straps[1:]):
+        low, high = y_a + w_a / 2, y_b - w_b / 2
+        width = M8_WIDTH
+        while width >= M8_FILL_MIN:
+            if high - low >= side(w_a, width) + width + side(width, w_b) + 0.008:
+                break
+            width = round(width - 0.004, 3)
+        if width < M8_FILL_MIN:
+            continue
+        # Centred in the room left by the spacings on either side
+        left, right = low + side(w_a, width), high - side(width, w_b)
+        centre = round(math.floor((left + right) / 2 / 0.001) * 0.001, 3)
+        # Over the strips a fill's stacks down to M5 would close M6 and M7
+        # tracks of the engine port wires (with fills there, run top-57 read
+        # setup at the tiles' engine inputs 13.8 ps lower in the flow's view)
+        if tile_y <= centre - width / 2 and centre + width / 2 <= tile_top:
+            fills.append([None, centre, width])
+    # Widest first, each to the rail with the least M8 width over the tile
+    # row for its power
+    for fill in sorted(fills, key=lambda f: -f[2]):
+        fill[0] = min(TILE_RAIL_MW, key=lambda net: rail_width[net] / TILE_RAIL_MW[net])
+        rail_width[fill[0]] += fill[2]
+    return [tuple(fill) for fill in fills]
+
+
+def m8_west(fp, straps):
+    """(centre y, net) for each VDD_ME M8 strap over the west region, which
+    draws no VDD_ME current but the strips' fill: the grid stage gives its
+    west part to the rail, VDD or VSS, unlike the strap below it there, so
+    that the west region's straps alternate as far as they can. In trials on
+    top-55 that gave VDD 1.76% and VSS 1.38% in the own IR check, where
+    giving each part to the rail with less M8 width read VDD 2.21%."""
+    west = []
+    below = None
+    for net, y, _ in sorted(straps, key=lambda strap: strap[1]):
+        if net == "VDD_ME":
+            net = "VSS" if below == "VDD" else "VDD"
+            west.append((y, net))
+        below = net
+    return west
+
+
 def tile_m7_offset(fp):
     """Centre of the first VDD M7 strap over a tile, so that a VDD strap
     crosses the middle of the tile's longest VDD M6 shape, and the VDD_ME
@@ -578,6 +645,8 @@ def main():
     parser.add_argument("--upf", default="upf/ring_top.upf")
     parser.add_argument("--tile-upf", default="upf/ring_tile.upf")
     parser.add_argument("--out", default="build/ring_top")
+    parser.add_argument("--grid-pass", type=int, default=4, choices=(4, 5),
+                        help="the top grid's fourth pass (release 1.0) or the fifth (trial)")
     args = parser.parse_args()
 
     fp = plan(args.tile_lef, args.stat)
@@ -590,7 +659,22 @@ def main():
     # covers a strap of each
     grid = {"m9_width": 1.8, "m9_spacing": 1.4, "m9_pitch": 12.8, "m9_offset": 1.6,
             "m9_nets": ["VSS", "VDD", "VSS", "VDD_ME"]}
-    grid["m8_straps"] = m8_straps(fp)
+    planned = m8_straps(fp)
+    grid["m8_fills"] = []
+    grid["m8_west"] = []
+    if args.grid_pass >= 5:
+        # Fifth pass: M9 1.96 um wide at 1.24 um (the deck allows 2.0 um at
+        # most and 1.0 um between long M9 wires), fill straps on M8 over the
+        # tile row, and the west region's VDD_ME M8 parts given to VDD and
+        # VSS; the fills start at the west region's edge (grid stage)
+        grid.update(m9_width=1.96, m9_spacing=1.24)
+        grid["m8_fills"] = m8_fills(fp, planned)
+        grid["m8_west"] = m8_west(fp, planned)
+    grid["m8_straps"] = sorted(planned + grid["m8_fills"], key=lambda strap: strap[1])
+    for (net_a, y_a, w_a), (net_b, y_b, w_b) in zip(grid["m8_straps"], grid["m8_straps"][1:]):
+        need = max(m8_spacing(w_a) + m8_spacing(w_b) if net_a != net_b else 0.0, M8_LONG_SPACE)
+        if y_b - y_a - (w_a + w_b) / 2 < need:
+            raise SystemExit(f"M8 straps at {y_a} and {y_b} um stand closer than {need} um")
     grid["tile_m7_offset"] = tile_m7_offset(fp)
     grid["tile_edge_m7"] = tile_edge_m7(fp, grid["tile_m7_offset"])
     fp["grid"] = grid

@@ -407,6 +407,180 @@ puts "VDD_ME M9 straps over the west region made VDD: $moved, with $vias vias an
 if {$moved == 0 || $vias == 0} { error "pdn: no VDD_ME M9 strap over the west region became VDD" }
 
 # ----------------------------------------------------------------------------
+# Fill straps end at the west region
+# ----------------------------------------------------------------------------
+
+# The fill straps of the floorplan serve the tiles. Over the west region
+# their stacks down to M5 close M6 tracks that the through bus and the SRAM
+# interfaces need (with full-length fills, run top-56 read -57.9 ps on the
+# through bus into tile 0 after the ECO stage and -60.3 ps at payload SRAM
+# 0's address after routing, in the flow's view, against -17.1 and -23.1 ps
+# on top-55), so each fill starts at the west region's edge, and its vias,
+# stack shapes and supply pin there go.
+proc trim_fills {fills limit} {
+  global block unit
+  set m8 [[ord::get_db_tech] findLayer M8]
+  set trimmed 0
+  set shapes 0
+  foreach fill $fills {
+    lassign $fill net y width
+    set y0 [expr {round(($y - $width / 2.0) * $unit)}]
+    set y1 [expr {round(($y + $width / 2.0) * $unit)}]
+    set found 0
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$cy < $y0 || $cy > $y1} continue
+        if {[$box isVia]} {
+          if {[via_layers $box] ni {{M5 M6} {M6 M7} {M7 M8} {M8 M9}}} continue
+          lassign [$box getViaXY] vx vy
+          if {$vx < $limit} { odb::dbSBox_destroy $box; incr shapes }
+          continue
+        }
+        set layer [[$box getTechLayer] getName]
+        if {$layer eq "M8" && [$box yMin] == $y0 && [$box yMax] == $y1 && [$box xMin] < $limit} {
+          set x1 [$box xMax]
+          odb::dbSBox_destroy $box
+          odb::dbSBox_create $swire $m8 $limit $y0 $x1 $y1 STRIPE
+          set found 1
+        } elseif {$layer in {M6 M7} && [$box xMax] < $limit} {
+          odb::dbSBox_destroy $box
+          incr shapes
+        }
+      }
+    }
+    if {!$found} { error "pdn: fill strap $net $y not found to trim" }
+    # The supply pin that the grid builder put at the strap's west end
+    foreach term [[$block findNet $net] getBTerms] {
+      foreach pin [$term getBPins] {
+        set keep {}
+        set cut 0
+        foreach box [$pin getBoxes] {
+          if {[[$box getTechLayer] getName] eq "M8" && [$box xMax] <= $limit
+              && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+            set cut 1
+          } else {
+            lappend keep [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+        }
+        if {!$cut} continue
+        set status [$pin getPlacementStatus]
+        odb::dbBPin_destroy $pin
+        if {[llength $keep]} {
+          set new [odb::dbBPin_create $term]
+          foreach shape $keep { odb::dbBox_create $new {*}$shape }
+          $new setPlacementStatus $status
+        }
+        incr shapes
+      }
+    }
+    incr trimmed
+  }
+  return [list $trimmed $shapes]
+}
+lassign [trim_fills $m8_fills [expr {round(($west_width - 0.6) * $unit)}]] trimmed shapes
+puts "fill straps started at the west region's edge: $trimmed, vias and stack shapes removed: $shapes"
+
+# ----------------------------------------------------------------------------
+# M8 over the west region
+# ----------------------------------------------------------------------------
+
+# Likewise each VDD_ME M8 strap over the west region: its part there, from
+# the west edge to a gap before tile 0, goes to VDD or VSS as the floorplan
+# gives (m8_west), with the supply pin at its west end. The grid builder
+# then joins those parts to the M9 straps of their net in a pass over the
+# shapes as they stand, and to the M5 pairs by stacks of two rows of cuts,
+# whose M6 landings close half the tracks of the core's four-row stacks:
+# the through bus crosses the SRAMs on M6. The own IR check read VDD 2.30%
+# at header SRAM 0 and VSS 2.14% at header SRAM 2 with these parts on
+# VDD_ME (top-55); joined to M9 alone, 2.06% and 1.91% (top-59), and with
+# the two-row stacks 1.71% at tile 6 and 1.38% (top-60), record "Top power
+# grid, fifth pass (trial)".
+proc west_m8 {limit gap targets} {
+  global block unit
+  set me [$block findNet VDD_ME]
+  set m8 [[ord::get_db_tech] findLayer M8]
+  set pieces {}
+  foreach swire [$me getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M8" || [$box xMin] >= $limit} continue
+      set centre [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]
+      set target ""
+      foreach pair $targets {
+        lassign $pair y net
+        if {abs($y - $centre) < 0.002} { set target $net }
+      }
+      if {$target eq ""} continue
+      lappend pieces [list $swire $box $target]
+    }
+  }
+  if {[llength $pieces] != [llength $targets]} {
+    error "pdn: [llength $targets] VDD_ME M8 straps over the west region planned, [llength $pieces] found"
+  }
+  set pins 0
+  set spans {}
+  foreach piece $pieces {
+    lassign $piece swire box target
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    lappend spans [list $y0 $y1]
+    odb::dbSBox_destroy $box
+    odb::dbSBox_create $swire $m8 $limit $y0 $x1 $y1 STRIPE
+    set net [$block findNet $target]
+    odb::dbSBox_create [lindex [$net getSWires] 0] $m8 $x0 $y0 [expr {$limit - $gap}] $y1 STRIPE
+    incr pins [move_pins $me $net M8 $x0 $y0 [expr {$limit - $gap}] $y1]
+  }
+  # No VDD_ME via may stand under a part that changed net
+  foreach swire [$me getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || "M8" ni [via_layers $box]} continue
+      lassign [$box getViaXY] vx vy
+      if {$vx >= $limit - $gap} continue
+      set inside 0
+      foreach span $spans {
+        lassign $span y0 y1
+        if {$vy >= $y0 && $vy <= $y1} { set inside 1 }
+      }
+      if {!$inside} continue
+      error "pdn: a VDD_ME via on M8 at [expr {$vx / double($unit)}], [expr {$vy / double($unit)}] um over the west region"
+    }
+  }
+  return [list [llength $pieces] $pins]
+}
+
+proc count_vias {nets} {
+  global block
+  set counts {}
+  foreach name $nets {
+    set count 0
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] { if {[$box isVia]} { incr count } }
+    }
+    lappend counts $count
+  }
+  return $counts
+}
+
+# The gap keeps the deck's 1.0 um between the ends of long M8 wires, and
+# the VDD_ME part starts 0.6 um before tile 0.
+# The floorplan gives no such part in the fourth pass (TOP_GRID_PASS=4).
+if {[llength $m8_west]} {
+  set west_cut [expr {round(($west_width - 0.6) * $unit)}]
+  lassign [west_m8 $west_cut [expr {round(1.2 * $unit)}] $m8_west] moved pins
+  lassign [count_vias {VDD VSS VDD_ME}] vdd_before vss_before me_before
+  pdngen -reset
+  set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_ME
+  define_pdn_grid -name west_m8 -existing
+  add_pdn_connect -grid west_m8 -layers {M8 M9} -cut_pitch 0.114
+  add_pdn_connect -grid west_m8 -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 2 -ongrid {M6 M7}
+  pdngen -dont_add_pins
+  lassign [count_vias {VDD VSS VDD_ME}] vdd_after vss_after me_after
+  puts "VDD_ME M8 straps over the west region given to VDD or VSS: $moved, with $pins pins;\
+ vias added VDD [expr {$vdd_after - $vdd_before}], VSS [expr {$vss_after - $vss_before}]"
+  if {$me_after != $me_before} { error "pdn: the west pass changed VDD_ME's vias" }
+  if {$vdd_after == $vdd_before || $vss_after == $vss_before} { error "pdn: the west pass joined no M8 part" }
+}
+
+# ----------------------------------------------------------------------------
 # Die edges
 # ----------------------------------------------------------------------------
 
@@ -493,7 +667,15 @@ foreach inst [$block getInsts] {
                 lassign $pin px0 py0 px1 py1
                 if {$centre >= $py0 && $centre <= $py1 && [overlaps $rect $pin]} { set under 1; break }
               }
-              if {!$under} { lappend stray "[$inst getName] [$net getName] M8 at [expr {$centre / double($unit)}]" }
+              # Fill straps of the floorplan (m8_fills) stand between the
+              # tile's rows by design
+              set fill 0
+              foreach strap $m8_fills {
+                lassign $strap fill_net fill_y fill_width
+                if {$fill_net eq [$net getName] && abs(round($fill_y * $unit) - $centre) <= 1
+                    && [$box getDY] == round($fill_width * $unit)} { set fill 1 }
+              }
+              if {!$under && !$fill} { lappend stray "[$inst getName] [$net getName] M8 at [expr {$centre / double($unit)}]" }
             }
           }
           continue
