@@ -545,6 +545,24 @@ inside its level, so the multicycle paths of the AXI slave and the
 maximum delay of ``me_power_good`` are timed in the top's own timing and
 not through its model.
 
+A model arc has one delay table, which serves setup and hold alike and
+is taken from the longest path between its pins. An output whose paths
+differ in length therefore reads optimistic hold in the model by their
+difference. At the top that holds for the AXI handshake outputs: each
+has a short path from its own register through the output's reset gate
+(``u_axi_slave.write_ready_q`` to ``s_axi_awready``, 443.6 ps from the
+``aclk`` edge at FF in the check's context) and a long one from the
+``aclk`` sample of ``s_axi_aresetn`` through its fan-out buffers to the
+same gate (681.9 ps), so the model's hold there is 18 to 237 ps
+optimistic at the three corners. The routed top keeps at least 435.6 ps
+of hold at those ports in the same context. Chip integration should
+time hold at the AXI outputs with the top's routed netlist and SPEF of
+the hand-off. The model of
+``me_power_good`` is a setup check against ``clk`` with the clock tree's
+latency to the first synchronizer stage as credit, where the SDC bounds
+only the wire by a maximum delay that leaves the latency out; the port
+is asynchronous, and its SDC line holds for integration.
+
 The check times both sides in the same context, which is the ``func``
 SDC without port budgets and driving cells, with zero input and output
 delays from ``clk`` on every other port and a 10 ps input slew. One side is the
@@ -613,4 +631,9 @@ the two hand-off findings after it.
        against the routed level at every corner (release build, section
        11.3); the model is optimistic there, by 376.7 to 585.9 ps at
        ``me_power_good`` and 18.2 to 237.4 ps at the AXI outputs, where
-       the routed top has at least 435.6 ps of hold
+       the routed top has at least 435.6 ps of hold. Cause: a model arc
+       carries the longest path's delay for hold as well, and each AXI
+       output has paths of 443.6 to 538.1 ps from its own register and
+       652.8 to 682.3 ps from the ``aclk`` sample of ``s_axi_aresetn``
+       (FF, check context); a reset gate fed by a register of its own
+       would leave one path at each output, an RTL change not made
