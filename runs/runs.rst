@@ -1100,8 +1100,16 @@ The table gives the runs of the testbench and of the mutant check.
      - setup +3.3 ps in every mode and corner; hold misses at one end, ``rst_n`` into its entry register, by 6.8 ps (``func``) and 7.9 ps (``me_off``) at FF; electrical and routing pass
      - Top power grid, fifth pass (trial)
    * - top-61
-     - the whole top flow with ``TOP_GRID_PASS`` at its default, 4, on the release build's tile
-     - the final DEF of top-55 again, the same file
+     - the whole top flow with ``TOP_GRID_PASS`` at its default, 4, on the release build's tile, before and after the ECO stage's hold step
+     - the final DEF of top-55 again, the same file, both times; the hold step adds no buffer
+     - Top power grid, fifth pass (trial)
+   * - top-62
+     - top-60's routes through the ECO stage with its new hold step (``TOP_GRID_PASS=5``)
+     - one BUFx2 in front of ``rst$_DFF_P_/D`` (flow's hold -8.0 to +4.2 ps), router clean
+     - Top power grid, fifth pass (trial)
+   * - signoff-top-32
+     - ``--only`` slack, electrical and routing on top-62
+     - setup +3.3 ps and hold +4.7 ps in every mode and corner; electrical passes
      - Top power grid, fifth pass (trial)
    * - ir-split-1, ir-split-2
      - own IR check with each tile at its own run's power of each net, on top-35 and top-39

@@ -15,7 +15,7 @@ which gives each tile its own run's power of each net, read VDD 2.30% at
 header SRAM 0 (the tiles 2.23%), VDD_ME 2.14% at tile 0 and VSS 2.14% at
 header SRAM 2 against 1.9% (run own-release-2, with the power of run
 signoff-top-30). This record follows a fifth pass through runs top-56 to
-top-60 and its sign-off run signoff-top-31. The pass is in the flow as an
+top-62 and their sign-off runs signoff-top-31 and signoff-top-32. The pass is in the flow as an
 option, ``make TOP_GRID_PASS=5``; the default stays the fourth pass, so
 that the layout of the release is the one that the flow builds (run
 top-61 rebuilt top-55 exactly with the option in place, section 6).
@@ -150,23 +150,42 @@ input's path into its entry register, by 6.8 ps in ``func`` and 7.9 ps in
 corners in one session and did not see it; the ECO stage removes hold
 buffers and adds none, and read it at -8.0 ps.
 
-An ECO hold repair was tried in the ECO stage's fast-corner session,
-before the changed nets are routed again (``repair_timing -hold``): on
-the parasitics of the nets as they stood before the buffers came off it
-read many ends short and added 682 buffers with the route stage's 5 ps
-margin (setup -103.3 ps at SS in the flow's view) and 586 with none
-(-86.9 ps). It was taken out; a repair of the ends that miss on the
-extracted ECO database, with the slow corner's setup kept, is the next
-step.
+Hold repair in the ECO stage was tried three ways. The timer's own
+repair (``repair_timing -hold``) in the fast-corner session that takes the
+hold buffers off, before the changed nets are routed again, added 682
+buffers with the route stage's 5 ps margin and 586 with none, on
+parasitics that no longer fitted the nets (setup -103.3 and -86.9 ps at
+SS in the flow's view). The same repair in a new last fast-corner session
+on the extracted ECO database found the three ends that miss there
+(``rst$_DFF_P_/D`` and two engine outputs) and still added 586 buffers and
+resized 476 cells (-86.9 ps). The step kept is the third: in that last
+session, each register end that misses hold gets a BUFx2 in front of its
+pin, one at a time until it meets hold (four at most, else the stage
+stops), port ends being left to sign-off since the flow counts their
+budgets from one register's clock pin. On top-60's routes (run top-62) it
+put one buffer in front of ``rst$_DFF_P_/D`` (hold -8.0 to +4.2 ps in the
+flow), routed it with no violation and extracted the layout again. The
+stage was seen to stop when allowed no buffer (the end still at
+-8.0 ps), and with the default grid it adds none, so run top-61, made with
+it, gave top-55's final DEF again. Sign-off on top-62 (run signoff-top-32,
+``--only slack,electrical,routing``):
+
+.. code-block:: text
+
+   signoff-top-32  PASS  electrical   19 of 19 items passed, 1122 s
+                   PASS  slack        54 of 54 items passed, 1123 s
+
+Setup +3.3 ps (``func``, SS) and hold +4.7 ps (``me_off``, FF) in every
+mode and corner, against +0.5 and +0.6 ps on top-55.
 
 5 What failed or went unchecked
 ===============================
 
-- Hold at ``rst_n``'s entry register on top-60, as above; the fifth pass
-  is therefore not the default.
-- DRC, LVS, IR and power at sign-off were not run on top-60, nor the
-  top's whole sign-off. The fills of 0.496 um and the two-row stacks are
-  new shapes for the deck.
+- The fifth pass is not the default: release 1.0 is top-55, and the
+  whole top sign-off was not run on top-62. DRC, LVS, power and IR at
+  sign-off on top-62 are in section 7 where they ended before this record
+  was written. The fills of 0.496 um and the two-row stacks are new shapes
+  for the deck.
 - The own IR figures of the flow runs rest on a power table filled by
   cell medians for the instances that differ from the release build.
 - The sign-off IR check still counts each tile's whole 30.3 mW on VDD
@@ -180,7 +199,8 @@ step.
 floorplan gives the fourth pass's M9 and no fill or west part, and the
 grid stage's new steps have nothing to do. Run top-61, the whole top flow
 with the default on the release build's tile, gave top-55's final DEF
-again: the same file. With 5 the floorplan stage stops until its
+again: the same file, once before the ECO stage's hold step and once
+with it. With 5 the floorplan stage stops until its
 feed-point file is copied over ``signoff/ring_top.power.toml``, as for
 any change of the bump map, so a sign-off run on the trial needs that
 copy.

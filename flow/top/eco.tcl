@@ -11,8 +11,9 @@
 # removes those that its own hold slack can spare and routes the nets
 # again. A second pair of sessions then swaps LVT cells to SLVT along the
 # top's own register paths that still miss, the slow one choosing them and
-# the fast one keeping those that leave hold its margin, and a last slow
-# session reports the result.
+# the fast one keeping those that leave hold its margin. A last fast
+# session puts hold buffers in front of the registers that still miss on
+# the extracted layout, and a slow one reports the result.
 
 source $::env(TOP_FLOW)/read.tcl
 source $build/floorplan_data.tcl
@@ -21,13 +22,14 @@ set ::clock_tree_built 1
 set step     $::env(ECO_STEP)
 set reports  $build/reports
 set listing  $build/eco_hold_buffers.txt
-set database [dict get {select 5_route guard 5_route apply 5_route swap 5_eco_1 check 5_eco_1 report 5_eco} $step]
+set database [dict get {select 5_route guard 5_route apply 5_route swap 5_eco_1 check 5_eco_1 hold 5_eco_2 report 5_eco} $step]
+set parasitics [dict get {select 5_route guard 5_route apply 5_route swap 5_eco_1 check 5_eco_1 hold 5_eco_1 report 5_eco} $step]
 file mkdir $reports
 
 read_db $build/$database.odb
 read_constraints
 set_propagated_clock [all_clocks]
-read_spef $build/$database.spef
+read_spef $build/$parasitics.spef
 
 # Timing figures of the session's corner, for the routed slack check
 proc write_figures {path corner} {
@@ -311,8 +313,112 @@ if {$step eq "check"} {
   }
   close $file
   puts "eco: $kept cells swapped to SLVT, $refused kept LVT for hold"
+  set file [open $build/eco_swaps_kept.txt w]
+  puts $file $kept
+  close $file
+  write_db $build/5_eco_2.odb
+  exit
+}
 
-  file copy -force $build/5_eco_1.spef $build/5_eco.spef
+# ----------------------------------------------------------------------------
+# Fast corner: hold buffers at the ends that still miss, then the result
+# ----------------------------------------------------------------------------
+
+# The route stage repairs hold with both corners in one session and the
+# steps above add no buffer, so a register that misses hold at the fast
+# corner on the extracted layout gets buffers in front of its pin here, one
+# at a time until it meets hold, with no margin, since this session has no
+# slow corner to keep setup by. On the fifth grid pass the reset input's
+# path into its entry register missed by 8.0 ps (run top-60; sign-off read
+# 7.9 ps in run signoff-top-31). The timer's own repair, tried here, put
+# 586 buffers and 476 resizes on three ends and cost 74 ps of setup at SS.
+# Port ends are left to sign-off, since the flow counts their budgets from
+# one register's clock pin (routed_slack_ring_top in signoff/pending).
+# Only the new buffers move in the legalization; their nets are routed
+# again and the layout extracted.
+proc hold_misses {} {
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+    set pin [$path_end pin]
+    if {[get_ports -quiet [get_full_name $pin]] ne ""} continue
+    lappend ends [list [get_full_name $pin] [expr {[$path_end slack] * 1e12}]]
+  }
+  return $ends
+}
+
+if {$step eq "hold"} {
+  set block [ord::get_db_block]
+  set added {}
+  set ends [hold_misses]
+  if {[llength $ends]} {
+    set before [dict create]
+    foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+    source $::env(TOP_FLOW)/route_layers.tcl
+    global_route -start_incremental
+    remove_fillers
+    set count 0
+    foreach end $ends {
+      lassign $end name slack
+      for {set k 0} {$k < $::env(ECO_HOLD_MAX) && $slack < 0} {incr k} {
+        incr count
+        insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins [get_pins $name] \
+          -buffer_name eco_hold_$count -net_name eco_hold_net_$count
+        set paths [find_timing_paths -path_delay min -to [get_pins $name] -group_path_count 1 -endpoint_path_count 1]
+        set slack [expr {[[lindex $paths 0] slack] * 1e12}]
+      }
+      puts [format "eco: %s hold %.1f ps after %d buffers" $name $slack $k]
+      if {$slack < 0} { error "eco: $name still misses hold after $k buffers" }
+    }
+    foreach inst [$block getInsts] {
+      if {![dict exists $before [$inst getName]]} { lappend added $inst }
+    }
+    set nets {}
+    if {[llength $added]} {
+      set fresh [dict create]
+      foreach inst $added { dict set fresh [$inst getName] 1 }
+      set locked {}
+      foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $fresh [$inst getName]]} {
+          $inst setPlacementStatus LOCKED
+          lappend locked $inst
+        }
+      }
+      detailed_placement
+      foreach inst $locked { $inst setPlacementStatus PLACED }
+      foreach inst $added {
+        foreach term [$inst getITerms] {
+          set net [$term getNet]
+          if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend nets [$net getName] }
+        }
+      }
+      foreach name [lsort -unique $nets] {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      }
+    }
+    global_route -end_incremental
+    set_thread_count $::env(ROUTE_THREADS)
+    route_in_detail $reports/5_eco_hold_drc.rpt $::env(ROUTE_SECONDS)
+    set_thread_count $::env(PNR_THREADS)
+    filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+    global_connect
+    puts "cells on VDD_ME: [connect_me_rows]"
+    check_placement
+    extract_parasitics -ext_model_file $::env(KIT_RCX)
+    write_spef $build/5_eco.spef
+    read_spef $build/5_eco.spef
+    set file [open $reports/5_eco_hold_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+    if {$violations} { error "eco: the router left $violations violations after the hold buffers" }
+  } else {
+    file copy -force $build/5_eco_1.spef $build/5_eco.spef
+  }
+  puts "eco: [llength $added] hold buffers added at [llength $ends] register ends that miss"
+
+  set file [open $build/eco_swaps_kept.txt]
+  set kept [string trim [read $file]]
+  close $file
   write_figures $reports/5_eco_fast.rpt fast
   set file [open $reports/5_eco_route.rpt]
   set routed [read $file]
@@ -320,6 +426,7 @@ if {$step eq "check"} {
   set file [open $reports/5_eco_fast.rpt a]
   puts -nonewline $file $routed
   puts $file [format "%-18s %s" slvt_swaps $kept]
+  puts $file [format "%-18s %s" hold_buffers_added [llength $added]]
   close $file
   report_checks -path_delay min -group_path_count 20 -format end -digits 1 > $reports/5_eco_hold_ends.rpt
 
