@@ -1087,6 +1087,26 @@ The table gives the runs of the testbench and of the mutant check.
      - the own checks of ``make signoff`` on the release build, run beside signoff-top-28; the own IR check once more alone
      - all pass but the two listed misses: flat timing +0.5 ps setup and +0.6 ps hold in every mode; clock balance tiles 22.2 to 29.3 ps early at SS; SLVT 20.0%; IR split VDD 2.30%, VDD_ME 2.14%, VSS 2.14%; flow's routed view -17.1 ps
      - Release 1.0
+   * - signoff-tile-12
+     - the items of ``make signoff`` from a clean checkout of ``7da8221`` on a machine set up anew (tile-32), ``--record``; the release run
+     - SIGNOFF OPEN on the outline goal alone, 26 checks pass: setup +14.6 ps, hold +3.0 ps, IR 0.36% at worst; the audit took 82 minutes
+     - Release 1.0
+   * - signoff-top-29
+     - the top's sign-off started beside signoff-tile-12
+     - stopped after 50 minutes, before its power check, since the tile's run had not written the report that the top's power, IR and levels checks read; not counted
+     - Release 1.0
+   * - signoff-top-30
+     - the top's sign-off of the same run (top-55), started once signoff-tile-12 had ended, ``--record``
+     - SIGNOFF OPEN, 26 checks pass (setup +0.5 ps, hold +0.6 ps, routing, DRC, LVS, clocks, exceptions, mutants 28 of 30 and 19 of 20); open: IR (VDD 3.17%, VDD_ME 4.28%, ``tool:``), levels, goals; 3 h 18 min
+     - Release 1.0
+   * - own-release-2, ir-split-8
+     - the own checks of that run on the release build, with ``make signoff``'s commands, the IR split on the power of signoff-top-30
+     - all pass but the two listed misses: flat timing +0.5 ps setup and +0.6 ps hold in every mode; clock balance tiles 22.2 to 29.3 ps early at SS; SLVT 20.0%; IR split VDD 2.30%, VDD_ME 2.14%, VSS 2.14%; flow's routed view -17.1 ps
+     - Release 1.0
+   * - handoff-2
+     - ``make -k handoff`` on the release build
+     - the tile's views all read back; the top's GDS 22 nm past the die at N and S, and its models 6 misses a corner, traced to one delay table an arc (the AXI outputs' two path lengths) and ``me_power_good``'s maximum delay
+     - Release 1.0
    * - top-56 to top-58
      - the top's fifth grid pass, first trials (``TOP_GRID_PASS=5`` and its forerunners): M9 at 1.96 um, M8 fill straps, the west region's VDD_ME M8 parts on VDD and VSS
      - router clean on each; flow's view after the ECO stage: top-56 (fills over the whole width, strips too) setup -57.9 ps on the through bus into tile 0; top-57 (fills from the west region's edge) -31.6 ps, hold -16.6 ps at SS; top-58 (fills over the tile row only) -38.4 ps at engine outputs, hold +23.6 and +4.8 ps
@@ -1110,6 +1130,14 @@ The table gives the runs of the testbench and of the mutant check.
    * - signoff-top-32
      - ``--only`` slack, electrical and routing on top-62
      - setup +3.3 ps and hold +4.7 ps in every mode and corner; electrical passes
+     - Top power grid, fifth pass (trial)
+   * - signoff-top-33
+     - ``--only`` LVS, power, IR and DRC on top-62, with the fifth pass's feed points
+     - LVS and power pass; IR VDD 2.18%, VDD_ME 3.73% (the tiles at 30.3 mW on each), VSS 1.56% passes; DRC had not ended at the commit of this row
+     - Top power grid, fifth pass (trial)
+   * - ir-split-9
+     - own IR check on top-62 with the power of signoff-top-33
+     - VDD 1.71% (tile 6), VDD_ME 1.73% (tile 0), VSS 1.37% (header SRAM 0): passes
      - Top power grid, fifth pass (trial)
    * - ir-split-1, ir-split-2
      - own IR check with each tile at its own run's power of each net, on top-35 and top-39

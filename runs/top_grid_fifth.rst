@@ -204,3 +204,25 @@ with it. With 5 the floorplan stage stops until its
 feed-point file is copied over ``signoff/ring_top.power.toml``, as for
 any change of the bump map, so a sign-off run on the trial needs that
 copy.
+
+7 Sign-off checks and the own IR check on top-62
+================================================
+
+Run signoff-top-33 took LVS, power, IR and DRC on top-62 (``--only``,
+with the fifth pass's feed points copied over
+``signoff/ring_top.power.toml`` in the trial's checkout and the tile's
+run signoff-tile-12 beside it). The own IR check then ran with that run's
+power of top-62 itself (run ir-split-9), so its figures need no filled
+table:
+
+.. code-block:: text
+
+   signoff-top-33  PASS  power        3 of 3 items passed, 598 s
+                   PASS  lvs          7 of 7 items passed, 854 s
+                   OPEN  ir           1 of 3 items passed, 1272 s
+                   fail drop/VDD: 2.1796 % (at most 1.9), 15.3 mV at u_tile_4 [open: tool: ...]
+                   fail drop/VDD_ME: 3.7349 % (at most 1.9), 26.1 mV at u_tile_2 [open: tool: ...]
+                   (VSS 1.56%; DRC had not ended when this record was written)
+   ir-split-9      VDD 1.71% at u_tile_6, VDD_ME 1.73% at u_tile_0, VSS 1.37% at header SRAM 0,
+                   against 1.9%: passes
+
