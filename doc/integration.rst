@@ -372,9 +372,9 @@ given below, at 0.70 V.
 Level      Limit             Measured                               Run
 =========  ================  =====================================  ======================
 tile       0.5% (3.5 mV)     VDD 0.35%, VDD_ME 0.31%, VSS 0.36%,    sign-off run
-                             the tile's own pins as sources         signoff-tile-11
+                             the tile's own pins as sources         signoff-tile-12
 top        1.9% (13.3 mV)    VDD 3.17% (22.2 mV), VDD_ME 4.28%      sign-off run
-                             (29.9 mV), VSS 1.59% (11.2 mV), the    signoff-top-28,
+                             (29.9 mV), VSS 1.59% (11.2 mV), the    signoff-top-30,
                              bumps as sources, each tile at         layout top-55
                              30.3 mW on every net
 top        1.9% (13.3 mV)    VDD 2.30%, VDD_ME 2.14%, VSS 2.14%,    own check
@@ -585,15 +585,14 @@ results on the current layouts, with the top's open differences.
 12 Open items
 =============
 
-Neither level is signed off. Release 1.0 comes from ``make signoff``
-from a clean checkout (record "Release 1.0", layouts tile-32 and top-55).
-The tile passes every check but the goal on its outline (run
-signoff-tile-11, on the release build). The top's whole sign-off run of the release had not ended
-when these notes were written; the checks that had reported pass but IR,
-which is open on VDD and VDD_ME, and setup (+0.5 ps) and hold (+0.6 ps)
-are met in every mode and corner (run signoff-top-28). The table below
-mirrors ``signoff/pending`` at release 1.0, one row for each item, with
-the two hand-off findings after it.
+Neither level is signed off. Release 1.0 comes from the items of ``make
+signoff`` from a clean checkout (record "Release 1.0", layouts tile-32
+and top-55). The tile passes every check but the goal on its outline (run
+signoff-tile-12). The top ends SIGNOFF OPEN with 26 checks passing, setup
+(+0.5 ps) and hold (+0.6 ps) met in every mode and corner, and IR, levels
+and its outline goal open (run signoff-top-30). The table below mirrors
+``signoff/pending`` at release 1.0, one row for each item, with the two
+hand-off findings after it.
 
 .. list-table::
    :header-rows: 1
@@ -603,11 +602,14 @@ the two hand-off findings after it.
      - Figure
    * - static IR drop of the top
      - VDD 3.17%, VDD_ME 4.28% against 1.9% by sign-off on top-55 (run
-       signoff-top-28), counting each tile's whole 30.3 mW on VDD and
+       signoff-top-30), counting each tile's whole 30.3 mW on VDD and
        VDD_ME alike; VSS passes at 1.59%. The own check with each net's
-       share reads 2.30%, 2.14% and 2.14% on top-55 (release build) (section 7.2)
+       share reads 2.30%, 2.14% and 2.14% on top-55 (release build) (section 7.2).
+       The top grid's fifth pass, an option of the flow and not signed off
+       whole, reads 1.71%, 1.73% and 1.37% by the own check on its trial
+       layout top-62 (record "Top power grid, fifth pass (trial)")
    * - outline of the tile
-     - 9,511.9 um2 against the goal of 9,200 um2 (run signoff-tile-11),
+     - 9,511.9 um2 against the goal of 9,200 um2 (run signoff-tile-12),
        from 62% with the engine input registers
    * - outline of the top
      - 135,668.9 um2 against the goal of 133,200 um2 (run top-55)

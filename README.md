@@ -27,33 +27,55 @@ models).
 ## Release 1.0
 
 This is release 1.0 of RING. **Neither level is signed off.** Its
-figures come from one `make signoff` from a clean checkout of commit
-`bfe584a` into an empty build (record "Release 1.0"), which rebuilt the
-layouts of runs tile-32 and top-55, and from a second sign-off run of the
-tile on the same build at commit `a7fce6a`, which sets the tile's
-sign-off patience and changes nothing else. Later commits change
-documents, run records and the reasons in the pending list only.
+figures come from the items of `make signoff`, run with its own commands
+in its order from a clean checkout of commit `7da8221` into an empty
+build on a machine set up anew (record "Release 1.0"): the flows rebuilt
+the layouts of runs tile-32 and top-55, then the tile's sign-off run
+(signoff-tile-12), the top's (signoff-top-30) and every own check
+(own-release-2). Later commits add the top grid's fifth pass and a hold
+step of the top's ECO stage as flow options that leave the release's
+layouts as they are (the default flow rebuilds top-55 to the same file,
+run top-61), and change documents, run records and the pending list's
+reasons.
 
-- Tile: SIGNOFF OPEN on its outline goal alone (run signoff-tile-11):
+- Tile: SIGNOFF OPEN on its outline goal alone (run signoff-tile-12):
   26 checks pass, setup +14.6 ps and hold +3.0 ps in every mode and
-  corner among them. In the `make signoff` run itself (signoff-tile-10)
-  the exception audit of `func` at the slow corner ran past the one-hour
-  time-out, so four checks failed as not run; the tile's configuration
-  now gives it three hours.
-- Top: the sign-off run of `make signoff` (signoff-top-28) had not ended at this commit: the exception audit of `shift` at the slow corner was still running after two hours, so `clocks`, `sdc`, `constrained`, `exceptions`, `routing`, `levels`, `goals` and `record` had not reported. Of the checks that had, 21 pass, among them setup +0.5 ps and hold +0.6 ps in every mode and corner, LVS, DRC, electrical, equivalence, bench, coverage, mutants and the gate-level simulation, and IR is open on VDD (3.17%) and VDD_ME (4.28%), where sign-off counts each tile's whole power on both nets (`tool:` rows); VSS passes at 1.59%. The levels check will read the tile's failed run signoff-tile-10, and the outline goal is open (listed). The top is not signed off.
-- Own checks: run on the release build with the commands of `make signoff`, beside the top's sign-off run, since its own-check stage had not begun: every own check passes but the two listed misses, the flow's own routed view of the top (`routed_slack_ring_top`) and the own IR check (`ir_split_ring_top`: VDD 2.30%, VDD_ME 2.14%, VSS 2.14% against 1.9%); flat timing passes in every mode at both corners (setup +0.5 ps, hold +0.6 ps), and the clock-slew check reports not applicable.
+  corner among them.
+- Top: SIGNOFF OPEN (run signoff-top-30), its first whole run on top-55 to
+  reach a verdict: 26 checks pass, among them setup +0.5 ps and hold
+  +0.6 ps in every mode and corner, routing, DRC, LVS, electrical,
+  clocks, exceptions, equivalence, bench, coverage, mutants and the
+  gate-level simulation. Open, each listed: IR on VDD (3.17%) and VDD_ME
+  (4.28%), where sign-off counts each tile's whole power on both nets
+  (`tool:` rows; VSS passes at 1.59%), the levels check (the tile's run
+  is open) and the outline goal.
+- Own checks: every own check passes but the two listed misses, the
+  flow's own routed view of the top (`routed_slack_ring_top`) and the own
+  IR check (`ir_split_ring_top`: VDD 2.30%, VDD_ME 2.14%, VSS 2.14%
+  against 1.9%); flat timing passes in every mode at both corners (setup
+  +0.5 ps, hold +0.6 ps), and the clock-slew check reports not
+  applicable.
 - Hand-off: `make handoff` writes and reads back every view of both
-  levels; the tile's all read back, and the top's miss in two checks
-  (its GDS stands 22 nm past the die at the north and south edges, and
-  its Liberty model differs from the routed top by more than 10 ps at
-  six ports that path exceptions or the divided AXI clock govern).
+  levels; the tile's all read back, and the top's miss in two checks: its
+  GDS stands 22 nm past the die at the north and south edges, and its
+  Liberty model differs from the routed top by more than 10 ps at six
+  ports, since a model arc carries the longest path's delay for hold too
+  and the AXI handshake outputs have paths of two lengths (integration
+  notes, section 11.3).
+- After the release: the top grid's fifth pass (`make TOP_GRID_PASS=5`,
+  record "Top power grid, fifth pass (trial)") passes the own IR check on
+  its trial layout top-62 (VDD 1.71%, VDD_ME 1.73%, VSS 1.37%, run
+  ir-split-9) and sign-off's setup (+3.3 ps) and hold (+4.7 ps) in every
+  mode and corner, LVS, power, electrical and routing (runs signoff-top-32
+  and -33), with its DRC not ended at this commit; no whole sign-off run
+  was made on it, so it is not the default.
 
 ## Targets and results
 
 Figures are from the release's runs: the flow runs tile-32 and top-55,
-which `make signoff` rebuilt from a clean checkout of `bfe584a`, its
-sign-off runs signoff-tile-10 and signoff-top-28 and own checks, and the
-tile's second sign-off run signoff-tile-11 on the same build; each row
+which the items of `make signoff` rebuilt from a clean checkout of
+`7da8221`, its sign-off runs signoff-tile-12 and signoff-top-30 and its
+own checks (own-release-2); each row
 names its run (`runs/runs.rst`). Setup is at the slow corner (SS,
 0.63 V, 100 C) and hold at the fast one, with 5% OCV and 21 ps setup
 uncertainty; the flow's routed figures are after its own extraction.
@@ -65,13 +87,13 @@ uncertainty; the flow's routed figures are after its own extraction.
 | Through-bus delay at block ends | 319 ps | in the top SDC; tile 535 ps in (minimum 80 ps), 425 ps out | `constraints/`, design specification, section 9.3 |
 | AXI4-Lite input/output delay | 709 ps | in the top SDC, from `s_axi_aclk` | `constraints/` |
 | Tile routed setup / hold slack | >= 0 | +6.1 ps / +7.2 ps after the ECO stage, TNS 0, 0 router violations | `make tile-eco`, run tile-32 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, setup +14.6 ps and hold +3.0 ps in every mode and corner among them; open on the outline goal alone (9,511.9 um2 against 9,200, listed) | run signoff-tile-11; in `make signoff` (signoff-tile-10) four checks failed as not run on the audit's time-out |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, setup +14.6 ps and hold +3.0 ps in every mode and corner among them; open on the outline goal alone (9,511.9 um2 against 9,200, listed) | run signoff-tile-12 |
 | Top routed setup / hold slack | >= 0 | flow, one corner a session, after the ECO stage: setup -17.1 ps at engine inputs into the tiles, hold -3.1 ps at SS and +0.8 ps at FF; 0 router violations, 123 overflowed global-route edges (listed; sign-off and flat timing meet both) | `make top-eco`, run top-55 |
-| Top sign-off | SIGNOFF PASS | not ended at this commit: 21 checks pass, setup +0.5 ps (SS) and hold +0.6 ps (FF) in every mode and corner, LVS, DRC, electrical, equivalence, mutants among them; IR open (VDD 3.17%, VDD_ME 4.28%, `tool:` rows; VSS 1.59%); the audit-bound checks, routing, levels and the outline goal had not reported (record "Release 1.0") | run signoff-top-28 (`make signoff`) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, setup +0.5 ps (SS) and hold +0.6 ps (FF) in every mode and corner, routing, DRC, LVS, electrical, clocks, exceptions, equivalence, mutants among them; open on IR (VDD 3.17%, VDD_ME 4.28%, `tool:` rows; VSS 1.59%), levels and the outline goal, all listed (record "Release 1.0") | run signoff-top-30 |
 | Flat timing, every mode, SS and FF | >= 0 | setup +0.5 ps (SS) and hold +0.6 ps (FF) in `func`, `me_off` and `shift`, 0 partially unannotated drivers | own check `flat_timing`, release |
 | Tile utilization | 62% | 63.8% of the die placed, with scan flops; west column 82.6%, east 73.7%, band 69.5%, VDD_ME 63.7% and 62.9% (limit 83% a region) | `scripts/check_floorplan.py`, run tile-32 |
-| Tile outline (goal) | 9,200 um2 | 143.21 x 66.42 um, 9,512 um2, from 62% with the engine input registers (listed) | run signoff-tile-11 |
-| Top outline (goal) | 133,200 um2 | 1,469.23 x 92.34 um, 135,669 um2 (listed) | run signoff-top-28 |
+| Tile outline (goal) | 9,200 um2 | 143.21 x 66.42 um, 9,512 um2, from 62% with the engine input registers (listed) | run signoff-tile-12 |
+| Top outline (goal) | 133,200 um2 | 1,469.23 x 92.34 um, 135,669 um2 (listed) | run signoff-top-30 |
 | Channels between tiles | <= 10 um | 7.99 um | `scripts/check_floorplan.py`, run top-55 |
 | Clock insertion | about half of 1.1 ns to the tiles' registers | top's registers 623.3 ps mean at the slow corner, tiles' registers 594.0 to 601.1 ps | run top-55 |
 | Clock balance, tiles against the top | 30 ps | tiles 22.2 to 29.3 ps early at SS and 6.4 to 12.5 ps at FF; spread of the tiles' means 7.1 ps, neighbours 4.7 ps | own check `clock_skew`, release |
@@ -79,14 +101,14 @@ uncertainty; the flow's routed figures are after its own extraction.
 | Placed instances | about 300,000 | 378,764 standard cells with the tiles (tile 40,490, top's own 54,844), without fill and taps | `scripts/check_slvt.py`, release |
 | Tile instances (estimate) | about 33,500 | 28,475 cells after synthesis, 42,071 after the ECO stage with scan, hold cells and repair | run tile-32 |
 | Scan chains | specification, section 10 | tile 4 chains (2,325 to 2,708); top 2 chains of its own and 4 through the tiles | runs tile-32, top-55 |
-| Hop rate, peak workload | >= 95% | 97.59% | sign-off bench, runs signoff-tile-11 and signoff-top-28 |
+| Hop rate, peak workload | >= 95% | 97.59% | sign-off bench, runs signoff-tile-12 and signoff-top-30 |
 | Flits delivered a cycle | -- | 12.05 | sign-off bench, same runs |
 | NN write to neighbor read | <= 6 cycles | 4 cycles (read presented 2 cycles after the write), with the engine input registers | bench `test=nn` |
-| Static IR drop per rail | 3% at 1.25 x peak (tile 0.5%, top 1.9%) | tile: VDD 0.35%, VDD_ME 0.31%, VSS 0.36% (run signoff-tile-11); top by sign-off: VDD 3.17%, VDD_ME 4.28%, VSS 1.59%, counting each tile's whole 30.3 mW on VDD and VDD_ME alike (run signoff-top-28); by the own check with each net's share: VDD 2.30% (header SRAM 0), VDD_ME 2.14% (tile 0), VSS 2.14% (header SRAM 2) (VDD and VDD_ME listed) | sign-off `ir`, own check `ir_split_ring_top` |
+| Static IR drop per rail | 3% at 1.25 x peak (tile 0.5%, top 1.9%) | tile: VDD 0.35%, VDD_ME 0.31%, VSS 0.36% (run signoff-tile-12); top by sign-off: VDD 3.17%, VDD_ME 4.28%, VSS 1.59%, counting each tile's whole 30.3 mW on VDD and VDD_ME alike (run signoff-top-30); by the own check with each net's share: VDD 2.30% (header SRAM 0), VDD_ME 2.14% (tile 0), VSS 2.14% (header SRAM 2) (sign-off's VDD and VDD_ME and the own check listed). The grid's fifth pass, not the default: own check 1.71%, 1.73%, 1.37% on top-62 (run ir-split-9), sign-off VDD 2.18%, VDD_ME 3.73% (run signoff-top-33) | sign-off `ir`, own check `ir_split_ring_top` |
 | Isolation audit, routed | zero faults | routed tile: 0 (411 clamped inputs); routed top: 0 | `scripts/check_isolation.py`, release |
 | Power-down simulation (Icarus, < 50,000 cycles) | zero mismatches, no unknown past a clamp | zero mismatches, no unknown past a clamp, 8,577 cycles (power-down at cycle 2,093, links up again at 3,765), 16 region corruptions and restores | `make power-down`, release |
 | Four-state runs | no control output unknown after reset | all 12 testbench runs pass in four states | `make four-state`, release |
-| Coverage of the RTL | 90% of lines and branches | tile 100% of lines and branches; top passes with 6 lines and branches uncovered | sign-off `coverage`, runs signoff-tile-11 and signoff-top-28 |
+| Coverage of the RTL | 90% of lines and branches | tile 100% of lines and branches; top passes with 6 lines and branches uncovered | sign-off `coverage`, runs signoff-tile-12 and signoff-top-30 |
 | Mutants | sign-off's bars | tile 90% (control 100%); top 28 of 30 (93%, survivors 2 and 5) and 19 of 20 in the control draw (95%, survivor 96); survivors explained in the testbench's run table | sign-off `mutants`, same runs |
 
 ## What is closed and what is open
@@ -113,17 +135,17 @@ runs the sign-off command on each and then the own checks.
 Open, each in `signoff/pending` with its figure and cause:
 
 - the top's static IR drop on VDD and VDD_ME: 3.17% and 4.28% against
-  1.9% by sign-off on top-55 (run signoff-top-28); VSS passes at 1.59%.
+  1.9% by sign-off on top-55 (run signoff-top-30); VSS passes at 1.59%.
   Sign-off counts each tile's whole 30.3 mW on VDD and on VDD_ME alike,
   where the tile's own run draws 16.8 and 13.5 mW, so both rows are
-  marked `tool:` (tried again with sign-off 1.6d in the release run); the
-  own check `ir_split_ring_top`, which gives each net its share, stands
-  in and misses too, at 2.30%, 2.14% and 2.14%, worst at header SRAM 0,
-  tile 0 and header SRAM 2 (records "Top power grid, fourth pass" and
-  "Release 1.0");
+  marked `tool:` (tried again with sign-off 1.6d in both release runs);
+  the own check `ir_split_ring_top`, which gives each net its share,
+  stands in and misses too, at 2.30%, 2.14% and 2.14%, worst at header
+  SRAM 0, tile 0 and header SRAM 2 (records "Top power grid, fourth
+  pass" and "Release 1.0"). The grid's fifth pass passes the own check on
+  its trial layout (see below);
 - the levels check of the top, since the tile's run is open on its
-  outline goal (and, in the release run, reads the tile's run that
-  failed on the audit's time-out);
+  outline goal;
 - the outline goals: the tile is 9,511.9 um2 against 9,200 and the top
   135,668.9 um2 against 133,200, since the engine input registers grew
   the tile (design specification, section 8.1);
@@ -141,27 +163,32 @@ Open outside `signoff/pending`:
   fills the die; and its Liberty model differs from the routed top by
   more than the 10 ps tolerance at six ports at every corner: the setup
   of `me_power_good`, which the SDC's maximum delay holds and no model
-  carries, and the hold of five AXI handshake outputs launched on the
-  divided clock, where the model is 18 to 237 ps optimistic and the
-  routed top keeps at least 435 ps (record "Release 1.0", section 5);
+  carries, and the hold of five AXI handshake outputs, where the model
+  is 18 to 237 ps optimistic and the routed top keeps at least 435 ps,
+  because a model arc carries the longest path's delay for hold too and
+  each of those outputs has a path from its own register and a longer
+  one from the `aclk` sample of `s_axi_aresetn` (record "Release 1.0",
+  section 5; integration notes, section 11.3);
+- the top grid's fifth pass (`make TOP_GRID_PASS=5`) with the ECO stage's
+  new hold step: on its trial layout top-62 the own IR check passes and
+  sign-off passes setup (+3.3 ps), hold (+4.7 ps), electrical, routing,
+  LVS and power, and its DRC had not ended at this commit; the whole
+  sign-off has not been run on
+  it, so the default stays the release grid (record "Top power grid,
+  fifth pass (trial)");
 - two readings of the RTL found while judging a tile mutant and not
   checked by a test: `nn_full` reads 0 while the isolation clamps hold
   during a power-down, and a self-addressed flit that waits in an egress
   queue when isolation starts is discarded there without an `ERR_SELF`
   count (testbench run table);
-- the top's whole sign-off run of the release (signoff-top-28) had not
-  ended at this commit, so its clock, SDC, constraint, exception,
-  routing, levels and record checks on top-55 are not reported; they
-  passed on top-50 in the clean-checkout run signoff-top-22. The next
-  `make signoff` should run on an otherwise idle machine;
 - mutant 5 of the top's draw (a constant compare in tile 7's
   `east_mask`) was proved equivalent in runs mutants-6 and -7 and
-  survives in the release run, so its verdict depends on the check's
+  survives in both release runs, so its verdict depends on the check's
   time-limited proof;
 - the own clock-slew check reports "not applicable", since neither
   level's SDC sets a clock-path slew limit; sign-off's clock check
   judges clock slew instead;
-- slack margins are thin at sign-off: setup +0.5 ps on `u_spill_agent.u_hdr_port_2.addr_n_q[3]` and hold +0.6 ps at header SRAM 3's `we_in`, at the top (run signoff-top-28), and tile 7's registers 29.3 ps early against the 30 ps that the clock check allows;
+- slack margins are thin at sign-off: setup +0.5 ps on `u_spill_agent.u_hdr_port_2.addr_n_q[3]` and hold +0.6 ps at header SRAM 3's `we_in`, at the top (runs signoff-top-28 and signoff-top-30), and tile 7's registers 29.3 ps early against the 30 ps that the clock check allows;
 - the route stage still inserts the hold buffers that the ECO stage then
   removes (1,936 on top-55), and global routing overflows on 123 edges
   that the detailed router leaves clean.
