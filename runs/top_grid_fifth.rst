@@ -183,9 +183,9 @@ mode and corner, against +0.5 and +0.6 ps on top-55.
 
 - The fifth pass is not the default: release 1.0 is top-55, and the
   whole top sign-off was not run on top-62. DRC, LVS, power and IR at
-  sign-off on top-62 are in section 7 where they ended before this record
-  was written. The fills of 0.496 um and the two-row stacks are new shapes
-  for the deck.
+  sign-off on top-62 are in section 7; DRC passes on the 294 windows that
+  sign-off drew, so the other windows, with more of the new fills and
+  two-row stacks, were not checked.
 - The own IR figures of the flow runs rest on a power table filled by
   cell medians for the instances that differ from the release build.
 - The sign-off IR check still counts each tile's whole 30.3 mW on VDD
@@ -222,7 +222,10 @@ table:
                    OPEN  ir           1 of 3 items passed, 1272 s
                    fail drop/VDD: 2.1796 % (at most 1.9), 15.3 mV at u_tile_4 [open: tool: ...]
                    fail drop/VDD_ME: 3.7349 % (at most 1.9), 26.1 mV at u_tile_2 [open: tool: ...]
-                   (VSS 1.56%; DRC had not ended when this record was written)
+                   (VSS 1.56%)
+                   PASS  drc          3 of 3 items passed, 4538 s
+                   note: the deck ran on 294 of the die's 1470 windows; --seed draws others
+                   note: 503774 markers lie in 15 rules that stock blocks break too, and are not judged
    ir-split-9      VDD 1.71% at u_tile_6, VDD_ME 1.73% at u_tile_0, VSS 1.37% at header SRAM 0,
                    against 1.9%: passes
 

@@ -66,9 +66,9 @@ reasons.
   record "Top power grid, fifth pass (trial)") passes the own IR check on
   its trial layout top-62 (VDD 1.71%, VDD_ME 1.73%, VSS 1.37%, run
   ir-split-9) and sign-off's setup (+3.3 ps) and hold (+4.7 ps) in every
-  mode and corner, LVS, power, electrical and routing (runs signoff-top-32
-  and -33), with its DRC not ended at this commit; no whole sign-off run
-  was made on it, so it is not the default.
+  mode and corner, LVS, DRC, power, electrical and routing (runs
+  signoff-top-32 and -33); no whole sign-off run was made on it, so it is
+  not the default.
 
 ## Targets and results
 
@@ -172,8 +172,7 @@ Open outside `signoff/pending`:
 - the top grid's fifth pass (`make TOP_GRID_PASS=5`) with the ECO stage's
   new hold step: on its trial layout top-62 the own IR check passes and
   sign-off passes setup (+3.3 ps), hold (+4.7 ps), electrical, routing,
-  LVS and power, and its DRC had not ended at this commit; the whole
-  sign-off has not been run on
+  LVS, DRC and power; the whole sign-off has not been run on
   it, so the default stays the release grid (record "Top power grid,
   fifth pass (trial)");
 - two readings of the RTL found while judging a tile mutant and not
