@@ -111,9 +111,12 @@ set_output_delay {*}$outside -min 0   [tile_ports output $engine]
 # Neighbour ports (w_* and e_*). Every one is a register in one tile and a
 # register in the next, one cycle apart. The hop of 709 ps holds both
 # tiles' paths, 10 ps of channel wire, 25 ps of skew between neighbouring
-# tiles and the 21 ps of uncertainty, so each pair of input and output
-# delays adds up to at most 709 + 10 + 25 - 21 = 723 ps. The 653 ps that
-# the two tiles may use are split in the ratio of their estimated paths.
+# tiles and the 21 ps of uncertainty: the tiles' two paths may use
+# 709 - 10 - 25 - 21 = 653 ps, and each tile's sign-off leaves a path
+# 709 - 21 - delay, so each pair of input and output delays adds up to at
+# least 2 x 688 - 653 = 723 ps. The 653 ps are split in the ratio of the
+# estimated paths, and rounding goes to the side that keeps each pair at
+# 723 ps or more.
 
 # Lanes and credit lanes. Estimated sending side 85 ps (clock to Q 45,
 # register to east pin 40) and receiving side 225 ps (west pin to band 40,
@@ -124,6 +127,7 @@ set_output_delay {*}$outside -min 0   [tile_ports output $engine]
 # the receiving side:
 #   input  delay = 169 + 10 + 25 = 204, rounded to 205 ps
 #   output delay = 484 + 10 + 25 = 519, rounded to 520 ps
+# which add up to 725 ps.
 set lane_in  {w_l0_*_in e_l1_*_in e_cw_*_in w_ce_*_in}
 set lane_out {e_l0_*_out w_l1_*_out w_cw_*_out e_ce_*_out}
 set_input_delay  {*}$outside -max 205 [get_ports $lane_in]
@@ -136,15 +140,16 @@ set_output_delay {*}$outside -min 0   [get_ports $lane_out]
 # 40, port buffer 20); receiving side 155 ps (pin buffer 20, wire to the
 # register 40, write decode or status sum 80, setup 15). Shares of 653 ps:
 # 316 sending and 337 receiving, so
-#   input  delay = 316 + 10 + 25 = 351, rounded to 350 ps
-#   output delay = 337 + 10 + 25 = 372, rounded to 370 ps
+#   input  delay = 316 + 10 + 25 = 351, rounded down to 350 ps
+#   output delay = 337 + 10 + 25 = 372, rounded up to 375 ps
+# which add up to 725 ps.
 set chain_in  {w_nn_n_*_in e_nn_n_*_in e_nn_s_*_in w_nn_s_*_in w_ctl_in e_sts_in
                w_scan_in w_scan_en w_test_mode}
 set chain_out {e_nn_n_*_out w_nn_n_*_out w_nn_s_*_out e_nn_s_*_out e_ctl_out w_sts_out
                e_scan_out e_scan_en e_test_mode}
 set_input_delay  {*}$outside -max 350 [get_ports $chain_in]
 set_input_delay  {*}$outside -min 0   [get_ports $chain_in]
-set_output_delay {*}$outside -max 370 [get_ports $chain_out]
+set_output_delay {*}$outside -max 375 [get_ports $chain_out]
 set_output_delay {*}$outside -min 0   [get_ports $chain_out]
 
 # Through bus (w_tbus_* in, e_tbus_* out). The registers stand behind the

@@ -613,7 +613,11 @@ routed tile kept 2.5 ps on its lane inputs and 17 ps on its lane outputs
 the NN, control and status chains 145 and 155 ps (the
 sending side holds a clamp), so 316 and 337 ps. An input delay is then the
 sending share plus 35 ps, and an output delay the receiving share plus
-35 ps.
+35 ps. Each tile's sign-off leaves a path 709 - 21 - delay ps, so the hop
+fits only where each pair of input and output delays adds up to at least
+2 x 688 - 653 = 723 ps; figures are rounded to keep it so: lanes 204 and
+519 to 205 and 520 ps, chains 351 and 372 to 350 and 375 ps, 725 ps a
+pair.
 
 Engine ports add the top's strip buffer and wire (about 26 ps) to the
 top's 284 ps, 310 ps in all. The top times these ports from its own
@@ -646,7 +650,7 @@ Interface                                 Input (ps)  Output (ps)  Left in tile 
 ========================================  ==========  ===========  =================
 engine ports ``n_*``, ``s_*``             340, -35    310          348 in, 378 out
 lanes and credit lanes                    205         520          483 in, 168 out
-NN, control and status chains, scan       350         370          338 in, 318 out
+NN, control and status chains, scan       350         375          338 in, 313 out
 through bus ``w_tbus_*``, ``e_tbus_*``    535, 80     425          153 in, 263 out
 ========================================  ==========  ===========  =================
 

@@ -51,7 +51,7 @@ output_ns = [0.0, 0.520]
 name      = ["w_nn_*", "e_nn_*", "w_ctl_in", "e_ctl_out", "w_sts_out", "e_sts_in",
              "w_scan_*", "e_scan_*", "w_test_mode", "e_test_mode"]
 input_ns  = [0.0, 0.350]
-output_ns = [0.0, 0.370]
+output_ns = [0.0, 0.375]
 
 # Through bus: the minimum at the inputs is the neighbour's shortest
 # crossing
