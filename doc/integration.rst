@@ -220,7 +220,7 @@ At power-on both resets must be asserted together at least once, because
 only a joint reset clears the divider's phase register. While both are
 asserted the block holds ``s_axi_aclk`` low. It restarts when either reset
 is released, and the AXI slave stays in reset for 8 more ``s_axi_aclk``
-edges after both are released. A reset of one domain alone keeps
+edges and while ``s_axi_aresetn`` is low. A reset of one domain alone keeps
 ``s_axi_aclk`` running. ``rst_n`` alone also powers VDD_ME down and, once
 released, up again when ``CTRL.me_power_req`` is set.
 
@@ -232,7 +232,9 @@ released, up again when ``CTRL.me_power_req`` is set.
 
 VDD_ME is switched on the board. The block drives the regulator's enable
 on ``me_power_en``, registered and high to power up, and reads its status
-on ``me_power_good``, which may change at any time. In ``test_mode`` the
+on ``me_power_good``. The board keeps VDD_ME up while ``me_power_en`` is
+high. The block reads ``me_power_good`` only while off, in power-up step 1
+and in power-down step 5, and ignores it otherwise. In ``test_mode`` the
 block holds ``me_power_en`` high. The block has no power switch of its own.
 
 6.2 Software
@@ -254,7 +256,7 @@ The block meanwhile lowers every ``link_ready``, turns isolation on and
 discards the flits bound for engines, waits until every tile is empty of
 them, stops the VDD_ME clock, asserts the VDD_ME reset, lowers
 ``me_power_en`` and waits for ``me_power_good`` to fall. Each step waits
-16 cycles. A transmit flit that still waits when the sequence starts is
+16 cycles, but the wait after the tiles report empty, which waits 32. A transmit flit that still waits when the sequence starts is
 dropped. Flits from engines stay in the mailbox and set ``rx_stale``.
 
 Software powers the engines up in the steps below.
@@ -266,9 +268,9 @@ Software powers the engines up in the steps below.
 3. Poll ``STATUS`` until ``me_on`` is 1.
 
 The block meanwhile raises ``me_power_en``, waits for ``me_power_good`` to
-rise, starts the VDD_ME clock with the VDD_ME reset held for 32 cycles,
-turns isolation off, releases the reset, and raises ``link_ready`` 16
-cycles later. Every engine then starts with full credits.
+rise, starts the VDD_ME clock with the VDD_ME reset held, turns isolation
+off, releases the reset, and raises ``link_ready``. Each step waits 16
+cycles, but the start of the clock, which waits 32. Every engine then starts with full credits.
 
 A ``TX_SEND`` while VDD_ME is not on is refused and sets ``tx_dropped``,
 which ``COUNT_CLEAR`` clears.

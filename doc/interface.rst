@@ -59,8 +59,9 @@ passed through the spill agent.
 3.1 Clock, reset and supply
 ---------------------------
 
-The clock, reset and regulator ports are listed below. All are on the
-west edge.
+The clock, reset and regulator ports are listed below. ``clk`` enters at
+the middle of the north edge, ``scan_out`` leaves on the east edge, and
+the other ports of this table are on the west edge.
 
 ===================  ===  ===================================================
 Port                 Dir  Function
@@ -167,10 +168,11 @@ Port                         Dir  Function
 ===========================  ===  =========================================
 
 The slave takes one transaction of each kind at a time. It raises
-``awready`` and ``wready`` together, for one cycle, once both
-``awvalid`` and ``wvalid`` are high and no write response is pending, and
-``bvalid`` follows in the next cycle. It raises ``arready`` for one cycle
-once ``arvalid`` is high and no read response is pending, and ``rvalid``
+``awready`` and ``wready`` together, for one cycle, in the ``aclk``
+cycle after one in which both ``awvalid`` and ``wvalid`` are high and no
+write response is pending, and ``bvalid`` follows in the next cycle. It
+raises ``arready`` for one cycle in the ``aclk`` cycle after one in which
+``arvalid`` is high and no read response is pending, and ``rvalid``
 follows in the next cycle. A write and a read may be in progress together.
 Byte strobes are honoured for RW registers; for a WO command register the
 write acts whenever any strobe is set. Unmapped addresses answer SLVERR
@@ -188,7 +190,7 @@ Offset  Name             Type  Reset        Function
 0x000   ``ID``           RO    0x52494E47   block identifier
 0x004   ``CTRL``         RW    0x00000001   bit 0 ``me_power_req``
 0x008   ``STATUS``       RO    see below    power and mailbox state
-0x010   ``ERR_SELF``     RO    0            self-addressed flits discarded
+0x010   ``ERR_SELF``     RO    0            flits discarded for their destination: an engine's flit to itself or above 16, and a ring master send to 16 or above
 0x014   ``SPILLS``       RO    0            flits spilled
 0x018   ``COUNT_CLEAR``  WO    --           write: clear ERR_SELF and SPILLS
 0x020   ``RX_WORD0``     RO    0            mailbox head, flit bits 31:0
@@ -205,6 +207,8 @@ Offset  Name             Type  Reset        Function
 0x054   ``TX_SEND``      WO    --           write: send the transmit flit
 ======  ===============  ====  ===========  ===================================
 
+Bits that the tables do not list read 0 and ignore writes.
+
 ``STATUS`` holds these fields:
 
 =======  ================  ===============================================
@@ -219,12 +223,13 @@ Bits     Field             Meaning
 =======  ================  ===============================================
 
 The RX words read 0 while the mailbox is empty. ``RX_POP`` on an empty
-mailbox has no effect. ``TX_SEND`` while ``tx_busy`` is set, or while
-VDD_ME is not on, is refused and sets ``tx_dropped``. A transmit flit that
+mailbox has no effect. ``TX_SEND`` copies ``TX_WORD0`` to ``TX_WORD4``,
+and a waiting flit keeps that copy. ``TX_SEND`` while ``tx_busy`` is set,
+or while VDD_ME is not on, is refused and sets ``tx_dropped``. A transmit flit that
 still waits when power-down starts is dropped. Writes to RO registers
-answer OKAY and change nothing; WO registers read 0. A send to
-``dest = 16`` is discarded and counted in ``ERR_SELF``. Counters
-saturate at 0xFFFFFFFF.
+answer OKAY and change nothing; WO registers read 0. A send to ``dest``
+16 or above is discarded and counted in ``ERR_SELF``. A refused send is
+not counted. Counters saturate at 0xFFFFFFFF.
 
 Where an AXI write and a hardware update meet on one register in one
 cycle, the outcome is fixed:
@@ -244,7 +249,9 @@ cycle, the outcome is fixed:
 
 Every output of an engine port belongs to VDD_ME. It is undefined while
 VDD_ME is off, and defined from the first cycle of the VDD_ME reset at
-power-up (section 7.1, step 2) on. ``link_ready`` is low while the port's
+power-up (section 7.1, step 2) on. After VDD_ME comes up, the engine must
+treat ``link_ready`` as low, and the port's other outputs as undefined,
+until it has read ``link_ready`` low. ``link_ready`` is low while the port's
 logic is in reset (``rst_n``, the VDD_ME reset) or isolated, and for 16
 cycles after the last of these ends.
 The block ignores ``tx_valid``, ``rx_credit``, ``nn_wr_valid``,
@@ -268,7 +275,8 @@ registered at the port and written into the egress queue at the end of
 cycle ``c + 1``. The block pulses ``tx_credit`` once for each egress entry
 that it frees, no earlier than cycle ``c + 3`` for that flit: the entry is
 at the queue's head in ``c + 2`` at the earliest, and the pulse follows the
-cycle in which the entry is freed. The egress queue has ``D`` entries; a
+cycle in which the entry is freed. A credit returned by ``tx_credit`` may
+be spent in the cycle of the pulse. The egress queue has ``D`` entries; a
 flit in the port register holds a credit too, so the queue never receives
 more than ``D`` flits.
 
@@ -316,8 +324,8 @@ Each destination engine has 64 credits: 4 for each of its 16 sources (the
 other 15 engines and the ring master). The ring master has 4 credits for
 each of the 16 engines as sources, and its mailbox holds 64 flits. A
 credit is taken when the crossbar moves a flit from the egress queue (or
-the ring master moves it from ``TX_WORD*``) and returned to its source
-when the flit leaves the destination's ejection queue for the engine
+the ring master moves it from its transmit register) and returned to its
+source when the flit leaves the destination's ejection queue for the engine
 side, or leaves the mailbox by ``RX_POP``. A flit waits in the egress
 queue while its credit is zero. An egress queue serves its head only, so a
 flit for a destination without credit blocks later flits of that engine.
@@ -326,8 +334,9 @@ Every message queue has ``D`` entries: the egress and ingress queues of
 each engine, the ejection queue of each engine and the insertion queue of
 each lane and tile. A credit returns when its flit moves from the
 ejection queue into the engine's ingress queue, not when the engine takes
-it. An engine that grants no receive credits therefore stops a single
-source only after ``D + 4`` flits of that source: ``D`` fill its ingress
+it. A flit for the other engine of the same tile returns its credit when
+it enters that engine's ingress queue. An engine that grants no receive
+credits therefore stops a single source only after ``D + 4`` flits of that source: ``D`` fill its ingress
 queue and 4 hold the pair's credits in the ejection queue or the spill
 agent. The ring master likewise sends ``D + 4`` flits to such an engine
 before ``tx_busy`` stays set.
@@ -370,8 +379,10 @@ engine's ejection queue has a free slot and the engine is not in spill
 mode. Otherwise it is marked ``spilled``, passes on, and the tile counts
 it as outstanding. A spilled flit travels to the west end, turning at the
 east end if it was on lane 0, and the spill agent keeps it in a FIFO of 64
-per engine. A flit for an engine of the same tile obeys the same rule and
-spills through the crossbar's spill path onto lane 1.
+per engine. A flit for the other engine of the same tile goes from the
+crossbar into that engine's ingress queue, and spills through the
+crossbar's spill path onto lane 1 when that queue is full or the engine
+is in spill mode.
 
 An engine is in spill mode while its tile counts an outstanding spilled
 flit. While in spill mode, every free slot of its ejection queue,
@@ -457,15 +468,15 @@ sections above.
 7.1 Power sequence
 ------------------
 
-The sequencer follows ``CTRL.me_power_req``. Each step below waits 16
-cycles, which covers the control chain's 8-cycle latency to the far tile,
-before the next.
+The sequencer follows ``CTRL.me_power_req``. Each step below but power-up
+step 2 waits 16 cycles, which covers the control chain's 8-cycle latency
+to the far tile, before the next.
 
 Power-up, from the off state, once ``me_power_good`` reads low and
 ``STATUS.rx_stale`` is clear:
 
 1. ``me_power_en`` high; wait until ``me_power_good`` reads high.
-2. VDD_ME clock on, with the VDD_ME reset held for 32 cycles.
+2. VDD_ME clock on, with the VDD_ME reset held; this step waits 32 cycles.
 3. Isolation off, with the reset still held.
 4. VDD_ME reset released.
 5. ``link_ready`` rises 16 cycles later; ``STATUS.me_on`` is set.
@@ -520,25 +531,28 @@ A reset shorter than its minimum is not supported.
 Reset                  Minimum         Effect when asserted alone
 =====================  ==============  ===========================================
 ``rst_n``              16 clk cycles   clears the ring, every queue, credits,
-                                       NN registers, scoreboards, the mailbox,
-                                       the spill agent and the sequencer; VDD_ME
-                                       is powered down and powered up again
-                                       after release if ``me_power_req`` is set;
-                                       AXI registers keep their values; counters
-                                       are cleared
+                                       NN FIFO pointers and counts, scoreboards,
+                                       the mailbox, the spill agent and the
+                                       sequencer; VDD_ME is powered down and
+                                       powered up again after release if
+                                       ``me_power_req`` is set; AXI registers
+                                       keep their values; counters are cleared
 ``s_axi_aresetn``      4 aclk cycles   clears the AXI slave and ``CTRL``,
                                        ``TX_WORD*`` and ``tx_dropped``; the ring
-                                       runs on; a transfer in progress is lost
+                                       runs on; a transfer in progress is lost;
+                                       a waiting transmit flit is kept
 VDD_ME reset           32 clk cycles   internal; see section 7.1
 =====================  ==============  ===========================================
 
 ``rst_n`` is registered at entry and reaches tile ``t`` ``t + 2`` cycles
 later through the control chain. ``aclk`` keeps running during a reset of
 either domain alone. When both resets are asserted together the divider
-holds ``aclk`` low, and after both are released the AXI slave is held in
-reset for 8 more ``aclk`` edges, so its registers are always cleared on
-``aclk`` edges. No port accepts a transfer while the logic behind it is in
-reset: AXI ready signals are low, and ``link_ready`` is low. At power-on
+holds ``aclk`` low, except in ``test_mode`` (section 7.2). Once either is
+released ``aclk`` runs again, and the AXI slave stays in reset for 8 more
+``aclk`` edges and while ``s_axi_aresetn`` is low, so its registers are
+always cleared on ``aclk`` edges. No port accepts a transfer while the
+logic behind it is in reset: AXI ready signals are low, and
+``link_ready`` is low. At power-on
 both resets must be asserted together at least once, because the divider's
 phase register is cleared only then.
 
@@ -551,7 +565,8 @@ phase register is cleared only then.
 Each engine has 16 NN registers of 32 bits, written by engine ``K - 1``
 (mod 16) and read by the engine itself. A FIFO view shares the same
 entries, with a head pointer, a tail pointer and a count, all 0 after
-reset. The entries themselves are not reset.
+reset. The entries themselves are not reset and are undefined after
+VDD_ME powers up.
 
 A write presented in cycle ``n`` is registered at the writer's port at
 the end of cycle ``n``, leaves the port's chain register in cycle
@@ -559,7 +574,7 @@ the end of cycle ``n``, leaves the port's chain register in cycle
 ends) in that cycle, and is written at the end of cycle ``n + 3``. An
 indexed write writes entry ``nn_wr_index``. A put writes the entry at the
 tail and advances the tail and the count; a put with the count at 16 is
-lost.
+lost, also when a get pops in the same cycle.
 
 A read presents its indices and ``nn_rd_get`` in cycle ``m``; they are
 registered twice, and in cycle ``m + 2`` ``nn_rd_data_b`` shows entry
@@ -605,7 +620,9 @@ wait replaces an old one. A waiting thread's condition in a cycle is true when i
 or some signal of the mask is set, and ``nn_empty`` is low if it waits on
 empty, and ``nn_full`` is low if it waits on full, all as seen in that
 cycle. In a cycle in which the condition is true, the wait ends at the end
-of the cycle and the signals of the mask are cleared. ``sb_stall[T]`` is
+of the cycle and the signals of the mask are cleared. A wait that ends in
+the cycle in which a new wait of its thread acts still clears its mask.
+``sb_stall[T]`` is
 high exactly while thread ``T`` waits.
 
 ``sb_clear_valid`` in cycle ``c`` clears the masked signals of
@@ -658,13 +675,13 @@ Bits  Field           Meaning
 1     ``me_rst``      VDD_ME reset, active high
 2     ``iso``         isolation of VDD_ME outputs, active high
 3     ``me_clk_en``   VDD_ME clock enable
-4     ``link_en``     engines may use their ports
+4     ``link_en``     engines may use their ports; a tile's ``link_ready`` follows ``link_en`` two cycles after it enters on ``w_ctl_in``; the 16-cycle delay of section 5.1 is made by the top's sequencer
 7:5   ``tile``        tile number
 ====  ==============  ============================================
 
 The status chain runs east to west with one register per tile:
-bit 0 ``drained`` (AND of every tile's), bits 5:1 the number of
-self-addressed flits discarded in the cycle, and bits 10:6 the number of
+bit 0 ``drained`` (AND of every tile's), bits 5:1 the number of flits
+discarded for their destination in the cycle, and bits 10:6 the number of
 flits spilled in the cycle, summed over the tiles. ``ERR_SELF`` and
 ``SPILLS`` add a status word's counts one cycle after it leaves tile 0.
 

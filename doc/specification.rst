@@ -277,9 +277,10 @@ clocked by ``scan_clk`` during shift.
 
 The phase register is reset only while both resets are asserted, so a
 reset of one domain alone keeps ``aclk`` running. During a joint reset
-the gate holds ``aclk`` low; a counter in the ``clk`` domain then keeps
-the AXI logic in reset for 8 more ``aclk`` edges after both resets end,
-so every AXI register is cleared on an ``aclk`` edge.
+the gate holds ``aclk`` low. Once either reset is released ``aclk`` runs
+again, and a counter in the ``clk`` domain keeps the AXI logic in reset
+for 8 more ``aclk`` edges and while ``s_axi_aresetn`` is low, so every AXI
+register is cleared on an ``aclk`` edge.
 
 The minimum reset lengths of the interface specification, section 8,
 follow from the pipelines that each reset must clear. ``rst_n`` is
@@ -365,7 +366,8 @@ specification, section 7.1. Power-up releases isolation while the clock
 runs and the VDD_ME reset is still held, then releases the reset, and
 engine-bound flits are discarded until then, so no accepted message can
 vanish at a clamp. Every step waits 16 cycles, twice the control chain's
-8-cycle latency.
+8-cycle latency, but power-up step 2 and the wait after the drained
+report, which wait 32.
 
 7.3 IR drop
 -----------
@@ -737,7 +739,14 @@ specification alone. Its workload run prints ``FIGURE hop_rate_pct``, the
 mean over the 14 tile-to-tile lane hops of the share of cycles that
 carried a flit over at least 2,000 cycles of the peak workload, and
 ``FIGURE delivered_per_cycle``, the flits delivered at engine ports per
-cycle. The bench computes both from what it sees at the ports. The message
+cycle. In the peak workload the north engine of each tile sends to both
+engines of the next tile to the east, and to the north engine two tiles
+east while those hold no credit, the south engines likewise to the west,
+and the north engine of tile 7 and the south engine of tile 0 to the other
+engine of their tile. Every engine grants a receive credit in every cycle
+but the two of tile 3, which keep at most 4 outstanding and each stop
+granting for 60 cycles in every 560, so that spill is active. The bench
+computes both figures from what it sees at the ports. The message
 protocol and the stop pipeline are model-checked (RING protocol models).
 Own scripts cover scan shift through every chain, a four-state run in
 which no control output is unknown after reset, the power-down run, flat

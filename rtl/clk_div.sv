@@ -50,8 +50,9 @@ module clk_div (
   );
 
   // Hold after joint reset
-  // Sixteen clk cycles give the AXI side eight aclk edges in reset after
-  // both resets are gone, because aclk stops during the joint reset.
+  // Loaded during the joint reset and counted from the first release:
+  // aclk runs again once either reset is released, and sixteen clk cycles
+  // give the AXI side eight aclk edges in reset.
   always_ff @(posedge clk) begin
     if (joint) begin
       hold_q <= 5'(HOLD_CYCLES);

@@ -101,7 +101,7 @@ uncertainty; the flow's routed figures are after its own extraction.
 | Placed instances | about 300,000 | 378,764 standard cells with the tiles (tile 40,490, top's own 54,844), without fill and taps | `scripts/check_slvt.py`, release |
 | Tile instances (estimate) | about 33,500 | 28,475 cells after synthesis, 42,071 after the ECO stage with scan, hold cells and repair | run tile-32 |
 | Scan chains | specification, section 10 | tile 4 chains (2,325 to 2,708); top 2 chains of its own and 4 through the tiles | runs tile-32, top-55 |
-| Hop rate, peak workload | >= 95% | 97.59% | sign-off bench, runs signoff-tile-12 and signoff-top-30 |
+| Hop rate, peak workload (design specification, section 11) | >= 95% | 97.59% | sign-off bench, runs signoff-tile-12 and signoff-top-30 |
 | Flits delivered a cycle | -- | 12.05 | sign-off bench, same runs |
 | NN write to neighbor read | <= 6 cycles | 4 cycles (read presented 2 cycles after the write), with the engine input registers | bench `test=nn` |
 | Static IR drop per rail | 3% at 1.25 x peak (tile 0.5%, top 1.9%) | tile: VDD 0.35%, VDD_ME 0.31%, VSS 0.36% (run signoff-tile-12); top by sign-off: VDD 3.17%, VDD_ME 4.28%, VSS 1.59%, counting each tile's whole 30.3 mW on VDD and VDD_ME alike (run signoff-top-30); by the own check with each net's share: VDD 2.30% (header SRAM 0), VDD_ME 2.14% (tile 0), VSS 2.14% (header SRAM 2) (sign-off's VDD and VDD_ME and the own check listed). The grid's fifth pass, not the default: own check 1.71%, 1.73%, 1.37% on top-62 (run ir-split-9), sign-off VDD 2.18%, VDD_ME 3.73% (run signoff-top-33) | sign-off `ir`, own check `ir_split_ring_top` |
