@@ -206,6 +206,8 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route.md5
 TOP_ECO_SETUP_MARGIN ?= 10
 TOP_ECO_HOLD_GUARD   ?= 10
 TOP_ECO_SWAP_TARGET  ?= 0
+# Setup slack that the size step aims at, in ps
+TOP_ECO_SIZE_TARGET  ?= 0
 # Cell and most buffers an end of the hold step
 TOP_ECO_HOLD_CELL    ?= BUFx2_ASAP7_75t_L
 TOP_ECO_HOLD_MAX     ?= 4
@@ -217,7 +219,7 @@ $(TOP_DIR)/5_eco.md5: FORCE $(TILE_FAST_LIB) | $(TOP_DIR)/5_route.odb
 	$(call stamp,$@,$(TOP_DIR)/5_route.md5 $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/route_layers.tcl $(TOP_FLOW)/scan.tcl \
 	  $(TOP_FLOW)/read.tcl $(TOP_SDC) $(TILE_FAST_LIB) $(PNR_HOOKS) $(PNR_STEPS), \
 	  $(THREADS) $(TOP_ROUTE_THREADS) $(TOP_ROUTE_SECONDS) $(TOP_HOLD_MARGIN) $(TOP_ECO_SETUP_MARGIN) \
-	  $(TOP_ECO_HOLD_GUARD) $(TOP_ECO_SWAP_TARGET) $(TOP_ECO_HOLD_CELL) $(TOP_ECO_HOLD_MAX))
+	  $(TOP_ECO_HOLD_GUARD) $(TOP_ECO_SWAP_TARGET) $(TOP_ECO_SIZE_TARGET) $(TOP_ECO_HOLD_CELL) $(TOP_ECO_HOLD_MAX))
 
 $(TOP_DIR)/5_eco.odb: $(TOP_DIR)/5_eco.md5
 	$(call pnr,$(TOP_FLOW)/eco.tcl,$(TOP_DIR)/logs/5_eco_select.log,$(TOP_VARS) SIGNOFF_MODE=func \
@@ -239,6 +241,9 @@ $(TOP_DIR)/5_eco.odb: $(TOP_DIR)/5_eco.md5
 	$(call pnr,$(TOP_FLOW)/eco.tcl,$(TOP_DIR)/logs/5_eco_check.log,$(TOP_VARS) $(TOP_FAST_VIEW) \
 	  SIGNOFF_MODE=func ECO_STEP=check HOLD_MARGIN=$(TOP_HOLD_MARGIN))
 	@grep -h '^eco:' $(TOP_DIR)/logs/5_eco_check.log
+	$(call pnr,$(TOP_FLOW)/eco.tcl,$(TOP_DIR)/logs/5_eco_size.log,$(TOP_VARS) SIGNOFF_MODE=func \
+	  ECO_STEP=size ECO_SIZE_TARGET=$(TOP_ECO_SIZE_TARGET))
+	@grep -h '^eco:' $(TOP_DIR)/logs/5_eco_size.log
 	$(call pnr,$(TOP_FLOW)/eco.tcl,$(TOP_DIR)/logs/5_eco_hold.log,$(TOP_VARS) $(TOP_FAST_VIEW) \
 	  SIGNOFF_MODE=func ECO_STEP=hold ROUTE_THREADS=$(TOP_ROUTE_THREADS) ROUTE_SECONDS=$(TOP_ROUTE_SECONDS) \
 	  KIT_RCX=$(KIT_RCX) ECO_HOLD_CELL=$(TOP_ECO_HOLD_CELL) ECO_HOLD_MAX=$(TOP_ECO_HOLD_MAX))

@@ -11,9 +11,10 @@
 # removes those that its own hold slack can spare and routes the nets
 # again. A second pair of sessions then swaps LVT cells to SLVT along the
 # top's own register paths that still miss, the slow one choosing them and
-# the fast one keeping those that leave hold its margin. A last fast
-# session puts hold buffers in front of the registers that still miss on
-# the extracted layout, and a slow one reports the result.
+# the fast one keeping those that leave hold its margin. A slow session
+# sizes up cells on the paths that still miss, a last fast one puts hold
+# buffers in front of the registers that miss hold and routes what both
+# changed, and a slow one reports the result.
 
 source $::env(TOP_FLOW)/read.tcl
 source $build/floorplan_data.tcl
@@ -22,8 +23,8 @@ set ::clock_tree_built 1
 set step     $::env(ECO_STEP)
 set reports  $build/reports
 set listing  $build/eco_hold_buffers.txt
-set database [dict get {select 5_route guard 5_route apply 5_route swap 5_eco_1 check 5_eco_1 hold 5_eco_2 report 5_eco} $step]
-set parasitics [dict get {select 5_route guard 5_route apply 5_route swap 5_eco_1 check 5_eco_1 hold 5_eco_1 report 5_eco} $step]
+set database [dict get {select 5_route guard 5_route apply 5_route swap 5_eco_1 check 5_eco_1 size 5_eco_2 hold 5_eco_3 report 5_eco} $step]
+set parasitics [dict get {select 5_route guard 5_route apply 5_route swap 5_eco_1 check 5_eco_1 size 5_eco_1 hold 5_eco_1 report 5_eco} $step]
 file mkdir $reports
 
 read_db $build/$database.odb
@@ -321,6 +322,99 @@ if {$step eq "check"} {
 }
 
 # ----------------------------------------------------------------------------
+# Slow corner: drive strength on the paths that still miss
+# ----------------------------------------------------------------------------
+
+# After the swaps the top's own register paths and the through bus's west
+# crossing can still miss with SLVT cells only, since the placement moves
+# with every tile: on run top-63 the address register of payload SRAM 0
+# missed by 7.8 ps here and 0.6 ps at sign-off, and the repeater chain of
+# one through-bus bit into tile 0 by 14.3 and 8.1 ps. Each such end gets,
+# one cell at a time, the stronger cell of the same function on its path
+# that gains most, until it meets the target or no cell gains. Sized cells
+# are legalized and their nets routed in the hold step. Engine ports are
+# left out, since the flow counts their budgets from one register's clock
+# pin (routed_slack_ring_top in signoff/pending).
+proc drive_ladder {} {
+  set ladder [dict create]
+  set dont_use [split $::env(KIT_DONT_USE)]
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set name [$master getName]
+      if {![regexp {^([A-Z][A-Z0-9]*?)x(\d+)f?_ASAP7_75t_(SL|L)$} $name -> base drive vt]} continue
+      set used 1
+      foreach pattern $dont_use { if {[string match $pattern $name]} { set used 0 } }
+      if {$used} { dict lappend ladder $base/$vt [list $drive $name] }
+    }
+  }
+  return $ladder
+}
+
+# Every stronger cell of the same function and flavour: a BUFx8 is slower
+# than a BUFx6f, so each one is tried
+proc stronger {ladder name} {
+  if {![regexp {^([A-Z][A-Z0-9]*?)x(\d+)f?_ASAP7_75t_(SL|L)$} $name -> base drive vt]} { return {} }
+  if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $base] || ![dict exists $ladder $base/$vt]} { return {} }
+  set found {}
+  foreach entry [dict get $ladder $base/$vt] {
+    lassign $entry other master
+    if {$other > $drive} { lappend found $master }
+  }
+  return $found
+}
+
+if {$step eq "size"} {
+  set target [expr {double($::env(ECO_SIZE_TARGET))}]
+  source $::env(TOP_FLOW)/timing.tcl
+  set ladder [drive_ladder]
+  set own [own_registers]
+  set through [get_pins -quiet u_tile_0/w_tbus_*]
+  set ends {}
+  foreach path_end [concat \
+      [find_timing_paths -path_delay max -from $own -to $own -group_path_count 100 -endpoint_path_count 1 -slack_max $target] \
+      [find_timing_paths -path_delay max -to $through -group_path_count 100 -endpoint_path_count 1 -slack_max $target]] {
+    lappend ends [$path_end pin]
+  }
+  set sized {}
+  foreach end [lsort -unique $ends] {
+    set slack [setup_at $end]
+    set start $slack
+    for {set round 1} {$round <= 12 && $slack < $target} {incr round} {
+      set path [[lindex [find_timing_paths -path_delay max -to $end -group_path_count 1 -endpoint_path_count 1] 0] path]
+      set best ""
+      set best_slack $slack
+      foreach inst [lsort -unique [lmap pin [$path pins] { sta::sta_to_db_inst [$pin instance] }]] {
+        if {$inst eq "NULL" || $inst eq "" || [regexp {^(clk_|clkbuf_|clkload)} [$inst getName]]} continue
+        set from [[$inst getMaster] getName]
+        foreach to [stronger $ladder $from] {
+          $inst swapMaster [[ord::get_db] findMaster $to]
+          set after [setup_at $end]
+          $inst swapMaster [[ord::get_db] findMaster $from]
+          if {$after > $best_slack + 0.2} {
+            set best [list $inst $to]
+            set best_slack $after
+          }
+        }
+      }
+      if {$best eq ""} break
+      lassign $best inst to
+      puts [format "eco: %s %s to %s, %.1f to %.1f ps at %s" [$inst getName] [[$inst getMaster] getName] $to \
+        $slack $best_slack [get_full_name $end]]
+      $inst swapMaster [[ord::get_db] findMaster $to]
+      lappend sized [$inst getName]
+      set slack $best_slack
+    }
+    puts [format "eco: %s setup %.1f to %.1f ps" [get_full_name $end] $start $slack]
+  }
+  set file [open $build/eco_sizes.txt w]
+  foreach name [lsort -unique $sized] { puts $file $name }
+  close $file
+  puts "eco: [llength [lsort -unique $sized]] cells sized up at [llength [lsort -unique $ends]] ends"
+  write_db $build/5_eco_3.odb
+  exit
+}
+
+# ----------------------------------------------------------------------------
 # Fast corner: hold buffers at the ends that still miss, then the result
 # ----------------------------------------------------------------------------
 
@@ -334,8 +428,8 @@ if {$step eq "check"} {
 # 586 buffers and 476 resizes on three ends and cost 74 ps of setup at SS.
 # Port ends are left to sign-off, since the flow counts their budgets from
 # one register's clock pin (routed_slack_ring_top in signoff/pending).
-# Only the new buffers move in the legalization; their nets are routed
-# again and the layout extracted.
+# Only the new buffers and the sized cells move in the legalization; their
+# nets are routed again and the layout extracted.
 proc hold_misses {} {
   set ends {}
   foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
@@ -349,8 +443,17 @@ proc hold_misses {} {
 if {$step eq "hold"} {
   set block [ord::get_db_block]
   set added {}
+  set sized {}
+  set file [open $build/eco_sizes.txt]
+  foreach name [split [string trim [read $file]] \n] {
+    if {$name eq ""} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "eco: sized cell $name is not in the database" }
+    lappend sized $inst
+  }
+  close $file
   set ends [hold_misses]
-  if {[llength $ends]} {
+  if {[llength $ends] || [llength $sized]} {
     set before [dict create]
     foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
     source $::env(TOP_FLOW)/route_layers.tcl
@@ -373,9 +476,10 @@ if {$step eq "hold"} {
       if {![dict exists $before [$inst getName]]} { lappend added $inst }
     }
     set nets {}
-    if {[llength $added]} {
+    set moved [concat $added $sized]
+    if {[llength $moved]} {
       set fresh [dict create]
-      foreach inst $added { dict set fresh [$inst getName] 1 }
+      foreach inst $moved { dict set fresh [$inst getName] 1 }
       set locked {}
       foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $fresh [$inst getName]]} {
@@ -383,9 +487,17 @@ if {$step eq "hold"} {
           lappend locked $inst
         }
       }
+      set firm {}
+      foreach inst $sized {
+        if {[$inst getPlacementStatus] eq "FIRM"} {
+          $inst setPlacementStatus PLACED
+          lappend firm $inst
+        }
+      }
       detailed_placement
       foreach inst $locked { $inst setPlacementStatus PLACED }
-      foreach inst $added {
+      foreach inst $firm { $inst setPlacementStatus FIRM }
+      foreach inst $moved {
         foreach term [$inst getITerms] {
           set net [$term getNet]
           if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend nets [$net getName] }
