@@ -139,18 +139,24 @@ $(TILE_DIR)/6_final.gds: $(TILE_DIR)/6_final.odb
 # Threshold swaps on the routed tile
 # ----------------------------------------------------------------------------
 
-# Setup target of the swaps in ps, and the ceiling of the SLVT share in
-# percent of the cells
+# Setup target of the swaps in ps, the ceiling of the SLVT share in
+# percent of the cells, and the margin below the slew limit, in percent,
+# at which a net's driver is swapped
 ECO_SETUP_MARGIN ?= 3
 ECO_SLVT_LIMIT   ?= 25
+ECO_SLEW_MARGIN  ?= 5
 
 # The stage starts from the routed tile as it stands and builds it only
 # when it is missing, so that a dry run shows the earlier stages untouched
 $(TILE_DIR)/7_eco.md5: FORCE | $(TILE_DIR)/6_final.gds
-	$(call stamp,$@,$(TILE_DIR)/6_final.md5 flow/tile/eco.tcl flow/tile/common.tcl $(PNR_STEPS) \
-	  constraints/ring_tile.sdc, $(THREADS) $(HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_SLVT_LIMIT))
+	$(call stamp,$@,$(TILE_DIR)/6_final.md5 flow/tile/eco.tcl flow/tile/slew.tcl flow/tile/common.tcl $(PNR_STEPS) \
+	  constraints/ring_tile.sdc, $(THREADS) $(HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_SLVT_LIMIT) $(ECO_SLEW_MARGIN))
 
 $(TILE_DIR)/7_eco.odb: $(TILE_DIR)/7_eco.md5
+	TILE_DIR=$(TILE_DIR) TILE_SDC=constraints/ring_tile.sdc SLEW_LIBS='$(KIT_SLOW_LIBS)' SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+	  sta -no_init -no_splash -exit flow/tile/slew.tcl > $(TILE_DIR)/logs/7_slew.log 2>&1 \
+	  || { tail -20 $(TILE_DIR)/logs/7_slew.log; exit 1; }
+	@grep -h '^slew:' $(TILE_DIR)/logs/7_slew.log
 	$(call pnr,flow/tile/eco.tcl,$(TILE_DIR)/logs/7_eco.log,$(TILE_VARS) $(TILE_CORNERS) \
 	  KIT_RCX=$(KIT_RCX) HOLD_MARGIN=$(HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  ECO_SLVT_LIMIT=$(ECO_SLVT_LIMIT))

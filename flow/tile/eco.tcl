@@ -115,6 +115,31 @@ for {set round 1} {$round <= 10} {incr round} {
 puts "eco: [llength $swapped] cells swapped to SLVT, $refused kept for hold"
 
 # ----------------------------------------------------------------------------
+# Swaps from LVT to SLVT at the drivers of nets near the slew limit
+# ----------------------------------------------------------------------------
+
+# The drivers come from OpenSTA's reading of the final stage (slew.tcl),
+# since this timer reads long nets' far-end slew low
+set file [open $tile_dir/slew_drivers.txt]
+set drivers [split [string trim [read $file]] \n]
+close $file
+set slew_swaps 0
+foreach name $drivers {
+    if {$name eq ""} continue
+    set inst [[block] findInst $name]
+    if {$inst eq "NULL"} { error "eco: slew driver $name is not in the database" }
+    if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+        error "eco: slew driver $name is SLVT already and needs a stronger cell"
+    }
+    if {![swappable $inst]} { error "eco: slew driver $name can't be swapped" }
+    swap_flavour $inst L SL
+    if {[hold_worst] < $hold_limit} { error "eco: slew driver $name to SLVT breaks hold" }
+    incr slew_swaps
+    puts "eco: [$inst getName] to SLVT for slew"
+}
+puts "eco: $slew_swaps slew drivers swapped to SLVT"
+
+# ----------------------------------------------------------------------------
 # Supplies, groups and chains
 # ----------------------------------------------------------------------------
 
