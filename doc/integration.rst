@@ -17,15 +17,15 @@ every tile and the top's engine port buffers are on the switched supply
 VDD_ME. Everything else is on the always-on supply VDD.
 
 The two levels are listed below. Sizes are those of the tile's abstract
-of run tile-32 and of the top's floorplan on that tile (run top-39).
+of run tile-34 and of the top's floorplan on that tile (run top-65).
 
 =====================  ==================================  ============================================
 Item                   ``ring_top``                        ``ring_tile``
 =====================  ==================================  ============================================
-size (um)              1,469.232 x 92.34                   143.208 x 66.42
+size (um)              1,472.688 x 92.34                   143.316 x 66.42
 instances              one                                 ``u_tile_0`` to ``u_tile_7``, west to east
-placement              on the chip's spine                 pitch 151.2 um from x = 256.608 um, y = 8.64 um,
-                                                           channels of 7.992 um
+placement              on the chip's spine                 pitch 151.632 um from x = 257.04 um, y = 8.64 um,
+                                                           channels of 8.316 um
 signal layers          M1 to M7                            M1 to M6
 power layers           M1, M2, M8 and M9, bumps on M9      M1, M2, M5, M6
 contents               tiles, 4 x 256x128 and 4 x 256x32   two ring stops, queues, credits, NN registers,
@@ -34,8 +34,8 @@ contents               tiles, 4 x 256x128 and 4 x 256x32   two ring stops, queue
                        clock divider
 =====================  ==================================  ============================================
 
-The top's west region, 256.608 um wide, holds the SRAMs and the top's own
-logic. The east region is 11.016 um wide. Above the tile row lies a north
+The top's west region, 257.04 um wide, holds the SRAMs and the top's own
+logic. The east region is 10.908 um wide. Above the tile row lies a north
 strip of 17.28 um, which carries the clock tree, and below it a south strip
 of 8.64 um. The outer rows of both strips are VDD_ME rows for the engine
 port buffers. The top routes signals up to M7 and its power grid on M8
@@ -53,15 +53,15 @@ west edge, and the scan outputs on the east edge. M4 pins stand on a
 0.192 um pitch with bit 0 lowest.
 
 The table below gives the pins by interface. It is read from the placed
-top of run top-39 on the views of run tile-32. Coordinates are pin centres in um from the
-die's south-west corner.
+top of run top-65 on the views of run tile-34. Coordinates are pin centres in um from
+the die's south-west corner.
 
 ==================================  =====  ====  =====  =====  ================================================
 Interface                           In     Out   Edge   Layer  Position
 ==================================  =====  ====  =====  =====  ================================================
-clock ``clk``                       1      --    north  M5     x = 779.532
+clock ``clk``                       1      --    north  M5     x = 781.308
 engines 0 to 7, ``eng0_`` to        251    237   north  M5     engine ``K`` over tile ``K``, x from
-``eng7_``, each                                                272.124 + 151.2 K to 392.892 + 151.2 K
+``eng7_``, each                                                272.556 + 151.632 K to 393.42 + 151.632 K
 engines 8 to 15, ``eng8_`` to       251    237   south  M5     engine ``K`` under tile ``15 - K``, the x range
 ``eng15_``, each                                               of engine ``15 - K``
 through bus in, ``tbus_in_*``       576    --    west   M6     ``data[0]`` at y = 73.424 down to ``data[511]``
@@ -92,7 +92,7 @@ port are given in the RING interface specification, section 3.
 
 ``clk`` (0.709 ns, 1.41 GHz) enters at the middle of the north edge, over
 the root of the top's balanced tree (RING design specification, section
-6.3). The root stands over the middle of tile 3 at x = 781.812 um, and the
+6.3). The root stands over the middle of tile 3 at x = 783.594 um, and the
 pin takes the free M5 track nearest to it, 2.28 um to the west. From the
 root a binary tree along the north strip gives equal wire to the clock pin
 of every tile. The west region's registers and the SRAMs take their clock
@@ -100,22 +100,22 @@ from taps at tile 0's node, behind delay stages that bring them to the
 tiles' registers.
 
 The tree's insertion delay from the ``clk`` pin is listed below, from the
-routed top of run top-55 on the views of run tile-32, with the flow's own
+routed top of run top-65 on the views of run tile-34, with the flow's own
 extraction.
 
 ======================================  =================  =================
 Arrival after the ``clk`` pin (ps)      Slow corner (SS)   Fast corner (FF)
 ======================================  =================  =================
-top's registers, mean                   626.9              394.7
-top's registers, range                  606.8 to 706.5     377.3 to 450.3
-tiles' registers, mean of each tile     596.9 to 601.1     383.1 to 386.2
-tiles' registers against the top's      25.8 to 30.1       8.5 to 11.5
+top's registers, mean                   610.5              388.7
+top's registers, range                  589.8 to 699.2     372.1 to 436.0
+tiles' registers, mean of each tile     580.3 to 587.8     372.8 to 377.9
+tiles' registers against the top's      22.8 to 30.2       10.7 to 15.8
 mean                                    early              early
-tiles' clock pins                       288.3 to 292.5     190.2 to 193.3
-insertion inside a tile                 308.6              192.9
-SRAM clock pins                         563.2 to 588.6     358.2 to 382.2
-``aclk`` registers, mean                649.8              411.4
-``s_axi_aclk`` port                     680.2              433.3
+tiles' clock pins                       287.9 to 295.4     190.1 to 195.2
+insertion inside a tile                 292.4              182.7
+SRAM clock pins                         548.4 to 558.3     345.0 to 355.2
+``aclk`` registers, mean                620.4              394.0
+``s_axi_aclk`` port                     645.3              404.2
 ======================================  =================  =================
 
 The insertion inside a tile is the mean arrival at its registers after its
@@ -129,10 +129,10 @@ insertion delay is that mean at each corner, and balances the registers
 on the far side of the engine ports, the through bus and the control
 ports to it. The design requires
 tiles 0 and 7 to lie within 30 ps of the top's mean (RING design
-specification, section 6.3). With the flow's extraction tile 7 reads
-30.1 ps early at SS; the own clock check reads the flat timing on
-sign-off's extraction, where tile 0 is 23.5 ps and tile 7 29.3 ps early
-(run signoff-top-26's parasitics), and passes with 0.7 ps to spare.
+specification, section 6.3). With the flow's extraction tile 6 reads
+30.2 ps early at SS; the own clock check reads the flat timing on
+sign-off's extraction, where the tiles are 16.9 to 25.7 ps early (tile 0
+19.4 ps, tile 7 25.2 ps; run signoff-top-37's parasitics), and passes.
 
 3.2 Forwarded AXI clock
 -----------------------
@@ -284,7 +284,7 @@ which ``COUNT_CLEAR`` clears.
 VDD is always on, VDD_ME is switched, and VSS is the ground of both. Each
 reaches the block only from bumps. The bumps are 16 um pads on a 40 um
 grid over the die, on M9, in two rows at y = 26.17 and 66.17 um and 37
-columns from x = 14.616 to 1,454.616 um. Half are VSS, in a checkerboard.
+columns from x = 16.344 to 1,456.344 um. Half are VSS, in a checkerboard.
 In each row the free place nearest the middle of each tile's VDD_ME
 straps is a VDD_ME bump, at most 40 um from it, and the other free places
 are VDD, so that every tile has a VDD_ME bump over both engine bands.
@@ -299,9 +299,9 @@ The counts of each rail are given below.
 ========  =====  ===========
 Rail      Bumps  Feed points
 ========  =====  ===========
-VDD       21     256
-VDD_ME    16     144
-VSS       37     672
+VDD       21     264
+VDD_ME    16     128
+VSS       37     664
 ========  =====  ===========
 
 The map is listed below by column, with x in um.
@@ -309,43 +309,43 @@ The map is listed below by column, with x in um.
 ==========  ==========  ==========
 x           y = 26.17   y = 66.17
 ==========  ==========  ==========
-14.616      VSS         VDD
-54.616      VDD         VSS
-94.616      VSS         VDD
-134.616     VDD         VSS
-174.616     VSS         VDD
-214.616     VDD         VSS
-254.616     VSS         VDD
-294.616     VDD_ME      VSS
-334.616     VSS         VDD_ME
-374.616     VDD         VSS
-414.616     VSS         VDD
-454.616     VDD_ME      VSS
-494.616     VSS         VDD_ME
-534.616     VDD         VSS
-574.616     VSS         VDD
-614.616     VDD_ME      VSS
-654.616     VSS         VDD_ME
-694.616     VDD         VSS
-734.616     VSS         VDD
-774.616     VDD_ME      VSS
-814.616     VSS         VDD_ME
-854.616     VDD         VSS
-894.616     VSS         VDD
-934.616     VDD_ME      VSS
-974.616     VSS         VDD_ME
-1,014.616   VDD         VSS
-1,054.616   VSS         VDD_ME
-1,094.616   VDD_ME      VSS
-1,134.616   VSS         VDD
-1,174.616   VDD         VSS
-1,214.616   VSS         VDD_ME
-1,254.616   VDD_ME      VSS
-1,294.616   VSS         VDD
-1,334.616   VDD         VSS
-1,374.616   VSS         VDD_ME
-1,414.616   VDD_ME      VSS
-1,454.616   VSS         VDD
+16.344      VSS         VDD
+56.344      VDD         VSS
+96.344      VSS         VDD
+136.344     VDD         VSS
+176.344     VSS         VDD
+216.344     VDD         VSS
+256.344     VSS         VDD
+296.344     VDD_ME      VSS
+336.344     VSS         VDD_ME
+376.344     VDD         VSS
+416.344     VSS         VDD
+456.344     VDD_ME      VSS
+496.344     VSS         VDD_ME
+536.344     VDD         VSS
+576.344     VSS         VDD
+616.344     VDD_ME      VSS
+656.344     VSS         VDD_ME
+696.344     VDD         VSS
+736.344     VSS         VDD
+776.344     VDD_ME      VSS
+816.344     VSS         VDD_ME
+856.344     VDD         VSS
+896.344     VSS         VDD
+936.344     VDD_ME      VSS
+976.344     VSS         VDD_ME
+1,016.344   VDD         VSS
+1,056.344   VSS         VDD_ME
+1,096.344   VDD_ME      VSS
+1,136.344   VSS         VDD
+1,176.344   VDD         VSS
+1,216.344   VSS         VDD_ME
+1,256.344   VDD_ME      VSS
+1,296.344   VSS         VDD
+1,336.344   VDD         VSS
+1,376.344   VSS         VDD_ME
+1,416.344   VDD_ME      VSS
+1,456.344   VSS         VDD
 ==========  ==========  ==========
 
 7.2 Rail currents and static IR drop
@@ -373,20 +373,20 @@ given below, at 0.70 V.
 =========  ================  =====================================  ======================
 Level      Limit             Measured                               Run
 =========  ================  =====================================  ======================
-tile       0.5% (3.5 mV)     VDD 0.35%, VDD_ME 0.31%, VSS 0.36%,    sign-off run
-                             the tile's own pins as sources         signoff-tile-12
-top        1.9% (13.3 mV)    VDD 3.17% (22.2 mV), VDD_ME 4.28%      sign-off run
-                             (29.9 mV), VSS 1.59% (11.2 mV), the    signoff-top-30,
-                             bumps as sources, each tile at         layout top-55
-                             30.3 mW on every net
-top        1.9% (13.3 mV)    VDD 2.30%, VDD_ME 2.14%, VSS 2.14%,    own check
+tile       0.5% (3.5 mV)     VDD 0.35%, VDD_ME 0.29%, VSS 0.36%,    sign-off run
+                             the tile's own pins as sources         signoff-tile-14
+top        1.9% (13.3 mV)    VDD 3.09% (21.7 mV), VDD_ME 4.15%      sign-off run
+                             (29.0 mV), VSS 1.52% (10.6 mV), the    signoff-top-38,
+                             bumps as sources, each tile at         layout top-65
+                             29.87 mW on every net
+top        1.9% (13.3 mV)    VDD 2.30%, VDD_ME 2.10%, VSS 2.15%,    own check
                              each tile at its own run's power of    ``ir_split_ring_top``,
-                             each net                               layout top-55
+                             each net                               layout top-65
 =========  ================  =====================================  ======================
 
-The top's drops on VDD and VDD_ME are open (section 12). Sign-off gives each tile its whole 30.3 mW on
-VDD and on VDD_ME alike, where the tile draws 16.8 mW from VDD and
-13.5 mW from VDD_ME, so its VDD_ME figure is some twice the drop that
+The top's drops on VDD and VDD_ME are open (section 12). Sign-off gives
+each tile its whole 29.87 mW on VDD and on VDD_ME alike, where the tile
+draws 16.7 mW from VDD and 13.2 mW from VDD_ME, so its VDD_ME figure is some twice the drop that
 the tiles cause. The own check gives each net its share, with the place
 and route tool's solver, which spreads a block's current over its pin
 metal where sign-off draws it from the middle of each pin shape. The
@@ -430,9 +430,9 @@ At most 25% of the cells may be SLVT. The shares are given below.
 ==============================  =======  ============================
 Cells                           SLVT     Run
 ==============================  =======  ============================
-tile, after its ECO stage       20.3%    run tile-32
-top's own cells                 18.9%    run top-38
-top with its tiles              20.1%    run top-38
+tile, after its ECO stage       16.6%    run tile-34
+top's own cells                 18.1%    run top-65
+top with its tiles              16.8%    run top-65
 ==============================  =======  ============================
 
 10 Estimates
@@ -582,19 +582,22 @@ at SS, where the model is pessimistic), with room for a new layout. A
 model at another corner misses it by tens to hundreds of ps.
 
 The record "Own sign-off checks and first runs", section 8, gives the
-results on the current layouts, with the top's open differences.
+results on the release build (layouts tile-32 and top-55), with the top's
+open differences; the hand-off was not run on the current layouts.
 
 12 Open items
 =============
 
-Neither level is signed off. Release 1.0 comes from the items of ``make
-signoff`` from a clean checkout (record "Release 1.0", layouts tile-32
-and top-55). The tile passes every check but the goal on its outline (run
-signoff-tile-12). The top ends SIGNOFF OPEN with 26 checks passing, setup
-(+0.5 ps) and hold (+0.6 ps) met in every mode and corner, and IR, levels
-and its outline goal open (run signoff-top-30). The table below mirrors
-``signoff/pending`` at release 1.0, one row for each item, with the two
-hand-off findings after it.
+Neither level is signed off. The current layouts are those of runs
+tile-34 and top-65, after the tile's chain output budget was raised to
+375 ps (record "Tile chain budgets and the layouts after them"). The tile
+passes every check but the goal on its outline (run signoff-tile-14).
+The top's whole sign-off run on top-65 (signoff-top-37) had not ended
+when these notes were written: setup (+8.5 ps) and hold (+10.7 ps) are
+met in every mode and corner, with LVS, DRC, electrical and routing, and
+the IR drop and the levels and outline goals are open. The table below mirrors ``signoff/pending``, one row for
+each item, with the two hand-off findings of release 1.0 (layouts tile-32
+and top-55; the hand-off was not run on the current layouts) after it.
 
 .. list-table::
    :header-rows: 1
@@ -603,25 +606,25 @@ hand-off findings after it.
    * - Item
      - Figure
    * - static IR drop of the top
-     - VDD 3.17%, VDD_ME 4.28% against 1.9% by sign-off on top-55 (run
-       signoff-top-30), counting each tile's whole 30.3 mW on VDD and
-       VDD_ME alike; VSS passes at 1.59%. The own check with each net's
-       share reads 2.30%, 2.14% and 2.14% on top-55 (release build) (section 7.2).
+     - VDD 3.09%, VDD_ME 4.15% against 1.9% by sign-off on top-65 (run
+       signoff-top-38), counting each tile's whole 29.87 mW on VDD and
+       VDD_ME alike; VSS passes at 1.52%. The own check with each net's
+       share reads 2.30%, 2.10% and 2.15% on top-65 (section 7.2).
        The top grid's fifth pass, an option of the flow and not signed off
        whole, reads 1.71%, 1.73% and 1.37% by the own check on its trial
        layout top-62 (record "Top power grid, fifth pass (trial)")
    * - outline of the tile
-     - 9,511.9 um2 against the goal of 9,200 um2 (run signoff-tile-12),
+     - 9,519 um2 against the goal of 9,200 um2 (run signoff-tile-14),
        from 62% with the engine input registers
    * - outline of the top
-     - 135,668.9 um2 against the goal of 133,200 um2 (run top-55)
+     - 135,988.0 um2 against the goal of 133,200 um2 (run top-65)
    * - levels check of the top
      - open while the tile's run is open on its outline goal
    * - routed slack of the top, flow
-     - one corner a session: setup -17.1 ps at engine inputs into the
-       tiles against the SDC's reference register, hold -3.1 ps at SS and
-       +0.8 ps at FF, 0 router violations, 123 overflowed global-route
-       edges (run top-55); sign-off and flat timing meet both
+     - one corner a session: setup -15.3 ps at engine outputs against the
+       SDC's reference register, hold -2.5 ps at SS and -2.9 ps at FF at
+       engine outputs, 0 router violations, 24 overflowed global-route
+       edges (run top-65); sign-off and flat timing meet both
    * - the top's GDS outline
      - the hand-off's GDS check finds the top's layout 22 nm past the die
        at its south and north edges, where the vias from the edge rows'

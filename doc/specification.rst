@@ -319,8 +319,8 @@ clock path. Delay stages ahead of the taps bring the top's registers to
 the tiles' registers, and tile 0 and tile 7 must lie within 30 ps of the
 registers' mean arrival. The tiles' registers are taken at their clock
 pin's arrival plus the tile's insertion delay as its timing views count
-it, with the pin driven by a sharp edge (308.6 ps at the slow corner and
-192.9 ps at the fast one, run tile-32). They lead the top's registers by
+it, with the pin driven by a sharp edge (292.4 ps at the slow corner and
+182.7 ps at the fast one, run tile-34). They lead the top's registers by
 one delay stage (about 18 ps at the slow corner and 10 ps at the fast
 one), because the paths from a tile into the top's registers, tile 0's
 status chain into the event counters above all, have less margin than
@@ -459,24 +459,23 @@ are carried across the band.
 
 The die is sized from the synthesized cell area, with every flop counted
 at the size of its scan twin, which the floorplan swaps in. At
-``MSG_DEPTH = 5`` with the engine input registers, 5,494.9 um2 of cells
-plus taps at 62% give a core of 141.05 x 64.26 um (2.20:1) and a die of
-143.21 x 66.42 um, 9,512 um2 against the 9,200 um2 of the outline at
+``MSG_DEPTH = 5`` with the engine input registers, 5,501.3 um2 of cells
+plus taps at 62% give a core of 141.16 x 64.26 um (2.20:1) and a die of
+143.32 x 66.42 um, 9,519 um2 against the 9,200 um2 of the outline at
 the RTL freeze. The regions are then cut at the same utilization: the
-band is 25.38 um high, the north VDD_ME region 19.98 um and the south
-one 18.90 um. The table below gives the placed and the routed tile of
-run tile-32.
+band is 25.38 um high and each VDD_ME region 19.44 um. The table below
+gives the placed and the routed tile of run tile-34.
 
 =============================  ===========  ===========
 Figure                         Placed       Routed
 =============================  ===========  ===========
-utilization of the die         63.8%        --
-west column                    82.6%        --
-east column                    73.7%        --
-band                           69.5%        --
-VDD_ME north, south            63.7, 62.9%  --
-cells, after the ECO stage     --           42,071
-SLVT share                     --           19.5%
+utilization of the die         63.4%        --
+west column                    82.1%        --
+east column                    72.6%        --
+band                           68.9%        --
+VDD_ME north, south            62.8, 63.4%  --
+cells, after the ECO stage     --           40,931
+SLVT share                     --           16.0%
 scan chains                    4            4
 global route overflow          0            0
 router violations              --           0
@@ -517,14 +516,14 @@ The top's height follows from the macros: 14 rows below the SRAMs,
 84 um of SRAM and 16 rows above them, rounded up to 92.34 um. Fewer rows
 left the horizontal tracks over the SRAMs short, because only M6 runs
 across them and the through bus, the AXI wires and the bank wires all
-cross there. The west region is 256.6 um wide: three logic channels of
+cross there. The west region is 257.0 um wide: three logic channels of
 15 um between the SRAM pairs end at 139.8 um, and open rows follow for the
 ring master and the spill agent, sized for the top's own cells with their
-scan flops at 50% density. The tiles stand at a pitch of 151.2 um, with
-channels of 7.99 um, so the die is 1,469.2 x 92.34 um (135,669 um2,
+scan flops at 50% density. The tiles stand at a pitch of 151.6 um, with
+channels of 8.32 um, so the die is 1,472.7 x 92.34 um (135,988 um2,
 against the 133,200 um2 of the outline at the RTL freeze, since the tile
 grew with its engine input registers), and the south and north strips
-are 8.64 and 17.28 um high (run top-39). The SRAM places are given below.
+are 8.64 and 17.28 um high (run top-65). The SRAM places are given below.
 
 =========================  ===========  ===========  =========
 Macro                      x (um)       y (um)       Placement

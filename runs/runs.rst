@@ -824,6 +824,56 @@ something has a record, named in the last column.
      - 0
      - --
      - Top ECO stage: hold buffers off setup paths
+   * - tile-33
+     - ``ring_tile``
+     - chain output budget 375 ps, built anew from synthesis (28,574 cells), 143.32 x 66.42 um; ECO stage
+     - +7.8
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - --
+     - Tile chain budgets and the layouts after them
+   * - tile-34
+     - ``ring_tile``
+     - tile-33 through the ECO stage with its slew step: the ``w_test_mode`` net's driver to SLVT
+     - +7.8
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - --
+     - Tile chain budgets and the layouts after them
+   * - top-63
+     - ``ring_top``
+     - views of tile-33, 1,472.69 x 92.34 um, feed points written again; ECO stage (77 hold buffers removed, 73 swaps)
+     - -32.4
+     - --
+     - -1.7
+     - 11
+     - 0
+     - --
+     - Tile chain budgets and the layouts after them
+   * - top-64
+     - ``ring_top``
+     - top-63 through the ECO stage with its size step: 11 cells sized at 13 ends, five through-bus repeaters to BUFx12f
+     - -32.4
+     - --
+     - -1.7
+     - 11
+     - 0
+     - --
+     - Tile chain budgets and the layouts after them
+   * - top-65
+     - ``ring_top``
+     - views of tile-34, built anew from synthesis; ECO stage (56 hold buffers removed, 7 swaps, 8 cells sized at 2 ends)
+     - -15.3
+     - --
+     - -2.9 (-2.5 at SS)
+     - 24
+     - 0
+     - --
+     - Tile chain budgets and the layouts after them
 
 2 Function runs
 ===============
@@ -1139,6 +1189,38 @@ The table gives the runs of the testbench and of the mutant check.
      - own IR check on top-62 with the power of signoff-top-33
      - VDD 1.71% (tile 6), VDD_ME 1.73% (tile 0), VSS 1.37% (header SRAM 0): passes
      - Top power grid, fifth pass (trial)
+   * - signoff-tile-13
+     - the tile's sign-off run on tile-33, chain output budget 375 ps, ``--record``
+     - slack passes in every mode and corner; electrical fails at SS in every mode, 8 pins of the ``w_test_mode`` net over 320 ps (322.7 ps); stopped during its exception audits once tile-34 was made
+     - Tile chain budgets and the layouts after them
+   * - signoff-top-34
+     - ``--only`` slack, electrical and routing on top-63
+     - setup -8.1 ps at SS on ``u_tile_0/w_tbus_data_in[302]`` and -0.6 ps on ``u_spill_agent.u_pay_port_0.addr_n_q[5]`` (``func``); hold +8.8 ps at FF
+     - Tile chain budgets and the layouts after them
+   * - signoff-top-35
+     - ``--only`` slack, electrical and routing on top-64, in a scratch build
+     - setup +3.1 ps (``func``) and +5.9 ps (``me_off``) at SS, hold +8.8 ps at FF
+     - Tile chain budgets and the layouts after them
+   * - signoff-top-36
+     - ``--only`` slack, electrical and routing on top-65
+     - setup +8.5 ps at SS, hold +10.7 ps at FF in every mode
+     - Tile chain budgets and the layouts after them
+   * - signoff-tile-14
+     - the tile's sign-off run on tile-34, ``--record``
+     - SIGNOFF OPEN on the outline goal alone (9,519 um2), 26 checks pass: setup +21.1 ps, hold +5.2 ps, electrical, IR 0.36% at worst, mutants 90% (control 100%); chain outputs 53.0 ps or more at 375 ps
+     - Tile chain budgets and the layouts after them
+   * - signoff-top-37
+     - the top's whole sign-off run on top-65, started beside signoff-tile-14, ``--record``
+     - not ended at landing, in its exception audits; 22 checks ended as passes: setup +8.5 ps and hold +10.7 ps in every mode and corner, LVS, DRC (296 of 1,480 windows), electrical, mutants 28 of 30 and 19 of 20; its IR pass counted every tile at 0 mW and is not taken
+     - Tile chain budgets and the layouts after them
+   * - signoff-top-38
+     - ``--only`` power and IR on top-65, once signoff-tile-14 had ended
+     - IR VDD 3.09% (tile 4), VDD_ME 4.15% (tile 2), each tile at 29.87 mW on both (``tool:`` rows); VSS 1.52% passes
+     - Tile chain budgets and the layouts after them
+   * - own-chain-1
+     - the own checks of ``make signoff`` on tile-34 and top-65, flat timing and the clock checks on signoff-top-37's extraction, the IR split on its power
+     - all pass but three: routed_slack_ring_top and ir_split_ring_top (VDD 2.30%, VDD_ME 2.10%, VSS 2.15%) as listed misses, and flat timing, which meets setup +8.5 ps and hold +5.7 ps but fails its guard on one dangling tile cell (11 unannotated drivers a tile); clock balance tiles 16.9 to 25.7 ps early at SS
+     - Tile chain budgets and the layouts after them
    * - ir-split-1, ir-split-2
      - own IR check with each tile at its own run's power of each net, on top-35 and top-39
      - top-35: VDD 14.36%, VDD_ME 14.89%, VSS 13.29%; top-39: VDD 12.98%, VDD_ME 11.78%, VSS 12.61%
