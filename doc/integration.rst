@@ -583,7 +583,11 @@ model at another corner misses it by tens to hundreds of ps.
 
 The record "Own sign-off checks and first runs", section 8, gives the
 results on the release build (layouts tile-32 and top-55), with the top's
-open differences; the hand-off was not run on the current layouts.
+open differences. On the current layouts (run handoff-3) the tile's
+models lie within 1 ps of the routed tile at every corner, and the top's
+differ at six ports a corner: the setup of ``me_power_good`` and
+``s_axi_aresetn`` and the hold of ``s_axi_awready``, ``s_axi_wready``,
+``s_axi_bvalid`` and ``s_axi_rvalid``.
 
 12 Open items
 =============
@@ -596,8 +600,8 @@ The top's whole sign-off run on top-65 (signoff-top-37) had not ended
 when these notes were written: setup (+8.5 ps) and hold (+10.7 ps) are
 met in every mode and corner, with LVS, DRC, electrical and routing, and
 the IR drop and the levels and outline goals are open. The table below mirrors ``signoff/pending``, one row for
-each item, with the two hand-off findings of release 1.0 (layouts tile-32
-and top-55; the hand-off was not run on the current layouts) after it.
+each item, with the two hand-off findings after it, which the hand-off
+of the current layouts repeats (run handoff-3).
 
 .. list-table::
    :header-rows: 1
@@ -629,18 +633,17 @@ and top-55; the hand-off was not run on the current layouts) after it.
      - the hand-off's GDS check finds the top's layout 22 nm past the die
        at its south and north edges, where the vias from the edge rows'
        cell rails to the M4 and M5 straps are centred on the die's edge,
-       since the core fills the die (release build); the tile's GDS stays
+       since the core fills the die (runs handoff-2 and handoff-3); the tile's GDS stays
        inside its outline
    * - the top's Liberty model
-     - the model check finds the setup of ``me_power_good`` and the hold
-       of ``s_axi_arready``, ``s_axi_awready``, ``s_axi_wready``,
-       ``s_axi_bvalid`` and ``s_axi_rvalid`` outside the 10 ps tolerance
-       against the routed level at every corner (release build, section
-       11.3); the model is optimistic there, by 376.7 to 585.9 ps at
-       ``me_power_good`` and 18.2 to 237.4 ps at the AXI outputs, where
-       the routed top has at least 435.6 ps of hold. Cause: a model arc
-       carries the longest path's delay for hold as well, and each AXI
-       output has paths of 443.6 to 538.1 ps from its own register and
-       652.8 to 682.3 ps from the ``aclk`` sample of ``s_axi_aresetn``
+     - the model check finds the setup of ``me_power_good`` and
+       ``s_axi_aresetn`` and the hold of ``s_axi_awready``,
+       ``s_axi_wready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` outside the
+       10 ps tolerance against the routed level at every corner (run
+       handoff-3 on top-65, section 11.3); at ``me_power_good`` the model
+       is 356.9 to 557.5 ps optimistic. Cause, traced on the release build:
+       a model arc carries the longest path's delay for hold as well, and
+       each AXI output has paths of 443.6 to 538.1 ps from its own register
+       and 652.8 to 682.3 ps from the ``aclk`` sample of ``s_axi_aresetn``
        (FF, check context); a reset gate fed by a register of its own
        would leave one path at each output, an RTL change not made

@@ -248,7 +248,12 @@ with the tiles; 369,589 standard cells in all.
   not end and write its own.
 - ``make signoff`` was not run from a clean checkout; its items ran on
   one build, each with its own commands, partly side by side.
-- The hand-off (``make handoff``) was not run on tile-34 and top-65.
+- ``make -k handoff`` ran on tile-34 and top-65 once the top's run was
+  in its audits (run handoff-3): the tile's views all read back, with
+  its models within 1 ps of the routed tile at every corner; the top's
+  GDS again stands 22 nm past the die at N and S, and its models differ
+  at six ports a corner (``me_power_good`` and ``s_axi_aresetn`` setup,
+  the hold of four AXI handshake outputs), the findings of release 1.0.
 - The new steps were seen to stop on a bad input: the tile's ECO stage on
   a driver list naming an absent cell, the top's hold step on a sized
   cell that is not in the database, and the slew step on a tile folder

@@ -1217,6 +1217,10 @@ The table gives the runs of the testbench and of the mutant check.
      - ``--only`` power and IR on top-65, once signoff-tile-14 had ended
      - IR VDD 3.09% (tile 4), VDD_ME 4.15% (tile 2), each tile at 29.87 mW on both (``tool:`` rows); VSS 1.52% passes
      - Tile chain budgets and the layouts after them
+   * - handoff-3
+     - ``make -k handoff`` on tile-34 and top-65
+     - the tile's views all read back, models within 1 ps at SS, TT and FF; the top's GDS 22 nm past the die at N and S (92.384 against 92.340 um), its models 6 misses a corner (``me_power_good`` and ``s_axi_aresetn`` setup, hold of four AXI handshake outputs)
+     - Tile chain budgets and the layouts after them
    * - own-chain-1
      - the own checks of ``make signoff`` on tile-34 and top-65, flat timing and the clock checks on signoff-top-37's extraction, the IR split on its power
      - all pass but three: routed_slack_ring_top and ir_split_ring_top (VDD 2.30%, VDD_ME 2.10%, VSS 2.15%) as listed misses, and flat timing, which meets setup +8.5 ps and hold +5.7 ps but fails its guard on one dangling tile cell (11 unannotated drivers a tile); clock balance tiles 16.9 to 25.7 ps early at SS

@@ -69,13 +69,15 @@ still miss after the threshold swaps.
   holds one XOR2 (`remap7320`) whose output drives nothing. The clock
   balance passes (tiles 16.9 to 25.7 ps early at SS), and the clock-slew
   check reports not applicable.
-- Hand-off: `make handoff` was not run on these layouts. On the release
-  build the tile's views all read back, and the top's missed in two
-  checks: its GDS stands 22 nm past the die at the north and south edges,
+- Hand-off (`make -k handoff` on tile-34 and top-65, run handoff-3): the
+  tile's views all read back, its models within 1 ps of the routed tile
+  at SS, TT and FF; the top's miss in the same two checks as at release
+  1.0: its GDS stands 22 nm past the die at the north and south edges,
   and its Liberty model differs from the routed top by more than 10 ps at
-  six ports, since a model arc carries the longest path's delay for hold
-  too and the AXI handshake outputs have paths of two lengths
-  (integration notes, section 11.3).
+  six ports a corner (`me_power_good` and `s_axi_aresetn` setup, and the
+  hold of four AXI handshake outputs), since a model arc carries the
+  longest path's delay for hold too and those outputs have paths of two
+  lengths (integration notes, section 11.3).
 - The top grid's fifth pass (`make TOP_GRID_PASS=5`, record "Top power
   grid, fifth pass (trial)") is an option of the flow: on its trial layout
   top-62, on the release tile, it passed the own IR check (VDD 1.71%,
@@ -183,16 +185,16 @@ Open outside `signoff/pending`:
   the report that gives each tile its power; its IR figures are not
   taken, and the IR figures above come from run signoff-top-38, which
   repeated the power and IR checks once the tile's run had ended;
-- the hand-off was not run on the current layouts. On the release build
-  the top's GDS stood 22 nm past the die at the north and south edges,
-  where the vias from the edge rows' cell rails to the M4 and M5 straps
-  are centred on the die's edge, since the core fills the die; and its
-  Liberty model differed from the routed top by more than the 10 ps
-  tolerance at six ports at every corner: the setup of `me_power_good`,
-  which the SDC's maximum delay holds and no model carries, and the hold
-  of five AXI handshake outputs, because a model arc carries the longest
-  path's delay for hold too and each of those outputs has a path from its
-  own register and a longer one from the `aclk` sample of
+- the hand-off of the top (run handoff-3, as at release 1.0): its GDS
+  stands 22 nm past the die at the north and south edges, where the vias
+  from the edge rows' cell rails to the M4 and M5 straps are centred on
+  the die's edge, since the core fills the die; and its Liberty model
+  differs from the routed top by more than the 10 ps tolerance at six
+  ports at every corner: the setup of `me_power_good`, which the SDC's
+  maximum delay holds and no model carries, the setup of `s_axi_aresetn`,
+  and the hold of four AXI handshake outputs, because a model arc carries
+  the longest path's delay for hold too and each of those outputs has a
+  path from its own register and a longer one from the `aclk` sample of
   `s_axi_aresetn` (record "Release 1.0", section 5; integration notes,
   section 11.3);
 - the top grid's fifth pass (`make TOP_GRID_PASS=5`) passed the own IR
