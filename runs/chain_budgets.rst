@@ -150,7 +150,7 @@ three hours of the configuration's patience.
 
 The top's whole run on top-65 (signoff-top-37) started at 20:02 UTC,
 beside the tile's, and had not ended when this record was written, at
-23:20 UTC, with the exception audits of ``func`` and ``me_off`` at the
+23:00 UTC, with the exception audits of ``func`` and ``me_off`` at the
 slow corner running and that of ``shift`` not yet started. The checks it
 had ended:
 
