@@ -151,8 +151,9 @@ three hours of the configuration's patience.
 The top's whole run on top-65 (signoff-top-37) started at 20:02 UTC,
 beside the tile's, and had not ended when this record was written, at
 23:00 UTC, with the exception audits of ``func`` and ``me_off`` at the
-slow corner running and that of ``shift`` not yet started. The checks it
-had ended:
+slow corner running and that of ``shift`` not yet started, and was
+then ended, since the ``shift`` audit alone had taken 80 minutes on the
+release's run. The checks it had ended:
 
 .. code-block:: text
 
