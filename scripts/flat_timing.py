@@ -19,8 +19,8 @@ MODES = ("func", "me_off", "shift")
 CORNERS = ("slow", "fast")
 
 # A tile instance that the tile's SPEF leaves with more unannotated drivers
-# than the tile alone (10 outputs of clamps that drive only a port) was not
-# read whole.
+# than the tile alone (the 10 kept clamp cells of flit bits that the ring
+# stop doesn't read, whose outputs drive nothing) was not read whole.
 TILE_UNANNOTATED_MAX = 10
 
 # Guard that the top's SPEF was read at all; its own count is reported

@@ -461,6 +461,46 @@ proc remove_unloaded_buffers {} {
     return $removed
 }
 
+# Logic that drives nothing: a repair can reconnect a gate's only load and
+# leave the gate in place (an XOR2 after the tree stage's repair, run
+# tile-34). Combinational cells whose every output is without a load go,
+# and then those that drove only them; registers, kept wrapper cells and
+# physical cells stay. Returns the names removed.
+proc unloaded_logic {} {
+    set found {}
+    foreach inst [[block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE" || [$master isSequential] || [$inst isDoNotTouch]} continue
+        if {[regexp {^(TAPCELL|FILLER|DECAP|TIE)} [$master getName]]} continue
+        set outputs 0
+        set loaded 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            incr outputs
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ([llength [$net getBTerms]] || [llength [$net getITerms]] > 1)} { incr loaded }
+        }
+        if {$outputs && !$loaded} { lappend found $inst }
+    }
+    return $found
+}
+
+proc remove_dead_logic {} {
+    set removed {}
+    while {[llength [set dead [unloaded_logic]]]} {
+        foreach inst $dead {
+            lappend removed [$inst getName]
+            set nets {}
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+            }
+            odb::dbInst_destroy $inst
+            foreach net $nets { odb::dbNet_destroy $net }
+        }
+    }
+    return $removed
+}
+
 # The next element of a chain behind a net: {flop inversions} for the SI
 # pin of a scan flop, {port inversions} for a scan output, through buffers
 # and inverters, hold cells among them. Anything else, or more than one of

@@ -163,6 +163,7 @@ unset_path_exceptions -hold -from $engine_inputs
 puts "cts: [adopt_new_cells] hold buffers joined a VDD_ME region"
 puts "cts: [buffer_bare_inputs] input pins given their buffer back"
 puts "cts: [adopt_new_cells] of them joined a VDD_ME region"
+puts "cts: dead logic removed: [remove_dead_logic]"
 
 detailed_placement
 check_placement -verbose

@@ -143,6 +143,11 @@ puts "eco: $slew_swaps slew drivers swapped to SLVT"
 # Supplies, groups and chains
 # ----------------------------------------------------------------------------
 
+# The stages before routing remove logic that drives nothing; this stage
+# touches no wire, so it only fails on such logic that the routed repair left
+set dead [unloaded_logic]
+if {[llength $dead]} { error "eco: [llength $dead] cells drive nothing: [lmap inst $dead { $inst getName }]" }
+
 connect_supplies
 if {[check_supplies eco]} { error "eco: cells on the wrong supply or region" }
 if {[check_groups eco]} { error "eco: cells in the wrong group" }
@@ -197,6 +202,7 @@ foreach {label value} [list \
     cells              $cells \
     slvt_pct           [format %.1f [expr {100.0 * $slvt / $cells}]] \
     swapped_cells      [llength $swapped] \
+    dead_cells         [llength $dead] \
     rerouted_nets      0 \
     router_violations  $router_violations \
     wiring_faults      $wiring_faults] {

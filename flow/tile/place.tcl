@@ -188,6 +188,7 @@ repair_timing -setup
 puts "place: [adopt_new_cells] timing repair cells joined a VDD_ME region"
 puts "place: [buffer_bare_inputs] input pins given their buffer back"
 puts "place: [adopt_new_cells] of them joined a VDD_ME region"
+puts "place: dead logic removed: [remove_dead_logic]"
 
 # ----------------------------------------------------------------------------
 # Legalization and checks

@@ -46,6 +46,7 @@ repair_timing -setup
 repair_timing -hold -hold_margin $env(HOLD_MARGIN)
 puts "route: [buffer_bare_inputs] input pins given their buffer back"
 puts "route: [adopt_new_cells] repair cells joined a VDD_ME region"
+puts "route: dead logic removed: [remove_dead_logic]"
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
