@@ -123,7 +123,9 @@ $(TILE_DIR)/6_final.odb: $(TILE_DIR)/6_final.md5
 	  KIT_RCX=$(KIT_RCX))
 
 # The platform's technology file names its LEF relative to the flow, so
-# a copy with the full paths is made for the stream-out
+# a copy with the full paths is made for the stream-out. The stream's dates
+# are fixed, so that one layout always streams to the same bytes and the
+# top's sign-off finds the GDS that the tile's sign-off judged.
 $(TILE_DIR)/6_final.gds: $(TILE_DIR)/6_final.odb
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_LYT) \
 	  --output $(TILE_DIR)/klayout.lyt --lef-files $(KIT_TECH_LEF) $(KIT_CELL_LEFS) \
@@ -133,6 +135,7 @@ $(TILE_DIR)/6_final.gds: $(TILE_DIR)/6_final.odb
 	  -rd tech_file=$(TILE_DIR)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py >> $(TILE_DIR)/logs/6_gds.log 2>&1 \
 	  || { tail -20 $(TILE_DIR)/logs/6_gds.log; exit 1; }
+	$(PYTHON) scripts/gds_dates.py $@ >> $(TILE_DIR)/logs/6_gds.log 2>&1 || { tail -5 $(TILE_DIR)/logs/6_gds.log; rm -f $@; exit 1; }
 	@grep -i 'error' $(TILE_DIR)/logs/6_gds.log || true
 
 # ----------------------------------------------------------------------------
@@ -171,6 +174,7 @@ $(TILE_DIR)/7_eco.gds: $(TILE_DIR)/7_eco.odb
 	  -rd tech_file=$(TILE_DIR)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py >> $(TILE_DIR)/logs/7_gds.log 2>&1 \
 	  || { tail -20 $(TILE_DIR)/logs/7_gds.log; exit 1; }
+	$(PYTHON) scripts/gds_dates.py $@ >> $(TILE_DIR)/logs/7_gds.log 2>&1 || { tail -5 $(TILE_DIR)/logs/7_gds.log; rm -f $@; exit 1; }
 	@grep -i 'error' $(TILE_DIR)/logs/7_gds.log || true
 
 # ----------------------------------------------------------------------------

@@ -272,6 +272,7 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/5_eco.odb $(TILE_GDS)
 	  -rd tech_file=$(TOP_DIR)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py >> $(TOP_DIR)/logs/6_gds.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/logs/6_gds.log; exit 1; }
+	$(PYTHON) scripts/gds_dates.py $@ >> $(TOP_DIR)/logs/6_gds.log 2>&1 || { tail -5 $(TOP_DIR)/logs/6_gds.log; rm -f $@; exit 1; }
 	@grep -i 'error' $(TOP_DIR)/logs/6_gds.log || true
 
 # ----------------------------------------------------------------------------
