@@ -148,7 +148,7 @@ $(TOP_DIR)/reports/3_west_sram_pins.rpt: $(TOP_DIR)/3_west_route.md5
 # delay stages by which the tiles' registers lead the top's
 TOP_MAX_SKEW    ?= 30
 TOP_HOLD_MARGIN ?= 5
-TOP_TILE_LEAD   ?= 1
+TOP_TILE_LEAD   ?= 0
 
 TOP_CORNERS = KIT_FAST_LIBS='$(call kit_libs,FF)' TILE_FAST_LIB=$(TILE_FAST_LIB) TILE_REPORT='$(TILE_REPORT)'
 

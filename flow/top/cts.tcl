@@ -500,10 +500,13 @@ for {set count 0} {$count <= 2 * $first + 2} {incr count} {
 }
 lassign $best count worst
 
-# The tiles' registers lead the top's by whole stages: the paths from a
-# tile into the top's registers (tile 0's status chain into the event
-# counters, 3.4 ps of slack in sign-off run signoff-top-5 with a lead of
-# one stage) have less margin than those from the top into a tile.
+# The tiles' registers may lead the top's by whole stages (TILE_LEAD_STAGES),
+# for the paths from a tile into the top's registers. A lead of one stage
+# served while tile 0's status chain fed the event counters' adders
+# straight (3.4 ps of slack in sign-off run signoff-top-5); with registers
+# in front of the adders those paths kept 54 ps, and the routed tiles came
+# 36 to 38 ps before the top's mean, so that engine inputs into the tiles
+# missed setup by up to 9.8 ps at sign-off (run top-66, lead of one stage).
 set lead $::env(TILE_LEAD_STAGES)
 incr count $lead
 set worst [expr {$worst + $lead * $stage_slow}]

@@ -10,7 +10,8 @@
 # lists the hold buffers on paths short of the setup margin, the fast one
 # removes those that its own hold slack can spare and routes the nets
 # again. A second pair of sessions then swaps LVT cells to SLVT along the
-# top's own register paths that still miss, the slow one choosing them and
+# paths into the top's registers and the tiles' inputs that still miss, from
+# its own registers and from the tiles, the slow one choosing them and
 # the fast one keeping those that leave hold its margin. A slow session
 # sizes up cells on the paths that still miss, a last fast one puts hold
 # buffers in front of the registers that miss hold and routes what both
@@ -232,7 +233,8 @@ if {$step eq "apply"} {
 }
 
 # ----------------------------------------------------------------------------
-# Slow corner: threshold swaps along the top's own paths that still miss
+# Slow corner: threshold swaps along the paths into the top's registers and
+# the tiles' inputs that still miss
 # ----------------------------------------------------------------------------
 
 # LVT and SLVT cells share every shape but the implant, so a swap leaves
@@ -250,16 +252,30 @@ proc swap_flavour {inst from to} {
   $inst swapMaster [[ord::get_db] findMaster [regsub "_${from}\$" $name "_$to"]]
 }
 
+# Paths into the top's registers and the tiles' inputs, from the top's
+# registers and from the tiles, whose views give their clock-to-output and
+# setup from the tile's clock pin. Paths from a port are left out: the flow
+# counts their budgets from one register's clock pin (routed_slack_ring_top
+# in signoff/pending).
+proc from_port {path_end} {
+  [lindex [[$path_end path] pins] 0] is_top_level_port
+}
+
+proc register_ends {} {
+  concat [own_registers] [get_pins -quiet -filter "direction == input" u_tile_*/*]
+}
+
 if {$step eq "swap"} {
   source $::env(TOP_FLOW)/timing.tcl
   set target [expr {double($::env(ECO_SWAP_TARGET))}]
-  set own [own_registers]
+  set ends [register_ends]
   set swaps {}
   for {set round 1} {$round <= 20} {incr round} {
-    set paths [find_timing_paths -path_delay max -from $own -to $own -group_path_count 200 \
+    set paths [find_timing_paths -path_delay max -to $ends -group_path_count 400 \
       -endpoint_path_count 1 -slack_max $target]
     set progress 0
     foreach path_end $paths {
+      if {[from_port $path_end]} continue
       set end [$path_end pin]
       set before [expr {[$path_end slack] * 1e12}]
       if {$before >= $target} continue
@@ -325,8 +341,8 @@ if {$step eq "check"} {
 # Slow corner: drive strength on the paths that still miss
 # ----------------------------------------------------------------------------
 
-# After the swaps the top's own register paths and the through bus's west
-# crossing can still miss with SLVT cells only, since the placement moves
+# After the swaps the paths into the top's registers and the tiles' inputs,
+# and the through bus's west crossing, can still miss with SLVT cells only, since the placement moves
 # with every tile: on run top-63 the address register of payload SRAM 0
 # missed by 7.8 ps here and 0.6 ps at sign-off, and the repeater chain of
 # one through-bus bit into tile 0 by 14.3 and 8.1 ps. Each such end gets,
@@ -367,12 +383,12 @@ if {$step eq "size"} {
   set target [expr {double($::env(ECO_SIZE_TARGET))}]
   source $::env(TOP_FLOW)/timing.tcl
   set ladder [drive_ladder]
-  set own [own_registers]
   set through [get_pins -quiet u_tile_0/w_tbus_*]
   set ends {}
   foreach path_end [concat \
-      [find_timing_paths -path_delay max -from $own -to $own -group_path_count 100 -endpoint_path_count 1 -slack_max $target] \
+      [find_timing_paths -path_delay max -to [register_ends] -group_path_count 200 -endpoint_path_count 1 -slack_max $target] \
       [find_timing_paths -path_delay max -to $through -group_path_count 100 -endpoint_path_count 1 -slack_max $target]] {
+    if {[from_port $path_end] && [lsearch -exact $through [$path_end pin]] < 0} continue
     lappend ends [$path_end pin]
   }
   set sized {}

@@ -143,6 +143,31 @@ foreach bterm [$block getBTerms] {
 foreach net $held { $net setDoNotTouch 1 }
 puts "through-bus repeaters: $repeaters on [llength $held] held nets"
 
+# The entry register of rst_n, with the port buffer and the inverter ahead
+# of it, stands beside the port's pin from the start: the input has half a
+# period outside, and placed among its loads the register missed setup by
+# 8.9 ps at sign-off behind five repeaters (run top-66).
+foreach name {rst_n} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} { error "place: no port $name" }
+  set cells [path_ahead [$bterm getNet]]
+  if {![llength $cells]} {
+    error "place: the port $name leads to no register through buffers and inverters: $::path_ahead_trace"
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {max([$box xMax], [[$block getCoreArea] xMin]) / double($unit) + 0.5}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]
+  foreach cell $cells {
+    set width [expr {[[$cell getMaster] getWidth] / double($unit)}]
+    lassign [repeater_spot [expr {$x + $width / 2.0}] $y $width] cx cy orient
+    $cell setOrient $orient
+    $cell setLocation [expr {round($cx * $unit)}] [expr {round($cy * $unit)}]
+    $cell setPlacementStatus FIRM
+    set x [expr {$cx + $width}]
+  }
+  puts "place: [llength $cells] cells beside the $name pin, ending in [[lindex $cells end] getName]"
+}
+
 # Buffers of the VDD_ME ports of the power intent stay in the VDD_ME rows
 # of their engine's strip.
 foreach {side region} {north me_north south me_south} {

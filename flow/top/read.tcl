@@ -132,6 +132,35 @@ proc path_behind {net} {
   return {}
 }
 
+# The buffers and inverters ahead of a net and the one register that they
+# lead to, that last, or an empty list where logic, a fork or a macro comes
+# first
+proc path_ahead {net} {
+  set cells {}
+  set ::path_ahead_trace {}
+  for {set depth 0} {$depth < 6} {incr depth} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    lappend ::path_ahead_trace [lmap iterm $loads { list [[$iterm getInst] getName] [[[$iterm getInst] getMaster] getName] }]
+    if {[llength $loads] != 1 || [llength [$net getBTerms]] > 1} { return {} }
+    set load [lindex $loads 0]
+    set inst [$load getInst]
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} { return {} }
+    lappend cells $inst
+    if {[$master isSequential]} {
+      if {[[$load getMTerm] getName] ne "D"} { return {} }
+      return $cells
+    }
+    if {![regexp {^(BUF|INV)} [$master getName]]} { return {} }
+    set net [[$inst getFirstOutput] getNet]
+    if {$net eq "NULL"} { return {} }
+  }
+  return {}
+}
+
 # Clock nets are held from repair once the tree is built: a repair on
 # global routes put slew buffers on the root net and the tiles' branches
 # (run top-29). Returns the number of nets held or released.
