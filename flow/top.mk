@@ -206,8 +206,17 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route.md5
 TOP_ECO_SETUP_MARGIN ?= 10
 TOP_ECO_HOLD_GUARD   ?= 10
 TOP_ECO_SWAP_TARGET  ?= 0
-# Setup slack that the size step aims at, in ps
-TOP_ECO_SIZE_TARGET  ?= 0
+# Setup slack that the size step aims at, in ps. The hold step then
+# legalizes and routes the sized cells, which cost an AXI read-data end
+# 7.7 ps in the flow's view with an aim of 0 (run top-71, -0.3 ps at
+# sign-off) and 19.2 ps with an aim of 8 (run top-72, +6.1 ps at sign-off).
+# Tile 0's through-bus inputs, whose budget counts from one register's
+# clock pin, get a margin above it: there the flow's figures and sign-off's
+# were 6.2 ps apart on run top-63 (bit 302) and 25.5 ps on run top-70
+# (bit 354, +24.3 ps in the flow, -1.2 ps at sign-off), so the margin
+# narrows the gap and does not close it.
+TOP_ECO_SIZE_TARGET  ?= 8
+TOP_ECO_SIZE_PORT_MARGIN ?= 8
 # Cell and most buffers an end of the hold step
 TOP_ECO_HOLD_CELL    ?= BUFx2_ASAP7_75t_L
 TOP_ECO_HOLD_MAX     ?= 4
@@ -219,7 +228,7 @@ $(TOP_DIR)/5_eco.md5: FORCE $(TILE_FAST_LIB) | $(TOP_DIR)/5_route.odb
 	$(call stamp,$@,$(TOP_DIR)/5_route.md5 $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/route_layers.tcl $(TOP_FLOW)/scan.tcl \
 	  $(TOP_FLOW)/read.tcl $(TOP_SDC) $(TILE_FAST_LIB) $(PNR_HOOKS) $(PNR_STEPS), \
 	  $(THREADS) $(TOP_ROUTE_THREADS) $(TOP_ROUTE_SECONDS) $(TOP_HOLD_MARGIN) $(TOP_ECO_SETUP_MARGIN) \
-	  $(TOP_ECO_HOLD_GUARD) $(TOP_ECO_SWAP_TARGET) $(TOP_ECO_SIZE_TARGET) $(TOP_ECO_HOLD_CELL) $(TOP_ECO_HOLD_MAX))
+	  $(TOP_ECO_HOLD_GUARD) $(TOP_ECO_SWAP_TARGET) $(TOP_ECO_SIZE_TARGET) $(TOP_ECO_SIZE_PORT_MARGIN) $(TOP_ECO_HOLD_CELL) $(TOP_ECO_HOLD_MAX))
 
 $(TOP_DIR)/5_eco.odb: $(TOP_DIR)/5_eco.md5
 	$(call pnr,$(TOP_FLOW)/eco.tcl,$(TOP_DIR)/logs/5_eco_select.log,$(TOP_VARS) SIGNOFF_MODE=func \
@@ -242,7 +251,7 @@ $(TOP_DIR)/5_eco.odb: $(TOP_DIR)/5_eco.md5
 	  SIGNOFF_MODE=func ECO_STEP=check HOLD_MARGIN=$(TOP_HOLD_MARGIN))
 	@grep -h '^eco:' $(TOP_DIR)/logs/5_eco_check.log
 	$(call pnr,$(TOP_FLOW)/eco.tcl,$(TOP_DIR)/logs/5_eco_size.log,$(TOP_VARS) SIGNOFF_MODE=func \
-	  ECO_STEP=size ECO_SIZE_TARGET=$(TOP_ECO_SIZE_TARGET))
+	  ECO_STEP=size ECO_SIZE_TARGET=$(TOP_ECO_SIZE_TARGET) ECO_SIZE_PORT_MARGIN=$(TOP_ECO_SIZE_PORT_MARGIN))
 	@grep -h '^eco:' $(TOP_DIR)/logs/5_eco_size.log
 	$(call pnr,$(TOP_FLOW)/eco.tcl,$(TOP_DIR)/logs/5_eco_hold.log,$(TOP_VARS) $(TOP_FAST_VIEW) \
 	  SIGNOFF_MODE=func ECO_STEP=hold ROUTE_THREADS=$(TOP_ROUTE_THREADS) ROUTE_SECONDS=$(TOP_ROUTE_SECONDS) \

@@ -252,8 +252,10 @@ proc swap_flavour {inst from to} {
   $inst swapMaster [[ord::get_db] findMaster [regsub "_${from}\$" $name "_$to"]]
 }
 
-# Paths into the top's registers and the tiles' inputs, from the top's
-# registers and from the tiles, whose views give their clock-to-output and
+# Paths into the top's registers, the tiles' inputs and the clock gates'
+# enables (16.5 ps short at sign-off from the power sequencer's isolation
+# register into a spill-agent gate, run top-69), from the top's registers
+# and from the tiles, whose views give their clock-to-output and
 # setup from the tile's clock pin. Paths from a port are left out: the flow
 # counts their budgets from one register's clock pin (routed_slack_ring_top
 # in signoff/pending).
@@ -262,7 +264,7 @@ proc from_port {path_end} {
 }
 
 proc register_ends {} {
-  concat [own_registers] [get_pins -quiet -filter "direction == input" u_tile_*/*]
+  concat [own_registers] [get_pins -quiet -filter "direction == input" u_tile_*/*] [get_pins -quiet *u_icg/ENA]
 }
 
 if {$step eq "swap"} {
@@ -381,13 +383,14 @@ proc stronger {ladder name} {
 
 if {$step eq "size"} {
   set target [expr {double($::env(ECO_SIZE_TARGET))}]
+  set port_target [expr {$target + double($::env(ECO_SIZE_PORT_MARGIN))}]
   source $::env(TOP_FLOW)/timing.tcl
   set ladder [drive_ladder]
   set through [get_pins -quiet u_tile_0/w_tbus_*]
   set ends {}
   foreach path_end [concat \
       [find_timing_paths -path_delay max -to [register_ends] -group_path_count 200 -endpoint_path_count 1 -slack_max $target] \
-      [find_timing_paths -path_delay max -to $through -group_path_count 100 -endpoint_path_count 1 -slack_max $target]] {
+      [find_timing_paths -path_delay max -to $through -group_path_count 200 -endpoint_path_count 1 -slack_max $port_target]] {
     if {[from_port $path_end] && [lsearch -exact $through [$path_end pin]] < 0} continue
     lappend ends [$path_end pin]
   }
@@ -395,7 +398,8 @@ if {$step eq "size"} {
   foreach end [lsort -unique $ends] {
     set slack [setup_at $end]
     set start $slack
-    for {set round 1} {$round <= 12 && $slack < $target} {incr round} {
+    set end_target [expr {[lsearch -exact $through $end] >= 0 ? $port_target : $target}]
+    for {set round 1} {$round <= 12 && $slack < $end_target} {incr round} {
       set path [[lindex [find_timing_paths -path_delay max -to $end -group_path_count 1 -endpoint_path_count 1] 0] path]
       set best ""
       set best_slack $slack
