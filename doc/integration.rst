@@ -120,8 +120,8 @@ SRAM clock pins                         548.4 to 558.3     345.0 to 355.2
 
 The insertion inside a tile is the mean arrival at its registers after its
 ``clk`` pin, with the pin driven by a sharp edge, as the tile's timing
-views count it. The tiles' registers lead the top's by one delay stage of
-the top's tree (RING design specification, section 6.3).
+views count it. The tiles' registers are balanced to the mean of the
+top's registers, with no lead (RING design specification, section 6.3).
 
 The port budgets of section 4 count from the mean arrival at the top's
 registers. The chip therefore treats the ``clk`` pin as a sink whose

@@ -320,11 +320,10 @@ the tiles' registers, and tile 0 and tile 7 must lie within 30 ps of the
 registers' mean arrival. The tiles' registers are taken at their clock
 pin's arrival plus the tile's insertion delay as its timing views count
 it, with the pin driven by a sharp edge (292.4 ps at the slow corner and
-182.7 ps at the fast one, run tile-34). They lead the top's registers by
-one delay stage (about 18 ps at the slow corner and 10 ps at the fast
-one), because the paths from a tile into the top's registers, tile 0's
-status chain into the event counters above all, have less margin than
-those from the top into a tile (run top-37). The SRAM clock pins hang on the top's register
+182.7 ps at the fast one, run tile-34). They are balanced to the mean of
+the top's registers with no lead of their own: the engine inputs into the
+tiles and the paths from a tile into the top's registers then both meet
+setup, the latter after the ECO stage (run top-69). The SRAM clock pins hang on the top's register
 tree, each behind a buffer of its own beside the pin. The macros need
 50 ps of hold at the fast corner and their input registers stand beside
 them, so each SRAM's clock is to lead the mean clock of its input

@@ -229,9 +229,9 @@ parasitics as a sign that a tile's SPEF was not read whole:
 
    flat: FAIL func slow: u_tile_0 has 11 unannotated drivers
 
-The eleventh is ``remap7320``, an XOR2 that the route stage's repair left
-in tile-34 with an output that drives nothing, so the tile's SPEF has no
-net for it. The cell serves no function; it is not yet taken out of the
+The eleventh is ``remap7320``, an XOR2 that the tree stage's repair left
+in tile-34 with an output that drives nothing (section 8), so the tile's
+SPEF has no net for it. The cell serves no function; it is not yet taken out of the
 tile's flow, and the guard is left as it is. The clock balance passes:
 the tiles' registers are 16.9 to 25.7 ps early at SS and 7.7 to 14.1 ps
 at FF against the top's mean. The own IR check reads VDD 2.30% (header
@@ -262,3 +262,209 @@ with the tiles; 369,589 standard cells in all.
   flow's port figures, which count from one register's clock pin and
   move between sessions of one layout (bit 280 of run top-65 read
   -31.8 ps in the size step and +36.6 ps on the final layout).
+
+8 The dead cell and the stream dates
+====================================
+
+Read at each stage of tile-34, the XOR2 ``remap7320`` drove a NOR2 after
+placement and nothing after the tree stage, whose timing repair had
+reconnected the NOR2's input and left the gate in place. The 10 other
+cells without a load are the kept clamp cells of flit bits that the ring
+stop doesn't read. The place, tree and route stages now remove
+combinational cells whose every output is without a load, and then the
+cells that drove only them; kept wrapper cells, registers and physical
+cells stay. The ECO stage touches no wire, so it fails on such a cell and
+reports ``dead_cells``. On the new tile (run tile-35) the tree stage
+removed ``remap7320`` and no stage found another.
+
+The tile rebuilt for the hand-off of section 7 had streamed to a GDS of
+another hash than the one that run signoff-tile-14 judged, so that the
+top's levels check would not have found the tile's report to be of its
+GDS. Two streams of tile-34 built apart differed in the dates of their
+176 BGNLIB and BGNSTR records and in nothing else. ``scripts/gds_dates.py``
+now sets those dates to 1 January 2000 after each stream-out of the tile
+and the top, and fails on a stream that doesn't parse to its ENDLIB
+record (seen on a truncated copy and on a file of text); the two streams
+were then the same byte for byte.
+
+9 The tile
+==========
+
+``common.tcl`` is an input of every tile stage, so the tile was built
+anew from its floorplan at 8 threads (run tile-35); placement is that of
+tile-34. After the ECO stage setup is +6.1 ps at the slow corner and hold
++7.7 ps at the fast one by the flow's extraction, TNS 0, the router
+clean; the slew step swapped the same ``w_test_mode`` driver to SLVT.
+
+Its sign-off run (signoff-tile-15, 23:54 to 02:06 UTC, beside the top's
+flows and screens) ends in SIGNOFF OPEN on the outline goal alone:
+
+.. code-block:: text
+
+   signoff-tile-15  PASS  lock, placement, size, structure, design, equiv, lvs, parasitics,
+                          electrical (19 of 19), corners, slack (45 of 45), grid, crossings,
+                          rtl, coverage, bench (13 of 13), drc, routing, power, ir, gatesim,
+                          mutants, exceptions, clocks, constrained, sdc
+                    OPEN  goals        0 of 1 items passed, 0 s
+                          fail die_area_um2: 9519 (at most 9200) [open: ...]
+                    SIGNOFF OPEN ring_tile (not signed off): 26 passed; open: goals
+
+Setup is +12.6 ps (``func``, SS, ``w_ce_field_in[1]`` to
+``u_bank_s.cnt[0][2]``) and hold +7.2 ps (FF, a scan path in
+``u_stop0``) in every mode and corner; the chain outputs keep 37.9 ps or
+more at their 375 ps budget (``w_nn_s_wr_data_out[1]``) and the lane
+outputs 29.2 ps at 520 ps. IR drops 0.35%, 0.29% and 0.36% on VDD,
+VDD_ME and VSS; the tile draws 30.03 mW; mutants 27 of 30 with survivors
+4, 10 and 23 as before. The exception audit of ``func`` at the slow
+corner ended 131 minutes into the run.
+
+10 The top on tile-35
+=====================
+
+The tile's views changed, so the top was built anew from synthesis (run
+top-66). Its sign-off screen of slack, electrical and routing
+(signoff-top-39) missed setup at the slow corner on 191 ends, all engine
+inputs into the tiles, and at ``rst_n``'s entry register:
+
+.. code-block:: text
+
+   signoff-top-39  fail setup/func/SS: -0.00982 ns, eng14_tx_flit[73] to u_tile_1/s_tx_flit[73];
+                   191 of 41388 endpoints miss, by 0.5456 ns in all
+
+An engine input crosses only its port buffer (25 ps) to the tile, and
+its budget counts from a register at the mean arrival of the top's
+registers; the routed tiles' registers came 36 to 38 ps before that mean
+(flow's extraction), since the tree stage had them lead by one delay
+stage of 18 ps. The lead was set for tile 0's status chain into the
+event counters, which have had registers of their own since; on top-66
+the paths from a tile into the top's registers kept 54 ps or more. With
+no lead (``TOP_TILE_LEAD`` 0, run top-67) the tiles came 12 to 15 ps
+early and the engine inputs met, and the screen (signoff-top-40) missed
+on three ends instead:
+
+.. code-block:: text
+
+   signoff-top-40  fail setup/func/SS: -0.028496 ns, u_tile_0/w_sts_out[0] to
+                   u_power_seq.clk_en_q$_DFF_P_/D; 3 of 41388 endpoints miss
+
+The first is a path of 523 ps through the top's logic from tile 0's
+status output, which the flow's own view read at -34.3 ps: the ECO
+stage's swaps and sizes took only paths between the top's registers and
+into tile 0's through-bus pins. Its figures for paths that start at a
+register or a tile agree with sign-off's within some 6 ps, so the swaps
+and sizes now take every path into the top's registers and the tiles'
+inputs that starts there. The second, -27.2 ps at ``rst_n``'s entry
+register (-8.9 ps on top-66), is a port path of half a period: the placer
+had put the register among its loads, 63 um from the pin behind five
+repeaters. The place stage now sets the port buffer, the inverter and
+the register beside the pin before global placement (run top-68).
+
+Top-68's flow report showed a lane path from a west-end register into
+tile 0 at -23.1 ps, which its ECO stage did not yet take, so its whole
+sign-off run (signoff-top-41) was stopped 20 seconds in, and the ECO
+stage now also takes paths into the tiles' inputs (run top-69: that path
++1.2 ps after three swaps; the flow's view misses only at engine outputs,
+-24.0 ps, and two AXI read-data ends, -5.1 ps).
+
+11 The top's whole run on top-69
+================================
+
+The top's whole run on top-69 (signoff-top-42) started at 02:19 UTC, once
+the tile's had ended, at 14 cores. Its slack check fails on one end:
+
+.. code-block:: text
+
+   signoff-top-42  FAIL  slack        53 of 54 items passed, 2479 s
+                         fail setup/func/SS: -0.01648 ns (at least 0), u_power_seq.iso_q$_DFF_P_/QN to
+                              u_spill_agent.g_bank[0].u_buffer_gate.u_icg/ENA; 1 of 41388 endpoints miss
+
+The end is the enable of a spill-agent clock gate. The gate's clock pin
+hangs on the clock gates' tap, some 230 ps before the registers' leaves,
+and the enable comes from the power sequencer's isolation register across
+the west region through twelve buffers and four gates, all SLVT. The
+flow's own view read it at -18.1 ps, but the ECO stage's swaps and sizes
+took no clock-gate enables. Setup is +1.4 ps in ``me_off`` at SS (a
+through-bus input of tile 0) and hold +6.1 ps at FF in every mode
+(``u_ring_master.g_entry[5].data_q[72]``, a scan input). The engine
+outputs, which the flow reads at -24.0 ps, keep 55.4 ps.
+
+12 The ECO stage's later layouts
+================================
+
+The ECO stage's swaps and sizes now also take the clock gates' enables.
+Three layouts followed, each built from top-69's routes through the ECO
+stage alone in a second checkout of the repository, with a build of its
+own, so that the whole run above kept its files, and each screened by
+sign-off's slack, electrical and routing checks:
+
+====== ================================================  ===================================================
+Run    Change                                            Screen
+====== ================================================  ===================================================
+top-70 clock-gate enables in the swaps and sizes          signoff-top-43: the gate's enable met (the size step
+                                                          read +3.8 ps); setup -1.2 ps at SS on one
+                                                          through-bus bit into tile 0 (``tbus_in_data[354]``)
+top-71 8 ps of margin at tile 0's through-bus inputs      signoff-top-44: the through bus met; setup -0.3 ps
+                                                          at SS on ``u_axi_slave.s_axi_rdata[18]``
+top-72 the size step aims at +8 ps everywhere             signoff-top-45: setup +5.8 ps at SS (the gate's
+                                                          enable) and hold +4.4 ps at FF in every mode and
+                                                          corner; electrical passes
+====== ================================================  ===================================================
+
+The through-bus bit of top-70 read +24.3 ps in the flow's own view, where
+sign-off read -1.2 ps: the flow's port figures count from one register's
+clock pin, so a margin there narrows the gap without closing it. The AXI
+read-data end of top-71 had read +2.6 ps in the size step and -5.1 ps on
+the final layout of the flow, once the hold step had legalized the sized
+cells and routed their nets; on top-72 the size step took it to +14.7 ps
+and the final layout read -4.5 ps, with 189 cells sized at 96 ends.
+
+13 Own checks
+=============
+
+The own checks ran with the commands of ``make signoff`` on tile-35 and
+top-69 (own-chain-2): the layout, scan and simulation checks at once, flat
+timing and the clock checks on the extraction of run signoff-top-42.
+
+.. code-block:: text
+
+   signoff: four_state               pass
+   signoff: power_down               pass
+   signoff: scan_shift_ring_tile     pass
+   signoff: scan_shift_ring_top      pass
+   signoff: scan_ring_tile           pass
+   signoff: scan_ring_top            pass
+   signoff: scan_inputs_ring_tile    pass
+   signoff: scan_inputs_ring_top     pass
+   signoff: routed_slack_ring_tile   pass
+   signoff: routed_slack_ring_top    miss, listed in signoff/pending
+   signoff: flat_timing              miss
+   signoff: clock_skew               pass
+   signoff: clock_slew               not applicable, nothing to measure
+   signoff: isolation_ring_tile      pass
+   signoff: isolation_ring_top       pass
+   signoff: slvt_share               pass
+   signoff: floorplan_ring_tile      pass
+   signoff: floorplan_ring_top       pass
+
+Flat timing reads the miss that sign-off reads, -16.5 ps at the clock
+gate's enable in ``func`` at SS, +4.3 ps in ``me_off``, and hold +6.1 ps
+at FF in every mode. Its guard passes: each tile instance shows the 10
+kept clamp outputs without parasitics and no more. The tiles' registers
+are 13.0 to 19.7 ps early at SS against the top's mean of 596.4 ps and
+within 3.3 ps at FF. SLVT is 16.7% of the tile, 18.1% of the top's own
+cells and 16.9% with the tiles; 366,182 standard cells in all.
+
+14 Not run or not ended
+=======================
+
+- At the landing of these figures the top's whole run on top-69 had not
+  ended: its exception audit of ``func`` at SS was running, and its
+  routing, exception, clock, constraint, SDC, levels and goal checks had
+  not reported. Its IR check had: VDD 3.14% and VDD_ME 4.16% on the
+  ``tool:`` rows, each tile at 30.03 mW on both nets, VSS 1.51%.
+- The own IR check on top-69 had not ended.
+- No whole sign-off run was made on top-72, the layout of the flow at
+  the commit of these figures; its screen is of slack, electrical and
+  routing only.
+- ``make signoff`` was not run from a clean checkout, and the hand-off
+  was not run on these layouts.

@@ -2,18 +2,18 @@ name,figure,value
 ring_tile,bench_cycles,3201
 ring_tile,bench_delivered_per_cycle,12.047
 ring_tile,bench_hop_rate_pct,97.59
-ring_tile,cell_area_um2,6585.16
+ring_tile,cell_area_um2,6582.42
 ring_tile,core_area_um2,9070.68
 ring_tile,die_area_um2,9519.05
 ring_tile,excepted_endpoints,0
 ring_tile,exceptions,3
-ring_tile,hold_slack_ns,0.005226
+ring_tile,hold_slack_ns,0.007161
 ring_tile,period_ns,0.709
-ring_tile,power_mw,29.8743
-ring_tile,setup_slack_ns,0.021111
+ring_tile,power_mw,30.0324
+ring_tile,setup_slack_ns,0.012597
 ring_tile,synth_cells,28574
 ring_tile,timed_endpoints,56444
-ring_tile,wire_length_um,398261
+ring_tile,wire_length_um,399952
 ring_top,bench_cycles,3201
 ring_top,bench_delivered_per_cycle,12.047
 ring_top,bench_hop_rate_pct,97.59
