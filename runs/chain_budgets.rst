@@ -445,6 +445,7 @@ timing and the clock checks on the extraction of run signoff-top-42.
    signoff: slvt_share               pass
    signoff: floorplan_ring_tile      pass
    signoff: floorplan_ring_top       pass
+   signoff: ir_split_ring_top        miss, listed in signoff/pending
 
 Flat timing reads the miss that sign-off reads, -16.5 ps at the clock
 gate's enable in ``func`` at SS, +4.3 ps in ``me_off``, and hold +6.1 ps
@@ -452,7 +453,10 @@ at FF in every mode. Its guard passes: each tile instance shows the 10
 kept clamp outputs without parasitics and no more. The tiles' registers
 are 13.0 to 19.7 ps early at SS against the top's mean of 596.4 ps and
 within 3.3 ps at FF. SLVT is 16.7% of the tile, 18.1% of the top's own
-cells and 16.9% with the tiles; 366,182 standard cells in all.
+cells and 16.9% with the tiles; 366,182 standard cells in all. The own
+IR check, each tile at its own run's share of each net (16.6 mW on VDD,
+13.5 mW on VDD_ME), reads VDD 2.30% (header SRAM 0), VDD_ME 2.16%
+(tile 0) and VSS 2.15% (header SRAM 2) against 1.9%, as listed.
 
 14 Not run or not ended
 =======================
@@ -462,7 +466,6 @@ cells and 16.9% with the tiles; 366,182 standard cells in all.
   routing, exception, clock, constraint, SDC, levels and goal checks had
   not reported. Its IR check had: VDD 3.14% and VDD_ME 4.16% on the
   ``tool:`` rows, each tile at 30.03 mW on both nets, VSS 1.51%.
-- The own IR check on top-69 had not ended.
 - No whole sign-off run was made on top-72, the layout of the flow at
   the commit of these figures; its screen is of slack, electrical and
   routing only.

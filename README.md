@@ -64,7 +64,7 @@ electrical and routing only (run signoff-top-45).
   outputs without parasitics. The clock balance passes (tiles 13.0 to
   19.7 ps early at SS, within 3.3 ps at FF). The flow's own view of the
   routed top (`routed_slack_ring_top`) misses as listed, at engine
-  outputs only. The own IR check (`ir_split_ring_top`) on top-69 had not ended at this commit; its last figures are of top-65 (VDD 2.30%, VDD_ME 2.10%, VSS 2.15%, listed).
+  outputs only. The own IR check (`ir_split_ring_top`), which gives each net its share of the tiles' power (16.6 mW on VDD, 13.5 mW on VDD_ME), misses as listed: VDD 2.30%, VDD_ME 2.16%, VSS 2.15%.
 - Hand-off: not run on these layouts; the last run (handoff-3, on tile-34
   and top-65) read the tile's views back with models within 1 ps, and
   found the top's GDS 22 nm past the die at the north and south edges
@@ -110,7 +110,7 @@ uncertainty; the flow's routed figures are after its own extraction.
 | Hop rate, peak workload (design specification, section 11) | >= 95% | 97.59% | sign-off bench, runs signoff-tile-15 and signoff-top-42 |
 | Flits delivered a cycle | -- | 12.05 | sign-off bench, same runs |
 | NN write to neighbor read | <= 6 cycles | 4 cycles (read presented 2 cycles after the write), with the engine input registers | bench `test=nn` |
-| Static IR drop per rail | 3% at 1.25 x peak (tile 0.5%, top 1.9%) | tile: VDD 0.35%, VDD_ME 0.29%, VSS 0.36% (run signoff-tile-15); top: by sign-off VDD 3.14%, VDD_ME 4.16%, VSS 1.51% on top-69, counting each tile's whole 30.03 mW on VDD and VDD_ME alike (run signoff-top-42; VDD and VDD_ME listed, `tool:`); by the own check with each net's share, last run on top-65: VDD 2.30%, VDD_ME 2.10%, VSS 2.15% (own-chain-1, listed). The grid's fifth pass, not the default, on the release tile: own check 1.71%, 1.73%, 1.37% on top-62 (run ir-split-9) | sign-off `ir`, own check `ir_split_ring_top` |
+| Static IR drop per rail | 3% at 1.25 x peak (tile 0.5%, top 1.9%) | tile: VDD 0.35%, VDD_ME 0.29%, VSS 0.36% (run signoff-tile-15); top: by sign-off VDD 3.14%, VDD_ME 4.16%, VSS 1.51% on top-69, counting each tile's whole 30.03 mW on VDD and VDD_ME alike (run signoff-top-42; VDD and VDD_ME listed, `tool:`); by the own check with each net's share: VDD 2.30% (header SRAM 0), VDD_ME 2.16% (tile 0), VSS 2.15% (header SRAM 2) (own-chain-2, listed). The grid's fifth pass, not the default, on the release tile: own check 1.71%, 1.73%, 1.37% on top-62 (run ir-split-9) | sign-off `ir`, own check `ir_split_ring_top` |
 | Isolation audit, routed | zero faults | routed tile: 0 (411 clamped inputs); routed top: 0 | `scripts/check_isolation.py`, own-chain-2 |
 | Power-down simulation (Icarus, < 50,000 cycles) | zero mismatches, no unknown past a clamp | zero mismatches, no unknown past a clamp, 8,577 cycles (power-down at cycle 2,093, links up again at 3,765), 16 region corruptions and restores | `make power-down`, own-chain-2 |
 | Four-state runs | no control output unknown after reset | all 12 testbench runs pass in four states | `make four-state`, own-chain-2 |
@@ -152,9 +152,8 @@ Open, each in `signoff/pending` with its figure and cause:
   Sign-off counts each tile's whole 30.03 mW on VDD and on VDD_ME alike,
   so both rows are marked `tool:` (tried again with sign-off 1.6d); the
   own check `ir_split_ring_top`, which gives each net its share, stands
-  in and missed too on top-65, at 2.30%, 2.10% and 2.15%, worst at
-  header SRAM 0, tile 0 and header SRAM 2 (record "Top power grid,
-  fourth pass"). The grid's fifth pass passed the own check on the
+  in and misses too, at 2.30%, 2.16% and 2.15%, worst at header SRAM 0,
+  tile 0 and header SRAM 2 (record "Top power grid, fourth pass"). The grid's fifth pass passed the own check on the
   release tile's trial layout (see below);
 - the levels check of the top, since the tile's run is open on its
   outline goal;
