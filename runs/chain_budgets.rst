@@ -471,3 +471,7 @@ IR check, each tile at its own run's share of each net (16.6 mW on VDD,
   routing only.
 - ``make signoff`` was not run from a clean checkout, and the hand-off
   was not run on these layouts.
+- A dry run of CI from a clean clone of commit ``9eb27bf``, with an empty
+  HOME and a bare PATH, beside the whole run: 27 passed, 0 failed, 1
+  listed miss (``routed_slack_ring_top``). It rebuilt tile-35's GDS byte
+  for byte and top-72's DEF unchanged.
