@@ -461,11 +461,10 @@ IR check, each tile at its own run's share of each net (16.6 mW on VDD,
 14 Not run or not ended
 =======================
 
-- At the landing of these figures the top's whole run on top-69 had not
-  ended: its exception audit of ``func`` at SS was running, and its
-  routing, exception, clock, constraint, SDC, levels and goal checks had
-  not reported. Its IR check had: VDD 3.14% and VDD_ME 4.16% on the
-  ``tool:`` rows, each tile at 30.03 mW on both nets, VSS 1.51%.
+- The top's whole run on top-69 had ended all checks but routing at the last landing, in SIGNOFF FAIL at least. Its exception audits took some
+  110 minutes each, two at a time; exceptions, clocks, constraints and
+  SDC pass, routing had not reported at the last landing. Its IR check: VDD 3.14% and VDD_ME 4.16%
+  on the ``tool:`` rows, each tile at 30.03 mW on both nets, VSS 1.51%.
 - No whole sign-off run was made on top-72, the layout of the flow at
   the commit of these figures; its screen is of slack, electrical and
   routing only.
