@@ -461,9 +461,9 @@ IR check, each tile at its own run's share of each net (16.6 mW on VDD,
 14 Not run or not ended
 =======================
 
-- The top's whole run on top-69 had ended all checks but routing at the last landing, in SIGNOFF FAIL at least. Its exception audits took some
+- The top's whole run on top-69 ended in SIGNOFF FAIL on slack alone, after 4 h 48 min, with 25 checks passing and IR, levels and goals open as listed. Its exception audits took some
   110 minutes each, two at a time; exceptions, clocks, constraints and
-  SDC pass, routing had not reported at the last landing. Its IR check: VDD 3.14% and VDD_ME 4.16%
+  SDC pass, routing passes. Its IR check: VDD 3.14% and VDD_ME 4.16%
   on the ``tool:`` rows, each tile at 30.03 mW on both nets, VSS 1.51%.
 - No whole sign-off run was made on top-72, the layout of the flow at
   the commit of these figures; its screen is of slack, electrical and

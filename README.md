@@ -44,7 +44,7 @@ electrical and routing only (run signoff-top-45).
   audit. The flow now removes logic that drives nothing after each
   repair, and streams a GDS whose bytes depend on the layout alone.
 - Top: its whole sign-off run on top-69 (signoff-top-42, started at
-  02:19 UTC) had not ended at this commit: its routing check had not reported; its exception, clock, constraint and SDC checks pass. It fails slack by 16.5 ps at one end in
+  02:19 UTC) ended in SIGNOFF FAIL on slack alone after 4 h 48 min: 25 checks pass, routing, exceptions, clocks, constraints and SDC among them, and IR, levels and the outline goal are open as listed. It fails slack by 16.5 ps at one end in
   `func` at SS, the enable of a spill-agent clock gate from the power
   sequencer's isolation register, a path that the ECO stage's swaps and
   sizes did not take; hold passes at +6.1 ps (FF). LVS, DRC (296 of
@@ -95,7 +95,7 @@ uncertainty; the flow's routed figures are after its own extraction.
 | Tile routed setup / hold slack | >= 0 | +6.1 ps / +7.7 ps after the ECO stage, TNS 0, 0 router violations, no cell without a load | `make tile-eco`, run tile-35 |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, setup +12.6 ps and hold +7.2 ps in every mode and corner among them; open on the outline goal alone (9,519 um2 against 9,200, listed) | run signoff-tile-15 |
 | Top routed setup / hold slack | >= 0 | flow, one corner a session, after the ECO stage: setup -24.0 ps at engine outputs (`eng5_nn_rd_data_b[3]`, listed), hold +13.6 ps at SS and +5.9 ps at FF; 0 router violations, 69 overflowed global-route edges | `make top-eco`, run top-69 |
-| Top sign-off | SIGNOFF PASS | no verdict at this commit: whole run signoff-top-42 on top-69 had not ended (routing not reported); slack fails by 16.5 ps at one clock gate's enable (`func`, SS; hold +6.1 ps at FF), LVS, DRC, electrical, grid, mutants and 15 more checks pass, IR open on the `tool:` rows (VDD 3.14%, VDD_ME 4.16%; VSS 1.51%); screens of this commit's layout top-72: setup +5.8 ps, hold +4.4 ps in every mode and corner | run signoff-top-42; screens signoff-top-43 to -45 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on slack alone, whole run signoff-top-42 on top-69, 25 checks pass; slack fails by 16.5 ps at one clock gate's enable (`func`, SS; hold +6.1 ps at FF), LVS, DRC, electrical, grid, mutants and 15 more checks pass, IR open on the `tool:` rows (VDD 3.14%, VDD_ME 4.16%; VSS 1.51%); screens of this commit's layout top-72: setup +5.8 ps, hold +4.4 ps in every mode and corner | run signoff-top-42; screens signoff-top-43 to -45 |
 | Flat timing, every mode, SS and FF | >= 0 | setup -16.5 ps (SS, `func`) at one clock gate's enable, as at sign-off; +4.3 ps in `me_off`; hold +6.1 ps (FF) in every mode; guard passes (10 unannotated drivers a tile, the kept clamps) | own check `flat_timing`, own-chain-2 |
 | Tile utilization | 62% | 63.4% of the die placed, with scan flops; west column 82.1%, east 72.6%, band 68.9%, VDD_ME 62.8% and 63.4% (limit 83% a region) | `scripts/check_floorplan.py`, run tile-35 |
 | Tile outline (goal) | 9,200 um2 | 143.32 x 66.42 um, 9,519 um2, from 62% with the engine input registers (listed) | run signoff-tile-15 |
