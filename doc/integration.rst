@@ -17,14 +17,14 @@ every tile and the top's engine port buffers are on the switched supply
 VDD_ME. Everything else is on the always-on supply VDD.
 
 The two levels are listed below. Sizes are those of the tile's abstract
-of run tile-34 and of the top's floorplan on that tile (run top-65).
+of run tile-35 and of the top's floorplan on that tile (run top-72).
 
 =====================  ==================================  ============================================
 Item                   ``ring_top``                        ``ring_tile``
 =====================  ==================================  ============================================
-size (um)              1,472.688 x 92.34                   143.316 x 66.42
+size (um)              1,473.12 x 92.34                    143.316 x 66.42
 instances              one                                 ``u_tile_0`` to ``u_tile_7``, west to east
-placement              on the chip's spine                 pitch 151.632 um from x = 257.04 um, y = 8.64 um,
+placement              on the chip's spine                 pitch 151.632 um from x = 257.472 um, y = 8.64 um,
                                                            channels of 8.316 um
 signal layers          M1 to M7                            M1 to M6
 power layers           M1, M2, M8 and M9, bumps on M9      M1, M2, M5, M6
@@ -53,13 +53,13 @@ west edge, and the scan outputs on the east edge. M4 pins stand on a
 0.192 um pitch with bit 0 lowest.
 
 The table below gives the pins by interface. It is read from the placed
-top of run top-65 on the views of run tile-34. Coordinates are pin centres in um from
+top of run top-72 on the views of run tile-35. Coordinates are pin centres in um from
 the die's south-west corner.
 
 ==================================  =====  ====  =====  =====  ================================================
 Interface                           In     Out   Edge   Layer  Position
 ==================================  =====  ====  =====  =====  ================================================
-clock ``clk``                       1      --    north  M5     x = 781.308
+clock ``clk``                       1      --    north  M5     x = 781.74 
 engines 0 to 7, ``eng0_`` to        251    237   north  M5     engine ``K`` over tile ``K``, x from
 ``eng7_``, each                                                272.556 + 151.632 K to 393.42 + 151.632 K
 engines 8 to 15, ``eng8_`` to       251    237   south  M5     engine ``K`` under tile ``15 - K``, the x range
@@ -92,30 +92,30 @@ port are given in the RING interface specification, section 3.
 
 ``clk`` (0.709 ns, 1.41 GHz) enters at the middle of the north edge, over
 the root of the top's balanced tree (RING design specification, section
-6.3). The root stands over the middle of tile 3 at x = 783.594 um, and the
-pin takes the free M5 track nearest to it, 2.28 um to the west. From the
+6.3). The root stands over the middle of tile 3 at x = 784.026 um, and the
+pin takes the free M5 track nearest to it, 2.286 um to the west. From the
 root a binary tree along the north strip gives equal wire to the clock pin
 of every tile. The west region's registers and the SRAMs take their clock
 from taps at tile 0's node, behind delay stages that bring them to the
 tiles' registers.
 
 The tree's insertion delay from the ``clk`` pin is listed below, from the
-routed top of run top-65 on the views of run tile-34, with the flow's own
+routed top of run top-72 on the views of run tile-35, with the flow's own
 extraction.
 
 ======================================  =================  =================
 Arrival after the ``clk`` pin (ps)      Slow corner (SS)   Fast corner (FF)
 ======================================  =================  =================
-top's registers, mean                   610.5              388.7
-top's registers, range                  589.8 to 699.2     372.1 to 436.0
-tiles' registers, mean of each tile     580.3 to 587.8     372.8 to 377.9
-tiles' registers against the top's      22.8 to 30.2       10.7 to 15.8
+top's registers, mean                   602.6              376.8
+top's registers, range                  582.9 to 677.6     360.2 to 418.8
+tiles' registers, mean of each tile     579.2 to 584.2     373.4 to 376.0
+tiles' registers against the top's      18.5 to 23.4       0.7 to 3.4
 mean                                    early              early
-tiles' clock pins                       287.9 to 295.4     190.1 to 195.2
-insertion inside a tile                 292.4              182.7
-SRAM clock pins                         548.4 to 558.3     345.0 to 355.2
-``aclk`` registers, mean                620.4              394.0
-``s_axi_aclk`` port                     645.3              404.2
+tiles' clock pins                       290.6 to 295.6     192.2 to 194.8
+insertion inside a tile                 288.6              181.2
+SRAM clock pins                         543.8 to 566.4     336.8 to 347.4
+``aclk`` registers, mean                618.9              386.1
+``s_axi_aclk`` port                     649.0              401.7
 ======================================  =================  =================
 
 The insertion inside a tile is the mean arrival at its registers after its
@@ -129,10 +129,10 @@ insertion delay is that mean at each corner, and balances the registers
 on the far side of the engine ports, the through bus and the control
 ports to it. The design requires
 tiles 0 and 7 to lie within 30 ps of the top's mean (RING design
-specification, section 6.3). With the flow's extraction tile 6 reads
-30.2 ps early at SS; the own clock check reads the flat timing on
-sign-off's extraction, where the tiles are 16.9 to 25.7 ps early (tile 0
-19.4 ps, tile 7 25.2 ps; run signoff-top-37's parasitics), and passes.
+specification, section 6.3). With the flow's extraction tile 1 reads
+23.4 ps early at SS; the own clock check reads the flat timing on
+sign-off's extraction, where the tiles are 13.0 to 19.7 ps early (tile 0
+14.3 ps, tile 7 16.4 ps; run signoff-top-46's parasitics), and passes.
 
 3.2 Forwarded AXI clock
 -----------------------
@@ -374,19 +374,19 @@ given below, at 0.70 V.
 Level      Limit             Measured                               Run
 =========  ================  =====================================  ======================
 tile       0.5% (3.5 mV)     VDD 0.35%, VDD_ME 0.29%, VSS 0.36%,    sign-off run
-                             the tile's own pins as sources         signoff-tile-14
-top        1.9% (13.3 mV)    VDD 3.09% (21.7 mV), VDD_ME 4.15%      sign-off run
-                             (29.0 mV), VSS 1.52% (10.6 mV), the    signoff-top-38,
-                             bumps as sources, each tile at         layout top-65
-                             29.87 mW on every net
-top        1.9% (13.3 mV)    VDD 2.30%, VDD_ME 2.10%, VSS 2.15%,    own check
+                             the tile's own pins as sources         signoff-tile-15
+top        1.9% (13.3 mV)    VDD 3.14% (22.0 mV), VDD_ME 4.16%      sign-off run
+                             (29.1 mV), VSS passes, the bumps as    signoff-top-46,
+                             sources, each tile at 30.03 mW on      layout top-72
+                             every net
+top        1.9% (13.3 mV)    VDD 2.30%, VDD_ME 2.16%, VSS 2.15%,    own check
                              each tile at its own run's power of    ``ir_split_ring_top``,
-                             each net                               layout top-65
+                             each net                               layout top-72
 =========  ================  =====================================  ======================
 
 The top's drops on VDD and VDD_ME are open (section 12). Sign-off gives
-each tile its whole 29.87 mW on VDD and on VDD_ME alike, where the tile
-draws 16.7 mW from VDD and 13.2 mW from VDD_ME, so its VDD_ME figure is some twice the drop that
+each tile its whole 30.03 mW on VDD and on VDD_ME alike, where the tile
+draws 16.6 mW from VDD and 13.5 mW from VDD_ME, so its VDD_ME figure is some twice the drop that
 the tiles cause. The own check gives each net its share, with the place
 and route tool's solver, which spreads a block's current over its pin
 metal where sign-off draws it from the middle of each pin shape. The
@@ -430,9 +430,9 @@ At most 25% of the cells may be SLVT. The shares are given below.
 ==============================  =======  ============================
 Cells                           SLVT     Run
 ==============================  =======  ============================
-tile, after its ECO stage       16.6%    run tile-34
-top's own cells                 18.1%    run top-65
-top with its tiles              16.8%    run top-65
+tile, after its ECO stage       16.7%    run tile-35
+top's own cells                 18.1%    run top-72
+top with its tiles              16.9%    run top-72
 ==============================  =======  ============================
 
 10 Estimates
@@ -583,25 +583,27 @@ model at another corner misses it by tens to hundreds of ps.
 
 The record "Own sign-off checks and first runs", section 8, gives the
 results on the release build (layouts tile-32 and top-55), with the top's
-open differences. On the current layouts (run handoff-3) the tile's
-models lie within 1 ps of the routed tile at every corner, and the top's
-differ at six ports a corner: the setup of ``me_power_good`` and
-``s_axi_aresetn`` and the hold of ``s_axi_awready``, ``s_axi_wready``,
-``s_axi_bvalid`` and ``s_axi_rvalid``.
+open differences. On the current layouts (run handoff-4) the tile's
+models lie within 0.97 ps of the routed tile at every corner. The top's
+differ at 7 ports at SS and 12 at TT and FF: at every corner the setup
+of ``me_power_good`` and ``s_axi_aresetn`` and the hold of
+``s_axi_arready``, ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``
+and ``s_axi_rvalid``, and at TT and FF also the setup of those five
+outputs, which the models read 13.5 to 15.8 ps short of the routed top.
 
 12 Open items
 =============
 
 Neither level is signed off. The current layouts are those of runs
-tile-34 and top-65, after the tile's chain output budget was raised to
-375 ps (record "Tile chain budgets and the layouts after them"). The tile
-passes every check but the goal on its outline (run signoff-tile-14).
-The top's whole sign-off run on top-65 (signoff-top-37) had not ended
-when these notes were written: setup (+8.5 ps) and hold (+10.7 ps) are
-met in every mode and corner, with LVS, DRC, electrical and routing, and
-the IR drop and the levels and outline goals are open. The table below mirrors ``signoff/pending``, one row for
-each item, with the two hand-off findings after it, which the hand-off
-of the current layouts repeats (run handoff-3).
+tile-35 and top-72, with the tile's chain budgets at 350 ps in and 375 ps
+out (record "Tile chain budgets and the layouts after them"). The tile
+passes every check but the goal on its outline (run signoff-tile-15). The
+top's whole sign-off run on top-72 (signoff-top-46) met setup and hold in
+every mode and corner, with LVS, DRC, electrical, exceptions, clocks and
+SDC, and was stopped before its routing, levels and goals checks
+reported. The IR drop, the levels check and the outline goals are open.
+The table below mirrors ``signoff/pending``, one row for each item, with
+the two hand-off findings after it (run handoff-4).
 
 .. list-table::
    :header-rows: 1
@@ -610,40 +612,46 @@ of the current layouts repeats (run handoff-3).
    * - Item
      - Figure
    * - static IR drop of the top
-     - VDD 3.09%, VDD_ME 4.15% against 1.9% by sign-off on top-65 (run
-       signoff-top-38), counting each tile's whole 29.87 mW on VDD and
-       VDD_ME alike; VSS passes at 1.52%. The own check with each net's
-       share reads 2.30%, 2.10% and 2.15% on top-65 (section 7.2).
-       The top grid's fifth pass, an option of the flow and not signed off
-       whole, reads 1.71%, 1.73% and 1.37% by the own check on its trial
-       layout top-62 (record "Top power grid, fifth pass (trial)")
+     - VDD 3.14%, VDD_ME 4.16% against 1.9% by sign-off on top-72 (run
+       signoff-top-46), counting each tile's whole 30.03 mW on VDD and
+       VDD_ME alike; VSS passes. The own check with each net's share
+       reads 2.30%, 2.16% and 2.15% on top-72 (section 7.2). The top
+       grid's fifth pass, an option of the flow and not signed off whole,
+       reads 1.71%, 1.73% and 1.37% by the own check on its trial layout
+       top-62 (record "Top power grid, fifth pass (trial)")
    * - outline of the tile
-     - 9,519 um2 against the goal of 9,200 um2 (run signoff-tile-14),
+     - 9,519 um2 against the goal of 9,200 um2 (run signoff-tile-15),
        from 62% with the engine input registers
    * - outline of the top
-     - 135,988.0 um2 against the goal of 133,200 um2 (run top-65)
+     - 136,028 um2 against the goal of 133,200 um2 (run signoff-top-42
+       on top-69, whose floorplan top-72 keeps)
    * - levels check of the top
      - open while the tile's run is open on its outline goal
    * - routed slack of the top, flow
-     - one corner a session: setup -15.3 ps at engine outputs against the
-       SDC's reference register, hold -2.5 ps at SS and -2.9 ps at FF at
-       engine outputs, 0 router violations, 24 overflowed global-route
-       edges (run top-65); sign-off and flat timing meet both
+     - one corner a session: setup -24.1 ps at engine outputs against the
+       SDC's reference register and -4.5 ps at one AXI read-data register,
+       hold +13.6 ps at SS and +5.9 ps at FF, 0 router violations, 69
+       overflowed global-route edges (run top-72); sign-off and flat timing
+       meet every end
    * - the top's GDS outline
      - the hand-off's GDS check finds the top's layout 22 nm past the die
        at its south and north edges, where the vias from the edge rows'
        cell rails to the M4 and M5 straps are centred on the die's edge,
-       since the core fills the die (runs handoff-2 and handoff-3); the tile's GDS stays
-       inside its outline
+       since the core fills the die (runs handoff-2 to handoff-4); the
+       tile's GDS stays inside its outline
    * - the top's Liberty model
      - the model check finds the setup of ``me_power_good`` and
-       ``s_axi_aresetn`` and the hold of ``s_axi_awready``,
-       ``s_axi_wready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` outside the
-       10 ps tolerance against the routed level at every corner (run
-       handoff-3 on top-65, section 11.3); at ``me_power_good`` the model
-       is 356.9 to 557.5 ps optimistic. Cause, traced on the release build:
-       a model arc carries the longest path's delay for hold as well, and
-       each AXI output has paths of 443.6 to 538.1 ps from its own register
-       and 652.8 to 682.3 ps from the ``aclk`` sample of ``s_axi_aresetn``
-       (FF, check context); a reset gate fed by a register of its own
-       would leave one path at each output, an RTL change not made
+       ``s_axi_aresetn`` and the hold of ``s_axi_arready``,
+       ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid`` and
+       ``s_axi_rvalid`` outside the 10 ps tolerance against the routed
+       level at every corner, and at TT and FF the setup of those five
+       outputs too, 13.5 to 15.8 ps pessimistic (run handoff-4 on top-72,
+       section 11.3); at ``me_power_good`` the model is 365.1 to 562.6 ps
+       optimistic. Cause of the hold and reset differences, traced on the
+       release build: a model arc carries the longest path's delay for
+       hold as well, and each AXI output has paths of 443.6 to 538.1 ps
+       from its own register and 652.8 to 682.3 ps from the ``aclk``
+       sample of ``s_axi_aresetn`` (FF, check context); a reset gate fed
+       by a register of its own would leave one path at each output, an
+       RTL change not made. The setup differences at TT and FF have not
+       been traced

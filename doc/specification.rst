@@ -319,8 +319,8 @@ clock path. Delay stages ahead of the taps bring the top's registers to
 the tiles' registers, and tile 0 and tile 7 must lie within 30 ps of the
 registers' mean arrival. The tiles' registers are taken at their clock
 pin's arrival plus the tile's insertion delay as its timing views count
-it, with the pin driven by a sharp edge (292.4 ps at the slow corner and
-182.7 ps at the fast one, run tile-34). They are balanced to the mean of
+it, with the pin driven by a sharp edge (288.6 ps at the slow corner and
+181.2 ps at the fast one, run tile-35). They are balanced to the mean of
 the top's registers with no lead of their own: the engine inputs into the
 tiles and the paths from a tile into the top's registers then both meet
 setup, the latter after the ECO stage (run top-69). The SRAM clock pins hang on the top's register
@@ -463,7 +463,7 @@ plus taps at 62% give a core of 141.16 x 64.26 um (2.20:1) and a die of
 143.32 x 66.42 um, 9,519 um2 against the 9,200 um2 of the outline at
 the RTL freeze. The regions are then cut at the same utilization: the
 band is 25.38 um high and each VDD_ME region 19.44 um. The table below
-gives the placed and the routed tile of run tile-34.
+gives the placed and the routed tile of run tile-35.
 
 =============================  ===========  ===========
 Figure                         Placed       Routed
@@ -473,7 +473,7 @@ west column                    82.1%        --
 east column                    72.6%        --
 band                           68.9%        --
 VDD_ME north, south            62.8, 63.4%  --
-cells, after the ECO stage     --           40,931
+cells, after the ECO stage     --           40,517
 SLVT share                     --           16.0%
 scan chains                    4            4
 global route overflow          0            0
@@ -515,14 +515,14 @@ The top's height follows from the macros: 14 rows below the SRAMs,
 84 um of SRAM and 16 rows above them, rounded up to 92.34 um. Fewer rows
 left the horizontal tracks over the SRAMs short, because only M6 runs
 across them and the through bus, the AXI wires and the bank wires all
-cross there. The west region is 257.0 um wide: three logic channels of
+cross there. The west region is 257.5 um wide: three logic channels of
 15 um between the SRAM pairs end at 139.8 um, and open rows follow for the
 ring master and the spill agent, sized for the top's own cells with their
 scan flops at 50% density. The tiles stand at a pitch of 151.6 um, with
-channels of 8.32 um, so the die is 1,472.7 x 92.34 um (135,988 um2,
+channels of 8.32 um, so the die is 1,473.1 x 92.34 um (136,028 um2,
 against the 133,200 um2 of the outline at the RTL freeze, since the tile
 grew with its engine input registers), and the south and north strips
-are 8.64 and 17.28 um high (run top-65). The SRAM places are given below.
+are 8.64 and 17.28 um high (run top-72). The SRAM places are given below.
 
 =========================  ===========  ===========  =========
 Macro                      x (um)       y (um)       Placement

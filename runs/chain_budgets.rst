@@ -458,19 +458,142 @@ IR check, each tile at its own run's share of each net (16.6 mW on VDD,
 13.5 mW on VDD_ME), reads VDD 2.30% (header SRAM 0), VDD_ME 2.16%
 (tile 0) and VSS 2.15% (header SRAM 2) against 1.9%, as listed.
 
-14 Not run or not ended
+14 Top-72 in the repository's own checkout
+==========================================
+
+The flow was run again at commit ``0cf95c9`` in the repository's own
+checkout (``make tile tile-final tile-eco tile-abstract top top-final``,
+the top at 4 threads, 20 minutes). The tile's stages were up to date, and
+the top's routed DEF, final DEF and final netlist came out byte for byte
+those of top-72 from the second checkout at 8 threads. The route stage is
+that of top-69, and the ECO stage reads as before:
+
+.. code-block:: text
+
+   setup_slow_ps      -24.1
+   hold_slow_ps       13.6
+   setup_fast_ps      123.7
+   hold_fast_ps       5.9
+   router_violations  0
+   hold_buffers_removed 38
+   slvt_swaps         200
+
+15 The top's whole run on top-72
+================================
+
+The top's whole run on top-72 (signoff-top-46) started at 09:09 UTC at 14
+cores. It was stopped after 4 h 52 min, once its SDC check had passed,
+so its routing, levels and goals checks did not report and it wrote no
+figures to ``runs/signoff.csv``. The 25 checks that ended pass, slack
+among them, and IR is open on the ``tool:`` rows:
+
+.. code-block:: text
+
+   signoff-top-46  PASS  mutants      2 of 2 items passed, 1013 s
+                   PASS  lvs          7 of 7 items passed, 2293 s
+                   PASS  electrical   19 of 19 items passed, 2939 s
+                   PASS  slack        54 of 54 items passed, 2942 s
+                   OPEN  ir           1 of 3 items passed, 2962 s
+                         fail drop/VDD: 3.139 % (at most 1.9), 22 mV at u_tile_4 [open: tool: ...]
+                         fail drop/VDD_ME: 4.1587 % (at most 1.9), 29.1 mV at u_tile_2 [open: tool: ...]
+                   PASS  drc          3 of 3 items passed, 3222 s
+                   PASS  exceptions   3 of 3 items passed, 17489 s
+                   PASS  clocks       24 of 24 items passed, 17491 s
+                   PASS  constrained  26 of 26 items passed, 17501 s
+                   PASS  sdc          29 of 29 items passed, 17519 s
+
+The other checks that passed are lock, size, structure, design, equiv,
+bench, rtl, coverage, gatesim (24 of 24), placement, power, crossings,
+grid, macros, parasitics and corners. Mutants survive at 2, 5 and 96, as
+in signoff-top-42. The IR rows were tried again with
+sign-off 1.6d: it still counts each tile at its run's whole 30.03 mW on
+VDD and on VDD_ME alike. A second whole run (signoff-top-47) started at
+14:50 UTC with the same command.
+
+16 Own checks on top-72
 =======================
 
-- The top's whole run on top-69 ended in SIGNOFF FAIL on slack alone, after 4 h 48 min, with 25 checks passing and IR, levels and goals open as listed. Its exception audits took some
-  110 minutes each, two at a time; exceptions, clocks, constraints and
-  SDC pass, routing passes. Its IR check: VDD 3.14% and VDD_ME 4.16%
-  on the ``tool:`` rows, each tile at 30.03 mW on both nets, VSS 1.51%.
-- No whole sign-off run was made on top-72, the layout of the flow at
-  the commit of these figures; its screen is of slack, electrical and
-  routing only.
-- ``make signoff`` was not run from a clean checkout, and the hand-off
-  was not run on these layouts.
+The own checks ran with the commands of ``make signoff`` on tile-35 and
+top-72 (own-chain-3), flat timing and the IR split on the extraction and
+power of signoff-top-46:
+
+.. code-block:: text
+
+   signoff: four_state               pass
+   signoff: power_down               pass
+   signoff: scan_shift_ring_tile     pass
+   signoff: scan_shift_ring_top      pass
+   signoff: scan_ring_tile           pass
+   signoff: scan_ring_top            pass
+   signoff: scan_inputs_ring_tile    pass
+   signoff: scan_inputs_ring_top     pass
+   signoff: routed_slack_ring_tile   pass
+   signoff: routed_slack_ring_top    miss, listed in signoff/pending
+   signoff: flat_timing              pass
+   signoff: clock_skew               pass
+   signoff: clock_slew               not applicable, nothing to measure
+   signoff: isolation_ring_tile      pass
+   signoff: isolation_ring_top       pass
+   signoff: slvt_share               pass
+   signoff: floorplan_ring_tile      pass
+   signoff: floorplan_ring_top       pass
+   signoff: ir_split_ring_top        miss, listed in signoff/pending
+
+Flat timing meets every mode at both corners:
+
+.. code-block:: text
+
+   flat: func    slow          5.8          0.0       0       20.5          0.0       0
+   flat: func    fast        141.8          0.0       0        4.4          0.0       0
+   flat: me_off  slow          6.1          0.0       0       20.5          0.0       0
+   flat: me_off  fast        140.6          0.0       0        5.9          0.0       0
+   flat: shift   slow        642.2          0.0       0       20.5          0.0       0
+   flat: shift   fast        672.5          0.0       0        4.4          0.0       0
+
+Its guard passes, each tile instance showing the 10 kept clamp outputs
+without parasitics and no more. The tiles' registers are 13.0 to 19.7 ps
+early at SS against the top's mean of 596.4 ps and within 3.3 ps at FF
+(spread of the tiles' means 6.7 ps at SS and 5.7 ps at FF). SLVT is 16.7% of the tile, 18.1% of
+the top's own cells and 16.9% with the tiles, 366,182 standard cells in
+all. The IR split reads as on top-69, VDD 2.30% (header SRAM 0), VDD_ME
+2.16% (tile 0) and VSS 2.15% (header SRAM 2) against 1.9%, as listed.
+
+17 Hand-off on tile-35 and top-72
+=================================
+
+``make -k handoff`` (handoff-4) wrote every view of both levels. Every
+view of the tile reads back, with models within 0.97 ps of the routed
+tile at every corner. At the top the pins, the SDC of each mode, the
+SPEF (256 of 74,366 nets with an unannotated driver, against a limit of
+743) and the UPF read back. The GDS check finds the outline 22 nm past
+the die at the north and south edges, as on every top since release 1.0,
+and the model check misses at every corner:
+
+.. code-block:: text
+
+   model check ring_top SS: 916 slacks, worst difference +562.63 ps (me_power_good setup clk), 7 misses
+   model check ring_top TT: 916 slacks, worst difference +436.36 ps (me_power_good setup clk), 12 misses
+   model check ring_top FF: 916 slacks, worst difference +365.11 ps (me_power_good setup clk), 12 misses
+     s_axi_aresetn setup clk: model -60.61 ps from the routed level (FF)
+     s_axi_arready hold clk: model +128.01 ps from the routed level (FF)
+     s_axi_arready setup clk: model -15.69 ps from the routed level (FF)
+
+On top-65 (handoff-3) the misses were six a corner: the setup of
+``me_power_good`` and ``s_axi_aresetn`` and the hold of four AXI handshake
+outputs. On top-72 the hold of ``s_axi_arready`` misses too, for the same
+cause as the other four, and at TT and FF the models read the setup of
+the five handshake outputs 13.5 to 15.8 ps short of the routed top. The
+latter has not been traced.
+
+18 Not run or not ended
+=======================
+
+- The top's whole run on top-72 did not end: signoff-top-46 was stopped
+  after its SDC check, and signoff-top-47 had not ended at this commit.
+- ``make signoff`` was not run from a clean checkout in one piece: the
+  flows, sign-off runs and own checks above ran as separate commands of
+  it on one build.
 - A dry run of CI from a clean clone of commit ``9eb27bf``, with an empty
-  HOME and a bare PATH, beside the whole run: 27 passed, 0 failed, 1
-  listed miss (``routed_slack_ring_top``). It rebuilt tile-35's GDS byte
-  for byte and top-72's DEF unchanged.
+  HOME and a bare PATH: 27 passed, 0 failed, 1 listed miss
+  (``routed_slack_ring_top``). It rebuilt tile-35's GDS byte for byte and
+  top-72's DEF unchanged.

@@ -18,7 +18,7 @@ The picture is made by `make pictures` (`flow/pictures.mk`,
 (`doc/figures/ring_tile_regions.png`) and the top's west region with its
 macros, channels, the registers beside tile 0 and the SRAMs, and the
 through-bus repeaters (`doc/figures/ring_top_west.png`). They show the
-layouts of runs tile-35 and top-69.
+layouts of runs tile-35 and top-72.
 
 The design is specified in `doc/` (RING design specification, RING
 interface specification, integration notes, review table, protocol
@@ -27,48 +27,43 @@ models).
 ## Status
 
 **Neither level is signed off.** The figures below come from the tile of
-run tile-35 (flow of commit `9f2c0e9`) and the top of run top-69 (commit
-`7b900ec`): the tile's sign-off run signoff-tile-15, the top's
-signoff-top-42 and the own checks own-chain-2, each item run with the
-commands of `make signoff` on one build (record "Tile chain budgets and
-the layouts after them", sections 8 to 12). The top's flow at this
-commit also swaps and sizes cells on the paths into the clock gates'
-enables and aims its sizes at +8 ps, 8 ps more at tile 0's through-bus
-inputs; its layout (run top-72) has had a sign-off screen of slack,
-electrical and routing only (run signoff-top-45).
+run tile-35 (flow of commit `9f2c0e9`) and the top of run top-72 (flow of
+commit `967713c`, unchanged since): the tile's sign-off run
+signoff-tile-15, the top's whole runs signoff-top-46 and signoff-top-47,
+the own checks own-chain-3 and the hand-off handoff-4, each item run with
+the commands of `make signoff` or `make handoff` on one build (record
+"Tile chain budgets and the layouts after them", sections 9 to 18).
 
 - Tile: SIGNOFF OPEN on its outline goal alone (run signoff-tile-15):
   26 checks pass, among them setup +12.6 ps and hold +7.2 ps in every
   mode and corner, the chain outputs at their 375 ps budget with 37.9 ps
   or more, electrical, IR (0.36% at worst), LVS, DRC and the exception
-  audit. The flow now removes logic that drives nothing after each
-  repair, and streams a GDS whose bytes depend on the layout alone.
-- Top: its whole sign-off run on top-69 (signoff-top-42, started at
-  02:19 UTC) ended in SIGNOFF FAIL on slack alone after 4 h 48 min: 25 checks pass, routing, exceptions, clocks, constraints and SDC among them, and IR, levels and the outline goal are open as listed. It fails slack by 16.5 ps at one end in
-  `func` at SS, the enable of a spill-agent clock gate from the power
-  sequencer's isolation register, a path that the ECO stage's swaps and
-  sizes did not take; hold passes at +6.1 ps (FF). LVS, DRC (296 of
-  1,480 windows), electrical, grid, equivalence, bench, coverage,
-  crossings, gate-level simulation and mutants (28 of 30, 19 of 20 in
-  the control draw) pass. Its IR check is open on the `tool:` rows as before, VDD 3.14% and VDD_ME 4.16%, each tile counted at its run's whole 30.03 mW on both nets; VSS passes at 1.51%. The ECO stage now takes the
-  clock gates' enables too; on its layouts sign-off's screens of slack,
-  electrical and routing read: top-70, that end met and one through-bus
-  bit into tile 0 at -1.2 ps (signoff-top-43); top-71, with a margin of
-  8 ps at the through-bus inputs, one AXI read-data register at -0.3 ps
-  (signoff-top-44); and top-72, the layout that this commit's flow builds, with the size step aiming at +8 ps: setup +5.8 ps at SS and hold +4.4 ps at FF in every mode and corner, electrical passes (signoff-top-45). No whole run was made on top-72.
-- Own checks (own-chain-2, on tile-35 and top-69): the layout, scan,
+  audit.
+- Top: the whole run signoff-top-46 on top-72 was stopped after its SDC
+  check, before routing, levels and goals had reported. Its 25 checks
+  that ended all pass, slack among them (54 of 54 items: setup and hold
+  met in every mode and corner), with LVS, DRC (296 of 1,480 windows),
+  electrical, grid, equivalence, bench, coverage, crossings, gate-level
+  simulation, mutants (survivors 2, 5 and 96 as before), exceptions,
+  clocks, constraints and SDC; its IR check is open on the `tool:` rows,
+  VDD 3.14% and VDD_ME 4.16%, each tile counted at its run's whole
+  30.03 mW on both nets. A second whole run, signoff-top-47, had not
+  ended at this commit.
+- Own checks (own-chain-3, on tile-35 and top-72): the layout, scan,
   isolation, SLVT, floorplan, four-state and power-down checks pass.
-  Flat timing reads the same miss as sign-off, -16.5 ps at that clock
-  gate's enable in `func` at SS, and meets hold (+6.1 ps at FF) in every
-  mode; its guard passes, each tile now showing only the 10 kept clamp
-  outputs without parasitics. The clock balance passes (tiles 13.0 to
-  19.7 ps early at SS, within 3.3 ps at FF). The flow's own view of the
-  routed top (`routed_slack_ring_top`) misses as listed, at engine
-  outputs only. The own IR check (`ir_split_ring_top`), which gives each net its share of the tiles' power (16.6 mW on VDD, 13.5 mW on VDD_ME), misses as listed: VDD 2.30%, VDD_ME 2.16%, VSS 2.15%.
-- Hand-off: not run on these layouts; the last run (handoff-3, on tile-34
-  and top-65) read the tile's views back with models within 1 ps, and
-  found the top's GDS 22 nm past the die at the north and south edges
-  and six model differences a corner, as at release 1.0.
+  Flat timing meets setup (+5.8 ps at SS in `func`) and hold (+4.4 ps
+  at FF) in every mode, and its guard passes. The clock balance passes
+  (tiles 13.0 to 19.7 ps early at SS, within 3.3 ps at FF). The flow's
+  own view of the routed top (`routed_slack_ring_top`) misses as listed,
+  at engine outputs. The own IR check (`ir_split_ring_top`), which gives
+  each net its share of the tiles' power (16.6 mW on VDD, 13.5 mW on
+  VDD_ME), misses as listed: VDD 2.30%, VDD_ME 2.16%, VSS 2.15%.
+- Hand-off (handoff-4, on tile-35 and top-72): every view of the tile
+  reads back, its models within 0.97 ps of the routed tile at SS, TT and
+  FF. At the top the pins, SDC of every mode, SPEF and UPF read back;
+  the GDS stands 22 nm past the die at the north and south edges, and
+  the Liberty models differ from the routed top beyond the 10 ps
+  tolerance at 7 ports at SS and 12 at TT and FF.
 - The top grid's fifth pass (`make TOP_GRID_PASS=5`, record "Top power
   grid, fifth pass (trial)") is an option of the flow: on its trial layout
   top-62, on the release tile, it passed the own IR check (VDD 1.71%,
@@ -78,9 +73,9 @@ electrical and routing only (run signoff-top-45).
 
 ## Targets and results
 
-Figures are from the flow runs tile-35 (commit `9f2c0e9`) and top-69
-(commit `7b900ec`), the sign-off runs signoff-tile-15 and signoff-top-42
-and the own checks own-chain-2 on them; each row names its run
+Figures are from the flow runs tile-35 (commit `9f2c0e9`) and top-72
+(commit `967713c`), the sign-off runs signoff-tile-15 and signoff-top-46
+and the own checks own-chain-3 on them; each row names its run
 (`runs/runs.rst`). Setup is at the slow corner (SS,
 0.63 V, 100 C) and hold at the fast one, with 5% OCV and 21 ps setup
 uncertainty; the flow's routed figures are after its own extraction.
@@ -94,26 +89,26 @@ uncertainty; the flow's routed figures are after its own extraction.
 | Tile neighbour ports, input plus output delay | >= 723 ps a pair | lanes 205 + 520, chains 350 + 375 = 725 ps; through bus 535 + 425 = 960 ps | `constraints/`, design specification, section 9.2 |
 | Tile routed setup / hold slack | >= 0 | +6.1 ps / +7.7 ps after the ECO stage, TNS 0, 0 router violations, no cell without a load | `make tile-eco`, run tile-35 |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, setup +12.6 ps and hold +7.2 ps in every mode and corner among them; open on the outline goal alone (9,519 um2 against 9,200, listed) | run signoff-tile-15 |
-| Top routed setup / hold slack | >= 0 | flow, one corner a session, after the ECO stage: setup -24.0 ps at engine outputs (`eng5_nn_rd_data_b[3]`, listed), hold +13.6 ps at SS and +5.9 ps at FF; 0 router violations, 69 overflowed global-route edges | `make top-eco`, run top-69 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on slack alone, whole run signoff-top-42 on top-69, 25 checks pass; slack fails by 16.5 ps at one clock gate's enable (`func`, SS; hold +6.1 ps at FF), LVS, DRC, electrical, grid, mutants and 15 more checks pass, IR open on the `tool:` rows (VDD 3.14%, VDD_ME 4.16%; VSS 1.51%); screens of this commit's layout top-72: setup +5.8 ps, hold +4.4 ps in every mode and corner | run signoff-top-42; screens signoff-top-43 to -45 |
-| Flat timing, every mode, SS and FF | >= 0 | setup -16.5 ps (SS, `func`) at one clock gate's enable, as at sign-off; +4.3 ps in `me_off`; hold +6.1 ps (FF) in every mode; guard passes (10 unannotated drivers a tile, the kept clamps) | own check `flat_timing`, own-chain-2 |
+| Top routed setup / hold slack | >= 0 | flow, one corner a session, after the ECO stage: setup -24.1 ps at engine outputs (`eng5_nn_rd_data_b[3]`, listed), hold +13.6 ps at SS and +5.9 ps at FF; 0 router violations, 69 overflowed global-route edges (the route stage of top-69) | `make top-eco`, run top-72 |
+| Top sign-off | SIGNOFF PASS | whole run signoff-top-46 on top-72, stopped after its SDC check: the 25 checks that ended pass, slack among them (setup and hold met in every mode and corner), LVS, DRC, electrical, grid and mutants too; IR open on the `tool:` rows (VDD 3.14%, VDD_ME 4.16%); routing, levels and goals not reported | run signoff-top-46 |
+| Flat timing, every mode, SS and FF | >= 0 | setup +5.8 ps (SS, `func`), +6.1 ps in `me_off`, +642.2 ps in `shift`; hold +4.4 ps (FF, `func` and `shift`) and +5.9 ps in `me_off`; guard passes (10 unannotated drivers a tile, the kept clamps) | own check `flat_timing`, own-chain-3 |
 | Tile utilization | 62% | 63.4% of the die placed, with scan flops; west column 82.1%, east 72.6%, band 68.9%, VDD_ME 62.8% and 63.4% (limit 83% a region) | `scripts/check_floorplan.py`, run tile-35 |
 | Tile outline (goal) | 9,200 um2 | 143.32 x 66.42 um, 9,519 um2, from 62% with the engine input registers (listed) | run signoff-tile-15 |
-| Top outline (goal) | 133,200 um2 | 1,472.69 x 92.34 um, 135,988 um2 (listed) | run signoff-top-42 |
-| Channels between tiles | <= 10 um | 8.32 um | `scripts/check_floorplan.py`, run top-69 |
-| Clock insertion | about half of 1.1 ns to the tiles' registers | top's registers 602.6 ps mean at the slow corner, tiles' registers 579.2 to 584.2 ps, by the flow's extraction | run top-69 |
-| Clock balance, tiles against the top | 30 ps | tiles 13.0 to 19.7 ps early at SS and within 3.3 ps of the top at FF; spread of the tiles' means 6.7 ps, neighbours 6.7 ps | own check `clock_skew`, own-chain-2 |
-| SLVT share | <= 25% | tile 16.7%, top's own cells 18.1%, top with its tiles 16.9% | `scripts/check_slvt.py`, own-chain-2 |
-| Placed instances | about 300,000 | 366,182 standard cells with the tiles (tile 38,936, top's own 54,694), without fill and taps | `scripts/check_slvt.py`, own-chain-2 |
+| Top outline (goal) | 133,200 um2 | 1,473.12 x 92.34 um, 136,028 um2 (listed) | run signoff-top-42 on top-69, whose floorplan top-72 keeps |
+| Channels between tiles | <= 10 um | 8.32 um | `scripts/check_floorplan.py`, own-chain-3 |
+| Clock insertion | about half of 1.1 ns to the tiles' registers | top's registers 602.6 ps mean at the slow corner, tiles' registers 579.2 to 584.2 ps, by the flow's extraction | run top-72 (the route stage of top-69) |
+| Clock balance, tiles against the top | 30 ps | tiles 13.0 to 19.7 ps early at SS and within 3.3 ps of the top at FF; spread of the tiles' means 6.7 ps, neighbours 6.7 ps | own check `clock_skew`, own-chain-3 |
+| SLVT share | <= 25% | tile 16.7%, top's own cells 18.1%, top with its tiles 16.9% | `scripts/check_slvt.py`, own-chain-3 |
+| Placed instances | about 300,000 | 366,182 standard cells with the tiles (tile 38,936, top's own 54,694), without fill and taps | `scripts/check_slvt.py`, own-chain-3 |
 | Tile instances (estimate) | about 33,500 | 28,574 cells after synthesis, 40,517 after the ECO stage with scan, hold cells, repair and taps | run tile-35 |
-| Scan chains | specification, section 10 | tile 4 chains (2,325 to 2,708); top 2 chains of its own and 4 through the tiles | runs tile-35, top-69 |
+| Scan chains | specification, section 10 | tile 4 chains (2,325 to 2,708); top 2 chains of its own and 4 through the tiles | runs tile-35, top-72 |
 | Hop rate, peak workload (design specification, section 11) | >= 95% | 97.59% | sign-off bench, runs signoff-tile-15 and signoff-top-42 |
 | Flits delivered a cycle | -- | 12.05 | sign-off bench, same runs |
 | NN write to neighbor read | <= 6 cycles | 4 cycles (read presented 2 cycles after the write), with the engine input registers | bench `test=nn` |
-| Static IR drop per rail | 3% at 1.25 x peak (tile 0.5%, top 1.9%) | tile: VDD 0.35%, VDD_ME 0.29%, VSS 0.36% (run signoff-tile-15); top: by sign-off VDD 3.14%, VDD_ME 4.16%, VSS 1.51% on top-69, counting each tile's whole 30.03 mW on VDD and VDD_ME alike (run signoff-top-42; VDD and VDD_ME listed, `tool:`); by the own check with each net's share: VDD 2.30% (header SRAM 0), VDD_ME 2.16% (tile 0), VSS 2.15% (header SRAM 2) (own-chain-2, listed). The grid's fifth pass, not the default, on the release tile: own check 1.71%, 1.73%, 1.37% on top-62 (run ir-split-9) | sign-off `ir`, own check `ir_split_ring_top` |
-| Isolation audit, routed | zero faults | routed tile: 0 (411 clamped inputs); routed top: 0 | `scripts/check_isolation.py`, own-chain-2 |
-| Power-down simulation (Icarus, < 50,000 cycles) | zero mismatches, no unknown past a clamp | zero mismatches, no unknown past a clamp, 8,577 cycles (power-down at cycle 2,093, links up again at 3,765), 16 region corruptions and restores | `make power-down`, own-chain-2 |
-| Four-state runs | no control output unknown after reset | all 12 testbench runs pass in four states | `make four-state`, own-chain-2 |
+| Static IR drop per rail | 3% at 1.25 x peak (tile 0.5%, top 1.9%) | tile: VDD 0.35%, VDD_ME 0.29%, VSS 0.36% (run signoff-tile-15); top: by sign-off VDD 3.14%, VDD_ME 4.16% on top-72, counting each tile's whole 30.03 mW on VDD and VDD_ME alike (run signoff-top-46; listed, `tool:`), VSS passes; by the own check with each net's share: VDD 2.30% (header SRAM 0), VDD_ME 2.16% (tile 0), VSS 2.15% (header SRAM 2) (own-chain-3, listed). The grid's fifth pass, not the default, on the release tile: own check 1.71%, 1.73%, 1.37% on top-62 (run ir-split-9) | sign-off `ir`, own check `ir_split_ring_top` |
+| Isolation audit, routed | zero faults | routed tile: 0 (411 clamped inputs); routed top: 0 | `scripts/check_isolation.py`, own-chain-3 |
+| Power-down simulation (Icarus, < 50,000 cycles) | zero mismatches, no unknown past a clamp | zero mismatches, no unknown past a clamp, 8,577 cycles (power-down at cycle 2,093, links up again at 3,765), 16 region corruptions and restores | `make power-down`, own-chain-3 |
+| Four-state runs | no control output unknown after reset | all 12 testbench runs pass in four states | `make four-state`, own-chain-3 |
 | Coverage of the RTL | 90% of lines and branches | tile 100% of lines and branches; top passes with 6 lines and branches uncovered | sign-off `coverage`, runs signoff-tile-15 and signoff-top-42 |
 | Mutants | sign-off's bars | tile 90% (control 100%, survivors 4, 10 and 23); top 28 of 30 (93%, survivors 2 and 5) and 19 of 20 in the control draw (95%, survivor 96); survivors explained in the testbench's run table | sign-off `mutants`, runs signoff-tile-15 and signoff-top-42 |
 
@@ -139,18 +134,20 @@ setup paths, swaps cells to SLVT and sizes up cells on the paths into
 the top's registers, the tiles' inputs and the clock gates' enables
 that start at a register or a tile, each corner and mode judged in a
 session of its own; the tile's sign-off in every mode and corner but its
-outline goal; the top's hold, LVS, DRC, routing, electrical and clock
-checks at sign-off; the hand-off views (`make handoff`) of the tile on the
-release build; the layout pictures (`make pictures`); `make signoff`,
+outline goal; the top's setup and hold in every mode and corner at
+sign-off (run signoff-top-46) and by flat timing (own-chain-3), with its
+LVS, DRC, electrical, exception and clock checks; the hand-off views
+(`make handoff`) of the tile (run handoff-4); the layout pictures (`make pictures`); `make signoff`,
 which rebuilds both levels, runs the sign-off command on each and then
 the own checks.
 
 Open, each in `signoff/pending` with its figure and cause:
 
 - the top's static IR drop on VDD and VDD_ME: 3.14% and 4.16% against
-  1.9% by sign-off on top-69 (run signoff-top-42); VSS passes at 1.51%.
+  1.9% by sign-off on top-72 (run signoff-top-46); VSS passes.
   Sign-off counts each tile's whole 30.03 mW on VDD and on VDD_ME alike,
-  so both rows are marked `tool:` (tried again with sign-off 1.6d); the
+  so both rows are marked `tool:` (tried again with sign-off 1.6d in
+  that run); the
   own check `ir_split_ring_top`, which gives each net its share, stands
   in and misses too, at 2.30%, 2.16% and 2.15%, worst at header SRAM 0,
   tile 0 and header SRAM 2 (record "Top power grid, fourth pass"). The grid's fifth pass passed the own check on the
@@ -158,34 +155,32 @@ Open, each in `signoff/pending` with its figure and cause:
 - the levels check of the top, since the tile's run is open on its
   outline goal;
 - the outline goals: the tile is 9,519 um2 against 9,200 and the top
-  135,988 um2 against 133,200, since the engine input registers grew
+  136,028 um2 against 133,200, since the engine input registers grew
   the tile (design specification, section 8.1);
 - the flow's own view of the routed top, one corner a session: setup
-  -24.0 ps at engine outputs (top-69), where sign-off and flat timing
+  -24.1 ps at engine outputs (top-72), where sign-off and flat timing
   meet those ends; the flow counts port budgets from one register's
   clock pin, which moves between sessions of one layout.
 
 Open outside `signoff/pending`:
 
-- the top's setup at sign-off: the whole run on top-69 misses by 16.5 ps at
-  one spill-agent clock gate's enable, which flat timing reads alike.
-  The ECO stage now takes clock-gate enables and aims its sizes at
-  +8 ps; its layout top-72 meets setup (+5.8 ps) and hold (+4.4 ps) in
-  sign-off's screen, but has had no whole run, and the margins are set
-  from three layouts (record "Tile chain budgets and the layouts after
-  them", section 12);
-- the hand-off of the top (run handoff-3, as at release 1.0): its GDS
-  stands 22 nm past the die at the north and south edges, where the vias
-  from the edge rows' cell rails to the M4 and M5 straps are centred on
-  the die's edge, since the core fills the die; and its Liberty model
-  differs from the routed top by more than the 10 ps tolerance at six
-  ports at every corner: the setup of `me_power_good`, which the SDC's
-  maximum delay holds and no model carries, the setup of `s_axi_aresetn`,
-  and the hold of four AXI handshake outputs, because a model arc carries
-  the longest path's delay for hold too and each of those outputs has a
-  path from its own register and a longer one from the `aclk` sample of
-  `s_axi_aresetn` (record "Release 1.0", section 5; integration notes,
-  section 11.3);
+- the top's whole sign-off run on top-72: signoff-top-46 was stopped
+  after its SDC check, so its routing, levels and goals checks did not
+  report, and signoff-top-47 had not ended at this commit;
+- the hand-off of the top (run handoff-4): its GDS stands 22 nm past the
+  die at the north and south edges, where the vias from the edge rows'
+  cell rails to the M4 and M5 straps are centred on the die's edge,
+  since the core fills the die; and its Liberty models differ from the
+  routed top by more than the 10 ps tolerance at 7 ports at SS and 12 at
+  TT and FF. At every corner these are the setup of `me_power_good`,
+  which the SDC's maximum delay holds and no model carries, the setup of
+  `s_axi_aresetn`, and the hold of five AXI handshake outputs, because a
+  model arc carries the longest path's delay for hold too and each of
+  those outputs has a path from its own register and a longer one from
+  the `aclk` sample of `s_axi_aresetn` (integration notes, section
+  11.3). At TT and FF the models also read the setup of those five
+  outputs 13.5 to 15.8 ps short of the routed top, which has not been
+  traced;
 - the top grid's fifth pass (`make TOP_GRID_PASS=5`) passed the own IR
   check and sign-off's setup, hold, electrical, routing, LVS, DRC and
   power on its trial layout top-62 of the release tile; the whole
@@ -204,9 +199,8 @@ Open outside `signoff/pending`:
   level's SDC sets a clock-path slew limit; sign-off's clock check
   judges clock slew instead;
 - the route stage still inserts hold buffers that the ECO stage then
-  removes (38 on top-69, 534 on top-66), and global routing overflows on
-  69 edges of top-69 that the detailed router leaves clean;
-- the hand-off (`make handoff`) was not run on tile-35 and top-69.
+  removes (38 on top-72, 534 on top-66), and global routing overflows on
+  69 edges of top-72 that the detailed router leaves clean.
 
 
 ## RTL freeze
