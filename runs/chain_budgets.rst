@@ -508,7 +508,18 @@ grid, macros, parasitics and corners. Mutants survive at 2, 5 and 96, as
 in signoff-top-42. The IR rows were tried again with
 sign-off 1.6d: it still counts each tile at its run's whole 30.03 mW on
 VDD and on VDD_ME alike. A second whole run (signoff-top-47) started at
-14:50 UTC with the same command.
+14:50 UTC with the same command, and beside it a run of routing, levels
+and goals alone (signoff-top-48):
+
+.. code-block:: text
+
+   signoff-top-48  PASS  routing      6 of 6 items passed, 1139 s
+                   OPEN  levels       0 of 1 items passed, 0 s
+                   ERROR goals        0 of 2 items passed, 0 s
+                         error bench_hop_rate_pct: this run measured no figure bench_hop_rate_pct
+                         error die_area_um2: this run measured no figure die_area_um2
+
+Routing passes. The goals need the figures of a whole run.
 
 16 Own checks on top-72
 =======================

@@ -47,8 +47,9 @@ the commands of `make signoff` or `make handoff` on one build (record
   simulation, mutants (survivors 2, 5 and 96 as before), exceptions,
   clocks, constraints and SDC; its IR check is open on the `tool:` rows,
   VDD 3.14% and VDD_ME 4.16%, each tile counted at its run's whole
-  30.03 mW on both nets. A second whole run, signoff-top-47, had not
-  ended at this commit.
+  30.03 mW on both nets. Sign-off's routing check on top-72 passes
+  (signoff-top-48, `--only`). A second whole run, signoff-top-47, had
+  not ended at this commit.
 - Own checks (own-chain-3, on tile-35 and top-72): the layout, scan,
   isolation, SLVT, floorplan, four-state and power-down checks pass.
   Flat timing meets setup (+5.8 ps at SS in `func`) and hold (+4.4 ps
