@@ -376,7 +376,7 @@ Level      Limit             Measured                               Run
 tile       0.5% (3.5 mV)     VDD 0.35%, VDD_ME 0.29%, VSS 0.36%,    sign-off run
                              the tile's own pins as sources         signoff-tile-15
 top        1.9% (13.3 mV)    VDD 3.14% (22.0 mV), VDD_ME 4.16%      sign-off run
-                             (29.1 mV), VSS passes, the bumps as    signoff-top-46,
+                             (29.1 mV), VSS 1.51%, the bumps as     signoff-top-47,
                              sources, each tile at 30.03 mW on      layout top-72
                              every net
 top        1.9% (13.3 mV)    VDD 2.30%, VDD_ME 2.16%, VSS 2.15%,    own check
@@ -598,10 +598,10 @@ Neither level is signed off. The current layouts are those of runs
 tile-35 and top-72, with the tile's chain budgets at 350 ps in and 375 ps
 out (record "Tile chain budgets and the layouts after them"). The tile
 passes every check but the goal on its outline (run signoff-tile-15). The
-top's whole sign-off run on top-72 (signoff-top-46) met setup and hold in
-every mode and corner, with LVS, DRC, electrical, exceptions, clocks and
-SDC, and was stopped before its routing, levels and goals checks
-reported. The IR drop, the levels check and the outline goals are open.
+top's whole sign-off run on top-72 (signoff-top-47) ends in SIGNOFF OPEN:
+it meets setup and hold in every mode and corner, with routing, LVS, DRC,
+electrical, exceptions, clocks and SDC, and the IR drop, the levels check
+and the outline goals are open.
 The table below mirrors ``signoff/pending``, one row for each item, with
 the two hand-off findings after it (run handoff-4).
 
@@ -613,8 +613,8 @@ the two hand-off findings after it (run handoff-4).
      - Figure
    * - static IR drop of the top
      - VDD 3.14%, VDD_ME 4.16% against 1.9% by sign-off on top-72 (run
-       signoff-top-46), counting each tile's whole 30.03 mW on VDD and
-       VDD_ME alike; VSS passes. The own check with each net's share
+       signoff-top-47), counting each tile's whole 30.03 mW on VDD and
+       VDD_ME alike; VSS passes at 1.51%. The own check with each net's share
        reads 2.30%, 2.16% and 2.15% on top-72 (section 7.2). The top
        grid's fifth pass, an option of the flow and not signed off whole,
        reads 1.71%, 1.73% and 1.37% by the own check on its trial layout
@@ -623,8 +623,8 @@ the two hand-off findings after it (run handoff-4).
      - 9,519 um2 against the goal of 9,200 um2 (run signoff-tile-15),
        from 62% with the engine input registers
    * - outline of the top
-     - 136,028 um2 against the goal of 133,200 um2 (run signoff-top-42
-       on top-69, whose floorplan top-72 keeps)
+     - 136,028 um2 against the goal of 133,200 um2 (run signoff-top-47
+       on top-72)
    * - levels check of the top
      - open while the tile's run is open on its outline goal
    * - routed slack of the top, flow

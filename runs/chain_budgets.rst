@@ -521,6 +521,25 @@ and goals alone (signoff-top-48):
 
 Routing passes. The goals need the figures of a whole run.
 
+The whole run signoff-top-47 ended at 20:22 UTC, after 5 h 32 min, in
+SIGNOFF OPEN, with the same results as signoff-top-46 where both ended:
+
+.. code-block:: text
+
+   signoff-top-47  PASS  slack        54 of 54 items passed, 2875 s
+                   OPEN  ir           1 of 3 items passed, 12875 s
+                   PASS  exceptions   3 of 3 items passed, 19003 s
+                   PASS  routing      6 of 6 items passed, 19911 s
+                   OPEN  levels       0 of 1 items passed, 0 s
+                   OPEN  goals        1 of 2 items passed, 0 s
+                         fail die_area_um2: 1.3603e+05 (at most 1.332e+05) [open: ...]
+                   SIGNOFF OPEN ring_top (not signed off): 26 passed; open: ir, levels, goals
+
+Setup is +5.8 ps at SS in ``func`` (+6.1 ps in ``me_off``) and hold
++4.4 ps at FF, VSS drops 1.51% (10.6 mV at tile 3), mutants reach 28 of
+30 and 19 of 20 in the control draw, and coverage 99.5% of lines and
+98.1% of branches. Its figures are recorded in ``runs/signoff.csv``.
+
 16 Own checks on top-72
 =======================
 
@@ -599,8 +618,8 @@ latter has not been traced.
 18 Not run or not ended
 =======================
 
-- The top's whole run on top-72 did not end: signoff-top-46 was stopped
-  after its SDC check, and signoff-top-47 had not ended at this commit.
+- The top's whole run signoff-top-46 was stopped after its SDC check;
+  signoff-top-47 ran the whole check on the same layout.
 - ``make signoff`` was not run from a clean checkout in one piece: the
   flows, sign-off runs and own checks above ran as separate commands of
   it on one build.

@@ -17,17 +17,17 @@ ring_tile,wire_length_um,399952
 ring_top,bench_cycles,3201
 ring_top,bench_delivered_per_cycle,12.047
 ring_top,bench_hop_rate_pct,97.59
-ring_top,cell_area_um2,9221.86
+ring_top,cell_area_um2,9241.05
 ring_top,core_area_um2,136028
 ring_top,die_area_um2,136028
 ring_top,excepted_endpoints,42
 ring_top,exceptions,12
-ring_top,hold_slack_ns,0.006107
+ring_top,hold_slack_ns,0.004385
 ring_top,max_delays_ns,0.709
 ring_top,multicycles,3
 ring_top,period_ns,0.709
-ring_top,power_mw,294.966
-ring_top,setup_slack_ns,-0.01648
+ring_top,power_mw,295.116
+ring_top,setup_slack_ns,0.005799
 ring_top,synth_cells,25895
 ring_top,timed_endpoints,134524
-ring_top,wire_length_um,830937
+ring_top,wire_length_um,829454

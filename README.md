@@ -29,7 +29,7 @@ models).
 **Neither level is signed off.** The figures below come from the tile of
 run tile-35 (flow of commit `9f2c0e9`) and the top of run top-72 (flow of
 commit `967713c`, unchanged since): the tile's sign-off run
-signoff-tile-15, the top's whole runs signoff-top-46 and signoff-top-47,
+signoff-tile-15, the top's whole run signoff-top-47,
 the own checks own-chain-3 and the hand-off handoff-4, each item run with
 the commands of `make signoff` or `make handoff` on one build (record
 "Tile chain budgets and the layouts after them", sections 9 to 18).
@@ -39,17 +39,17 @@ the commands of `make signoff` or `make handoff` on one build (record
   mode and corner, the chain outputs at their 375 ps budget with 37.9 ps
   or more, electrical, IR (0.36% at worst), LVS, DRC and the exception
   audit.
-- Top: the whole run signoff-top-46 on top-72 was stopped after its SDC
-  check, before routing, levels and goals had reported. Its 25 checks
-  that ended all pass, slack among them (54 of 54 items: setup and hold
-  met in every mode and corner), with LVS, DRC (296 of 1,480 windows),
+- Top: SIGNOFF OPEN on IR, levels and its outline goal (whole run
+  signoff-top-47 on top-72, 5 h 32 min): 26 checks pass, slack among
+  them (54 of 54 items: setup +5.8 ps at SS and hold +4.4 ps at FF, met
+  in every mode and corner), with routing, LVS, DRC (296 of 1,480 windows),
   electrical, grid, equivalence, bench, coverage, crossings, gate-level
   simulation, mutants (survivors 2, 5 and 96 as before), exceptions,
   clocks, constraints and SDC; its IR check is open on the `tool:` rows,
   VDD 3.14% and VDD_ME 4.16%, each tile counted at its run's whole
-  30.03 mW on both nets. Sign-off's routing check on top-72 passes
-  (signoff-top-48, `--only`). A second whole run, signoff-top-47, had
-  not ended at this commit.
+  30.03 mW on both nets; VSS passes at 1.51%. An earlier whole run on
+  the same layout (signoff-top-46) read the same before it was stopped
+  after its SDC check.
 - Own checks (own-chain-3, on tile-35 and top-72): the layout, scan,
   isolation, SLVT, floorplan, four-state and power-down checks pass.
   Flat timing meets setup (+5.8 ps at SS in `func`) and hold (+4.4 ps
@@ -75,7 +75,7 @@ the commands of `make signoff` or `make handoff` on one build (record
 ## Targets and results
 
 Figures are from the flow runs tile-35 (commit `9f2c0e9`) and top-72
-(commit `967713c`), the sign-off runs signoff-tile-15 and signoff-top-46
+(commit `967713c`), the sign-off runs signoff-tile-15 and signoff-top-47
 and the own checks own-chain-3 on them; each row names its run
 (`runs/runs.rst`). Setup is at the slow corner (SS,
 0.63 V, 100 C) and hold at the fast one, with 5% OCV and 21 ps setup
@@ -91,11 +91,11 @@ uncertainty; the flow's routed figures are after its own extraction.
 | Tile routed setup / hold slack | >= 0 | +6.1 ps / +7.7 ps after the ECO stage, TNS 0, 0 router violations, no cell without a load | `make tile-eco`, run tile-35 |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, setup +12.6 ps and hold +7.2 ps in every mode and corner among them; open on the outline goal alone (9,519 um2 against 9,200, listed) | run signoff-tile-15 |
 | Top routed setup / hold slack | >= 0 | flow, one corner a session, after the ECO stage: setup -24.1 ps at engine outputs (`eng5_nn_rd_data_b[3]`, listed), hold +13.6 ps at SS and +5.9 ps at FF; 0 router violations, 69 overflowed global-route edges (the route stage of top-69) | `make top-eco`, run top-72 |
-| Top sign-off | SIGNOFF PASS | whole run signoff-top-46 on top-72, stopped after its SDC check: the 25 checks that ended pass, slack among them (setup and hold met in every mode and corner), LVS, DRC, electrical, grid and mutants too; IR open on the `tool:` rows (VDD 3.14%, VDD_ME 4.16%); routing, levels and goals not reported | run signoff-top-46 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN on IR, levels and the outline goal, whole run on top-72: 26 checks pass, setup +5.8 ps (SS) and hold +4.4 ps (FF) in every mode and corner, routing, LVS, DRC, electrical, grid and mutants among them; IR open on the `tool:` rows (VDD 3.14%, VDD_ME 4.16%; VSS 1.51%) | run signoff-top-47 |
 | Flat timing, every mode, SS and FF | >= 0 | setup +5.8 ps (SS, `func`), +6.1 ps in `me_off`, +642.2 ps in `shift`; hold +4.4 ps (FF, `func` and `shift`) and +5.9 ps in `me_off`; guard passes (10 unannotated drivers a tile, the kept clamps) | own check `flat_timing`, own-chain-3 |
 | Tile utilization | 62% | 63.4% of the die placed, with scan flops; west column 82.1%, east 72.6%, band 68.9%, VDD_ME 62.8% and 63.4% (limit 83% a region) | `scripts/check_floorplan.py`, run tile-35 |
 | Tile outline (goal) | 9,200 um2 | 143.32 x 66.42 um, 9,519 um2, from 62% with the engine input registers (listed) | run signoff-tile-15 |
-| Top outline (goal) | 133,200 um2 | 1,473.12 x 92.34 um, 136,028 um2 (listed) | run signoff-top-42 on top-69, whose floorplan top-72 keeps |
+| Top outline (goal) | 133,200 um2 | 1,473.12 x 92.34 um, 136,028 um2 (listed) | run signoff-top-47 |
 | Channels between tiles | <= 10 um | 8.32 um | `scripts/check_floorplan.py`, own-chain-3 |
 | Clock insertion | about half of 1.1 ns to the tiles' registers | top's registers 602.6 ps mean at the slow corner, tiles' registers 579.2 to 584.2 ps, by the flow's extraction | run top-72 (the route stage of top-69) |
 | Clock balance, tiles against the top | 30 ps | tiles 13.0 to 19.7 ps early at SS and within 3.3 ps of the top at FF; spread of the tiles' means 6.7 ps, neighbours 6.7 ps | own check `clock_skew`, own-chain-3 |
@@ -103,15 +103,15 @@ uncertainty; the flow's routed figures are after its own extraction.
 | Placed instances | about 300,000 | 366,182 standard cells with the tiles (tile 38,936, top's own 54,694), without fill and taps | `scripts/check_slvt.py`, own-chain-3 |
 | Tile instances (estimate) | about 33,500 | 28,574 cells after synthesis, 40,517 after the ECO stage with scan, hold cells, repair and taps | run tile-35 |
 | Scan chains | specification, section 10 | tile 4 chains (2,325 to 2,708); top 2 chains of its own and 4 through the tiles | runs tile-35, top-72 |
-| Hop rate, peak workload (design specification, section 11) | >= 95% | 97.59% | sign-off bench, runs signoff-tile-15 and signoff-top-42 |
+| Hop rate, peak workload (design specification, section 11) | >= 95% | 97.59% | sign-off bench, runs signoff-tile-15 and signoff-top-47 |
 | Flits delivered a cycle | -- | 12.05 | sign-off bench, same runs |
 | NN write to neighbor read | <= 6 cycles | 4 cycles (read presented 2 cycles after the write), with the engine input registers | bench `test=nn` |
-| Static IR drop per rail | 3% at 1.25 x peak (tile 0.5%, top 1.9%) | tile: VDD 0.35%, VDD_ME 0.29%, VSS 0.36% (run signoff-tile-15); top: by sign-off VDD 3.14%, VDD_ME 4.16% on top-72, counting each tile's whole 30.03 mW on VDD and VDD_ME alike (run signoff-top-46; listed, `tool:`), VSS passes; by the own check with each net's share: VDD 2.30% (header SRAM 0), VDD_ME 2.16% (tile 0), VSS 2.15% (header SRAM 2) (own-chain-3, listed). The grid's fifth pass, not the default, on the release tile: own check 1.71%, 1.73%, 1.37% on top-62 (run ir-split-9) | sign-off `ir`, own check `ir_split_ring_top` |
+| Static IR drop per rail | 3% at 1.25 x peak (tile 0.5%, top 1.9%) | tile: VDD 0.35%, VDD_ME 0.29%, VSS 0.36% (run signoff-tile-15); top: by sign-off VDD 3.14%, VDD_ME 4.16%, VSS 1.51% on top-72, counting each tile's whole 30.03 mW on VDD and VDD_ME alike (run signoff-top-47; VDD and VDD_ME listed, `tool:`); by the own check with each net's share: VDD 2.30% (header SRAM 0), VDD_ME 2.16% (tile 0), VSS 2.15% (header SRAM 2) (own-chain-3, listed). The grid's fifth pass, not the default, on the release tile: own check 1.71%, 1.73%, 1.37% on top-62 (run ir-split-9) | sign-off `ir`, own check `ir_split_ring_top` |
 | Isolation audit, routed | zero faults | routed tile: 0 (411 clamped inputs); routed top: 0 | `scripts/check_isolation.py`, own-chain-3 |
 | Power-down simulation (Icarus, < 50,000 cycles) | zero mismatches, no unknown past a clamp | zero mismatches, no unknown past a clamp, 8,577 cycles (power-down at cycle 2,093, links up again at 3,765), 16 region corruptions and restores | `make power-down`, own-chain-3 |
 | Four-state runs | no control output unknown after reset | all 12 testbench runs pass in four states | `make four-state`, own-chain-3 |
-| Coverage of the RTL | 90% of lines and branches | tile 100% of lines and branches; top passes with 6 lines and branches uncovered | sign-off `coverage`, runs signoff-tile-15 and signoff-top-42 |
-| Mutants | sign-off's bars | tile 90% (control 100%, survivors 4, 10 and 23); top 28 of 30 (93%, survivors 2 and 5) and 19 of 20 in the control draw (95%, survivor 96); survivors explained in the testbench's run table | sign-off `mutants`, runs signoff-tile-15 and signoff-top-42 |
+| Coverage of the RTL | 90% of lines and branches | tile 100% of lines and branches; top passes with 6 lines and branches uncovered | sign-off `coverage`, runs signoff-tile-15 and signoff-top-47 |
+| Mutants | sign-off's bars | tile 90% (control 100%, survivors 4, 10 and 23); top 28 of 30 (93%, survivors 2 and 5) and 19 of 20 in the control draw (95%, survivor 96); survivors explained in the testbench's run table | sign-off `mutants`, runs signoff-tile-15 and signoff-top-47 |
 
 
 ## What is closed and what is open
@@ -136,8 +136,8 @@ the top's registers, the tiles' inputs and the clock gates' enables
 that start at a register or a tile, each corner and mode judged in a
 session of its own; the tile's sign-off in every mode and corner but its
 outline goal; the top's setup and hold in every mode and corner at
-sign-off (run signoff-top-46) and by flat timing (own-chain-3), with its
-LVS, DRC, electrical, exception and clock checks; the hand-off views
+sign-off (run signoff-top-47) and by flat timing (own-chain-3), with its
+routing, LVS, DRC, electrical, exception and clock checks; the hand-off views
 (`make handoff`) of the tile (run handoff-4); the layout pictures (`make pictures`); `make signoff`,
 which rebuilds both levels, runs the sign-off command on each and then
 the own checks.
@@ -145,7 +145,7 @@ the own checks.
 Open, each in `signoff/pending` with its figure and cause:
 
 - the top's static IR drop on VDD and VDD_ME: 3.14% and 4.16% against
-  1.9% by sign-off on top-72 (run signoff-top-46); VSS passes.
+  1.9% by sign-off on top-72 (run signoff-top-47); VSS passes at 1.51%.
   Sign-off counts each tile's whole 30.03 mW on VDD and on VDD_ME alike,
   so both rows are marked `tool:` (tried again with sign-off 1.6d in
   that run); the
@@ -165,9 +165,6 @@ Open, each in `signoff/pending` with its figure and cause:
 
 Open outside `signoff/pending`:
 
-- the top's whole sign-off run on top-72: signoff-top-46 was stopped
-  after its SDC check, so its routing, levels and goals checks did not
-  report, and signoff-top-47 had not ended at this commit;
 - the hand-off of the top (run handoff-4): its GDS stands 22 nm past the
   die at the north and south edges, where the vias from the edge rows'
   cell rails to the M4 and M5 straps are centred on the die's edge,
