@@ -752,6 +752,20 @@ module ring_tb;
   longint      power_en_rises = 0;
   longint      power_en_falls = 0;
 
+  // Power-down steps (interface specification, section 7.1). Steps 1 to 4
+  // wait 16 cycles, 32 after the drained report, 16 and 16, so me_power_en
+  // falls at least 80 cycles after the sequencer starts step 1. The first
+  // link_ready falls at most 9 cycles after that start (the control chain
+  // to tile 7, as for the unknown outputs above), so me_power_en falls no
+  // sooner than 71 cycles after it. A reset ends a power-down without its
+  // steps, so a power-down that meets rst_n is not judged.
+  localparam int POWER_DOWN_MIN = 16 + 32 + 16 + 16 - 9;
+  bit          power_down_armed = 1'b0;
+  longint      power_down_from = 0;
+  int          power_downs_timed = 0;
+  logic        link_ready_d [ENGINES];
+  logic        power_en_d = 1'b0;
+
   // ==========================================================================
   // Helpers
   // ==========================================================================
@@ -2841,6 +2855,9 @@ module ring_tb;
     bit accepted;
     int popped;
     longint falls_before;
+    int timed_before;
+
+    timed_before = power_downs_timed;
 
     // Mailbox flits that must survive the power cycle
     for (int i = 0; i < 3; i++) begin
@@ -2969,6 +2986,9 @@ module ring_tb;
     wait_drain(1000, "after the third power cycle");
     power_lending(10);
     power_master_waiting('{2, 12});
+    if (power_downs_timed - timed_before != 5) begin
+      fail($sformatf("%0d of the 5 power-downs timed against the steps of power-down", power_downs_timed - timed_before));
+    end
   endtask
 
   // Each source fills its 4 credits for the ring master, and one more flit
@@ -3492,6 +3512,38 @@ module ring_tb;
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
     $finish;
+  end
+
+  // ==========================================================================
+  // Power-down steps
+  // ==========================================================================
+
+  // The monitor stands after every other process, so that the random
+  // streams of the processes before it are those of the bench without it.
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      power_down_armed = 1'b0;
+    end else begin
+      if (!power_down_armed) begin
+        for (int k = 0; k < ENGINES; k++) begin
+          if (link_ready_d[k] === 1'b1 && link_ready[k] === 1'b0) begin
+            power_down_armed = 1'b1;
+            power_down_from = cycle;
+          end
+        end
+      end
+      if (power_down_armed && power_en_d === 1'b1 && me_power_en === 1'b0) begin
+        power_down_armed = 1'b0;
+        power_downs_timed++;
+        $display("  power-down: me_power_en fell %0d cycles after the first link_ready fell", cycle - power_down_from);
+        if (cycle - power_down_from < POWER_DOWN_MIN) begin
+          fail($sformatf("me_power_en fell %0d cycles after the first link_ready fell, the steps of power-down need %0d",
+                         cycle - power_down_from, POWER_DOWN_MIN));
+        end
+      end
+    end
+    for (int k = 0; k < ENGINES; k++) link_ready_d[k] = link_ready[k];
+    power_en_d = me_power_en;
   end
 
 endmodule
