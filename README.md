@@ -189,6 +189,13 @@ Open outside `signoff/pending`:
   during a power-down, and a self-addressed flit that waits in an egress
   queue when isolation starts is discarded there without an `ERR_SELF`
   count (testbench run table);
+- the power-up is not timed at the ports: a scratch RTL copy whose
+  sequencer ends the 16-cycle wait after `me_power_good` reads high
+  (power-up step 1), or the wait of step 3, in its first cycle passes
+  all twelve testbench runs in four states and the power-down run (run
+  probe-2; testbench run table, section 5; sign-off's bench check was
+  not run on them);
+  the power-down steps are timed in every power-down;
 - mutant 5 of the top's draw (a constant compare in tile 7's
   `east_mask`) was proved equivalent in runs mutants-6 and -7 and
   survives in every whole run since, so its verdict depends on the
